@@ -1,0 +1,344 @@
+Interface
+=========
+
+The block has one core clock domain (``clk``) and one register-interface
+domain (``axi_clk``). Every port is sampled or driven at the rising edge of
+its clock. A transfer on a valid/ready port takes place at a rising edge at
+which both valid and ready are high. Every output is driven from a register.
+
+Top-level ports
+---------------
+
+Fetch request (north edge, ``clk``)
+
+================ === ===== =====================================================
+Port             Dir Width Meaning
+================ === ===== =====================================================
+``req_valid``    in  1     A fetch block is offered
+``req_ready``    out 1     The block accepts a fetch block at the next edge
+``req_addr``     in  42    Block address (byte address bits 46 to 5)
+``req_id``       in  6     Fetch-target ID
+``req_wrap``     in  1     Wrap bit of the ID
+``req_mask``     in  8     Slot mask from the BTB, bit ``s`` set when slot ``s``
+                           holds a conditional branch
+================ === ===== =====================================================
+
+Prediction (north edge, ``clk``)
+
+================== === ===== ===================================================
+Port               Dir Width Meaning
+================== === ===== ===================================================
+``pred_valid``     out 1     A prediction is presented for one cycle
+``pred_id``        out 6     ID of the predicted block
+``pred_wrap``      out 1     Its wrap bit
+``pred_dir``       out 8     Predicted direction per slot, 0 for unmasked slots
+``pred_taken``     out 1     Some slot is predicted taken
+``pred_slot``      out 3     First taken slot, 0 when ``pred_taken`` is low
+``pred_count``     out 4     Conditional branches up to and including the first
+                             taken slot, or all masked slots when none is taken
+``pred_provider``  out 24    Provider table of slot ``s`` in bits ``3s+2:3s``
+================== === ===== ===================================================
+
+There is no ``pred_ready``: the fetch unit takes every prediction.
+
+Update (west edge in A0, ``clk``)
+
+================== === ===== ===================================================
+Port               Dir Width Meaning
+================== === ===== ===================================================
+``upd_valid``      in  1     A retired block is offered, in program order
+``upd_ready``      out 1     The block accepts an update at the next edge
+``upd_addr``       in  42    Block address
+``upd_id``         in  6     Fetch-target ID given at prediction
+``upd_wrap``       in  1     Wrap bit given at prediction
+``upd_dir``        in  8     Resolved direction per slot
+``upd_mask``       in  8     Slot mask given at prediction
+``upd_provider``   in  24    ``pred_provider`` of the prediction
+================== === ===== ===================================================
+
+Redirect (west edge, ``clk``)
+
+============== === ===== =======================================================
+Port           Dir Width Meaning
+============== === ===== =======================================================
+``rdr_valid``  in  1     A redirect is taken at this edge; there is no ready
+``rdr_id``     in  6     ID of the redirecting block
+``rdr_wrap``   in  1     Its wrap bit
+``rdr_slot``   in  3     Slot of the resolved branch
+``rdr_dir``    in  1     Corrected direction of that slot
+============== === ===== =======================================================
+
+Register interface (east edge, ``axi_clk``)
+
+AXI4-Lite slave with an 8-bit address and 32-bit data: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[7:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[7:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]``, ``axi_rresp[1:0]``. ``axi_awprot``, ``axi_arprot`` and
+``axi_wstrb`` are not used: every write is a full-word write.
+
+Clocks, resets and test (east edge)
+
+================= === ===== ====================================================
+Port              Dir Width Meaning
+================= === ===== ====================================================
+``clk``           in  1     Core clock, 960 MHz
+``axi_clk``       in  1     Register-interface clock, 480 MHz, rising edges
+                            aligned with rising edges of ``clk``
+``rst_n``         in  1     Core reset, active low, asynchronous assertion
+``axi_aresetn``   in  1     Register-interface reset, active low
+``scan_en``       in  1     Scan shift enable, 0 in functional mode
+``scan_in``       in  8     Scan chain inputs
+``scan_out``      out 8     Scan chain outputs
+================= === ===== ====================================================
+
+Chains 0 to 5 run through table partitions 0 to 5, chain 6 through the
+top's ``clk`` registers and chain 7 through its ``axi_clk`` registers.
+Chains invert, because the scan flop has only an inverted output.
+
+Fetch requests and predictions
+------------------------------
+
+A request accepted at edge ``t`` gives its prediction at edge ``t + 6``
+(``pred_valid`` high for that cycle), unless a redirect flushes it. Requests
+are predicted in acceptance order. ``req_ready`` is low only while the core
+domain is in reset, during a table clear, and for the two cycles that follow
+a registered redirect. At all other times a request is accepted every cycle.
+
+The slot directions come from provider selection. For slot ``s`` the
+provider is the highest-numbered table ``j`` whose lookup hit in slot ``s``,
+and the direction is bit 2 of that table's 3-bit counter for the slot. Table
+0 normally hits in every slot. When no table hits (table 0's lookup was
+displaced by the update queue or saw a parity error, and no tagged table
+hit), the provider is 0 and the direction is not taken. ``pred_dir`` is the
+direction ANDed with ``req_mask``. When control bit ``PRED_EN`` is 0, every
+direction is not taken; providers are reported as selected.
+
+``pred_slot`` is the lowest slot set in ``pred_dir``. ``pred_count`` is the
+number of mask bits at or below ``pred_slot`` when ``pred_taken`` is high,
+else the number of mask bits.
+
+History
+-------
+
+The global history register (GHR) holds 128 bits, bit 0 the newest. A
+predicted block shifts ``pred_count`` bits into it: zeros for the
+not-taken branches, then a one when a slot was taken. With ``n`` equal to
+``pred_count``, the next history is ``(GHR << n) | pred_taken``.
+
+The history seen by a lookup lags. The lookup of a block accepted at edge
+``t`` uses the history after every block whose prediction was presented at
+or before edge ``t``, and no other. In a stream of one block per cycle the
+five blocks accepted just before it are not in its history.
+
+A redirect that passes its checks (below) replaces the history, and the
+history then follows the blocks accepted after the redirect.
+
+Updates
+-------
+
+An update is accepted when ``upd_valid`` and ``upd_ready`` are high at an
+edge. ``upd_ready`` depends on registers only. It is low while the core domain
+is in reset or a table clear runs, in the cycle after a redirect is
+registered, and while any table partition has no update-queue credit left.
+
+Every update must arrive before its ID has been given to two later fetch
+blocks, that is, within 64 predictions of the next prediction that reuses
+its ID. Updates arrive in program order and only for blocks that were
+predicted and not flushed by a redirect.
+
+An update is dropped, and counted in ``UPD_DROP``, when its checkpoint is
+not valid, when the stored wrap bit differs from ``upd_wrap``, when its
+checkpoint read meets a prediction's write of the same ID in one cycle, or
+when control bit ``TRAIN_EN`` is 0. An update that is not dropped trains the
+tables:
+
+* The executed slots are the masked slots up to and including the first
+  slot that ``upd_mask & upd_dir`` has set, or every masked slot when there
+  is none.
+* Each executed slot trains its provider table (``upd_provider``): the
+  counter steps toward the resolved direction and saturates at 0 and 7, the
+  useful field steps up when the counter's direction matched the resolved
+  one and down otherwise, saturating at 0 and 3.
+* The first executed slot whose resolved direction differs from the stored
+  predicted direction is mispredicted. When its provider ``p`` is below 5,
+  it allocates in table ``p + 1``.
+
+Each table receives at most one operation per update, carrying the set, way
+and tag of the entry that the block's lookup used, the slots to train, the
+resolved directions and the allocation slot.
+
+Redirects
+---------
+
+A redirect registered at edge ``t`` flushes every prediction not yet
+presented: no prediction is presented at edges ``t + 1`` to ``t + 6`` from
+requests accepted at or before edge ``t``. ``req_ready`` is low in the
+cycles that end at edges ``t + 1`` and ``t + 2``. The redirect reads its
+block's checkpoint. It is dropped, and counted in ``RDR_DROP``, when the
+checkpoint is not valid or its wrap bit differs from ``rdr_wrap``. Otherwise
+the history becomes the checkpoint's history (from before the block's own
+outcome) shifted by ``k + 1`` bits, where ``k`` is the number of mask bits
+below ``rdr_slot``: ``k`` zeros, then ``rdr_dir``. This holds whether or not
+the mask had ``rdr_slot``. The new history is in effect for the request
+accepted at edge ``t + 3``. A dropped redirect leaves the history as it was.
+
+Where requests meet on one resource
+-----------------------------------
+
+==================================== =========================================
+Case                                 Outcome
+==================================== =========================================
+Update and redirect registered at    The redirect reads the checkpoint first;
+one edge                             the update reads it one cycle later. The
+                                     result is the same in either order.
+Update's checkpoint read and a       The update is dropped and counted.
+prediction's write of the same ID
+in one cycle
+Lookup and queued operation on one   The lookup returns the entry with every
+entry                                operation applied before the lookup's
+                                     bank cycle, and none after it.
+Two operations on one entry          Applied in arrival order.
+Redirect to an ID that is written    Cannot occur: the redirect flushes the
+in the same cycle                    write.
+AXI write and core use of a          The core domain sees the new value from
+control bit                          the ``clk`` edge after the write's
+                                     ``axi_clk`` edge.
+AXI write to a counter and a core    The write wins: the counter reads 0.
+event in one cycle
+AXI read of a counter                Returns the value at the ``axi_clk`` edge
+                                     that registers the read data.
+Software clear and traffic           Requests and updates are refused until
+                                     the clear ends; checkpoints, valid bits
+                                     and history are kept.
+==================================== =========================================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the register interface.
+Either may be asserted at any time and alone. Each is synchronized in its
+own domain by two flip-flops, and every register takes a synchronous reset
+from the synchronizer.
+
+=============== ================== =============================================
+Reset           Minimum low time   What it does
+=============== ================== =============================================
+``rst_n``       8 ``clk`` cycles   Empties the prediction, update and redirect
+                                   pipelines, the update queues and merge
+                                   registers, clears the history, the valid
+                                   bits, the event counters and the parity
+                                   logs, and restores every credit. When it
+                                   ends, the tables and checkpoints are
+                                   cleared (table clear below), then
+                                   ``req_ready`` and ``upd_ready`` rise.
+``axi_aresetn`` 8 ``clk`` cycles   Ends any register transfer without a
+                (4 ``axi_clk``)    response, and restores ``CTRL`` and
+                                   ``PINJ`` and the GHR snapshot to their reset
+                                   values. Prediction and training go on.
+=============== ================== =============================================
+
+No port accepts a transfer while the logic behind it is in reset: ``req_ready``
+and ``upd_ready`` stay low while the core domain is in reset, and the AXI
+ready outputs stay low while the register interface is in reset. A register
+access to a core-domain register (``STATUS`` aside) while the core domain is
+in reset completes with ``SLVERR``, reads 0 and has no effect. Inputs in the
+first cycle after a reset ends are refused in the same way, since the readys
+are low then.
+
+Table clear
+-----------
+
+A table clear writes zero to all 1024 entries of every table (256 cycles, the
+four banks of a table in parallel). After a core reset it also writes zero to
+all 64 checkpoint words. A software clear (``CTRL.CLEAR``) stops requests and
+updates, waits until no prediction or update is in flight, discards every
+queued operation and merge register, and clears the tables; it leaves the
+checkpoints, their valid bits and the history alone. ``req_ready`` and
+``upd_ready`` are low for the whole clear.
+
+Registers
+---------
+
+Word addresses, 32 bits each. Writes to a read-only register and to an
+unmapped address complete with ``SLVERR`` and have no effect. Reads of an
+unmapped address return 0 with ``SLVERR``.
+
+======== ============ ==== ==================================================
+Address  Name         Type Fields
+======== ============ ==== ==================================================
+0x00     CTRL         rw   [0] ``PRED_EN`` (reset 1), [1] ``TRAIN_EN``
+                           (reset 1), [2] ``CLEAR``: write 1 to start a
+                           table clear, reads 1 while one runs, [3] ``SNAP``:
+                           write 1 to copy the GHR into ``GHR0`` to ``GHR3``,
+                           reads 0
+0x04     STATUS       ro   [0] core domain in reset, [1] table clear running,
+                           [2] redirect recovery running
+0x08     PINJ         rw   [2:0] table, [31] armed. While armed, the next
+                           table write of that table stores inverted parity
+                           bits, and ``PINJ[31]`` then clears
+0x10     PERR0        ro   Table 0 parity errors: [31:16] on lookups,
+0x14..   PERR1..PERR5      [15:0] on update reads, saturating; tables 1 to 5
+                           at 0x14 to 0x24
+0x30     PRED_COUNT   rw   Predictions presented
+0x34     UPD_COUNT    rw   Updates accepted
+0x38     UPD_DROP     rw   Updates dropped
+0x3C     RDR_COUNT    rw   Redirects registered
+0x40     RDR_DROP     rw   Redirects dropped
+0x44     QFULL_CYCLES rw   Cycles in which some partition had no credit
+0x48     DISPLACED    rw   Lookups displaced by an update queue, summed
+                           over tables
+0x50     GHR0         ro   Snapshot bits 31:0
+0x54     GHR1         ro   Snapshot bits 63:32
+0x58     GHR2         ro   Snapshot bits 95:64
+0x5C     GHR3         ro   Snapshot bits 127:96
+======== ============ ==== ==================================================
+
+The counters are 32 bits and wrap. Any write to a counter sets it to 0.
+``PERRn`` reset to 0 with the core domain. The snapshot is taken at the
+``clk`` edge after the ``axi_clk`` edge that writes ``SNAP``, and holds the
+GHR as registered at that edge.
+
+Register transfers are handled one at a time. A write takes its address
+and data once both have been offered, and answers one cycle later; a read
+answers one cycle after its address. ``axi_awready`` and ``axi_wready`` rise
+together, for one cycle, when both valids are high and no response is
+waiting.
+
+Table partition ports
+---------------------
+
+These are the ports of ``bpu_table``, which the top joins to its own logic.
+Every output is registered.
+
+=================== === ===== ================================================
+Port                Dir Width Meaning
+=================== === ===== ================================================
+``clk``             in  1     Core clock
+``rst_n``           in  1     Synchronized core reset, synchronous
+``cfg_untagged``    in  1     Strap: no tag compare (table 0)
+``lk_valid``        in  1     Lookup
+``lk_set``          in  9     Set
+``lk_tag``          in  12    Tag; bit 0 selects the way when untagged
+``res_hit``         out 8     Per-slot hit, two edges after the lookup
+``res_ctr``         out 24    Per-slot counter of the hitting way
+``res_way``         out 1     Way that matched, else the suggested victim
+``res_perr``        out 1     A way read by the lookup had a parity error
+``res_displaced``   out 1     The lookup was displaced by the update queue
+``res_ready``       out 1     Out of reset and not clearing
+``uq_valid``        in  1     Update operation
+``uq_set``          in  9     Set
+``uq_way``          in  1     Way
+``uq_tag``          in  12    Tag
+``uq_train``        in  8     Slots to train
+``uq_dir``          in  8     Resolved directions
+``uq_alloc``        in  1     Allocate
+``uq_alloc_slot``   in  3     Slot to allocate
+``uq_clear``        in  1     Start a software clear
+``uq_credit``       out 1     One operation left the queue
+``uq_perr``         out 1     An update read had a parity error
+``scan_en``         in  1     Scan shift enable
+``scan_in``         in  1     Scan chain input
+``scan_out``        out 1     Scan chain output
+=================== === ===== ================================================

@@ -1,0 +1,386 @@
+Quarteira-BPU specification
+===========================
+
+Quarteira-BPU is the conditional-branch direction predictor of a server
+core's front end. Each cycle it takes one 32-byte fetch block, predicts the
+direction of each of its eight branch slots from six history tables, and
+keeps the speculative global history. A redirect restores the history from
+the block's checkpoint, and retired blocks train the tables in program
+order. It is built in ASAP7 at 960 MHz as a top level (``bpu``) that holds
+six copies of one hardened table partition (``bpu_table``) and the top's own
+logic, called the hub. The ports, registers and results are given in
+:doc:`interface`.
+
+Levels and clocks
+-----------------
+
+============== ===========================================================
+Name           Contents
+============== ===========================================================
+``bpu``        Top level: hub logic, four checkpoint macros
+               (``fakeregfile_64x64``), instances ``u_table0`` to
+               ``u_table5``
+``bpu_table``  Table partition: lookup, update merge queue, four
+               ``fakeram_256x64`` banks
+``clk``        1.041667 ns (960 MHz) in mode ``func``, 10 ns in ``shift``
+``axi_clk``    2.083333 ns (480 MHz) in ``func``, 10 ns in ``shift``
+============== ===========================================================
+
+The core clock is fixed at 3:10 of the 3.2 GHz DDR5-6400 memory clock and
+the register clock is derived from the same source, so the two are
+synchronous at a ratio of 2:1. Paths between them are timed as ordinary
+synchronous paths and there is no synchronizer between them. In mode
+``shift`` (``scan_en`` = 1) both clocks run at 100 MHz.
+
+Tables
+------
+
+Table ``j`` uses ``L(j)`` bits of global history: 0, 8, 16, 32, 64 and 128
+for tables 0 to 5. Each table has 512 sets of two ways, one entry per 64-bit
+word, in four banks of 256 words. Table 0 is untagged (``cfg_untagged`` tied
+high): its two ways form one direct-mapped table of 1024 entries and every
+lookup hits.
+
+Entry layout
+~~~~~~~~~~~~
+
+======== ========================================================
+Bits     Field
+======== ========================================================
+11:0     Tag
+12+6s+2  Slot ``s`` counter, bits ``12+6s`` to ``14+6s`` (0 to 7,
+         taken when bit 2 is set)
+..       Slot ``s`` useful field, bits ``15+6s`` to ``16+6s``
+..       Slot ``s`` valid, bit ``17+6s``
+60       Even parity of bits 29:0
+61       Even parity of bits 59:30
+63:62    Zero
+======== ========================================================
+
+The all-zero word is a legal entry: tag 0, every slot invalid, counters 0.
+
+Index, tag and banks
+~~~~~~~~~~~~~~~~~~~~
+
+``A`` is the 42-bit block address. The folds of table ``j`` (1 to 5) are
+taken from the first ``L(j)`` history bits, zero above them: the index fold
+``FI(j)`` is the XOR of the 9-bit chunks ``GHR[9k+8:9k]``, and the tag fold
+``FT(j)`` the XOR of the 12-bit chunks ``GHR[12k+11:12k]``.
+
+================== ==========================================================
+Value              Definition
+================== ==========================================================
+Table 0 entry      ``E = A[9:0] ^ A[19:10] ^ A[29:20] ^ A[39:30] ^ A[41:40]``
+Table 0 set, way   ``set = E[8:0]``, ``way = E[9] ^ E[0]``; the way is sent
+                   as tag bit 0 and the rest of the tag is 0
+Table j set        ``A[8:0] ^ A[17:9] ^ A[26:18] ^ FI(j)``
+Table j tag        ``A[11:0] ^ A[23:12] ^ A[35:24] ^ FT(j)``
+Bank of (set, way) ``{pair, way}`` with ``pair`` the XOR of all nine set
+                   bits; the word within the bank is ``set[7:0]``
+================== ==========================================================
+
+The pair is a function of every set bit, so consecutive sets alternate
+between the two bank pairs, and a loop of two or more consecutive blocks
+leaves each pair idle about half of the cycles.
+
+Lookup
+~~~~~~
+
+A lookup reads both ways of its set, one from each bank of the set's pair.
+A way matches when its tag equals the lookup's tag and its parity is good.
+The matching way is way 0 when both match. Slot ``s`` hits when a way
+matches and the slot's valid bit is set in it; the counter is that way's.
+``res_way`` is the matching way. With no match it suggests a victim: way 0
+when no valid slot of way 0 has a nonzero useful field, else way 1 under the
+same rule, else ``set[0] ^ tag[0]``.
+
+With ``cfg_untagged`` high the way is ``lk_tag[0]``, the tag and the valid
+bits are ignored, and every slot hits unless that way has a parity error.
+A parity error in a way read by a lookup raises ``res_perr``, and that way
+neither matches nor hits.
+
+Operations
+~~~~~~~~~~
+
+An operation names one entry (set, way) and carries a tag, a train mask,
+resolved directions and an optional allocation slot. It is applied to the
+entry in two steps.
+
+1. Train. For each slot in the train mask: in a tagged table only when the
+   entry's tag equals the operation's and the slot is valid. The counter
+   steps toward the resolved direction, saturating at 0 and 7. The useful
+   field steps up when bit 2 of the old counter equals the resolved
+   direction, else down, saturating at 0 and 3.
+2. Allocate, in a tagged table only. When the entry's tag equals the
+   operation's, an invalid allocation slot becomes valid with counter 4 when
+   the direction is taken, else 3, and useful 0; a valid one is left alone.
+   When the tag differs and no valid slot has a nonzero useful field, the
+   entry is replaced: the new tag, only the allocation slot valid, set up as
+   above, every other field zero. Otherwise each valid slot's useful field
+   steps down.
+
+An operation's read that meets a parity error takes the entry as all zero,
+raises ``uq_perr``, and goes on. The written entry carries fresh parity
+(inverted while ``PINJ`` is armed for the table).
+
+Prediction pipeline
+-------------------
+
+Edge ``k`` is the ``k``-th rising edge after the request is accepted at edge
+0. Each stage registers at its edge.
+
+===== ========= ==============================================================
+Stage Where     Work before the edge
+===== ========= ==============================================================
+S0    hub       Request registered under the north pins
+S1    hub       Set and tag of every table from the address and the fold
+                registers; prefix counts of the mask
+S2    partition Lookup registered at the partition's north edge
+S3    partition Bank arbitration; the bank registers the address and reads
+S4    partition Way match, per-slot hit and counter, parity; results
+                registered at the north edge
+S5    hub       Provider selection; slot directions, providers, ways
+                registered
+S6    hub       Taken position, branch count, history and fold update;
+                ``pred_*`` registered, checkpoint written
+===== ========= ==============================================================
+
+The latency from acceptance to registered result is six cycles, against a
+limit of seven.
+
+History loop
+~~~~~~~~~~~~
+
+The loop closes in one cycle inside the hub: from the S5 slot-direction
+registers through the first-taken priority, the selection of the prefix
+count, the history shift and the fold update, back into the GHR and the
+fold registers. The prefix counts (mask bits at or below each slot) are
+computed in S1 and carried in registers, so the loop selects a count rather
+than adding one. S1 reads the fold registers, which gives the lag stated in
+:doc:`interface`.
+
+Checkpoints
+-----------
+
+Each prediction writes one 256-bit checkpoint word at its ID, at edge 6,
+across the four two-port ``fakeregfile_64x64`` macros. A valid bit per ID, in
+flip-flops, is set by the write and cleared by core reset only.
+
+========== =============================================================
+Bits       Field
+========== =============================================================
+127:0      GHR before the block's own outcome
+232:128    Folds used by the lookup, table 1 first: ``FI`` (9 bits) then
+           ``FT`` (12 bits) for each of tables 1 to 5
+237:233    Way of tables 1 to 5, from ``res_way``
+245:238    Slot mask
+253:246    Predicted directions (``pred_dir``)
+254        Wrap bit
+255        Zero
+========== =============================================================
+
+The read port serves redirects and updates, a redirect first. The read
+address is presented from the redirect or update input register in the cycle
+after it is registered. A read that meets a write of the same word has no
+defined data, so an update in that case is dropped.
+
+Redirect recovery
+-----------------
+
+A redirect registered at edge ``t`` clears the valid bits of S0 to S5 at
+edge ``t + 1``, so nothing from before it reaches S6, the history or the
+checkpoints. The checkpoint is read at edge ``t + 1`` and registered at
+``t + 2``; the valid bit and wrap check, the ``k`` zero shift and the fold
+recomputation follow, and the GHR and folds are written at ``t + 3``.
+``req_ready`` is low from edge ``t`` until edge ``t + 2``.
+
+Update path
+-----------
+
+========= ===================================================================
+Edge      Work
+========= ===================================================================
+u0        Update registered in the update input register
+u1        Checkpoint read (one cycle later if a redirect holds the port)
+u2        Checkpoint word and valid, wrap and collision checks registered
+u3        Operations formed: set and tag recomputed from ``upd_addr`` and
+          the stored folds, way from the checkpoint, train and allocation
+          masks from the mask, directions and providers; ``uq_*`` registered
+u4        Operation registered at the partition's south edge
+u5        Operation written into the update queue
+========= ===================================================================
+
+The update input register doubles as the one-entry skid buffer: while a
+registered redirect holds the read port, the update waits there, and
+``upd_ready`` is low for that cycle.
+
+Credits
+~~~~~~~
+
+The hub keeps one credit counter per partition, ``UQ_DEPTH`` after reset.
+Accepting an update takes one credit from every counter. At u3 each table
+that gets no operation returns its credit, and each ``uq_credit`` pulse
+returns one. ``upd_ready`` is high only when every counter is above zero,
+so a queue never receives more operations than it has entries.
+
+Update merge queue
+------------------
+
+Each partition queues operations in a FIFO of ``UQ_DEPTH`` entries (32;
+24 to 40 accepted) and applies them through four merge registers. A merge
+register holds one entry: valid, set, way, data, dirty and a fill-pending
+flag. Each bank does one read or one write per cycle.
+
+Each cycle the head operation is handled by the first rule that applies:
+
+1. A merge register holds its entry and is not waiting for a fill: the
+   operation is applied to the register, which becomes dirty if the entry
+   changed, and the operation leaves the queue.
+2. A merge register holds its entry and waits for a fill: the head waits.
+3. No merge register is free (invalid, or valid, clean and not waiting):
+   the head waits, and a dirty register is written back when its bank is
+   free.
+4. The lookup in S3 this cycle is for the same set: a free merge register
+   is taken, filled from the lookup's read of the head's way, and the
+   operation leaves the queue into the fill stage.
+5. The head's bank is not read by the lookup: a free merge register is
+   taken, the bank is read, and the operation leaves into the fill stage.
+6. The queue holds at least ``UQ_DEPTH - 10`` operations: the lookup is
+   displaced (no bank read for it, ``res_displaced`` high, no slot hits),
+   and the head proceeds as in rule 5.
+7. Otherwise the head waits.
+
+In the fill stage the read data arrives, the operation is applied, and the
+result is written into the merge register at the next edge; the register is
+dirty only if the entry changed, since a write that changes nothing is
+skipped. When a dirty register's set is looked up, the register is written
+into its bank in place of the lookup's read of that way, the lookup takes the
+register's data, and the register becomes clean unless an operation changes
+it in the same cycle. In any other cycle, one dirty register whose bank is
+not used by the lookup or by a read of rule 5 or 6 is written back, the
+lowest-numbered first. A write-back never displaces a lookup, except that
+rule 6 also displaces it for a write-back that rule 3 waits on.
+
+Operations on one entry are therefore applied one per cycle, in arrival
+order, and a lookup sees exactly those applied before its bank cycle.
+
+Drain rate
+~~~~~~~~~~
+
+A train or allocation operation touches one bank. Without merging it costs
+one read and at most one write. With a lookup in every cycle, one bank pair
+is idle each cycle, two bank cycles in all, while the operations need up to
+two each when every one of them changes its entry.
+
+* Random sets, trained tables: most operations find saturated counters and
+  useful fields and skip their write, so each needs about one bank cycle of
+  the two that are idle, and the queue drains one operation per cycle with
+  about half the idle bandwidth to spare.
+* A one-block loop: the first operation fills a merge register; every later
+  one merges in one cycle, and the register is written back in place of the
+  lookup's read of the same set each cycle. One operation per cycle, with no
+  bank cycle at all.
+* A loop of 2 to 512 consecutive blocks: the pair alternates with the set,
+  so the head's bank is free in about half of the cycles, and repeated sets
+  merge when they are close enough to share a merge register.
+* Cold tables with changing counters: up to two bank cycles per operation,
+  which the idle pair just covers. When the queue holds ``UQ_DEPTH - 10``
+  operations, rule 6 displaces lookups, which bounds the queue; the ten
+  entries of margin cover the operations and credits in flight between the
+  hub and the partition, so ``upd_ready`` stays high.
+
+Table clear
+~~~~~~~~~~~
+
+A partition clears after its reset ends and on ``uq_clear``. On
+``uq_clear`` it first drops the queued operations one per cycle, returning a
+credit for each, and empties the merge registers and the fill stage. It then
+writes zero to word ``r`` of all four banks for ``r`` = 0 to 255.
+``res_ready`` is low from reset or ``uq_clear`` until the last write. The hub
+raises ``req_ready`` only when every partition is ready and, after a core
+reset, all 64 checkpoint words have been written.
+
+Clock gating and macros
+-----------------------
+
+Each SRAM bank has its own clock gate (``ICGx4``, test enable on
+``scan_en``) in its wrapper, enabled in the cycles in which the bank is read
+or written. The macro's clock pin is about 25 fF, 28 fF with its wire, which
+an ``ICGx1`` would drive with about 400 ps of transition at the slow corner;
+``ICGx4`` gives about 105 ps. Each checkpoint macro's read and write clocks
+are gated alike.
+
+The kit's simulation model of ``fakeram_256x64`` ORs write data into the
+array and its model of ``fakeregfile_64x64`` is single-port, so the project
+uses its own behavioral models with the Liberty pins, plain writes, and X on
+a read of the word being written in the same cycle.
+
+Resets
+------
+
+ASAP7 has no scan flop with an asynchronous reset, so every functional
+register takes a synchronous reset from its domain's synchronizer
+(``bpu_reset_sync``, two stages). The partitions take the hub's synchronized
+core reset and register it once more at their edge. A reset of one domain
+alone leaves the other running, as :doc:`interface` states. The minimum low
+time of 8 ``clk`` cycles covers the pin-to-synchronizer uncertainty (one
+cycle), the two synchronizer stages, the partition's reset register and one
+edge for every register to take the reset, with margin for the deepest
+handshake, an AXI transfer of two ``axi_clk`` cycles.
+
+Floorplan
+---------
+
+The outline is 5:1, long side east-west, between the fetch unit (north)
+and decode (south). ASAP7 routes M6 horizontally and M7 vertically, and the
+partitions own M1 to M6, so top-level wires cross a partition only north to
+south on M7. The top's east-west wiring therefore runs in two strips over the
+full length: the north strip holds the lookup and result buses, the south
+strip the update operations and credits, both with repeaters.
+
+The six partitions stand in one row between the strips, tables 2, 1 and 0
+west of the hub and 3, 4 and 5 east of it, with channels of at most 12 um.
+The hub holds all of the top's logic and the four checkpoint macros. Request
+and prediction pins sit over the hub in the middle third of the north edge,
+update and redirect pins on the west edge, and the AXI, clock, reset and scan
+pins on the east edge. The update input registers are placed in the hub's
+south-west, where both the A0 pins and the B0 pins (middle third of the south
+edge) reach them.
+
+In a partition the four banks stand in two columns flush with its east and
+west edges, pins facing inward (the west column mirrored); lookup logic fills
+the north half of the middle and the merge queue the south half. Lookup and
+result pins are on its north edge, update pins on its south edge, clock,
+reset and scan on its east edge.
+
+Utilization is the standard-cell area (cells and taps, no fill) over the
+core area less the macros: 52% in each partition at the final layout.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the east edge. A trunk runs to the centre of the hub as
+common path, and a balanced tree from there feeds the hub's registers and
+each partition's clock pin, allowing for the partition's own insertion delay
+as its timing views give it. Port registers stay within 5% of the period
+(52 ps) of the mean arrival, against which the port budgets count. The
+insertion delay at the slow corner is kept under about 350 ps, because the
+5% derate acts on its uncommon part.
+
+Power
+~~~~~
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with their supply pins
+on M6. The top adds M7 straps, and M8 and M9 carry power only. The static
+drop budget of 3% per rail is shared as 1% inside a partition and 2% at the
+top, with 3 mW per table SRAM at one access per cycle and 6 mW per checkpoint
+macro, which is read and written every cycle.
+
+Test
+~~~~
+
+Full scan uses ``SDFHx1``; it has only an inverted output, so chains invert.
+Flip-flops are swapped after the floorplan and chains are stitched by
+location after global placement, one chain per partition and two in the hub
+(one per clock), the partitions' chains joined at the top. ``scan_en`` gets a
+buffer tree.
