@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work, and reviewed again later, by
+readers who had only the requirements and the plan and worked concrete cases
+through it. Every finding below held for the plan and changed it. The last
+column names the testbench run, model or layout run that covers the finding;
+testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - From cold tables every update trains table 0. An operation that reads
+       both ways and writes one needs three bank cycles where a lookup every
+       cycle leaves two, so the queue drains at most 0.5 to 0.67 operations
+       per cycle. In a one-block loop the set's pair is never idle.
+       ``upd_ready`` falls, the ID window closes and predictions drop below
+       one per cycle.
+     - high
+     - The checkpoint records the way, so an operation touches one bank.
+       Operations on one entry merge in a merge register. Reads come from a
+       lookup of the same set where one occurs, a dirty entry is written in
+       place of a lookup's read, unchanged writes are skipped, and a nearly
+       full queue displaces a lookup.
+     - ``workload``, ``loops``; the depth test at ``UQ_DEPTH`` 24 and 40;
+       the merge-queue model
+   * - 2
+     - Applying every queued operation for an entry at once chains up to 32
+       saturating steps per slot, 4 to 5 ns at the slow corner.
+     - medium
+     - One operation per cycle into the entry's merge register.
+     - Placed timing of ``bpu_table`` at the slow corner; ``loops``
+   * - 3
+     - An entry had one tag and no per-slot valid bit, so after a slot 1
+       allocation table 1 also provided slot 6 from a counter that slot 6
+       never trained.
+     - medium
+     - A valid bit per slot; a slot hits only when the tag matches and its
+       valid bit is set.
+     - ``review`` (hard branch at slot 1, always-taken branch at slot 6)
+   * - 4
+     - A redirect at a slot missing from the mask shifted the wrong bits:
+       with mask 0000_0100 and a taken branch at slot 5 it shifted a one
+       for slot 2, and with mask 0 nothing.
+     - medium
+     - Zeros for the masked branches before the slot, then the corrected
+       direction of the slot itself, masked or not.
+     - ``redirect`` against the reference model
+   * - 5
+     - A redirect did not check the valid or wrap bit. After power-up the
+       checkpoint macros hold X, so a redirect in the first cycle after
+       reset restored an unknown history, and after a core reset alone a
+       redirect restored stale history.
+     - high
+     - Redirects check valid and wrap and are dropped and counted when
+       either fails. The clear after a core reset writes all 64 checkpoint
+       words.
+     - ``redirect`` (first cycle after reset), ``reset_core``; four-state
+       run after reset
+   * - 6
+     - A delayed update could read its ID's word in the cycle that the next
+       block with that ID writes it. The data is undefined, and the wrap
+       bit and folds lie in different macros.
+     - medium
+     - An update whose read meets a write of its ID is dropped. A registered
+       redirect lowers ``upd_ready`` for a cycle, with the update input
+       register as skid buffer.
+     - ``reuse`` (update meeting the write), ``redirect`` (back-to-back
+       redirects with updates streaming)
+   * - 7
+     - The kit's ``fakeram_256x64`` model ORs writes into the array, and its
+       ``fakeregfile_64x64`` model is single-port while its views are
+       two-port.
+     - medium
+     - The project's own models with the Liberty pins and plain writes.
+     - Every run; netlist runs of the bench
+   * - 8
+     - With the clock entering at the east edge, the far-west partition's
+       insertion delay reached 320 to 600 ps, and 5% derate on its uncommon
+       part was charged against the B0 output budget.
+     - medium
+     - A trunk from the east pin to the hub's centre as common path and a
+       balanced tree from there; insertion under about 350 ps; port
+       registers within 52 ps of the mean.
+     - Clock tree report of the first routed layout; A0 timed against the
+       B0 budgets
+   * - 9
+     - A population count of the mask inside the history loop made the loop
+       about 1,090 ps with uncertainty and derate.
+     - low
+     - Prefix counts computed in S1 and registered; the loop selects one.
+     - Placed timing of ``bpu`` at the slow corner, scan flops in
+   * - 10
+     - A checkpoint macro is read and written every cycle, which is 6 mW,
+       not 3 mW.
+     - low
+     - 6 mW per checkpoint macro in the power and drop figures.
+     - Static IR-drop run of ``bpu`` with the workload's activity
+   * - 11
+     - ``ICGx1`` drives the 28 fF SRAM clock pin with about 400 ps of
+       transition at the slow corner, over the 320 ps limit.
+     - medium
+     - ``ICGx4`` in each bank wrapper, about 105 ps.
+     - Clock-pin slew at every macro after the tree
+   * - 12
+     - One wrap bit tells apart one reuse of an ID only. An update held
+       while its ID is given out twice more trains at another block's
+       checkpoint.
+     - low
+     - Every update must arrive within 64 predictions of its ID's next
+       use.
+     - ``reuse`` (updates at the bound, checker in the testbench)
+   * - 13
+     - With a plain address index a loop of 128 consecutive blocks keeps
+       one bank pair busy with lookups and operations while the other idles,
+       so table 0's queue fills and displaces about half of its lookups.
+     - high
+     - The bank pair is the XOR of all nine set bits, and table 0's way the
+       XOR of its top and bottom entry bits, so consecutive blocks alternate
+       pairs.
+     - ``loops`` (2 to 512 blocks, 128 with the displaced count)
+   * - 14
+     - A displaced or erroneous table 0 lookup with no tagged hit left a
+       slot with no provider, so direction and provider were undefined.
+     - medium
+     - With no hit, the slot is not taken and its provider is 0, so the
+       update trains table 0.
+     - ``parity``, ``loops`` against the reference model
+   * - 15
+     - A software clear wrote all checkpoint words while their valid bits
+       stayed set, so redirects to blocks in flight were dropped or
+       restored zero history, and merge registers could write old entries
+       back after the clear.
+     - medium
+     - Only the clear after a core reset writes checkpoints. A software
+       clear keeps checkpoints, valid bits and history, and empties the
+       queues and merge registers before clearing the tables.
+     - ``review`` (software clear with blocks in flight, then a redirect)
