@@ -4,7 +4,8 @@ Interface
 The block has one core clock domain (``clk``) and one register-interface
 domain (``axi_clk``). Every port is sampled or driven at the rising edge of
 its clock. A transfer on a valid/ready port takes place at a rising edge at
-which both valid and ready are high. Every output is driven from a register.
+which both valid and ready are high. Every output is driven from a register, except
+``req_ready`` and ``upd_ready``, which are an AND of registers.
 
 Top-level ports
 ---------------
@@ -275,9 +276,10 @@ Address  Name         Type Fields
                            reads 0
 0x04     STATUS       ro   [0] core domain in reset, [1] table clear running,
                            [2] redirect recovery running
-0x08     PINJ         rw   [2:0] table, [31] armed. While armed, the next
-                           table write of that table stores inverted parity
-                           bits, and ``PINJ[31]`` then clears
+0x08     PINJ         rw   [2:0] table, [31] armed. Arming sends the
+                           table's partition a request to store inverted
+                           parity bits in its next table write, and
+                           ``PINJ[31]`` clears when the request is sent
 0x10     PERR0        ro   Table 0 parity errors: [31:16] on lookups,
 0x14..   PERR1..PERR5      [15:0] on update reads, saturating; tables 1 to 5
                            at 0x14 to 0x24
@@ -336,6 +338,7 @@ Port                Dir Width Meaning
 ``uq_alloc``        in  1     Allocate
 ``uq_alloc_slot``   in  3     Slot to allocate
 ``uq_clear``        in  1     Start a software clear
+``uq_perr_inject``  in  1     The next table write stores inverted parity
 ``uq_credit``       out 1     One operation left the queue
 ``uq_perr``         out 1     An update read had a parity error
 ``scan_en``         in  1     Scan shift enable

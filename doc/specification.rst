@@ -9,7 +9,7 @@ the block's checkpoint, and retired blocks train the tables in program
 order. It is built in ASAP7 at 960 MHz as a top level (``bpu``) that holds
 six copies of one hardened table partition (``bpu_table``) and the top's own
 logic, called the hub. The ports, registers and results are given in
-:doc:`interface`.
+``interface.rst``.
 
 Levels and clocks
 -----------------
@@ -44,18 +44,26 @@ lookup hits.
 Entry layout
 ~~~~~~~~~~~~
 
-======== ========================================================
-Bits     Field
-======== ========================================================
-11:0     Tag
-12+6s+2  Slot ``s`` counter, bits ``12+6s`` to ``14+6s`` (0 to 7,
-         taken when bit 2 is set)
-..       Slot ``s`` useful field, bits ``15+6s`` to ``16+6s``
-..       Slot ``s`` valid, bit ``17+6s``
-60       Even parity of bits 29:0
-61       Even parity of bits 59:30
-63:62    Zero
-======== ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 11:0
+     - Tag
+   * - 14+6s to 12+6s
+     - Slot ``s`` counter, 0 to 7, taken when its bit 2 is set
+   * - 16+6s to 15+6s
+     - Slot ``s`` useful field
+   * - 17+6s
+     - Slot ``s`` valid
+   * - 60
+     - Even parity of bits 29:0
+   * - 61
+     - Even parity of bits 59:30
+   * - 63:62
+     - Zero
 
 The all-zero word is a legal entry: tag 0, every slot invalid, counters 0.
 
@@ -97,7 +105,13 @@ same rule, else ``set[0] ^ tag[0]``.
 With ``cfg_untagged`` high the way is ``lk_tag[0]``, the tag and the valid
 bits are ignored, and every slot hits unless that way has a parity error.
 A parity error in a way read by a lookup raises ``res_perr``, and that way
-neither matches nor hits.
+neither matches nor hits. A way with a parity error counts as a free victim.
+Untagged lookups still read both banks of the pair.
+
+A displaced lookup, and a lookup during a clear, has no bank read: no slot
+hits, ``res_perr`` is low, ``res_way`` is ``set[0] ^ tag[0]`` (``tag[0]``
+when untagged) and ``res_ctr`` is 0. ``res_ctr`` of a slot that does not hit
+is the chosen way's counter, or 0 without a read; the top does not use it.
 
 Operations
 ~~~~~~~~~~
@@ -120,8 +134,16 @@ entry in two steps.
    steps down.
 
 An operation's read that meets a parity error takes the entry as all zero,
-raises ``uq_perr``, and goes on. The written entry carries fresh parity
-(inverted while ``PINJ`` is armed for the table).
+raises ``uq_perr``, and goes on; the merge register is then dirty, so fresh
+parity is written back. A clean merge register that still holds the entry
+is used without a read, so an error in the bank's copy of that entry is seen
+by lookups but not by operations until the register is replaced.
+
+Parity injection uses the partition input ``uq_perr_inject``: a pulse arms a
+flag, every bank write of the partition in the next cycle that writes the
+table stores inverted parity bits, and the flag then clears. The hub sends
+the pulse for the table that ``PINJ`` names and clears ``PINJ[31]`` in the
+same cycle.
 
 Prediction pipeline
 -------------------
@@ -157,7 +179,7 @@ count, the history shift and the fold update, back into the GHR and the
 fold registers. The prefix counts (mask bits at or below each slot) are
 computed in S1 and carried in registers, so the loop selects a count rather
 than adding one. S1 reads the fold registers, which gives the lag stated in
-:doc:`interface`.
+``interface.rst``.
 
 Checkpoints
 -----------
@@ -256,10 +278,15 @@ dirty only if the entry changed, since a write that changes nothing is
 skipped. When a dirty register's set is looked up, the register is written
 into its bank in place of the lookup's read of that way, the lookup takes the
 register's data, and the register becomes clean unless an operation changes
-it in the same cycle. In any other cycle, one dirty register whose bank is
-not used by the lookup or by a read of rule 5 or 6 is written back, the
-lowest-numbered first. A write-back never displaces a lookup, except that
-rule 6 also displaces it for a write-back that rule 3 waits on.
+it in the same cycle. In any cycle without such an in-place write, one dirty register whose bank
+is not used by the lookup or by a read of rule 5 or 6 is written back, the
+lowest-numbered first. A write-back never displaces a lookup, except in one
+case: when rule 3 holds, the queue is near full, there is no in-place write
+and every dirty register's bank lies in the lookup's pair, the lookup is
+displaced and the lowest-numbered dirty register is written back. A
+displaced lookup also cancels any in-place write. "Near full" counts the
+queue at the start of the cycle; the partition's input register is not
+counted.
 
 Operations on one entry are therefore applied one per cycle, in arrival
 order, and a lookup sees exactly those applied before its bank cycle.
@@ -296,7 +323,8 @@ A partition clears after its reset ends and on ``uq_clear``. On
 ``uq_clear`` it first drops the queued operations one per cycle, returning a
 credit for each, and empties the merge registers and the fill stage. It then
 writes zero to word ``r`` of all four banks for ``r`` = 0 to 255.
-``res_ready`` is low from reset or ``uq_clear`` until the last write. The hub
+``res_ready`` is low from reset or ``uq_clear`` until the last write. A
+``uq_clear`` during a clear starts it again. The hub
 raises ``req_ready`` only when every partition is ready and, after a core
 reset, all 64 checkpoint words have been written.
 
@@ -322,7 +350,7 @@ ASAP7 has no scan flop with an asynchronous reset, so every functional
 register takes a synchronous reset from its domain's synchronizer
 (``bpu_reset_sync``, two stages). The partitions take the hub's synchronized
 core reset and register it once more at their edge. A reset of one domain
-alone leaves the other running, as :doc:`interface` states. The minimum low
+alone leaves the other running, as ``interface.rst`` states. The minimum low
 time of 8 ``clk`` cycles covers the pin-to-synchronizer uncertainty (one
 cycle), the two synchronizer stages, the partition's reset register and one
 edge for every register to take the reset, with margin for the deepest

@@ -1,0 +1,168 @@
+module bpu_table_merge
+  import bpu_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic                               discard,
+  input  logic                               untagged,
+  input  logic [SET_W-1:0]                   head_set,
+  input  table_change_t                      head_change,
+  input  logic [1:0]                         head_bank,
+  input  logic [MERGE_REGS-1:0]              merge_hit,
+  input  logic [MERGE_REGS-1:0]              take,
+  input  logic [MERGE_REGS-1:0]              write_select,
+  input  logic                               inject,
+  input  logic [BANKS-1:0][WORD_W-1:0]       read_data,
+  output logic [MERGE_REGS-1:0]              merge_valid,
+  output logic [MERGE_REGS-1:0][SET_W-1:0]   merge_set,
+  output logic [MERGE_REGS-1:0][1:0]         merge_bank,
+  output logic [MERGE_REGS-1:0]              merge_dirty,
+  output logic [MERGE_REGS-1:0]              merge_pending,
+  output logic [1:0][ENTRY_W-1:0]            write_entry,
+  output logic [1:0][WORD_W-1:0]             write_word,
+  output logic                               read_perr
+);
+
+  logic [MERGE_REGS-1:0][ENTRY_W-1:0] merge_data;
+  logic [ENTRY_W-1:0]                 merge_entry;
+  logic [ENTRY_W-1:0]                 merge_result;
+  logic                               merge_changed;
+  logic                               fill_valid;
+  logic [MERGE_REGS-1:0]              fill_select;
+  logic [1:0]                         fill_bank;
+  table_change_t                      fill_op;
+  logic [ENTRY_W+1:0]                 fill_word;
+  logic [1:0]                         fill_parity;
+  logic                               fill_perr;
+  logic [ENTRY_W-1:0]                 fill_entry;
+  logic [ENTRY_W-1:0]                 fill_result;
+  logic                               fill_changed;
+
+  // operation on a held entry
+  always_comb begin
+    merge_entry = '0;
+    for (int i = 0; i < MERGE_REGS; i++) begin
+      merge_entry = merge_entry | ({ENTRY_W{merge_hit[i]}} & merge_data[i]);
+    end
+  end
+
+  bpu_table_apply u_merge_apply (
+    .untagged (untagged),
+    .entry    (merge_entry),
+    .op       (head_change),
+    .result   (merge_result),
+    .changed  (merge_changed)
+  );
+
+  // fill stage
+  always_ff @(posedge clk) begin
+    if (reset | discard) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= |take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|take) begin
+      fill_select <= take;
+      fill_bank <= head_bank;
+      fill_op <= head_change;
+    end
+  end
+
+  assign fill_word = read_data[fill_bank][ENTRY_W+1:0];
+
+  bpu_table_parity u_fill_parity (
+    .entry  (fill_word[ENTRY_W-1:0]),
+    .parity (fill_parity)
+  );
+
+  assign fill_perr = fill_parity != fill_word[ENTRY_W+1:ENTRY_W];
+  assign fill_entry = fill_perr ? '0 : fill_word[ENTRY_W-1:0];
+
+  bpu_table_apply u_fill_apply (
+    .untagged (untagged),
+    .entry    (fill_entry),
+    .op       (fill_op),
+    .result   (fill_result),
+    .changed  (fill_changed)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_perr <= 1'b0;
+    end else begin
+      read_perr <= fill_valid & fill_perr;
+    end
+  end
+
+  // merge registers
+  for (genvar i = 0; i < MERGE_REGS; i++) begin : g_register
+    logic filled;
+
+    assign filled = fill_valid & fill_select[i];
+
+    always_ff @(posedge clk) begin
+      if (reset | discard) begin
+        merge_valid[i] <= 1'b0;
+        merge_dirty[i] <= 1'b0;
+        merge_pending[i] <= 1'b0;
+      end else if (take[i]) begin
+        merge_valid[i] <= 1'b1;
+        merge_dirty[i] <= 1'b0;
+        merge_pending[i] <= 1'b1;
+      end else if (filled) begin
+        merge_dirty[i] <= fill_changed | fill_perr;
+        merge_pending[i] <= 1'b0;
+      end else if (merge_hit[i]) begin
+        merge_dirty[i] <= (merge_dirty[i] & ~write_select[i]) | merge_changed;
+      end else if (write_select[i]) begin
+        merge_dirty[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take[i]) begin
+        merge_set[i] <= head_set;
+        merge_bank[i] <= head_bank;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (filled) begin
+        merge_data[i] <= fill_result;
+      end else if (merge_hit[i]) begin
+        merge_data[i] <= merge_result;
+      end
+    end
+  end
+
+  // write data, one register per way at most, parity taken before the select to keep it off the select path
+  logic [MERGE_REGS-1:0][1:0] merge_parity;
+
+  for (genvar i = 0; i < MERGE_REGS; i++) begin : g_parity
+    bpu_table_parity u_parity (
+      .entry  (merge_data[i]),
+      .parity (merge_parity[i])
+    );
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_write
+    logic [1:0] parity;
+
+    always_comb begin
+      write_entry[w] = '0;
+      parity = '0;
+      for (int i = 0; i < MERGE_REGS; i++) begin
+        if (write_select[i] & (merge_bank[i][0] == w[0])) begin
+          write_entry[w] = write_entry[w] | merge_data[i];
+          parity = parity | merge_parity[i];
+        end
+      end
+    end
+
+    assign write_word[w] = {2'b00, parity ^ {2{inject}}, write_entry[w]};
+  end
+
+endmodule
