@@ -49,8 +49,9 @@ package bpu_pkg;
   localparam int CKPT_BANKS = CKPT_W / WORD_W;
   localparam int CREDIT_W = $clog2(UQ_DEPTH + 1);
   localparam int COUNT_W = 4;
-  localparam int PREFIX_W = 21;
-  localparam int PREFIX_HOT_W = 44;
+  localparam int PREFIX_W = 20;
+  localparam int PREFIX_HOT_W = 36;
+  localparam int PREFIX_EMPTY = PREFIX_HOT_W - 1;
   localparam int COUNTERS = 7;
 
   // checkpoint word
@@ -65,7 +66,7 @@ package bpu_pkg;
     return table_index == 0 ? 0 : 4 << table_index;
   endfunction
 
-  // prefix count of slot s ranges 0 to s + 1
+  // prefix count of slot s ranges 0 to s + 1; slot 0's is its mask bit and is not carried
   function automatic int prefix_width(input int slot);
     return $clog2(slot + 2);
   endfunction
@@ -73,14 +74,15 @@ package bpu_pkg;
   function automatic int prefix_offset(input int slot);
     int offset;
     offset = 0;
-    for (int i = 0; i < slot; i++) begin
+    for (int i = 1; i < slot; i++) begin
       offset += prefix_width(i);
     end
     return offset;
   endfunction
 
-  function automatic int prefix_hot_offset(input int slot);
-    return slot * (slot + 3) / 2;
+  // one-hot count n = 1 to s + 1 of slots 1 to 7, then the empty mask
+  function automatic int prefix_hot_index(input int slot, input int count);
+    return (slot - 1) * (slot + 2) / 2 + count - 1;
   endfunction
 
   // history bits that fold into one fold bit
@@ -94,5 +96,58 @@ package bpu_pkg;
     end
     return select;
   endfunction
+
+  // fold bit k of the 105-bit fold vector, table 1 first, index fold then tag fold
+  function automatic int fold_table(input int k);
+    return k / (FOLD_IDX_W + FOLD_TAG_W) + 1;
+  endfunction
+
+  function automatic int fold_width(input int k);
+    return k % (FOLD_IDX_W + FOLD_TAG_W) < FOLD_IDX_W ? FOLD_IDX_W : FOLD_TAG_W;
+  endfunction
+
+  function automatic int fold_bit(input int k);
+    int offset;
+    offset = k % (FOLD_IDX_W + FOLD_TAG_W);
+    return offset < FOLD_IDX_W ? offset : offset - FOLD_IDX_W;
+  endfunction
+
+  function automatic logic [GHR_W-1:0] fold_mask(input int k);
+    return fold_select(fold_table(k), fold_width(k), fold_bit(k));
+  endfunction
+
+  // a fold bit of a single history bit, which is then that GHR bit
+  function automatic logic fold_single(input int k);
+    return fold_bit(k) < history_length(fold_table(k)) && fold_bit(k) + fold_width(k) >= history_length(fold_table(k));
+  endfunction
+
+  // the first fold bit with the same history bits, or -1 for a constant zero
+  function automatic int fold_source(input int k);
+    if (fold_bit(k) >= history_length(fold_table(k))) begin
+      return -1;
+    end
+    if (fold_single(k)) begin
+      for (int i = 0; i < k; i++) begin
+        if (fold_single(i) && fold_bit(i) == fold_bit(k)) begin
+          return i;
+        end
+      end
+    end
+    return k;
+  endfunction
+
+  // position of a distinct fold bit in the carried fold state
+  function automatic int fold_state_index(input int k);
+    int index;
+    index = 0;
+    for (int i = 0; i < k; i++) begin
+      if (fold_source(i) == i) begin
+        index++;
+      end
+    end
+    return index;
+  endfunction
+
+  localparam int FOLD_STATE_W = fold_state_index(FOLDS_W);
 
 endpackage
