@@ -1,0 +1,38 @@
+lassign $argv result_dir uq_depth
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+file mkdir $result_dir
+
+set_thread_count 8
+
+# slow corner, three thresholds, macro last
+foreach vt {LVT RVT SLVT} {
+  read_liberty [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz]
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# flops without a scan twin stay out, so that every flop can be swapped for SDFH
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+
+# registers as written, so that the register list is fixed before the outline
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top bpu_table -define BPU_UQ_DEPTH=$uq_depth rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
+link_design bpu_table
+
+read_sdc -read_dir /opt/signoff constraints/bpu_table_func.sdc
+
+synthesize -stages $result_dir/stages
+write_netlist $result_dir/bpu_table.v
+
+report_cell_usage > $result_dir/cell_usage.rpt
+report_design_area > $result_dir/area.rpt
+report_checks -path_count 5 > $result_dir/timing.rpt
+report_wns > $result_dir/wns.rpt
