@@ -1,0 +1,47 @@
+export DESIGN_NAME = bpu_table
+export DESIGN_NICKNAME = bpu_table
+export PLATFORM = asap7
+
+project_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+script_dir := $(project_dir)/flow/scripts
+
+export VERILOG_FILES = $(project_dir)/rtl/bpu_pkg.sv $(project_dir)/rtl/bpu_sram_bank.sv $(wildcard $(project_dir)/rtl/bpu_table*.sv)
+export SDC_FILE = $(project_dir)/constraints/bpu_table_func.sdc
+export TABLE_SDC_FILE = $(SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan
+# The first synthesis's cells with their scan flops (1,512 um2) and about 34 um2 of taps take 52% of the
+# core less the four banks (2,809 um2). 328 rows hold two stacked banks and the east pins above them.
+# The margin keeps rails and straps off the edge, so that only the M6 straps become supply pins.
+export DIE_AREA = 0 0 66.15 89.64
+export CORE_AREA = 0.432 0.54 65.718 89.1
+export MACRO_PLACEMENT_TCL = $(script_dir)/bpu_table_macros.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(script_dir)/bpu_table_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(script_dir)/bpu_table_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(script_dir)/bpu_table_scan_swap.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(script_dir)/bpu_table_scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# clock tree, with the port budgets read again once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(script_dir)/bpu_table_post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
