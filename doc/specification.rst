@@ -248,8 +248,12 @@ so a queue never receives more operations than it has entries.
 Update merge queue
 ------------------
 
-Each partition queues operations in a FIFO of ``UQ_DEPTH`` entries (32;
-24 to 40 accepted) and applies them through four merge registers. A merge
+Each partition queues operations in a FIFO of ``UQ_DEPTH`` entries and
+applies them through four merge registers. ``UQ_DEPTH`` is 40. The plan
+allowed 24 to 40 and put size against it: at the first synthesis the
+partition had 8,784, 10,407 and 11,686 cells at depths 24, 32 and 40, with
+1,624, 1,968 and 2,312 registers, all far below the estimate of 22,000, so
+the depth that comes nearest is the largest. A merge
 register holds one entry: valid, set, way, data, dirty and a fill-pending
 flag. Each bank does one read or one write per cycle.
 

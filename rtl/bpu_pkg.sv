@@ -2,7 +2,7 @@ package bpu_pkg;
 
   // queue depth, overridden only by the project's depth test
 `ifndef BPU_UQ_DEPTH
-`define BPU_UQ_DEPTH 32
+`define BPU_UQ_DEPTH 40
 `endif
   localparam int UQ_DEPTH = `BPU_UQ_DEPTH;
   localparam int UQ_NEAR_FULL = UQ_DEPTH - 10;
