@@ -257,6 +257,10 @@ the depth that comes nearest is the largest. A merge
 register holds one entry: valid, set, way, data, dirty and a fill-pending
 flag. Each bank does one read or one write per cycle.
 
+Each bank does one access per cycle. In order of precedence it serves the
+lookup's read, a fill read for the head (rules 4 to 6), an in-place write,
+or a write-back.
+
 Each cycle the head operation is handled by the first rule that applies:
 
 1. A merge register holds its entry and is not waiting for a fill: the
@@ -264,33 +268,36 @@ Each cycle the head operation is handled by the first rule that applies:
    changed, and the operation leaves the queue.
 2. A merge register holds its entry and waits for a fill: the head waits.
 3. No merge register is free (invalid, or valid, clean and not waiting):
-   the head waits, and a dirty register is written back when its bank is
-   free.
+   the head waits. When the queue is near full and every dirty register's
+   bank is read by the lookup, the lookup is displaced, so that those banks
+   take write-backs.
 4. The lookup in S3 this cycle is for the same set: a free merge register
    is taken, filled from the lookup's read of the head's way, and the
    operation leaves the queue into the fill stage.
 5. The head's bank is not read by the lookup: a free merge register is
    taken, the bank is read, and the operation leaves into the fill stage.
-6. The queue holds at least ``UQ_DEPTH - 10`` operations: the lookup is
-   displaced (no bank read for it, ``res_displaced`` high, no slot hits),
-   and the head proceeds as in rule 5.
+6. The queue is near full: the lookup is displaced (no bank read for it,
+   ``res_displaced`` high, no slot hits), and the head proceeds as in
+   rule 5.
 7. Otherwise the head waits.
+
+The queue is near full when it holds at least ``UQ_DEPTH - 14`` operations
+at the start of the cycle; the partition's input register is not counted.
+The lowest-numbered free register is taken.
 
 In the fill stage the read data arrives, the operation is applied, and the
 result is written into the merge register at the next edge; the register is
 dirty only if the entry changed, since a write that changes nothing is
-skipped. When a dirty register's set is looked up, the register is written
-into its bank in place of the lookup's read of that way, the lookup takes the
+skipped.
+
+When a dirty register's set is looked up, the register is written into its
+bank in place of the lookup's read of that way, the lookup takes the
 register's data, and the register becomes clean unless an operation changes
-it in the same cycle. In any cycle without such an in-place write, one dirty register whose bank
-is not used by the lookup or by a read of rule 5 or 6 is written back, the
-lowest-numbered first. A write-back never displaces a lookup, except in one
-case: when rule 3 holds, the queue is near full, there is no in-place write
-and every dirty register's bank lies in the lookup's pair, the lookup is
-displaced and the lowest-numbered dirty register is written back. A
-displaced lookup also cancels any in-place write. "Near full" counts the
-queue at the start of the cycle; the partition's input register is not
-counted.
+it in the same cycle. A displaced lookup makes no in-place write. Every bank
+that is not read by the lookup, read for a fill, or written in place, writes
+back one dirty register of its own that is not waiting for a fill, the
+lowest-numbered first, so up to four registers are written back in a cycle.
+A written-back register is clean, and free, from the next edge.
 
 Operations on one entry are therefore applied one per cycle, in arrival
 order, and a lookup sees exactly those applied before its bank cycle.
@@ -305,8 +312,9 @@ two each when every one of them changes its entry.
 
 * Random sets, trained tables: most operations find saturated counters and
   useful fields and skip their write, so each needs about one bank cycle of
-  the two that are idle, and the queue drains one operation per cycle with
-  about half the idle bandwidth to spare.
+  the two that are idle. The head's bank is in the idle pair in half of the
+  cycles, so the queue grows until it is near full, and from then on rule 6
+  lets the head leave every cycle.
 * A one-block loop: the first operation fills a merge register; every later
   one merges in one cycle, and the register is written back in place of the
   lookup's read of the same set each cycle. One operation per cycle, with no
@@ -314,11 +322,19 @@ two each when every one of them changes its entry.
 * A loop of 2 to 512 consecutive blocks: the pair alternates with the set,
   so the head's bank is free in about half of the cycles, and repeated sets
   merge when they are close enough to share a merge register.
-* Cold tables with changing counters: up to two bank cycles per operation,
-  which the idle pair just covers. When the queue holds ``UQ_DEPTH - 10``
-  operations, rule 6 displaces lookups, which bounds the queue; the ten
-  entries of margin cover the operations and credits in flight between the
-  hub and the partition, so ``upd_ready`` stays high.
+* Cold tables with every operation changing its entry: two bank cycles per
+  operation. Below near full the queue grows. Near full, rule 6 displaces
+  the lookup whenever the head's bank is in the lookup's pair, so the head
+  leaves every cycle, and write-backs use the other banks. A register is
+  taken at the fill read, dirty two edges later and written back in the
+  next free cycle of its bank, so three of the four registers are in use in
+  the steady state and one is spare.
+
+In every case the queue is held near ``UQ_DEPTH - 14`` operations. The
+fourteen entries of margin cover the operations in flight between the hub's
+credit check and the queue (five) and the credits on their way back (four),
+so the hub's credit counters stay above zero and ``upd_ready`` stays high.
+The price is the displaced lookups, which report a miss for that table.
 
 Table clear
 ~~~~~~~~~~~

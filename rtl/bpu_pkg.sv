@@ -5,7 +5,7 @@ package bpu_pkg;
 `define BPU_UQ_DEPTH 40
 `endif
   localparam int UQ_DEPTH = `BPU_UQ_DEPTH;
-  localparam int UQ_NEAR_FULL = UQ_DEPTH - 10;
+  localparam int UQ_NEAR_FULL = UQ_DEPTH - 14;
 
   // sizes
   localparam int ADDR_W = 42;
