@@ -1,5 +1,5 @@
 `ifndef BPU_UQ_DEPTH
-`define BPU_UQ_DEPTH 32
+`define BPU_UQ_DEPTH 40
 `endif
 
 package bpu_ref_pkg;
@@ -7,7 +7,7 @@ package bpu_ref_pkg;
   localparam int UQ_DEPTH = `BPU_UQ_DEPTH;
   localparam int TABLES = 6;
   localparam int MERGE_REGS = 4;
-  localparam int DISPLACE_LEVEL = UQ_DEPTH - 10;
+  localparam int NEAR_FULL = UQ_DEPTH - 14;
 
   localparam int PRED_COUNT = 0;
   localparam int UPD_COUNT = 1;
@@ -127,6 +127,7 @@ package bpu_ref_pkg;
   } lookup_t;
 
   typedef struct {
+    bit unread;
     bit displaced;
     bit [1:0][63:0] word;
   } lookup_read_t;
@@ -151,7 +152,7 @@ package bpu_ref_pkg;
     lookup_read_t read;
     bit credit;
     bit perr;
-    bit inverted;
+    bit wrote;
   } queue_cycle_t;
 
   typedef struct {
@@ -400,27 +401,26 @@ package bpu_ref_pkg;
       int rule = 0;
       int hold = -1;
       int free_index = -1;
-      int writeback = -1;
       bit lookup_pair = ^lookup.set;
+      bit near_full = fifo.size() >= NEAR_FULL;
       bit displace = 0;
       bit [MERGE_REGS-1:0] inplace = 0;
+      bit [MERGE_REGS-1:0] writeback = 0;
       bit [3:0] busy = 0;
-      bit [1:0] read_bank = 0;
-      bit first_write = 1;
       bit [63:0] merged;
 
       for (int i = 0; i < MERGE_REGS; i++)
         now[i] = regs[i];
 
-      // A read with a parity error is taken as zero, and the register is dirty only when the
-      // operation changes that zero entry.
+      // A read with a parity error is taken as zero and makes the register dirty, so that
+      // fresh parity is written back.
       if (fill.valid) begin
         bit good = entry_parity_good(fill.word);
         bit [63:0] taken = good ? entry_data(fill.word) : 64'd0;
         bit [63:0] result = entry_apply(taken, fill.op, untagged);
         out.perr = !good;
         regs[fill.index].data = result;
-        regs[fill.index].dirty = result != taken;
+        regs[fill.index].dirty = !good || result != taken;
         regs[fill.index].pending = 0;
       end
 
@@ -441,47 +441,51 @@ package bpu_ref_pkg;
           rule = 4;
         else if (!lookup.valid || (^head.set) != lookup_pair)
           rule = 5;
-        else if (fifo.size() >= DISPLACE_LEVEL)
+        else if (near_full)
           rule = 6;
         else
           rule = 7;
       end
       displace = rule == 6;
 
-      // lookup-in-place writes
-      for (int i = 0; i < MERGE_REGS; i++)
-        inplace[i] = lookup.valid && !displace && now[i].valid && now[i].dirty && now[i].set == lookup.set;
-
-      // Rule 6 also displaces a lookup for the write-back that rule 3 waits on, but only
-      // when every dirty register sits in the lookup's bank pair.
-      if (rule == 3 && lookup.valid && inplace == 0 && fifo.size() >= DISPLACE_LEVEL) begin
+      // A dirty register of the looked-up set is written in place, so its bank is not read
+      // by the lookup and rule 3 keeps the lookup.
+      if (rule == 3 && lookup.valid && near_full) begin
         bit some_dirty = 0;
-        bit some_outside = 0;
+        bit all_read = 1;
         for (int i = 0; i < MERGE_REGS; i++)
           if (now[i].valid && now[i].dirty) begin
             some_dirty = 1;
-            if ((^now[i].set) != lookup_pair)
-              some_outside = 1;
+            if ((^now[i].set) != lookup_pair || now[i].set == lookup.set)
+              all_read = 0;
           end
-        displace = some_dirty && !some_outside;
+        displace = some_dirty && all_read;
       end
 
-      // banks in use
-      if (lookup.valid && !displace)
+      // lookup reads and in-place writes
+      if (lookup.valid && !displace) begin
         busy[{lookup_pair, 1'b0} +: 2] = 2'b11;
-      if (rule == 5 || rule == 6) begin
-        read_bank = bank_of(head.set, head.way);
-        busy[read_bank] = 1;
+        for (int i = 0; i < MERGE_REGS; i++)
+          inplace[i] = now[i].valid && now[i].dirty && now[i].set == lookup.set;
       end
 
-      // In a cycle with a lookup-in-place write no other write-back is made.
-      if (inplace == 0)
-        for (int i = MERGE_REGS - 1; i >= 0; i--)
-          if (now[i].valid && now[i].dirty && !busy[reg_bank(now[i])])
-            writeback = i;
+      // fill read of rules 5 and 6
+      if (rule == 5 || rule == 6)
+        busy[bank_of(head.set, head.way)] = 1;
 
-      // lookup reads; a way written in place gives the register's data with good parity
+      // every other bank writes back its lowest-numbered dirty register
+      for (int b = 0; b < 4; b++) begin
+        int pick = -1;
+        for (int i = MERGE_REGS - 1; i >= 0; i--)
+          if (now[i].valid && now[i].dirty && !now[i].pending && reg_bank(now[i]) == 2'(b))
+            pick = i;
+        if (!busy[b] && pick >= 0)
+          writeback[pick] = 1;
+      end
+
+      // lookup data; a way written in place gives the register's data with good parity
       out.read.displaced = displace;
+      out.read.unread = displace;
       for (int w = 0; w < 2; w++) begin
         out.read.word[w] = sram.word[bank_of(lookup.set, w[0])][lookup.set[7:0]];
         for (int i = 0; i < MERGE_REGS; i++)
@@ -497,13 +501,11 @@ package bpu_ref_pkg;
         fill_next.word = sram.word[bank_of(head.set, head.way)][head.set[7:0]];
       end
 
-      // bank writes; an armed parity injection goes to the lowest-numbered register written
+      // bank writes; an armed parity injection inverts every write of the cycle
       for (int i = 0; i < MERGE_REGS; i++)
-        if (inplace[i] || i == writeback) begin
-          bit invert = inject && first_write;
-          first_write = 0;
-          out.inverted |= invert;
-          sram.word[reg_bank(now[i])][now[i].set[7:0]] = entry_encode(now[i].data, invert);
+        if (inplace[i] || writeback[i]) begin
+          out.wrote = 1;
+          sram.word[reg_bank(now[i])][now[i].set[7:0]] = entry_encode(now[i].data, inject);
           regs[i].dirty = 0;
         end
 
@@ -582,9 +584,10 @@ package bpu_ref_pkg;
 
       if (!read_lookup.valid)
         return r;
-      // A displaced lookup reports no hit, counter 0, way 0 and no parity error.
-      if (read.displaced) begin
-        r.res_displaced = 1;
+      // without a bank read: no hit, counter 0, no parity error and the default victim
+      if (read.unread) begin
+        r.res_displaced = read.displaced;
+        r.res_way = untagged ? read_lookup.tag[0] : read_lookup.set[0] ^ read_lookup.tag[0];
         return r;
       end
       for (int w = 0; w < 2; w++) begin
@@ -622,13 +625,6 @@ package bpu_ref_pkg;
       return r;
     endfunction
 
-    function lookup_read_t plain_read(lookup_t l);
-      lookup_read_t r = '{default: 0};
-      for (int w = 0; w < 2; w++)
-        r.word[w] = sram.word[bank_of(l.set, w[0])][l.set[7:0]];
-      return r;
-    endfunction
-
     function void step(table_in_t in);
       table_out_t next_out;
       queue_cycle_t qc = '{default: 0};
@@ -647,21 +643,22 @@ package bpu_ref_pkg;
 
       // The registered uq_clear spends one cycle discarding the merge registers and the
       // fill stage; the queue is then dropped one operation per cycle before the zero writes.
+      // A uq_clear during a clear starts it again.
       if (clear_start) begin
         queue.discard();
-        qc.read = plain_read(lookup);
+        qc.read.unread = 1;
         clearing = 1;
         clear_word = 0;
         next_out.res_ready = 0;
       end else if (clearing) begin
-        // the hub sends no lookup during a clear
-        qc.read = plain_read(lookup);
+        qc.read.unread = 1;
         if (queue.count() > 0) begin
           queue.drop_head();
           qc.credit = 1;
         end else begin
+          qc.wrote = 1;
           for (int b = 0; b < 4; b++)
-            sram.word[b][clear_word] = 64'd0;
+            sram.word[b][clear_word] = entry_encode(64'd0, inject);
           if (clear_word == 8'd255) begin
             clearing = 0;
             next_out.res_ready = 1;
@@ -673,8 +670,8 @@ package bpu_ref_pkg;
         qc = queue.cycle(lookup, inject);
       end
 
-      // Parity injection waits for the next entry write; clear writes store plain zero.
-      inject_armed = inject && !qc.inverted;
+      // The injection flag waits for the next cycle with a bank write, clear writes included.
+      inject_armed = inject && !qc.wrote;
 
       if (op_valid)
         queue.push(op);
