@@ -98,9 +98,11 @@ A lookup reads both ways of its set, one from each bank of the set's pair.
 A way matches when its tag equals the lookup's tag and its parity is good.
 The matching way is way 0 when both match. Slot ``s`` hits when a way
 matches and the slot's valid bit is set in it; the counter is that way's.
-``res_way`` is the matching way. With no match it suggests a victim: way 0
-when no valid slot of way 0 has a nonzero useful field, else way 1 under the
-same rule, else ``set[0] ^ tag[0]``.
+``res_way`` is the matching way. With no match it suggests a victim. A way
+is free when none of its valid slots has a nonzero useful field. When
+exactly one way is free it is the victim, and otherwise the victim is
+``set[0] ^ tag[0]``, so that cold sets spread their allocations over both
+ways and both banks of the pair.
 
 With ``cfg_untagged`` high the way is ``lk_tag[0]``, the tag and the valid
 bits are ignored, and every slot hits unless that way has a parity error.
@@ -249,7 +251,7 @@ Update merge queue
 ------------------
 
 Each partition queues operations in a FIFO of ``UQ_DEPTH`` entries and
-applies them through four merge registers. ``UQ_DEPTH`` is 40. The plan
+applies them through eight merge registers. ``UQ_DEPTH`` is 40. The plan
 allowed 24 to 40 and put size against it: at the first synthesis the
 partition had 8,784, 10,407 and 11,686 cells at depths 24, 32 and 40, with
 1,624, 1,968 and 2,312 registers, all far below the estimate of 22,000, so
@@ -268,22 +270,23 @@ Each cycle the head operation is handled by the first rule that applies:
    changed, and the operation leaves the queue.
 2. A merge register holds its entry and waits for a fill: the head waits.
 3. No merge register is free (invalid, or valid, clean and not waiting):
-   the head waits. When the queue is near full and every dirty register's
-   bank is read by the lookup, the lookup is displaced, so that those banks
-   take write-backs.
+   the head waits.
 4. The lookup in S3 this cycle is for the same set: a free merge register
    is taken, filled from the lookup's read of the head's way, and the
    operation leaves the queue into the fill stage.
 5. The head's bank is not read by the lookup: a free merge register is
    taken, the bank is read, and the operation leaves into the fill stage.
-6. The queue is near full: the lookup is displaced (no bank read for it,
-   ``res_displaced`` high, no slot hits), and the head proceeds as in
-   rule 5.
+6. The queue is near full: the head proceeds as in rule 5, with the
+   lookup displaced.
 7. Otherwise the head waits.
 
-The queue is near full when it holds at least ``UQ_DEPTH - 14`` operations
-at the start of the cycle; the partition's input register is not counted.
-The lowest-numbered free register is taken.
+While the queue is near full, the lookup is displaced whenever its pair
+holds the bank that the head reads under rules 5 and 6, or the bank of a
+dirty register that is not waiting for a fill, unless rule 4 applies. A
+displaced lookup has no bank read, raises ``res_displaced`` and hits in no
+slot. The queue is near full when it holds at least ``UQ_DEPTH - 14``
+operations at the start of the cycle; the partition's input register is not
+counted. The lowest-numbered free register is taken.
 
 In the fill stage the read data arrives, the operation is applied, and the
 result is written into the merge register at the next edge; the register is
