@@ -57,6 +57,9 @@ module bpu_table
   logic [MERGE_REGS-1:0]               take;
   logic [1:0]                          head_bank;
   logic [MERGE_REGS-1:0]               write_select;
+  logic [MERGE_REGS-1:0]               inplace_candidate;
+  logic [MERGE_REGS-1:0]               writeback_candidate;
+  logic [BANKS-1:0]                    bank_inplace;
   logic [1:0]                          inplace_way;
   logic                                any_write;
   logic [BANKS-1:0]                    bank_enable;
@@ -68,8 +71,8 @@ module bpu_table
   logic [MERGE_REGS-1:0][1:0]          merge_bank;
   logic [MERGE_REGS-1:0]               merge_dirty;
   logic [MERGE_REGS-1:0]               merge_pending;
-  logic [1:0][ENTRY_W-1:0]             write_entry;
-  logic [1:0][WORD_W-1:0]              write_word;
+  logic [1:0][ENTRY_W-1:0]             inplace_entry;
+  logic [BANKS-1:0][WORD_W-1:0]        write_word;
 
   // reset taken once more at the edge
   always_ff @(posedge clk) begin
@@ -164,58 +167,64 @@ module bpu_table
 
   // bank arbitration
   bpu_table_arbiter u_arbiter (
-    .reset         (reset),
-    .clear_active  (clear_active),
-    .dropping      (dropping),
-    .clear_writing (clear_writing),
-    .clear_row     (clear_row),
-    .lookup_valid  (lookup_valid_q),
-    .lookup_set    (lookup_set_q),
-    .head_valid    (head_valid),
-    .head_set      (head_op.set),
-    .head_way      (head_op.way),
-    .near_full     (near_full),
-    .merge_valid   (merge_valid),
-    .merge_set     (merge_set),
-    .merge_bank    (merge_bank),
-    .merge_dirty   (merge_dirty),
-    .merge_pending (merge_pending),
-    .lookup_read   (lookup_read),
-    .displaced     (displaced),
-    .pop           (pop),
-    .merge_hit     (merge_hit),
-    .take          (take),
-    .head_bank     (head_bank),
-    .write_select  (write_select),
-    .inplace_way   (inplace_way),
-    .any_write     (any_write),
-    .bank_enable   (bank_enable),
-    .bank_write    (bank_write),
-    .bank_address  (bank_address)
+    .reset               (reset),
+    .clear_active        (clear_active),
+    .dropping            (dropping),
+    .clear_writing       (clear_writing),
+    .clear_row           (clear_row),
+    .lookup_valid        (lookup_valid_q),
+    .lookup_set          (lookup_set_q),
+    .head_valid          (head_valid),
+    .head_set            (head_op.set),
+    .head_way            (head_op.way),
+    .near_full           (near_full),
+    .merge_valid         (merge_valid),
+    .merge_set           (merge_set),
+    .merge_bank          (merge_bank),
+    .merge_dirty         (merge_dirty),
+    .merge_pending       (merge_pending),
+    .lookup_read         (lookup_read),
+    .displaced           (displaced),
+    .pop                 (pop),
+    .merge_hit           (merge_hit),
+    .take                (take),
+    .head_bank           (head_bank),
+    .write_select        (write_select),
+    .inplace_candidate   (inplace_candidate),
+    .writeback_candidate (writeback_candidate),
+    .bank_inplace        (bank_inplace),
+    .inplace_way         (inplace_way),
+    .any_write           (any_write),
+    .bank_enable         (bank_enable),
+    .bank_write          (bank_write),
+    .bank_address        (bank_address)
   );
 
   // merge registers and fill stage
   bpu_table_merge u_merge (
-    .clk           (clk),
-    .reset         (reset),
-    .discard       (clear_q),
-    .untagged      (cfg_untagged),
-    .head_set      (head_op.set),
-    .head_change   (head_op.change),
-    .head_bank     (head_bank),
-    .merge_hit     (merge_hit),
-    .take          (take),
-    .write_select  (write_select),
-    .inject        (inject_armed),
-    .read_data     (read_data),
-    .merge_valid   (merge_valid),
-    .merge_set     (merge_set),
-    .merge_bank    (merge_bank),
-    .merge_dirty   (merge_dirty),
-    .merge_pending (merge_pending),
-    .write_entry   (write_entry),
-    .write_word    (write_word),
-    .read_perr     (uq_perr)
+    .clk                 (clk),
+    .reset               (reset),
+    .discard             (clear_q),
+    .untagged            (cfg_untagged),
+    .head_set            (head_op.set),
+    .head_change         (head_op.change),
+    .head_bank           (head_bank),
+    .merge_hit           (merge_hit),
+    .take                (take),
+    .write_select        (write_select),
+    .inplace_candidate   (inplace_candidate),
+    .writeback_candidate (writeback_candidate),
+    .bank_inplace        (bank_inplace),
+    .inject              (inject_armed),
+    .read_data           (read_data),
+    .merge_valid         (merge_valid),
+    .merge_set           (merge_set),
+    .merge_bank          (merge_bank),
+    .merge_dirty         (merge_dirty),
+    .merge_pending       (merge_pending),
+    .inplace_entry       (inplace_entry),
+    .write_word          (write_word),
+    .read_perr           (uq_perr)
   );
 
   // lookup results
@@ -229,7 +238,7 @@ module bpu_table
     .lookup_set    (lookup_set_q),
     .lookup_tag    (lookup_tag_q),
     .inplace_way   (inplace_way),
-    .write_entry   (write_entry),
+    .inplace_entry (inplace_entry),
     .read_data     (read_data),
     .res_hit       (res_hit),
     .res_ctr       (res_ctr),
@@ -246,7 +255,7 @@ module bpu_table
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
-      .write_data (write_word[b % 2]),
+      .write_data (write_word[b]),
       .read_data  (read_data[b])
     );
   end

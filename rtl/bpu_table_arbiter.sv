@@ -24,6 +24,9 @@ module bpu_table_arbiter
   output logic [MERGE_REGS-1:0]                   take,
   output logic [1:0]                              head_bank,
   output logic [MERGE_REGS-1:0]                   write_select,
+  output logic [MERGE_REGS-1:0]                   inplace_candidate,
+  output logic [MERGE_REGS-1:0]                   writeback_candidate,
+  output logic [BANKS-1:0]                        bank_inplace,
   output logic [1:0]                              inplace_way,
   output logic                                    any_write,
   output logic [BANKS-1:0]                        bank_enable,
@@ -49,11 +52,13 @@ module bpu_table_arbiter
   logic                  rule_lookup_fill;
   logic                  rule_read;
   logic                  rule_displace;
-  logic [MERGE_REGS-1:0] inplace_wanted;
   logic                  full_displace;
   logic                  head_read;
   logic [MERGE_REGS-1:0] inplace;
-  logic [MERGE_REGS-1:0] writeback_allowed;
+  logic [BANKS-1:0]      lookup_bank;
+  logic [BANKS-1:0]      head_bank_read;
+  logic [BANKS-1:0]      bank_free;
+  logic [BANKS-1:0]      bank_writeback;
   logic [MERGE_REGS-1:0] writeback;
 
   // lookup and head
@@ -84,9 +89,9 @@ module bpu_table_arbiter
   assign rule_read = head_active & ~holding & |free & ~same_set & ~pair_conflict;
   assign rule_displace = head_active & ~holding & |free & ~same_set & pair_conflict & near_full;
 
-  // a full set of merge registers near the queue limit may also displace for a write-back
-  assign inplace_wanted = lookup_owns & merge_dirty;
-  assign full_displace = rule_full & near_full & lookup_active & ~|inplace_wanted & |merge_dirty & ~|(merge_dirty & ~lookup_pair_busy);
+  // a full set of merge registers near the queue limit displaces the lookup for write-backs
+  assign inplace_candidate = lookup_owns & merge_dirty;
+  assign full_displace = rule_full & near_full & lookup_active & ~|inplace_candidate & |merge_dirty & ~|(merge_dirty & ~lookup_pair_busy);
 
   assign displaced = rule_displace | full_displace;
   assign lookup_read = lookup_active & ~displaced;
@@ -96,19 +101,63 @@ module bpu_table_arbiter
   assign merge_hit = rule_merge ? holds : '0;
   assign take = (rule_lookup_fill | head_read) ? take_first : '0;
 
-  // write-back in place of the lookup's read, else the lowest free-bank register
-  assign inplace = displaced ? '0 : inplace_wanted;
-
-  for (genvar i = 0; i < MERGE_REGS; i++) begin : g_writeback
-    logic lookup_bank_busy;
-    logic head_bank_busy;
-
-    assign lookup_bank_busy = ~displaced & lookup_pair_busy[i];
-    assign head_bank_busy = head_read & (merge_bank[i] == head_bank);
-    assign writeback_allowed[i] = merge_dirty[i] & ~lookup_bank_busy & ~head_bank_busy;
+  // write-back candidates from registers alone, the lowest-numbered dirty register of each bank
+  always_comb begin
+    writeback_candidate = merge_dirty;
+    for (int i = 1; i < MERGE_REGS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (merge_dirty[j] & (merge_bank[j] == merge_bank[i])) begin
+          writeback_candidate[i] = 1'b0;
+        end
+      end
+    end
   end
 
-  assign writeback = |inplace ? '0 : writeback_allowed & ~(writeback_allowed - 1'b1);
+  // bank use, a lookup read or in-place write first, then a fill read, then a write-back
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [MERGE_REGS-1:0]  candidate_here;
+    logic [BANK_ADDR_W-1:0] writeback_address;
+
+    for (genvar i = 0; i < MERGE_REGS; i++) begin : g_reg
+      assign candidate_here[i] = writeback_candidate[i] & (merge_bank[i] == b[1:0]);
+    end
+
+    always_comb begin
+      writeback_address = '0;
+      for (int i = 0; i < MERGE_REGS; i++) begin
+        writeback_address = writeback_address | ({BANK_ADDR_W{candidate_here[i]}} & merge_set[i][BANK_ADDR_W-1:0]);
+      end
+    end
+
+    assign lookup_bank[b] = lookup_read & (lookup_pair == b[1]);
+    assign head_bank_read[b] = head_read & (head_bank == b[1:0]);
+    assign bank_free[b] = ~lookup_bank[b] & ~head_bank_read[b];
+    assign bank_writeback[b] = bank_free[b] & |candidate_here;
+    assign bank_inplace[b] = lookup_bank[b] & inplace_way[b[0]];
+
+    assign bank_write[b] = ~reset & (clear_writing | bank_inplace[b] | bank_writeback[b]);
+    assign bank_enable[b] = ~reset & (clear_writing | lookup_bank[b] | head_bank_read[b] | bank_writeback[b]);
+
+    always_comb begin
+      if (clear_writing) begin
+        bank_address[b] = clear_row;
+      end else if (lookup_bank[b]) begin
+        bank_address[b] = lookup_set[BANK_ADDR_W-1:0];
+      end else if (head_bank_read[b]) begin
+        bank_address[b] = head_set[BANK_ADDR_W-1:0];
+      end else begin
+        bank_address[b] = writeback_address;
+      end
+    end
+  end
+
+  // registers written, in place of the lookup's read or back into a free bank
+  assign inplace = lookup_read ? inplace_candidate : '0;
+
+  for (genvar i = 0; i < MERGE_REGS; i++) begin : g_writeback
+    assign writeback[i] = writeback_candidate[i] & bank_free[merge_bank[i]];
+  end
+
   assign write_select = inplace | writeback;
 
   for (genvar w = 0; w < 2; w++) begin : g_way
@@ -119,43 +168,6 @@ module bpu_table_arbiter
     end
 
     assign inplace_way[w] = |(inplace & way_match);
-  end
-
-  // bank ports
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic                   lookup_bank;
-    logic                   head_bank_read;
-    logic [MERGE_REGS-1:0]  writeback_here;
-    logic [BANK_ADDR_W-1:0] writeback_address;
-
-    assign lookup_bank = lookup_read & (lookup_pair == b[1]);
-    assign head_bank_read = head_read & (head_bank == b[1:0]);
-
-    for (genvar i = 0; i < MERGE_REGS; i++) begin : g_reg
-      assign writeback_here[i] = writeback[i] & (merge_bank[i] == b[1:0]);
-    end
-
-    always_comb begin
-      writeback_address = '0;
-      for (int i = 0; i < MERGE_REGS; i++) begin
-        writeback_address = writeback_address | ({BANK_ADDR_W{writeback_here[i]}} & merge_set[i][BANK_ADDR_W-1:0]);
-      end
-    end
-
-    assign bank_write[b] = ~reset & (clear_writing | (lookup_bank & inplace_way[b[0]]) | |writeback_here);
-    assign bank_enable[b] = ~reset & (clear_writing | lookup_bank | head_bank_read | |writeback_here);
-
-    always_comb begin
-      if (clear_writing) begin
-        bank_address[b] = clear_row;
-      end else if (lookup_bank) begin
-        bank_address[b] = lookup_set[BANK_ADDR_W-1:0];
-      end else if (head_bank_read) begin
-        bank_address[b] = head_set[BANK_ADDR_W-1:0];
-      end else begin
-        bank_address[b] = writeback_address;
-      end
-    end
   end
 
   assign any_write = |bank_write;

@@ -10,7 +10,7 @@ module bpu_table_lookup
   input  logic [SET_W-1:0]             lookup_set,
   input  logic [TAG_W-1:0]             lookup_tag,
   input  logic [1:0]                   inplace_way,
-  input  logic [1:0][ENTRY_W-1:0]      write_entry,
+  input  logic [1:0][ENTRY_W-1:0]      inplace_entry,
   input  logic [BANKS-1:0][WORD_W-1:0] read_data,
   output logic [SLOTS-1:0]             res_hit,
   output logic [SLOTS*CTR_W-1:0]       res_ctr,
@@ -57,12 +57,9 @@ module bpu_table_lookup
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_bypass
-    always_ff @(posedge clk) begin
-      if (inplace_way[w]) begin
-        bypass_entry_q[w] <= write_entry[w];
-      end
-    end
+  // taken in every cycle, used only after an in-place write
+  always_ff @(posedge clk) begin
+    bypass_entry_q <= inplace_entry;
   end
 
   // ways, merged data taken in place of the bank's

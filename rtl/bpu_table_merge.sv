@@ -11,6 +11,9 @@ module bpu_table_merge
   input  logic [MERGE_REGS-1:0]              merge_hit,
   input  logic [MERGE_REGS-1:0]              take,
   input  logic [MERGE_REGS-1:0]              write_select,
+  input  logic [MERGE_REGS-1:0]              inplace_candidate,
+  input  logic [MERGE_REGS-1:0]              writeback_candidate,
+  input  logic [BANKS-1:0]                   bank_inplace,
   input  logic                               inject,
   input  logic [BANKS-1:0][WORD_W-1:0]       read_data,
   output logic [MERGE_REGS-1:0]              merge_valid,
@@ -18,8 +21,8 @@ module bpu_table_merge
   output logic [MERGE_REGS-1:0][1:0]         merge_bank,
   output logic [MERGE_REGS-1:0]              merge_dirty,
   output logic [MERGE_REGS-1:0]              merge_pending,
-  output logic [1:0][ENTRY_W-1:0]            write_entry,
-  output logic [1:0][WORD_W-1:0]             write_word,
+  output logic [1:0][ENTRY_W-1:0]            inplace_entry,
+  output logic [BANKS-1:0][WORD_W-1:0]       write_word,
   output logic                               read_perr
 );
 
@@ -138,8 +141,12 @@ module bpu_table_merge
     end
   end
 
-  // write data, one register per way at most, parity taken before the select to keep it off the select path
-  logic [MERGE_REGS-1:0][1:0] merge_parity;
+  // write data
+  // Parity is taken before the selects, and the selects of both data muxes come from registers and
+  // the lookup's set alone, so that only the last two-way select waits for the bank arbitration.
+  logic [MERGE_REGS-1:0][1:0]         merge_parity;
+  logic [1:0][ENTRY_W+1:0]            inplace_word;
+  logic [BANKS-1:0][ENTRY_W+1:0]      writeback_word;
 
   for (genvar i = 0; i < MERGE_REGS; i++) begin : g_parity
     bpu_table_parity u_parity (
@@ -148,21 +155,35 @@ module bpu_table_merge
     );
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_write
-    logic [1:0] parity;
-
+  // in-place data of each way, one dirty register of the looked-up set at most
+  for (genvar w = 0; w < 2; w++) begin : g_inplace
     always_comb begin
-      write_entry[w] = '0;
-      parity = '0;
+      inplace_word[w] = '0;
       for (int i = 0; i < MERGE_REGS; i++) begin
-        if (write_select[i] & (merge_bank[i][0] == w[0])) begin
-          write_entry[w] = write_entry[w] | merge_data[i];
-          parity = parity | merge_parity[i];
+        if (inplace_candidate[i] & (merge_bank[i][0] == w[0])) begin
+          inplace_word[w] = inplace_word[w] | {merge_parity[i], merge_data[i]};
         end
       end
     end
 
-    assign write_word[w] = {2'b00, parity ^ {2{inject}}, write_entry[w]};
+    assign inplace_entry[w] = inplace_word[w][ENTRY_W-1:0];
+  end
+
+  // write-back data of each bank, its lowest-numbered dirty register
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    logic [ENTRY_W+1:0] word;
+
+    always_comb begin
+      writeback_word[b] = '0;
+      for (int i = 0; i < MERGE_REGS; i++) begin
+        if (writeback_candidate[i] & (merge_bank[i] == b[1:0])) begin
+          writeback_word[b] = writeback_word[b] | {merge_parity[i], merge_data[i]};
+        end
+      end
+    end
+
+    assign word = bank_inplace[b] ? inplace_word[b[0]] : writeback_word[b];
+    assign write_word[b] = {2'b00, word[ENTRY_W+1:ENTRY_W] ^ {2{inject}}, word[ENTRY_W-1:0]};
   end
 
 endmodule
