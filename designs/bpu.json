@@ -1,0 +1,101 @@
+{
+  "top": "bpu",
+  "files": [
+    "rtl/bpu_pkg.sv",
+    "rtl/bpu_sram_bank.sv",
+    "rtl/bpu_table.sv",
+    "rtl/bpu_table_apply.sv",
+    "rtl/bpu_table_arbiter.sv",
+    "rtl/bpu_table_clear.sv",
+    "rtl/bpu_table_lookup.sv",
+    "rtl/bpu_table_merge.sv",
+    "rtl/bpu_table_parity.sv",
+    "rtl/bpu_table_queue.sv",
+    "rtl/bpu_axi.sv",
+    "rtl/bpu_ckpt.sv",
+    "rtl/bpu_ckpt_bank.sv",
+    "rtl/bpu_clear.sv",
+    "rtl/bpu_credit.sv",
+    "rtl/bpu_events.sv",
+    "rtl/bpu_hash.sv",
+    "rtl/bpu_history.sv",
+    "rtl/bpu_predict.sv",
+    "rtl/bpu_provider.sv",
+    "rtl/bpu_redirect.sv",
+    "rtl/bpu_reset_sync.sv",
+    "rtl/bpu_update.sv",
+    "rtl/bpu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.041667,
+      "target_ns": 1.041667
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.083333,
+      "target_ns": 2.083333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bpu_tb",
+    "files": [
+      "model/bpu_ref_pkg.sv",
+      "tb/bpu_tb_pkg.sv",
+      "tb/bpu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=loops",
+      "+test=redirect",
+      "+test=reuse",
+      "+test=parity",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bpu_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "bpu_table"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bpu/config.mk",
+    "sdc": [
+      "constraints/bpu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
