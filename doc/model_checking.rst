@@ -1,0 +1,321 @@
+Model checking
+==============
+
+The training and recovery protocol and the update merge queue were
+model-checked before their RTL was written. Two Murphi models in
+``model/murphi`` are checked exhaustively by the explicit-state checker
+Rumur: ``bpu_messages.m`` covers the messages between the fetch unit, the
+back end and the block (predictions, updates, redirects and the reuse of IDs),
+and ``bpu_merge.m`` covers the merge-queue pipeline of one table partition,
+cycle by cycle. Both are small, at the smallest size at which requests
+collide. ``make model`` generates each verifier, compiles it with
+``gcc -O2 -mcx16`` and runs it with two threads under ``build/model_check``.
+The target fails when a property fails, when a cover point is never reached,
+or when a run takes more than five minutes. It is not part of CI.
+
+In both models every register that holds nothing is undefined, and the
+checker stops on any read of an undefined value, so no decision can depend
+on an idle field.
+
+Results
+-------
+
+============== ========= ============= ======== =============================
+Model          States    Rules fired   Seconds  Result
+============== ========= ============= ======== =============================
+bpu_messages   402,239   1,486,647     8        No error, every cover reached
+bpu_merge      605,897   8,836,164     117      No error, every cover reached
+============== ========= ============= ======== =============================
+
+The times include the liveness proofs, which take about half of the merge
+model's run. Neither model found a fault in the design as specified. The
+faults that were planted to show that each check can fail, and the cases
+found where the specification was silent, are listed under each model.
+
+Messages model
+--------------
+
+What it holds
+~~~~~~~~~~~~~
+
+One clock edge is one rule, whose inputs are a fetch request, a redirect and
+an update. The model holds the prediction pipeline at its full depth (accept
+at edge 0, prediction presented and checkpoint written at edge 6), the
+checkpoint array with its valid bits, the GHR, the redirect path (registered
+at ``t``, checkpoint read at ``t + 1``, checks at ``t + 2``, restore at
+``t + 3``), and the update path (input register as skid buffer, checkpoint
+read at u1, checks at u2). The read port serves a redirect first. A
+checkpoint read that meets a write of the same ID returns undefined data.
+
+Blocks are numbered in fetch order modulo 16. The low two bits are the ID,
+bit 2 is the wrap bit, and bit 3 is seen only by the checks, so a block is
+told apart from the block two reuses of its ID away. The GHR is represented
+by the number of the newest block whose outcome it holds, and a checkpoint
+by the number of the block that wrote it.
+
+Size
+~~~~
+
+============================== ==========================================
+Parameter                      Value
+============================== ==========================================
+ID width                       2 bits and the wrap bit
+Blocks accepted, not retired   At most 4
+Retired blocks awaiting update At most 5
+Prediction pipeline            6 stages
+============================== ==========================================
+
+With five retired blocks waiting, an update can still be waiting when its
+ID comes round a second time, so the reuse bound of :doc:`interface` is
+reached.
+
+Checks
+~~~~~~
+
+========== ==================================================================
+Kind       Property
+========== ==================================================================
+Ownership  An update that passes its checks reads the checkpoint written by
+           its own block, never one written after a reuse of its ID or by a
+           flushed block. An update is dropped only when its checkpoint is
+           not its own or its read met the reusing write.
+Ownership  A redirect for a block that is in flight is never dropped and
+           reads its own block's checkpoint.
+Data       Each presented prediction finds in the GHR exactly the history of
+           its predecessor, so a restored history is the redirecting
+           block's, and no flushed block changes it.
+Order      Updates are checked in retirement order, none lost or repeated.
+Protocol   No prediction is presented for a flushed block or twice for one
+           block. No update is accepted while the input register still holds
+           one.
+Progress   From every state, every waiting update can be checked and every
+           block retired (liveness), and no state is stuck.
+========== ==================================================================
+
+Cover points confirm that an update is dropped after one reuse of its ID,
+that an update's read meets the reusing write, that an update waits behind
+a redirect, that redirects arrive on consecutive edges, and that a request
+is held back by the reuse bound.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The table operations, credits and merge queue (they are the second model's),
+so ``upd_ready`` falls only for a redirect. The folds and the history lag,
+the directions, ``k`` and the corrected bit, which do not change who owns a
+checkpoint. Core reset, the software clear, ``TRAIN_EN``, ``PRED_EN``,
+parity and the register interface.
+
+Decisions the specification did not state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. After a redirect the fetch unit gives the next request the ID after the
+   redirecting block's, with the wrap bit that its ID pointer gives, as a
+   fetch-target queue does. A flushed block's ID is therefore given out again
+   at once with the same wrap bit.
+2. The fetch unit gives an ID to a new block only after the ID's previous
+   block has retired or been flushed, so at most 64 blocks are accepted and
+   not retired. Without this bound a redirect for a block still in flight can
+   find its ID reused and be dropped, which the interface allows but no back
+   end expects.
+3. The reuse bound counts every accepted block, flushed ones included. A
+   block on the wrong path that is presented before the redirect writes its
+   checkpoint like any other.
+4. An update arrives when it is accepted at the update port. The model
+   shows that this is enough even when redirects on consecutive edges hold
+   the read port, because each such redirect flushes the block that would
+   reuse the ID before its checkpoint write.
+5. A redirect names a block whose prediction has been presented and which
+   has not retired. One block can redirect more than once. A block younger
+   than an earlier redirect's block is never named, since it was flushed.
+6. A read that meets a write of the same word returns the old wrap bit with
+   the new word's other fields, the worst mixture that the macros allow,
+   and the old valid bit.
+
+The model also confirms that ``upd_ready`` low in the cycle after each
+registered redirect is enough for the one-entry skid buffer, also with
+redirects on consecutive edges.
+
+Faults planted
+~~~~~~~~~~~~~~
+
+Each fault was put into a copy of the model under ``build/model_check`` and
+checked. Every counterexample is a short trace that the testbench should
+run as a directed case.
+
+======================== ========================================= ==============================
+Fault                    Counterexample (steps, states)            Testbench case
+======================== ========================================= ==============================
+Update ignores the       Block 0 retires, blocks 1 to 4 are        ``reuse``: update of a block
+wrap bit                 accepted and block 4 writes ID 0, then    after its ID has been given out
+                         the update of block 0 arrives and trains  once more; expect a drop and
+                         with block 4's checkpoint (19, 9,717)     ``UPD_DROP`` + 1
+Update ignores the       The update of block 0 reads ID 0 at the   ``reuse``: update timed so that
+collision                edge at which block 4 writes it, and      its read meets the write of the
+                         trains with block 4's folds (27, 53,884)  reusing block
+No reuse bound           The update of block 0 waits while ID 0    ``reuse``: updates delayed to the
+                         is given to blocks 4 and 8, passes the    bound; the testbench checker
+                         wrap check and trains with block 8's      flags one past it
+                         checkpoint (34, 72,346)
+No update stall after a  An update accepted with a redirect is     ``redirect``: update and redirect
+redirect                 overwritten by the next one while it      at one edge, then redirects on
+                         waits for the read port (12, 465)         consecutive edges with updates
+                                                                   streaming
+No flush on a redirect   A block accepted before the redirect is   ``redirect``: redirect with six
+                         presented after it (10, 159)              blocks in flight; no prediction
+                                                                   at ``t + 1`` to ``t + 6``
+======================== ========================================= ==============================
+
+Merge-queue model
+-----------------
+
+What it holds
+~~~~~~~~~~~~~
+
+One clock edge is one rule. Its inputs are the lookup in S3 (a set, or
+none) and an operation from the hub, which needs a credit. The model holds
+the queue, the merge registers with valid, set, way, data, dirty and
+fill-pending flag, the fill stage, the banks, the ``uq_credit`` register and
+the hub's credit counter. Each edge applies rules 1 to 7 of the
+specification to the head, the lookup-in-place writes, at most one
+write-back, the completion of the fill stage and the credit return, and it
+checks that no bank takes two accesses in one cycle.
+
+An entry is reduced to one counter, and an operation steps it toward taken
+or not taken with saturation, so two operations on one entry do not commute
+and an operation on a saturated counter changes nothing and skips its
+write. A shadow table is updated at the edge at which the model applies an
+operation, and every lookup and every merge register is compared with it.
+Each operation carries the number of older operations on its entry that are
+not yet applied, which must be zero when it is applied.
+
+Size
+~~~~
+
+================== ==========================================================
+Parameter          Value
+================== ==========================================================
+Sets               3: set 0 in bank pair 0, sets 1 and 2 in bank pair 1
+Ways               2, so 6 entries in 4 banks
+Operations         On sets 1 and 2 only; lookups on all three sets
+Merge registers    2
+Queue              3 entries, lookups displaced at 2 (``UQ_DEPTH - 10``
+                   scaled down)
+Counter            1 bit
+Credits            3
+================== ==========================================================
+
+Two sets share bank pair 1, so a lookup can hold the head's bank without
+being for the head's set, which rules 6 and 7 need. Set 0 takes only
+lookups, which leave pair 1 idle for rule 5 and for write-backs.
+
+Checks
+~~~~~~
+
+========== ==================================================================
+Kind       Property
+========== ==================================================================
+Ownership  At most one merge register holds an entry. The newest copy of
+           each entry (a merge register that holds it and has its fill, else
+           the bank) equals the shadow, and a clean register equals its bank
+           word.
+Data       A lookup returns, for each way, exactly the shadow before the
+           operations applied at its bank edge. A fill reads the newest copy.
+Order      Operations on one entry are applied in arrival order.
+Protocol   No bank takes two accesses in a cycle, no operation enters a full
+           queue, no fill arrives for a register that does not wait for it,
+           the credit counter never exceeds the depth, and credits plus
+           queued operations plus returns in flight stay equal to the depth.
+Progress   With the queue at or above the near-full mark the head never waits
+           more than one cycle in a row. From every state the queue can
+           drain and every dirty register can be written back (liveness),
+           and no state is stuck.
+========== ==================================================================
+
+Cover points confirm that every rule fires: a merge, a fill from the
+lookup's read, a fill from an idle bank, a lookup displaced for a read and
+for a write-back, a head that waits below the near-full mark, a merge in the
+cycle of a lookup-in-place write and of a write-back, a full queue, no
+credit left and both merge registers dirty.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The model was cut down to stay under five minutes. With 2-bit counters and
+two sets (one per bank pair, where rules 6 and 7 cannot occur) it took
+3.1 million states and 240 seconds. Three sets with operations on all of them
+and 1-bit counters did not finish in five minutes. The model therefore
+leaves out:
+
+* counters wider than one bit, useful fields, tags, allocation and
+  replacement, and the parity check;
+* operations on both bank pairs in the same run, so a write-back in one pair
+  beside a rule-5 read in the other is not checked;
+* the S2 lookup register and the u3 and u4 operation registers, so
+  operations enter the queue at the edge that the hub sends them and only
+  the credit return is in flight;
+* the margin of ten entries, so the model does not show that ``upd_ready``
+  stays high;
+* two of the four merge registers, the clear after reset and ``uq_clear``.
+
+Decisions the specification did not state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. When a merge register is written back in the cycle in which rule 1
+   applies an operation to it, it stays dirty if the operation changed it.
+   The specification says this only for the lookup-in-place write. Clearing
+   the flag loses the operation (planted fault below).
+2. Rule 6 displaces a lookup for a write-back only when rule 3 applies, the
+   queue is at the near-full mark, some register is dirty, and no dirty
+   register can be cleaned in that cycle by a lookup-in-place write or by a
+   write-back outside the lookup's pair. When rule 3 waits only for fills,
+   the lookup is not displaced.
+3. The write-back takes the lowest-numbered dirty register whose bank is
+   free, not only the lowest-numbered dirty register.
+4. Rules 4 to 6 take the lowest-numbered free register. A valid, clean
+   register that holds another entry is reused without a write.
+5. A displaced lookup makes no lookup-in-place write.
+6. The bank edge of a lookup is the edge at which its address is registered
+   in S3. An operation applied at that edge, by rule 1 or by the fill
+   stage, is not seen by the lookup.
+
+Findings
+~~~~~~~~
+
+Below the near-full mark, the head waits as long as every lookup uses its
+bank pair for another set (rule 7). A single operation followed by no more
+updates and a loop whose lookups keep to that pair is never applied, so
+training is delayed without bound. This does not break the rules above,
+since every lookup sees the entry as it was, and the queue drains once
+lookups move or enough operations arrive for rule 6. The counterexample is
+two steps long: one operation for set 1, then a lookup of set 2 in every
+cycle. Testbench case for ``loops``: one update, then a loop whose lookups
+all fall in the update's bank pair, with the update applied when the loop
+ends and ``DISPLACED`` unchanged.
+
+The head at or above the near-full mark waits at most one cycle, for a
+fill on its own entry (rule 2); a planted limit of zero cycles fails on that
+case.
+
+Faults planted
+~~~~~~~~~~~~~~
+
+======================== ========================================= ==============================
+Fault                    Counterexample (steps, states)            Testbench case
+======================== ========================================= ==============================
+Write-back skipped       A dirty register is marked clean without  ``loops``: two-block loop with
+                         its bank write, and the bank keeps the    changing counters, lookups
+                         old entry (5, 2,868)                      compared with the reference
+                                                                   model
+Write-back clears a      A merge that changes the register in its  ``loops``: updates alternating
+same-cycle merge         write-back cycle is lost (5, 2,528)       direction on one entry while
+                                                                   lookups use the other pair
+Head ignores a pending   A second operation on the entry takes     ``loops``: two updates to one
+fill                     another merge register (3, 256)           entry on consecutive cycles
+Lookup ignores a dirty   A lookup of a set with a dirty register   ``loops``: one-block loop,
+register                 returns the bank's old entry (5, 2,691)   prediction after each update
+                                                                   against the reference model
+No displacement (rule 6) The head waits for ever with the queue    ``loops``: 128-block loop with
+                         at the near-full mark (6, 63,628)         updates streaming, queue-full
+                                                                   count 0
+======================== ========================================= ==============================
