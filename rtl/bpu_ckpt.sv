@@ -78,8 +78,10 @@ module bpu_ckpt
   // read word register; the macro holds its output between reads, so it loads every cycle. A restore shifts
   // by one bit at least, so the oldest history bit is not kept, and repeated or zero fold bits are not kept
   for (genvar k = 0; k < FOLDS_W; k++) begin : g_fold_state
-    if (fold_source(k) == k) begin : g_distinct
-      assign read_folds[fold_state_index(k)] = read_data[CKPT_FOLDS_LSB + k];
+    localparam int SOURCE = fold_source(k);
+    localparam int STATE = fold_state_index(k);
+    if (SOURCE == k) begin : g_distinct
+      assign read_folds[STATE] = read_data[CKPT_FOLDS_LSB + k];
     end
   end
 
@@ -100,10 +102,12 @@ module bpu_ckpt
   assign read_valid = read_valid_q;
   assign saved_ghr = ghr_q;
   for (genvar k = 0; k < FOLDS_W; k++) begin : g_fold_expand
-    if (fold_source(k) < 0) begin : g_zero
+    localparam int SOURCE = fold_source(k);
+    localparam int STATE = SOURCE < 0 ? 0 : fold_state_index(SOURCE);
+    if (SOURCE < 0) begin : g_zero
       assign saved_folds[k] = 1'b0;
     end else begin : g_bit
-      assign saved_folds[k] = folds_q[fold_state_index(fold_source(k))];
+      assign saved_folds[k] = folds_q[STATE];
     end
   end
   assign saved_way = way_q;

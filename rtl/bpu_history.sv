@@ -102,10 +102,12 @@ module bpu_history
   for (genvar k = 0; k < FOLDS_W; k++) begin : g_fold
     localparam logic [GHR_W-1:0] MASK = fold_mask(k);
     localparam int SOURCE = fold_source(k);
+    localparam logic SINGLE = fold_single(k);
+    localparam int BIT = fold_bit(k);
     if (SOURCE < 0) begin : g_zero
       assign folds[k] = 1'b0;
-    end else if (fold_single(k)) begin : g_single
-      assign folds[k] = ghr_q[fold_bit(k)];
+    end else if (SINGLE) begin : g_single
+      assign folds[k] = ghr_q[BIT];
     end else if (SOURCE == k) begin : g_register
       logic fold_q;
       always_ff @(posedge clk) begin

@@ -121,14 +121,16 @@ module bpu_predict
   );
 
   for (genvar s = 1; s < SLOTS; s++) begin : g_prefix
-    logic [prefix_width(s)-1:0] prefix_count;
+    localparam int WIDTH = prefix_width(s);
+    localparam int OFFSET = prefix_offset(s);
+    logic [WIDTH-1:0] prefix_count;
     always_comb begin
       prefix_count = '0;
       for (int i = 0; i <= s; i++) begin
-        prefix_count = prefix_count + prefix_width(s)'(s0_mask_q[i]);
+        prefix_count = prefix_count + WIDTH'(s0_mask_q[i]);
       end
     end
-    assign s0_prefix[prefix_offset(s) +: prefix_width(s)] = prefix_count;
+    assign s0_prefix[OFFSET +: WIDTH] = prefix_count;
   end
 
   always_ff @(posedge clk) begin
@@ -147,8 +149,10 @@ module bpu_predict
 
   // distinct fold bits only are carried to the checkpoint
   for (genvar k = 0; k < FOLDS_W; k++) begin : g_fold_state
-    if (fold_source(k) == k) begin : g_distinct
-      assign fold_state[fold_state_index(k)] = folds[k];
+    localparam int SOURCE = fold_source(k);
+    localparam int STATE = fold_state_index(k);
+    if (SOURCE == k) begin : g_distinct
+      assign fold_state[STATE] = folds[k];
     end
   end
 
@@ -175,7 +179,8 @@ module bpu_predict
     localparam int WIDTH = prefix_width(s);
     localparam int OFFSET = prefix_offset(s);
     for (genvar n = 1; n <= s + 1; n++) begin : g_count
-      assign s4_prefix_hot[prefix_hot_index(s, n)] = block_q[LOOKUP_STAGES-1].prefix[OFFSET +: WIDTH] == WIDTH'(n);
+      localparam int HOT = prefix_hot_index(s, n);
+      assign s4_prefix_hot[HOT] = block_q[LOOKUP_STAGES-1].prefix[OFFSET +: WIDTH] == WIDTH'(n);
     end
   end
   assign s4_prefix_hot[PREFIX_EMPTY] = ~|block_q[LOOKUP_STAGES-1].mask;
@@ -235,10 +240,12 @@ module bpu_predict
   assign ckpt_write = block_valid;
   assign ckpt_write_id = s5_id_q;
   for (genvar k = 0; k < FOLDS_W; k++) begin : g_fold_expand
-    if (fold_source(k) < 0) begin : g_zero
+    localparam int SOURCE = fold_source(k);
+    localparam int STATE = SOURCE < 0 ? 0 : fold_state_index(SOURCE);
+    if (SOURCE < 0) begin : g_zero
       assign s5_folds[k] = 1'b0;
     end else begin : g_bit
-      assign s5_folds[k] = s5_folds_q[fold_state_index(fold_source(k))];
+      assign s5_folds[k] = s5_folds_q[STATE];
     end
   end
   assign ckpt_write_data = {1'b0, s5_wrap_q, s5_dir_q, s5_mask_q, s5_way_q, s5_folds, ghr};
