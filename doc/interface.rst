@@ -146,8 +146,11 @@ registered, and while any table partition has no update-queue credit left.
 
 Every update must arrive before its ID has been given to two later fetch
 blocks, that is, within 64 predictions of the next prediction that reuses
-its ID. Updates arrive in program order and only for blocks that were
-predicted and not flushed by a redirect.
+its ID. The count includes requests that a redirect flushed, and an update
+arrives when it is accepted. Updates arrive in program order and only for
+blocks that were predicted and not flushed by a redirect. At most 64 blocks
+are accepted and not yet retired, so a redirect never names an ID that has
+been given out again since its block was predicted.
 
 An update is dropped, and counted in ``UPD_DROP``, when its checkpoint is
 not valid, when the stored wrap bit differs from ``upd_wrap``, when its

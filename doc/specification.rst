@@ -300,7 +300,12 @@ it in the same cycle. A displaced lookup makes no in-place write. Every bank
 that is not read by the lookup, read for a fill, or written in place, writes
 back one dirty register of its own that is not waiting for a fill, the
 lowest-numbered first, so up to four registers are written back in a cycle.
-A written-back register is clean, and free, from the next edge.
+A written-back register is clean, and free, from the next edge, unless an
+operation changes it in the same cycle, which leaves it dirty.
+
+Below the near-full mark an operation can wait without bound while lookups
+keep its bank busy. That delays training only, and the mark bounds the
+queue.
 
 Operations on one entry are therefore applied one per cycle, in arrival
 order, and a lookup sees exactly those applied before its bank cycle.
