@@ -87,9 +87,9 @@ Bank of (set, way) ``{pair, way}`` with ``pair`` the XOR of all nine set
                    bits; the word within the bank is ``set[7:0]``
 ================== ==========================================================
 
-The pair is a function of every set bit, so consecutive sets alternate
-between the two bank pairs, and a loop of two or more consecutive blocks
-leaves each pair idle about half of the cycles.
+The pair is the parity of the set, so sets ``2k`` and ``2k + 1`` always use
+different pairs, and a loop over consecutive sets puts about half of its
+lookups in each pair.
 
 Lookup
 ~~~~~~
@@ -313,36 +313,74 @@ order, and a lookup sees exactly those applied before its bank cycle.
 Drain rate
 ~~~~~~~~~~
 
-A train or allocation operation touches one bank. Without merging it costs
-one read and at most one write. With a lookup in every cycle, one bank pair
-is idle each cycle, two bank cycles in all, while the operations need up to
-two each when every one of them changes its entry.
+An operation touches one entry in one bank. It needs a read, unless a merge
+register holds the entry or the lookup of its set supplies it, and a write
+only when the entry changes. A lookup in every cycle keeps its own pair busy
+and leaves the other pair, two bank cycles, to the queue. The pair is the
+parity of the nine set bits, so the sets ``2k`` and ``2k + 1`` are always in
+different pairs, while other neighbouring sets (1 and 2, for example) can
+share one. A loop over consecutive sets therefore puts about half of its
+lookups in each pair. In trained tables most operations find saturated
+fields and skip the write, so each costs one bank cycle. In cold tables each
+costs two, the queue grows below near full because the head waits under
+rule 7, and from near full on the lookup gives way to the head's read and to
+the write-backs of its pair.
 
-* Random sets, trained tables: most operations find saturated counters and
-  useful fields and skip their write, so each needs about one bank cycle of
-  the two that are idle. The head's bank is in the idle pair in half of the
-  cycles, so the queue grows until it is near full, and from then on rule 6
-  lets the head leave every cycle.
-* A one-block loop: the first operation fills a merge register; every later
-  one merges in one cycle, and the register is written back in place of the
-  lookup's read of the same set each cycle. One operation per cycle, with no
-  bank cycle at all.
-* A loop of 2 to 512 consecutive blocks: the pair alternates with the set,
-  so the head's bank is free in about half of the cycles, and repeated sets
-  merge when they are close enough to share a merge register.
-* Cold tables with every operation changing its entry: two bank cycles per
-  operation. Below near full the queue grows. Near full, rule 6 displaces
-  the lookup whenever the head's bank is in the lookup's pair, so the head
-  leaves every cycle, and write-backs use the other banks. A register is
-  taken at the fill read, dirty two edges later and written back in the
-  next free cycle of its bank, so three of the four registers are in use in
-  the steady state and one is spare.
+The queue receives at most one operation per cycle and the head leaves at
+most one. While every update carries an operation for a table, a cycle near
+full in which the head waits is therefore never made up, and the queue
+climbs by one entry. Near full, the head waits only under rule 2, when two
+operations for one entry arrive within the fill latency, and under rule 3,
+when all eight registers wait for a fill or are dirty. When the queue
+reaches ``UQ_DEPTH - 4`` or ``UQ_DEPTH - 5``, that partition's credits run out
+and ``upd_ready`` is low for one cycle per further wait, which
+``QFULL_CYCLES`` counts. The fourteen entries of margin below the near-full
+mark cover the five operations in flight between the hub's credit check and
+the queue, the four credits on their way back, and five waits.
 
-In every case the queue is held near ``UQ_DEPTH - 14`` operations. The
-fourteen entries of margin cover the operations in flight between the hub's
-credit check and the queue (five) and the credits on their way back (four),
-so the hub's credit counters stay above zero and ``upd_ready`` stays high.
-The price is the displaced lookups, which report a miss for that table.
+The table gives the reference model's drain at depths 24, 32 and 40 (the
+three figures in a cell). Each case runs 20,000 cycles after the reset
+clear, with a request in every cycle and the update of each prediction
+presented 16 or 40 cycles after it (lag), at most 48 blocks waiting. Random
+blocks resolve at random, and a loop of ``N`` consecutive blocks from address
+``0x1000`` resolves as its mask. Blocks per cycle includes the six cycles
+before the first prediction. Displaced lookups are summed over the six
+tables, and the largest queue is taken over them. The table comes from the
+following run from the top of the repository, with ``D`` set to each depth
+and ``L`` to each lag::
+
+   verilator --binary --timing -Wno-fatal +define+BPU_UQ_DEPTH=D \
+       --top-module bpu_ref_drain model/bpu_ref_pkg.sv model/bpu_ref_drain.sv
+   obj_dir/Vbpu_ref_drain +lag=L
+
+======================== ====== ===================== ================= ===================== =============
+Traffic                  Lag    Blocks per cycle      Queue-full cycles Displaced per cycle   Largest queue
+======================== ====== ===================== ================= ===================== =============
+Loop of 1, mask 01 or ff 16, 40 1.000                 0                 0.000                 2
+Loop of 2, mask 01 or ff 16, 40 1.000                 0                 0.000                 1
+Random, mask 01          16     1.000 / 1.000 / 1.000 11 / 10 / 9       0.802 / 0.792 / 0.785 19 / 27 / 35
+Random, mask 01          40     0.999 / 0.999 / 0.999 14 / 11 / 14      0.808 / 0.788 / 0.781 19 / 27 / 35
+Random, mask ff          16     1.000 / 1.000 / 1.000 29 / 29 / 28      1.547 / 1.549 / 1.540 20 / 28 / 36
+Random, mask ff          40     0.999 / 0.999 / 0.999 18 / 26 / 18      1.545 / 1.542 / 1.539 19 / 28 / 35
+Loop of 128, mask 01     16     1.000 / 1.000 / 1.000 4 / 0 / 0         0.118 / 0.111 / 0.139 18 / 23 / 32
+Loop of 128, mask 01     40     1.000 / 1.000 / 1.000 0 / 0 / 0         0.146 / 0.026 / 0.118 15 / 25 / 30
+Loop of 128, mask ff     16     0.999 / 0.999 / 0.999 49 / 45 / 41      0.032 / 0.031 / 0.030 20 / 28 / 36
+Loop of 128, mask ff     40     0.998 / 0.997 / 0.998 47 / 47 / 43      0.034 / 0.025 / 0.023 20 / 28 / 36
+Loop of 512, mask 01     16     1.000 / 1.000 / 1.000 6 / 5 / 4         0.309 / 0.320 / 0.285 18 / 26 / 34
+Loop of 512, mask 01     40     1.000 / 1.000 / 0.999 3 / 3 / 11        0.358 / 0.253 / 0.295 18 / 26 / 34
+Loop of 512, mask ff     16     0.987 / 0.987 / 0.988 275 / 269 / 261   0.301 / 0.243 / 0.274 20 / 28 / 36
+Loop of 512, mask ff     40     0.986 / 0.986 / 0.987 278 / 266 / 249   0.302 / 0.248 / 0.296 20 / 28 / 36
+======================== ====== ===================== ================= ===================== =============
+
+No update was dropped in any case. The loops of 128 and 512 blocks with
+mask ``ff`` fall short of one block per cycle. While the tables warm up,
+the history folded into table 1 changes from one block to the next, so that
+neighbouring blocks name the same table 1 entry, and rule 2 holds the head
+for about 380 cycles in the 512-block loop at depth 40. The queue of
+table 1 then stays at the credit limit, each further wait costs an update
+cycle, and the lost update cycles hold back requests once 48 blocks wait.
+The other cases lose up to 29 update cycles the same way, through rules 2
+and 3, which costs a block only at the longer lag.
 
 Table clear
 ~~~~~~~~~~~

@@ -6,7 +6,7 @@ package bpu_ref_pkg;
 
   localparam int UQ_DEPTH = `BPU_UQ_DEPTH;
   localparam int TABLES = 6;
-  localparam int MERGE_REGS = 4;
+  localparam int MERGE_REGS = 8;
   localparam int NEAR_FULL = UQ_DEPTH - 14;
 
   localparam int PRED_COUNT = 0;
@@ -446,20 +446,14 @@ package bpu_ref_pkg;
         else
           rule = 7;
       end
-      displace = rule == 6;
 
-      // A dirty register of the looked-up set is written in place, so its bank is not read
-      // by the lookup and rule 3 keeps the lookup.
-      if (rule == 3 && lookup.valid && near_full) begin
-        bit some_dirty = 0;
-        bit all_read = 1;
+      // Near full, the lookup gives up its pair to the head's read and to any write-back in
+      // it, a dirty register of the looked-up set included, unless the head fills from it.
+      if (lookup.valid && near_full && rule != 4) begin
+        displace = rule == 6;
         for (int i = 0; i < MERGE_REGS; i++)
-          if (now[i].valid && now[i].dirty) begin
-            some_dirty = 1;
-            if ((^now[i].set) != lookup_pair || now[i].set == lookup.set)
-              all_read = 0;
-          end
-        displace = some_dirty && all_read;
+          if (now[i].valid && now[i].dirty && !now[i].pending && (^now[i].set) == lookup_pair)
+            displace = 1;
       end
 
       // lookup reads and in-place writes
@@ -615,10 +609,8 @@ package bpu_ref_pkg;
         end
       end else begin
         // A way with a parity error is taken as all zero for the victim choice.
-        if (!useful[0])
-          r.res_way = 0;
-        else if (!useful[1])
-          r.res_way = 1;
+        if (useful[0] != useful[1])
+          r.res_way = useful[0];
         else
           r.res_way = read_lookup.set[0] ^ read_lookup.tag[0];
       end
