@@ -25,7 +25,7 @@ package bpu_pkg;
   localparam int ENTRY_W = 60;
   localparam int BANKS = 4;
   localparam int BANK_ADDR_W = 8;
-  localparam int MERGE_REGS = 4;
+  localparam int MERGE_REGS = 8;
   localparam int SLOT_W = 3;
 
   typedef struct packed {

@@ -53,6 +53,7 @@ module bpu_table
   logic                                lookup_read;
   logic                                displaced;
   logic                                pop;
+  logic [MERGE_REGS-1:0]               holds;
   logic [MERGE_REGS-1:0]               merge_hit;
   logic [MERGE_REGS-1:0]               take;
   logic [1:0]                          head_bank;
@@ -186,6 +187,7 @@ module bpu_table
     .lookup_read         (lookup_read),
     .displaced           (displaced),
     .pop                 (pop),
+    .holds               (holds),
     .merge_hit           (merge_hit),
     .take                (take),
     .head_bank           (head_bank),
@@ -209,6 +211,7 @@ module bpu_table
     .head_set            (head_op.set),
     .head_change         (head_op.change),
     .head_bank           (head_bank),
+    .holds               (holds),
     .merge_hit           (merge_hit),
     .take                (take),
     .write_select        (write_select),

@@ -20,6 +20,7 @@ module bpu_table_arbiter
   output logic                                    lookup_read,
   output logic                                    displaced,
   output logic                                    pop,
+  output logic [MERGE_REGS-1:0]                   holds,
   output logic [MERGE_REGS-1:0]                   merge_hit,
   output logic [MERGE_REGS-1:0]                   take,
   output logic [1:0]                              head_bank,
@@ -38,7 +39,6 @@ module bpu_table_arbiter
   logic                  lookup_pair;
   logic                  head_active;
   logic                  head_pair;
-  logic [MERGE_REGS-1:0] holds;
   logic [MERGE_REGS-1:0] free;
   logic [MERGE_REGS-1:0] take_first;
   logic [MERGE_REGS-1:0] lookup_owns;
@@ -48,11 +48,10 @@ module bpu_table_arbiter
   logic                  same_set;
   logic                  pair_conflict;
   logic                  rule_merge;
-  logic                  rule_full;
   logic                  rule_lookup_fill;
   logic                  rule_read;
   logic                  rule_displace;
-  logic                  full_displace;
+  logic                  writeback_displace;
   logic                  head_read;
   logic [MERGE_REGS-1:0] inplace;
   logic [BANKS-1:0]      lookup_bank;
@@ -84,16 +83,15 @@ module bpu_table_arbiter
 
   // head rules in order
   assign rule_merge = head_active & holding & ~holding_pending;
-  assign rule_full = head_active & ~holding & ~|free;
   assign rule_lookup_fill = head_active & ~holding & |free & same_set;
   assign rule_read = head_active & ~holding & |free & ~same_set & ~pair_conflict;
   assign rule_displace = head_active & ~holding & |free & ~same_set & pair_conflict & near_full;
 
-  // a full set of merge registers near the queue limit displaces the lookup for write-backs
+  // near the queue limit a dirty register in the lookup's pair displaces the lookup for its write-back
   assign inplace_candidate = lookup_owns & merge_dirty;
-  assign full_displace = rule_full & near_full & lookup_active & ~|inplace_candidate & |merge_dirty & ~|(merge_dirty & ~lookup_pair_busy);
+  assign writeback_displace = near_full & lookup_active & ~rule_lookup_fill & |(merge_dirty & lookup_pair_busy);
 
-  assign displaced = rule_displace | full_displace;
+  assign displaced = rule_displace | writeback_displace;
   assign lookup_read = lookup_active & ~displaced;
   assign head_read = rule_read | rule_displace;
 

@@ -98,10 +98,8 @@ module bpu_table_lookup
     end else begin
       match = |way_match;
       hit_way = ~way_match[0];
-      if (way_spare[0]) begin
-        victim = 1'b0;
-      end else if (way_spare[1]) begin
-        victim = 1'b1;
+      if (way_spare[0] ^ way_spare[1]) begin
+        victim = way_spare[1];
       end else begin
         victim = victim_default_q;
       end

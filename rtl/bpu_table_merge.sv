@@ -8,6 +8,7 @@ module bpu_table_merge
   input  logic [SET_W-1:0]                   head_set,
   input  table_change_t                      head_change,
   input  logic [1:0]                         head_bank,
+  input  logic [MERGE_REGS-1:0]              holds,
   input  logic [MERGE_REGS-1:0]              merge_hit,
   input  logic [MERGE_REGS-1:0]              take,
   input  logic [MERGE_REGS-1:0]              write_select,
@@ -42,10 +43,12 @@ module bpu_table_merge
   logic                               fill_changed;
 
   // operation on a held entry
+  // The compare alone selects the data, as it matches one register at most, so that the select does
+  // not wait for the head rules.
   always_comb begin
     merge_entry = '0;
     for (int i = 0; i < MERGE_REGS; i++) begin
-      merge_entry = merge_entry | ({ENTRY_W{merge_hit[i]}} & merge_data[i]);
+      merge_entry = merge_entry | ({ENTRY_W{holds[i]}} & merge_data[i]);
     end
   end
 

@@ -14,6 +14,9 @@ module bpu_table_queue
   table_op_t           entry [UQ_DEPTH];
   logic [UQ_DEPTH:0]   tail;
   logic [UQ_DEPTH:0]   tail_next;
+  logic                near_full_grown;
+  logic                near_full_held;
+  logic                near_full_shrunk;
 
   // occupancy, one-hot at the first empty entry
   always_comb begin
@@ -25,13 +28,22 @@ module bpu_table_queue
     end
   end
 
+  // near full for each outcome from the present occupancy, so that the late pop selects last
+  assign near_full_grown = |tail[UQ_DEPTH-1:UQ_NEAR_FULL-1];
+  assign near_full_held = |tail[UQ_DEPTH:UQ_NEAR_FULL];
+  assign near_full_shrunk = |tail[UQ_DEPTH:UQ_NEAR_FULL+1];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tail <= (UQ_DEPTH + 1)'(1);
       near_full <= 1'b0;
     end else begin
       tail <= tail_next;
-      near_full <= |tail_next[UQ_DEPTH:UQ_NEAR_FULL];
+      if (pop) begin
+        near_full <= push ? near_full_held : near_full_shrunk;
+      end else begin
+        near_full <= push ? near_full_grown : near_full_held;
+      end
     end
   end
 
