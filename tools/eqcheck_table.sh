@@ -23,7 +23,11 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top bpu_table "${lib_args[@]}" -D BPU_UQ_DEPTH="${TABLE_UQ_DEPTH:-32}" \
+depth_args=()
+if [ -n "${TABLE_UQ_DEPTH:-}" ]; then
+  depth_args=(-D "BPU_UQ_DEPTH=$TABLE_UQ_DEPTH")
+fi
+gatesyn ref --top bpu_table "${lib_args[@]}" "${depth_args[@]}" \
   -o "$work_dir/in/ref.v" --findings "$work_dir/in/findings.txt" \
   rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
 

@@ -3,7 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $result_dir
 
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 
 # slow corner, three thresholds, macro last
 foreach vt {LVT RVT SLVT} {
@@ -24,7 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top bpu_table -define BPU_UQ_DEPTH=$uq_depth rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
+# queue depth from the package, unless a depth is asked for
+set defines {}
+if {$uq_depth ne ""} {
+  lappend defines -define BPU_UQ_DEPTH=$uq_depth
+}
+read_rtl -top bpu_table {*}$defines rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
 link_design bpu_table
 
 read_sdc -read_dir /opt/signoff constraints/bpu_table_func.sdc
