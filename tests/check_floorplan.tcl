@@ -21,11 +21,15 @@ if {![regexp -line {^export CORE_AREA = (.*)$} $config -> core_area_setting]} {
 }
 lassign [lmap value $core_area_setting { ord::microns_to_dbu $value }] core_left core_bottom core_right core_top
 
-# utilization: cells and taps over the core less the banks
+# utilization: cells and taps over the core less the banks, no fill
+# The target holds at the final layout. The clock tree, repair and hold buffers added about 2 points
+# after placement in the partition's runs, so a placed layout must lie 1 to 5 points below it.
+set stage [expr {[info exists ::env(CHECK_FLOORPLAN_STAGE)] ? $::env(CHECK_FLOORPLAN_STAGE) : "placed"}]
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -35,9 +39,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [expr {$core_right - $core_left}]] * [microns [expr {$core_top - $core_bottom}]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-puts [format "utilization %.1f%% (%.0f um2 of %.0f um2)" $utilization $cell_area [expr {$core_area - $macro_area}]]
-if {abs($utilization - 52.0) > 3.0} {
-  lappend failures [format "utilization %.1f%% is more than 3 points from 52%%" $utilization]
+puts [format "utilization %.1f%% (%.0f um2 of %.0f um2) at the %s layout" $utilization $cell_area [expr {$core_area - $macro_area}] $stage]
+if {$stage eq "final"} {
+  if {abs($utilization - 52.0) > 2.0} {
+    lappend failures [format "utilization %.1f%% is more than 2 points from 52%%" $utilization]
+  }
+} elseif {$stage eq "placed"} {
+  if {$utilization > 51.0 || $utilization < 47.0} {
+    lappend failures [format "placed utilization %.1f%% does not grow to about 52%%" $utilization]
+  }
+} else {
+  lappend failures "unknown stage $stage"
 }
 
 # banks: flush with the east or west edge, pins facing inward, four of them
@@ -125,8 +137,8 @@ if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> top_layer] ||
 }
 
 # scan: every flop a scan flop on scan_en, all in one chain from scan_in to scan_out
-# Placement buffers high-fanout and port nets, so each net is traced back through buffers and inverter
-# pairs to its source.
+# Repair buffers high-fanout and port nets, also with clock inverters, so each net is traced back
+# through buffers and inverter pairs to its source.
 proc source_net {net} {
   set inversions 0
   while {$net ne "NULL"} {
@@ -136,10 +148,10 @@ proc source_net {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} {
       break
     }
-    if {$kind eq "INV"} {
+    if {$kind ne "BUF"} {
       incr inversions
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -1,0 +1,9 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
+table_A,bpu_table,global route,0.0136,0,0.0108,0,,1899,"RTL 5117d36; core 73.386 um, netlist 11,686 cells, hold margin 10 ps, 51.5%; flow estimate"
+table_A_bank_clocks,bpu_table,clock tree,0.0188,0,0.0101,,,1910,"RTL 5117d36; bank clock pins off their gates during the tree: bank clock 278 ps, 737 hold buffers; rejected"
+table_B,bpu_table,global route,0.0133,0,0.0101,0,,1888,"core 72.954 um, netlist 11,686 cells, 51.7%; flow estimate"
+table_B2,bpu_table,final,,,,0,0,1967,"core 72.954 um, netlist 12,379 cells, 53.9%; not signed off, flow report read hold -2.7 ps"
+table_C,bpu_table,final,0.0220,0,0.0177,0,0,1991,"core 74.844 um, netlist 12,379 cells, hold margin 20 ps, 52.1%; sign-off slack, electrical, clocks pass"
+table_C2,bpu_table,final,0.0152,0,0.0200,0,0,2427,"core 74.844 um, netlist 15,189 cells, 63.5%; global-route estimate, not signed off"
+table_D,bpu_table,final,0.0309,0,0.0162,0,0,2426,"core 84.456 um, netlist 15,189 cells, 51.9%; sign-off slack, electrical, clocks pass"
+table_E,bpu_table,final,0.0360,0,0.0154,0,0,2398,"RTL f8f6c3f; core 84.456 um, netlist 14,900 cells, 51.3%; sign-off slack, electrical, clocks pass; views written"
