@@ -1,0 +1,664 @@
+  // helpers shared by the runs
+  function automatic int block_like(bit [41:0] address, bit [7:0] mask, branch_kind_t kind);
+    int index;
+    index = code.add(address, mask, 0);
+    code.blocks[index].fall = index;
+    for (int s = 0; s < 8; s++) begin
+      code.blocks[index].kind[s] = mask[s] ? kind : KIND_NEVER;
+      code.blocks[index].target[s] = index;
+    end
+    return index;
+  endfunction
+
+  // chain blocks first..last into a loop
+  function automatic void close_loop(int first, int last);
+    for (int k = first; k <= last; k++) begin
+      code.blocks[k].fall = (k == last) ? first : k + 1;
+      for (int s = 0; s < 8; s++)
+        code.blocks[k].target[s] = code.blocks[k].fall;
+    end
+  endfunction
+
+  task automatic software_clear();
+    int limit;
+    int low_cycles;
+    axi_write(REG_CTRL, ctrl_value | 32'h4);
+    limit = 200;
+    while (seen.req_ready) begin
+      step_cycle();
+      limit--;
+      if (limit == 0)
+        fail("req_ready stayed high after CTRL.CLEAR");
+    end
+    axi_expect(REG_CTRL, ctrl_value | 32'h4);
+    axi_expect(REG_STATUS, 32'h2);
+    low_cycles = 0;
+    while (!seen.req_ready) begin
+      if (seen.upd_ready)
+        fail("upd_ready high during a table clear");
+      step_cycle();
+      low_cycles++;
+      if (low_cycles > 2000)
+        fail("table clear did not end");
+    end
+    if (low_cycles < 240)
+      fail($sformatf("table clear ended after %0d cycles", low_cycles));
+    axi_expect(REG_CTRL, ctrl_value);
+  endtask
+
+  task automatic pick_presented(output block_record record, input int from);
+    block_record candidates[$];
+    record = null;
+    for (int i = from; i < rob.size(); i++)
+      if (rob[i].presented)
+        candidates.push_back(rob[i]);
+    if (candidates.size() > 0)
+      record = candidates[generator.below(candidates.size())];
+  endtask
+
+  // sustained workload from cold tables
+  task automatic test_workload();
+    real rate;
+    bit [31:0] value;
+    new_program();
+    code.build_footprint(generator, 1536, 42'h0_3A5C_2000);
+    wait_request_ready();
+    update_lag = 48;
+    window_limit = 64;
+    requests_on = 1;
+    measure("blocks_per_cycle", 600, 4000, rate);
+    drain();
+    read_counter("queue_full_cycles", REG_QFULL_CYCLES, value);
+    read_counter("displaced_lookups", REG_DISPLACED, value);
+    read_counter("dropped_updates", REG_UPD_DROP, value);
+    axi_expect(REG_PRED_COUNT, 32'(predictions));
+    axi_expect(REG_UPD_COUNT, 32'(updates_accepted));
+    check_history();
+  endtask
+
+  // loops from cold tables, one figure each
+  task automatic loop_case(string name, int warmup, int length, int displaced_percent_limit, bit expect_displaced,
+                           bit require_full_rate = 1);
+    real rate;
+    bit [31:0] displaced;
+    bit [31:0] full;
+    software_clear();
+    axi_write(REG_DISPLACED, 0);
+    axi_write(REG_QFULL_CYCLES, 0);
+    update_lag = 40;
+    requests_on = 1;
+    measure({name, "_blocks_per_cycle"}, warmup, length, rate, require_full_rate);
+    drain();
+    read_counter({name, "_displaced"}, REG_DISPLACED, displaced);
+    read_counter({name, "_queue_full_cycles"}, REG_QFULL_CYCLES, full);
+    if (displaced_percent_limit >= 0 && 100 * longint'(displaced) > longint'(displaced_percent_limit) * (warmup + length))
+      fail($sformatf("%s: %0d displaced lookups in %0d blocks", name, displaced, warmup + length));
+    if (expect_displaced && displaced == 0)
+      fail($sformatf("%s: no lookup was displaced", name));
+  endtask
+
+  task automatic test_loops();
+    int first;
+    int second;
+    bit [41:0] base;
+    wait_request_ready();
+
+    // one block
+    new_program();
+    first = code.build_loop(generator, 1, 42'h0_0123_4560, 1, 0);
+    code.blocks[first].mask = 8'b1010_0110;
+    code.blocks[first].kind[1] = KIND_RANDOM;
+    code.blocks[first].kind[2] = KIND_MOSTLY_NOT;
+    code.blocks[first].kind[5] = KIND_NEVER;
+    code.blocks[first].kind[7] = KIND_ALWAYS;
+    pc = first;
+    loop_case("loop1", 200, 1500, -1, 0);
+
+    // two blocks whose table 0 sets share one bank pair
+    new_program();
+    base = 42'h0_0222_0400;
+    second = 1;
+    while (table0_pair(base + 42'(second)) != table0_pair(base))
+      second++;
+    first = block_like(base, 8'b0001_0011, KIND_MOSTLY_NOT);
+    void'(block_like(base + 42'(second), 8'b1000_0100, KIND_RANDOM));
+    close_loop(first, first + 1);
+    pc = first;
+    loop_case("loop2_one_pair", 200, 1500, -1, 0);
+
+    // loops of consecutive blocks
+    new_program();
+    pc = code.build_loop(generator, 2, 42'h0_0444_0000, 1, 0);
+    loop_case("loop2", 200, 1200, -1, 0);
+    new_program();
+    pc = code.build_loop(generator, 7, 42'h0_0555_0000, 1, 0);
+    loop_case("loop7", 200, 1200, -1, 0);
+    new_program();
+    pc = code.build_loop(generator, 64, 42'h0_0666_0000, 1, 0);
+    loop_case("loop64", 200, 1500, -1, 0);
+
+    // every slot predicted by table 0, which then takes an operation every cycle
+    new_program();
+    pc = code.build_loop(generator, 128, 42'h0_0777_0000, 1, 1);
+    loop_case("loop128", 200, 2000, 5, 0);
+    new_program();
+    pc = code.build_loop(generator, 512, 42'h0_0888_0000, 1, 0);
+    loop_case("loop512", 200, 2000, -1, 0);
+
+    // distinct sets all in one bank pair: the queue backs up and displaces table 0
+    new_program();
+    base = 42'h0_0999_0000;
+    for (int k = 0; code.blocks.size() < 48; k++)
+      if (table0_pair(base + 42'(k)) == 1'b0)
+        void'(block_like(base + 42'(k), 8'b0000_0101, KIND_MOSTLY_TAKEN));
+    close_loop(0, 47);
+    pc = 0;
+    loop_case("loop48_one_pair", 200, 1500, -1, 1, 0);
+  endtask
+
+  // redirects at every kind of slot, back to back, with updates streaming
+  task automatic test_redirect();
+    block_record target;
+    block_record second;
+    bit [31:0] value;
+    int slot;
+    int mode;
+    int drops;
+    bit found;
+
+    // a redirect in the first cycle after reset, then one to an ID never written
+    redirect_at_release = 1;
+    release_redirect_id = 6'd9;
+    release_redirect_wrap = 0;
+    hold_reset(1, 0, 8);
+    wait_request_ready();
+    redirect(6'd5, 0, 3'd2, 1);
+    run(8);
+    axi_expect(REG_RDR_COUNT, 32'd1);
+    axi_expect(REG_RDR_DROP, 32'd1);
+    drops = 1;
+
+    new_program();
+    code.build_footprint(generator, 400, 42'h1_0000_0800);
+    update_lag = 30;
+    requests_on = 1;
+    run(300);
+    for (int event_number = 0; event_number < 90; event_number++) begin
+      run(6 + int'(generator.below(30)));
+      pick_presented(target, 1);
+      if (target == null)
+        continue;
+      mode = event_number % 6;
+      slot = int'(generator.below(8));
+      case (mode)
+        // the first mispredicted slot, corrected
+        0: begin
+          found = 0;
+          for (int s = 0; s < 8 && !found; s++)
+            if (target.mask[s] && target.predicted[s] != target.resolved[s]) begin
+              slot = s;
+              found = 1;
+            end
+          redirect(target.id, target.wrap, 3'(slot), found ? target.resolved[slot] : !target.predicted[slot]);
+        end
+        // an unmasked slot above a masked branch
+        1: begin
+          slot = 7;
+          while (slot > 0 && target.mask[slot])
+            slot--;
+          redirect(target.id, target.wrap, 3'(slot), generator.chance(50));
+        end
+        // an unmasked slot with no masked branch below it
+        2: begin
+          slot = 0;
+          while (slot < 7 && !target.mask[slot] && !target.mask[slot + 1] && generator.chance(60))
+            slot++;
+          if (target.mask[slot])
+            slot = 0;
+          redirect(target.id, target.wrap, 3'(slot), generator.chance(70));
+        end
+        // wrong wrap bit: dropped
+        3: begin
+          redirect(target.id, !target.wrap, 3'(slot), 1);
+          drops++;
+        end
+        // two or three back to back
+        4: begin
+          pick_presented(second, 1);
+          redirect(target.id, target.wrap, 3'(slot), generator.chance(50));
+          if (second != null && second.serial < target.serial)
+            redirect(second.id, second.wrap, 3'(generator.below(8)), generator.chance(50));
+          else
+            redirect(target.id, target.wrap, 3'(generator.below(8)), generator.chance(50));
+          if (generator.chance(50) && rob.size() > 1 && rob[1].presented)
+            redirect(rob[1].id, rob[1].wrap, 3'(generator.below(8)), generator.chance(50));
+        end
+        // an ID whose block is still in flight
+        default: begin
+          if (in_flight.size() > 0)
+            redirect(in_flight[in_flight.size() - 1].id, in_flight[in_flight.size() - 1].wrap, 3'(slot), 1);
+        end
+      endcase
+    end
+    drain();
+    axi_read(REG_RDR_COUNT, value);
+    if (value != 32'(redirects_registered))
+      fail($sformatf("RDR_COUNT %0d, bench registered %0d", value, redirects_registered));
+    axi_read(REG_RDR_DROP, value);
+    if (value < 32'(drops))
+      fail($sformatf("RDR_DROP %0d, at least %0d redirects carried a wrong wrap bit", value, drops));
+    check_history();
+  endtask
+
+  // updates delayed up to the reuse bound, and across the first reuse's checkpoint write
+  task automatic test_reuse();
+    bit [31:0] value;
+    new_program();
+    code.build_footprint(generator, 300, 42'h2_0000_1000);
+    wait_request_ready();
+    window_limit = 1000;
+    update_lag = 20;
+    requests_on = 1;
+    run(300);
+    for (int lag = 60; lag <= 76; lag++) begin
+      update_lag = lag;
+      run(30);
+    end
+    update_lag = 20;
+    run(200);
+    update_lag = 128;
+    run(150);
+    update_lag = 132;
+    run(150);
+    update_lag = overrun ? 134 : 133;
+    run(200);
+    drain();
+    axi_read(REG_UPD_DROP, value);
+    $display("FIGURE reuse_dropped_updates %0d", value);
+    if (value != 32'(checkpoint_drops_expected))
+      fail($sformatf("UPD_DROP %0d, expected %0d updates whose ID was reused first", value, checkpoint_drops_expected));
+    if (checkpoint_drops_expected == 0)
+      fail("no update met a reused ID");
+    check_history();
+  endtask
+
+  // parity errors injected into table writes
+  task automatic test_parity();
+    bit [31:0] value;
+    new_program();
+    code.build_footprint(generator, 48, 42'h3_0000_0040);
+    wait_request_ready();
+    update_lag = 24;
+    axi_write(REG_PINJ, 32'h8000_0000);
+    requests_on = 1;
+    run(600);
+    axi_expect(REG_PINJ, 32'h0000_0000);
+    for (int table_number = 1; table_number < 6; table_number++) begin
+      axi_write(REG_PINJ, 32'h8000_0000 | table_number);
+      run(500);
+    end
+    axi_write(REG_PINJ, 32'h8000_0000);
+    run(400);
+    drain();
+    axi_read(REG_PERR0, value);
+    $display("FIGURE table0_lookup_parity_errors %0d", value[31:16]);
+    $display("FIGURE table0_update_parity_errors %0d", value[15:0]);
+    if (value[31:16] == 0 || value[15:0] == 0)
+      fail($sformatf("PERR0 0x%08h: expected errors on lookups and on update reads", value));
+    for (int table_number = 1; table_number < 6; table_number++)
+      axi_read(REG_PERR0 + 8'(4 * table_number), value);
+    axi_write(REG_PINJ, 32'h0000_0007);
+    axi_expect(REG_PINJ, 32'h0000_0007);
+    check_history();
+  endtask
+
+  // every register, error responses, counter clear and handshake orders
+  task automatic test_axi();
+    bit [31:0] value;
+    axi_transfer transfer;
+    axi_transfer other;
+    int accepted;
+    bit [7:0] read_only[11];
+    bit [7:0] unmapped[7];
+    bit [7:0] counters[7];
+    read_only = '{REG_STATUS, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h50, 8'h54, 8'h58, 8'h5C};
+    unmapped = '{8'h0C, 8'h28, 8'h2C, 8'h4C, 8'h60, 8'h80, 8'hFC};
+    counters = '{8'h30, 8'h34, 8'h38, 8'h3C, 8'h40, 8'h44, 8'h48};
+
+    // reset values
+    wait_request_ready();
+    axi_expect(REG_CTRL, 32'h3);
+    axi_expect(REG_STATUS, 32'h0);
+    axi_expect(REG_PINJ, 32'h0);
+    for (int k = 0; k < 6; k++)
+      axi_expect(REG_PERR0 + 8'(4 * k), 0);
+    foreach (counters[k])
+      axi_expect(counters[k], 0);
+
+    // traffic for the counters
+    new_program();
+    code.build_footprint(generator, 200, 42'h4_0000_0100);
+    wait_request_ready();
+    update_lag = 24;
+    requests_on = 1;
+    run(300);
+    for (int address = 0; address < 8'h60; address += 4)
+      axi_read(8'(address), value, -1);
+    foreach (unmapped[k])
+      axi_expect(unmapped[k], 0, AXI_SLVERR);
+    foreach (read_only[k]) begin
+      axi_write(read_only[k], 32'hFFFF_FFFF, AXI_SLVERR);
+      axi_read(read_only[k], value, AXI_OKAY);
+    end
+    foreach (unmapped[k])
+      axi_write(unmapped[k], 32'h1234_5678, AXI_SLVERR);
+
+    // a counter write meets core events and wins
+    foreach (counters[k]) begin
+      axi_write(counters[k], 32'hDEAD_BEEF);
+      axi_read(counters[k], value);
+    end
+    drain();
+    foreach (counters[k]) begin
+      axi_write(counters[k], 32'h5A5A_0001);
+      axi_expect(counters[k], 0);
+    end
+
+    // PRED_EN off: every direction not taken
+    requests_on = 1;
+    axi_write(REG_CTRL, 32'h2);
+    axi_expect(REG_CTRL, 32'h2);
+    run(200);
+    axi_write(REG_CTRL, 32'h3);
+    run(50);
+
+    // TRAIN_EN off: every update dropped
+    drain();
+    axi_write(REG_UPD_DROP, 0);
+    axi_write(REG_UPD_COUNT, 0);
+    axi_write(REG_CTRL, 32'h1);
+    accepted = int'(updates_accepted);
+    requests_on = 1;
+    run(150);
+    drain();
+    axi_write(REG_CTRL, 32'h3);
+    accepted = int'(updates_accepted) - accepted;
+    axi_expect(REG_UPD_DROP, 32'(accepted));
+    axi_expect(REG_UPD_COUNT, 32'(accepted));
+
+    // write address and data apart, in either order
+    transfer = make_transfer(1, REG_PINJ, 32'h0000_0003, AXI_OKAY);
+    transfer.write_data_delay = 3;
+    write_queue.push_back(transfer);
+    wait_transfer(transfer);
+    axi_expect(REG_PINJ, 32'h0000_0003);
+    transfer = make_transfer(1, REG_PINJ, 32'h0000_0005, AXI_OKAY);
+    transfer.write_data_delay = -2;
+    write_queue.push_back(transfer);
+    wait_transfer(transfer);
+    axi_expect(REG_PINJ, 32'h0000_0005);
+
+    // a held response keeps the next transfer waiting
+    transfer = make_transfer(1, REG_PINJ, 32'h0000_0001, AXI_OKAY);
+    transfer.response_delay = 4;
+    other = make_transfer(1, REG_PINJ, 32'h0000_0002, AXI_OKAY);
+    other.overlap = 1;
+    write_queue.push_back(transfer);
+    write_queue.push_back(other);
+    wait_transfer(other);
+    axi_expect(REG_PINJ, 32'h0000_0002);
+    transfer = make_transfer(0, REG_CTRL, 0, AXI_OKAY);
+    transfer.response_delay = 3;
+    other = make_transfer(0, REG_STATUS, 0, AXI_OKAY);
+    other.overlap = 1;
+    read_queue.push_back(transfer);
+    read_queue.push_back(other);
+    wait_transfer(other);
+
+    // a read and a write offered together
+    requests_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      transfer = make_transfer(1, REG_PRED_COUNT, 0, AXI_OKAY);
+      other = make_transfer(0, REG_PRED_COUNT, 0, AXI_OKAY);
+      write_queue.push_back(transfer);
+      read_queue.push_back(other);
+      wait_transfer(transfer);
+      wait_transfer(other);
+      run(k);
+    end
+
+    // snapshot during traffic, then after draining
+    axi_write(REG_CTRL, 32'hB);
+    for (int w = 0; w < 4; w++)
+      axi_read(REG_GHR0 + 8'(4 * w), value);
+    drain();
+    axi_write(REG_PINJ, 0);
+    check_history();
+  endtask
+
+  // core reset alone in mid-traffic, at each cycle of a register write
+  task automatic test_reset_core();
+    block_record saved[$];
+    axi_transfer transfer;
+    bit [31:0] value;
+    new_program();
+    code.build_footprint(generator, 300, 42'h5_0000_0200);
+    wait_request_ready();
+    update_lag = 30;
+    requests_on = 1;
+    for (int offset = 0; offset < 4; offset++) begin
+      run(250 + 7 * offset);
+      saved.delete();
+      foreach (rob[i])
+        if (rob[i].presented)
+          saved.push_back(rob[i]);
+      transfer = make_transfer(1, REG_CTRL, 32'h3, AXI_OKAY);
+      transfer.expect_response = -1;
+      write_queue.push_back(transfer);
+      run(offset);
+      drive.rst_n = 0;
+      foreach (in_flight[i])
+        in_flight[i].may_vanish = 1;
+      foreach (rob[i])
+        rob[i].may_vanish = 1;
+      run(3);
+
+      // core registers refuse while the core domain is in reset
+      transfer = make_transfer(0, REG_PRED_COUNT, 0, AXI_SLVERR);
+      transfer.check_read = 1;
+      transfer.expect_read = 0;
+      read_queue.push_back(transfer);
+      run(9);
+      drive.rst_n = 1;
+      if (saved.size() > 0) begin
+        drive.rdr_valid = 1;
+        drive.rdr_id = saved[0].id;
+        drive.rdr_wrap = saved[0].wrap;
+        drive.rdr_slot = 0;
+        drive.rdr_dir = 1;
+      end
+      wait_transfer(transfer);
+      run(10);
+      axi_expect(REG_STATUS, 32'h2);
+      wait_request_ready();
+
+      // redirects to blocks from before the reset are dropped
+      for (int k = 0; k < 3 && k < saved.size(); k++)
+        redirect(saved[k].id, saved[k].wrap, 3'(generator.below(8)), 1);
+      run(20);
+      axi_read(REG_RDR_DROP, value);
+      if (value < 32'(saved.size() < 3 ? saved.size() : 3))
+        fail($sformatf("RDR_DROP %0d after redirects to blocks from before the reset", value));
+    end
+    run(200);
+    drain();
+    check_history();
+  endtask
+
+  // register interface reset alone while prediction and training go on
+  task automatic test_reset_axi();
+    axi_transfer transfer;
+    real rate;
+    new_program();
+    code.build_footprint(generator, 300, 42'h6_0000_0300);
+    wait_request_ready();
+    update_lag = 30;
+    requests_on = 1;
+    run(200);
+    for (int offset = 0; offset < 8; offset++) begin
+      axi_write(REG_CTRL, 32'h2);
+      transfer = make_transfer(offset % 2, offset % 2 ? REG_PINJ : REG_CTRL, 32'h8000_0004, -1);
+      if (offset >= 4)
+        transfer.response_delay = 2;
+      if (offset % 2)
+        write_queue.push_back(transfer);
+      else
+        read_queue.push_back(transfer);
+      run(offset);
+      window_start = cycle + 1;
+      window_end = cycle + 1 + 8;
+      window_predictions = 0;
+      transfer = make_transfer(offset % 2 == 0, offset % 2 ? REG_CTRL : REG_PINJ, 32'h0, -1);
+      at_release.push_back(transfer);
+      hold_reset(0, 1, 8);
+      if (window_predictions != 8)
+        fail($sformatf("%0d predictions in the 8 cycles of a register interface reset", window_predictions));
+      wait_transfer(transfer);
+      if (transfer.aborted)
+        fail("the access in the first cycle after the reset did not complete");
+      axi_expect(REG_CTRL, 32'h3);
+      axi_expect(REG_PINJ, 32'h0);
+      run(20);
+    end
+    drain();
+    check_history();
+  endtask
+
+  // both resets at minimum length from a random state, accesses in the first cycle after
+  task automatic test_reset_both();
+    block_record target;
+    axi_transfer transfer;
+    new_program();
+    code.build_footprint(generator, 200, 42'h7_0000_0400);
+    for (int round = 0; round < 3; round++) begin
+      wait_request_ready();
+      update_lag = 10 + int'(generator.below(40));
+      request_gap_percent = int'(generator.below(30));
+      requests_on = 1;
+      repeat (20 + int'(generator.below(30))) begin
+        run(1 + int'(generator.below(12)));
+        if (generator.chance(30)) begin
+          pick_presented(target, 1);
+          if (target != null)
+            redirect(target.id, target.wrap, 3'(generator.below(8)), generator.chance(50));
+        end
+        if (generator.chance(30))
+          write_queue.push_back(make_transfer(1, generator.chance(50) ? REG_CTRL : REG_PINJ,
+                                              32'(generator.below(4)) | 32'h1, -1));
+        if (generator.chance(30))
+          read_queue.push_back(make_transfer(0, 8'(4 * generator.below(24)), 0, -1));
+      end
+      run(int'(generator.below(4)));
+      transfer = make_transfer(0, REG_PRED_COUNT, 0, -1);
+      at_release.push_back(transfer);
+      redirect_at_release = 1;
+      release_redirect_id = rob.size() > 0 ? rob[0].id : 6'd0;
+      release_redirect_wrap = rob.size() > 0 ? rob[0].wrap : 1'b0;
+      hold_reset(1, 1, 8);
+      wait_transfer(transfer);
+    end
+    request_gap_percent = 0;
+    wait_request_ready();
+    run(300);
+    drain();
+    check_history();
+  endtask
+
+  // review cases: per-slot valid bits, and a software clear with blocks in flight
+  task automatic test_review();
+    int hard;
+    int simple;
+    int others;
+    int split_providers;
+    block_record record;
+    block_record in_clear[$];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+
+    // slot 6 always taken, trained in table 0 under many histories
+    new_program();
+    simple = block_like(42'h0_0ABC_0010, 8'b0100_0000, KIND_ALWAYS);
+    others = code.build_loop(generator, 3, 42'h0_0ABC_0100, 1, 0);
+    for (int k = others; k < others + 3; k++) begin
+      code.blocks[k].mask = 8'b0000_1001;
+      code.blocks[k].kind[0] = KIND_RANDOM;
+      code.blocks[k].kind[3] = KIND_RANDOM;
+    end
+    code.blocks[simple].fall = others;
+    for (int s = 0; s < 8; s++)
+      code.blocks[simple].target[s] = others;
+    code.blocks[others + 2].fall = simple;
+    for (int s = 0; s < 8; s++)
+      code.blocks[others + 2].target[s] = simple;
+    wait_request_ready();
+    update_lag = 20;
+    pc = simple;
+    requests_on = 1;
+    run(1200);
+    drain();
+
+    // the same block with a hard branch found at slot 1
+    hard = block_like(42'h0_0ABC_0010, 8'b0100_0010, KIND_ALWAYS);
+    code.blocks[hard].kind[1] = KIND_RANDOM;
+    code.blocks[hard].fall = others;
+    for (int s = 0; s < 8; s++)
+      code.blocks[hard].target[s] = others;
+    code.blocks[others + 2].fall = hard;
+    for (int s = 0; s < 8; s++)
+      code.blocks[others + 2].target[s] = hard;
+    pc = hard;
+    split_providers = 0;
+    requests_on = 1;
+    repeat (1500) begin
+      step_cycle();
+      if (seen.pred_valid && seen.pred_provider[5:3] != 0 && seen.pred_provider[20:18] == 0)
+        split_providers++;
+    end
+    drain();
+    $display("FIGURE slot1_tagged_slot6_base %0d", split_providers);
+    if (split_providers == 0)
+      fail("slot 6 never kept table 0 while slot 1 hit a tagged table");
+
+    // software clear while blocks are in flight, then a redirect to one of them
+    new_program();
+    code.build_footprint(generator, 200, 42'h0_0DEF_0000);
+    update_lag = 40;
+    requests_on = 1;
+    run(400);
+    axi_read(REG_RDR_DROP, drops_before);
+    write_queue.push_back(make_transfer(1, REG_CTRL, 32'h7, AXI_OKAY));
+    while (seen.req_ready)
+      step_cycle();
+    foreach (in_flight[i])
+      in_clear.push_back(in_flight[i]);
+    if (in_clear.size() == 0)
+      fail("no block in flight when the clear began");
+    run(8);
+    foreach (in_clear[i])
+      if (!in_clear[i].presented)
+        fail("a block in flight at a software clear was not predicted");
+    wait_request_ready();
+    axi_expect(REG_CTRL, 32'h3);
+    run(10);
+    record = in_clear[in_clear.size() - 1];
+    if (rob.size() < 2 || record.serial <= rob[0].serial)
+      fail("the block in flight at the clear was already updated");
+    redirect(record.id, record.wrap, 3'(generator.below(8)), 1);
+    run(12);
+    axi_read(REG_RDR_DROP, drops_after);
+    if (drops_after != drops_before)
+      fail("a redirect to a block in flight at a software clear was dropped");
+    run(300);
+    drain();
+    check_history();
+  endtask
