@@ -1,0 +1,136 @@
+# Chain lengths that a scan flush must see, counted from the netlist's flops and their clocks and
+# never from the scan wiring, so that a broken or shortened chain shows in the flush.
+
+lassign $argv level netlist partition_netlist
+
+proc fail {message} {
+  puts stderr "scan flush: $message"
+  exit 1
+}
+
+# instances and drivers of one netlist
+proc read_netlist {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set cells {}
+  set drivers {}
+  foreach statement [split $text ";"] {
+    set statement [string trim [string map {"\n" " "} $statement]]
+    if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
+      dict set drivers $target [list assign $source]
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s*\((.*)\)$} $statement -> master name body]} continue
+    if {$master in {module input output wire inout}} continue
+    set pins {}
+    foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $body] {
+      dict set pins $pin $net
+    }
+    dict set cells $name [list $master $pins]
+    foreach output {Y GCLK QN Q L H CON SN} {
+      if {[dict exists $pins $output]} {
+        dict set drivers [dict get $pins $output] [list $name [dict get $pins $output]]
+      }
+    }
+  }
+  return [list $cells $drivers]
+}
+
+# input port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {cells drivers ports net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net in $ports} {
+      return $net
+    }
+    if {![dict exists $drivers $net]} {
+      return ""
+    }
+    lassign [dict get $drivers $net] driver
+    if {$driver eq "assign"} {
+      set net [lindex [dict get $drivers $net] 1]
+      continue
+    }
+    lassign [dict get $cells $driver] master pins
+    if {[string match ICG* $master]} {
+      set net [dict get $pins CLK]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [dict get $pins A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# scan flops by clock port
+# Any other sequential cell stands on no chain, which a flush can't cover.
+proc scan_flops {path} {
+  lassign [read_netlist $path] cells drivers
+  set file [open $path]
+  set ports {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*input\s+(?:\[[^]]*\]\s*)?(\w+)\s*;} $line -> port]} {
+      lappend ports $port
+    }
+  }
+  close $file
+  set counts {}
+  set macros {}
+  dict for {name cell} $cells {
+    lassign $cell master pins
+    if {[string match SDFH* $master]} {
+      set port [clock_port $cells $drivers $ports [dict get $pins CLK]]
+      if {$port eq ""} {
+        fail "scan flop $name is clocked from no input port"
+      }
+      dict incr counts $port
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC|SDF)} $master]} {
+      fail "$master $name is on no scan chain"
+    } elseif {![string match *_ASAP7_75t_* $master]} {
+      dict lappend macros $master $name
+    }
+  }
+  return [list $counts $macros]
+}
+
+switch $level {
+  table {
+    lassign [scan_flops $netlist] counts
+    if {[dict keys $counts] ne "clk"} {
+      fail "partition flops are clocked from [dict keys $counts]"
+    }
+    set lengths [list [dict get $counts clk]]
+  }
+  top {
+    if {$partition_netlist eq ""} {
+      fail "the top needs the partition's netlist"
+    }
+    lassign [scan_flops $partition_netlist] table_counts
+    lassign [scan_flops $netlist] counts macros
+    if {![dict exists $macros bpu_table] || [llength [dict get $macros bpu_table]] != 6} {
+      fail "the top holds [expr {[dict exists $macros bpu_table] ? [llength [dict get $macros bpu_table]] : 0}] partitions, not 6"
+    }
+    foreach port [dict keys $counts] {
+      if {$port ni {clk axi_clk}} {
+        fail "top flops are clocked from $port"
+      }
+    }
+    set lengths {}
+    for {set chain 0} {$chain < 6} {incr chain} {
+      lappend lengths [dict get $table_counts clk]
+    }
+    lappend lengths [dict get $counts clk] [dict get $counts axi_clk]
+  }
+  default {
+    fail "level must be table or top, not '$level'"
+  }
+}
+
+set plusargs [list +chains=[llength $lengths]]
+set chain 0
+foreach length $lengths {
+  lappend plusargs +length$chain=$length
+  incr chain
+}
+puts [join $plusargs " "]
