@@ -1,0 +1,71 @@
+TARGETS_DIR := $(abspath $(BUILD))/targets
+TARGETS_SHOW = grep -v -E '^(\[(INFO|WARNING)|Warning|OpenROAD|Features|This program|Components)' $(1)
+TARGETS_CORNERS := slow fast
+
+# the top's stage: the final layout, or 3_place while the top is not routed
+TOP_TARGETS_STAGE ?= 6_final
+TOP_TARGETS_DEF ?= $(TOP_RESULTS)/$(TOP_TARGETS_STAGE).def
+
+# utilization, channels, SLVT share, pin sides and layers of one level
+.PHONY: check-targets-table check-targets-top
+check-targets-table: $(TABLE_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)
+	CHECK_TARGETS_DEF=$< openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_table.log 2>&1; \
+	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_table.log); exit $$status
+
+check-targets-top: $(TOP_TARGETS_DEF)
+	mkdir -p $(TARGETS_DIR)
+	CHECK_TARGETS_DEF=$< CHECK_TARGETS_STAGE=$(if $(filter 6_final,$(TOP_TARGETS_STAGE)),final,placed) \
+	  CHECK_TARGETS_TABLE_LEF=$(TOP_TABLE_VIEWS)/bpu_table.lef \
+	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_top.log 2>&1; \
+	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_top.log); exit $$status
+
+# clock insertion, skew, port registers and banks of a routed level, each corner in its own session
+.PHONY: check-clocks-table check-clocks-top
+check-clocks-table: $(TABLE_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)
+	failed=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	  CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=constraints/bpu_table_func.sdc \
+	    CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/bpu_table.spef \
+	    openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_table_$$corner.log 2>&1 || failed=1; \
+	  $(call TARGETS_SHOW,$(TARGETS_DIR)/clocks_table_$$corner.log); \
+	done; \
+	exit $$failed
+
+check-clocks-top: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)
+	failed=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	  CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=constraints/bpu_func.sdc \
+	    CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/bpu.spef CHECK_CLOCKS_TABLE_VIEWS=$(TOP_TABLE_VIEWS) \
+	    openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_top_$$corner.log 2>&1 || failed=1; \
+	  $(call TARGETS_SHOW,$(TARGETS_DIR)/clocks_top_$$corner.log); \
+	done; \
+	exit $$failed
+
+# timing across the hierarchy: the top's netlist and parasitics with each partition's under its instance
+FLAT_TABLE = FLAT_TABLE_NETLIST=$(TABLE_RESULTS)/6_final.v FLAT_TABLE_SPEF=$(TABLE_RESULTS)/6_final.spef
+
+.PHONY: flat-timing flat-timing-table
+flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
+	mkdir -p $(TARGETS_DIR)
+	failed=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_TOP=bpu FLAT_SDC=constraints/bpu_func.sdc $(FLAT_TABLE) \
+	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    sta -no_splash -exit tests/flat_timing.tcl > $(TARGETS_DIR)/flat_$$corner.log 2>&1 || failed=1; \
+	  $(call TARGETS_SHOW,$(TARGETS_DIR)/flat_$$corner.log) | head -40; \
+	done; \
+	exit $$failed
+
+# the partition alone, through the same script
+flat-timing-table: $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
+	mkdir -p $(TARGETS_DIR)
+	failed=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_TOP=bpu_table FLAT_SDC=constraints/bpu_table_func.sdc $(FLAT_TABLE) \
+	    sta -no_splash -exit tests/flat_timing.tcl > $(TARGETS_DIR)/flat_table_$$corner.log 2>&1 || failed=1; \
+	  $(call TARGETS_SHOW,$(TARGETS_DIR)/flat_table_$$corner.log) | head -40; \
+	done; \
+	exit $$failed

@@ -1,0 +1,175 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set corner $::env(CHECK_CLOCKS_CORNER)
+set corner_tag [dict get {slow SS fast FF} $corner]
+set misses 0
+
+proc report {target figure limit passed} {
+  global misses
+  puts [format "%-20s %-44s %-30s %s" $target $figure $limit [expr {$passed eq "" ? "" : ($passed ? "PASS" : "FAIL")}]]
+  if {$passed eq "0"} {
+    incr misses
+  }
+}
+
+# one corner a session, so that no arrival mixes corners
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*] 0]
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+if {[info exists ::env(CHECK_CLOCKS_TABLE_VIEWS)]} {
+  read_liberty $::env(CHECK_CLOCKS_TABLE_VIEWS)/bpu_table_$corner.lib
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
+if {[info exists ::env(CHECK_CLOCKS_TABLE_VIEWS)]} {
+  read_lef $::env(CHECK_CLOCKS_TABLE_VIEWS)/bpu_table.lef
+}
+read_def $::env(CHECK_CLOCKS_DEF)
+
+# functional constraints with the built tree, as the sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_CLOCKS_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics extracted from the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(CHECK_CLOCKS_SPEF)
+read_spef $::env(CHECK_CLOCKS_SPEF)
+
+set level [[ord::get_db_block] getName]
+puts "clocks of $level at the $corner corner, late rising arrivals with the SDC's derates, in ps"
+
+# clock pins by kind: register, bank (table SRAM or checkpoint macro), partition
+set registers {}
+set banks {}
+set partitions {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$cell in {fakeram_256x64 fakeregfile_64x64}} {
+    dict set banks [get_full_name $pin] $arrival
+  } elseif {$cell eq "bpu_table"} {
+    dict set partitions [get_full_name $pin] $arrival
+  } else {
+    dict set registers [get_name [get_cells -of_objects $pin]] $arrival
+  }
+}
+if {[dict size $registers] == 0} {
+  report insertion "no registers" "" 0
+  exit 1
+}
+set arrivals [dict values $registers]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# The slow-corner limit keeps the uncommon part of the tree small under the 5% derate.
+set insertion_limit 350.0
+report insertion [format "min %.1f mean %.1f max %.1f over %d registers" $earliest $mean $latest [llength $arrivals]] \
+  [expr {$corner eq "slow" ? "max under 350" : "figure"}] [expr {$corner eq "slow" ? $latest < $insertion_limit : ""}]
+report skew [format "%.1f" [expr {$latest - $earliest}]] "figure" ""
+
+# port registers: capture from an input or launch to an output, clock ports aside
+set clock_ports [get_ports [lsort -unique [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]]
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[lsearch -exact [lmap clock_port $clock_ports { get_full_name $clock_port }] [get_full_name $port]] < 0} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [$path_end pin]
+  if {[get_property $pin is_port]} continue
+  set name [get_name [get_cells -of_objects $pin]]
+  if {[dict exists $registers $name]} {
+    dict set port_registers $name [dict get $registers $name]
+  }
+}
+foreach path_end [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set pin [lindex [[$path_end path] pins] end]
+  if {[get_property $pin is_port]} continue
+  set name [get_name [get_cells -of_objects $pin]]
+  if {[dict exists $registers $name]} {
+    dict set port_registers $name [dict get $registers $name]
+  }
+}
+set spread 0
+foreach {name arrival} $port_registers {
+  if {abs($arrival - $mean) > $spread} {
+    set spread [expr {abs($arrival - $mean)}]
+    set farthest $name
+  }
+}
+# The sign-off's clocks check judges this at each level alone, so it is a figure here.
+report "port registers" [format "%d, farthest %.1f from the mean" [dict size $port_registers] $spread] "figure (sign-off: 52)" ""
+if {[dict size $port_registers]} {
+  puts "  farthest: $farthest at [format %.1f [dict get $port_registers $farthest]]"
+}
+
+# banks: each clock pin against the register mean, and the gate that drives it
+# A bank is balanced when its pin lies within 52 ps (5% of the period) of the mean, the window of the
+# port registers, since its address comes from registers and its data goes to them in the next cycle.
+set bank_window 52.0
+proc clock_gate {pin} {
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set unbalanced 0
+set ungated 0
+foreach {name arrival} $banks {
+  set gate [clock_gate [get_pins $name]]
+  set offset [expr {$arrival - $mean}]
+  if {abs($offset) > $bank_window} {
+    incr unbalanced
+  }
+  if {$gate eq ""} {
+    incr ungated
+    set gate_figure "no clock gate"
+  } else {
+    set gate_figure [format "gate %s at %.1f" $gate [get_property [get_pins $gate/CLK] arrival_max_rise]]
+  }
+  puts [format "  %-44s %7.1f %+7.1f  %s" $name $arrival $offset $gate_figure]
+}
+if {[dict size $banks]} {
+  set bank_arrivals [dict values $banks]
+  set bank_spread [expr {[tcl::mathfunc::max {*}$bank_arrivals] - [tcl::mathfunc::min {*}$bank_arrivals]}]
+  report banks [format "%d pins, %d off the mean, %d ungated, spread %.1f" [dict size $banks] $unbalanced $ungated $bank_spread] "within 52 of the mean, gated" [expr {$unbalanced == 0 && $ungated == 0}]
+}
+
+# partitions: the pin arrival, to which the partition's own insertion adds
+foreach {name arrival} $partitions {
+  puts [format "  %-44s %7.1f %+7.1f" $name $arrival [expr {$arrival - $mean}]]
+}
+if {[dict size $partitions]} {
+  report partitions "[dict size $partitions] clock pins" "figure, see flat timing" ""
+}
+
+if {$misses} {
+  puts "clocks of $level at $corner: $misses missed"
+  exit 1
+}
+puts "clocks of $level at $corner: all met"
