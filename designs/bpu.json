@@ -54,6 +54,9 @@
   "bench": {
     "top": "bpu_tb",
     "files": [
+      "tb/cells/ICGx4_ASAP7_75t_R.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
       "model/bpu_ref_pkg.sv",
       "tb/bpu_tb_pkg.sv",
       "tb/bpu_tb.sv"
@@ -63,6 +66,7 @@
     ],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=loops",

@@ -28,6 +28,7 @@
   "bench": {
     "top": "bpu_tb",
     "files": [
+      "rtl/bpu.sv",
       "rtl/bpu_axi.sv",
       "rtl/bpu_ckpt.sv",
       "rtl/bpu_ckpt_bank.sv",
@@ -41,7 +42,10 @@
       "rtl/bpu_redirect.sv",
       "rtl/bpu_reset_sync.sv",
       "rtl/bpu_update.sv",
-      "rtl/bpu.sv",
+      "tb/cells/ICGx4_ASAP7_75t_R.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "model/bpu_ref_pkg.sv",
       "tb/bpu_tb_pkg.sv",
       "tb/bpu_tb.sv"
     ],
@@ -50,8 +54,20 @@
     ],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_table0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=loops",
+      "+test=redirect",
+      "+test=reuse",
+      "+test=parity",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -120,6 +120,13 @@ direction is not taken; providers are reported as selected.
 number of mask bits at or below ``pred_slot`` when ``pred_taken`` is high,
 else the number of mask bits.
 
+While ``pred_valid`` is low the other ``pred_`` outputs carry no prediction
+but are still registered from S5 in every cycle. ``pred_id``, ``pred_wrap``
+and the mask behind ``pred_count`` are those of the last request accepted
+at least six edges before, flushed or not, and the other fields are formed
+as for a prediction from the lookup results that reach S5, which hit in no
+slot when no lookup was made.
+
 History
 -------
 
@@ -303,7 +310,19 @@ Address  Name         Type Fields
 The counters are 32 bits and wrap. Any write to a counter sets it to 0.
 ``PERRn`` reset to 0 with the core domain. The snapshot is taken at the
 ``clk`` edge after the ``axi_clk`` edge that writes ``SNAP``, and holds the
-GHR as registered at that edge.
+GHR as registered at that edge. ``CLEAR`` and ``SNAP`` written while the
+core domain is in reset have no effect. A ``PINJ`` table number above 5
+sends no request and leaves ``PINJ[31]`` set.
+
+Each counter takes its event from a register in the core domain and counts
+it at the next edge: a prediction one edge after it is presented, an update
+two edges after it is accepted (three when a redirect delays its checkpoint
+read), a dropped update two edges after it is counted as accepted, a
+redirect at ``t + 1``, a dropped redirect at ``t + 3``, and a cycle in which
+some partition had no credit at the edge that ends it. Displaced lookups
+and parity errors count two edges after the partition registers them. A
+counter write takes effect at the ``clk`` edge after the write's
+``axi_clk`` edge.
 
 Register transfers are handled one at a time. A write takes its address
 and data once both have been offered, and answers one cycle later; a read

@@ -143,9 +143,11 @@ by lookups but not by operations until the register is replaced.
 
 Parity injection uses the partition input ``uq_perr_inject``: a pulse arms a
 flag, every bank write of the partition in the next cycle that writes the
-table stores inverted parity bits, and the flag then clears. The hub sends
-the pulse for the table that ``PINJ`` names and clears ``PINJ[31]`` in the
-same cycle.
+table stores inverted parity bits, and the flag then clears. The pulse is
+registered at the partition's edge like the other inputs, and the flag is
+set one edge later. The hub sends the pulse for the table that ``PINJ``
+names, once per arming, and ``PINJ[31]`` clears at the next ``axi_clk``
+edge.
 
 Prediction pipeline
 -------------------
@@ -229,7 +231,8 @@ u1        Checkpoint read (one cycle later if a redirect holds the port)
 u2        Checkpoint word and valid, wrap and collision checks registered
 u3        Operations formed: set and tag recomputed from ``upd_addr`` and
           the stored folds, way from the checkpoint, train and allocation
-          masks from the mask, directions and providers; ``uq_*`` registered
+          masks from the mask, directions and providers; ``TRAIN_EN``
+          applied; ``uq_*`` registered
 u4        Operation registered at the partition's south edge
 u5        Operation written into the update queue
 ========= ===================================================================
@@ -245,7 +248,9 @@ The hub keeps one credit counter per partition, ``UQ_DEPTH`` after reset.
 Accepting an update takes one credit from every counter. At u3 each table
 that gets no operation returns its credit, and each ``uq_credit`` pulse
 returns one. ``upd_ready`` is high only when every counter is above zero,
-so a queue never receives more operations than it has entries.
+so a queue never receives more operations than it has entries. The counter
+takes the credit of a table without an operation at u4, and the hub
+registers each ``uq_credit`` pulse once before the counter takes it.
 
 Update merge queue
 ------------------
@@ -332,7 +337,7 @@ full in which the head waits is therefore never made up, and the queue
 climbs by one entry. Near full, the head waits only under rule 2, when two
 operations for one entry arrive within the fill latency, and under rule 3,
 when all eight registers wait for a fill or are dirty. When the queue
-reaches ``UQ_DEPTH - 4`` or ``UQ_DEPTH - 5``, that partition's credits run out
+reaches ``UQ_DEPTH - 5``, that partition's credits run out
 and ``upd_ready`` is low for one cycle per further wait, which
 ``QFULL_CYCLES`` counts. The fourteen entries of margin below the near-full
 mark cover the five operations in flight between the hub's credit check and
@@ -358,18 +363,18 @@ Traffic                  Lag    Blocks per cycle      Queue-full cycles Displace
 ======================== ====== ===================== ================= ===================== =============
 Loop of 1, mask 01 or ff 16, 40 1.000                 0                 0.000                 2
 Loop of 2, mask 01 or ff 16, 40 1.000                 0                 0.000                 1
-Random, mask 01          16     1.000 / 1.000 / 1.000 11 / 10 / 9       0.802 / 0.792 / 0.785 19 / 27 / 35
-Random, mask 01          40     0.999 / 0.999 / 0.999 14 / 11 / 14      0.808 / 0.788 / 0.781 19 / 27 / 35
-Random, mask ff          16     1.000 / 1.000 / 1.000 29 / 29 / 28      1.547 / 1.549 / 1.540 20 / 28 / 36
-Random, mask ff          40     0.999 / 0.999 / 0.999 18 / 26 / 18      1.545 / 1.542 / 1.539 19 / 28 / 35
-Loop of 128, mask 01     16     1.000 / 1.000 / 1.000 4 / 0 / 0         0.118 / 0.111 / 0.139 18 / 23 / 32
-Loop of 128, mask 01     40     1.000 / 1.000 / 1.000 0 / 0 / 0         0.146 / 0.026 / 0.118 15 / 25 / 30
-Loop of 128, mask ff     16     0.999 / 0.999 / 0.999 49 / 45 / 41      0.032 / 0.031 / 0.030 20 / 28 / 36
-Loop of 128, mask ff     40     0.998 / 0.997 / 0.998 47 / 47 / 43      0.034 / 0.025 / 0.023 20 / 28 / 36
-Loop of 512, mask 01     16     1.000 / 1.000 / 1.000 6 / 5 / 4         0.309 / 0.320 / 0.285 18 / 26 / 34
-Loop of 512, mask 01     40     1.000 / 1.000 / 0.999 3 / 3 / 11        0.358 / 0.253 / 0.295 18 / 26 / 34
-Loop of 512, mask ff     16     0.987 / 0.987 / 0.988 275 / 269 / 261   0.301 / 0.243 / 0.274 20 / 28 / 36
-Loop of 512, mask ff     40     0.986 / 0.986 / 0.987 278 / 266 / 249   0.302 / 0.248 / 0.296 20 / 28 / 36
+Random, mask 01          16     1.000 / 1.000 / 1.000 12 / 11 / 10      0.803 / 0.792 / 0.784 18 / 26 / 34
+Random, mask 01          40     0.999 / 0.999 / 0.999 7 / 12 / 9        0.800 / 0.789 / 0.783 18 / 26 / 34
+Random, mask ff          16     1.000 / 0.999 / 1.000 30 / 32 / 29      1.547 / 1.549 / 1.541 19 / 27 / 35
+Random, mask ff          40     0.999 / 0.999 / 0.999 26 / 26 / 27      1.536 / 1.546 / 1.532 19 / 27 / 35
+Loop of 128, mask 01     16     1.000 / 1.000 / 1.000 5 / 0 / 0         0.117 / 0.111 / 0.139 18 / 23 / 32
+Loop of 128, mask 01     40     1.000 / 1.000 / 1.000 0 / 1 / 0         0.146 / 0.026 / 0.118 15 / 25 / 30
+Loop of 128, mask ff     16     0.998 / 0.999 / 0.999 53 / 43 / 43      0.032 / 0.030 / 0.030 19 / 27 / 35
+Loop of 128, mask ff     40     0.997 / 0.998 / 0.998 52 / 44 / 48      0.034 / 0.024 / 0.023 19 / 27 / 35
+Loop of 512, mask 01     16     1.000 / 1.000 / 1.000 7 / 6 / 5         0.308 / 0.300 / 0.284 17 / 25 / 33
+Loop of 512, mask 01     40     1.000 / 1.000 / 0.999 4 / 4 / 12        0.332 / 0.298 / 0.300 17 / 25 / 33
+Loop of 512, mask ff     16     0.987 / 0.987 / 0.988 291 / 285 / 267   0.341 / 0.254 / 0.297 19 / 27 / 35
+Loop of 512, mask ff     40     0.988 / 0.987 / 0.987 241 / 266 / 260   0.293 / 0.287 / 0.262 19 / 27 / 35
 ======================== ====== ===================== ================= ===================== =============
 
 No update was dropped in any case. The loops of 128 and 512 blocks with
@@ -379,7 +384,7 @@ neighbouring blocks name the same table 1 entry, and rule 2 holds the head
 for about 380 cycles in the 512-block loop at depth 40. The queue of
 table 1 then stays at the credit limit, each further wait costs an update
 cycle, and the lost update cycles hold back requests once 48 blocks wait.
-The other cases lose up to 29 update cycles the same way, through rules 2
+The other cases lose up to 32 update cycles the same way, through rules 2
 and 3, which costs a block only at the longer lag.
 
 Table clear
@@ -389,10 +394,16 @@ A partition clears after its reset ends and on ``uq_clear``. On
 ``uq_clear`` it first drops the queued operations one per cycle, returning a
 credit for each, and empties the merge registers and the fill stage. It then
 writes zero to word ``r`` of all four banks for ``r`` = 0 to 255.
+The writes after ``uq_clear`` start in the cycle after the first cycle in
+which the queue is empty and no operation arrives.
 ``res_ready`` is low from reset or ``uq_clear`` until the last write. A
 ``uq_clear`` during a clear starts it again. The hub
 raises ``req_ready`` only when every partition is ready and, after a core
 reset, all 64 checkpoint words have been written.
+The hub registers each ``res_ready`` once, so ``req_ready`` and
+``upd_ready`` rise two edges after the last partition's ``res_ready``.
+A software clear registers ``uq_clear`` one edge after the edge at which it
+finds S0 to S5, u0 to u2 and the ``uq_*`` registers empty.
 
 Clock gating and macros
 -----------------------

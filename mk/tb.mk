@@ -16,16 +16,21 @@ tb_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
 .PHONY: bench bench-depth
 
+# the package's own depth, as the sign-off builds it
+$(TB_BUILD)/default/V$(TB_TOP): $(TB_DEPENDS)
+	mkdir -p $(@D)
+	$(call sim_build,$(@D),$(TB_TOP),,tb,$(TB_SOURCES)) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
 $(TB_BUILD)/depth%/V$(TB_TOP): $(TB_DEPENDS)
 	mkdir -p $(@D)
 	$(call sim_build,$(@D),$(TB_TOP),BPU_UQ_DEPTH=$*,tb,$(TB_SOURCES)) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
 
-bench: $(TB_BUILD)/depth32/V$(TB_TOP)
+bench: $(TB_BUILD)/default/V$(TB_TOP)
 	@status=0; \
 	for run in $(TB_RUNS); do \
-	  $(call sim_run,$(TB_BUILD)/depth32,$(TB_TOP),+test=$$run +period_ns=$(TB_PERIOD)) > $(TB_BUILD)/depth32/$$run.log 2>&1; \
-	  if $(call tb_passed,$(TB_BUILD)/depth32/$$run.log); then echo "pass $$run"; else echo "FAIL $$run"; status=1; fi; \
-	  grep '^FIGURE' $(TB_BUILD)/depth32/$$run.log | sed 's/^/  /'; \
+	  $(call sim_run,$(TB_BUILD)/default,$(TB_TOP),+test=$$run +period_ns=$(TB_PERIOD)) > $(TB_BUILD)/default/$$run.log 2>&1; \
+	  if $(call tb_passed,$(TB_BUILD)/default/$$run.log); then echo "pass $$run"; else echo "FAIL $$run"; status=1; fi; \
+	  grep '^FIGURE' $(TB_BUILD)/default/$$run.log | sed 's/^/  /'; \
 	done; \
 	exit $$status
 

@@ -201,13 +201,15 @@ package bpu_ref_pkg;
     bit [127:0] ghr;
     bit [COUNTERS-1:0][31:0] counters;
     bit [TABLES-1:0][31:0] perr;
+    bit pinj_sent;
   } core_view_t;
 
+  // what a register write asks of the core domain
   typedef struct {
     bit [COUNTERS-1:0] counter_write;
-    bit inject;
-    bit [2:0] inject_table;
-  } axi_effect_t;
+    bit clear;
+    bit snap;
+  } axi_command_t;
 
   // entry fields
   function automatic bit entry_slot_valid(bit [63:0] entry, int slot);
@@ -541,6 +543,7 @@ package bpu_ref_pkg;
     bit clear_start;
     bit inject_in;
     bit inject_armed;
+    bit dropping;
     bit clearing;
     bit [7:0] clear_word;
 
@@ -564,6 +567,7 @@ package bpu_ref_pkg;
       clear_start = 0;
       inject_in = 0;
       inject_armed = 0;
+      dropping = 0;
       clearing = 1;
       clear_word = 0;
     endfunction
@@ -620,7 +624,7 @@ package bpu_ref_pkg;
     function void step(table_in_t in);
       table_out_t next_out;
       queue_cycle_t qc = '{default: 0};
-      bit inject = inject_armed || inject_in;
+      bit inject = inject_armed;
 
       // the hub's synchronized reset, registered once more
       if (!reset_n) begin
@@ -634,36 +638,43 @@ package bpu_ref_pkg;
       next_out.res_ready = out.res_ready;
 
       // The registered uq_clear spends one cycle discarding the merge registers and the
-      // fill stage; the queue is then dropped one operation per cycle before the zero writes.
+      // fill stage; the queue is then dropped one operation per cycle, and the zero writes
+      // start in the cycle after one in which the queue is empty and no operation arrives.
       // A uq_clear during a clear starts it again.
       if (clear_start) begin
         queue.discard();
         qc.read.unread = 1;
-        clearing = 1;
+        dropping = 1;
+        clearing = 0;
         clear_word = 0;
         next_out.res_ready = 0;
-      end else if (clearing) begin
+      end else if (dropping) begin
         qc.read.unread = 1;
         if (queue.count() > 0) begin
           queue.drop_head();
           qc.credit = 1;
+        end else if (!op_valid) begin
+          dropping = 0;
+          clearing = 1;
+        end
+      end else if (clearing) begin
+        qc.read.unread = 1;
+        qc.wrote = 1;
+        for (int b = 0; b < 4; b++)
+          sram.word[b][clear_word] = entry_encode(64'd0, inject);
+        if (clear_word == 8'd255) begin
+          clearing = 0;
+          next_out.res_ready = 1;
         end else begin
-          qc.wrote = 1;
-          for (int b = 0; b < 4; b++)
-            sram.word[b][clear_word] = entry_encode(64'd0, inject);
-          if (clear_word == 8'd255) begin
-            clearing = 0;
-            next_out.res_ready = 1;
-          end else begin
-            clear_word = clear_word + 8'd1;
-          end
+          clear_word = clear_word + 8'd1;
         end
       end else begin
         qc = queue.cycle(lookup, inject);
       end
 
-      // The injection flag waits for the next cycle with a bank write, clear writes included.
-      inject_armed = inject && !qc.wrote;
+      // The registered pulse arms the flag at the next edge, and the flag waits for the next
+      // cycle with a bank write, clear writes included.
+      inject_armed = inject_in || (inject_armed && !qc.wrote);
 
       if (op_valid)
         queue.push(op);
@@ -751,8 +762,7 @@ package bpu_ref_pkg;
     bit [2:0] pinj_table;
     bit pinj_armed;
     bit [127:0] snapshot;
-    bit clear_request;
-    bit snap_request;
+    axi_command_t command;
 
     function new();
       sync1 = 1;
@@ -774,8 +784,7 @@ package bpu_ref_pkg;
       pinj_table = 0;
       pinj_armed = 0;
       snapshot = 0;
-      clear_request = 0;
-      snap_request = 0;
+      command = '{default: 0};
     endfunction
 
     function bit core_register(bit [7:0] word_addr);
@@ -784,14 +793,13 @@ package bpu_ref_pkg;
     endfunction
 
     // Address bits 1:0 are ignored: every transfer is a full word.
-    function bit [1:0] register_write(bit [7:0] addr, bit [31:0] data, core_view_t core,
-                                      ref axi_effect_t effect);
+    function bit [1:0] register_write(bit [7:0] addr, bit [31:0] data, core_view_t core);
       bit [7:0] word_addr = {addr[7:2], 2'b00};
       if (word_addr == ADDR_CTRL) begin
         pred_en = data[0];
         train_en = data[1];
-        clear_request = data[2];
-        snap_request = data[3];
+        command.clear = data[2];
+        command.snap = data[3];
         return RESP_OKAY;
       end
       if (word_addr == ADDR_PINJ) begin
@@ -800,7 +808,7 @@ package bpu_ref_pkg;
         return RESP_OKAY;
       end
       if (word_addr >= ADDR_COUNTER0 && word_addr < ADDR_COUNTER0 + 8'h1c && !core.in_reset) begin
-        effect.counter_write[3'((word_addr - ADDR_COUNTER0) >> 2)] = 1;
+        command.counter_write[3'((word_addr - ADDR_COUNTER0) >> 2)] = 1;
         return RESP_OKAY;
       end
       return RESP_SLVERR;
@@ -829,8 +837,9 @@ package bpu_ref_pkg;
       end
     endfunction
 
-    function axi_effect_t step(bpu_in_t in, core_view_t core);
-      axi_effect_t effect = '{default: 0};
+    // The command of a write reaches the core domain at the next clk edge, which is the
+    // step after the write's axi_clk edge.
+    function void step(bpu_in_t in, core_view_t core);
       bit in_reset = !sync2;
       bit armed = pinj_armed;
       bit [2:0] table_index = pinj_table;
@@ -839,33 +848,21 @@ package bpu_ref_pkg;
       bit start_write;
       bit start_read;
 
-      // The snapshot and the clear request are taken at the clk edge after the write's
-      // axi_clk edge; the snapshot holds the GHR as it stood before that clk edge.
-      if (snap_request) begin
-        snapshot = core.ghr;
-        snap_request = 0;
-      end
-      clear_request = 0;
-
-      // The hub sends the parity injection pulse at the first clk edge at which it sees
-      // PINJ armed, out of reset, and PINJ[31] clears at that edge.
-      if (pinj_armed && !core.in_reset) begin
-        effect.inject = 1;
-        effect.inject_table = pinj_table;
-        pinj_armed = 0;
-      end
-
+      command = '{default: 0};
       if (!in.axi_edge)
-        return effect;
+        return;
 
       sync2 = sync1;
       sync1 = in.axi_aresetn;
       if (in_reset) begin
         reset_seen = 1;
         reset();
-        effect.inject = 0;
-        return effect;
+        return;
       end
+
+      // PINJ[31] clears at the axi_clk edge that sees the hub's sent flag
+      if (core.pinj_sent)
+        pinj_armed = 0;
 
       // One transfer at a time, a write first when both are offered at one edge. arready
       // follows the rule of awready. A write takes effect at its handshake edge, and a read
@@ -876,7 +873,7 @@ package bpu_ref_pkg;
       start_read = !awready && !arready && !bvalid && !rvalid && in.axi_arvalid && !start_write;
 
       if (write_now) begin
-        bresp = register_write(in.axi_awaddr, in.axi_wdata, core, effect);
+        bresp = register_write(in.axi_awaddr, in.axi_wdata, core);
         bvalid = 1;
       end else if (bvalid && in.axi_bready) begin
         bvalid = 0;
@@ -891,14 +888,13 @@ package bpu_ref_pkg;
 
       awready = start_write;
       arready = start_read;
-      return effect;
     endfunction
   endclass
 
   typedef enum int {
-    CLEAR_AFTER_RESET,
     CLEAR_IDLE,
     CLEAR_DRAIN,
+    CLEAR_SEND,
     CLEAR_WAIT_LOW,
     CLEAR_WAIT_HIGH
   } clear_state_t;
@@ -932,10 +928,21 @@ package bpu_ref_pkg;
     table_op_t op [TABLES];
     bit uq_clear;
     bit [TABLES-1:0] inject;
+    bit inject_sent;
+    bit inject_sent_late;
+    bit u3_valid;
+    bit update_dropped;
+    bit [TABLES-1:0] uq_credit;
     int credit [TABLES];
     clear_state_t clear_state;
     bit clear_busy;
+    bit tables_ready;
+    bit command_blocked;
+    bit snap;
     bit [31:0] counters [COUNTERS];
+    bit [TABLES-1:0] displaced;
+    bit [TABLES-1:0] lookup_perr;
+    bit [TABLES-1:0] update_perr;
     bit [15:0] perr_lookup [TABLES];
     bit [15:0] perr_update [TABLES];
 
@@ -948,6 +955,7 @@ package bpu_ref_pkg;
       sync1 = 1;
       sync2 = 1;
       reset_seen = 0;
+      command_blocked = 1;
       hub_reset();
     endfunction
 
@@ -977,9 +985,19 @@ package bpu_ref_pkg;
       end
       uq_clear = 0;
       inject = 0;
+      inject_sent = 0;
+      inject_sent_late = 0;
+      u3_valid = 0;
+      update_dropped = 0;
+      uq_credit = 0;
+      snap = 0;
+      displaced = 0;
+      lookup_perr = 0;
+      update_perr = 0;
       // STATUS[1] and CTRL[2] read 1 from reset until the post-reset clear ends
-      clear_state = CLEAR_AFTER_RESET;
+      clear_state = CLEAR_IDLE;
       clear_busy = 1;
+      tables_ready = 0;
       for (int c = 0; c < COUNTERS; c++)
         counters[c] = 0;
       history.reset();
@@ -1007,6 +1025,7 @@ package bpu_ref_pkg;
       v.clear_busy = clear_busy;
       v.recovery = redirect[0].valid || redirect[1].valid || redirect[2].valid;
       v.ghr = history.ghr;
+      v.pinj_sent = inject_sent || inject_sent_late;
       for (int c = 0; c < COUNTERS; c++)
         v.counters[c] = counters[c];
       for (int j = 0; j < TABLES; j++)
@@ -1114,15 +1133,26 @@ package bpu_ref_pkg;
       core_view_t view = core_view();
       bit pred_en = axi.pred_en;
       bit train_en = axi.train_en;
-      bit clear_request = axi.clear_request;
-      axi_effect_t effect;
+      bit pinj_armed = axi.pinj_armed;
+      bit [2:0] pinj_table = axi.pinj_table;
+      axi_command_t command = axi.command;
 
       for (int j = 0; j < TABLES; j++) begin
         res[j] = tables[j].out;
         table_in[j] = table_input(j);
       end
 
-      effect = axi.step(in, view);
+      // The snapshot register is clocked by clk and reset with the register interface; it
+      // takes the GHR as registered at the edge that took the SNAP command.
+      if (snap)
+        axi.snapshot = axi.sync2 ? history.ghr : 128'd0;
+
+      axi.step(in, view);
+
+      // A command written while the core domain was in reset is dropped, even when the
+      // core domain leaves reset before the command reaches it.
+      if (command_blocked)
+        command = '{default: 0};
 
       // Without a flop with asynchronous reset, assertion also passes both synchronizer
       // stages: the hub takes the reset two edges after the pin, the partitions three.
@@ -1130,19 +1160,20 @@ package bpu_ref_pkg;
         reset_seen = 1;
         hub_reset();
       end else begin
-        hub_step(in, res, effect, pred_en, train_en, clear_request);
+        hub_step(in, res, command, pred_en, train_en, pinj_armed, pinj_table);
       end
 
       for (int j = 0; j < TABLES; j++)
         tables[j].step(table_in[j]);
 
+      command_blocked = !sync2;
       sync2 = sync1;
       sync1 = in.rst_n;
       return outputs();
     endfunction
 
-    function void hub_step(bpu_in_t in, table_out_t res [TABLES], axi_effect_t effect,
-                           bit pred_en, bit train_en, bit clear_request);
+    function void hub_step(bpu_in_t in, table_out_t res [TABLES], axi_command_t command,
+                           bit pred_en, bit train_en, bit pinj_armed, bit [2:0] pinj_table);
       pred_stage_t next_stage [6];
       redirect_stage_t next_redirect [3];
       update_stage_t next_update [3];
@@ -1154,10 +1185,12 @@ package bpu_ref_pkg;
       bit accept_request = in.req_valid && req_ready;
       bit accept_update = in.upd_valid && upd_ready;
       bit present = stage[5].valid && !flush;
+      bit presented = pred_valid;
+      bit inject_now = pinj_armed && pinj_table < 3'(TABLES) && !inject_sent && !inject_sent_late;
       bit update_reads = update[0].valid && !redirect[0].valid;
       bit checkpoint_done = checkpoints.clear_done;
       bit all_ready = 1;
-      bit any_not_ready = 0;
+      bit enable;
       bit pipeline_empty;
       bit qfull = 0;
       bit next_uq_clear = 0;
@@ -1170,19 +1203,21 @@ package bpu_ref_pkg;
       for (int j = 0; j < TABLES; j++) begin
         next_op[j] = '{default: 0};
         all_ready &= res[j].res_ready;
-        any_not_ready |= !res[j].res_ready;
       end
 
       if (accept_request && flush)
         $error("bpu_ref: request accepted in a flush cycle");
 
       // prediction pipeline
-      next_stage[0] = '{default: 0};
+      // S0 keeps the last accepted request, and its fields flow on behind invalid stages
+      next_stage[0] = stage[0];
       next_stage[0].valid = accept_request;
-      next_stage[0].addr = in.req_addr;
-      next_stage[0].id = in.req_id;
-      next_stage[0].wrap = in.req_wrap;
-      next_stage[0].mask = in.req_mask;
+      if (accept_request) begin
+        next_stage[0].addr = in.req_addr;
+        next_stage[0].id = in.req_id;
+        next_stage[0].wrap = in.req_wrap;
+        next_stage[0].mask = in.req_mask;
+      end
       next_stage[1] = hash_stage(stage[0]);
       next_stage[2] = stage[1];
       next_stage[3] = stage[2];
@@ -1193,18 +1228,18 @@ package bpu_ref_pkg;
       for (int k = 1; k < 6; k++)
         next_stage[k].valid = stage[k - 1].valid && !flush;
 
-      // taken position, count and history; pred_* other than pred_valid hold between predictions
+      // taken position, count and history; pred_* other than pred_valid follow S5 in every cycle
+      pred_taken = stage[5].dir != 0;
+      pred_slot = 0;
+      for (int k = 7; k >= 0; k--)
+        if (stage[5].dir[k])
+          pred_slot = 3'(k);
+      pred_count = pred_taken ? stage[5].prefix[pred_slot] : stage[5].prefix[7];
+      pred_id = stage[5].id;
+      pred_wrap = stage[5].wrap;
+      pred_dir = stage[5].dir;
+      pred_provider = stage[5].provider;
       if (present) begin
-        pred_taken = stage[5].dir != 0;
-        pred_slot = 0;
-        for (int k = 7; k >= 0; k--)
-          if (stage[5].dir[k])
-            pred_slot = 3'(k);
-        pred_count = pred_taken ? stage[5].prefix[pred_slot] : stage[5].prefix[7];
-        pred_id = stage[5].id;
-        pred_wrap = stage[5].wrap;
-        pred_dir = stage[5].dir;
-        pred_provider = stage[5].provider;
         word = 0;
         word[127:0] = history.ghr;
         word[CP_FOLDS +: 105] = stage[5].folds;
@@ -1212,7 +1247,6 @@ package bpu_ref_pkg;
         word[CP_MASK +: 8] = stage[5].mask;
         word[CP_DIR +: 8] = stage[5].dir;
         word[CP_WRAP] = stage[5].wrap;
-        increment[PRED_COUNT] = 1;
       end
       pred_valid = present;
 
@@ -1223,7 +1257,6 @@ package bpu_ref_pkg;
       next_redirect[0].wrap = in.rdr_wrap;
       next_redirect[0].slot = in.rdr_slot;
       next_redirect[0].dir = in.rdr_dir;
-      increment[RDR_COUNT] = {31'd0, in.rdr_valid};
       next_redirect[1] = redirect[0];
       next_redirect[1].checkpoint = checkpoints.word[redirect[0].id];
       next_redirect[1].stored_valid = checkpoints.valid[redirect[0].id];
@@ -1248,19 +1281,18 @@ package bpu_ref_pkg;
         next_update[0].mask = in.upd_mask;
         next_update[0].provider = in.upd_provider;
       end
-      increment[UPD_COUNT] = {31'd0, accept_update};
 
-      // checks registered at u2, TRAIN_EN among them
+      // checks registered at u2
       next_update[2] = update[1];
       next_update[2].drop = !update[1].stored_valid || update[1].checkpoint[CP_WRAP] != update[1].wrap
-                         || update[1].collision || !train_en;
-      increment[UPD_DROP] = {31'd0, update[1].valid && next_update[2].drop};
+                         || update[1].collision;
 
-      // operations formed at u3
-      if (update[2].valid && !update[2].drop)
+      // operations formed at u3, where TRAIN_EN is applied; a table with no operation
+      // returns its credit one edge later
+      if (update[2].valid && !update[2].drop && train_en)
         form_operations(update[2], next_op_valid, next_op);
-      if (update[2].valid)
-        credit_return = ~next_op_valid;
+      if (u3_valid)
+        credit_return = ~op_valid;
 
       if (present)
         checkpoints.write(stage[5].id, word);
@@ -1279,35 +1311,46 @@ package bpu_ref_pkg;
         end
       end
 
-      // credits
+      // credits; a uq_credit pulse is registered in the hub before it counts
       for (int j = 0; j < TABLES; j++) begin
         qfull |= credit[j] == 0;
-        credit[j] = credit[j] - accept_update + credit_return[j] + res[j].uq_credit;
+        credit[j] = credit[j] - accept_update + credit_return[j] + uq_credit[j];
         credits_left &= credit[j] > 0;
         if (credit[j] < 0 || credit[j] > UQ_DEPTH)
           $error("bpu_ref: credit count %0d out of range", credit[j]);
+        uq_credit[j] = res[j].uq_credit;
       end
       increment[QFULL_CYCLES] = {31'd0, qfull};
 
-      // partition events, seen one edge after the partition registers them
+      // partition events, registered in the hub before they count
       for (int j = 0; j < TABLES; j++) begin
-        increment[DISPLACED] += {31'd0, res[j].res_displaced};
-        if (res[j].res_perr && perr_lookup[j] != 16'hffff)
+        increment[DISPLACED] += {31'd0, displaced[j]};
+        if (lookup_perr[j] && perr_lookup[j] != 16'hffff)
           perr_lookup[j]++;
-        if (res[j].uq_perr && perr_update[j] != 16'hffff)
+        if (update_perr[j] && perr_update[j] != 16'hffff)
           perr_update[j]++;
+        displaced[j] = res[j].res_displaced;
+        lookup_perr[j] = res[j].res_perr;
+        update_perr[j] = res[j].uq_perr;
       end
 
-      // Each counter counts at the edge that registers its event: a prediction at S6, an
-      // update at u0, its drop at u2, a redirect at t and its drop at t + 3. Partition events,
-      // flushed lookups included, count one edge after the partition registers them.
-      // A counter write wins over an event of the same edge.
+      // Each counter counts its event one edge after a hub register holds it: a prediction
+      // one edge after pred_valid, an update one edge after its checkpoint read (u1), its
+      // drop one edge after u3, a redirect at t + 1 and its drop at t + 3. A counter write
+      // wins over an event of the same edge.
+      increment[PRED_COUNT] = {31'd0, presented};
+      increment[UPD_COUNT] = {31'd0, update[1].valid};
+      increment[UPD_DROP] = {31'd0, update_dropped};
+      increment[RDR_COUNT] = {31'd0, redirect[0].valid};
       for (int c = 0; c < COUNTERS; c++)
-        counters[c] = effect.counter_write[c] ? 32'd0 : counters[c] + increment[c];
+        counters[c] = command.counter_write[c] ? 32'd0 : counters[c] + increment[c];
+      update_dropped = update[2].valid && (update[2].drop || !train_en);
+      u3_valid = update[2].valid;
 
       // A software clear starts at the clk edge after the CTRL write, waits for S0 to S5 and
-      // u0 to u3 to empty, then sends uq_clear; it ends when every res_ready has fallen and
-      // risen again. A CLEAR written while a clear runs is ignored.
+      // u0 to u3 to empty, sends uq_clear one edge later, and ends when every res_ready has
+      // fallen and risen again. The hub registers res_ready before it uses it. A CLEAR written
+      // while a clear runs, or before the post-reset clear has ended, is ignored.
       pipeline_empty = 1;
       for (int k = 0; k < 6; k++)
         pipeline_empty &= !stage[k].valid;
@@ -1315,37 +1358,32 @@ package bpu_ref_pkg;
         pipeline_empty &= !update[k].valid;
       pipeline_empty &= op_valid == 0;
       case (clear_state)
-        CLEAR_AFTER_RESET:
-          if (all_ready && checkpoint_done) begin
-            clear_busy = 0;
-            clear_state = CLEAR_IDLE;
-          end
         CLEAR_IDLE:
-          if (clear_request) begin
-            clear_busy = 1;
+          if (command.clear && checkpoint_done && tables_ready)
             clear_state = CLEAR_DRAIN;
-          end
         CLEAR_DRAIN:
-          if (pipeline_empty) begin
-            next_uq_clear = 1;
-            clear_state = CLEAR_WAIT_LOW;
-          end
-        // res_ready falls two edges after uq_clear is registered
+          if (pipeline_empty)
+            clear_state = CLEAR_SEND;
+        CLEAR_SEND: begin
+          next_uq_clear = 1;
+          clear_state = CLEAR_WAIT_LOW;
+        end
         CLEAR_WAIT_LOW:
-          if (any_not_ready)
+          if (!tables_ready)
             clear_state = CLEAR_WAIT_HIGH;
         CLEAR_WAIT_HIGH:
-          if (all_ready) begin
-            clear_busy = 0;
+          if (tables_ready)
             clear_state = CLEAR_IDLE;
-          end
         default: ;
       endcase
       checkpoints.clear_step();
+      enable = clear_state == CLEAR_IDLE && checkpoints.clear_done && tables_ready;
+      tables_ready = all_ready;
+      clear_busy = !checkpoints.clear_done || clear_state != CLEAR_IDLE || !tables_ready;
 
       // readys from registers and the redirect pin; the credits are those after this edge
-      req_ready = !clear_busy && !in.rdr_valid && !redirect[0].valid;
-      upd_ready = !clear_busy && !in.rdr_valid && credits_left;
+      req_ready = enable && !in.rdr_valid && !redirect[0].valid;
+      upd_ready = enable && !in.rdr_valid && credits_left;
 
       for (int k = 0; k < 6; k++)
         stage[k] = next_stage[k];
@@ -1356,9 +1394,15 @@ package bpu_ref_pkg;
       op_valid = next_op_valid;
       for (int j = 0; j < TABLES; j++) begin
         op[j] = next_op[j];
-        inject[j] = effect.inject && int'(effect.inject_table) == j;
+        inject[j] = inject_now && int'(pinj_table) == j;
       end
       uq_clear = next_uq_clear;
+
+      // The injection pulse goes out once per arming, for a table that exists, and the sent
+      // flag lasts two clk cycles so that exactly one axi_clk edge sees it.
+      inject_sent_late = inject_sent;
+      inject_sent = inject_now;
+      snap = command.snap;
     endfunction
 
     function bpu_out_t outputs();

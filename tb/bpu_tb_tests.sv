@@ -138,9 +138,11 @@
     loop_case("loop64", 200, 1500, -1, 0);
 
     // every slot predicted by table 0, which then takes an operation every cycle
+    // Near full the head's read displaces table 0's lookup whenever both are in one pair, so the
+    // limit is the drain rate table's largest figure for a loop of 128 blocks, 0.146 per cycle.
     new_program();
     pc = code.build_loop(generator, 128, 42'h0_0777_0000, 1, 1);
-    loop_case("loop128", 200, 2000, 5, 0);
+    loop_case("loop128", 200, 2000, 15, 0);
     new_program();
     pc = code.build_loop(generator, 512, 42'h0_0888_0000, 1, 0);
     loop_case("loop512", 200, 2000, -1, 0);
