@@ -1,10 +1,10 @@
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpu.json"))["files"]))')
 TOP_SDC := constraints/bpu_func.sdc constraints/bpu_shift.sdc
-TOP_FLOW := flow/bpu/config.mk $(wildcard flow/bpu/*.tcl) flow/scripts/bpu_table_scan_swap.tcl
+TOP_FLOW := flow/bpu/config.mk $(addprefix flow/bpu/,pins.tcl macros.tcl pdn.tcl regions.tcl scan_stitch.tcl clock_trunk.tcl) flow/scripts/bpu_table_scan_swap.tcl
 
-# partition views: the partition's own once its flow has written them, else the provisional abstract
-ifneq ($(wildcard $(TABLE_RESULTS)/bpu_table.lef),)
-TOP_TABLE_VIEWS ?= $(TABLE_RESULTS)
+# partition views: the routed partition's once they are written, else the provisional abstract
+ifneq ($(wildcard $(TABLE_VIEWS_DIR)/bpu_table.lef),)
+TOP_TABLE_VIEWS ?= $(TABLE_VIEWS_DIR)
 else
 TOP_TABLE_VIEWS ?= $(TOP_ABSTRACT_RESULTS)
 endif
@@ -48,6 +48,28 @@ gp-top: floorplan-top
 
 place-top: gp-top
 	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) $(TOP_RESULTS)/3_place.odb
+
+# clock tree to GDS
+# Settings and hooks of these stages are in flow/bpu/route.mk; after a change, the results of the
+# stage that it touches and of those after it are removed by hand, and the flow goes on from there.
+.PHONY: cts-top grt-top route-top final-top
+cts-top: place-top
+	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) $(TOP_RESULTS)/4_cts.odb
+
+grt-top: cts-top
+	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) $(TOP_RESULTS)/5_1_grt.odb
+
+route-top: grt-top
+	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) $(TOP_RESULTS)/5_route.odb
+
+final-top: route-top
+	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) finish
+
+# picture of the routed top for the run records
+.PHONY: picture-top
+picture-top: final-top
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/bpu.png) TABLE_VIEWS=$(TOP_TABLE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/bpu/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || (tail -20 $(TOP_DIR)/picture.log; exit 1)
 
 # placed timing at the slow corner
 timing-top: place-top

@@ -11,12 +11,14 @@ Inputs
 ========================================= ============== ===============================================
 Figure                                    Value          Source
 ========================================= ============== ===============================================
-Partition outline                         73.818 x 89.64 The partition's floorplan (``UQ_DEPTH`` 40)
-Hub cells, first synthesis                9,455          Synthesis at the slow corner, 2,553 registers,
-                                                         ten macros among the cells
-Hub cell area                             1,393 um2      The same, without macros
-Hub cell area with scan flops and taps    1,595 um2      SDFHx1 adds 0.073 um2 a flop; taps about 1%
+Partition outline                         85.32 x 89.64  The routed partition's abstract
+Hub cells, synthesis                      9,459          Synthesis at the slow corner, 2,553 registers,
+                                                         the partitions by their routed timing views
+Hub cells, placed                         12,237         Detailed placement, taps aside
+Hub cell area, placed                     1,816 um2      The same, as the placer counts movable cells
 Checkpoint macros with 1.08 um keep-outs  1,269 um2      Four ``fakeregfile_64x64`` of 8.36 x 28 um
+Checkpoint columns with keep-outs         31.84 um       Two columns of 8.36 um, 12.96 um apart, each
+                                                         with 1.08 um on its outer side
 Wires across a strip at its busiest       278            North strip beside the hub: 3 x 58 lookup and
                                                          result wires and 104 AXI wires
 ========================================= ============== ===============================================
@@ -32,21 +34,25 @@ Strip height, north and south               15.39 um     278 wires on at most ha
                                                          rows
 Die height                                  120.42 um    89.64 + 2 x 15.39 (446 rows)
 Die length                                  602.1 um     5 x 120.42
-Channels between partitions                 10.8 um      Six channels, under the 12 um limit
+Partition row                               511.92 um    6 x 85.32
 End margins                                 2.16 um      West of table 2 and east of table 5
-Hub width                                   90.07 um     602.1 - 6 x 73.818 - 6 x 10.8 - 2 x 2.16
-Hub at 52%                                  48.4 um      (1,595 / 0.52 + 1,269) / 89.64
-Hub utilization at this width               23%          1,595 / (90.07 x 89.64 - 1,269)
+Channels and hub together                   85.86 um     602.1 - 511.92 - 2 x 2.16
+Channels between partitions                 5.4 um       Six channels, under the 12 um limit
+Hub width                                   53.46 um     85.86 - 6 x 5.4
+Hub at 52%                                  53.1 um      (1,816 / 0.52 + 1,269) / 89.64
 =========================================== ============ =================================================
 
-The hub at 52% would need a row of 560 um, a die 112 um high and strips of 11.2 um, on which the
-busiest strip would fill 68% of its M4 and M6 tracks before repeaters. The strips therefore set the
-outline, and the hub gets 42 um more than 52% asks. That room holds the hub's growth toward the plan's
-15,000 cells (about 68 um at 52%) and lets the request and prediction pins spread over 90 um of the
-north edge.
+The strips are set by the wires, so the die stays 602.1 x 120.42 um, and the wider partition comes
+out of the channels and the hub. With channels at the 12 um limit the hub would be 21.06 um wide,
+less than the checkpoint columns alone. A channel of 5.4 um keeps 1.08 um beside each partition and
+3.24 um of rows, which carry the partition's east-edge pins (clock, reset, strap and scan) to the
+strips, the last repeater of the partition's clock branch, and 112 M5 tracks. The hub then gets
+53.46 um, which holds the placed hub at 52% of the column beside the partitions (51.5%), or 35% of
+its whole height with the strips. Growth toward the plan's 15,000 cells goes into the strips over
+the hub.
 
-The request and prediction pins lie over the hub, from 257 to 345 um, inside the middle third of the
-north edge (200.7 to 401.4 um).
+The request and prediction pins lie over the hub, from 275.3 to 326.8 um, inside the middle third of
+the north edge (200.7 to 401.4 um).
 
 Bump pattern
 ------------

@@ -7,3 +7,7 @@ table_C,bpu_table,final,0.0220,0,0.0177,0,0,1991,"core 74.844 um, netlist 12,379
 table_C2,bpu_table,final,0.0152,0,0.0200,0,0,2427,"core 74.844 um, netlist 15,189 cells, 63.5%; global-route estimate, not signed off"
 table_D,bpu_table,final,0.0309,0,0.0162,0,0,2426,"core 84.456 um, netlist 15,189 cells, 51.9%; sign-off slack, electrical, clocks pass"
 table_E,bpu_table,final,0.0360,0,0.0154,0,0,2398,"RTL f8f6c3f; core 84.456 um, netlist 14,900 cells, 51.3%; sign-off slack, electrical, clocks pass; views written"
+top_10,bpu,placement,0.0805,0,0.0247,,,1821,"partition 85.32 um, die 602.1 x 120.42, hub 53.46, channels 5.4; slow corner, ideal clocks"
+top_10,bpu,clock tree,0.0542,0,0.0100,,,1922,"trunks, partition branches and pads, hub tree balanced to the partitions' registers; flow estimate"
+top_10,bpu,global route,0.0748,0,0.0118,0,,2338,"flow estimate; 4,760 repair buffers and 1,436 hold buffers in all"
+top_10,bpu,final,0.0821,0,0.0116,0,0,2338,"sign-off slack, electrical, clocks, sdc, constrained, exceptions pass; clk latency 522 ps; B0 budgets +12.2 ps by the router"

@@ -3,7 +3,7 @@ design = "designs/bpu.json"
 patience = 4
 
 [vars]
-table_views = "build/bpu_table/orfs/results/asap7/bpu_table/base"
+table_views = "build/bpu_table/views"
 
 [files]
 synth = "build/bpu/synth/bpu.v"
@@ -32,7 +32,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "bpu_table"
 lef = "$table_views/bpu_table.lef"
-gds = "$table_views/6_final.gds"
+gds = "$table_views/bpu_table.gds"
 lib = { slow = "$table_views/bpu_table_slow.lib", typical = "$table_views/bpu_table_typical.lib", fast = "$table_views/bpu_table_fast.lib" }
 
 [[inserted]]

@@ -2,74 +2,179 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set row_height 0.27
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pad [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set spacing 125.0
+set ::clock_structure {}
 
 # the trunk ends between the checkpoint columns, at the middle of their stack
 set checkpoint_bottom [ord::dbu_to_microns [$die dy]]
 set checkpoint_top 0
+set table_bottom [ord::dbu_to_microns [$die dy]]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set checkpoint_bottom [expr {min($checkpoint_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
-    set checkpoint_top [expr {max($checkpoint_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  set master_name [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master_name eq "fakeregfile_64x64"} {
+    set checkpoint_bottom [expr {min($checkpoint_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    set checkpoint_top [expr {max($checkpoint_top, [ord::dbu_to_microns [$box yMax]])}]
+  } elseif {$master_name eq "bpu_table"} {
+    set table_bottom [expr {min($table_bottom, [ord::dbu_to_microns [$box yMin]])}]
   }
 }
 set hub_x [expr {$die_width / 2}]
 set hub_y [expr {($checkpoint_bottom + $checkpoint_top) / 2}]
 
-# Each clock runs from its east pin along the south strip to the hub's centre, with a repeater every
-# 110 um or less, and every register, clock gate and partition hangs on the tree below the last one.
-# The trunk is then common to every path, and the partitions, east and west, are equally far from it.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set spacing 110.0
-set lane 0
-foreach port {clk axi_clk} {
-  set bterm [$block findBTerm $port]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
-  set source [$bterm getNet]
-  set sinks [$source getITerms]
-
-  # repeaters evenly along the path west through the strip and north to the hub's centre
-  set y [expr {round($pin_y / $row_height) * $row_height + $lane * 2 * $row_height}]
-  set start_x [expr {$die_width - 4}]
-  set end_y [expr {$hub_y + $lane * 2 * $row_height}]
-  set west_run [expr {$start_x - $hub_x}]
-  set length [expr {$west_run + abs($end_y - $y)}]
-  set count [expr {int(ceil($length / $spacing))}]
-  set places [list [list $start_x $y]]
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$index * $length / $count}]
-    if {$along <= $west_run} {
-      lappend places [list [expr {$start_x - $along}] $y]
-    } else {
-      lappend places [list $hub_x [expr {$y + ($along - $west_run) * ($end_y > $y ? 1 : -1)}]]
-    }
+# buffers along a path of points, the first at its start and then every spacing um or less
+proc buffer_path {block master prefix source points spacing} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
   }
-
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
   set driving $source
-  set index 0
-  foreach place $places {
-    lassign $place x y
-    set buffer [odb::dbInst_create $block $buffer_master ${port}_trunk_$index]
-    if {$index == [llength $places] - 1} {
-      set net [odb::dbNet_create $block ${port}_hub]
-    } else {
-      set net [odb::dbNet_create $block ${port}_trunk_$index]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$index * $length / $count}]
+    lassign [lindex $points 0] x y
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $segment} {
+        set share [expr {$segment > 0 ? $along / $segment : 0}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {$y0 + ($y1 - $y0) * $share}]
+        break
+      }
+      set along [expr {$along - $segment}]
     }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driving
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {round($y / 0.27) * 0.27}]]
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells ${port}_trunk_$index]
+    lappend ::clock_structure $buffer
     set driving $net
-    incr index
   }
+  return $driving
+}
 
+# Each clock runs from its east pin along the south strip to the hub's centre, with an LVT repeater
+# every 125 um or less, which is common to every path of the clock. There a root buffer starts the
+# tree of the hub's registers and clock gates, and the core clock's branches to the partitions leave.
+set lane 0
+foreach port {clk axi_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_y [ord::dbu_to_microns [[[lindex [$bterm getBPins] 0] getBBox] yMin]]
+  set source [$bterm getNet]
+  set sinks [$source getITerms]
+  set y [expr {round($pin_y / $row_height) * $row_height + $lane * 2 * $row_height}]
+  set end_y [expr {$hub_y + $lane * 2 * $row_height}]
+  set points [list [list [expr {$die_width - 4}] $y] [list $hub_x $y] [list $hub_x $end_y]]
+  set hub [buffer_path $block $repeater ${port}_trunk $source $points $spacing]
+  $hub rename ${port}_hub
+  set registers [buffer_path $block $repeater ${port}_register_root $hub [list [list $hub_x $end_y]] $spacing]
+  $registers rename ${port}_registers
+  set tables {}
   foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $driving
+    if {[[[$iterm getInst] getMaster] getName] eq "bpu_table"} {
+      lappend tables $iterm
+    } else {
+      $iterm connect $registers
+    }
   }
-  puts "$port trunk: [llength $places] repeaters, [llength $sinks] sinks on [$driving getName]"
+  puts "$port trunk to [$hub getName], [llength $sinks] sinks, [llength $tables] of them partitions"
+
+  # one branch from the hub's centre to each partition's clock pin, through the south strip and up the
+  # channel east of the partition, where the pin lies
+  set branch_y [expr {$table_bottom - 4.32}]
+  set branches {}
+  foreach iterm $tables {
+    set inst [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set channel_x [expr {[ord::dbu_to_microns [$pin_box xMax]] + 1.0}]
+    set table_pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set points [list [list $hub_x $end_y] [list $hub_x $branch_y] [list $channel_x $branch_y] [list $channel_x $table_pin_y]]
+    set net [buffer_path $block $repeater [$inst getName]_clock $hub $points $spacing]
+    $iterm connect $net
+    dict set branches [$inst getName] [$block findInst [$inst getName]_clock_0]
+  }
   incr lane
+
+  # trunk and branches on the two fastest layers, M6 along the strips and M7 across them
+  foreach buffer $::clock_structure {
+    set_net_routing -layers M6-M7 [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  }
+  if {![dict size $branches]} continue
+
+  # The partitions' clock pins are 40 to 400 um of branch from the hub's centre. The nearer branches
+  # start with pads, so that every partition pin sees the farthest one's arrival, and the partitions'
+  # registers one arrival behind their own insertion delay.
+  set_propagated_clock [all_clocks]
+  set scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
+  foreach name [lmap scene [sta::scenes] {$scene name}] {
+    if {[string match *slow* $name]} {
+      set scene $name
+    }
+  }
+  set pad_delay 30.0
+  set pads [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {name first} $branches {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 2 $name/clk]
+      regexp "\\($port \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late
+      dict set arrivals $name [expr {($early + $late) / 2}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "partition clock pins, round $round: [lmap {name value} $arrivals {format %s=%.1f $name $value}]"
+
+    # pad delay as measured on the pads of the last round
+    if {[info exists previous]} {
+      set gained 0.0
+      set added 0
+      dict for {name count} $last_added {
+        set gained [expr {$gained + [dict get $arrivals $name] - [dict get $previous $name]}]
+        incr added $count
+      }
+      if {$added} {
+        set pad_delay [expr {$gained / $added}]
+      }
+    }
+    set previous $arrivals
+    set last_added {}
+    dict for {name first} $branches {
+      set count [expr {int(floor(($latest - [dict get $arrivals $name]) / $pad_delay + 0.5))}]
+      if {$count <= 0} continue
+      dict set last_added $name $count
+      for {set index 0} {$index < $count} {incr index} {
+        dict incr pads $name
+        set input [$first findITerm A]
+        set net [$input getNet]
+        set buffer [odb::dbInst_create $block $pad ${name}_clock_pad_[dict get $pads $name]]
+        set padded [odb::dbNet_create $block ${name}_clock_pad_net_[dict get $pads $name]]
+        $padded setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $padded
+        $input connect $padded
+        $buffer setLocation [ord::microns_to_dbu $hub_x] [ord::microns_to_dbu [expr {round($end_y / 0.27) * 0.27}]]
+        $buffer setPlacementStatus PLACED
+        lappend ::clock_structure $buffer
+        set first $buffer
+      }
+      dict set branches $name $first
+    }
+    if {![dict size $last_added]} break
+  }
+  unset_propagated_clock [all_clocks]
+}
+
+# the trunks, roots, branches and pads stay as built
+foreach buffer $::clock_structure {
+  $buffer setDoNotTouch 1
 }
 global_connect

@@ -13,7 +13,7 @@ export CORNER = WC
 export CORNERS = slow fast
 
 # checkpoint macros and table partitions
-TABLE_VIEWS ?= $(PROJECT_DIR)/build/bpu_table/orfs/results/asap7/bpu_table/base
+TABLE_VIEWS ?= $(PROJECT_DIR)/build/bpu_table/views
 CHECKPOINT_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TABLE_VIEWS)/bpu_table.lef
 export ADDITIONAL_LIBS = $(CHECKPOINT_LIB) $(TABLE_VIEWS)/bpu_table_slow.lib
@@ -24,8 +24,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # outline, 5:1, as runs/bpu_outline.rst derives it
 export DIE_AREA = 0 0 602.1 120.42
 export CORE_AREA = 1.08 1.08 601.02 119.34
-export HUB_WIDTH = 90.07
-export TABLE_CHANNEL = 10.8
+export HUB_WIDTH = 53.46
+export TABLE_CHANNEL = 5.4
 export CHECKPOINT_CHANNEL = 12.96
 
 # floorplan hooks
@@ -52,3 +52,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bpu/scan_stitch.tcl
 
 # clock trunks from the east pins to the hub's centre, legalized with the other cells
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/bpu/clock_trunk.tcl
+
+# clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/bpu/route.mk

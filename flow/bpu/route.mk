@@ -1,0 +1,27 @@
+# clock tree
+# The hub's register tree and the register interface clock's tree are built below the roots that
+# the trunk script leaves at the hub's centre, so that the trunks and the partitions' branches stay
+# as built. The port budgets are read again once the tree is built.
+export CTS_ARGS = -clk_nets {clk_registers axi_clk_registers}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/bpu/post_cts.tcl
+export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/bpu
+export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/bpu_func.sdc
+
+# mean register arrival behind a partition's clock pin at the slow corner, from its routed layout
+export TABLE_CLOCK_INSERTION = 160
+
+# clock wires estimated on M5
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/bpu/rc.tcl
+
+# hold margin in ps
+export HOLD_SLACK_MARGIN = 10
+
+# routing, the trunks and branches on M6 and M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bpu/clock_layers.tcl
+
+# reports and streaming
+# M8 and M9 carry only power, and the platform gives them no resistance for the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/bpu/final_rc.tcl
+export SKIP_REPORT_METRICS = 1
+export ADDITIONAL_GDS = $(TABLE_VIEWS)/bpu_table.gds
