@@ -1,0 +1,43 @@
+# the README's test command; every step runs, and the last line counts them
+CI_STEPS := bench-top bench-table mutants-top place-table equiv-table early-table early-top-synth
+CI_LOG := $(BUILD)/ci
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$step ($$(( $$(date +%s) - start )) s)"; \
+	    grep -E '^(SIGNOFF|PASS|wns|tns|Verdict)' $(CI_LOG)/$$step.log | tail -n 4 | sed 's/^/  /'; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	    tail -n 40 $(CI_LOG)/$$step.log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# function: design rules, the bench on the RTL, coverage and mutants
+.PHONY: ci-bench-top ci-bench-table ci-mutants-top
+ci-bench-top:
+	signoff run signoff/bpu.toml --only lock,design,bench --out $(BUILD)/signoff/ci.bpu.bench
+
+ci-bench-table:
+	signoff run signoff/bpu_table.toml --only lock,design,bench --out $(BUILD)/signoff/ci.bpu_table.bench
+
+ci-mutants-top:
+	signoff run signoff/bpu.toml --only mutants --out $(BUILD)/signoff/ci.bpu.mutants
+
+# the partition through placement, held to its constraints, floorplan and scan targets
+.PHONY: ci-place-table ci-equiv-table ci-early-table ci-early-top-synth
+ci-place-table: check-table
+
+ci-equiv-table: equiv-table
+
+ci-early-table: early-table
+
+# the top is not placed in CI, so its early run reads the synthesized netlist
+ci-early-top-synth: $(TOP_NETLIST)
+	signoff run signoff/bpu.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci.bpu.early
