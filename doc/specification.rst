@@ -461,6 +461,45 @@ reset and scan on its east edge.
 Utilization is the standard-cell area (cells and taps, no fill) over the
 core area less the macros: 52% in each partition at the final layout.
 
+Outlines
+~~~~~~~~
+
+The outlines are derived from the first layouts of the RTL at
+``UQ_DEPTH`` 40 (partition run E, top run ``top_10``; the records in runs/
+give the steps) and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Size
+     - Value
+     - Derivation
+   * - Partition core less banks
+     - 4,670 um2
+     - Scan netlist with taps, grown by the 12.3% measured from it to the
+       routed layout, at 52%
+   * - Partition
+     - 85.32 x 89.64 um
+     - Core 84.456 x 88.56 um; its height is two banks of 42 um with their
+       keep-outs, and the routed layout is at 51.3%
+   * - Strips
+     - 15.39 um each
+     - 278 wires at the busiest point on half of the M4 and M6 tracks
+   * - Die
+     - 602.1 x 120.42 um, 72,505 um2
+     - Height is the partition row and both strips, length five times that
+   * - Channels
+     - 5.4 um
+     - What the row leaves after the hub; under the 12 um limit
+   * - Hub
+     - 53.46 x 89.64 um
+     - The rest of the row; the placed hub needs 53.1 um at 52%
+
+The strips set the die's height, so the die would not shrink with the hub,
+and channels at the 12 um limit would leave the hub narrower than its two
+checkpoint columns.
+
 Clock tree
 ~~~~~~~~~~
 
