@@ -77,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=review"
+      "+test=review",
+      "+test=tagged"
     ]
   },
   "spec": "doc/specification.rst",

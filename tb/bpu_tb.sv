@@ -170,6 +170,7 @@ module bpu_tb;
   longint redirects_registered;
   int id_presentations[64];
   int latency_max;
+  int taken_counts[8][9];
   bit own_checks;
   int core_low_run;
   int core_high_run;
@@ -347,6 +348,8 @@ module bpu_tb;
     head.present_number = id_presentations[seen.pred_id];
     head.predicted = seen.pred_dir;
     head.provider = seen.pred_provider;
+    if (seen.pred_taken)
+      taken_counts[seen.pred_slot][seen.pred_count]++;
 
     // fields agree with each other and with the request's mask
     mask = head.mask;
@@ -870,6 +873,7 @@ module bpu_tb;
       "reset_axi":   test_reset_axi();
       "reset_both":  test_reset_both();
       "review":      test_review();
+      "tagged":      test_tagged();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (latency_max == 0)

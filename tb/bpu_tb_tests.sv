@@ -156,6 +156,27 @@
     close_loop(0, 47);
     pc = 0;
     loop_case("loop48_one_pair", 200, 1500, -1, 1, 0);
+
+    // a taken slot at every position behind every count of not-taken branches
+    new_program();
+    base = 42'h0_0AAA_0000;
+    foreach (taken_counts[s, n])
+      taken_counts[s][n] = 0;
+    for (int slot = 0; slot < 8; slot++)
+      for (int count = 1; count <= slot + 1; count++) begin
+        bit [7:0] mask;
+        mask = 8'(1) << slot;
+        while ($countones(mask) < count)
+          mask[generator.below(slot)] = 1'b1;
+        first = block_like(base + 42'(code.blocks.size()), mask, KIND_NEVER);
+        code.blocks[first].kind[slot] = KIND_ALWAYS;
+      end
+    close_loop(0, code.blocks.size() - 1);
+    pc = 0;
+    loop_case("loop36_counts", 200, 800, -1, 0);
+    foreach (taken_counts[s, n])
+      if (n >= 1 && n <= s + 1 && taken_counts[s][n] == 0)
+        fail($sformatf("no prediction taken at slot %0d with count %0d", s, n));
   endtask
 
   // redirects at every kind of slot, back to back, with updates streaming
@@ -241,6 +262,22 @@
             redirect(in_flight[in_flight.size() - 1].id, in_flight[in_flight.size() - 1].wrap, 3'(slot), 1);
         end
       endcase
+    end
+    drain();
+
+    // the restored history itself, read back before later blocks shift it out
+    requests_on = 1;
+    run(200);
+    for (int event_number = 0; event_number < 8; event_number++) begin
+      run(20 + int'(generator.below(20)));
+      pick_presented(target, 1);
+      if (target == null)
+        continue;
+      requests_on = 0;
+      redirect(target.id, target.wrap, 3'(generator.below(8)), generator.chance(50));
+      run(8);
+      check_history();
+      requests_on = 1;
     end
     drain();
     axi_read(REG_RDR_COUNT, value);
@@ -662,5 +699,92 @@
       fail("a redirect to a block in flight at a software clear was dropped");
     run(300);
     drain();
+    check_history();
+  endtask
+
+  // loop of blocks with two to five branches each, most of them hard to predict
+  function automatic int build_dense(int length, bit [41:0] base);
+    int first;
+    first = code.blocks.size();
+    for (int k = 0; k < length; k++) begin
+      int index;
+      bit [7:0] mask;
+      mask = 0;
+      while ($countones(mask) < 2 + int'(generator.below(4)))
+        mask[generator.below(8)] = 1'b1;
+      index = block_like(base + 42'(k), mask, KIND_RANDOM);
+      for (int s = 0; s < 8; s++)
+        if (mask[s] && generator.chance(40))
+          code.blocks[index].kind[s] = generator.chance(50) ? KIND_MOSTLY_NOT : KIND_MOSTLY_TAKEN;
+    end
+    close_loop(first, first + length - 1);
+    return first;
+  endfunction
+
+  // long-history tables under allocation, replacement and decay
+  // With PRED_EN at 0 every block shifts in zeros, so the history stays zero and each block names
+  // one set and tag in every tagged table. Each taken branch is then mispredicted and allocates one
+  // table higher than its last provider, which brings traffic up to tables 3 to 5.
+  task automatic test_tagged();
+    int first;
+    bit [7:0] mask;
+    bit [31:0] value;
+    new_program();
+    pc = build_dense(96, 42'h0_0B0B_0000);
+    wait_request_ready();
+    update_lag = 40;
+    axi_write(REG_CTRL, 32'h2);
+    requests_on = 1;
+    run(3000);
+
+    // a clear in full traffic, then slots of one entry that climb the tables at different rates
+    software_clear();
+    new_program();
+    pc = block_like(42'h0_0C0C_0100, 8'b0010_0101, KIND_RANDOM);
+    code.blocks[pc].kind[0] = KIND_MOSTLY_NOT;
+    first = block_like(42'h0_0C0C_0200, 8'b1001_0001, KIND_RANDOM);
+    code.blocks[first].kind[0] = KIND_MOSTLY_NOT;
+    void'(block_like(42'h0_0C0C_0300, 8'b0100_0011, KIND_MOSTLY_TAKEN));
+    close_loop(0, 2);
+    run(1500);
+
+    // four tags on each set of the tagged tables, so that useful fields decide the replacement
+    new_program();
+    for (int k = 0; k < 64; k++)
+      void'(block_like((42'h0_0000_0010 + 42'(2 * (k / 4))) ^ 42'(k % 4 * 'h201), 8'b0010_0010, KIND_RANDOM));
+    close_loop(0, 63);
+    pc = 0;
+    run(2500);
+
+    // table 0 sets in one pair, so that dirty registers wait for lookups of their sets
+    axi_write(REG_CTRL, 32'h3);
+    new_program();
+    for (int k = 0; code.blocks.size() < 40; k++)
+      if (table0_pair(42'h0_0D0D_0000 + 42'(k)) == 1'b0) begin
+        mask = 8'b0001_0000;
+        mask[generator.below(4)] = 1'b1;
+        mask[4 + generator.below(4)] = 1'b1;
+        first = block_like(42'h0_0D0D_0000 + 42'(k), mask, KIND_RANDOM);
+        code.blocks[first].kind[4] = KIND_NEVER;
+      end
+    close_loop(0, 39);
+    pc = 0;
+    run(2000);
+    drain();
+
+    // parity counters, which the model checks at the read
+    for (int table_number = 0; table_number < 6; table_number++)
+      axi_read(REG_PERR0 + 8'(4 * table_number), value);
+
+    // neighbouring blocks on one table 0 entry, so that the second waits for the first one's fill
+    new_program();
+    for (int k = 0; k < 128; k++)
+      void'(block_like((42'h0_0E0E_0000 + 42'(4 * (k / 2))) ^ 42'(k % 2 * 'h401), 8'b1000_0101, KIND_RANDOM));
+    close_loop(0, 127);
+    pc = 0;
+    requests_on = 1;
+    run(3000);
+    drain();
+    read_counter("tagged_queue_full_cycles", REG_QFULL_CYCLES, value);
     check_history();
   endtask
