@@ -29,14 +29,16 @@ testbench runs are named by their ``+test`` argument.
        lookup of the same set where one occurs, a dirty entry is written in
        place of a lookup's read, unchanged writes are skipped, and a nearly
        full queue displaces a lookup.
-     - ``workload``, ``loops``; the depth test at ``UQ_DEPTH`` 24 and 40;
-       the merge-queue model
+     - ``workload``, ``loops``, ``tagged``; the depth test at ``UQ_DEPTH``
+       24 and 40; the merge-queue model; the drain table of the
+       specification
    * - 2
      - Applying every queued operation for an entry at once chains up to 32
        saturating steps per slot, 4 to 5 ns at the slow corner.
      - medium
      - One operation per cycle into the entry's merge register.
-     - Placed timing of ``bpu_table`` at the slow corner; ``loops``
+     - Timing of ``bpu_table`` at the slow corner (run E in
+       ``runs/bpu_table_route.rst``); ``loops``
    * - 3
      - An entry had one tag and no per-slot valid bit, so after a slot 1
        allocation table 1 also provided slot 6 from a counter that slot 6
@@ -44,7 +46,8 @@ testbench runs are named by their ``+test`` argument.
      - medium
      - A valid bit per slot; a slot hits only when the tag matches and its
        valid bit is set.
-     - ``review`` (hard branch at slot 1, always-taken branch at slot 6)
+     - ``review`` (hard branch at slot 1, always-taken branch at slot 6),
+       ``tagged``
    * - 4
      - A redirect at a slot missing from the mask shifted the wrong bits:
        with mask 0000_0100 and a taken branch at slot 5 it shifted a one
@@ -89,26 +92,29 @@ testbench runs are named by their ``+test`` argument.
      - A trunk from the east pin to the hub's centre as common path and a
        balanced tree from there; insertion under about 350 ps; port
        registers within 52 ps of the mean.
-     - Clock tree report of the first routed layout; A0 timed against the
-       B0 budgets
+     - Clock figures of the routed top and A0 timed against the B0
+       budgets (``runs/bpu_route.rst``); ``tests/check_clocks.tcl``
    * - 9
      - A population count of the mask inside the history loop made the loop
        about 1,090 ps with uncertainty and derate.
      - low
      - Prefix counts computed in S1 and registered; the loop selects one.
-     - Placed timing of ``bpu`` at the slow corner, scan flops in
+     - Timing of ``bpu`` at the slow corner, scan flops in
+       (``runs/bpu_placement.rst``, ``runs/bpu_route.rst``)
    * - 10
      - A checkpoint macro is read and written every cycle, which is 6 mW,
        not 3 mW.
      - low
      - 6 mW per checkpoint macro in the power and drop figures.
-     - Static IR-drop run of ``bpu`` with the workload's activity
+     - Static drop of ``bpu`` with the workload's activity, in the
+       sign-off run of the top
    * - 11
      - ``ICGx1`` drives the 28 fF SRAM clock pin with about 400 ps of
        transition at the slow corner, over the 320 ps limit.
      - medium
      - ``ICGx4`` in each bank wrapper, about 105 ps.
-     - Clock-pin slew at every macro after the tree
+     - Clock-pin slew at every macro in the sign-off clocks check of
+       both levels
    * - 12
      - One wrap bit tells apart one reuse of an ID only. An update held
        while its ID is given out twice more trains at another block's

@@ -528,3 +528,14 @@ Flip-flops are swapped after the floorplan and chains are stitched by
 location after global placement, one chain per partition and two in the hub
 (one per clock), the partitions' chains joined at the top. ``scan_en`` gets a
 buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f8f6c3f``, the last change to ``rtl/``, with
+``UQ_DEPTH`` 40 and the outlines above. It has passed every testbench run
+against the reference model, coverage (99.37% of lines, 98.77% of
+branches) and the mutant check (29 of 30, and 19 of 20 in control logic),
+and both levels have been routed from it. A later change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded with that reason.
