@@ -19,10 +19,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# function: design rules, the bench on the RTL, coverage and mutants
+# function: design rules, the bench on the RTL, coverage (from RTL freeze on) and mutants
 .PHONY: ci-bench-top ci-bench-table ci-mutants-top
 ci-bench-top:
-	signoff run signoff/bpu.toml --only lock,design,bench --out $(BUILD)/signoff/ci.bpu.bench
+	signoff run signoff/bpu.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu.bench
 
 ci-bench-table:
 	signoff run signoff/bpu_table.toml --only lock,design,bench --out $(BUILD)/signoff/ci.bpu_table.bench
