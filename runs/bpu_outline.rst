@@ -60,6 +60,7 @@ Bump pattern
 The top's supplies come from M9 bumps of 16 um, 20 um apart along a row and alternating VDD and VSS,
 so that each rail has a bump every 40 um. The three rows stand at 20.07, 60.21 and 100.35 um, 40.14 um
 apart. VDD bumps are at x = 10 + 40k um (15 bumps a row) and VSS bumps at x = 30 + 40k um (15 a row),
-each over an M9 strap of its rail, which the grid places at a 40 um pitch for that reason. Each bump
-feeds its strap at three points 6 um apart, as ``[power] sources`` of the sign-off configuration
-lists them. The drop that this pattern gives has not been measured yet.
+each over four M9 straps of its rail, 4 um apart, which the grid places at a 40 um pitch for that
+reason. Each bump feeds each of its straps at three points 6 um apart, as ``[power] sources`` of the
+sign-off configuration lists them. With this pattern the top drops 1.33% on VDD and 1.24% on VSS
+(runs/bpu_power.rst).

@@ -95,20 +95,20 @@ with all six checks passing::
     PASS  sdc          23 of 23 items passed
     figures: period_ns=1.0417 setup_slack_ns=0.082097 hold_slack_ns=0.011602 timed_endpoints=11800
 
-=============================== =========== =================================================
-Figure                          Value       Where
-=============================== =========== =================================================
-Setup slack, func, SS           +82.1 ps    ``req_valid`` to ``u_predict.s0_addr_q[15]``
+=============================== ========================== ===============================================
+Figure                          Value                      Where
+=============================== ========================== ===============================================
+Setup slack, func, SS           +82.1 ps                   ``req_valid`` to ``u_predict.s0_addr_q[15]``
 Hold slack, func, FF            +11.6 ps
-Hold slack, func, SS            +31.0 ps    A scan link between S5 direction registers
+Hold slack, func, SS            +31.0 ps                   A scan link between S5 direction registers
 Setup slack, shift, SS          +4.92 ns
-Clock latency, SS               522 ps clk, 561 ps axi_clk (mean of the top's registers)
-Clock skew                      23.9 ps    ``clock_skew_ns``
-Port register skew, clk         6.1 ps SS, 6.6 ps FF (limit 52 ps), none of 247 over
-Port register skew, axi_clk     6.8 ps SS, 10.0 ps FF (limit 104 ps)
-Clock pin slew, TT              25.7 ps (limit 60)
-Worst data slew, SS             105.5 ps at a checkpoint clock gate's output (limit 320)
-=============================== =========== =================================================
+Clock latency, SS               522 ps clk, 561 ps axi_clk Mean of the top's registers
+Clock skew                      23.9 ps                    ``clock_skew_ns``
+Port register skew, clk         6.1 ps SS, 6.6 ps FF       Limit 52 ps, none of 247 over
+Port register skew, axi_clk     6.8 ps SS, 10.0 ps FF      Limit 104 ps
+Clock pin slew, TT              25.7 ps                    Limit 60 ps
+Worst data slew, SS             105.5 ps                   A checkpoint clock gate's output, limit 320 ps
+=============================== ========================== ===============================================
 
 The register interface clock's registers are 40 ps later than the core clock's at the slow corner,
 since its pads overshot their goal by 21 ps. A first sign-off run on the same flow, before the
@@ -164,9 +164,88 @@ That session reads the A0 slack as sign-off does (+82.2 against +82.1 ps), so th
 keep 12 ps. The worst runs from ``req_addr[15]`` to
 ``u_predict.s0_addr_q[15]``. The prediction outputs keep 152 ps at B0.
 
+Run 11, clock trunk
+-------------------
+
+Run 11 rebuilds the power grid (runs/bpu_power.rst) and shortens the clock's path to the
+partitions. Its trunk ends in the south strip below the hub's centre, where the six branches leave
+along the strip, and only the hub's register root climbs to the hub's centre. In run 10 the branches
+left from the hub's centre, so every partition's clock climbed about 50 um there and came back down.
+Three changes to the balancing went with it:
+
+- the branches' pads are sized to the latest branch that has none, since pads are only added and the
+  latest padded branch had carried every later round one pad higher
+- the branches are timed for padding with the capacitance that the extraction gives their M6 and
+  M7 wires (about 0.10 fF a micron, ``CLOCK_TRUNK_CAPACITANCE``) in place of the estimate's 0.15 to
+  0.18, which had made the long branches look later than they are, so that the near ones were
+  padded past the farthest
+- the first round of the hub's root pads stays below its goal, since it works from a guessed pad
+  delay, and the second rounds to it (run 10's first rounds overshot by 12 and 21 ps)
+
+Trials, all at 125 um repeater spacing with ``BUFx12f`` unless stated, slow corner, mean of early and
+late arrival (ps). Sign-off figures come from the sign-off's extraction, the others from the flow's
+own extraction of the routed layout, which read within 4 ps of it here.
+
+=========================================== =========== ============ ================ ============
+Trial                                       Partition   Hub          Setup, hold at   Source
+                                            pins        registers    sign-off (ps)
+=========================================== =========== ============ ================ ============
+Run 10                                      315 to 349  522          +82.1, +11.6     Sign-off
+Trunk ends in the strip, first and third    232 to 269  439          +112.7, +11.6    Sign-off
+changes, branches at twice the width and
+spacing
+and the second change (run 11, without the  236 to 265  417          +84.8, +9.4      Sign-off
+wider branches)
+Repeaters every 250 um                      216 to 256  434                           Flow
+Repeaters every 250 um, ``BUFx16f``         218 to 281  430                           Flow
+=========================================== =========== ============ ================ ============
+
+The wider branches (a non-default rule at twice the width and spacing on M6 and M7) changed no
+arrival by more than 2 ps, since the extraction reads the same resistance and capacitance a micron
+for them, so run 11 leaves them out. Repeaters every 250 um brought the farthest partition's pin 14 ps
+earlier, but the placement estimate that sizes the pads misjudged the longer wires by up to 85 ps, so
+the spread of the pins and the hub's registers grew. ``BUFx16f`` gained nothing over ``BUFx12f``.
+
+At sign-off, run 11's core clock reaches its registers at 417 ps (522 in run 10) and the register
+interface clock at 417 ps (561). The partitions' pins see 236 (``u_table5``) to 265 ps (``u_table2``),
+so their registers see about 396 to 425 ps, 412 ps on average, against the hub's 417 ps. Port
+registers lie within 5.2 ps of the mean (core clock) and 1.8 ps (register interface clock) at the slow
+corner.
+
+The plan's insertion delay of about 350 ps is not met. The trunk's repeaters give 34 to 42 ps a
+stage of about 100 um, and the farthest branch, to ``u_table5`` at the east end, runs 297 um west to
+the hub's centre and about 350 um back east and up its channel, which takes 237 ps to its pin. With
+the partition's own 160 ps that is about 397 ps, and the pads of the nearer branches and the hub's
+root hold every other register to it. The plan's figure assumed 600 um of clock wire at about 32 ps a
+100 um. A branch that left the trunk at each partition's channel on its way west would bring the
+farthest pin (``u_table2``, about 510 um west of the clock pin) within about 560 um of wire, some
+35 ps less, or about 380 ps in all, at the cost of about 180 ps of pads on the branch to ``u_table5``.
+That was not tried. A figure of 350 ps would also need repeaters faster than the 34 ps a stage seen
+here.
+
+The project's own checks on run 11's final layout:
+
+================================== ======================================================= ========
+Check                              Result                                                  Verdict
+================================== ======================================================= ========
+``make check-targets-top``         Channels 5.4 um, SLVT 10.6% of cells, no pin astray,    Pass
+                                   supplies on M7 to M9
+``make check-clocks-top``, slow    Insertion 432.8 to 453.6 ps, mean 439.6 (late, with     Fail
+                                   derates), against 350; port registers within 5.9 ps
+``make check-clocks-top``, fast    Mean insertion 254.7 ps, port registers within 13.5 ps  Pass
+``make flat-timing``, slow         Setup +27.2 ps, hold +28.8 ps                           Pass
+``make flat-timing``, fast         Setup +317.6 ps, hold +9.7 ps                           Pass
+================================== ======================================================= ========
+
+Run 11's hold slack at the fast corner is 9.4 ps, on a scan link between ``u_history.ghr_q`` bits,
+below the flow's repair margin of 10 ps but above zero. Run 11 was signed off with ``--only
+slack,electrical,clocks`` and ``--only layout``. The constraints are unchanged, and the checks sdc,
+constrained and exceptions were not run again. The B0 budgets were timed on run 10 only.
+
 Not checked
 -----------
 
 The partitions are timed by their Liberty views, not flat. The checkpoint macros have a typical view
-only. DRC, LVS and the checks of function were not run at the top. IR drop fails (above), and the
-plan's insertion delay under about 350 ps is not met (522 ps).
+only. DRC, LVS and the checks of function were not run at the top. The plan's insertion delay under
+about 350 ps is not met (417 ps in run 11, 522 in run 10). Run 10's IR drop failed (above); run 11's
+passes (runs/bpu_power.rst).

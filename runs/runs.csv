@@ -11,3 +11,8 @@ top_10,bpu,placement,0.0805,0,0.0247,,,1821,"partition 85.32 um, die 602.1 x 120
 top_10,bpu,clock tree,0.0542,0,0.0100,,,1922,"trunks, partition branches and pads, hub tree balanced to the partitions' registers; flow estimate"
 top_10,bpu,global route,0.0748,0,0.0118,0,,2338,"flow estimate; 4,760 repair buffers and 1,436 hold buffers in all"
 top_10,bpu,final,0.0821,0,0.0116,0,0,2338,"sign-off slack, electrical, clocks, sdc, constrained, exceptions pass; clk latency 522 ps; B0 budgets +12.2 ps by the router"
+top_11a,bpu,final,0.0549,0,0.0105,0,0,2284,"grid rebuilt above M6 and over the checkpoint macros, clock as top_10; sign-off slack, electrical, clocks pass; layout passes, drop 1.33% VDD, 1.24% VSS; clk latency 538 ps"
+top_11,bpu,placement,0.0805,0,0.0241,,,1819,"grid of top_11a; slow corner, ideal clocks"
+top_11,bpu,clock tree,0.0368,0,0.0104,,,1871,"trunk ends in the south strip, branches padded by the extracted wire capacitance; flow estimate"
+top_11,bpu,global route,0.0753,0,0.0109,0,,2261,"flow estimate; 4,701 repair buffers and 677 hold buffers in all"
+top_11,bpu,final,0.0848,0,0.0094,0,0,2261,"sign-off slack, electrical, clocks pass; layout passes, drop 1.33% VDD, 1.24% VSS; clk latency 417 ps"

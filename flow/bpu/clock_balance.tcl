@@ -58,13 +58,18 @@ proc pad_root {block pad root count} {
 # The partitions' registers see their clock pin's arrival plus their own insertion delay, which
 # TABLE_CLOCK_INSERTION gives at the slow corner. The hub's register tree starts with pads until
 # its registers see the same mean arrival, and the register interface clock's tree until it
-# matches the core clock's, since the two clocks are timed together.
+# matches the core clock's, since the two clocks are timed together. The partitions' pins are timed
+# with the trunk's wire capacitance, as in the trunk script.
+foreach layer {M6 M7} {
+  set_layer_rc -layer $layer -capacitance $::env(CLOCK_TRUNK_CAPACITANCE)
+}
 estimate_parasitics -placement
 set table_arrival 0.0
 set tables [get_pins u_table*/clk]
 foreach pin $tables {
   set table_arrival [expr {$table_arrival + [clock_arrival $pin clk $scene]}]
 }
+source $::env(LAYER_PARASITICS_FILE)
 set table_arrival [expr {$table_arrival / [llength $tables] + $::env(TABLE_CLOCK_INSERTION)}]
 foreach {clock root target} {clk clk_register_root_0 table axi_clk axi_clk_register_root_0 clk} {
   set pad_delay 22.0
@@ -79,7 +84,8 @@ foreach {clock root target} {clk clk_register_root_0 table axi_clk axi_clk_regis
     if {$round > 0 && $count > 0} {
       set pad_delay [expr {($arrival - $last_arrival) / $count}]
     }
-    set count [expr {int(floor(($goal - $arrival) / $pad_delay + 0.5))}]
+    # the first round, on a guessed pad delay, stays below the goal, and the later ones round to it
+    set count [expr {int(floor(($goal - $arrival) / $pad_delay + ($round > 0 ? 0.5 : 0.0)))}]
     puts [format "%s registers at %.1f ps, goal %.1f ps, %d pads of %.1f ps" $clock $arrival $goal $count $pad_delay]
     if {$count <= 0} break
     pad_root $block $pad $root $count

@@ -60,9 +60,11 @@ proc buffer_path {block master prefix source points spacing} {
   return $driving
 }
 
-# Each clock runs from its east pin along the south strip to the hub's centre, with an LVT repeater
-# every 125 um or less, which is common to every path of the clock. There a root buffer starts the
-# tree of the hub's registers and clock gates, and the core clock's branches to the partitions leave.
+# Each clock runs from its east pin along the south strip to the point below the hub's centre, with an
+# LVT repeater every 125 um or less, which is common to every path of the clock. There the core clock's
+# branches to the partitions leave along the strip, and a root buffer climbs to the hub's centre, where
+# the tree of the hub's registers and clock gates starts. Branches that left from the hub's centre
+# would climb there and back, about 100 um more on every partition's clock path.
 set lane 0
 foreach port {clk axi_clk} {
   set bterm [$block findBTerm $port]
@@ -71,10 +73,10 @@ foreach port {clk axi_clk} {
   set sinks [$source getITerms]
   set y [expr {round($pin_y / $row_height) * $row_height + $lane * 2 * $row_height}]
   set end_y [expr {$hub_y + $lane * 2 * $row_height}]
-  set points [list [list [expr {$die_width - 4}] $y] [list $hub_x $y] [list $hub_x $end_y]]
+  set points [list [list [expr {$die_width - 4}] $y] [list $hub_x $y]]
   set hub [buffer_path $block $repeater ${port}_trunk $source $points $spacing]
   $hub rename ${port}_hub
-  set registers [buffer_path $block $repeater ${port}_register_root $hub [list [list $hub_x $end_y]] $spacing]
+  set registers [buffer_path $block $repeater ${port}_register_root $hub [list [list $hub_x $y] [list $hub_x $end_y]] $spacing]
   $registers rename ${port}_registers
   set tables {}
   foreach iterm $sinks {
@@ -87,7 +89,7 @@ foreach port {clk axi_clk} {
   }
   puts "$port trunk to [$hub getName], [llength $sinks] sinks, [llength $tables] of them partitions"
 
-  # one branch from the hub's centre to each partition's clock pin, through the south strip and up the
+  # one branch from the trunk's end to each partition's clock pin, along the south strip and up the
   # channel east of the partition, where the pin lies
   set branch_y [expr {$table_bottom - 4.32}]
   set branches {}
@@ -96,7 +98,7 @@ foreach port {clk axi_clk} {
     set pin_box [$iterm getBBox]
     set channel_x [expr {[ord::dbu_to_microns [$pin_box xMax]] + 1.0}]
     set table_pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set points [list [list $hub_x $end_y] [list $hub_x $branch_y] [list $channel_x $branch_y] [list $channel_x $table_pin_y]]
+    set points [list [list $hub_x $y] [list $hub_x $branch_y] [list $channel_x $branch_y] [list $channel_x $table_pin_y]]
     set net [buffer_path $block $repeater [$inst getName]_clock $hub $points $spacing]
     $iterm connect $net
     dict set branches [$inst getName] [$block findInst [$inst getName]_clock_0]
@@ -109,7 +111,7 @@ foreach port {clk axi_clk} {
   }
   if {![dict size $branches]} continue
 
-  # The partitions' clock pins are 40 to 400 um of branch from the hub's centre. The nearer branches
+  # The partitions' clock pins are 40 to 350 um of branch from the trunk's end. The nearer branches
   # start with pads, so that every partition pin sees the farthest one's arrival, and the partitions'
   # registers one arrival behind their own insertion delay.
   set_propagated_clock [all_clocks]
@@ -118,6 +120,11 @@ foreach port {clk axi_clk} {
     if {[string match *slow* $name]} {
       set scene $name
     }
+  }
+  # The extraction gives the trunk's and branches' M6 and M7 wires about 0.10 fF a micron, where the
+  # estimate takes 0.15 to 0.18, so the branches are timed with the former while they are padded.
+  foreach layer {M6 M7} {
+    set_layer_rc -layer $layer -capacitance $::env(CLOCK_TRUNK_CAPACITANCE)
   }
   set pad_delay 30.0
   set pads [dict create]
@@ -129,7 +136,13 @@ foreach port {clk axi_clk} {
       regexp "\\($port \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late
       dict set arrivals $name [expr {($early + $late) / 2}]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    # the latest branch without pads sets the goal, since pads are only ever added
+    set latest 0.0
+    dict for {name value} $arrivals {
+      if {![dict exists $pads $name]} {
+        set latest [expr {max($latest, $value)}]
+      }
+    }
     puts "partition clock pins, round $round: [lmap {name value} $arrivals {format %s=%.1f $name $value}]"
 
     # pad delay as measured on the pads of the last round
@@ -161,7 +174,7 @@ foreach port {clk axi_clk} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $padded
         $input connect $padded
-        $buffer setLocation [ord::microns_to_dbu $hub_x] [ord::microns_to_dbu [expr {round($end_y / 0.27) * 0.27}]]
+        $buffer setLocation [ord::microns_to_dbu $hub_x] [ord::microns_to_dbu $y]
         $buffer setPlacementStatus PLACED
         lappend ::clock_structure $buffer
         set first $buffer
@@ -171,6 +184,7 @@ foreach port {clk axi_clk} {
     if {![dict size $last_added]} break
   }
   unset_propagated_clock [all_clocks]
+  source $::env(LAYER_PARASITICS_FILE)
 }
 
 # the trunks, roots, branches and pads stay as built

@@ -9,4 +9,4 @@ read_lef $::env(TABLE_VIEWS)/bpu_table.lef
 read_def $::env(PICTURE_DEF)
 
 # the long die, at a width that keeps the file small
-save_image -width 800 $::env(PICTURE_FILE)
+save_image -width 640 $::env(PICTURE_FILE)

@@ -14,6 +14,9 @@ export TABLE_CLOCK_INSERTION = 160
 # clock wires estimated on M5
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/bpu/rc.tcl
 
+# capacitance of the clock trunk and branch wires on M6 and M7, fF a micron as extracted
+export CLOCK_TRUNK_CAPACITANCE = 0.10
+
 # hold margin in ps
 export HOLD_SLACK_MARGIN = 10
 
