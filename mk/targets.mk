@@ -69,3 +69,15 @@ flat-timing-table: $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
 	  $(call TARGETS_SHOW,$(TARGETS_DIR)/flat_table_$$corner.log) | head -40; \
 	done; \
 	exit $$failed
+
+# the routed A0 top against the B0 budgets, with the sign-off run's parasitics
+B0_SIGNOFF := $(BUILD)/signoff/bpu
+.PHONY: b0-budgets
+b0-budgets: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/b0
+	for corner in slow fast; do \
+	  spef=$(B0_SIGNOFF)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	  B0_CORNER=$$corner B0_WORK_DIR=$(BUILD)/b0 B0_DATABASE=$(TOP_RESULTS)/6_final.odb B0_SPEF=$$spef \
+	    B0_TABLE_VIEWS=$(TABLE_VIEWS_DIR) $(call TOP_ROUTER_SCRIPT,tests/b0_budgets.tcl) > $(BUILD)/b0/$$corner.log 2>&1 || { tail -20 $(BUILD)/b0/$$corner.log; exit 1; }; \
+	  grep '^b0 ' $(BUILD)/b0/$$corner.log; \
+	done
