@@ -2,6 +2,9 @@ include = "signoff/bpu.limits.toml"
 design = "designs/bpu.json"
 patience = 4
 
+# clk and axi_clk come from one source at 2:1, every axi_clk edge aligned with a clk edge
+related_clocks = [["axi_clk", "clk"]]
+
 [vars]
 table_views = "build/bpu_table/views"
 
@@ -47,11 +50,24 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously at the pins and pass a two-stage synchronizer in their own domain"
 
+# scan data in functional mode
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages take scan data, and the reset pins are held by the tester"
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in is read only while scan_en is 1; in functional mode scan_en is 0 and every scan flop, in the hub and in the partitions, takes its functional input"
+
+# AXI4-Lite fields without a register behind them
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
+reason = "the register map has no use for the protection fields, takes every write as a full word, and has no writable field in data bits 30 to 4"
+
+# response codes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
 
 # M9 bumps of 16 um, 20 um apart along each row and alternating VDD and VSS, so that each rail has a bump
 # every 40 um; three rows 40.14 um apart. Four M9 straps of the bump's rail lie under each bump, 4 um
