@@ -1,7 +1,7 @@
 # full sign-off: both levels from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks of what the command does not measure
 OWN_CHECKS := check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
-  flat-timing scan-flush-table scan-flush-top xcheck-rtl
+  flat-timing b0-budgets scan-flush-table scan-flush-top xcheck-rtl
 
 .PHONY: signoff signoff-table signoff-top own-checks handoff
 signoff: signoff-table signoff-top own-checks
