@@ -22,13 +22,14 @@ below and in [signoff/pending](signoff/pending).
 
 Figures come from commit `ab29869` (layouts: partition run E, top run 11,
 both from the frozen RTL `f8f6c3f`) and the sign-off runs recorded in
+[runs/signoff_A0.rst](runs/signoff_A0.rst) and
 [runs/signoff.csv](runs/signoff.csv); the records under [runs/](runs/) name
 each run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/bpu_table.toml --record` |
-| Sign-off, top `bpu` | SIGNOFF PASS | see below | `signoff run signoff/bpu.toml --record` |
+| Sign-off, top `bpu` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/bpu.toml --record` |
 | Clock | 960 MHz at SS, 0.63 V, 100 C | setup +36.0 ps (partition), +84.8 ps (top) | sign-off slack |
 | Hold, fast corner | 0 ps or more | +15.4 ps (partition), +9.4 ps (top) | sign-off slack |
 | Flat timing across the hierarchy | 0 ps or more | setup +27.2 ps, hold +9.7 ps | `make flat-timing` |
