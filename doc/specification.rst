@@ -256,8 +256,8 @@ Update merge queue
 ------------------
 
 Each partition queues operations in a FIFO of ``UQ_DEPTH`` entries and
-applies them through eight merge registers. ``UQ_DEPTH`` is 40. The plan
-allowed 24 to 40 and put size against it: at the first synthesis the
+applies them through eight merge registers. ``UQ_DEPTH`` is 40. Depths of
+24 to 40 are accepted, and the depth sets the size: at the first synthesis the
 partition had 8,784, 10,407 and 11,686 cells at depths 24, 32 and 40, with
 1,624, 1,968 and 2,312 registers, all far below the estimate of 22,000, so
 the depth that comes nearest is the largest. A merge

@@ -46,12 +46,12 @@ each run.
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants |
 | Cells | about 22,000 a partition, 15,000 top | 14,900 a partition, 9,459 top (synthesis) | see below |
 
-The design came out smaller than planned: with every unit at the
+The design came out smaller than estimated: with every unit at the
 requirements' size and `UQ_DEPTH` at its largest accepted value, a
 partition synthesizes to 14,900 cells and the hub to 9,459. Placed and
 routed, with repair and the clock trees, the six partitions hold 16,853
 cells each and the top 18,261 of its own, 119,379 in all without taps
-(130,137 with them), against the plan's 147,000.
+(130,137 with them), against the estimate of 147,000.
 No logic was added to make up the size.
 
 Both levels reach GDS. The scan flush passes on every chain of both levels
