@@ -9,11 +9,14 @@ signoff: signoff-table signoff-top own-checks
 signoff-table: views-table
 	signoff run signoff/bpu_table.toml
 
-signoff-top: final-top signoff-table
+# The top reads the partition's views, which exist only once signoff-table has run, so its flow
+# starts in a make of its own that finds them.
+signoff-top: signoff-table
+	$(MAKE) --no-print-directory final-top
 	signoff run signoff/bpu.toml
 
 # every own check runs, and a miss fails the target at the end
-own-checks: final-top
+own-checks: signoff-top
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then echo "pass $$check"; \
@@ -23,7 +26,8 @@ own-checks: final-top
 
 # hand-off views of revision A0
 HANDOFF_DIR := $(BUILD)/handoff/A0
-handoff: views-table final-top
+handoff: views-table
+	$(MAKE) --no-print-directory final-top
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/bpu_table $(HANDOFF_DIR)/bpu
 	cp $(TABLE_VIEWS_DIR)/* $(HANDOFF_DIR)/bpu_table/
