@@ -23,13 +23,13 @@ Results
 ============== ========= ============= ======== =============================
 Model          States    Rules fired   Seconds  Result
 ============== ========= ============= ======== =============================
-bpu_messages   402,239   1,486,647     8        No error, every cover reached
-bpu_merge      605,897   8,836,164     117      No error, every cover reached
+bpu_messages   402,239   1,486,647     6        No error, every cover reached
+bpu_merge      409,289   7,132,228     94       No error, every cover reached
 ============== ========= ============= ======== =============================
 
-The times include the liveness proofs, which take about half of the merge
-model's run. Neither model found a fault in the design as specified. The
-faults that were planted to show that each check can fail, and the cases
+The times include the liveness proofs, which take about 55 of the merge
+model's 94 seconds. Neither model found a fault in the design as specified.
+The faults that were planted to show that each check can fail, and the cases
 found where the specification was silent, are listed under each model.
 
 Messages model
@@ -176,10 +176,23 @@ One clock edge is one rule. Its inputs are the lookup in S3 (a set, or
 none) and an operation from the hub, which needs a credit. The model holds
 the queue, the merge registers with valid, set, way, data, dirty and
 fill-pending flag, the fill stage, the banks, the ``uq_credit`` register and
-the hub's credit counter. Each edge applies rules 1 to 7 of the
-specification to the head, the lookup-in-place writes, at most one
-write-back, the completion of the fill stage and the credit return, and it
-checks that no bank takes two accesses in one cycle.
+the hub's credit counter. Each edge takes the following steps, as the
+specification's section on the update merge queue gives them:
+
+* the head is handled by the first of rules 1 to 7 that applies;
+* at or above the near-full mark, the lookup is displaced when the head
+  reads a bank of its pair (rule 6) or when a dirty register that is not
+  waiting for a fill has its bank in that pair, unless rule 4 applies;
+* the banks are given out in order of precedence: the lookup's read, the
+  fill read, the in-place writes of dirty registers of the looked-up set,
+  then in every other bank a write-back of its lowest-numbered dirty
+  register;
+* the registers written in place or back become clean, unless rule 1
+  changes them at the same edge;
+* the fill stage completes and the credit return is registered.
+
+The model checks that no bank takes two accesses in one cycle and that an
+in-place write takes the place of the lookup's read.
 
 An entry is reduced to one counter, and an operation steps it toward taken
 or not taken with saturation, so two operations on one entry do not commute
@@ -199,15 +212,21 @@ Sets               3: set 0 in bank pair 0, sets 1 and 2 in bank pair 1
 Ways               2, so 6 entries in 4 banks
 Operations         On sets 1 and 2 only; lookups on all three sets
 Merge registers    2
-Queue              3 entries, lookups displaced at 2 (``UQ_DEPTH - 10``
+Queue              3 entries, near full at 2 (the specification's mark
                    scaled down)
 Counter            1 bit
 Credits            3
 ================== ==========================================================
 
 Two sets share bank pair 1, so a lookup can hold the head's bank without
-being for the head's set, which rules 6 and 7 need. Set 0 takes only
-lookups, which leave pair 1 idle for rule 5 and for write-backs.
+being for the head's set, which rules 6 and 7 need, and two dirty registers
+can share one bank. Set 0 takes only lookups, which leave pair 1 idle for
+rule 5 and for write-backs.
+
+Two merge registers are enough for every case of the rules: both dirty, both
+in one bank, one dirty beside one waiting for a fill, and two write-backs in
+one cycle. The eight registers of the design add throughput only, since every
+choice among registers is the lowest-numbered one of a kind.
 
 Checks
 ~~~~~~
@@ -222,100 +241,110 @@ Ownership  At most one merge register holds an entry. The newest copy of
 Data       A lookup returns, for each way, exactly the shadow before the
            operations applied at its bank edge. A fill reads the newest copy.
 Order      Operations on one entry are applied in arrival order.
-Protocol   No bank takes two accesses in a cycle, no operation enters a full
-           queue, no fill arrives for a register that does not wait for it,
-           the credit counter never exceeds the depth, and credits plus
-           queued operations plus returns in flight stay equal to the depth.
+Protocol   No bank takes two accesses in a cycle, an in-place write uses the
+           lookup's access, no operation enters a full queue, no fill arrives
+           for a register that does not wait for it, the credit counter never
+           exceeds the depth, and credits plus queued operations plus returns
+           in flight stay equal to the depth.
 Progress   With the queue at or above the near-full mark the head never waits
            more than one cycle in a row. From every state the queue can
            drain and every dirty register can be written back (liveness),
            and no state is stuck.
 ========== ==================================================================
 
-Cover points confirm that every rule fires: a merge, a fill from the
-lookup's read, a fill from an idle bank, a lookup displaced for a read and
-for a write-back, a head that waits below the near-full mark, a merge in the
-cycle of a lookup-in-place write and of a write-back, a full queue, no
-credit left and both merge registers dirty.
+Cover points confirm that every rule fires and that the bank rules meet:
+a merge, a fill from the lookup's read and from an idle bank, a head that
+waits below the near-full mark, and a lookup displaced for the head's read,
+for a dirty register, while the head merges, while it waits for a register,
+and by a dirty register of its own set. Others confirm a merge in the cycle
+of an in-place write and of a write-back, two write-backs in one cycle, a
+write-back beside a fill read and beside a lookup, a full queue, no credit
+left, both registers dirty and two dirty registers in one bank.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The model was cut down to stay under five minutes. With 2-bit counters and
-two sets (one per bank pair, where rules 6 and 7 cannot occur) it took
-3.1 million states and 240 seconds. Three sets with operations on all of them
-and 1-bit counters did not finish in five minutes. The model therefore
-leaves out:
+The model was cut down to stay under five minutes. With operations on all
+three sets it had explored 3.6 million states after 270 seconds with 1.8
+million still queued. With one more operation, taken on way 0 of set 0, it
+explored 1.3 million states in 134 seconds and had not finished the
+liveness proofs at 300 seconds. The model therefore leaves out:
 
 * counters wider than one bit, useful fields, tags, allocation and
   replacement, and the parity check;
-* operations on both bank pairs in the same run, so a write-back in one pair
-  beside a rule-5 read in the other is not checked;
+* operations in bank pair 0, so a write-back in one pair beside a read or
+  write-back in the other is not checked, and at most two write-backs occur
+  in a cycle, both in pair 1 (the four banks are handled alike, so the
+  cases left out differ only in the bank);
 * the S2 lookup register and the u3 and u4 operation registers, so
   operations enter the queue at the edge that the hub sends them and only
   the credit return is in flight;
-* the margin of ten entries, so the model does not show that ``upd_ready``
-  stays high;
-* two of the four merge registers, the clear after reset and ``uq_clear``.
+* the margin of fourteen entries, so the model does not show that
+  ``upd_ready`` stays high;
+* six of the eight merge registers, the clear after reset and ``uq_clear``.
 
 Decisions the specification did not state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. When a merge register is written back in the cycle in which rule 1
-   applies an operation to it, it stays dirty if the operation changed it.
-   The specification says this only for the lookup-in-place write. Clearing
-   the flag loses the operation (planted fault below).
-2. Rule 6 displaces a lookup for a write-back only when rule 3 applies, the
-   queue is at the near-full mark, some register is dirty, and no dirty
-   register can be cleaned in that cycle by a lookup-in-place write or by a
-   write-back outside the lookup's pair. When rule 3 waits only for fills,
-   the lookup is not displaced.
-3. The write-back takes the lowest-numbered dirty register whose bank is
-   free, not only the lowest-numbered dirty register.
-4. Rules 4 to 6 take the lowest-numbered free register. A valid, clean
-   register that holds another entry is reused without a write.
-5. A displaced lookup makes no lookup-in-place write.
-6. The bank edge of a lookup is the edge at which its address is registered
+1. A dirty register of the looked-up set displaces the lookup near full
+   like any other dirty register of its pair, although the in-place write
+   would clean it. This is the plain reading of the rule and the one the
+   partition's arbiter implements.
+2. "Unless rule 4 applies" is taken to mean that the head reaches rule 4.
+   A lookup of the head's set while the head waits under rule 2 or 3 is
+   displaced when a dirty register has its bank in the pair.
+3. A register waiting for a fill is never dirty, because only a clean
+   register is taken and the fill sets the flag one edge later. The
+   exception for such registers in the displacement and write-back rules
+   therefore never applies.
+4. A valid, clean register that holds another entry is taken by rules 4 to
+   6 without a write.
+5. The bank edge of a lookup is the edge at which its address is registered
    in S3. An operation applied at that edge, by rule 1 or by the fill
    stage, is not seen by the lookup.
 
 Findings
 ~~~~~~~~
 
-Below the near-full mark, the head waits as long as every lookup uses its
-bank pair for another set (rule 7). A single operation followed by no more
-updates and a loop whose lookups keep to that pair is never applied, so
-training is delayed without bound. This does not break the rules above,
-since every lookup sees the entry as it was, and the queue drains once
-lookups move or enough operations arrive for rule 6. The counterexample is
-two steps long: one operation for set 1, then a lookup of set 2 in every
-cycle. Testbench case for ``loops``: one update, then a loop whose lookups
-all fall in the update's bank pair, with the update applied when the loop
-ends and ``DISPLACED`` unchanged.
+Below the near-full mark the head waits as long as every lookup uses its
+bank pair for another set (rule 7), as the specification allows. The
+shortest such trace is one operation for set 1, then a lookup of set 2 in
+every cycle. Testbench case for ``loops``: one update, then a loop whose
+lookups all fall in the update's bank pair, with the update applied when the
+loop ends and ``DISPLACED`` unchanged.
 
-The head at or above the near-full mark waits at most one cycle, for a
-fill on its own entry (rule 2); a planted limit of zero cycles fails on that
-case.
+At or above the near-full mark the head waits at most one cycle in a row,
+under rule 2 for a fill on its own entry, or under rule 3, where the
+displaced lookup leaves every dirty register's bank free for its write-back.
+A planted limit of zero cycles fails on the rule-2 case (4 steps, 3,532
+states).
 
 Faults planted
 ~~~~~~~~~~~~~~
+
+Each fault was put into a copy of the model under ``build/model_check2``
+and checked with the same options.
 
 ======================== ========================================= ==============================
 Fault                    Counterexample (steps, states)            Testbench case
 ======================== ========================================= ==============================
 Write-back skipped       A dirty register is marked clean without  ``loops``: two-block loop with
                          its bank write, and the bank keeps the    changing counters, lookups
-                         old entry (5, 2,868)                      compared with the reference
+                         old entry (4, 463)                        compared with the reference
                                                                    model
 Write-back clears a      A merge that changes the register in its  ``loops``: updates alternating
-same-cycle merge         write-back cycle is lost (5, 2,528)       direction on one entry while
+same-cycle merge         write-back cycle is lost (4, 646)         direction on one entry while
                                                                    lookups use the other pair
 Head ignores a pending   A second operation on the entry takes     ``loops``: two updates to one
-fill                     another merge register (3, 256)           entry on consecutive cycles
+fill                     another merge register (3, 154)           entry on consecutive cycles
 Lookup ignores a dirty   A lookup of a set with a dirty register   ``loops``: one-block loop,
-register                 returns the bank's old entry (5, 2,691)   prediction after each update
+register                 returns the bank's old entry (5, 2,544)   prediction after each update
                                                                    against the reference model
-No displacement (rule 6) The head waits for ever with the queue    ``loops``: 128-block loop with
-                         at the near-full mark (6, 63,628)         updates streaming, queue-full
-                                                                   count 0
+No displacement for the  The head waits with the queue at the      ``loops``: 128-block loop with
+head's read (rule 6)     mark while lookups of set 1 hold its      updates streaming, queue-full
+                         bank (4, 4,392)                           count 0
+No displacement for a    Both registers are dirty in pair 1, the   ``loops``: cold tables, loop
+dirty register           queue is at the mark, and lookups of set  whose lookups stay in the
+                         2 keep the pair busy, so the head waits   updates' bank pair with updates
+                         under rule 3 (7, 63,875)                  streaming, queue-full count 0
 ======================== ========================================= ==============================

@@ -1,8 +1,3 @@
--- One table partition's merge queue, one rule per clock edge. An entry is
--- reduced to one 2-bit counter, and an operation steps it up or down with
--- saturation, so that two operations on one entry do not commute and a
--- saturated counter gives an operation that changes nothing.
-
 const
   SET_COUNT: 3;
   OPERATION_SETS: 2;
@@ -80,6 +75,9 @@ begin
   return pair_of(s) * 2 + w;
 end;
 
+-- An entry is reduced to one saturating counter, so two operations on one
+-- entry do not commute and a saturated counter takes an operation that
+-- changes nothing.
 function step(v: value_t; taken: boolean): value_t;
 begin
   if taken then
@@ -181,15 +179,17 @@ var
   free: merge_choice_t;
   action: rule_t;
   lookup_active: boolean;
+  displaced: boolean;
   in_place: array [merge_t] of boolean;
-  written_back: merge_choice_t;
+  written_back: array [merge_t] of boolean;
+  write_back_count: 0..MERGE_COUNT;
   read_bank: 0..4;
+  busy: array [bank_t] of boolean;
   accesses: array [bank_t] of 0..4;
   result: value_t;
   old_value: value_t;
   new_value: value_t;
   leaves: boolean;
-  cleaned: boolean;
   completing: fill_t;
   near_full: boolean;
 begin
@@ -228,7 +228,7 @@ begin
       action := FILL_FROM_LOOKUP;
     elsif !lookup_valid | pair_of(lookup_set) != pair_of(head.set) then
       action := FILL_FROM_BANK;
-    elsif queue_count >= NEAR_FULL then
+    elsif near_full then
       action := FILL_DISPLACING;
     else
       action := WAIT_BANK;
@@ -236,38 +236,38 @@ begin
   else
     clear_operation(head);
   end;
-  lookup_active := lookup_valid & action != FILL_DISPLACING;
 
-  -- rule 6 for a write-back that rule 3 waits on
-  if action = WAIT_FREE & near_full & lookup_active then
-    cleaned := true;
-    for m: merge_t do
-      if merge[m].dirty then
-        cleaned := false;
-      end;
+  -- displacement near the mark
+  displaced := false;
+  if lookup_valid & near_full & action != FILL_FROM_LOOKUP then
+    if action = FILL_DISPLACING then
+      displaced := true;
     end;
     for m: merge_t do
-      if merge[m].dirty & (merge[m].set = lookup_set | pair_of(merge[m].set) != pair_of(lookup_set)) then
-        cleaned := true;
+      if merge[m].dirty & !merge[m].fill_pending & pair_of(merge[m].set) = pair_of(lookup_set) then
+        displaced := true;
       end;
-    end;
-    if !cleaned then
-      lookup_active := false;
     end;
   end;
+  lookup_active := lookup_valid & !displaced;
 
-  -- lookup-in-place writes and the one write-back
+  -- bank precedence and write-backs
+  for b: bank_t do
+    busy[b] := lookup_active & b / 2 = pair_of(lookup_set);
+  end;
   read_bank := 4;
   if action = FILL_FROM_BANK | action = FILL_DISPLACING then
     read_bank := bank_of(head.set, head.way);
+    busy[read_bank] := true;
   end;
-  written_back := MERGE_COUNT;
+  write_back_count := 0;
   for m: merge_t do
     in_place[m] := lookup_active & merge[m].dirty & merge[m].set = lookup_set;
-    if written_back = MERGE_COUNT & merge[m].dirty & !in_place[m]
-       & (!lookup_active | pair_of(merge[m].set) != pair_of(lookup_set))
-       & bank_of(merge[m].set, merge[m].way) != read_bank then
-      written_back := m;
+    written_back[m] := false;
+    if merge[m].dirty & !merge[m].fill_pending & !busy[bank_of(merge[m].set, merge[m].way)] then
+      written_back[m] := true;
+      write_back_count := write_back_count + 1;
+      busy[bank_of(merge[m].set, merge[m].way)] := true;
     end;
   end;
 
@@ -282,9 +282,11 @@ begin
   if read_bank != 4 then
     accesses[read_bank] := accesses[read_bank] + 1;
   end;
-  if written_back != MERGE_COUNT then
-    accesses[bank_of(merge[written_back].set, merge[written_back].way)] :=
-      accesses[bank_of(merge[written_back].set, merge[written_back].way)] + 1;
+  for m: merge_t do
+    if written_back[m] then
+      accesses[bank_of(merge[m].set, merge[m].way)] := accesses[bank_of(merge[m].set, merge[m].way)] + 1;
+    end;
+    assert !in_place[m] | accesses[bank_of(merge[m].set, merge[m].way)] = 1 "in-place write outside the lookup's read";
   end;
   for b: bank_t do
     assert accesses[b] <= 1 "two accesses to one bank in one cycle";
@@ -294,11 +296,18 @@ begin
   cover action = MERGE "merge into a register";
   cover action = FILL_FROM_LOOKUP "fill from the lookup's read";
   cover action = FILL_FROM_BANK "fill from an idle bank";
-  cover action = FILL_DISPLACING "lookup displaced for a read";
-  cover action = WAIT_FREE & lookup_valid & !lookup_active "lookup displaced for a write-back";
+  cover action = FILL_DISPLACING & displaced "lookup displaced for a read";
+  cover action != FILL_DISPLACING & displaced "lookup displaced for a write-back";
+  cover action = WAIT_FREE & displaced "lookup displaced while the head waits for a register";
+  cover action = MERGE & displaced "lookup displaced while the head merges";
+  cover displaced & exists m: merge_t do merge[m].dirty & merge[m].set = lookup_set end
+    "lookup displaced by a dirty register of its own set";
   cover action = WAIT_BANK "head waits below the near-full mark";
   cover action = MERGE & in_place[holder] "merge during a lookup-in-place write";
-  cover action = MERGE & written_back = holder "merge during a write-back";
+  cover action = MERGE & written_back[holder] "merge during a write-back";
+  cover write_back_count = 2 "two write-backs in one cycle";
+  cover read_bank != 4 & write_back_count > 0 "write-back beside a fill read";
+  cover lookup_active & write_back_count > 0 "write-back beside a lookup";
 
   -- lookup result against the entries before this edge's operations
   if lookup_active then
@@ -315,7 +324,7 @@ begin
 
   -- bank writes
   for m: merge_t do
-    if in_place[m] | written_back = m then
+    if in_place[m] | written_back[m] then
       bank[merge[m].set][merge[m].way] := merge[m].value;
       merge[m].dirty := false;
     end;
@@ -386,7 +395,6 @@ begin
   else
     near_full_wait := 0;
   end;
-
 
   -- credits
   if credit_return then
@@ -471,3 +479,7 @@ cover "no credit left"
 
 cover "both merge registers dirty"
   merge[0].dirty & merge[1].dirty;
+
+cover "two dirty registers in one bank"
+  merge[0].dirty & merge[1].dirty
+  & bank_of(merge[0].set, merge[0].way) = bank_of(merge[1].set, merge[1].way);
