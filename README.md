@@ -54,7 +54,8 @@ cells each and the top 18,261 of its own, 119,379 in all without taps
 (130,137 with them), against the estimate of 147,000.
 No logic was added to make up the size.
 
-Both levels reach GDS. The scan flush passes on every chain of both levels
+Both levels reach GDS, and `make signoff` rebuilds them from a clean
+checkout with the same figures ([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)). The scan flush passes on every chain of both levels
 (`make scan-flush-table scan-flush-top`), and the four-state reset check
 finds no control output unknown (`make xcheck-rtl`). The RTL is frozen at
 `f8f6c3f`; the specification gives the outlines derived at freeze.
