@@ -249,3 +249,35 @@ The partitions are timed by their Liberty views, not flat. The checkpoint macros
 only. DRC, LVS and the checks of function were not run at the top. The plan's insertion delay under
 about 350 ps is not met (417 ps in run 11, 522 in run 10). Run 10's IR drop failed (above); run 11's
 passes (runs/bpu_power.rst).
+
+Run 12: branches at the channels
+--------------------------------
+
+Run 11's record put most of the insertion in the branch to ``u_table5``, which left the trunk below
+the hub and ran back along the strip. In run 12 the core clock's trunk runs from the east pin along
+the south strip to ``u_table2``'s channel, and each partition's branch leaves it at the channel east
+of that partition and climbs straight to its clock pin; the hub's register root leaves below the
+hub's centre as before. Repeaters stand every 250 um, which on M6 and M7 was faster than every 125 um
+(14 ps on the farthest pin). The change is in ``flow/bpu/clock_trunk.tcl`` alone, and the top was
+rerun from its floorplan. A first try with branches at the channels and repeaters every 125 um gave
+373.8 ps.
+
+================================== ============ ============
+Slow corner unless marked          Run 11       Run 12
+================================== ============ ============
+clk latency at sign-off (ps)       417          354.2
+axi_clk latency at sign-off (ps)   417          368.0
+Setup / hold at sign-off (ps)      +84.8 / +9.4 +95.6 / +10.2
+Partition clock pins, late (ps)                 204.4 to 225.0
+Port registers from the mean, clk  5.2          9.1
+``check-clocks-top`` mean (ps)     439.6        372.2
+B0 request inputs (ps)             +44.8        +55.9
+Flat timing, slow setup / fast     +27.2 / +9.7 +27.3 / +10.3
+hold (ps)
+================================== ============ ============
+
+The partitions' registers now sit 0 to 20 ps after the hub's. Run 12 still misses 350 ps: the pads
+at the hub's root (``BUFx2``, 31 to 36 ps each) overshoot their goal by about 14 ps, and the hub's own
+tree takes about 210 ps below its tap, which only a faster tree could cut. ``u_table3`` to ``u_table5``
+now share only the first one or two repeaters with the hub, so their pads lie off the common path and
+the derates act on them on both sides; sign-off slack did not suffer.

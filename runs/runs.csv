@@ -16,3 +16,4 @@ top_11,bpu,placement,0.0805,0,0.0241,,,1819,"grid of top_11a; slow corner, ideal
 top_11,bpu,clock tree,0.0368,0,0.0104,,,1871,"trunk ends in the south strip, branches padded by the extracted wire capacitance; flow estimate"
 top_11,bpu,global route,0.0753,0,0.0109,0,,2261,"flow estimate; 4,701 repair buffers and 677 hold buffers in all"
 top_11,bpu,final,0.0848,0,0.0094,0,0,2261,"sign-off slack, electrical, clocks pass; layout passes, drop 1.33% VDD, 1.24% VSS; clk latency 417 ps"
+top_12,bpu,final,0.0956,0,0.0102,0,0,2278,"trunk to the westernmost channel, branches at each channel, repeaters every 250 um; SIGNOFF PASS; clk latency 354 ps, drop 1.33%"

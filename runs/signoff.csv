@@ -36,19 +36,19 @@ bpu,bench_slot1_tagged_slot6_base,84
 bpu,bench_table0_lookup_parity_errors,5
 bpu,bench_table0_update_parity_errors,2
 bpu,bench_tagged_queue_full_cycles,253
-bpu,cell_area_um2,2250.69
+bpu,cell_area_um2,2277.89
 bpu,core_area_um2,70948.9
 bpu,die_area_um2,72504.9
 bpu,excepted_endpoints,20
 bpu,exceptions,8
-bpu,hold_slack_ns,0.009449
+bpu,hold_slack_ns,0.010187
 bpu,max_delays_ns,1.04167
 bpu,period_ns,1.04167
-bpu,power_mw,197.522
-bpu,setup_slack_ns,0.084776
+bpu,power_mw,197.543
+bpu,setup_slack_ns,0.095606
 bpu,synth_cells,9449
 bpu,timed_endpoints,11800
-bpu,wire_length_um,202488
+bpu,wire_length_um,203517
 bpu_table,bench_blocks_per_cycle,1
 bpu_table,bench_displaced_lookups,306
 bpu_table,bench_dropped_updates,0

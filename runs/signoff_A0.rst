@@ -90,3 +90,16 @@ Top level
 The top's first whole run failed structure (two constant response bits and 37 unread AXI inputs
 not listed) and crossings (the clocks not declared related, and a shift-mode reset entry that
 matched nothing, since shift mode is not searched). Both passed after the configuration change.
+
+Top level, run 12
+-----------------
+
+Run 12 changed only the clock trunk (``runs/bpu_route.rst``). Both levels were run whole again on its
+layout, the partition first so that the top's levels check finds its run::
+
+    SIGNOFF PASS bpu_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +95.6 ps, hold +10.2 ps, clock latency 368 ps (the run's mean over both clocks), static
+drop 1.33% and 197.5 mW at the top. A top run without a partition run of the same GDS fails
+``levels`` and counts the partitions at no power, which the first try of run 12 showed (50.6 mW).

@@ -4,21 +4,18 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set row_height 0.27
 set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set pad [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set spacing 125.0
+set spacing 250.0
 set ::clock_structure {}
 
-# the trunk ends between the checkpoint columns, at the middle of their stack
+# the hub's register root ends between the checkpoint columns, at the middle of their stack
 set checkpoint_bottom [ord::dbu_to_microns [$die dy]]
 set checkpoint_top 0
-set table_bottom [ord::dbu_to_microns [$die dy]]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {$master_name eq "fakeregfile_64x64"} {
     set checkpoint_bottom [expr {min($checkpoint_bottom, [ord::dbu_to_microns [$box yMin]])}]
     set checkpoint_top [expr {max($checkpoint_top, [ord::dbu_to_microns [$box yMax]])}]
-  } elseif {$master_name eq "bpu_table"} {
-    set table_bottom [expr {min($table_bottom, [ord::dbu_to_microns [$box yMin]])}]
   }
 }
 set hub_x [expr {$die_width / 2}]
@@ -60,46 +57,66 @@ proc buffer_path {block master prefix source points spacing} {
   return $driving
 }
 
-# Each clock runs from its east pin along the south strip to the point below the hub's centre, with an
-# LVT repeater every 125 um or less, which is common to every path of the clock. There the core clock's
-# branches to the partitions leave along the strip, and a root buffer climbs to the hub's centre, where
-# the tree of the hub's registers and clock gates starts. Branches that left from the hub's centre
-# would climb there and back, about 100 um more on every partition's clock path.
+# the trunk net that passes a point of the strip, driven by the last repeater east of it
+proc trunk_tap {trunk x} {
+  set driver [lindex $trunk 0]
+  foreach buffer $trunk {
+    if {[ord::dbu_to_microns [lindex [$buffer getLocation] 0]] >= $x - 1.0} {
+      set driver $buffer
+    }
+  }
+  [$driver findITerm Y] getNet
+}
+
+# Each clock runs from its east pin west along the south strip, with an LVT repeater every 250 um or
+# less, which on M6 and M7 is faster than every 125 um. The core clock's trunk goes on to the
+# westernmost partition's channel, and each partition's branch leaves it at the channel east of that
+# partition, where the partition's clock pin lies, so that no branch runs back east. Below the hub's
+# centre a root buffer climbs to the hub's centre, where the tree of the hub's registers and clock
+# gates starts.
 set lane 0
 foreach port {clk axi_clk} {
   set bterm [$block findBTerm $port]
   set pin_y [ord::dbu_to_microns [[[lindex [$bterm getBPins] 0] getBBox] yMin]]
   set source [$bterm getNet]
   set sinks [$source getITerms]
+  set tables {}
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq "bpu_table"} {
+      lappend tables $iterm
+    }
+  }
+  set west_x $hub_x
+  foreach iterm $tables {
+    set west_x [expr {min($west_x, [ord::dbu_to_microns [[$iterm getBBox] xMax]] + 1.0)}]
+  }
   set y [expr {round($pin_y / $row_height) * $row_height + $lane * 2 * $row_height}]
   set end_y [expr {$hub_y + $lane * 2 * $row_height}]
-  set points [list [list [expr {$die_width - 4}] $y] [list $hub_x $y]]
-  set hub [buffer_path $block $repeater ${port}_trunk $source $points $spacing]
+  set start_x [expr {$die_width - 4}]
+  set trunk_start [llength $::clock_structure]
+  buffer_path $block $repeater ${port}_trunk $source [list [list $start_x $y] [list $west_x $y]] $spacing
+  set trunk [lrange $::clock_structure $trunk_start end]
+  set hub [trunk_tap $trunk $hub_x]
   $hub rename ${port}_hub
   set registers [buffer_path $block $repeater ${port}_register_root $hub [list [list $hub_x $y] [list $hub_x $end_y]] $spacing]
   $registers rename ${port}_registers
-  set tables {}
   foreach iterm $sinks {
     $iterm disconnect
-    if {[[[$iterm getInst] getMaster] getName] eq "bpu_table"} {
-      lappend tables $iterm
-    } else {
+    if {[lsearch -exact $tables $iterm] < 0} {
       $iterm connect $registers
     }
   }
-  puts "$port trunk to [$hub getName], [llength $sinks] sinks, [llength $tables] of them partitions"
+  puts "$port trunk to [format %.1f $west_x] um, [llength $sinks] sinks, [llength $tables] of them partitions"
 
-  # one branch from the trunk's end to each partition's clock pin, along the south strip and up the
-  # channel east of the partition, where the pin lies
-  set branch_y [expr {$table_bottom - 4.32}]
+  # one branch from the trunk up the channel east of each partition to its clock pin
   set branches {}
   foreach iterm $tables {
     set inst [$iterm getInst]
     set pin_box [$iterm getBBox]
     set channel_x [expr {[ord::dbu_to_microns [$pin_box xMax]] + 1.0}]
     set table_pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set points [list [list $hub_x $y] [list $hub_x $branch_y] [list $channel_x $branch_y] [list $channel_x $table_pin_y]]
-    set net [buffer_path $block $repeater [$inst getName]_clock $hub $points $spacing]
+    set points [list [list $channel_x $y] [list $channel_x $table_pin_y]]
+    set net [buffer_path $block $repeater [$inst getName]_clock [trunk_tap $trunk $channel_x] $points $spacing]
     $iterm connect $net
     dict set branches [$inst getName] [$block findInst [$inst getName]_clock_0]
   }
@@ -111,9 +128,9 @@ foreach port {clk axi_clk} {
   }
   if {![dict size $branches]} continue
 
-  # The partitions' clock pins are 40 to 350 um of branch from the trunk's end. The nearer branches
-  # start with pads, so that every partition pin sees the farthest one's arrival, and the partitions'
-  # registers one arrival behind their own insertion delay.
+  # The partitions' clock pins are 70 to 580 um of trunk and branch from the east pin. The nearer
+  # branches start with pads, so that every partition pin sees the farthest one's arrival, and the
+  # partitions' registers one arrival behind their own insertion delay.
   set_propagated_clock [all_clocks]
   set scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
   foreach name [lmap scene [sta::scenes] {$scene name}] {
@@ -174,7 +191,7 @@ foreach port {clk axi_clk} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $padded
         $input connect $padded
-        $buffer setLocation [ord::microns_to_dbu $hub_x] [ord::microns_to_dbu $y]
+        $buffer setLocation {*}[$first getLocation]
         $buffer setPlacementStatus PLACED
         lappend ::clock_structure $buffer
         set first $buffer

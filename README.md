@@ -20,8 +20,9 @@ below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from commit `ab29869` (layouts: partition run E, top run 11,
-both from the frozen RTL `f8f6c3f`) and the sign-off runs recorded in
+Figures come from the layouts of partition run E and top run 12 (the
+commit "Top clock branches leave the trunk at each partition's channel"),
+both from the frozen RTL `f8f6c3f`, and the sign-off runs recorded in
 [runs/signoff_A0.rst](runs/signoff_A0.rst) and
 [runs/signoff.csv](runs/signoff.csv); the records under [runs/](runs/) name
 each run.
@@ -30,28 +31,27 @@ each run.
 |---|---|---|---|
 | Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/bpu_table.toml --record` |
 | Sign-off, top `bpu` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/bpu.toml --record` |
-| Clock | 960 MHz at SS, 0.63 V, 100 C | setup +36.0 ps (partition), +84.8 ps (top) | sign-off slack |
-| Hold, fast corner | 0 ps or more | +15.4 ps (partition), +9.4 ps (top) | sign-off slack |
-| Flat timing across the hierarchy | 0 ps or more | setup +27.2 ps, hold +9.7 ps | `make flat-timing` |
+| Clock | 960 MHz at SS, 0.63 V, 100 C | setup +36.0 ps (partition), +95.6 ps (top) | sign-off slack |
+| Hold, fast corner | 0 ps or more | +15.4 ps (partition), +10.2 ps (top) | sign-off slack |
+| Flat timing across the hierarchy | 0 ps or more | setup +27.3 ps, hold +10.3 ps | `make flat-timing` |
 | Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | bench `workload` |
 | Latency, request to registered result | 7 cycles at most | 6 | every bench run |
 | Partition utilization | 52% | 51.3% | `make check-targets-table` |
 | Channels between partitions | 12 um at most | 5.4 um | `make check-targets-top` |
-| SLVT share | 35% at most | 4.3% (partition), 10.6% (top) | `make check-targets-*` |
+| SLVT share | 35% at most | 4.3% (partition), 9.6% (top) | `make check-targets-*` |
 | Static IR drop | 1% partition, 2% top | within 1% (partition), 1.33% VDD and 1.24% VSS (top) | sign-off ir |
-| Port registers from the mean clock arrival | 52 ps | 6.9 ps (partition), 5.2 ps (top) | sign-off clocks |
-| Clock insertion, slow corner | about 350 ps | 170 ps (partition), 417 ps (top) | **missed at the top** |
-| B0 budgets on the A0 layout | 470 ps in, 520 ps out | +44.8 ps on the request inputs | `make b0-budgets` |
+| Port registers from the mean clock arrival | 52 ps | 6.9 ps (partition), 9.1 ps (top) | sign-off clocks |
+| Clock insertion, slow corner | about 350 ps | 170 ps (partition), 354 ps (top) | **missed at the top** |
+| B0 budgets on the A0 layout | 470 ps in, 520 ps out | +55.9 ps on the request inputs | `make b0-budgets` |
 | Coverage | 90% of lines and branches | 99.37% and 98.77% | sign-off coverage |
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants |
-| Cells | about 22,000 a partition, 15,000 top | 14,900 a partition, 9,459 top (synthesis) | see below |
+| Cells | about 22,000 a partition, 15,000 top | 14,900 a partition, 9,449 top (synthesis) | see below |
 
 The design came out smaller than estimated: with every unit at the
 requirements' size and `UQ_DEPTH` at its largest accepted value, a
-partition synthesizes to 14,900 cells and the hub to 9,459. Placed and
-routed, with repair and the clock trees, the six partitions hold 16,853
-cells each and the top 18,261 of its own, 119,379 in all without taps
-(130,137 with them), against the estimate of 147,000.
+partition synthesizes to 14,900 cells and the hub to 9,449. The sign-off
+counts 98,806 placed cells over both levels (`all_levels_cells`), against
+the estimate of 147,000.
 No logic was added to make up the size.
 
 Both levels reach GDS, and `make signoff` rebuilds them from a clean
@@ -62,7 +62,7 @@ finds no control output unknown (`make xcheck-rtl`). The RTL is frozen at
 
 ## Open
 
-- The top's clock insertion is 417 ps against about 350 ps.
+- The top's clock insertion is 354 ps against about 350 ps.
 - 48 distinct sets in one bank pair predict 0.953 blocks per cycle, and
   long loops with every slot a branch fall to 0.986 in the reference
   model's drain table.
