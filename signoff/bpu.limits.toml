@@ -87,3 +87,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze, 602.1 x 120.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 72505.0

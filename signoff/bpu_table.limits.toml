@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.031]
+
+# outline fixed at RTL freeze, 85.32 x 89.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 7648.1
