@@ -174,7 +174,9 @@ tables:
   one and down otherwise, saturating at 0 and 3.
 * The first executed slot whose resolved direction differs from the stored
   predicted direction is mispredicted. When its provider ``p`` is below 5,
-  it allocates in table ``p + 1``.
+  it allocates in table ``p + 1``, unless the block's lookup in table
+  ``p + 1`` was displaced by that table's update queue (counted in
+  ``DISPLACED``), in which case nothing is allocated.
 
 Each table receives at most one operation per update, carrying the set, way
 and tag of the entry that the block's lookup used, the slots to train, the
@@ -316,8 +318,10 @@ sends no request and leaves ``PINJ[31]`` set.
 
 Each counter takes its event from a register in the core domain and counts
 it at the next edge: a prediction one edge after it is presented, an update
-two edges after it is accepted (three when a redirect delays its checkpoint
-read), a dropped update two edges after it is counted as accepted, a
+two edges after it is accepted, and one edge later for each redirect
+registered while it waits for the checkpoint read port (a redirect
+registered at the update's own edge ``t`` and another at ``t + 1`` delay
+the count from ``t + 2`` to ``t + 4``), a dropped update two edges after it is counted as accepted, a
 redirect at ``t + 1``, a dropped redirect at ``t + 3``, and a cycle in which
 some partition had no credit at the edge that ends it. Displaced lookups
 and parity errors count two edges after the partition registers them. A

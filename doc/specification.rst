@@ -101,8 +101,11 @@ matches and the slot's valid bit is set in it; the counter is that way's.
 ``res_way`` is the matching way. With no match it suggests a victim. A way
 is free when none of its valid slots has a nonzero useful field. When
 exactly one way is free it is the victim, and otherwise the victim is
-``set[0] ^ tag[0]``, so that cold sets spread their allocations over both
-ways and both banks of the pair.
+the default way ``set[0] ^ tag[1]``. In a loop over consecutive blocks with
+unchanged history, ``set[0]`` and ``tag[1]`` follow address bits 0 and 1, so
+that cold sets spread their allocations over both ways and both banks of the
+pair. (With ``tag[0]`` in place of ``tag[1]``, address bit 0 cancels and a
+whole loop allocates into one way.)
 
 With ``cfg_untagged`` high the way is ``lk_tag[0]``, the tag and the valid
 bits are ignored, and every slot hits unless that way has a parity error.
@@ -111,8 +114,8 @@ neither matches nor hits. A way with a parity error counts as a free victim.
 Untagged lookups still read both banks of the pair.
 
 A displaced lookup, and a lookup during a clear, has no bank read: no slot
-hits, ``res_perr`` is low, ``res_way`` is ``set[0] ^ tag[0]`` (``tag[0]``
-when untagged) and ``res_ctr`` is 0. ``res_ctr`` of a slot that does not hit
+hits, ``res_perr`` is low, ``res_way`` is the default way ``set[0] ^
+tag[1]`` (``tag[0]`` when untagged) and ``res_ctr`` is 0. ``res_ctr`` of a slot that does not hit
 is the chosen way's counter, or 0 without a read; the top does not use it.
 
 Operations
@@ -190,7 +193,10 @@ Checkpoints
 
 Each prediction writes one 256-bit checkpoint word at its ID, at edge 6,
 across the four two-port ``fakeregfile_64x64`` macros. A valid bit per ID, in
-flip-flops, is set by the write and cleared by core reset only.
+flip-flops, is set by the write and cleared by core reset only. Five displaced
+bits per ID, also in flip-flops, are written with the word: bit ``j - 1`` is
+set when the block's lookup in table ``j`` (1 to 5) raised ``res_displaced``.
+They are read with the checkpoint word and have no reset.
 
 ========== =============================================================
 Bits       Field
@@ -231,26 +237,45 @@ u1        Checkpoint read (one cycle later if a redirect holds the port)
 u2        Checkpoint word and valid, wrap and collision checks registered
 u3        Operations formed: set and tag recomputed from ``upd_addr`` and
           the stored folds, way from the checkpoint, train and allocation
-          masks from the mask, directions and providers; ``TRAIN_EN``
-          applied; ``uq_*`` registered
+          masks from the mask, directions, providers and displaced bits;
+          ``TRAIN_EN`` applied; ``uq_*`` registered
 u4        Operation registered at the partition's south edge
 u5        Operation written into the update queue
 ========= ===================================================================
 
 The update input register doubles as the one-entry skid buffer: while a
 registered redirect holds the read port, the update waits there, and
-``upd_ready`` is low for that cycle.
+``upd_ready`` is low for that cycle. Each redirect registered while the
+update waits delays it by one more cycle.
+
+An allocation into table ``j`` is dropped when the block's displaced bit of
+table ``j`` is set. A displaced lookup read no bank, so its way is the default
+way and not a victim chosen from the set. Allocating there could write a tag
+that the set's other way already holds, and both ways would then hold one
+tag, with the second hidden behind way 0 for every match. The operation
+still goes out when it trains a slot of that table.
 
 Credits
 ~~~~~~~
 
-The hub keeps one credit counter per partition, ``UQ_DEPTH`` after reset.
-Accepting an update takes one credit from every counter. At u3 each table
-that gets no operation returns its credit, and each ``uq_credit`` pulse
-returns one. ``upd_ready`` is high only when every counter is above zero,
-so a queue never receives more operations than it has entries. The counter
-takes the credit of a table without an operation at u4, and the hub
-registers each ``uq_credit`` pulse once before the counter takes it.
+The hub keeps one credit counter per partition, ``UQ_CREDITS`` =
+``UQ_DEPTH + 4`` after reset. Accepting an update takes one credit from every
+counter. At u3 each table that gets no operation returns its credit, and each
+``uq_credit`` pulse returns one. ``upd_ready`` is high only when every counter
+is above zero. The counter takes the credit of a table without an operation
+at u4, and the hub registers each ``uq_credit`` pulse once before the counter
+takes it.
+
+A credit is held by the counter, by an operation between acceptance and the
+queue (five edges), by a queued operation, or by a returning pulse (two
+edges). With only ``UQ_DEPTH`` credits the queue could not fill, because near
+full the head leaves at least once in any two cycles (below), so that at
+least four credits are always in flight or on their way back, and the top
+four entries would never be written. The four extra credits make every entry
+reachable. The queue never receives an operation while it holds
+``UQ_DEPTH``: a formal proof on the partition and the hub's credit counter
+shows it (``model_checking.rst``), and a directed testbench run fills the
+queue.
 
 Update merge queue
 ------------------
@@ -273,7 +298,9 @@ Each cycle the head operation is handled by the first rule that applies:
 1. A merge register holds its entry and is not waiting for a fill: the
    operation is applied to the register, which becomes dirty if the entry
    changed, and the operation leaves the queue.
-2. A merge register holds its entry and waits for a fill: the head waits.
+2. A merge register holds its entry and waits for a fill: the fill's data
+   arrives in this cycle, the operation is applied after the fill's own
+   operation, and the operation leaves the queue.
 3. No merge register is free (invalid, or valid, clean and not waiting):
    the head waits.
 4. The lookup in S3 this cycle is for the same set: a free merge register
@@ -294,9 +321,13 @@ operations at the start of the cycle; the partition's input register is not
 counted. The lowest-numbered free register is taken.
 
 In the fill stage the read data arrives, the operation is applied, and the
-result is written into the merge register at the next edge; the register is
-dirty only if the entry changed, since a write that changes nothing is
-skipped.
+result is written into the merge register at the next edge. A fill read
+always returns in the cycle after the register is taken, so a register waits
+for its fill for exactly one cycle. When the head names the same entry in
+that cycle (rule 2), it is applied to the fill's result in the same cycle, so
+two operations on one entry in consecutive cycles cost no wait. The register
+is dirty only if the entry changed, or the read met a parity error, since a
+write that changes nothing is skipped.
 
 When a dirty register's set is looked up, the register is written into its
 bank in place of the lookup's read of that way, the lookup takes the
@@ -334,14 +365,15 @@ the write-backs of its pair.
 The queue receives at most one operation per cycle and the head leaves at
 most one. While every update carries an operation for a table, a cycle near
 full in which the head waits is therefore never made up, and the queue
-climbs by one entry. Near full, the head waits only under rule 2, when two
-operations for one entry arrive within the fill latency, and under rule 3,
-when all eight registers wait for a fill or are dirty. When the queue
-reaches ``UQ_DEPTH - 5``, that partition's credits run out
-and ``upd_ready`` is low for one cycle per further wait, which
-``QFULL_CYCLES`` counts. The fourteen entries of margin below the near-full
-mark cover the five operations in flight between the hub's credit check and
-the queue, the four credits on their way back, and five waits.
+climbs by one entry. Near full, the head waits only under rule 3, when all
+eight registers are dirty or wait for a fill. Only one register is taken
+per cycle, so at most one waits for a fill, and every bank that holds a dirty
+register writes one back in that cycle: the lookup is displaced when its pair
+holds one, and otherwise the other pair is free. A register is therefore free
+in the next cycle, and the head leaves. When a partition's credits run out,
+``upd_ready`` is low for one cycle per further wait, which ``QFULL_CYCLES``
+counts. The fourteen entries between the near-full mark and the storage
+absorb the waits of rule 3 before the credits run out.
 
 The table gives the reference model's drain at depths 24, 32 and 40 (the
 three figures in a cell). Each case runs 20,000 cycles after the reset
