@@ -23,12 +23,12 @@ Results
 ============== ========= ============= ======== =============================
 Model          States    Rules fired   Seconds  Result
 ============== ========= ============= ======== =============================
-bpu_messages   402,239   1,486,647     6        No error, every cover reached
-bpu_merge      409,289   7,132,228     94       No error, every cover reached
+bpu_messages   402,239   1,486,647     8        No error, every cover reached
+bpu_merge      302,793   5,133,380     67       No error, every cover reached
 ============== ========= ============= ======== =============================
 
-The times include the liveness proofs, which take about 55 of the merge
-model's 94 seconds. Neither model found a fault in the design as specified.
+The times include the liveness proofs, which take about 35 of the merge
+model's 67 seconds. Neither model found a fault in the design as specified.
 The faults that were planted to show that each check can fail, and the cases
 found where the specification was silent, are listed under each model.
 
@@ -102,9 +102,9 @@ What it leaves out
 
 The table operations, credits and merge queue (they are the second model's),
 so ``upd_ready`` falls only for a redirect. The folds and the history lag,
-the directions, ``k`` and the corrected bit, which do not change who owns a
-checkpoint. Core reset, the software clear, ``TRAIN_EN``, ``PRED_EN``,
-parity and the register interface.
+the directions, the ways and displaced bits, ``k`` and the corrected bit,
+which do not change who owns a checkpoint. Core reset, the software clear,
+``TRAIN_EN``, ``PRED_EN``, parity and the register interface.
 
 Decisions the specification did not state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +189,9 @@ specification's section on the update merge queue gives them:
   register;
 * the registers written in place or back become clean, unless rule 1
   changes them at the same edge;
-* the fill stage completes and the credit return is registered.
+* the fill stage completes, and under rule 2 the head's operation is
+  applied to the fill's result at the same edge;
+* the credit return is registered.
 
 The model checks that no bank takes two accesses in one cycle and that an
 in-place write takes the place of the lookup's read.
@@ -240,7 +242,8 @@ Ownership  At most one merge register holds an entry. The newest copy of
            word.
 Data       A lookup returns, for each way, exactly the shadow before the
            operations applied at its bank edge. A fill reads the newest copy.
-Order      Operations on one entry are applied in arrival order.
+Order      Operations on one entry are applied in arrival order, also when
+           rule 2 applies the head after the fill's own operation.
 Protocol   No bank takes two accesses in a cycle, an in-place write uses the
            lookup's access, no operation enters a full queue, no fill arrives
            for a register that does not wait for it, the credit counter never
@@ -253,32 +256,41 @@ Progress   With the queue at or above the near-full mark the head never waits
 ========== ==================================================================
 
 Cover points confirm that every rule fires and that the bank rules meet:
-a merge, a fill from the lookup's read and from an idle bank, a head that
-waits below the near-full mark, and a lookup displaced for the head's read,
-for a dirty register, while the head merges, while it waits for a register,
-and by a dirty register of its own set. Others confirm a merge in the cycle
-of an in-place write and of a write-back, two write-backs in one cycle, a
-write-back beside a fill read and beside a lookup, a full queue, no credit
-left, both registers dirty and two dirty registers in one bank.
+a merge, a merge onto a fill's result (also near full, and with two
+operations that cancel, so that the register stays clean), a fill from the
+lookup's read and from an idle bank, a head that waits below the near-full
+mark, and a lookup displaced for the head's read, for a dirty register,
+while the head merges, while it waits for a register, and by a dirty
+register of its own set. Others confirm a merge in the cycle of an in-place
+write and of a write-back, two write-backs in one cycle, a write-back beside
+a fill read and beside a lookup, a full queue, no credit left, both
+registers dirty and two dirty registers in one bank.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 The model was cut down to stay under five minutes. With operations on all
-three sets it had explored 3.6 million states after 270 seconds with 1.8
-million still queued. With one more operation, taken on way 0 of set 0, it
-explored 1.3 million states in 134 seconds and had not finished the
-liveness proofs at 300 seconds. The model therefore leaves out:
+three sets it had explored 2.8 million states after 260 seconds, with 0.75
+million still queued, and was stopped at 300 seconds. With one more
+operation, taken on way 0 of set 0, it passed with every cover reached
+(991,122 states in 257 seconds), which is too near the limit for
+``make model``, so that run is not repeated there. The model therefore
+leaves out:
 
 * counters wider than one bit, useful fields, tags, allocation and
-  replacement, and the parity check;
+  replacement, and the parity check, so also the default way and the
+  allocations that the hub drops for a displaced lookup;
 * operations in bank pair 0, so a write-back in one pair beside a read or
-  write-back in the other is not checked, and at most two write-backs occur
-  in a cycle, both in pair 1 (the four banks are handled alike, so the
-  cases left out differ only in the bank);
+  write-back in the other is checked only in the run with the added
+  operation, and at most two write-backs occur in a cycle, both in pair 1
+  (the four banks are handled alike, so the cases left out differ only in
+  the bank);
 * the S2 lookup register and the u3 and u4 operation registers, so
   operations enter the queue at the edge that the hub sends them and only
-  the credit return is in flight;
+  the credit return is in flight. The hub therefore starts with as many
+  credits as the queue has entries, not ``UQ_DEPTH + 4``, and the model
+  does not show that the four extra credits keep operations out of a full
+  queue;
 * the margin of fourteen entries, so the model does not show that
   ``upd_ready`` stays high;
 * six of the eight merge registers, the clear after reset and ``uq_clear``.
@@ -291,8 +303,9 @@ Decisions the specification did not state
    would clean it. This is the plain reading of the rule and the one the
    partition's arbiter implements.
 2. "Unless rule 4 applies" is taken to mean that the head reaches rule 4.
-   A lookup of the head's set while the head waits under rule 2 or 3 is
-   displaced when a dirty register has its bank in the pair.
+   A lookup of the head's set while the head merges under rule 1 or 2, or
+   waits under rule 3, is displaced when a dirty register has its bank in
+   the pair.
 3. A register waiting for a fill is never dirty, because only a clean
    register is taken and the fill sets the flag one edge later. The
    exception for such registers in the displacement and write-back rules
@@ -300,8 +313,13 @@ Decisions the specification did not state
 4. A valid, clean register that holds another entry is taken by rules 4 to
    6 without a write.
 5. The bank edge of a lookup is the edge at which its address is registered
-   in S3. An operation applied at that edge, by rule 1 or by the fill
+   in S3. An operation applied at that edge, by rule 1, rule 2 or the fill
    stage, is not seen by the lookup.
+6. Under rule 2 the register is dirty when the result of both operations
+   differs from the entry read (or the read met a parity error), so two
+   operations that cancel leave it clean and skip the write. Dirty when
+   either operation changed the entry would also be correct, but it writes
+   back an unchanged entry and so changes the bank timing.
 
 Findings
 ~~~~~~~~
@@ -314,37 +332,51 @@ lookups all fall in the update's bank pair, with the update applied when the
 loop ends and ``DISPLACED`` unchanged.
 
 At or above the near-full mark the head waits at most one cycle in a row,
-under rule 2 for a fill on its own entry, or under rule 3, where the
-displaced lookup leaves every dirty register's bank free for its write-back.
-A planted limit of zero cycles fails on the rule-2 case (4 steps, 3,532
-states).
+and only under rule 3, where the displaced lookup leaves every dirty
+register's bank free for its write-back. Rule 2 never holds the head,
+since a fill always arrives in the cycle after its register is taken.
+A planted limit of zero cycles fails on the rule-3 case (5 steps, 12,853
+states): operations on both ways of set 1 leave both registers dirty in
+pair 1 as the queue reaches the mark, and the head waits one cycle while
+both are written back.
 
 Faults planted
 ~~~~~~~~~~~~~~
 
-Each fault was put into a copy of the model under ``build/model_check2``
-and checked with the same options.
+Each fault was put into a copy of the model under ``build/`` and checked
+with one thread, which gives the shortest trace. Steps count the edges after
+the start state.
 
 ======================== ========================================= ==============================
 Fault                    Counterexample (steps, states)            Testbench case
 ======================== ========================================= ==============================
 Write-back skipped       A dirty register is marked clean without  ``loops``: two-block loop with
                          its bank write, and the bank keeps the    changing counters, lookups
-                         old entry (4, 463)                        compared with the reference
+                         old entry (4, 1,617)                      compared with the reference
                                                                    model
 Write-back clears a      A merge that changes the register in its  ``loops``: updates alternating
-same-cycle merge         write-back cycle is lost (4, 646)         direction on one entry while
+same-cycle merge         write-back cycle is lost (4, 1,626)       direction on one entry while
                                                                    lookups use the other pair
 Head ignores a pending   A second operation on the entry takes     ``loops``: two updates to one
 fill                     another merge register (3, 154)           entry on consecutive cycles
 Lookup ignores a dirty   A lookup of a set with a dirty register   ``loops``: one-block loop,
-register                 returns the bank's old entry (5, 2,544)   prediction after each update
+register                 returns the bank's old entry (4, 1,626)   prediction after each update
                                                                    against the reference model
 No displacement for the  The head waits with the queue at the      ``loops``: 128-block loop with
-head's read (rule 6)     mark while lookups of set 1 hold its      updates streaming, queue-full
-                         bank (4, 4,392)                           count 0
+head's read (rule 6)     mark while lookups of set 2 hold its      updates streaming, queue-full
+                         pair (4, 3,299)                           count 0
 No displacement for a    Both registers are dirty in pair 1, the   ``loops``: cold tables, loop
 dirty register           queue is at the mark, and lookups of set  whose lookups stay in the
                          2 keep the pair busy, so the head waits   updates' bank pair with updates
-                         under rule 3 (7, 63,875)                  streaming, queue-full count 0
+                         under rule 3 (6, 45,564)                  streaming, queue-full count 0
+Rule 2 takes dirty from  A fill that changes the entry, then a     ``loops``: two updates to one
+the head alone           head that finds it saturated, leaves the  entry on consecutive cycles,
+                         register clean and the bank stale         the second finding it
+                         (3, 356)                                  saturated, then a lookup
+Rule 2 applied to the    The head is applied to the entry read,    ``loops``: two updates of
+read                     and the fill's operation is lost          opposite direction to one entry
+                         (3, 347)                                  on consecutive cycles
+Unreached cover          A cover point that no state reaches (no   None: it checks ``make model``
+                         credit with an empty queue) fails the run
+                         after all 302,793 states
 ======================== ========================================= ==============================

@@ -326,8 +326,9 @@ always returns in the cycle after the register is taken, so a register waits
 for its fill for exactly one cycle. When the head names the same entry in
 that cycle (rule 2), it is applied to the fill's result in the same cycle, so
 two operations on one entry in consecutive cycles cost no wait. The register
-is dirty only if the entry changed, or the read met a parity error, since a
-write that changes nothing is skipped.
+is dirty only if the result differs from the entry read, or the read met a
+parity error, since a write that changes nothing is skipped. Two operations
+that cancel therefore leave it clean.
 
 When a dirty register's set is looked up, the register is written into its
 bank in place of the lookup's read of that way, the lookup takes the
@@ -370,54 +371,85 @@ eight registers are dirty or wait for a fill. Only one register is taken
 per cycle, so at most one waits for a fill, and every bank that holds a dirty
 register writes one back in that cycle: the lookup is displaced when its pair
 holds one, and otherwise the other pair is free. A register is therefore free
-in the next cycle, and the head leaves. When a partition's credits run out,
-``upd_ready`` is low for one cycle per further wait, which ``QFULL_CYCLES``
-counts. The fourteen entries between the near-full mark and the storage
-absorb the waits of rule 3 before the credits run out.
+in the next cycle, and the head leaves. Such a wait occurs when a run of
+operations falls in one bank, because that bank writes back one register per
+cycle and a fill read of the same bank goes first. When a partition's
+credits run out, ``upd_ready`` is low for one cycle per further wait, which
+``QFULL_CYCLES`` counts. The fourteen entries between the near-full mark and
+the storage absorb the waits of rule 3. The queue falls back only in a cycle
+in which no operation arrives, so a table that receives an operation from
+every update keeps each wait, and over a long run its credits can still run
+out.
 
-The table gives the reference model's drain at depths 24, 32 and 40 (the
-three figures in a cell). Each case runs 20,000 cycles after the reset
-clear, with a request in every cycle and the update of each prediction
-presented 16 or 40 cycles after it (lag), at most 48 blocks waiting. Random
-blocks resolve at random, and a loop of ``N`` consecutive blocks from address
-``0x1000`` resolves as its mask. Blocks per cycle includes the six cycles
-before the first prediction. Displaced lookups are summed over the six
-tables, and the largest queue is taken over them. The table comes from the
-following run from the top of the repository, with ``D`` set to each depth
-and ``L`` to each lag::
+The table gives the reference model's drain at depths 24, 32 and 40 (three
+figures in a cell, or one where they agree). Each case runs 20,000 cycles
+after the reset clear, with a request in every cycle and the update of each
+prediction presented 16 or 40 cycles after it (lag), at most 48 blocks
+waiting. Random blocks resolve at random, and a loop of ``N`` consecutive
+blocks from address ``0x1000`` resolves as its mask. The loop of 48 blocks in
+one pair takes, from ``0x1000`` up, the first 48 blocks whose table 0 set has
+even parity, so that every table 0 lookup and operation uses bank pair 0.
+Blocks per cycle includes the six cycles before the first prediction.
+Displaced lookups are summed over the six tables, and the largest queue is
+taken over them. The table comes from the following run from the top of the
+repository, with ``D`` set to each depth and ``L`` to each lag::
 
    verilator --binary --timing -Wno-fatal +define+BPU_UQ_DEPTH=D \
        --top-module bpu_ref_drain model/bpu_ref_pkg.sv model/bpu_ref_drain.sv
    obj_dir/Vbpu_ref_drain +lag=L
 
-======================== ====== ===================== ================= ===================== =============
-Traffic                  Lag    Blocks per cycle      Queue-full cycles Displaced per cycle   Largest queue
-======================== ====== ===================== ================= ===================== =============
-Loop of 1, mask 01 or ff 16, 40 1.000                 0                 0.000                 2
-Loop of 2, mask 01 or ff 16, 40 1.000                 0                 0.000                 1
-Random, mask 01          16     1.000 / 1.000 / 1.000 12 / 11 / 10      0.803 / 0.792 / 0.784 18 / 26 / 34
-Random, mask 01          40     0.999 / 0.999 / 0.999 7 / 12 / 9        0.800 / 0.789 / 0.783 18 / 26 / 34
-Random, mask ff          16     1.000 / 0.999 / 1.000 30 / 32 / 29      1.547 / 1.549 / 1.541 19 / 27 / 35
-Random, mask ff          40     0.999 / 0.999 / 0.999 26 / 26 / 27      1.536 / 1.546 / 1.532 19 / 27 / 35
-Loop of 128, mask 01     16     1.000 / 1.000 / 1.000 5 / 0 / 0         0.117 / 0.111 / 0.139 18 / 23 / 32
-Loop of 128, mask 01     40     1.000 / 1.000 / 1.000 0 / 1 / 0         0.146 / 0.026 / 0.118 15 / 25 / 30
-Loop of 128, mask ff     16     0.998 / 0.999 / 0.999 53 / 43 / 43      0.032 / 0.030 / 0.030 19 / 27 / 35
-Loop of 128, mask ff     40     0.997 / 0.998 / 0.998 52 / 44 / 48      0.034 / 0.024 / 0.023 19 / 27 / 35
-Loop of 512, mask 01     16     1.000 / 1.000 / 1.000 7 / 6 / 5         0.308 / 0.300 / 0.284 17 / 25 / 33
-Loop of 512, mask 01     40     1.000 / 1.000 / 0.999 4 / 4 / 12        0.332 / 0.298 / 0.300 17 / 25 / 33
-Loop of 512, mask ff     16     0.987 / 0.987 / 0.988 291 / 285 / 267   0.341 / 0.254 / 0.297 19 / 27 / 35
-Loop of 512, mask ff     40     0.988 / 0.987 / 0.987 241 / 266 / 260   0.293 / 0.287 / 0.262 19 / 27 / 35
-======================== ====== ===================== ================= ===================== =============
+The run prints a second line for each case. It counts the head's decisions
+under rule 2 and its waits under rules 3 and 7 over all tables (those near
+full in parentheses), the requests held back because 48 blocks waited, the
+updates refused, and the allocations dropped for a displaced lookup.
 
-No update was dropped in any case. The loops of 128 and 512 blocks with
-mask ``ff`` fall short of one block per cycle. While the tables warm up,
-the history folded into table 1 changes from one block to the next, so that
-neighbouring blocks name the same table 1 entry, and rule 2 holds the head
-for about 380 cycles in the 512-block loop at depth 40. The queue of
-table 1 then stays at the credit limit, each further wait costs an update
-cycle, and the lost update cycles hold back requests once 48 blocks wait.
-The other cases lose up to 32 update cycles the same way, through rules 2
-and 3, which costs a block only at the longer lag.
+================================ ====== ================ ================= ===================== =============
+Traffic                          Lag    Blocks per cycle Queue-full cycles Displaced per cycle   Largest queue
+================================ ====== ================ ================= ===================== =============
+Loop of 1 or 2, mask 01 or ff    16, 40 1.000            0                 0.000                 1
+Random, mask 01                  16     1.000            0                 0.799 / 0.784 / 0.785 19 / 27 / 36
+Random, mask 01                  40     1.000            0                 0.799 / 0.786 / 0.780 19 / 27 / 34
+Random, mask ff                  16     1.000            2 / 5 / 4         1.093 / 1.089 / 1.085 21 / 31 / 38
+Random, mask ff                  40     1.000            5 / 4 / 5         1.116 / 1.092 / 1.082 23 / 30 / 39
+Loop of 128, mask 01             16     1.000            0                 0.149 / 0.159 / 0.176 10 / 18 / 26
+Loop of 128, mask 01             40     1.000            0                 0.178 / 0.017 / 0.148 10 / 18 / 26
+Loop of 128, mask ff             16     1.000            0                 0.092 / 0.107 / 0.069 10 / 18 / 26
+Loop of 128, mask ff             40     1.000            0                 0.154 / 0.013 / 0.201 10 / 18 / 26
+Loop of 512, mask 01             16     1.000            0                 0.234 / 0.239 / 0.236 10 / 18 / 26
+Loop of 512, mask 01             40     1.000            0                 0.246 / 0.162 / 0.240 11 / 18 / 26
+Loop of 512, mask ff             16     1.000            0                 0.217 / 0.241 / 0.238 10 / 18 / 26
+Loop of 512, mask ff             40     1.000            0                 0.242 / 0.171 / 0.206 10 / 18 / 26
+Loop of 48 in one pair, mask 01  16     1.000            0                 0.613 / 0.425 / 0.878 10 / 19 / 27
+Loop of 48 in one pair, mask 01  40     1.000            0                 0.897 / 0.849 / 0.504 11 / 19 / 27
+Loop of 48 in one pair, mask ff  16     1.000            0                 0.606 / 0.351 / 0.892 11 / 19 / 27
+Loop of 48 in one pair, mask ff  40     1.000            0                 0.885 / 0.647 / 0.533 10 / 19 / 28
+================================ ====== ================ ================= ===================== =============
+
+No update was dropped and no request was held back in any case, so every
+case predicts one block per cycle at every depth and lag. In the loops the
+largest queue is within two entries of the near-full mark, because from
+there on the head leaves in almost every cycle. Rule 2 applies a second
+operation on an entry to its fill's result without a wait, up to 237 times
+per run in the loop of 512 blocks with mask ``ff``, and rule 3 holds the
+head near full at most 18 times per run, in the loop of 48 blocks.
+
+Only random blocks with mask ``ff`` run out of credits, in 2 to 5 cycles
+per run. Slot 0 always executes and the tagged tables seldom hit
+random blocks, so nearly every update carries an operation for table 0, its
+queue does not fall back, and the 18 to 26 waits under rule 3 near full in
+each run outlast the margin. The refused updates cost no block, because up
+to 48 blocks may wait for their update.
+
+In the loop of 48 blocks in one pair, the sets of table 1 differ from those
+of table 0 by a constant while the history is unchanged, so they share one
+pair as well. Both queues then stay near full, where the head's reads
+(rule 6) and the write-backs in that pair displace 0.35 to 0.90 lookups per
+cycle, against at most 0.25 in the other loops. This is the price of one
+block per cycle in that loop: a displaced lookup gives no direction from its
+table, and an allocation in a table whose lookup was displaced is dropped.
+The loops of 48 blocks and more drop 90 to 1,500 allocations per run in
+this way. Random blocks with mask ``ff`` drop 5,700
+to 6,300, mostly in table 1, which receives that many fewer operations.
 
 Table clear
 ~~~~~~~~~~~

@@ -22,14 +22,36 @@ module bpu_ref_drain;
     out = model.step(in);
   endtask
 
-  // A loop of `loop` consecutive blocks resolves as its mask, random blocks resolve at random.
+  // consecutive blocks from 0x1000
+  function automatic void consecutive(int length, ref bit [41:0] loop [$]);
+    loop.delete();
+    for (int k = 0; k < length; k++)
+      loop.push_back(42'h1000 + 42'(k));
+  endfunction
+
+  // blocks from 0x1000 up whose table 0 sets all fall in bank pair 0
+  function automatic void one_pair(int length, ref bit [41:0] loop [$]);
+    bit [9:0] entry;
+    loop.delete();
+    for (int k = 0; loop.size() < length; k++) begin
+      entry = base_entry(42'h1000 + 42'(k));
+      if (^entry[8:0] == 1'b0)
+        loop.push_back(42'h1000 + 42'(k));
+    end
+  endfunction
+
+  // Random blocks resolve at random, and the blocks of a loop resolve as their mask.
   // At most 48 blocks wait for their update, which keeps every update within the ID window.
-  task automatic run_case(string name, bit random, int loop, bit [7:0] mask, int cycles);
+  task automatic run_case(string name, bit random, bit [41:0] loop [$], bit [7:0] mask, int cycles);
     retire_t waiting [$];
     bit [41:0] addr_of [int];
     int accepted = 0;
     int predictions = 0;
     int largest = 0;
+    int held = 0;
+    int refused = 0;
+    int waits [8];
+    int near_full_waits [8];
     bit [41:0] addr;
 
     model = new();
@@ -46,7 +68,7 @@ module bpu_ref_drain;
       bit request_taken;
       bit update_taken;
 
-      addr = random ? 42'({$urandom(), $urandom()}) : 42'h1000 + 42'(accepted % loop);
+      addr = random ? 42'({$urandom(), $urandom()}) : loop[accepted % loop.size()];
       in.req_valid = waiting.size() < 48;
       in.req_addr = addr;
       in.req_id = 6'(accepted);
@@ -63,6 +85,8 @@ module bpu_ref_drain;
       end
       request_taken = in.req_valid && out.req_ready;
       update_taken = in.upd_valid && out.upd_ready;
+      held += !in.req_valid;
+      refused += in.upd_valid && !out.upd_ready;
       tick();
 
       if (request_taken) begin
@@ -86,24 +110,44 @@ module bpu_ref_drain;
         largest = (model.tables[j].queue.count() > largest) ? model.tables[j].queue.count() : largest;
     end
 
-    $display("%-14s depth %0d lag %3d  blocks/cycle %.3f  queue-full %4d  displaced/cycle %.3f  largest %0d  dropped %0d",
+    for (int r = 0; r < 8; r++) begin
+      waits[r] = 0;
+      near_full_waits[r] = 0;
+      for (int j = 0; j < TABLES; j++) begin
+        waits[r] += model.tables[j].queue.rule_cycles[r];
+        near_full_waits[r] += model.tables[j].queue.near_full_rule_cycles[r];
+      end
+    end
+
+    $display("%-16s depth %0d lag %3d  blocks/cycle %.3f  queue-full %4d  displaced/cycle %.3f  largest %0d  dropped %0d",
              name, UQ_DEPTH, lag, real'(predictions) / cycles, model.counter(QFULL_CYCLES),
              real'(model.counter(DISPLACED)) / cycles, largest, model.counter(UPD_DROP));
+    $display("%-16s   rule 2 %0d (near full %0d), waits rule 3 %0d (near full %0d), rule 7 %0d, requests held %0d, updates refused %0d, allocations dropped %0d",
+             name, waits[2], near_full_waits[2], waits[3], near_full_waits[3], waits[7], held, refused,
+             model.dropped_allocations);
   endtask
 
   initial begin
+    bit [41:0] loop [$];
     lag = 16;
     void'($value$plusargs("lag=%d", lag));
-    run_case("random 01", 1, 0, 8'h01, 20000);
-    run_case("random ff", 1, 0, 8'hff, 20000);
-    run_case("loop 1 01", 0, 1, 8'h01, 20000);
-    run_case("loop 1 ff", 0, 1, 8'hff, 20000);
-    run_case("loop 2 01", 0, 2, 8'h01, 20000);
-    run_case("loop 2 ff", 0, 2, 8'hff, 20000);
-    run_case("loop 128 01", 0, 128, 8'h01, 20000);
-    run_case("loop 128 ff", 0, 128, 8'hff, 20000);
-    run_case("loop 512 01", 0, 512, 8'h01, 20000);
-    run_case("loop 512 ff", 0, 512, 8'hff, 20000);
+    run_case("random 01", 1, loop, 8'h01, 20000);
+    run_case("random ff", 1, loop, 8'hff, 20000);
+    consecutive(1, loop);
+    run_case("loop 1 01", 0, loop, 8'h01, 20000);
+    run_case("loop 1 ff", 0, loop, 8'hff, 20000);
+    consecutive(2, loop);
+    run_case("loop 2 01", 0, loop, 8'h01, 20000);
+    run_case("loop 2 ff", 0, loop, 8'hff, 20000);
+    consecutive(128, loop);
+    run_case("loop 128 01", 0, loop, 8'h01, 20000);
+    run_case("loop 128 ff", 0, loop, 8'hff, 20000);
+    consecutive(512, loop);
+    run_case("loop 512 01", 0, loop, 8'h01, 20000);
+    run_case("loop 512 ff", 0, loop, 8'hff, 20000);
+    one_pair(48, loop);
+    run_case("loop 48 pair 01", 0, loop, 8'h01, 20000);
+    run_case("loop 48 pair ff", 0, loop, 8'hff, 20000);
     $finish;
   end
 endmodule

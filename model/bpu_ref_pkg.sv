@@ -8,6 +8,7 @@ package bpu_ref_pkg;
   localparam int TABLES = 6;
   localparam int MERGE_REGS = 8;
   localparam int NEAR_FULL = UQ_DEPTH - 14;
+  localparam int UQ_CREDITS = UQ_DEPTH + 4;
 
   localparam int PRED_COUNT = 0;
   localparam int UPD_COUNT = 1;
@@ -168,6 +169,7 @@ package bpu_ref_pkg;
     bit [7:0] dir;
     bit [23:0] provider;
     bit [4:0] ways;
+    bit [4:0] displaced;
   } pred_stage_t;
 
   typedef struct {
@@ -179,6 +181,7 @@ package bpu_ref_pkg;
     bit [7:0] mask;
     bit [23:0] provider;
     bit [255:0] checkpoint;
+    bit [4:0] displaced;
     bit stored_valid;
     bit collision;
     bit drop;
@@ -340,6 +343,12 @@ package bpu_ref_pkg;
     return {^set, way};
   endfunction
 
+  // Tag bit 1, not bit 0: address bit 0 enters both set[0] and tag[0], so with tag[0] a loop
+  // with unchanged history would allocate into one way.
+  function automatic bit default_way(lookup_t lookup);
+    return lookup.set[0] ^ lookup.tag[1];
+  endfunction
+
   function automatic bit [8:0] checkpoint_index_fold(bit [255:0] word, int table_index);
     return word[CP_FOLDS + 21 * (table_index - 1) +: 9];
   endfunction
@@ -358,6 +367,10 @@ package bpu_ref_pkg;
     table_op_t fifo [$];
     merge_reg_t regs [MERGE_REGS];
     fill_stage_t fill;
+
+    // head decisions by rule, for the drain figures
+    int rule_cycles [8];
+    int near_full_rule_cycles [8];
 
     function new(bit untagged, bpu_table_sram sram);
       this.untagged = untagged;
@@ -410,6 +423,8 @@ package bpu_ref_pkg;
       bit [MERGE_REGS-1:0] writeback = 0;
       bit [3:0] busy = 0;
       bit [63:0] merged;
+      bit fill_good = 1;
+      bit [63:0] fill_taken = 0;
 
       for (int i = 0; i < MERGE_REGS; i++)
         now[i] = regs[i];
@@ -417,12 +432,13 @@ package bpu_ref_pkg;
       // A read with a parity error is taken as zero and makes the register dirty, so that
       // fresh parity is written back.
       if (fill.valid) begin
-        bit good = entry_parity_good(fill.word);
-        bit [63:0] taken = good ? entry_data(fill.word) : 64'd0;
-        bit [63:0] result = entry_apply(taken, fill.op, untagged);
-        out.perr = !good;
+        bit [63:0] result;
+        fill_good = entry_parity_good(fill.word);
+        fill_taken = fill_good ? entry_data(fill.word) : 64'd0;
+        result = entry_apply(fill_taken, fill.op, untagged);
+        out.perr = !fill_good;
         regs[fill.index].data = result;
-        regs[fill.index].dirty = !good || result != taken;
+        regs[fill.index].dirty = !fill_good || result != fill_taken;
         regs[fill.index].pending = 0;
       end
 
@@ -447,6 +463,9 @@ package bpu_ref_pkg;
           rule = 6;
         else
           rule = 7;
+        rule_cycles[rule]++;
+        if (near_full)
+          near_full_rule_cycles[rule]++;
       end
 
       // Near full, the lookup gives up its pair to the head's read and to any write-back in
@@ -513,6 +532,17 @@ package bpu_ref_pkg;
             regs[hold].data = merged;
             regs[hold].dirty = 1;
           end
+          drop_head();
+          out.credit = 1;
+        end
+        // The fill arrives in this cycle. The register ends dirty only when the entry differs
+        // from the read, so two operations that cancel leave it clean.
+        2: begin
+          if (!fill.valid || fill.index != hold)
+            $error("bpu_ref: rule 2 without its fill");
+          merged = entry_apply(regs[hold].data, head, untagged);
+          regs[hold].data = merged;
+          regs[hold].dirty = !fill_good || merged != fill_taken;
           drop_head();
           out.credit = 1;
         end
@@ -585,7 +615,7 @@ package bpu_ref_pkg;
       // without a bank read: no hit, counter 0, no parity error and the default victim
       if (read.unread) begin
         r.res_displaced = read.displaced;
-        r.res_way = untagged ? read_lookup.tag[0] : read_lookup.set[0] ^ read_lookup.tag[0];
+        r.res_way = untagged ? read_lookup.tag[0] : default_way(read_lookup);
         return r;
       end
       for (int w = 0; w < 2; w++) begin
@@ -616,7 +646,7 @@ package bpu_ref_pkg;
         if (useful[0] != useful[1])
           r.res_way = useful[0];
         else
-          r.res_way = read_lookup.set[0] ^ read_lookup.tag[0];
+          r.res_way = default_way(read_lookup);
       end
       return r;
     endfunction
@@ -720,6 +750,8 @@ package bpu_ref_pkg;
   class bpu_checkpoint_store;
     bit [255:0] word [64];
     bit [63:0] valid;
+    // no reset, since an update reads them only behind a set valid bit
+    bit [4:0] displaced [64];
     int clear_word;
     bit clear_done;
 
@@ -729,9 +761,10 @@ package bpu_ref_pkg;
       clear_done = 0;
     endfunction
 
-    function void write(bit [5:0] id, bit [255:0] data);
+    function void write(bit [5:0] id, bit [255:0] data, bit [4:0] displaced_lookups);
       word[id] = data;
       valid[id] = 1;
+      displaced[id] = displaced_lookups;
     endfunction
 
     // one word per cycle after a core reset
@@ -946,6 +979,9 @@ package bpu_ref_pkg;
     bit [15:0] perr_lookup [TABLES];
     bit [15:0] perr_update [TABLES];
 
+    // allocations dropped for a displaced lookup, for the drain figures
+    int dropped_allocations;
+
     function new();
       for (int j = 0; j < TABLES; j++)
         tables[j] = new(j == 0);
@@ -979,7 +1015,7 @@ package bpu_ref_pkg;
       op_valid = 0;
       for (int j = 0; j < TABLES; j++) begin
         op[j] = '{default: 0};
-        credit[j] = UQ_DEPTH;
+        credit[j] = UQ_CREDITS;
         perr_lookup[j] = 0;
         perr_update[j] = 0;
       end
@@ -1083,8 +1119,10 @@ package bpu_ref_pkg;
       end
       // PRED_EN is applied here, at S5; providers of unmasked slots are reported as selected
       s.dir = dir & s4.mask & {8{pred_en}};
-      for (int j = 1; j < TABLES; j++)
+      for (int j = 1; j < TABLES; j++) begin
         s.ways[j - 1] = res[j].res_way;
+        s.displaced[j - 1] = res[j].res_displaced;
+      end
       return s;
     endfunction
 
@@ -1112,8 +1150,10 @@ package bpu_ref_pkg;
         for (int k = 0; k < 8; k++)
           ops[j].train[k] = executed[k] && int'(u.provider[3 * k +: 3]) == j;
         ops[j].dir = u.dir;
-        ops[j].alloc = alloc_table == j;
-        ops[j].alloc_slot = (alloc_table == j) ? 3'(mispredicted) : 3'd0;
+        ops[j].alloc = alloc_table == j && !(j > 0 && u.displaced[j - 1]);
+        ops[j].alloc_slot = ops[j].alloc ? 3'(mispredicted) : 3'd0;
+        if (alloc_table == j && !ops[j].alloc)
+          dropped_allocations++;
         if (j == 0) begin
           ops[j].set = entry[8:0];
           ops[j].way = entry[9] ^ entry[0];
@@ -1265,6 +1305,7 @@ package bpu_ref_pkg;
       next_update[1] = update[0];
       next_update[1].valid = update_reads;
       next_update[1].checkpoint = checkpoints.word[update[0].id];
+      next_update[1].displaced = checkpoints.displaced[update[0].id];
       next_update[1].stored_valid = checkpoints.valid[update[0].id];
       next_update[1].collision = present && stage[5].id == update[0].id;
       if (update[0].valid && !update_reads) begin
@@ -1295,7 +1336,7 @@ package bpu_ref_pkg;
         credit_return = ~op_valid;
 
       if (present)
-        checkpoints.write(stage[5].id, word);
+        checkpoints.write(stage[5].id, word, stage[5].displaced);
 
       // history: the S6 shift, or a checked redirect at t + 3
       if (present)
@@ -1316,7 +1357,7 @@ package bpu_ref_pkg;
         qfull |= credit[j] == 0;
         credit[j] = credit[j] - accept_update + credit_return[j] + uq_credit[j];
         credits_left &= credit[j] > 0;
-        if (credit[j] < 0 || credit[j] > UQ_DEPTH)
+        if (credit[j] < 0 || credit[j] > UQ_CREDITS)
           $error("bpu_ref: credit count %0d out of range", credit[j]);
         uq_credit[j] = res[j].uq_credit;
       end

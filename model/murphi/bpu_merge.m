@@ -20,7 +20,7 @@ type
   lookup_choice_t: 0..SET_COUNT;
   operation_choice_t: 0..OPERATION_SETS * 4;
   wait_t: 0..WAIT_LIMIT + 1;
-  rule_t: enum { IDLE, MERGE, WAIT_FILL, WAIT_FREE, FILL_FROM_LOOKUP, FILL_FROM_BANK,
+  rule_t: enum { IDLE, MERGE, MERGE_ON_FILL, WAIT_FREE, FILL_FROM_LOOKUP, FILL_FROM_BANK,
                  FILL_DISPLACING, WAIT_BANK };
 
   -- rank counts the older operations on the same entry that are not yet applied
@@ -221,7 +221,7 @@ begin
     if holder != MERGE_COUNT & !merge[holder].fill_pending then
       action := MERGE;
     elsif holder != MERGE_COUNT then
-      action := WAIT_FILL;
+      action := MERGE_ON_FILL;
     elsif free = MERGE_COUNT then
       action := WAIT_FREE;
     elsif lookup_valid & lookup_set = head.set then
@@ -294,6 +294,8 @@ begin
 
   -- reachability of the rules
   cover action = MERGE "merge into a register";
+  cover action = MERGE_ON_FILL "merge onto a fill's result";
+  cover action = MERGE_ON_FILL & near_full "merge onto a fill's result near full";
   cover action = FILL_FROM_LOOKUP "fill from the lookup's read";
   cover action = FILL_FROM_BANK "fill from an idle bank";
   cover action = FILL_DISPLACING & displaced "lookup displaced for a read";
@@ -347,10 +349,11 @@ begin
     merge[completing.merge].fill_pending := false;
   end;
 
-  -- head leaves the queue
-  leaves := action = MERGE | action = FILL_FROM_LOOKUP | action = FILL_FROM_BANK
-            | action = FILL_DISPLACING;
+  -- head leaves the queue, its rank counting a fill that completed at this edge
+  leaves := action = MERGE | action = MERGE_ON_FILL | action = FILL_FROM_LOOKUP
+            | action = FILL_FROM_BANK | action = FILL_DISPLACING;
   if leaves then
+    head := queue[0];
     for q: queue_index_t do
       if q + 1 < queue_count then
         queue[q] := queue[q + 1];
@@ -371,6 +374,21 @@ begin
     if new_value != old_value then
       merge[holder].dirty := true;
     end;
+  end;
+
+  -- rule 2, on the result of the fill that completed at this edge
+  if action = MERGE_ON_FILL then
+    assert completing.valid "head merged onto a fill that is not arriving";
+    assert completing.merge = holder "head merged onto another register's fill";
+    old_value := merge[holder].value;
+    assert old_value = shadow[head.set][head.way] "fill result is not the newest copy";
+    apply_in_order(head);
+    new_value := step(old_value, head.taken);
+    shadow[head.set][head.way] := new_value;
+    merge[holder].value := new_value;
+    merge[holder].dirty := new_value != completing.data;
+    cover !merge[holder].dirty & old_value != completing.data
+      "two operations that cancel leave the register clean";
   end;
 
   -- rules 4 to 6
