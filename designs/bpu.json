@@ -7,6 +7,7 @@
     "rtl/bpu_table_apply.sv",
     "rtl/bpu_table_arbiter.sv",
     "rtl/bpu_table_clear.sv",
+    "rtl/bpu_table_fill.sv",
     "rtl/bpu_table_lookup.sv",
     "rtl/bpu_table_merge.sv",
     "rtl/bpu_table_parity.sv",
@@ -78,7 +79,13 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=review",
-      "+test=tagged"
+      "+test=tagged",
+      "+test=same_entry",
+      "+test=displaced_alloc",
+      "+test=way_spread",
+      "+test=count_delay",
+      "+test=clear_dirty",
+      "+test=full_queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,7 @@
     "rtl/bpu_table_apply.sv",
     "rtl/bpu_table_arbiter.sv",
     "rtl/bpu_table_clear.sv",
+    "rtl/bpu_table_fill.sv",
     "rtl/bpu_table_lookup.sv",
     "rtl/bpu_table_merge.sv",
     "rtl/bpu_table_parity.sv",

@@ -326,9 +326,9 @@ always returns in the cycle after the register is taken, so a register waits
 for its fill for exactly one cycle. When the head names the same entry in
 that cycle (rule 2), it is applied to the fill's result in the same cycle, so
 two operations on one entry in consecutive cycles cost no wait. The register
-is dirty only if the result differs from the entry read, or the read met a
+is dirty only if one of the operations changed the entry, or the read met a
 parity error, since a write that changes nothing is skipped. Two operations
-that cancel therefore leave it clean.
+that cancel still leave it dirty.
 
 When a dirty register's set is looked up, the register is written into its
 bank in place of the lookup's read of that way, the lookup takes the

@@ -3,7 +3,7 @@ include tools/sim.mk
 TB_BUILD = build/tb
 TB_TOP = bpu_tb
 TB_PERIOD = 1.04167
-TB_RUNS = workload loops redirect reuse parity axi reset_core reset_axi reset_both review tagged
+TB_RUNS = workload loops redirect reuse parity axi reset_core reset_axi reset_both review tagged same_entry displaced_alloc way_spread count_delay clear_dirty full_queue
 TB_DEPTHS = 24 40
 
 TB_RTL = rtl/bpu_pkg.sv $(filter-out rtl/bpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))

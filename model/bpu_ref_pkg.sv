@@ -535,14 +535,14 @@ package bpu_ref_pkg;
           drop_head();
           out.credit = 1;
         end
-        // The fill arrives in this cycle. The register ends dirty only when the entry differs
-        // from the read, so two operations that cancel leave it clean.
+        // The fill arrives in this cycle. The register ends dirty when either operation changed
+        // the entry, so two operations that cancel still leave it dirty.
         2: begin
           if (!fill.valid || fill.index != hold)
             $error("bpu_ref: rule 2 without its fill");
           merged = entry_apply(regs[hold].data, head, untagged);
+          regs[hold].dirty = regs[hold].dirty || merged != regs[hold].data;
           regs[hold].data = merged;
-          regs[hold].dirty = !fill_good || merged != fill_taken;
           drop_head();
           out.credit = 1;
         end

@@ -103,6 +103,7 @@ module bpu
   logic                               block_write;
   logic [ID_W-1:0]                    block_write_id;
   logic [CKPT_W-1:0]                  block_write_data;
+  logic [TABLES-1:1]                  block_write_displaced;
   logic                               predict_busy;
   logic                               restore;
   logic [SLOTS:1]                     restore_shift;
@@ -118,6 +119,7 @@ module bpu
   logic [FOLDS_W-1:0]                 saved_folds;
   logic [TABLES-1:1]                  saved_way;
   logic [SLOTS-1:0]                   saved_dir;
+  logic [TABLES-1:1]                  saved_displaced;
   logic [TABLES-1:0]                  credit_return;
   logic                               update_accepted;
   logic                               update_dropped;
@@ -175,6 +177,7 @@ module bpu
     .res_hit          (res_hit),
     .res_ctr          (res_ctr),
     .res_way          (res_way),
+    .res_displaced    (res_displaced[TABLES-1:1]),
     .block_valid      (block_valid),
     .block_dir        (block_dir),
     .block_prefix_hot (block_prefix_hot),
@@ -184,6 +187,7 @@ module bpu
     .ckpt_write       (block_write),
     .ckpt_write_id    (block_write_id),
     .ckpt_write_data  (block_write_data),
+    .ckpt_displaced   (block_write_displaced),
     .busy             (predict_busy),
     .pred_valid       (pred_valid),
     .pred_id          (pred_id),
@@ -239,59 +243,62 @@ module bpu
 
   // checkpoints
   bpu_ckpt u_ckpt (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .block_write   (block_write),
-    .block_id      (block_write_id),
-    .block_data    (block_write_data),
-    .clear_write   (clear_write),
-    .clear_id      (clear_id),
-    .redirect_read (flush),
-    .redirect_id   (redirect_id),
-    .update_read   (update_read),
-    .update_id     (update_id),
-    .read_valid    (read_valid),
-    .read_data     (read_data),
-    .saved_ghr     (saved_ghr),
-    .saved_folds   (saved_folds),
-    .saved_way     (saved_way),
-    .saved_dir     (saved_dir)
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
+    .block_write     (block_write),
+    .block_id        (block_write_id),
+    .block_data      (block_write_data),
+    .block_displaced (block_write_displaced),
+    .clear_write     (clear_write),
+    .clear_id        (clear_id),
+    .redirect_read   (flush),
+    .redirect_id     (redirect_id),
+    .update_read     (update_read),
+    .update_id       (update_id),
+    .read_valid      (read_valid),
+    .read_data       (read_data),
+    .saved_ghr       (saved_ghr),
+    .saved_folds     (saved_folds),
+    .saved_way       (saved_way),
+    .saved_dir       (saved_dir),
+    .saved_displaced (saved_displaced)
   );
 
   // update path
   bpu_update u_update (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .upd_valid     (upd_valid),
-    .upd_ready     (upd_ready),
-    .upd_addr      (upd_addr),
-    .upd_id        (upd_id),
-    .upd_wrap      (upd_wrap),
-    .upd_dir       (upd_dir),
-    .upd_mask      (upd_mask),
-    .upd_provider  (upd_provider),
-    .port_taken    (flush),
-    .read          (update_read),
-    .read_id       (update_id),
-    .read_valid    (read_valid),
-    .read_data     (read_data),
-    .saved_folds   (saved_folds),
-    .saved_way     (saved_way),
-    .saved_dir     (saved_dir),
-    .train_enable  (train_enable),
-    .uq_valid      (uq_valid),
-    .uq_set        (uq_set),
-    .uq_way        (uq_way),
-    .uq_tag        (uq_tag),
-    .uq_train      (uq_train),
-    .uq_dir        (uq_dir),
-    .uq_alloc      (uq_alloc),
-    .uq_alloc_slot (uq_alloc_slot),
-    .credit_return (credit_return),
-    .accepted      (update_accepted),
-    .dropped       (update_dropped),
-    .busy          (update_busy)
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .upd_valid       (upd_valid),
+    .upd_ready       (upd_ready),
+    .upd_addr        (upd_addr),
+    .upd_id          (upd_id),
+    .upd_wrap        (upd_wrap),
+    .upd_dir         (upd_dir),
+    .upd_mask        (upd_mask),
+    .upd_provider    (upd_provider),
+    .port_taken      (flush),
+    .read            (update_read),
+    .read_id         (update_id),
+    .read_valid      (read_valid),
+    .read_data       (read_data),
+    .saved_folds     (saved_folds),
+    .saved_way       (saved_way),
+    .saved_dir       (saved_dir),
+    .saved_displaced (saved_displaced),
+    .train_enable    (train_enable),
+    .uq_valid        (uq_valid),
+    .uq_set          (uq_set),
+    .uq_way          (uq_way),
+    .uq_tag          (uq_tag),
+    .uq_train        (uq_train),
+    .uq_dir          (uq_dir),
+    .uq_alloc        (uq_alloc),
+    .uq_alloc_slot   (uq_alloc_slot),
+    .credit_return   (credit_return),
+    .accepted        (update_accepted),
+    .dropped         (update_dropped),
+    .busy            (update_busy)
   );
 
   bpu_credit u_credit (

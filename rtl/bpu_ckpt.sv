@@ -8,6 +8,7 @@ module bpu_ckpt
   input  logic                  block_write,
   input  logic [ID_W-1:0]       block_id,
   input  logic [CKPT_W-1:0]     block_data,
+  input  logic [TABLES-1:1]     block_displaced,
   input  logic                  clear_write,
   input  logic [ID_W-1:0]       clear_id,
 
@@ -21,7 +22,8 @@ module bpu_ckpt
   output logic [GHR_W-2:0]      saved_ghr,
   output logic [FOLDS_W-1:0]    saved_folds,
   output logic [TABLES-1:1]     saved_way,
-  output logic [SLOTS-1:0]      saved_dir
+  output logic [SLOTS-1:0]      saved_dir,
+  output logic [TABLES-1:1]     saved_displaced
 );
 
   logic                  write;
@@ -29,12 +31,15 @@ module bpu_ckpt
   logic                  read;
   logic [ID_W-1:0]       read_id;
   logic [CKPT_DEPTH-1:0] valid_q;
+  logic [CKPT_DEPTH-1:0][TABLES-1:1] displaced_q;
   logic                  read_valid_q;
+  logic [ID_W-1:0]       read_id_q;
   logic [GHR_W-2:0]      ghr_q;
   logic [FOLD_STATE_W-1:0] folds_q;
   logic [FOLD_STATE_W-1:0] read_folds;
   logic [TABLES-1:1]     way_q;
   logic [SLOTS-1:0]      dir_q;
+  logic [TABLES-1:1]     displaced_saved_q;
 
   // write port: blocks at s6, zero words after a core reset
   assign write = block_write | clear_write;
@@ -66,12 +71,21 @@ module bpu_ckpt
     end
   end
 
+  // displaced lookups of each block, beside the valid bits and without a reset
+  always_ff @(posedge clk) begin
+    if (block_write) begin
+      displaced_q[block_id] <= block_displaced;
+    end
+  end
+
   // a read that meets a write of the same word has no defined data
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid_q <= 1'b0;
+      read_id_q <= '0;
     end else begin
       read_valid_q <= valid_q[read_id] & ~(write & (write_id == read_id));
+      read_id_q <= read_id;
     end
   end
 
@@ -85,17 +99,21 @@ module bpu_ckpt
     end
   end
 
+  // The displaced bits are selected a cycle after the read address, as the macro reads, and an ID not
+  // written since power-up gives zero rather than the unknown state of its flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ghr_q <= '0;
       folds_q <= '0;
       way_q <= '0;
       dir_q <= '0;
+      displaced_saved_q <= '0;
     end else begin
       ghr_q <= read_data[GHR_W-2:0];
       folds_q <= read_folds;
       way_q <= read_data[CKPT_WAY_LSB +: TABLES - 1];
       dir_q <= read_data[CKPT_DIR_LSB +: SLOTS];
+      displaced_saved_q <= displaced_q[read_id_q] & {(TABLES-1){valid_q[read_id_q]}};
     end
   end
 
@@ -112,5 +130,6 @@ module bpu_ckpt
   end
   assign saved_way = way_q;
   assign saved_dir = dir_q;
+  assign saved_displaced = displaced_saved_q;
 
 endmodule

@@ -28,7 +28,7 @@ module bpu_credit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       uq_credit_q <= '0;
-      credit_q <= {TABLES{CREDIT_W'(UQ_DEPTH)}};
+      credit_q <= {TABLES{CREDIT_W'(UQ_CREDITS)}};
       ready_q <= 1'b0;
     end else begin
       uq_credit_q <= uq_credit;

@@ -7,6 +7,11 @@ package bpu_pkg;
   localparam int UQ_DEPTH = `BPU_UQ_DEPTH;
   localparam int UQ_NEAR_FULL = UQ_DEPTH - 14;
 
+  // Four credits above the depth stand for the operations and returns that are always in flight near
+  // full, so that every queue entry can be reached.
+  localparam int UQ_CREDIT_EXTRA = 4;
+  localparam int UQ_CREDITS = UQ_DEPTH + UQ_CREDIT_EXTRA;
+
   // sizes
   localparam int ADDR_W = 42;
   localparam int ID_W = 6;
@@ -47,7 +52,7 @@ package bpu_pkg;
   localparam int FOLDS_W = (TABLES - 1) * (FOLD_IDX_W + FOLD_TAG_W);
   localparam int CKPT_DEPTH = 64;
   localparam int CKPT_BANKS = CKPT_W / WORD_W;
-  localparam int CREDIT_W = $clog2(UQ_DEPTH + 1);
+  localparam int CREDIT_W = $clog2(UQ_CREDITS + 1);
   localparam int COUNT_W = 4;
   localparam int PREFIX_W = 20;
   localparam int PREFIX_HOT_W = 36;

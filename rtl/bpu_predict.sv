@@ -22,6 +22,7 @@ module bpu_predict
   input  logic [TABLES-1:0][SLOTS-1:0]     res_hit,
   input  logic [TABLES-1:0][SLOTS*CTR_W-1:0] res_ctr,
   input  logic [TABLES-1:1]                res_way,
+  input  logic [TABLES-1:1]                res_displaced,
 
   output logic                             block_valid,
   output logic [SLOTS-1:0]                 block_dir,
@@ -33,6 +34,7 @@ module bpu_predict
   output logic                             ckpt_write,
   output logic [ID_W-1:0]                  ckpt_write_id,
   output logic [CKPT_W-1:0]                ckpt_write_data,
+  output logic [TABLES-1:1]                ckpt_displaced,
 
   output logic                             busy,
 
@@ -82,6 +84,7 @@ module bpu_predict
   logic [SLOTS*PROVIDER_W-1:0]      s5_provider_q;
   logic [PREFIX_HOT_W-1:0]          s5_prefix_hot_q;
   logic [TABLES-1:1]                s5_way_q;
+  logic [TABLES-1:1]                s5_displaced_q;
   logic [FOLD_STATE_W-1:0]          s5_folds_q;
   logic [FOLDS_W-1:0]               s5_folds;
   logic                             pred_valid_q;
@@ -195,6 +198,7 @@ module bpu_predict
       s5_provider_q <= '0;
       s5_prefix_hot_q <= '0;
       s5_way_q <= '0;
+      s5_displaced_q <= '0;
       s5_folds_q <= '0;
     end else begin
       s5_valid_q <= valid_q[LOOKUP_STAGES-1] & ~flush;
@@ -205,6 +209,7 @@ module bpu_predict
       s5_provider_q <= select_provider;
       s5_prefix_hot_q <= s4_prefix_hot;
       s5_way_q <= res_way & {(TABLES-1){valid_q[LOOKUP_STAGES-1]}};
+      s5_displaced_q <= res_displaced;
       s5_folds_q <= block_q[LOOKUP_STAGES-1].folds;
     end
   end
@@ -249,6 +254,7 @@ module bpu_predict
     end
   end
   assign ckpt_write_data = {1'b0, s5_wrap_q, s5_dir_q, s5_mask_q, s5_way_q, s5_folds, ghr};
+  assign ckpt_displaced = s5_displaced_q;
 
   assign busy = s0_valid_q | (|valid_q) | s5_valid_q;
 

@@ -4,8 +4,7 @@ module bpu_table_apply
   input  logic               untagged,
   input  logic [ENTRY_W-1:0] entry,
   input  table_change_t      op,
-  output logic [ENTRY_W-1:0] result,
-  output logic               changed
+  output logic [ENTRY_W-1:0] result
 );
 
   logic             tag_equal;
@@ -82,7 +81,5 @@ module bpu_table_apply
 
     assign result[12+6*s +: 6] = slot_new;
   end
-
-  assign changed = result != entry;
 
 endmodule

@@ -44,7 +44,6 @@ module bpu_table_arbiter
   logic [MERGE_REGS-1:0] lookup_owns;
   logic [MERGE_REGS-1:0] lookup_pair_busy;
   logic                  holding;
-  logic                  holding_pending;
   logic                  same_set;
   logic                  pair_conflict;
   logic                  rule_merge;
@@ -78,11 +77,11 @@ module bpu_table_arbiter
   end
 
   assign holding = |holds;
-  assign holding_pending = |(holds & merge_pending);
   assign take_first = free & ~(free - 1'b1);
 
   // head rules in order
-  assign rule_merge = head_active & holding & ~holding_pending;
+  // A register that waits for its fill takes the head too, applied after the fill's own operation.
+  assign rule_merge = head_active & holding;
   assign rule_lookup_fill = head_active & ~holding & |free & same_set;
   assign rule_read = head_active & ~holding & |free & ~same_set & ~pair_conflict;
   assign rule_displace = head_active & ~holding & |free & ~same_set & pair_conflict & near_full;

@@ -52,7 +52,7 @@ module bpu_table_lookup
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       pair_q <= ^lookup_set;
-      victim_default_q <= untagged ? lookup_tag[0] : lookup_set[0] ^ lookup_tag[0];
+      victim_default_q <= untagged ? lookup_tag[0] : lookup_set[0] ^ lookup_tag[1];
       tag_q <= lookup_tag;
     end
   end

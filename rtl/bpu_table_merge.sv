@@ -36,11 +36,10 @@ module bpu_table_merge
   logic [1:0]                         fill_bank;
   table_change_t                      fill_op;
   logic [ENTRY_W+1:0]                 fill_word;
-  logic [1:0]                         fill_parity;
+  logic                               fill_chain;
   logic                               fill_perr;
-  logic [ENTRY_W-1:0]                 fill_entry;
   logic [ENTRY_W-1:0]                 fill_result;
-  logic                               fill_changed;
+  logic                               fill_dirty;
 
   // operation on a held entry
   // The compare alone selects the data, as it matches one register at most, so that the select does
@@ -56,9 +55,10 @@ module bpu_table_merge
     .untagged (untagged),
     .entry    (merge_entry),
     .op       (head_change),
-    .result   (merge_result),
-    .changed  (merge_changed)
+    .result   (merge_result)
   );
+
+  assign merge_changed = merge_result != merge_entry;
 
   // fill stage
   always_ff @(posedge clk) begin
@@ -79,20 +79,18 @@ module bpu_table_merge
 
   assign fill_word = read_data[fill_bank][ENTRY_W+1:0];
 
-  bpu_table_parity u_fill_parity (
-    .entry  (fill_word[ENTRY_W-1:0]),
-    .parity (fill_parity)
-  );
+  // a head that holds the register being filled follows the fill's own operation
+  assign fill_chain = |(merge_hit & merge_pending);
 
-  assign fill_perr = fill_parity != fill_word[ENTRY_W+1:ENTRY_W];
-  assign fill_entry = fill_perr ? '0 : fill_word[ENTRY_W-1:0];
-
-  bpu_table_apply u_fill_apply (
+  bpu_table_fill u_fill (
     .untagged (untagged),
-    .entry    (fill_entry),
-    .op       (fill_op),
+    .word     (fill_word),
+    .first    (fill_op),
+    .chain    (fill_chain),
+    .second   (head_change),
+    .perr     (fill_perr),
     .result   (fill_result),
-    .changed  (fill_changed)
+    .dirty    (fill_dirty)
   );
 
   always_ff @(posedge clk) begin
@@ -119,7 +117,7 @@ module bpu_table_merge
         merge_dirty[i] <= 1'b0;
         merge_pending[i] <= 1'b1;
       end else if (filled) begin
-        merge_dirty[i] <= fill_changed | fill_perr;
+        merge_dirty[i] <= fill_dirty;
         merge_pending[i] <= 1'b0;
       end else if (merge_hit[i]) begin
         merge_dirty[i] <= (merge_dirty[i] & ~write_select[i]) | merge_changed;

@@ -21,6 +21,7 @@ module bpu_update
   input  logic [FOLDS_W-1:0]               saved_folds,
   input  logic [TABLES-1:1]                saved_way,
   input  logic [SLOTS-1:0]                 saved_dir,
+  input  logic [TABLES-1:1]                saved_displaced,
   input  logic                             train_enable,
 
   output logic [TABLES-1:0]                uq_valid,
@@ -160,7 +161,8 @@ module bpu_update
     if (j == 0) begin : g_base
       assign allocate[j] = 1'b0;
     end else begin : g_tagged
-      assign allocate[j] = (|wrong) & (wrong_provider == PROVIDER_W'(j - 1));
+      // A displaced lookup chose its way without reading the set, so that way is no victim.
+      assign allocate[j] = (|wrong) & (wrong_provider == PROVIDER_W'(j - 1)) & ~saved_displaced[j];
     end
     assign operation[j] = train & ((|train_mask[j]) | allocate[j]);
   end

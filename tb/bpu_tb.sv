@@ -226,6 +226,7 @@ module bpu_tb;
       axi_cycle++;
     if (model_known)
       compare_outputs();
+    check_partitions();
     track_resets();
     check_readys();
     monitor_predictions();
@@ -284,6 +285,183 @@ module bpu_tb;
     end
     if (core_low_run >= 3 && axi_low_run >= 3)
       own_checks = 1;
+  endtask
+
+  // partition checks, active in every run
+  // Queue occupancy is counted from the partition's own ports: an operation on uq_valid is
+  // registered at the next edge and written into the queue at the one after, and uq_credit
+  // follows each departure by one edge.
+  typedef struct {
+    bit rst_n;
+    bit untagged;
+    bit uq_valid;
+    bit uq_alloc;
+    bit uq_way;
+    bit [8:0] uq_set;
+    bit uq_clear;
+    bit uq_credit;
+    bit res_ready;
+    bit [7:0] merge_valid;
+    bit [7:0] merge_dirty;
+    bit [7:0] merge_pending;
+    bit [7:0][8:0] merge_set;
+    bit [3:0] bank_write;
+    bit [3:0][7:0] bank_address;
+  } partition_view_t;
+
+  localparam int QUEUE_DEPTH = bpu_pkg::UQ_DEPTH;
+  localparam int NEAR_FULL = QUEUE_DEPTH - 14;
+
+  partition_view_t view[6];
+  partition_view_t view_last[6];
+  bit reset_older[6];
+  bit op_registered[6];
+  int queue_count[6];
+  int queue_count_last[6];
+  int queue_largest[6];
+  int near_full_cycles[6];
+  int allocations[6][2][2];
+  int clear_dirty_sets[6][$];
+  bit [1:0] clear_history[6];
+  int violations[string];
+  string first_violations[string];
+
+`define BENCH_VIEW(n) \
+    view[n].rst_n = dut.u_table``n``.rst_n; \
+    view[n].untagged = dut.u_table``n``.cfg_untagged; \
+    view[n].uq_valid = dut.u_table``n``.uq_valid; \
+    view[n].uq_alloc = dut.u_table``n``.uq_alloc; \
+    view[n].uq_way = dut.u_table``n``.uq_way; \
+    view[n].uq_set = dut.u_table``n``.uq_set; \
+    view[n].uq_clear = dut.u_table``n``.uq_clear; \
+    view[n].uq_credit = dut.u_table``n``.uq_credit; \
+    view[n].res_ready = dut.u_table``n``.res_ready; \
+    view[n].merge_valid = dut.u_table``n``.merge_valid; \
+    view[n].merge_dirty = dut.u_table``n``.merge_dirty; \
+    view[n].merge_pending = dut.u_table``n``.merge_pending; \
+    view[n].merge_set = dut.u_table``n``.merge_set; \
+    `BENCH_PINS(n, 0) \
+    `BENCH_PINS(n, 1) \
+    `BENCH_PINS(n, 2) \
+    `BENCH_PINS(n, 3)
+
+`define BENCH_PINS(n, b) \
+    view[n].bank_write[b] = dut.u_table``n``.g_bank[b].u_bank.u_ram.ce_in & dut.u_table``n``.g_bank[b].u_bank.u_ram.we_in; \
+    view[n].bank_address[b] = dut.u_table``n``.g_bank[b].u_bank.u_ram.addr_in;
+
+`define BENCH_WORD(n, b) \
+      n * 4 + b: return dut.u_table``n``.g_bank[b].u_bank.u_ram.memory[address];
+
+  // a word of a table's SRAM model
+  function automatic bit [63:0] bank_word(int table_number, int bank, bit [7:0] address);
+    case (table_number * 4 + bank)
+      `BENCH_WORD(0, 0) `BENCH_WORD(0, 1) `BENCH_WORD(0, 2) `BENCH_WORD(0, 3)
+      `BENCH_WORD(1, 0) `BENCH_WORD(1, 1) `BENCH_WORD(1, 2) `BENCH_WORD(1, 3)
+      `BENCH_WORD(2, 0) `BENCH_WORD(2, 1) `BENCH_WORD(2, 2) `BENCH_WORD(2, 3)
+      `BENCH_WORD(3, 0) `BENCH_WORD(3, 1) `BENCH_WORD(3, 2) `BENCH_WORD(3, 3)
+      `BENCH_WORD(4, 0) `BENCH_WORD(4, 1) `BENCH_WORD(4, 2) `BENCH_WORD(4, 3)
+      `BENCH_WORD(5, 0) `BENCH_WORD(5, 1) `BENCH_WORD(5, 2) `BENCH_WORD(5, 3)
+      default: return 0;
+    endcase
+  endfunction
+
+  // word of (set, way) in a table
+  function automatic bit [63:0] entry_word(int table_number, bit [8:0] set, bit way);
+    return bank_word(table_number, {^set, way}, set[7:0]);
+  endfunction
+
+  function automatic void violation(string kind, int event_cycle, string message);
+    if (!violations.exists(kind)) begin
+      violations[kind] = 0;
+      first_violations[kind] = $sformatf("cycle %0d: %s", event_cycle, message);
+      $display("CHECK %s at %s", kind, first_violations[kind]);
+    end
+    violations[kind]++;
+  endfunction
+
+  task automatic check_partitions();
+    for (int n = 0; n < 6; n++)
+      view_last[n] = view[n];
+    `BENCH_VIEW(0)
+    `BENCH_VIEW(1)
+    `BENCH_VIEW(2)
+    `BENCH_VIEW(3)
+    `BENCH_VIEW(4)
+    `BENCH_VIEW(5)
+
+    for (int n = 0; n < 6; n++) begin
+      bit in_reset;
+      bit quiet;
+      bit [7:0] free;
+
+      // occupancy at the start of this cycle
+      in_reset = !reset_older[n];
+      queue_count_last[n] = queue_count[n];
+      if (in_reset) begin
+        queue_count[n] = 0;
+      end else begin
+        queue_count[n] = queue_count[n] + int'(op_registered[n]) - int'(view[n].uq_credit);
+      end
+      op_registered[n] = !in_reset && view_last[n].uq_valid;
+      reset_older[n] = view_last[n].rst_n;
+      if (queue_count[n] > queue_largest[n])
+        queue_largest[n] = queue_count[n];
+      if (queue_count[n] >= NEAR_FULL)
+        near_full_cycles[n]++;
+      if (queue_count[n] < 0 || queue_count[n] > QUEUE_DEPTH)
+        violation("queue", cycle, $sformatf("table %0d queue holds %0d operations, outside 0 to %0d", n, queue_count[n],
+                                            QUEUE_DEPTH));
+      if (op_registered[n] && queue_count[n] >= QUEUE_DEPTH)
+        violation("queue", cycle, $sformatf("table %0d received an operation while holding %0d", n, queue_count[n]));
+
+      // near full in the last cycle, the head waits only when no merge register is free
+      // A registered uq_clear holds the head for one cycle before res_ready falls, so that cycle is skipped.
+      clear_history[n] = {clear_history[n][0], view_last[n].uq_clear};
+      quiet = in_reset || !view_last[n].res_ready || clear_history[n] != 0;
+      free = ~view_last[n].merge_valid | (~view_last[n].merge_dirty & ~view_last[n].merge_pending);
+      if (!quiet && queue_count_last[n] >= NEAR_FULL && !view[n].uq_credit && free != 0)
+        violation("head", cycle - 1, $sformatf("table %0d head waited with %0d queued and merge registers 0x%02h free",
+                            n, queue_count_last[n], free));
+
+      // a write of a tagged table never leaves one tag in both ways of a set
+      if (!view_last[n].untagged)
+        for (int b = 0; b < 4; b++)
+          if (view_last[n].bank_write[b]) begin
+            bit [7:0] address;
+            bit [8:0] set;
+            bit [63:0] way0;
+            bit [63:0] way1;
+            address = view_last[n].bank_address[b];
+            set = {b[1] ^ (^address), address};
+            way0 = bank_word(n, {b[1], 1'b0}, address);
+            way1 = bank_word(n, {b[1], 1'b1}, address);
+            if (entry_parity_good(way0) && entry_parity_good(way1) && entry_any_valid(way0) && entry_any_valid(way1)
+                && way0[11:0] == way1[11:0])
+              violation("tag", cycle, $sformatf("table %0d set 0x%03h holds tag 0x%03h in both ways after a write of bank %0d",
+                                  n, set, way0[11:0], b));
+          end
+
+      // allocations by table, way and pair
+      if (view[n].uq_valid && view[n].uq_alloc)
+        allocations[n][view[n].uq_way][^view[n].uq_set]++;
+
+      // merge registers left dirty when a clear reaches the partition
+      if (view_last[n].uq_clear) begin
+        clear_dirty_sets[n].delete();
+        for (int i = 0; i < 8; i++)
+          if (view[n].merge_valid[i] && view[n].merge_dirty[i])
+            clear_dirty_sets[n].push_back(int'(view[n].merge_set[i]));
+      end
+    end
+  endtask
+
+  task automatic finish_checks();
+    string summary;
+    summary = "";
+    foreach (violations[kind])
+      summary = {summary, $sformatf(" %s check failed %0d times, first at %s;", kind, violations[kind], first_violations[kind])};
+    if (summary != "")
+      fail({"partition checks:", summary});
   endtask
 
   // ready rules of the interface
@@ -844,6 +1022,18 @@ module bpu_tb;
     window_end = -1;
     foreach (id_presentations[i])
       id_presentations[i] = 0;
+    for (int n = 0; n < 6; n++) begin
+      queue_count[n] = 0;
+      queue_largest[n] = 0;
+      near_full_cycles[n] = 0;
+      op_registered[n] = 0;
+      reset_older[n] = 0;
+      clear_history[n] = 0;
+      foreach (allocations[n][w, p])
+        allocations[n][w][p] = 0;
+    end
+    violations.delete();
+    first_violations.delete();
     reference = new();
     generator = new(seed);
     new_program();
@@ -874,10 +1064,17 @@ module bpu_tb;
       "reset_both":  test_reset_both();
       "review":      test_review();
       "tagged":      test_tagged();
+      "same_entry":  test_same_entry();
+      "displaced_alloc": test_displaced_alloc();
+      "way_spread":  test_way_spread();
+      "count_delay": test_count_delay();
+      "clear_dirty": test_clear_dirty();
+      "full_queue":  test_full_queue();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (latency_max == 0)
       fail("no prediction was seen");
+    finish_checks();
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("predictions %0d, updates %0d, redirects %0d, cycles %0d", predictions, updates_accepted,
              redirects_registered, cycle);

@@ -7,7 +7,8 @@ package bpu_tb_pkg;
     KIND_MOSTLY_TAKEN,
     KIND_MOSTLY_NOT,
     KIND_RANDOM,
-    KIND_LOOP
+    KIND_LOOP,
+    KIND_SCRIPT
   } branch_kind_t;
 
   // deterministic generator, so that every simulator and every start state sees one program
@@ -49,6 +50,57 @@ package bpu_tb_pkg;
     return ^entry[8:0];
   endfunction
 
+  // set and tag of tables 1 to 5, as the specification hashes them
+  function automatic bit [8:0] tagged_set(bit [41:0] address, bit [127:0] history, int table_number);
+    bit [8:0] fold;
+    fold = 0;
+    for (int i = 0; i < (4 << table_number); i++)
+      fold[i % 9] ^= history[i];
+    return address[8:0] ^ address[17:9] ^ address[26:18] ^ fold;
+  endfunction
+
+  function automatic bit [11:0] tagged_tag(bit [41:0] address, bit [127:0] history, int table_number);
+    bit [11:0] fold;
+    fold = 0;
+    for (int i = 0; i < (4 << table_number); i++)
+      fold[i % 12] ^= history[i];
+    return address[11:0] ^ address[23:12] ^ address[35:24] ^ fold;
+  endfunction
+
+  // entry fields
+  function automatic bit entry_parity_good(bit [63:0] word);
+    return word[60] == ^word[29:0] && word[61] == ^word[59:30];
+  endfunction
+
+  function automatic bit entry_any_valid(bit [63:0] word);
+    for (int s = 0; s < 8; s++)
+      if (word[17 + 6 * s])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit entry_any_useful(bit [63:0] word);
+    for (int s = 0; s < 8; s++)
+      if (word[17 + 6 * s] && word[15 + 6 * s +: 2] != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [2:0] entry_counter(bit [63:0] word, int slot);
+    return word[12 + 6 * slot +: 3];
+  endfunction
+
+  // one letter per visit, T or N; the letters after the slash repeat
+  function automatic bit scripted_direction(string script, int visit);
+    int start;
+    start = 0;
+    while (start < script.len() && script[start] != "/")
+      start++;
+    if (visit >= start)
+      visit = start + 1 + (visit - start) % (script.len() - start - 1);
+    return script[visit] == "T";
+  endfunction
+
   class static_block;
     bit [41:0] address;
     bit [7:0] mask;
@@ -57,6 +109,7 @@ package bpu_tb_pkg;
     int fall;
     int period[8];
     int visits[8];
+    string script[8];
   endclass
 
   // a program of fetch blocks and its true path
@@ -161,6 +214,7 @@ package bpu_tb_pkg;
           KIND_MOSTLY_TAKEN: taken = generator.chance(92);
           KIND_MOSTLY_NOT:   taken = generator.chance(8);
           KIND_RANDOM:       taken = generator.chance(50);
+          KIND_SCRIPT:       taken = scripted_direction(block.script[s], block.visits[s]++);
           default: begin
             block.visits[s]++;
             taken = (block.visits[s] % block.period[s]) != 0;

@@ -788,3 +788,470 @@
     read_counter("tagged_queue_full_cycles", REG_QFULL_CYCLES, value);
     check_history();
   endtask
+
+  // update-path runs, with PRED_EN at 0 so that the history stays zero and every taken branch is
+  // mispredicted: a block then names one set and tag in every tagged table, and climbs one table
+  // per taken visit
+
+  // a one-slot block that resolves by script
+  function automatic int scripted(bit [41:0] address, string script);
+    int index;
+    index = block_like(address, 8'b0000_0001, KIND_SCRIPT);
+    code.blocks[index].script[0] = script;
+    return index;
+  endfunction
+
+  // an address with this set and tag in tables 1 to 5 under a zero history
+  function automatic bit [41:0] address_of(bit [8:0] set, bit [11:0] tag);
+    for (int high = 0; high < 4096; high++)
+      for (int middle = 0; middle < 4096; middle++) begin
+        bit [41:0] address;
+        address = {6'd0, 12'(high), 12'(middle), tag ^ 12'(middle) ^ 12'(high)};
+        if (tagged_set(address, 0, 1) == set)
+          return address;
+      end
+    return 0;
+  endfunction
+
+  // blocks in the given order, as a loop
+  function automatic void chain(int order[$]);
+    foreach (order[i]) begin
+      code.blocks[order[i]].fall = order[(i + 1) % order.size()];
+      for (int s = 0; s < 8; s++)
+        code.blocks[order[i]].target[s] = code.blocks[order[i]].fall;
+    end
+  endfunction
+
+  // every queue empty and every merge register written back
+  task automatic settle();
+    int limit;
+    bit busy;
+    limit = 1000;
+    do begin
+      busy = 0;
+      for (int n = 0; n < 6; n++)
+        if (queue_count[n] != 0 || (view[n].merge_valid & (view[n].merge_dirty | view[n].merge_pending)) != 0)
+          busy = 1;
+      if (busy)
+        step_cycle();
+      limit--;
+      if (limit == 0)
+        fail("the update queues did not empty");
+    end while (busy);
+  endtask
+
+  // the next count blocks from pc, then their updates
+  task automatic issue(int count);
+    int target;
+    int limit;
+    target = serial + count;
+    limit = 20 * count + 200;
+    requests_on = 1;
+    while (serial < target) begin
+      step_cycle();
+      limit--;
+      if (limit == 0)
+        fail("requests were not accepted");
+    end
+    requests_on = 0;
+    drive.req_valid = 0;
+    drain();
+    settle();
+  endtask
+
+  task automatic rounds(int order[$], int count);
+    chain(order);
+    for (int round = 0; round < count; round++) begin
+      pc = order[0];
+      issue(order.size());
+    end
+  endtask
+
+  // one block slipped into the running program before its next request
+  task automatic insert_block(int index);
+    code.blocks[index].fall = pc;
+    for (int s = 0; s < 8; s++)
+      code.blocks[index].target[s] = pc;
+    pc = index;
+    if (drive.req_valid) begin
+      drive.req_addr = code.blocks[pc].address;
+      drive.req_mask = code.blocks[pc].mask;
+    end
+  endtask
+
+  task automatic zero_history_start();
+    wait_request_ready();
+    axi_write(REG_CTRL, 32'h2);
+    new_program();
+  endtask
+
+  task automatic expect_zero_history();
+    if (reference.ghr() != 0)
+      fail($sformatf("history 0x%032h, the run needs it zero", reference.ghr()));
+  endtask
+
+  // neighbouring blocks on one table 1 entry while the queue of table 1 is near full
+  task automatic test_same_entry();
+    int leaders[$];
+    int near_before;
+    int ready_low;
+    bit [31:0] full;
+    zero_history_start();
+    for (int k = 0; leaders.size() < 64; k++) begin
+      bit [41:0] address;
+      address = 42'h0_0E00_0000 + 42'(k);
+      if (^tagged_set(address, 0, 1) == 1'b0) begin
+        leaders.push_back(scripted(address, "T/N"));
+        void'(scripted(address ^ (42'd1 << 36), "/N"));
+      end
+    end
+
+    // one allocation into table 1 per pair
+    update_lag = 48;
+    rounds(leaders, 1);
+    expect_zero_history();
+
+    // the pairs in turn, every update training one entry twice in a row
+    close_loop(0, code.blocks.size() - 1);
+    pc = 0;
+    update_lag = 40;
+    axi_write(REG_QFULL_CYCLES, 0);
+    near_before = near_full_cycles[1];
+    ready_low = 0;
+    requests_on = 1;
+    repeat (1500) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+    end
+    requests_on = 0;
+    while (rob.size() > 0 || in_flight.size() > 0 || drive.upd_valid) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+    end
+    run(40);
+    read_counter("same_entry_queue_full_cycles", REG_QFULL_CYCLES, full);
+    $display("FIGURE same_entry_near_full_cycles %0d", near_full_cycles[1] - near_before);
+    $display("FIGURE same_entry_largest_queue %0d", queue_largest[1]);
+    if (near_full_cycles[1] - near_before < 500)
+      fail($sformatf("the queue of table 1 was near full in only %0d cycles", near_full_cycles[1] - near_before));
+    if (ready_low != 0 || full != 0)
+      fail($sformatf("upd_ready low in %0d cycles, QFULL_CYCLES %0d, while updates named one table 1 entry in pairs",
+                     ready_low, full));
+  endtask
+
+  // a displaced lookup whose block allocates into the set that holds its tag in the other way
+  task automatic test_displaced_alloc();
+    int other;
+    int holder;
+    int twin;
+    int fillers[$];
+    block_record record;
+    bit [63:0] way0;
+    bit [63:0] way1;
+    bit [31:0] value;
+    int limit;
+    zero_history_start();
+    other = scripted(address_of(9'h0A4, 12'h2B4), "TTTNN/T");
+    holder = scripted(address_of(9'h0A4, 12'h5C2), "/T");
+    twin = scripted(code.blocks[holder].address ^ (42'd1 << 36), "/T");
+    for (int k = 0; fillers.size() < 40; k++) begin
+      bit [41:0] address;
+      address = 42'h0_0F0A_0000 + 42'(k);
+      if (^tagged_set(address, 0, 3) == 1'b1 && tagged_set(address, 0, 3) != 9'h0A4)
+        fillers.push_back(scripted(address, "TTT/N"));
+    end
+
+    // fillers into table 3; the other tag into way 0 of table 3 with a useful slot
+    update_lag = 48;
+    fillers.push_front(other);
+    rounds(fillers, 3);
+    void'(fillers.pop_front());
+    update_lag = 8;
+    rounds('{other}, 2);
+
+    // the tag into way 1, then way 0 made free again
+    rounds('{holder}, 3);
+    rounds('{other}, 1);
+    expect_zero_history();
+    way0 = entry_word(3, 9'h0A4, 0);
+    way1 = entry_word(3, 9'h0A4, 1);
+    if (way1[11:0] != 12'h5C2 || !entry_any_valid(way1) || way0[11:0] != 12'h2B4 || entry_any_useful(way0))
+      fail($sformatf("table 3 set 0x0A4 holds 0x%016h in way 0 and 0x%016h in way 1 before the displaced lookup",
+                     way0, way1));
+
+    // the queue of table 3 near full, then a block with the held tag
+    chain(fillers);
+    pc = fillers[0];
+    update_lag = 16;
+    requests_on = 1;
+    limit = 2000;
+    while (queue_count[3] < NEAR_FULL) begin
+      step_cycle();
+      limit--;
+      if (limit == 0)
+        fail("the queue of table 3 did not reach near full");
+    end
+    run(20);
+    insert_block(twin);
+    record = null;
+    limit = 100;
+    while (record == null || !record.presented) begin
+      step_cycle();
+      foreach (rob[i])
+        if (rob[i].program_index == twin)
+          record = rob[i];
+      limit--;
+      if (limit == 0)
+        fail("the block with the held tag was not predicted");
+    end
+    $display("FIGURE displaced_alloc_provider %0d", record.provider[2:0]);
+    if (record.provider[2:0] != 3'd2)
+      fail($sformatf("the lookup of table 3 set 0x0A4 was not displaced: provider %0d", record.provider[2:0]));
+    run(300);
+    drain();
+    read_counter("displaced_alloc_displaced", REG_DISPLACED, value);
+    way0 = entry_word(3, 9'h0A4, 0);
+    way1 = entry_word(3, 9'h0A4, 1);
+    if (way0[11:0] == way1[11:0] && entry_any_valid(way0) && entry_any_valid(way1))
+      fail($sformatf("table 3 set 0x0A4 holds tag 0x%03h in both ways after the displaced block's update", way0[11:0]));
+  endtask
+
+  // cold consecutive blocks under one history: allocations over both ways of both pairs
+  task automatic test_way_spread();
+    string missing;
+    zero_history_start();
+    for (int k = 0; k < 128; k++)
+      void'(scripted(42'h1000 + 42'(k), "/T"));
+    close_loop(0, 127);
+    pc = 0;
+    update_lag = 40;
+    foreach (allocations[n, w, p])
+      allocations[n][w][p] = 0;
+    requests_on = 1;
+    run(128 * 8);
+    drain();
+    expect_zero_history();
+    missing = "";
+    for (int n = 1; n < 6; n++)
+      for (int w = 0; w < 2; w++)
+        for (int p = 0; p < 2; p++) begin
+          $display("FIGURE table%0d_allocations_way%0d_pair%0d %0d", n, w, p, allocations[n][w][p]);
+          if (allocations[n][w][p] == 0)
+            missing = {missing, $sformatf(" table %0d way %0d pair %0d;", n, w, p)};
+        end
+    if (missing != "")
+      fail({"no allocation into", missing});
+  endtask
+
+  // an update whose checkpoint read waits behind redirects at its own edge and the next
+  task automatic test_count_delay();
+    int first;
+    int second;
+    int accepted;
+    int moved;
+    bit [31:0] count_before;
+    bit [41:0] address;
+    bit [9:0] entry;
+    bit [63:0] word;
+    bit [8:0] set;
+    bit [11:0] tag;
+    bit found;
+    wait_request_ready();
+    new_program();
+    first = scripted(42'h0_0123_4000, "/T");
+    second = scripted(42'h0_0123_4100, "/N");
+    close_loop(first, second);
+    pc = first;
+    updates_on = 0;
+    requests_on = 1;
+    while (serial < 2)
+      step_cycle();
+    requests_on = 0;
+    drive.req_valid = 0;
+    while (rob.size() < 2 || !rob[1].presented)
+      step_cycle();
+    run(4);
+    if (!seen.upd_ready)
+      fail("upd_ready low before the update");
+
+    // update of the first block and a redirect to the second at edge t, another redirect at t + 1
+    address = rob[0].address;
+    drive.upd_valid = 1;
+    drive.upd_addr = rob[0].address;
+    drive.upd_id = rob[0].id;
+    drive.upd_wrap = rob[0].wrap;
+    drive.upd_dir = rob[0].resolved;
+    drive.upd_mask = rob[0].mask;
+    drive.upd_provider = rob[0].provider;
+    drive.rdr_valid = 1;
+    drive.rdr_id = rob[1].id;
+    drive.rdr_wrap = rob[1].wrap;
+    drive.rdr_slot = 0;
+    drive.rdr_dir = 0;
+    count_before = dut.u_events.counter[1];
+    step_cycle();
+    if (updates_accepted != 1)
+      fail("the update was not accepted");
+    accepted = cycle;
+    redirect(rob[0].id, rob[0].wrap, 3'd0, 1'b0);
+    moved = -1;
+    while (cycle < accepted + 8) begin
+      if (moved < 0 && dut.u_events.counter[1] != count_before)
+        moved = cycle;
+      step_cycle();
+    end
+    $display("FIGURE count_delay_edges %0d", moved - accepted);
+    if (moved != accepted + 4)
+      fail($sformatf("UPD_COUNT counted the update accepted at edge %0d at edge %0d, expected %0d", accepted, moved,
+                     accepted + 4));
+
+    // the update trained table 0 and allocated into table 1
+    updates_on = 1;
+    drain();
+    axi_expect(REG_UPD_COUNT, 32'd2);
+    axi_expect(REG_UPD_DROP, 32'd0);
+    entry = table0_entry(address);
+    word = entry_word(0, entry[8:0], entry[9] ^ entry[0]);
+    if (entry_counter(word, 0) != 3'd1)
+      fail($sformatf("table 0 entry 0x%03h holds 0x%016h, slot 0 counter expected 1", entry, word));
+    set = tagged_set(address, 0, 1);
+    tag = tagged_tag(address, 0, 1);
+    found = 0;
+    for (int w = 0; w < 2; w++) begin
+      word = entry_word(1, set, w[0]);
+      if (word[11:0] == tag && word[17] && entry_counter(word, 0) == 3'd4)
+        found = 1;
+    end
+    if (!found)
+      fail($sformatf("table 1 set 0x%03h has no entry with tag 0x%03h and slot 0 allocated taken", set, tag));
+  endtask
+
+  // blocks climbed to table 5 whose entries share bank 2 (pair 1, way 0) and change at every update
+  task automatic table5_stream(output int fillers[$]);
+    int placed;
+    zero_history_start();
+    for (int k = 0; fillers.size() < 48; k++) begin
+      bit [41:0] address;
+      bit [8:0] set;
+      bit [11:0] tag;
+      address = 42'h0_0D50_0000 + 42'(k);
+      set = tagged_set(address, 0, 5);
+      tag = tagged_tag(address, 0, 5);
+      // the default way is 0 under either choice of tag bit
+      if (^set == 1'b1 && tag[0] == tag[1] && set[0] == tag[0])
+        fillers.push_back(scripted(address, "TTTTT/NT"));
+    end
+    update_lag = 48;
+    rounds(fillers, 5);
+    expect_zero_history();
+    placed = 0;
+    foreach (fillers[i]) begin
+      bit [63:0] word;
+      word = entry_word(5, tagged_set(code.blocks[fillers[i]].address, 0, 5), 0);
+      if (word[11:0] == tagged_tag(code.blocks[fillers[i]].address, 0, 5) && word[17])
+        placed++;
+    end
+    if (placed < 40)
+      fail($sformatf("only %0d of %0d blocks reached way 0 of table 5", placed, fillers.size()));
+    pc = fillers[0];
+    update_lag = 16;
+  endtask
+
+  // a software clear while merge registers of table 5 are dirty
+  task automatic test_clear_dirty();
+    int fillers[$];
+    int limit;
+    int target;
+    bit looked_up[int];
+    table5_stream(fillers);
+    requests_on = 1;
+    limit = 3000;
+    while (queue_count[5] < NEAR_FULL || $countones(view[5].merge_dirty & view[5].merge_valid) < 2) begin
+      step_cycle();
+      limit--;
+      if (limit == 0)
+        fail("the queue of table 5 did not fill with dirty merge registers");
+    end
+    updates_on = 0;
+    drive.upd_valid = 0;
+    requests_on = 0;
+    drive.req_valid = 0;
+    software_clear();
+    $display("FIGURE clear_dirty_registers %0d", clear_dirty_sets[5].size());
+    if (clear_dirty_sets[5].size() == 0)
+      fail("no merge register of table 5 was dirty when the clear reached it");
+
+    // one pass over every block with updates held, so that no operation reaches table 5; no lookup may hit
+    window_limit = 64 + fillers.size();
+    target = serial + fillers.size();
+    requests_on = 1;
+    limit = 500;
+    for (int settled = 0; settled < 6; settled += int'(serial >= target)) begin
+      step_cycle();
+      if (serial >= target) begin
+        requests_on = 0;
+        drive.req_valid = 0;
+      end
+      if (dut.u_table5.res_hit != 0)
+        fail($sformatf("a lookup of table 5 hit slots 0x%02h after the clear", dut.u_table5.res_hit));
+      if (dut.u_table5.lk_valid)
+        looked_up[int'(dut.u_table5.lk_set)] = 1;
+      limit--;
+      if (limit == 0)
+        fail("requests stopped after the clear");
+    end
+    foreach (clear_dirty_sets[5][i])
+      if (!looked_up.exists(clear_dirty_sets[5][i]))
+        fail($sformatf("set 0x%03h of a dirty register was not looked up after the clear", clear_dirty_sets[5][i]));
+    run(10);
+    for (int b = 0; b < 4; b++)
+      for (int address = 0; address < 256; address++)
+        if (bank_word(5, b, 8'(address)) != 0)
+          fail($sformatf("table 5 bank %0d word 0x%02h holds 0x%016h after the clear", b, address,
+                         bank_word(5, b, 8'(address))));
+    updates_on = 1;
+    drain();
+  endtask
+
+  // one queue brought to all of its entries
+  task automatic test_full_queue();
+    int fillers[$];
+    int ready_low;
+    longint accepted_before;
+    bit [31:0] full;
+    table5_stream(fillers);
+    axi_write(REG_QFULL_CYCLES, 0);
+    axi_write(REG_UPD_COUNT, 0);
+    accepted_before = updates_accepted;
+    foreach (queue_largest[n])
+      queue_largest[n] = 0;
+    ready_low = 0;
+    requests_on = 1;
+    for (int k = 0; k < 3000 && queue_largest[5] < QUEUE_DEPTH; k++) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+    end
+    repeat (200) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+    end
+    requests_on = 0;
+    while (rob.size() > 0 || in_flight.size() > 0 || drive.upd_valid) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+    end
+    run(40);
+    read_counter("full_queue_cycles", REG_QFULL_CYCLES, full);
+    $display("FIGURE full_queue_largest %0d", queue_largest[5]);
+
+    // every operation left its queue, every update counted, and upd_ready low only on missing credits
+    foreach (queue_count[n])
+      if (queue_count[n] != 0)
+        fail($sformatf("table %0d queue still holds %0d operations after the updates", n, queue_count[n]));
+    axi_expect(REG_UPD_COUNT, 32'(updates_accepted - accepted_before));
+    axi_expect(REG_UPD_DROP, 32'd0);
+    if (full != 32'(ready_low))
+      fail($sformatf("upd_ready low in %0d cycles, QFULL_CYCLES %0d", ready_low, full));
+    if (queue_largest[5] != QUEUE_DEPTH)
+      fail($sformatf("the queue of table 5 held at most %0d of %0d operations", queue_largest[5], QUEUE_DEPTH));
+  endtask
