@@ -272,10 +272,13 @@ edges). With only ``UQ_DEPTH`` credits the queue could not fill, because near
 full the head leaves at least once in any two cycles (below), so that at
 least four credits are always in flight or on their way back, and the top
 four entries would never be written. The four extra credits make every entry
-reachable. The queue never receives an operation while it holds
-``UQ_DEPTH``: a formal proof on the partition and the hub's credit counter
-shows it (``model_checking.rst``), and a directed testbench run fills the
-queue.
+reachable. The queue never holds more than ``UQ_DEPTH`` operations: it
+receives an operation while full only in a cycle in which the head leaves,
+and the entry that the head frees takes the new operation. Under sustained
+pressure the queue does run full, since the head then leaves in every
+second cycle and exactly four credits are outside it. A formal proof on the
+partition and the hub's credit counter shows the bound
+(``model_checking.rst``), and a directed testbench run fills the queue.
 
 Update merge queue
 ------------------

@@ -290,7 +290,7 @@ module bpu_tb;
   // partition checks, active in every run
   // Queue occupancy is counted from the partition's own ports: an operation on uq_valid is
   // registered at the next edge and written into the queue at the one after, and uq_credit
-  // follows each departure by one edge.
+  // follows each departure by one edge. The count is also held against the queue's own tail.
   typedef struct {
     bit rst_n;
     bit untagged;
@@ -316,6 +316,7 @@ module bpu_tb;
   partition_view_t view_last[6];
   bit reset_older[6];
   bit op_registered[6];
+  bit received_full[6];
   int queue_count[6];
   int queue_count_last[6];
   int queue_largest[6];
@@ -365,6 +366,25 @@ module bpu_tb;
     endcase
   endfunction
 
+`define BENCH_TAIL(n) \
+      n: tail = dut.u_table``n``.u_queue.tail;
+
+  // operations held by a partition's queue, from its one-hot tail
+  function automatic int queue_tail(int table_number);
+    bit [QUEUE_DEPTH:0] tail;
+    tail = 0;
+    case (table_number)
+      `BENCH_TAIL(0) `BENCH_TAIL(1) `BENCH_TAIL(2) `BENCH_TAIL(3) `BENCH_TAIL(4) `BENCH_TAIL(5)
+      default: ;
+    endcase
+    if ($countones(tail) != 1)
+      return -1;
+    for (int i = 0; i <= QUEUE_DEPTH; i++)
+      if (tail[i])
+        return i;
+    return -1;
+  endfunction
+
   // word of (set, way) in a table
   function automatic bit [63:0] entry_word(int table_number, bit [8:0] set, bit way);
     return bank_word(table_number, {^set, way}, set[7:0]);
@@ -411,8 +431,18 @@ module bpu_tb;
       if (queue_count[n] < 0 || queue_count[n] > QUEUE_DEPTH)
         violation("queue", cycle, $sformatf("table %0d queue holds %0d operations, outside 0 to %0d", n, queue_count[n],
                                             QUEUE_DEPTH));
-      if (op_registered[n] && queue_count[n] >= QUEUE_DEPTH)
-        violation("queue", cycle, $sformatf("table %0d received an operation while holding %0d", n, queue_count[n]));
+
+      // the head's departure in that cycle shows on uq_credit one edge later
+      if (!in_reset && received_full[n] && view[n].uq_credit)
+        violation("full", cycle - 1, $sformatf("table %0d received an operation while holding %0d, as the head left",
+                                               n, QUEUE_DEPTH));
+      if (!in_reset && received_full[n] && !view[n].uq_credit)
+        violation("overflow", cycle - 1, $sformatf("table %0d received an operation while holding %0d, and the head stayed",
+                                                   n, QUEUE_DEPTH));
+      received_full[n] = op_registered[n] && queue_count[n] >= QUEUE_DEPTH;
+      if (queue_count[n] != queue_tail(n))
+        violation("count", cycle, $sformatf("table %0d queue holds %0d operations by its ports and %0d by its tail", n,
+                                            queue_count[n], queue_tail(n)));
 
       // near full in the last cycle, the head waits only when no merge register is free
       // A registered uq_clear holds the head for one cycle before res_ready falls, so that cycle is skipped.
@@ -1027,6 +1057,7 @@ module bpu_tb;
       queue_largest[n] = 0;
       near_full_cycles[n] = 0;
       op_registered[n] = 0;
+      received_full[n] = 0;
       reset_older[n] = 0;
       clear_history[n] = 0;
       foreach (allocations[n][w, p])

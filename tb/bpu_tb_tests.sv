@@ -939,16 +939,20 @@
                      ready_low, full));
   endtask
 
-  // a displaced lookup whose block allocates into the set that holds its tag in the other way
+  // a block whose lookup of the set that holds its tag is displaced, and whose update then allocates there
   task automatic test_displaced_alloc();
     int other;
     int holder;
     int twin;
+    int idle;
+    int placed;
     int fillers[$];
+    bit filler_sets[int];
     block_record record;
     bit [63:0] way0;
     bit [63:0] way1;
     bit [31:0] value;
+    int trained;
     int limit;
     zero_history_start();
     other = scripted(address_of(9'h0A4, 12'h2B4), "TTTNN/T");
@@ -957,8 +961,21 @@
     for (int k = 0; fillers.size() < 40; k++) begin
       bit [41:0] address;
       address = 42'h0_0F0A_0000 + 42'(k);
-      if (^tagged_set(address, 0, 3) == 1'b1 && tagged_set(address, 0, 3) != 9'h0A4)
+      if (^tagged_set(address, 0, 3) == 1'b1 && tagged_set(address, 0, 3) != 9'h0A4) begin
         fillers.push_back(scripted(address, "TTT/N"));
+        filler_sets[int'(tagged_set(address, 0, 3))] = 1;
+      end
+    end
+
+    // a block without branches, looked up in bank pair 1 of table 3 on a set of its own
+    idle = -1;
+    for (int k = 0; idle < 0; k++) begin
+      bit [41:0] address;
+      bit [8:0] set;
+      address = 42'h0_0F0B_3000 + 42'(k);
+      set = tagged_set(address, 0, 3);
+      if (^set == 1'b1 && set != 9'h0A4 && !filler_sets.exists(int'(set)))
+        idle = block_like(address, 8'h00, KIND_NEVER);
     end
 
     // fillers into table 3; the other tag into way 0 of table 3 with a useful slot
@@ -978,20 +995,37 @@
     if (way1[11:0] != 12'h5C2 || !entry_any_valid(way1) || way0[11:0] != 12'h2B4 || entry_any_useful(way0))
       fail($sformatf("table 3 set 0x0A4 holds 0x%016h in way 0 and 0x%016h in way 1 before the displaced lookup",
                      way0, way1));
+    placed = 0;
+    foreach (fillers[i]) begin
+      bit [41:0] address;
+      address = code.blocks[fillers[i]].address;
+      for (int w = 0; w < 2; w++) begin
+        bit [63:0] word;
+        word = entry_word(3, tagged_set(address, 0, 3), w[0]);
+        if (word[11:0] == tagged_tag(address, 0, 3) && word[17])
+          placed++;
+      end
+    end
+    if (placed != fillers.size())
+      fail($sformatf("only %0d of %0d fillers hold an entry in table 3", placed, fillers.size()));
 
-    // the queue of table 3 near full, then a block with the held tag
+    // one pass of the fillers, each changing its table 3 entry, then the idle block
+    // Below near full the lookups hold bank pair 1, so the head waits and the queue of table 3 climbs.
     chain(fillers);
+    code.blocks[fillers[$]].fall = idle;
+    code.blocks[fillers[$]].target[0] = idle;
     pc = fillers[0];
     update_lag = 16;
     requests_on = 1;
-    limit = 2000;
+    limit = 300;
     while (queue_count[3] < NEAR_FULL) begin
       step_cycle();
       limit--;
       if (limit == 0)
         fail("the queue of table 3 did not reach near full");
     end
-    run(20);
+
+    // the block with the held tag while the head reads or writes back in pair 1
     insert_block(twin);
     record = null;
     limit = 100;
@@ -1007,9 +1041,25 @@
     $display("FIGURE displaced_alloc_provider %0d", record.provider[2:0]);
     if (record.provider[2:0] != 3'd2)
       fail($sformatf("the lookup of table 3 set 0x0A4 was not displaced: provider %0d", record.provider[2:0]));
-    run(300);
+
+    // its update trains table 2, and its allocation into table 3 is dropped
+    trained = -1;
+    limit = 200;
+    while (trained < 0 || cycle < trained + 4) begin
+      step_cycle();
+      if (dut.u_table3.uq_valid && dut.u_table3.uq_alloc && dut.u_table3.uq_set == 9'h0A4)
+        fail($sformatf("an allocation of tag 0x%03h into table 3 set 0x0A4 followed the displaced lookup",
+                       dut.u_table3.uq_tag));
+      if (trained < 0 && dut.u_table2.uq_valid && dut.u_table2.uq_set == 9'h0A4 && dut.u_table2.uq_tag == 12'h5C2)
+        trained = cycle;
+      limit--;
+      if (limit == 0)
+        fail("the update of the block with the held tag did not reach table 2");
+    end
     drain();
+    settle();
     read_counter("displaced_alloc_displaced", REG_DISPLACED, value);
+    axi_expect(REG_UPD_DROP, 32'd0);
     way0 = entry_word(3, 9'h0A4, 0);
     way1 = entry_word(3, 9'h0A4, 1);
     if (way0[11:0] == way1[11:0] && entry_any_valid(way0) && entry_any_valid(way1))
@@ -1214,44 +1264,82 @@
   endtask
 
   // one queue brought to all of its entries
+  // Every block resolves not taken in slot 0 and misses in the tagged tables, so that each update
+  // trains table 0 alone. The blocks' table 0 entries are the 256 words of bank 2, and each of the
+  // first three visits raises the useful field, so that every operation needs a fill read and a
+  // write-back in that one bank and near full the head leaves only in every other cycle.
   task automatic test_full_queue();
-    int fillers[$];
+    int length;
+    int first_serial;
+    int requested;
     int ready_low;
+    int depth_cycles;
+    int limit;
     longint accepted_before;
     bit [31:0] full;
-    table5_stream(fillers);
+    wait_request_ready();
+    new_program();
+    for (int k = 0; code.blocks.size() < 256; k++) begin
+      bit [9:0] entry;
+      entry = table0_entry(42'h0_0F50_0000 + 42'(k));
+      if (^entry[8:0] == 1'b1 && entry[9] == entry[0])
+        void'(block_like(42'h0_0F50_0000 + 42'(k), 8'b0000_0001, KIND_NEVER));
+    end
+    length = code.blocks.size();
+    close_loop(0, length - 1);
+    pc = 0;
+    update_lag = 16;
     axi_write(REG_QFULL_CYCLES, 0);
     axi_write(REG_UPD_COUNT, 0);
     accepted_before = updates_accepted;
+    first_serial = serial;
     foreach (queue_largest[n])
       queue_largest[n] = 0;
+
+    // a request in every cycle the window allows, until 200 cycles after the queue first held all its entries
     ready_low = 0;
+    depth_cycles = 0;
+    limit = 2000;
     requests_on = 1;
-    for (int k = 0; k < 3000 && queue_largest[5] < QUEUE_DEPTH; k++) begin
+    while (limit > 0) begin
       step_cycle();
       ready_low += int'(!seen.upd_ready);
-    end
-    repeat (200) begin
-      step_cycle();
-      ready_low += int'(!seen.upd_ready);
+      depth_cycles += int'(queue_count[0] == QUEUE_DEPTH);
+      limit--;
+      if (queue_largest[0] == QUEUE_DEPTH && limit > 200)
+        limit = 200;
     end
     requests_on = 0;
+    drive.req_valid = 0;
+    requested = serial - first_serial;
     while (rob.size() > 0 || in_flight.size() > 0 || drive.upd_valid) begin
       step_cycle();
       ready_low += int'(!seen.upd_ready);
+      depth_cycles += int'(queue_count[0] == QUEUE_DEPTH);
     end
-    run(40);
+    settle();
     read_counter("full_queue_cycles", REG_QFULL_CYCLES, full);
-    $display("FIGURE full_queue_largest %0d", queue_largest[5]);
+    $display("FIGURE full_queue_largest %0d", queue_largest[0]);
+    $display("FIGURE full_queue_cycles_at_depth %0d", depth_cycles);
+    $display("FIGURE full_queue_blocks %0d", requested);
 
-    // every operation left its queue, every update counted, and upd_ready low only on missing credits
-    foreach (queue_count[n])
-      if (queue_count[n] != 0)
-        fail($sformatf("table %0d queue still holds %0d operations after the updates", n, queue_count[n]));
+    // every update counted and applied once, and upd_ready low only on missing credits
     axi_expect(REG_UPD_COUNT, 32'(updates_accepted - accepted_before));
     axi_expect(REG_UPD_DROP, 32'd0);
+    if (updates_accepted - accepted_before != requested)
+      fail($sformatf("%0d blocks requested and %0d updates accepted", requested, updates_accepted - accepted_before));
     if (full != 32'(ready_low))
       fail($sformatf("upd_ready low in %0d cycles, QFULL_CYCLES %0d", ready_low, full));
-    if (queue_largest[5] != QUEUE_DEPTH)
-      fail($sformatf("the queue of table 5 held at most %0d of %0d operations", queue_largest[5], QUEUE_DEPTH));
+    for (int k = 0; k < length; k++) begin
+      bit [9:0] entry;
+      bit [63:0] word;
+      int visits;
+      entry = table0_entry(code.blocks[k].address);
+      word = entry_word(0, entry[8:0], entry[9] ^ entry[0]);
+      visits = requested / length + int'(k < requested % length);
+      if (!entry_parity_good(word) || entry_counter(word, 0) != 0 || int'(word[16:15]) != (visits < 3 ? visits : 3))
+        fail($sformatf("table 0 entry 0x%03h holds 0x%016h after %0d updates", entry, word, visits));
+    end
+    if (queue_largest[0] != QUEUE_DEPTH)
+      fail($sformatf("the queue of table 0 held at most %0d of %0d operations", queue_largest[0], QUEUE_DEPTH));
   endtask

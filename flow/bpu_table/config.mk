@@ -50,6 +50,11 @@ export TNS_END_PERCENT = 100
 # clock tree, with the port budgets read again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(script_dir)/bpu_table_post_cts.tcl
+# The tree is built of SLVT buffers, which the tree builder does not pick by itself. With its own
+# RVT choice the registers saw 160 ps at the slow corner, with these 117 ps at the same three levels,
+# and hold repair took 609 buffers in place of 895.
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # hold margin in ps, kept at sign-off for the few ps that timing across the hierarchy loses
 export HOLD_SLACK_MARGIN = 20
 
