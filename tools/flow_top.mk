@@ -17,6 +17,8 @@ TOP_ORFS = SCAN_EN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*' \
+  PRE_DETAIL_PLACE_TCL=$(abspath tools/dp_top.tcl) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/grt_top.tcl) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # provisional partition abstract from a stage of the partition's own run, written by the router
