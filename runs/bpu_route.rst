@@ -74,7 +74,7 @@ Sign-off       18,261   2,338      +82.1        0            +11.6
 The tree added 158 buffers (128 on the core clock, 30 on the register interface clock) below the
 trunks, branches and pads, and the hold repair 591 buffers after it. At global route the repair added
 4,760 buffers on 4,404 nets, most of them nets into or over the partitions that it found needed
-sharper edges (RSZ-9972), then removed 366 and added 845 hold buffers. Global routing ended with one
+sharper edges, then removed 366 and added 845 hold buffers. Global routing ended with one
 gcell edge one track over its adjusted capacity with free tracks left, 98% at the tightest spot (the
 south-west corner of the hub), and detailed routing ended with no violation after its third pass
 (964, 222, 56, then 0), with 206,397 um of wire and 157,570 vias.

@@ -2,8 +2,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set row_height 0.27
-set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set pad [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set spacing 250.0
 set ::clock_structure {}
 
@@ -68,7 +67,7 @@ proc trunk_tap {trunk x} {
   [$driver findITerm Y] getNet
 }
 
-# Each clock runs from its east pin west along the south strip, with an LVT repeater every 250 um or
+# Each clock runs from its east pin west along the south strip, with an SLVT repeater every 250 um or
 # less, which on M6 and M7 is faster than every 125 um. The core clock's trunk goes on to the
 # westernmost partition's channel, and each partition's branch leaves it at the channel east of that
 # partition, where the partition's clock pin lies, so that no branch runs back east. Below the hub's
@@ -109,7 +108,6 @@ foreach port {clk axi_clk} {
   puts "$port trunk to [format %.1f $west_x] um, [llength $sinks] sinks, [llength $tables] of them partitions"
 
   # one branch from the trunk up the channel east of each partition to its clock pin
-  set branches {}
   foreach iterm $tables {
     set inst [$iterm getInst]
     set pin_box [$iterm getBBox]
@@ -118,93 +116,11 @@ foreach port {clk axi_clk} {
     set points [list [list $channel_x $y] [list $channel_x $table_pin_y]]
     set net [buffer_path $block $repeater [$inst getName]_clock [trunk_tap $trunk $channel_x] $points $spacing]
     $iterm connect $net
-    dict set branches [$inst getName] [$block findInst [$inst getName]_clock_0]
   }
   incr lane
-
-  # trunk and branches on the two fastest layers, M6 along the strips and M7 across them
-  foreach buffer $::clock_structure {
-    set_net_routing -layers M6-M7 [get_nets [[[$buffer findITerm Y] getNet] getName]]
-  }
-  if {![dict size $branches]} continue
-
-  # The partitions' clock pins are 70 to 580 um of trunk and branch from the east pin. The nearer
-  # branches start with pads, so that every partition pin sees the farthest one's arrival, and the
-  # partitions' registers one arrival behind their own insertion delay.
-  set_propagated_clock [all_clocks]
-  set scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
-  foreach name [lmap scene [sta::scenes] {$scene name}] {
-    if {[string match *slow* $name]} {
-      set scene $name
-    }
-  }
-  # The extraction gives the trunk's and branches' M6 and M7 wires about 0.10 fF a micron, where the
-  # estimate takes 0.15 to 0.18, so the branches are timed with the former while they are padded.
-  foreach layer {M6 M7} {
-    set_layer_rc -layer $layer -capacitance $::env(CLOCK_TRUNK_CAPACITANCE)
-  }
-  set pad_delay 30.0
-  set pads [dict create]
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
-    dict for {name first} $branches {
-      with_output_to_variable text [list report_arrival -scene $scene -digits 2 $name/clk]
-      regexp "\\($port \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late
-      dict set arrivals $name [expr {($early + $late) / 2}]
-    }
-    # the latest branch without pads sets the goal, since pads are only ever added
-    set latest 0.0
-    dict for {name value} $arrivals {
-      if {![dict exists $pads $name]} {
-        set latest [expr {max($latest, $value)}]
-      }
-    }
-    puts "partition clock pins, round $round: [lmap {name value} $arrivals {format %s=%.1f $name $value}]"
-
-    # pad delay as measured on the pads of the last round
-    if {[info exists previous]} {
-      set gained 0.0
-      set added 0
-      dict for {name count} $last_added {
-        set gained [expr {$gained + [dict get $arrivals $name] - [dict get $previous $name]}]
-        incr added $count
-      }
-      if {$added} {
-        set pad_delay [expr {$gained / $added}]
-      }
-    }
-    set previous $arrivals
-    set last_added {}
-    dict for {name first} $branches {
-      set count [expr {int(floor(($latest - [dict get $arrivals $name]) / $pad_delay + 0.5))}]
-      if {$count <= 0} continue
-      dict set last_added $name $count
-      for {set index 0} {$index < $count} {incr index} {
-        dict incr pads $name
-        set input [$first findITerm A]
-        set net [$input getNet]
-        set buffer [odb::dbInst_create $block $pad ${name}_clock_pad_[dict get $pads $name]]
-        set padded [odb::dbNet_create $block ${name}_clock_pad_net_[dict get $pads $name]]
-        $padded setSigType CLOCK
-        $input disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $padded
-        $input connect $padded
-        $buffer setLocation {*}[$first getLocation]
-        $buffer setPlacementStatus PLACED
-        lappend ::clock_structure $buffer
-        set first $buffer
-      }
-      dict set branches $name $first
-    }
-    if {![dict size $last_added]} break
-  }
-  unset_propagated_clock [all_clocks]
-  source $::env(LAYER_PARASITICS_FILE)
 }
 
-# the trunks, roots, branches and pads stay as built
+# the trunks, roots and branches stay as built
 foreach buffer $::clock_structure {
   $buffer setDoNotTouch 1
 }

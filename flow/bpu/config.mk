@@ -51,7 +51,8 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bpu/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bpu/scan_stitch.tcl
 
 # clock trunks from the east pins to the hub's centre, legalized with the other cells
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/bpu/clock_trunk.tcl
+# (the trunk script flow/bpu/clock_trunk.tcl is the detailed placement hook, set with the router's
+# own layer commands in tools/)
 
 # clock tree, routing and finishing
 include $(PROJECT_DIR)/flow/bpu/route.mk
