@@ -7,69 +7,220 @@ cores carries one copy. The block is closed at the slow corner (SS, 0.63 V,
 100 C) with the functional clock at 960 MHz and checked for hold at the fast
 corner.
 
+Two revisions are delivered. A0 is the layout built from the frozen RTL. B0
+is an ECO of the A0 layout for the B0 fetch unit, which needs more time on
+the request and prediction ports and takes the update bus on the south edge.
+
+Revisions
+---------
+
+B0 keeps A0's RTL, registers, clock trees, partition outlines and partition
+pins, and every top-level pin except the update bus. Its timing is recovered
+in the data path alone, by resizing, threshold swaps and added or moved
+cells, at most 3% of the top level's cells and 1% of each partition's.
+
+=========================== ==================================== ====================================
+Item                        A0                                   B0
+=========================== ==================================== ====================================
+Request inputs (``req_*``)  400 ps                               470 ps
+Prediction outputs          420 ps                               520 ps
+(``pred_*``, ``req_ready``)
+``upd_*`` pins              West edge, level with the south      Middle third of the south edge
+                            strip
+Other pins, clocks, scan    As listed below                      Unchanged
+=========================== ==================================== ====================================
+
+Two checks compare the B0 databases with A0's, at the top level and in the
+partition. ``make eco-clocks`` lists every cell of the ``clk`` and
+``axi_clk`` networks, from the port through every clock net to the sinks,
+with its master, place and orientation, and every connection of those nets,
+and fails on any difference. ``make eco-size`` counts added, removed, moved
+and resized cells and fails when the added, removed and moved cells together
+exceed 3% of the top level's cells or 1% of the partition's. Fill, decap and
+tap cells are left out of both counts, since the router replaces them around
+any change. The six partitions are copies of one layout, so the partition is
+compared once. ``make eco-cases`` shows both checks passing A0 against
+itself and failing on doctored copies of A0 (one clock buffer moved by a
+site, and 3.5% of the top's or 1.5% of the partition's cells moved).
+
 Outline and pins
 ----------------
 
-The outline is 5:1 with the long side east-west. Its size is fixed at RTL
-freeze and given in the specification's floorplan section with the run that
-derived it.
+The outline is 602.1 by 120.42 um, 5:1 with the long side east-west. It is
+fixed at RTL freeze and derived in the specification's floorplan section.
 
 ============== ===================================================================
 Edge           Pins
 ============== ===================================================================
 North          ``req_*`` and ``pred_*``, within the middle third of the edge
-West (A0)      ``upd_*`` and ``rdr_*``
-South (B0)     ``upd_*`` move to the middle third of the south edge
+West           ``rdr_*``, and ``upd_*`` in A0
+South          ``upd_*`` in B0, within the middle third of the edge
 East           ``axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_aresetn``,
                ``scan_*``
 ============== ===================================================================
 
-Signal pins are on M4 and M5 at the top level's edges. The block uses M1 to
-M7 for signals. M8 and M9 carry power only, and the chip's grid reaches the
-block on M9.
+In A0 the signal pins are on M5 at the north edge and on M4 at the east and
+west edges. The block uses M1 to M7 for signals. M8 and M9 carry power
+only. Every pin of a revision, with its edge, layer, position, clock and
+budget, is given in the generated pin list of that revision (Pins of bpu,
+revision A0, and Pins of bpu, revision B0).
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers, with a
+A budget is the input or output delay that the chip's neighbour may take,
+counted from the mean clock arrival at the block's registers, with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
 
-==================== ============ ============ ================================
-Ports                A0 input     A0 output    B0
-==================== ============ ============ ================================
-``req_*``            400 ps       420 ps       470 ps in
-``pred_*``                        420 ps       520 ps out
-``upd_*``, ``rdr_*`` 440 ps       440 ps       unchanged
-``axi_*``            45% of the   45% of the   unchanged
-                     period       period
-==================== ============ ============ ================================
+==================== ============ ============ ============ ============
+Ports                A0 input     A0 output    B0 input     B0 output
+==================== ============ ============ ============ ============
+``req_*``            400 ps       420 ps       470 ps       520 ps
+``pred_*``                        420 ps                    520 ps
+``upd_*``, ``rdr_*`` 440 ps       440 ps       440 ps       440 ps
+``axi_*``            937.5 ps     937.5 ps     937.5 ps     937.5 ps
+==================== ============ ============ ============ ============
 
-In scan shift both clocks run at 100 MHz and every port has 40% of the
-period.
+The register interface has 45% of the ``axi_clk`` period each way. In scan
+shift both clocks run at 100 MHz and every port has 40% of the period
+(4,000 ps). ``rst_n`` and ``axi_aresetn`` are bounded to one ``clk`` period
+from the pin, with the clock's insertion delay left out, and have no hold
+check. ``scan_in`` and ``scan_out`` keep only their hold check in the
+functional mode.
 
 Clocks and resets
 -----------------
 
 ``clk`` and ``axi_clk`` come from one source at a ratio of 2:1, with every
 rising edge of ``axi_clk`` aligned with a rising edge of ``clk`` at the
-block's pins. The block times them as synchronous clocks and has no
-synchronizer between them, so the chip's clock tree must keep that
-alignment. Both enter at the east edge. ``rst_n`` and ``axi_aresetn`` may be
-asserted at any time and must stay low for at least 8 ``clk`` cycles.
+block's pins. Both enter at the east edge. The block times them as
+synchronous clocks and has no synchronizer between them, and its timing
+models hold no path between the two domains, so the chip must keep the
+alignment itself. In the A0 layout the closest paths between the domains
+allow ``axi_clk`` to reach its pin at most 47.7 ps after ``clk`` (hold from
+``clk`` to ``axi_clk``) and at most 42.5 ps before it (hold from ``axi_clk``
+to ``clk``), both at the fast corner. Those margins include no derate on
+latency that the chip adds.
+
+The registers see each clock some time after its pin. The timing models
+include this insertion delay in their arcs, so a chip that times the block by
+its models needs no allowance of its own.
+
+================ ============ ============ =========================================
+Clock            Slow corner  Fast corner  Run
+================ ============ ============ =========================================
+``clk``          350.5 ps     213.6 ps     A0, mean register arrival in
+``axi_clk``      359.7 ps     215.2 ps     ``make handoff-A0``
+================ ============ ============ =========================================
+
+``rst_n`` and ``axi_aresetn`` may be asserted at any time and must stay low
+for at least 8 ``clk`` cycles.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions to ``build/handoff/A0``
+and ``build/handoff/B0``. A0 comes from the project's own routed top, or from
+the database that ``HANDOFF_A0_DB`` names. B0 comes from the ECO's routed
+top (``HANDOFF_B0_DB``) and its functional constraints
+(``HANDOFF_B0_FUNC_SDC``), and keeps A0's partition views unless it names
+its own.
+
+===================== =============================================== ========================================
+View                  Files                                           Contents
+===================== =============================================== ========================================
+Layout                ``bpu.gds``                                     The signed-off GDS, partitions merged
+Abstract              ``bpu.lef``                                     Signal pins, M9 supply straps as pins,
+                                                                      M1 to M9 blocked
+Timing models         ``bpu_slow.lib``, ``bpu_fast.lib``              One cell, ``bpu``, per corner
+Netlist               ``bpu.v``                                       Without fill, decap and tap cells
+Parasitics            ``bpu_slow.spef``, ``bpu_fast.spef``            Extracted from the routed top
+Constraints           ``bpu_func_slow.sdc``, ``bpu_func_fast.sdc``    One file per mode and corner
+                      ``bpu_shift_slow.sdc``, ``bpu_shift_fast.sdc``
+Partition             ``bpu_table/``                                  Its GDS, LEF, netlist, SPEF, SDC and
+                                                                      Liberty at the slow, typical and
+                                                                      fast corners
+===================== =============================================== ========================================
+
+ASAP7 has one set of extraction rules, so the two SPEF files come from the
+same model and differ only in rounding.
+
+Each timing model is written in a session of its own from the routed top,
+its parasitics and the functional constraints at that corner. The
+constraints are read without their driving cells, whose delay would
+otherwise enter every arc, and without case analysis and port exceptions, so
+that one model serves both modes. The sign-off derates (5%, and 10% on the
+checkpoint macros, which have a typical view only) are in effect while the
+model is written, and its arcs include them.
+
+The constraints stand alone and do not need the sign-off command's helper.
+Each port delay counts from the clock pin and includes the clock's arrival
+at the reference register that sign-off picks near the mean, late for an
+input's maximum and an output's minimum and early for the others. Read
+against the layout, the inputs give sign-off's port slack, and the outputs
+read up to 49.0 ps worse at the slow corner and 28.3 ps at the fast one,
+because they lose the credit for the clock path that the launching register
+shares with the reference register.
+
+``make handoff`` reads each revision's constraints back against its layout
+and against its timing model, each in a fresh session, in both modes and at
+both corners, and fails when the model's port slack differs from the
+layout's by more than 10 ps (1% of the ``clk`` period) or when the
+stand-alone constraints read any port better than sign-off's constraints
+do. The resets are not judged in the functional mode, because a model holds
+the insertion delay inside its arcs and cannot leave it out of their
+one-period bound. There the model reads them 316 to 330 ps better at the
+slow corner, and the chip must time them from the pin as stated under Port
+budgets.
+
+=============== ================= ================= ===================================
+Revision, mode  Model setup       Model hold        Constraints against sign-off's
+=============== ================= ================= ===================================
+A0 func, slow   -2.8 ps           +5.5 ps           0.0 to -49.0 ps
+A0 func, fast   -2.6 ps           +2.6 ps           0.0 to -28.3 ps
+A0 shift, slow  -2.8 ps           +2.3 ps           0.0 to -49.0 ps
+A0 shift, fast  -2.6 ps           +2.3 ps           0.0 to -28.3 ps
+=============== ================= ================= ===================================
+
+The model columns give the largest difference of the model's port slack from
+the layout's, and the last column the range of the stand-alone constraints'
+port slack less sign-off's. The A0 figures come from ``make handoff-A0`` on
+the clean build of commit ``c7546b5``. No port path of the top passes a
+checkpoint macro, so these figures do not rest on the macros' typical-only
+views. B0 has not been built yet.
 
 Power
 -----
 
 Supplies ``VDD`` and ``VSS`` are taken from M9 bumps of 16 um, 20 um apart in
-rows that alternate ``VDD`` and ``VSS``, so each rail has a bump every 40 um.
-The block's own drop budget is 2% at the top level and 1% inside each table
-partition, within the 3% per rail that the chip allows.
+rows that alternate ``VDD`` and ``VSS``, so each rail has a bump every 40 um,
+in three rows 40.14 um apart. The abstract gives every M9 strap of the block
+as a pin of its supply, since the bumps land on the straps.
+
+The static drop limit of 3% per rail is counted from the bumps and shared
+between the levels: 2% at the top level and 1% inside each table partition.
+Drop in the package and in the chip's own bump network comes on top of it
+and belongs to the chip's budget. In the A0 sign-off run of commit
+``c7546b5`` the top level dropped 1.33% (9.3 mV) and a partition 0.34%
+(2.4 mV). The block drew 197.5 mW in that run, on the sustained workload at
+the typical corner. This power is an estimate,
+because it takes the SRAMs at an assumed 3 mW per table bank and 6 mW per
+checkpoint macro.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5
-through table partitions 0 to 5, chain 6 through the top level's ``clk``
-registers and chain 7 through its ``axi_clk`` registers. The scan flop has
-only an inverted output, so each chain inverts. ``scan_en`` is held at 0 in
-functional mode.
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. The scan flop
+has only an inverted output, so each chain inverts. ``scan_en`` is held at 0
+in functional mode and at 1 in shift.
+
+======= ================================== =========== =======
+Chain   Registers                          Clock       Length
+======= ================================== =========== =======
+0 to 5  Table partitions 0 to 5            ``clk``     2,612
+6       Top level                          ``clk``     2,497
+7       Top level                          ``axi_clk`` 56
+======= ================================== =========== =======
+
+The lengths are counted from the A0 netlists of commit ``c7546b5`` by the
+scan flush's own count. B0 adds no register, so its chains are the same.
