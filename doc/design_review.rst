@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, and reviewed again later, by
 readers who had only the requirements and the plan and worked concrete cases
-through it. Every finding below held for the plan and changed it. The last
+through it. Findings 16 to 20 come from a review of the update path after its
+merge-queue rules had changed, by a reader who had the specification, the
+interface and the update path's RTL. Every finding below held for the plan and changed it. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -149,3 +151,56 @@ testbench runs are named by their ``+test`` argument.
        clear keeps checkpoints, valid bits and history, and empties the
        queues and merge registers before clearing the tables.
      - ``review`` (software clear with blocks in flight, then a redirect)
+   * - 16
+     - Near full, two operations for one entry in consecutive cycles cost
+       a cycle: the first takes a merge register and the second waits for
+       its fill under rule 2. In the 512-block loop's warm-up, neighbouring
+       blocks name one table 1 entry, three operations arrive for two that
+       leave, ``upd_ready`` falls one cycle in three, and the drain table
+       showed 0.987 blocks per cycle.
+     - high
+     - Rule 2 applies the head to the fill's result in the same cycle,
+       after the fill's own operation, and pops it (``bpu_table_fill``), so
+       that near full the head waits only when no register is free.
+     - ``same_entry`` (``upd_ready`` was low in 49 cycles before the fix,
+       in none after); the bench's check that near full the head waits
+       only with no free register; the drain table (every case 1.000)
+   * - 17
+     - A displaced lookup hits nowhere and reports the default way. When the
+       block then allocates into that table, it writes a tag that the
+       set's other way already holds (table 3, set 0x0A4, way 1 holding tag
+       0x5C2), and way 1 is hidden behind way 0 with its useful bits.
+     - medium
+     - Five displaced bits per ID are written with the checkpoint, and an
+       allocation into a table whose lookup was displaced is dropped.
+     - ``displaced_alloc``; the bench's check that no write leaves one tag
+       in both ways of a set (it failed in ``loops`` and ``tagged`` before
+       the fix)
+   * - 18
+     - With credits equal to the queue's entries, at least four credits are
+       always in flight or returning while the queue is near full, so the
+       top four entries can never be written (largest queue 36 of 40).
+     - medium
+     - Four credits more than entries, so that every entry is reachable;
+       the queue never holds more than ``UQ_DEPTH`` and takes an operation
+       while full only in a cycle in which the head leaves.
+     - Formal proof of the bound (``make formal``); ``full_queue`` reaches
+       40 entries
+   * - 19
+     - The default way ``set[0] ^ tag[0]`` cancels address bit 0, so a cold
+       loop from 0x1000 with unchanged history allocates every block of
+       every tagged table into one way, two of the four banks.
+     - low
+     - The default way is ``set[0] ^ tag[1]``, which follows address bits
+       0 and 1.
+     - ``way_spread`` (way 0 received at most one of 128 allocations per
+       table before, 31 to 33 per way and pair after); the drain table's
+       loop of 48 blocks in one pair
+   * - 20
+     - Redirects registered at ``t`` and ``t + 1`` with an update at ``t``
+       delay its checkpoint read twice, so ``UPD_COUNT`` counts it at
+       ``t + 4`` where the interface allowed only ``t + 3``.
+     - low
+     - The interface states one more edge for each redirect registered
+       while the update waits. The design was right and is unchanged.
+     - ``count_delay`` (counter edge and training)

@@ -606,3 +606,22 @@ branches) and the mutant check (29 of 30, and 19 of 20 in control logic),
 and both levels have been routed from it. A later change to the RTL needs a
 reason from a sign-off report, a review finding or a failing test, and is
 recorded with that reason.
+
+The review of the update path after freeze (``design_review.rst``, findings
+16 to 20) changed the RTL in commit ``dc1aa19``, with the outlines kept:
+
+======= ==================================================================
+Finding Change
+======= ==================================================================
+16      Rule 2 applies the head to the fill's result in the same cycle
+        (``bpu_table_fill``, ``bpu_table_merge``, ``bpu_table_arbiter``)
+17      Displaced bits per ID beside the checkpoint valid bits, and the
+        allocation dropped for a displaced lookup (``bpu_ckpt``,
+        ``bpu_predict``, ``bpu_update``, ``bpu``)
+18      ``UQ_DEPTH + 4`` credits (``bpu_pkg``, ``bpu_credit``)
+19      Default way ``set[0] ^ tag[1]`` (``bpu_table_lookup``)
+======= ==================================================================
+
+Finding 20 changed the interface only. The partition grew from 14,900 to
+15,540 cells at synthesis and the hub from 9,420 to 10,953, of which the
+displaced bits take 1,492.
