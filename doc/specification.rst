@@ -623,5 +623,5 @@ Finding Change
 ======= ==================================================================
 
 Finding 20 changed the interface only. The partition grew from 14,900 to
-15,540 cells at synthesis and the hub from 9,420 to 10,953, of which the
-displaced bits take 1,492.
+15,536 cells at synthesis (partition sign-off, run G) and the hub from 9,420
+to 10,953, of which the displaced bits take 1,492.
