@@ -5,7 +5,9 @@ The plan was reviewed before design work, and reviewed again later, by
 readers who had only the requirements and the plan and worked concrete cases
 through it. Findings 16 to 20 come from a review of the update path after its
 merge-queue rules had changed, by a reader who had the specification, the
-interface and the update path's RTL. Every finding below held for the plan and changed it. The last
+interface and the update path's RTL. Findings 21 to 27 come from a review of
+the B0 plan (the specification's sections on the floorplan, the clock tree and
+revision B0) by a reader who had only those and the requirements. Every finding below held for the plan and changed it. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -204,3 +206,96 @@ testbench runs are named by their ``+test`` argument.
      - The interface states one more edge for each redirect registered
        while the update waits. The design was right and is unchanged.
      - ``count_delay`` (counter edge and training)
+   * - 21
+     - The B0 timing table had request input setup going from +53.3 to
+       +56.4 ps and prediction output setup from +80.0 to +83.5 ps on paths
+       that the ECO leaves alone. One move of the reference register would
+       shift inputs and outputs in opposite directions, so both cannot
+       improve from it.
+     - medium
+     - The ECO times A0 and B0 in one session from A0's reference register
+       (``u_predict.s5_folds_q[37]``), in both modes at both corners.
+       Request and prediction slack then moves by 0.2 ps at most. The
+       differences that remain are stated: the new wires first ran on M6
+       beside the partitions' clock trunk (1.7 fF more on the trunk, 1.9 ps
+       later at ``u_table1``) and are now kept on M2 to M5. No clock net
+       is routed again, register clock arrivals move by under 1 ps
+       (sign-off's mean by 0.7 ps at SS), and 890 other nets change their
+       extracted capacitance, those by over 1 fF all in the south strip
+       (``rdr_id[4]`` loses 5.0 fF and 8 ps of hold slack). With sign-off's parasitics, each
+       session picking its own reference, request and prediction slack
+       moves by 0.1 ps at most.
+     - ECO log of ``top_B0`` (timing lines and clock arrivals against A0);
+       ``make timing-b0`` with each layout's sign-off parasitics
+   * - 22
+     - Up to 90 new wires run from the south pins (x 256 to 295 um) west to
+       the tail repeaters beside the kept tail wiring, in strips sized for
+       278 wires on half of the tracks. The router may also move
+       neighbours, the clock branches of partitions 0 to 2 among them.
+     - medium
+     - Counted on the layouts. At the busiest cut (x = 268 um) the south
+       strip carries 363 wires in B0 against 300 in A0, with 181 of its 320
+       M4 tracks and 79 of its 240 M6 tracks in use. Global routing ends
+       with 2 gcell edges over its adjusted capacity by 2 tracks, both with
+       free tracks, and detailed routing with no violation. The ECO
+       compares every net's wire with A0's and stops if a clock net has
+       moved. 91 update nets and 2 others (jogs moved by under 0.3 um
+       beside the new pins) were routed again, and no clock net.
+     - ECO log of ``top_B0``; ``nets_rerouted`` of the sign-off frozen
+       check; ``make eco-clocks``
+   * - 23
+     - ``upd_ready``, an output, was not analysed, and its hold could fall
+       when its repeaters go.
+     - medium
+     - Its budget is the output delay of 440 ps from the reference
+       register, with a minimum of 0 (4,000 ps in shift mode). Its chain
+       of six buffers branches to other logic after the third, so the
+       three that also drive that branch stay and only the three that
+       serve the pin alone are removed. A longer tail would be kept if
+       predicted hold fell under 15 ps. With sign-off's parasitics B0 reads
+       +143.1 ps of setup at the slow corner and +150.7 ps of hold at the
+       fast corner (A0: +90.0 and +164.2 ps), and shift mode gives the same
+       hold.
+     - ECO log of ``top_B0``; sign-off slack of B0; ``make timing-b0``
+   * - 24
+     - The plan did not say that the old wiring of the 91 port nets and of
+       the removed repeaters' nets is deleted, nor that antenna rules hold
+       on the new wires.
+     - medium
+     - The ECO destroys the port nets' wires. Of the 266 nets of removed
+       repeaters, 175 are deleted with the repeaters and 91 merge into the
+       port nets, and the ECO stops if one of them keeps a wire. The
+       router's wiring check finds no open, dead end or ring. The ASAP7
+       LEF has no antenna rule on any layer, so the antenna check has
+       nothing to judge, and the ECO adds no cell, so there is no diode.
+     - ECO log of ``top_B0``; sign-off routing and LVS of B0
+   * - 25
+     - The hold repair, which worked below 5 ps, could pad request or
+       redirect paths if their hold slack moved under it, and the tails
+       were chosen from the functional mode alone.
+     - low-medium
+     - During the repairs every net and cell other than the update port
+       nets, the kept repeaters and their output nets is marked to be left
+       alone. A repair runs only if an update path misses (setup below 0,
+       hold below the flow's 10 ps margin). The tails are chosen from the
+       worst hold path over both modes and both corners.
+     - ECO log of ``top_B0`` (no repair was needed)
+   * - 26
+     - The change budget was given for the reference layout, not the
+       rebuilt A0.
+     - low
+     - Recomputed on the rebuilt A0: 14,331 placed standard cells, so at
+       most 429 added, removed or moved (3% is 429.9). B0 removes 175
+       (1.22%). Above the limit the ECO stops with an error and
+       ``make eco-b0`` fails. Sign-off bounds the same share
+       (``eco_changed_pct``).
+     - ECO log of ``top_B0``; sign-off goals of B0
+   * - 27
+     - 91 pins at 0.432 um span 38.88 um between the first and last
+       centres, not the 39.3 um that the plan gave.
+     - low
+     - The ECO reports the pins as placed, after each is snapped to an M5
+       track: centres from 256.284 to 295.164 um, 38.880 um apart, every
+       gap 0.432 um. It stops if a pin leaves the middle third (200.7 to
+       401.4 um).
+     - ECO log of ``top_B0``; ``check-targets-b0``

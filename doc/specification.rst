@@ -596,6 +596,214 @@ location after global placement, one chain per partition and two in the hub
 (one per clock), the partitions' chains joined at the top. ``scan_en`` gets a
 buffer tree.
 
+Revision B0
+-----------
+
+Revision B0 takes the B0 port budgets, 470 ps on the request inputs and 520 ps
+on the prediction outputs and ``req_ready``, and moves the update bus to the
+middle third of the south edge, because the B0 fetch unit adds a loop-buffer
+path and the retire unit moves. It is made by an ECO on the routed A0 top
+(run ``top_14``), and the result is run ``top_B0``. The RTL, the flip-flops,
+the clock trees with their buffers, gates, placement and connections, the
+partition outlines and pins, and every top pin outside the update bus are
+frozen, and A0 is rebuilt from its own RTL and scripts unchanged.
+
+The partition is not changed. B0 places the same views of the one partition
+layout six times, so its netlist, layout and GDS are A0's, and the
+partition's A0 sign-off is also its sign-off for B0. The sign-off of B0
+reads that report (its levels check) and fails unless it passes.
+
+The ECO removes repeaters of the update nets and moves the update pins.
+Resizing and Vt swaps are allowed but not needed, and no cell on a request,
+prediction or redirect path changes.
+
+Pins
+~~~~
+
+The update bus has 91 pins: ``upd_valid``, ``upd_ready``, ``upd_addr``,
+``upd_id``, ``upd_wrap``, ``upd_dir``, ``upd_mask`` and ``upd_provider``.
+
+=============== ======================= ===== ============= ====================
+Pins            Edge                    Layer Pitch         Order
+=============== ======================= ===== ============= ====================
+``upd_*``       South, centred on the   M5    0.432 um      By name from west to
+                update input registers                      east
+``rdr_*``       West, as in A0          M4    As in A0      As in A0
+=============== ======================= ===== ============= ====================
+
+M5 is the vertical signal layer that the north edge's pins use as well. The
+pitch is nine M5 tracks, close to that of the request pins, and each pin is
+placed on the M5 track nearest its slot. The order follows the rule of the
+other edges, so that ``upd_addr[0]`` is westmost and ``upd_wrap`` eastmost.
+The pins are centred on the mean x position of the update input registers
+(``u_update.u0_*``), which the floorplan holds in the hub's south-west.
+
+In the rebuilt A0 the 90 registers stand at x = 275.4 to 277.0 um, with a
+mean of 275.71 um. The pin centres run from 256.284 to 295.164 um, 38.880 um
+from the first to the last, with every gap 0.432 um, inside the middle third
+of the edge (200.7 to 401.4 um). The ECO reports the pins as placed and
+stops if one of them leaves the middle third.
+
+Update nets
+~~~~~~~~~~~
+
+In A0 each update net runs from its west pin along the south strip through a
+chain of repeaters to the update input logic in the hub's south-west. The
+rebuilt A0 has 286 such repeaters on the 91 nets, two to six on each. B0
+keeps the tail of each input chain where it stands and removes every repeater
+west of it. The tail is the last repeater before the logic, which becomes the
+port's buffer, and on the worst hold path from the port as many repeaters
+before it as hold needs. The new pin drives the first repeater of the tail
+through a new wire that runs west along the south strip to x = 106 to 204 um,
+and the tail's A0 wiring brings the signal back east to the registers.
+
+The new wires are kept on M2 to M5. The partitions' clock trunk runs on M6
+along the same strip, and in the first trial, with all layers open, new wires
+took the neighbouring M6 tracks over 55 to 128 um. That added 1.7 fF to the
+trunk net of partitions 1 and 2 and made their clock 1.9 ps later at the
+slow corner.
+
+``upd_ready`` is driven by a gate in the south strip at x = 263 um, and its
+chain of six buffers runs west to the A0 pin. After the third buffer it
+branches to other logic at x = 109 um, so the three buffers that also drive
+that branch stay, and only the three that serve the pin alone are removed.
+The pin is then driven from x = 176 um.
+
+The update inputs' minimum input delay is zero and the new pins lie within
+about 50 um of the registers. With only the last repeater kept, 18 inputs of
+the rebuilt A0 would be predicted under the hold target below. The tail is therefore chosen before any edit, from the A0 timing in both
+modes at both corners. Once the port drives a repeater directly, the path
+loses the A0 arrival from the port to that repeater's input, so the predicted
+slack is the A0 hold slack less that arrival. The shortest tail whose
+predicted slack reaches the top flow's hold margin of 10 ps plus 5 ps is
+kept, and ``upd_ready`` keeps more buffers by the same rule if its predicted
+hold falls under that. The prediction leaves out the new wire and was up to
+2.3 ps higher than sign-off in earlier layouts. In the rebuilt A0 the lowest
+prediction was 15.0 ps (``upd_addr[13]``), and the worst update hold with
+sign-off's parasitics is 15.9 ps (``upd_addr[3]``, predicted at 15.5 ps).
+Of the update inputs, 71 keep one repeater, 18 keep two and ``upd_valid``
+keeps one, and ``upd_ready`` keeps three, 111 in all. The other 175 are
+removed.
+
+After routing, setup and hold of the update paths are repaired only where
+they miss, setup below 0 and hold below the 10 ps margin. During the repairs
+every net and cell other than the update port nets, the kept repeaters and
+their output nets is marked to be left alone, so that no repair can reach
+another path. The rebuilt A0 needed no repair.
+
+Wiring
+~~~~~~
+
+The ECO destroys the wires of the 91 port nets before routing them again. Of
+the 266 nets on the removed repeaters, 175 are deleted with the repeaters and
+91 merge into the port nets, and the ECO stops if any of them keeps a wire.
+It then compares every net's wire with A0's, reports what was routed again,
+and stops if a clock net has moved or if the router's wiring check finds an
+open, a dead end or a ring. ASAP7's LEF sets no antenna rule on any layer,
+so there is no antenna limit to meet, and the ECO adds no cell, so there is
+no diode to count against the budget.
+
+The south strip is 15.39 um high, with 320 M4 and 240 M6 tracks, and was
+sized for 278 wires on half of them. At its busiest cut, at x = 268 um next
+to the new pins, B0 has 363 wires across it against 300 in A0.
+
+========= ============ ============
+Layer     A0 wires     B0 wires
+========= ============ ============
+M2        82           103
+M4        139          181
+M6        79           79
+========= ============ ============
+
+West of x = 200 um the strip carries fewer wires than in A0 (65 against 156
+at x = 100 um), since the west route is gone. Held below M6, the new wires
+crowd M4 near the pins. Global routing first left an overflow of 16 against
+its adjusted capacity and, after routing the nets around it again,
+2 gcell edges over it by 2 tracks, both with free tracks. Detailed routing
+ended with no violation. The 91 update nets and two other nets, each with a
+jog moved by under 0.3 um beside a new pin, were routed again, and no clock
+net.
+
+Change budget
+~~~~~~~~~~~~~
+
+Cells added, removed or moved count against 3% of the A0 top's placed
+standard cells (taps, fill and partitions aside), and against 1% of each
+partition's. Every A0 cell is locked during the repairs, so that only new and
+resized cells can be placed, and the clock nets, clock cells and registers
+are marked to be left alone. The ECO counts whole cells, stops with an error
+when more than the limit have changed, and ``make eco-b0`` then fails.
+Sign-off bounds the same share (``eco_changed_pct``).
+
+=================== ============ =========== ========= =========== =========
+Level               A0 cells     Removed     Added     Moved       Share
+=================== ============ =========== ========= =========== =========
+Top                 14,331       175         0         0           1.22%
+Each partition      As in A0     0           0         0           0%
+=================== ============ =========== ========= =========== =========
+
+The top's limit is 429 cells (3% of 14,331 is 429.9). No cell is resized.
+
+Timing
+~~~~~~
+
+The B0 budgets are met by A0's own data paths. With each layout's sign-off
+parasitics, a corner a session as sign-off times them, the worst paths are:
+
+=================================== ============ ============
+Worst slack (ps)                    ``top_14``   ``top_B0``
+=================================== ============ ============
+Request inputs, setup, SS           +46.8        +46.8
+Prediction outputs, setup, SS       +159.1       +159.1
+Update inputs, setup, SS            +116.9       +89.5
+Update inputs, hold, FF             +66.9        +15.9
+``upd_ready``, setup, SS            +90.0        +143.1
+``upd_ready``, hold, FF             +164.2       +150.7
+Whole design, hold, FF              +10.9        +10.9
+=================================== ============ ============
+
+The update paths change as intended: the inputs lose setup slack to the wire
+back from the tails, and their hold slack comes down to what the tails
+leave. Request and prediction paths keep their slack to 0.1 ps.
+
+The port budgets count from the register whose clock arrives nearest the
+mean, and each session picks it afresh, so that a comparison of two layouts
+can also carry the difference between two registers. The ECO therefore
+times A0 and B0 in one session from A0's choice
+(``u_predict.s5_folds_q[37]``), in both modes at both corners, with the
+router's extraction of each. Request and prediction slack then moves by
+0.2 ps at most. What the ECO moves besides the update paths is the
+capacitance of the wires around the changed ones:
+
+* No clock net is routed again. In sign-off's extraction the clock nets'
+  capacitance changes by 0.43 fF at most (``clk_hub``, with new wires under
+  it), and register clock arrivals move by under 1 ps. Sign-off's mean
+  arrival moves from 287.4 to 288.1 ps at the slow corner.
+* 890 other nets change their extracted capacitance, 56 by over 1 fF, all
+  with wire in the south strip beside the removed route. The largest is
+  ``rdr_id[4]``, 5.0 fF less, which takes the worst redirect hold from
+  +66.5 to +58.5 ps.
+
+``upd_ready``'s budget is the output delay of 440 ps from the reference
+register, with a minimum of 0, in functional mode, and 4,000 ps with a
+minimum of 0 in shift mode. Its setup path starts at ``u_redirect.valid_q``
+and its hold path at ``u_credit.ready_q``. From A0's reference register it
+keeps +155.6 ps of setup at the slow corner and +146.4 ps of hold at the
+fast corner in functional mode, and the same hold in shift mode, where setup
+has over 5.5 ns. Shift mode gives the update inputs the same hold as
+functional mode.
+
+Checks
+~~~~~~
+
+B0 is signed off with its own constraints and the B0 limits. Sign-off
+compares the final layout with the routed A0 top and holds the ports, the
+logic, the clock tree, the outline, the pin shapes and the pin order, with
+only the update bus excepted. B0's netlist is proved equal to the A0
+layout's netlist register by register, scan chains included, and to A0's
+synthesized netlist in functional mode. The floorplan targets are checked on
+B0 with the update pins held to the middle third of the south edge.
+
 RTL freeze
 ----------
 

@@ -53,14 +53,16 @@ The ECO
 
 The script reads the routed A0 top, extracts its wires and reads the B0
 constraints. For each update port it finds the buffers between the port and
-the logic, and decides from the A0 hold timing at the fast corner how long a
-tail of that chain to keep in place. It then removes the fill, moves the
-update pins, removes the other repeaters, and routes the changed nets again.
-Setup and hold are repaired only where they miss, with every A0 cell locked
-and the clock nets, clock cells and registers held, and the script stops if
-more than 3% of the top's cells have changed. It fills the rows again and
+the logic, and decides from the A0 hold timing, over both modes at the fast
+corner, how long a tail of that chain to keep in place. It then removes the
+fill, moves the update pins, removes the other repeaters with their wires,
+and routes the changed nets again on M2 to M5. Setup and hold are repaired
+only where an update path misses, with every A0 cell locked and every net
+and cell outside the update nets held. The script stops if more than 3% of
+the top's cells (rounded down) have changed, if a pin leaves the middle
+third, or if a clock net was routed again. It fills the rows again and
 writes ``5_route.odb`` with its SDC. The flow's final steps take it from
 there, as they do for A0.
 
-A run on the reference A0 layout takes about 20 seconds for the ECO and 15
-for the final steps, with four threads.
+The ECO on the rebuilt A0 (run ``top_14``) takes under a minute, and the
+final steps about 15 seconds, with four threads.

@@ -1,7 +1,8 @@
 # full sign-off: both levels from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks of what the command does not measure
 OWN_CHECKS := check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
-  flat-timing b0-budgets scan-flush-table scan-flush-top xcheck-rtl equiv-b0 eco-clocks eco-size eco-cases timing-b0
+  flat-timing b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
+  equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0
 
 .PHONY: signoff signoff-table signoff-top signoff-b0 own-checks
 signoff: signoff-table signoff-top signoff-b0 handoff own-checks

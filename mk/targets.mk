@@ -20,6 +20,14 @@ check-targets-top: $(TOP_TARGETS_DEF)
 	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_top.log 2>&1; \
 	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_top.log); exit $$status
 
+# B0's final layout, with the update bus held to the middle third of the south edge
+.PHONY: check-targets-b0
+check-targets-b0: $(B0_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)
+	CHECK_TARGETS_DEF=$< CHECK_TARGETS_UPDATE_EDGE=south CHECK_TARGETS_TABLE_LEF=$(TOP_TABLE_VIEWS)/bpu_table.lef \
+	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_b0.log 2>&1; \
+	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_b0.log); exit $$status
+
 # clock insertion, skew, port registers and banks of a routed level, each corner in its own session
 .PHONY: check-clocks-table check-clocks-top
 check-clocks-table: $(TABLE_RESULTS)/6_final.def

@@ -131,9 +131,14 @@ if {$cells == 0} {
 }
 
 # top pins: north request and prediction over the middle third, west update and redirect, east the rest
-# Supply pins are the grid's bumps on M9 and have no side.
+# Supply pins are the grid's bumps on M9 and have no side. B0 moves the update bus to the middle third
+# of the south edge, and is checked with CHECK_TARGETS_UPDATE_EDGE=south.
 if {$level eq "bpu"} {
-  set sides {req_* north pred_* north upd_* west rdr_* west axi_* east clk east axi_clk east rst_n east axi_aresetn east scan_* east}
+  set update_edge [expr {[info exists ::env(CHECK_TARGETS_UPDATE_EDGE)] ? $::env(CHECK_TARGETS_UPDATE_EDGE) : "west"}]
+  if {$update_edge ni {west south}} {
+    error "CHECK_TARGETS_UPDATE_EDGE is '$update_edge', neither west nor south"
+  }
+  set sides [list req_* north pred_* north upd_* $update_edge rdr_* west axi_* east clk east axi_clk east rst_n east axi_aresetn east scan_* east]
   set third [expr {[$die dx] / 3}]
   set astray {}
   set signal_pins 0
@@ -159,13 +164,14 @@ if {$level eq "bpu"} {
           lappend astray "$name has no side in the floorplan"
         } elseif {$side ne $expected} {
           lappend astray "$name on the '$side' edge, not '$expected'"
-        } elseif {$side eq "north" && ([$box xMin] < [$die xMin] + $third || [$box xMax] > [$die xMax] - $third)} {
-          lappend astray "$name outside the middle third of the north edge"
+        } elseif {$side in {north south} && ([$box xMin] < [$die xMin] + $third || [$box xMax] > [$die xMax] - $third)} {
+          lappend astray "$name outside the middle third of the $side edge"
         }
       }
     }
   }
-  report "pin sides" "[llength $astray] of $signal_pins pins astray" "req_ pred_ north middle third, upd_ rdr_ west, rest east" [expr {[llength $astray] == 0}]
+  set rule [expr {$update_edge eq "west" ? "upd_ rdr_ west" : "upd_ south middle third, rdr_ west"}]
+  report "pin sides" "[llength $astray] of $signal_pins pins astray" "req_ pred_ north middle third, $rule, rest east" [expr {[llength $astray] == 0}]
   foreach finding [lrange $astray 0 19] {
     puts "  $finding"
   }
