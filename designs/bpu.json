@@ -80,12 +80,7 @@
       "+test=reset_both",
       "+test=review",
       "+test=tagged",
-      "+test=same_entry",
-      "+test=displaced_alloc",
-      "+test=way_spread",
-      "+test=count_delay",
-      "+test=clear_dirty",
-      "+test=full_queue"
+      "+test=review2"
     ]
   },
   "spec": "doc/specification.rst",

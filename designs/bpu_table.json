@@ -68,7 +68,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=review",
-      "+test=tagged"
+      "+test=tagged",
+      "+test=review2"
     ]
   },
   "spec": "doc/specification.rst",

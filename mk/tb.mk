@@ -3,12 +3,12 @@ include tools/sim.mk
 TB_BUILD = build/tb
 TB_TOP = bpu_tb
 TB_PERIOD = 1.04167
-TB_RUNS = workload loops redirect reuse parity axi reset_core reset_axi reset_both review tagged same_entry displaced_alloc way_spread count_delay clear_dirty full_queue
+TB_RUNS = workload loops redirect reuse parity axi reset_core reset_axi reset_both review tagged review2
 TB_DEPTHS = 24 40
 
 TB_RTL = rtl/bpu_pkg.sv $(filter-out rtl/bpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_MODELS = $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv))
-TB_SOURCES = $(TB_RTL) $(TB_MODELS) model/bpu_ref_pkg.sv tb/bpu_tb_pkg.sv tb/bpu_tb.sv
+TB_SOURCES = $(TB_RTL) $(TB_MODELS) model/bpu_ref_pkg.sv tb/bpu_tb_pkg.sv tb/bpu_tb.sv tb/bpu_tb_checks.sv
 TB_DEPENDS = $(TB_SOURCES) tb/bpu_tb_tests.sv
 
 # a run passes when its last line before the simulator's own report is BENCH PASS

@@ -226,7 +226,7 @@ module bpu_tb;
       axi_cycle++;
     if (model_known)
       compare_outputs();
-    check_partitions();
+    track_queues();
     track_resets();
     check_readys();
     monitor_predictions();
@@ -287,209 +287,77 @@ module bpu_tb;
       own_checks = 1;
   endtask
 
-  // partition checks, active in every run
-  // Queue occupancy is counted from the partition's own ports: an operation on uq_valid is
-  // registered at the next edge and written into the queue at the one after, and uq_credit
-  // follows each departure by one edge. The count is also held against the queue's own tail.
-  typedef struct {
-    bit rst_n;
-    bit untagged;
-    bit uq_valid;
-    bit uq_alloc;
-    bit uq_way;
-    bit [8:0] uq_set;
-    bit uq_clear;
-    bit uq_credit;
-    bit res_ready;
-    bit [7:0] merge_valid;
-    bit [7:0] merge_dirty;
-    bit [7:0] merge_pending;
-    bit [7:0][8:0] merge_set;
-    bit [3:0] bank_write;
-    bit [3:0][7:0] bank_address;
-  } partition_view_t;
+  // update queues as the reference model holds them
+  // The model matches the design cycle by cycle at the ports, so the runs steer by its queues
+  // and merge registers. The design's own queues are seen only through the partition view.
+  localparam int QUEUE_DEPTH = bpu_ref_pkg::UQ_DEPTH;
+  localparam int NEAR_FULL = bpu_ref_pkg::NEAR_FULL;
 
-  localparam int QUEUE_DEPTH = bpu_pkg::UQ_DEPTH;
-  localparam int NEAR_FULL = QUEUE_DEPTH - 14;
-
-  partition_view_t view[6];
-  partition_view_t view_last[6];
-  bit reset_older[6];
-  bit op_registered[6];
-  bit received_full[6];
   int queue_count[6];
-  int queue_count_last[6];
   int queue_largest[6];
   int near_full_cycles[6];
   int allocations[6][2][2];
   int clear_dirty_sets[6][$];
-  bit [1:0] clear_history[6];
-  int violations[string];
-  string first_violations[string];
+  bit [11:0] clear_dirty_tags[6][$];
+  int clear_queue_count[6];
+  bit clear_sent;
 
-`define BENCH_VIEW(n) \
-    view[n].rst_n = dut.u_table``n``.rst_n; \
-    view[n].untagged = dut.u_table``n``.cfg_untagged; \
-    view[n].uq_valid = dut.u_table``n``.uq_valid; \
-    view[n].uq_alloc = dut.u_table``n``.uq_alloc; \
-    view[n].uq_way = dut.u_table``n``.uq_way; \
-    view[n].uq_set = dut.u_table``n``.uq_set; \
-    view[n].uq_clear = dut.u_table``n``.uq_clear; \
-    view[n].uq_credit = dut.u_table``n``.uq_credit; \
-    view[n].res_ready = dut.u_table``n``.res_ready; \
-    view[n].merge_valid = dut.u_table``n``.merge_valid; \
-    view[n].merge_dirty = dut.u_table``n``.merge_dirty; \
-    view[n].merge_pending = dut.u_table``n``.merge_pending; \
-    view[n].merge_set = dut.u_table``n``.merge_set; \
-    `BENCH_PINS(n, 0) \
-    `BENCH_PINS(n, 1) \
-    `BENCH_PINS(n, 2) \
-    `BENCH_PINS(n, 3)
-
-`define BENCH_PINS(n, b) \
-    view[n].bank_write[b] = dut.u_table``n``.g_bank[b].u_bank.u_ram.ce_in & dut.u_table``n``.g_bank[b].u_bank.u_ram.we_in; \
-    view[n].bank_address[b] = dut.u_table``n``.g_bank[b].u_bank.u_ram.addr_in;
-
-`define BENCH_WORD(n, b) \
-      n * 4 + b: return dut.u_table``n``.g_bank[b].u_bank.u_ram.memory[address];
-
-  // a word of a table's SRAM model
-  function automatic bit [63:0] bank_word(int table_number, int bank, bit [7:0] address);
-    case (table_number * 4 + bank)
-      `BENCH_WORD(0, 0) `BENCH_WORD(0, 1) `BENCH_WORD(0, 2) `BENCH_WORD(0, 3)
-      `BENCH_WORD(1, 0) `BENCH_WORD(1, 1) `BENCH_WORD(1, 2) `BENCH_WORD(1, 3)
-      `BENCH_WORD(2, 0) `BENCH_WORD(2, 1) `BENCH_WORD(2, 2) `BENCH_WORD(2, 3)
-      `BENCH_WORD(3, 0) `BENCH_WORD(3, 1) `BENCH_WORD(3, 2) `BENCH_WORD(3, 3)
-      `BENCH_WORD(4, 0) `BENCH_WORD(4, 1) `BENCH_WORD(4, 2) `BENCH_WORD(4, 3)
-      `BENCH_WORD(5, 0) `BENCH_WORD(5, 1) `BENCH_WORD(5, 2) `BENCH_WORD(5, 3)
-      default: return 0;
-    endcase
+  function automatic int dirty_registers(int table_number);
+    int count;
+    count = 0;
+    foreach (reference.tables[table_number].queue.regs[i])
+      if (reference.tables[table_number].queue.regs[i].valid && reference.tables[table_number].queue.regs[i].dirty)
+        count++;
+    return count;
   endfunction
 
-`define BENCH_TAIL(n) \
-      n: tail = dut.u_table``n``.u_queue.tail;
-
-  // operations held by a partition's queue, from its one-hot tail
-  function automatic int queue_tail(int table_number);
-    bit [QUEUE_DEPTH:0] tail;
-    tail = 0;
-    case (table_number)
-      `BENCH_TAIL(0) `BENCH_TAIL(1) `BENCH_TAIL(2) `BENCH_TAIL(3) `BENCH_TAIL(4) `BENCH_TAIL(5)
-      default: ;
-    endcase
-    if ($countones(tail) != 1)
-      return -1;
-    for (int i = 0; i <= QUEUE_DEPTH; i++)
-      if (tail[i])
-        return i;
-    return -1;
-  endfunction
-
-  // word of (set, way) in a table
-  function automatic bit [63:0] entry_word(int table_number, bit [8:0] set, bit way);
-    return bank_word(table_number, {^set, way}, set[7:0]);
-  endfunction
-
-  function automatic void violation(string kind, int event_cycle, string message);
-    if (!violations.exists(kind)) begin
-      violations[kind] = 0;
-      first_violations[kind] = $sformatf("cycle %0d: %s", event_cycle, message);
-      $display("CHECK %s at %s", kind, first_violations[kind]);
-    end
-    violations[kind]++;
-  endfunction
-
-  task automatic check_partitions();
-    for (int n = 0; n < 6; n++)
-      view_last[n] = view[n];
-    `BENCH_VIEW(0)
-    `BENCH_VIEW(1)
-    `BENCH_VIEW(2)
-    `BENCH_VIEW(3)
-    `BENCH_VIEW(4)
-    `BENCH_VIEW(5)
-
+  // every queue, operation and merge register of the model empty
+  function automatic bit tables_settled();
     for (int n = 0; n < 6; n++) begin
-      bit in_reset;
-      bit quiet;
-      bit [7:0] free;
+      if (reference.op_valid[n] || reference.tables[n].op_valid || reference.tables[n].queue.count() != 0)
+        return 0;
+      foreach (reference.tables[n].queue.regs[i])
+        if (reference.tables[n].queue.regs[i].valid
+            && (reference.tables[n].queue.regs[i].dirty || reference.tables[n].queue.regs[i].pending))
+          return 0;
+    end
+    return 1;
+  endfunction
 
-      // occupancy at the start of this cycle
-      in_reset = !reset_older[n];
-      queue_count_last[n] = queue_count[n];
-      if (in_reset) begin
-        queue_count[n] = 0;
-      end else begin
-        queue_count[n] = queue_count[n] + int'(op_registered[n]) - int'(view[n].uq_credit);
-      end
-      op_registered[n] = !in_reset && view_last[n].uq_valid;
-      reset_older[n] = view_last[n].rst_n;
+  // a word of a table's SRAM in the model
+  function automatic bit [63:0] model_entry(int table_number, bit [8:0] set, bit way);
+    return reference.tables[table_number].sram.word[{^set, way}][set[7:0]];
+  endfunction
+
+  task automatic track_queues();
+    for (int n = 0; n < 6; n++) begin
+      queue_count[n] = reference.tables[n].queue.count();
       if (queue_count[n] > queue_largest[n])
         queue_largest[n] = queue_count[n];
       if (queue_count[n] >= NEAR_FULL)
         near_full_cycles[n]++;
-      if (queue_count[n] < 0 || queue_count[n] > QUEUE_DEPTH)
-        violation("queue", cycle, $sformatf("table %0d queue holds %0d operations, outside 0 to %0d", n, queue_count[n],
-                                            QUEUE_DEPTH));
-
-      // the head's departure in that cycle shows on uq_credit one edge later
-      if (!in_reset && received_full[n] && view[n].uq_credit)
-        violation("full", cycle - 1, $sformatf("table %0d received an operation while holding %0d, as the head left",
-                                               n, QUEUE_DEPTH));
-      if (!in_reset && received_full[n] && !view[n].uq_credit)
-        violation("overflow", cycle - 1, $sformatf("table %0d received an operation while holding %0d, and the head stayed",
-                                                   n, QUEUE_DEPTH));
-      received_full[n] = op_registered[n] && queue_count[n] >= QUEUE_DEPTH;
-      if (queue_count[n] != queue_tail(n))
-        violation("count", cycle, $sformatf("table %0d queue holds %0d operations by its ports and %0d by its tail", n,
-                                            queue_count[n], queue_tail(n)));
-
-      // near full in the last cycle, the head waits only when no merge register is free
-      // A registered uq_clear holds the head for one cycle before res_ready falls, so that cycle is skipped.
-      clear_history[n] = {clear_history[n][0], view_last[n].uq_clear};
-      quiet = in_reset || !view_last[n].res_ready || clear_history[n] != 0;
-      free = ~view_last[n].merge_valid | (~view_last[n].merge_dirty & ~view_last[n].merge_pending);
-      if (!quiet && queue_count_last[n] >= NEAR_FULL && !view[n].uq_credit && free != 0)
-        violation("head", cycle - 1, $sformatf("table %0d head waited with %0d queued and merge registers 0x%02h free",
-                            n, queue_count_last[n], free));
-
-      // a write of a tagged table never leaves one tag in both ways of a set
-      if (!view_last[n].untagged)
-        for (int b = 0; b < 4; b++)
-          if (view_last[n].bank_write[b]) begin
-            bit [7:0] address;
-            bit [8:0] set;
-            bit [63:0] way0;
-            bit [63:0] way1;
-            address = view_last[n].bank_address[b];
-            set = {b[1] ^ (^address), address};
-            way0 = bank_word(n, {b[1], 1'b0}, address);
-            way1 = bank_word(n, {b[1], 1'b1}, address);
-            if (entry_parity_good(way0) && entry_parity_good(way1) && entry_any_valid(way0) && entry_any_valid(way1)
-                && way0[11:0] == way1[11:0])
-              violation("tag", cycle, $sformatf("table %0d set 0x%03h holds tag 0x%03h in both ways after a write of bank %0d",
-                                  n, set, way0[11:0], b));
-          end
-
-      // allocations by table, way and pair
-      if (view[n].uq_valid && view[n].uq_alloc)
-        allocations[n][view[n].uq_way][^view[n].uq_set]++;
-
-      // merge registers left dirty when a clear reaches the partition
-      if (view_last[n].uq_clear) begin
+      if (reference.op_valid[n] && reference.op[n].alloc)
+        allocations[n][reference.op[n].way][^reference.op[n].set]++;
+      if (clear_sent) begin
         clear_dirty_sets[n].delete();
-        for (int i = 0; i < 8; i++)
-          if (view[n].merge_valid[i] && view[n].merge_dirty[i])
-            clear_dirty_sets[n].push_back(int'(view[n].merge_set[i]));
+        clear_dirty_tags[n].delete();
+        clear_queue_count[n] = queue_count[n];
+        foreach (reference.tables[n].queue.regs[i])
+          if (reference.tables[n].queue.regs[i].valid && reference.tables[n].queue.regs[i].dirty) begin
+            clear_dirty_sets[n].push_back(int'(reference.tables[n].queue.regs[i].set));
+            clear_dirty_tags[n].push_back(reference.tables[n].queue.regs[i].data[11:0]);
+          end
       end
     end
+    clear_sent = reference.uq_clear;
   endtask
 
   task automatic finish_checks();
     string summary;
     summary = "";
-    foreach (violations[kind])
-      summary = {summary, $sformatf(" %s check failed %0d times, first at %s;", kind, violations[kind], first_violations[kind])};
+    foreach (partition_violations[kind])
+      summary = {summary, $sformatf(" %s check failed %0d times, first at %s;", kind, partition_violations[kind],
+                                    partition_first_violation[kind])};
     if (summary != "")
       fail({"partition checks:", summary});
   endtask
@@ -760,6 +628,7 @@ module bpu_tb;
     // read channel
     if (read_active != null && sample.axi_arvalid && last.axi_arready) begin
       drive.axi_arvalid = 0;
+      read_active.address_cycle = cycle;
       read_waiting = read_active;
       read_active = null;
       read_wait_count = read_waiting.response_delay;
@@ -1056,15 +925,10 @@ module bpu_tb;
       queue_count[n] = 0;
       queue_largest[n] = 0;
       near_full_cycles[n] = 0;
-      op_registered[n] = 0;
-      received_full[n] = 0;
-      reset_older[n] = 0;
-      clear_history[n] = 0;
       foreach (allocations[n][w, p])
         allocations[n][w][p] = 0;
     end
-    violations.delete();
-    first_violations.delete();
+    clear_sent = 0;
     reference = new();
     generator = new(seed);
     new_program();
@@ -1095,12 +959,7 @@ module bpu_tb;
       "reset_both":  test_reset_both();
       "review":      test_review();
       "tagged":      test_tagged();
-      "same_entry":  test_same_entry();
-      "displaced_alloc": test_displaced_alloc();
-      "way_spread":  test_way_spread();
-      "count_delay": test_count_delay();
-      "clear_dirty": test_clear_dirty();
-      "full_queue":  test_full_queue();
+      "review2":     test_review2();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (latency_max == 0)

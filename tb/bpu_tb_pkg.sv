@@ -262,9 +262,47 @@ package bpu_tb_pkg;
     bit [31:0] expect_read;
     bit done;
     bit aborted;
+    int address_cycle;
     bit [1:0] response;
     bit [31:0] read_data;
   endclass
+
+  // partition internals
+  // Only the project's own build binds a checker into each partition, which fills these an
+  // eighth of a period after every clk edge. The sign-off build has no checker, so
+  // partition_view stays 0 there and every test must pass on the ports alone.
+  typedef struct {
+    bit lk_valid;
+    bit [8:0] lk_set;
+    bit [7:0] res_hit;
+    bit uq_valid;
+    bit uq_alloc;
+    bit [8:0] uq_set;
+    bit [11:0] uq_tag;
+  } partition_signals_t;
+
+  bit partition_view;
+  partition_signals_t partition [6];
+  int partition_queue_largest [6];
+  int partition_allocations [6][2][2];
+  int partition_clear_dirty [6][$];
+  bit [63:0] partition_word [6][4][256];
+  int partition_violations [string];
+  string partition_first_violation [string];
+
+  function automatic void partition_violation(string kind, int cycle, string message);
+    if (!partition_violations.exists(kind)) begin
+      partition_violations[kind] = 0;
+      partition_first_violation[kind] = $sformatf("cycle %0d: %s", cycle, message);
+      $display("CHECK %s at %s", kind, partition_first_violation[kind]);
+    end
+    partition_violations[kind]++;
+  endfunction
+
+  // word of (set, way) in a table
+  function automatic bit [63:0] partition_entry(int table_number, bit [8:0] set, bit way);
+    return partition_word[table_number][{^set, way}][set[7:0]];
+  endfunction
 
   // register map
   localparam bit [7:0] REG_CTRL = 8'h00;

@@ -802,15 +802,16 @@
   endfunction
 
   // an address with this set and tag in tables 1 to 5 under a zero history
+  // The tag stands in address bits 11:0. One change to bits 8:0 and to bits 32:24 leaves the tag
+  // as it is and moves the set by change ^ {change[2:0], 6'b0}, which is solved for the set.
   function automatic bit [41:0] address_of(bit [8:0] set, bit [11:0] tag);
-    for (int high = 0; high < 4096; high++)
-      for (int middle = 0; middle < 4096; middle++) begin
-        bit [41:0] address;
-        address = {6'd0, 12'(high), 12'(middle), tag ^ 12'(middle) ^ 12'(high)};
-        if (tagged_set(address, 0, 1) == set)
-          return address;
-      end
-    return 0;
+    bit [41:0] address;
+    bit [8:0] shift;
+    bit [8:0] change;
+    address = {30'd0, tag};
+    shift = set ^ tagged_set(address, 0, 1);
+    change = {shift[8:6] ^ shift[2:0], shift[5:0]};
+    return address ^ 42'(change) ^ (42'(change) << 24);
   endfunction
 
   // blocks in the given order, as a loop
@@ -825,19 +826,13 @@
   // every queue empty and every merge register written back
   task automatic settle();
     int limit;
-    bit busy;
     limit = 1000;
-    do begin
-      busy = 0;
-      for (int n = 0; n < 6; n++)
-        if (queue_count[n] != 0 || (view[n].merge_valid & (view[n].merge_dirty | view[n].merge_pending)) != 0)
-          busy = 1;
-      if (busy)
-        step_cycle();
+    while (!tables_settled()) begin
+      step_cycle();
       limit--;
       if (limit == 0)
         fail("the update queues did not empty");
-    end while (busy);
+    end
   endtask
 
   // the next count blocks from pc, then their updates
@@ -890,6 +885,44 @@
       fail($sformatf("history 0x%032h, the run needs it zero", reference.ghr()));
   endtask
 
+  // both resets once more, so that the next case of a run starts from cold tables and a zero history
+  task automatic restart();
+    updates_on = 1;
+    drain();
+    hold_reset(1, 1, 12);
+    new_program();
+    void'(code.add(42'h100, 8'h00, 0));
+    update_lag = 40;
+    window_limit = 64;
+    request_gap_percent = 0;
+  endtask
+
+  // next count blocks from pc with their updates held, each one's slot 0 provider in the order given
+  task automatic present(int count, output bit [2:0] providers[$]);
+    int first;
+    int limit;
+    updates_on = 0;
+    first = rob.size();
+    window_limit = 64 + count;
+    limit = 20 * count + 200;
+    requests_on = 1;
+    while (rob.size() < first + count || !rob[rob.size() - 1].presented) begin
+      step_cycle();
+      if (rob.size() >= first + count) begin
+        requests_on = 0;
+        drive.req_valid = 0;
+      end
+      limit--;
+      if (limit == 0)
+        fail("requests were not predicted");
+    end
+    providers.delete();
+    for (int i = first; i < first + count; i++)
+      providers.push_back(rob[i].provider[2:0]);
+    window_limit = 64;
+    updates_on = 1;
+  endtask
+
   // neighbouring blocks on one table 1 entry while the queue of table 1 is near full
   task automatic test_same_entry();
     int leaders[$];
@@ -917,6 +950,8 @@
     update_lag = 40;
     axi_write(REG_QFULL_CYCLES, 0);
     near_before = near_full_cycles[1];
+    queue_largest[1] = 0;
+    partition_queue_largest[1] = 0;
     ready_low = 0;
     requests_on = 1;
     repeat (1500) begin
@@ -932,6 +967,9 @@
     read_counter("same_entry_queue_full_cycles", REG_QFULL_CYCLES, full);
     $display("FIGURE same_entry_near_full_cycles %0d", near_full_cycles[1] - near_before);
     $display("FIGURE same_entry_largest_queue %0d", queue_largest[1]);
+    if (partition_view && partition_queue_largest[1] != queue_largest[1])
+      fail($sformatf("the queue of table 1 held at most %0d operations, the model's %0d", partition_queue_largest[1],
+                     queue_largest[1]));
     if (near_full_cycles[1] - near_before < 500)
       fail($sformatf("the queue of table 1 was near full in only %0d cycles", near_full_cycles[1] - near_before));
     if (ready_low != 0 || full != 0)
@@ -952,6 +990,7 @@
     bit [63:0] way0;
     bit [63:0] way1;
     bit [31:0] value;
+    bit [2:0] providers[$];
     int trained;
     int limit;
     zero_history_start();
@@ -990,18 +1029,21 @@
     rounds('{holder}, 3);
     rounds('{other}, 1);
     expect_zero_history();
-    way0 = entry_word(3, 9'h0A4, 0);
-    way1 = entry_word(3, 9'h0A4, 1);
+    way0 = model_entry(3, 9'h0A4, 0);
+    way1 = model_entry(3, 9'h0A4, 1);
     if (way1[11:0] != 12'h5C2 || !entry_any_valid(way1) || way0[11:0] != 12'h2B4 || entry_any_useful(way0))
       fail($sformatf("table 3 set 0x0A4 holds 0x%016h in way 0 and 0x%016h in way 1 before the displaced lookup",
                      way0, way1));
+    if (partition_view && (partition_entry(3, 9'h0A4, 0) != way0 || partition_entry(3, 9'h0A4, 1) != way1))
+      fail($sformatf("table 3 set 0x0A4 holds 0x%016h and 0x%016h, the model 0x%016h and 0x%016h",
+                     partition_entry(3, 9'h0A4, 0), partition_entry(3, 9'h0A4, 1), way0, way1));
     placed = 0;
     foreach (fillers[i]) begin
       bit [41:0] address;
       address = code.blocks[fillers[i]].address;
       for (int w = 0; w < 2; w++) begin
         bit [63:0] word;
-        word = entry_word(3, tagged_set(address, 0, 3), w[0]);
+        word = model_entry(3, tagged_set(address, 0, 3), w[0]);
         if (word[11:0] == tagged_tag(address, 0, 3) && word[17])
           placed++;
       end
@@ -1047,10 +1089,13 @@
     limit = 200;
     while (trained < 0 || cycle < trained + 4) begin
       step_cycle();
-      if (dut.u_table3.uq_valid && dut.u_table3.uq_alloc && dut.u_table3.uq_set == 9'h0A4)
+      if (reference.op_valid[3] && reference.op[3].alloc && reference.op[3].set == 9'h0A4)
+        fail($sformatf("the model allocated tag 0x%03h into table 3 set 0x0A4 after the displaced lookup",
+                       reference.op[3].tag));
+      if (partition_view && partition[3].uq_valid && partition[3].uq_alloc && partition[3].uq_set == 9'h0A4)
         fail($sformatf("an allocation of tag 0x%03h into table 3 set 0x0A4 followed the displaced lookup",
-                       dut.u_table3.uq_tag));
-      if (trained < 0 && dut.u_table2.uq_valid && dut.u_table2.uq_set == 9'h0A4 && dut.u_table2.uq_tag == 12'h5C2)
+                       partition[3].uq_tag));
+      if (trained < 0 && reference.op_valid[2] && reference.op[2].set == 9'h0A4 && reference.op[2].tag == 12'h5C2)
         trained = cycle;
       limit--;
       if (limit == 0)
@@ -1060,23 +1105,42 @@
     settle();
     read_counter("displaced_alloc_displaced", REG_DISPLACED, value);
     axi_expect(REG_UPD_DROP, 32'd0);
-    way0 = entry_word(3, 9'h0A4, 0);
-    way1 = entry_word(3, 9'h0A4, 1);
-    if (way0[11:0] == way1[11:0] && entry_any_valid(way0) && entry_any_valid(way1))
-      fail($sformatf("table 3 set 0x0A4 holds tag 0x%03h in both ways after the displaced block's update", way0[11:0]));
+    if (partition_view) begin
+      way0 = partition_entry(3, 9'h0A4, 0);
+      way1 = partition_entry(3, 9'h0A4, 1);
+      if (way0[11:0] == way1[11:0] && entry_any_valid(way0) && entry_any_valid(way1))
+        fail($sformatf("table 3 set 0x0A4 holds tag 0x%03h in both ways after the displaced block's update", way0[11:0]));
+    end
+
+    // both tags of the set still found in table 3 or above
+    pc = other;
+    code.blocks[other].fall = holder;
+    code.blocks[other].target[0] = holder;
+    code.blocks[holder].fall = other;
+    code.blocks[holder].target[0] = other;
+    present(2, providers);
+    $display("FIGURE displaced_alloc_other_provider %0d", providers[0]);
+    $display("FIGURE displaced_alloc_held_provider %0d", providers[1]);
+    if (providers[0] < 3'd3 || providers[1] != 3'd3)
+      fail($sformatf("after the displaced block, the other tag has provider %0d and the held tag %0d", providers[0],
+                     providers[1]));
   endtask
 
   // cold consecutive blocks under one history: allocations over both ways of both pairs
   task automatic test_way_spread();
     string missing;
+    bit [2:0] providers[$];
+    int hits[6];
     zero_history_start();
     for (int k = 0; k < 128; k++)
       void'(scripted(42'h1000 + 42'(k), "/T"));
     close_loop(0, 127);
     pc = 0;
     update_lag = 40;
-    foreach (allocations[n, w, p])
+    foreach (allocations[n, w, p]) begin
       allocations[n][w][p] = 0;
+      partition_allocations[n][w][p] = 0;
+    end
     requests_on = 1;
     run(128 * 8);
     drain();
@@ -1088,18 +1152,110 @@
           $display("FIGURE table%0d_allocations_way%0d_pair%0d %0d", n, w, p, allocations[n][w][p]);
           if (allocations[n][w][p] == 0)
             missing = {missing, $sformatf(" table %0d way %0d pair %0d;", n, w, p)};
+          if (partition_view && partition_allocations[n][w][p] != allocations[n][w][p])
+            fail($sformatf("table %0d took %0d allocations into way %0d of pair %0d, the model %0d", n,
+                           partition_allocations[n][w][p], w, p, allocations[n][w][p]));
         end
     if (missing != "")
       fail({"no allocation into", missing});
+
+    // every block found again in a tagged table
+    pc = 0;
+    present(128, providers);
+    foreach (hits[n])
+      hits[n] = 0;
+    foreach (providers[k])
+      hits[providers[k]]++;
+    for (int n = 0; n < 6; n++)
+      $display("FIGURE way_spread_provider%0d_blocks %0d", n, hits[n]);
+    if (hits[0] != 0)
+      fail($sformatf("%0d of 128 blocks hit no tagged table after their allocations", hits[0]));
   endtask
 
-  // an update whose checkpoint read waits behind redirects at its own edge and the next
+  // UPD_COUNT read in every other axi_clk cycle around one update, in four phases
+  // The update waits behind a redirect at its own edge and another at the next, as many as asked.
+  // A read shows the count that stood before its address edge, so the reads bound the edge at
+  // which the count moved, and the four phases of the update against the reads pin it down.
+  task automatic count_trial(int first, int redirects, int phase, inout int lower, inout int upper);
+    axi_transfer reads[$];
+    axi_transfer transfer;
+    bit [31:0] count_before;
+    longint accepted_before;
+    int target;
+    int accepted;
+    int limit;
+    pc = first;
+    target = serial + 2;
+    updates_on = 0;
+    requests_on = 1;
+    while (serial < target)
+      step_cycle();
+    requests_on = 0;
+    drive.req_valid = 0;
+    while (rob.size() < 2 || !rob[1].presented)
+      step_cycle();
+    run(4);
+    axi_read(REG_UPD_COUNT, count_before);
+    for (int k = 0; k < 8; k++) begin
+      transfer = make_transfer(0, REG_UPD_COUNT, 0, AXI_OKAY);
+      transfer.overlap = 1;
+      read_queue.push_back(transfer);
+      reads.push_back(transfer);
+    end
+    limit = 40;
+    while (reads[1].address_cycle == 0) begin
+      step_cycle();
+      limit--;
+      if (limit == 0)
+        fail("the second read of UPD_COUNT was not taken");
+    end
+    run(phase);
+    if (!seen.upd_ready)
+      fail("upd_ready low before the update");
+
+    // update of the first block, with the redirects to the second
+    drive.upd_valid = 1;
+    drive.upd_addr = rob[0].address;
+    drive.upd_id = rob[0].id;
+    drive.upd_wrap = rob[0].wrap;
+    drive.upd_dir = rob[0].resolved;
+    drive.upd_mask = rob[0].mask;
+    drive.upd_provider = rob[0].provider;
+    if (redirects > 0) begin
+      drive.rdr_valid = 1;
+      drive.rdr_id = rob[1].id;
+      drive.rdr_wrap = rob[1].wrap;
+      drive.rdr_slot = 0;
+      drive.rdr_dir = 0;
+    end
+    accepted_before = updates_accepted;
+    step_cycle();
+    if (updates_accepted != accepted_before + 1 || rob.size() != 1)
+      fail("the update was not accepted");
+    accepted = cycle;
+    if (redirects > 1)
+      redirect(rob[0].id, rob[0].wrap, 3'd0, 1'b0);
+    foreach (reads[k])
+      wait_transfer(reads[k]);
+    foreach (reads[k]) begin
+      int offset;
+      offset = reads[k].address_cycle - accepted;
+      if (reads[k].read_data == count_before + 1 && offset - 1 < upper)
+        upper = offset - 1;
+      else if (reads[k].read_data == count_before && offset > lower)
+        lower = offset;
+      else if (reads[k].read_data != count_before && reads[k].read_data != count_before + 1)
+        fail($sformatf("UPD_COUNT read %0d around one update from %0d", reads[k].read_data, count_before));
+    end
+    updates_on = 1;
+    drain();
+  endtask
+
   task automatic test_count_delay();
     int first;
     int second;
-    int accepted;
-    int moved;
-    bit [31:0] count_before;
+    int lower;
+    int upper;
     bit [41:0] address;
     bit [9:0] entry;
     bit [63:0] word;
@@ -1112,68 +1268,41 @@
     second = scripted(42'h0_0123_4100, "/N");
     close_loop(first, second);
     pc = first;
-    updates_on = 0;
-    requests_on = 1;
-    while (serial < 2)
-      step_cycle();
-    requests_on = 0;
-    drive.req_valid = 0;
-    while (rob.size() < 2 || !rob[1].presented)
-      step_cycle();
-    run(4);
-    if (!seen.upd_ready)
-      fail("upd_ready low before the update");
+    address = code.blocks[first].address;
+    for (int redirects = 2; redirects >= 0; redirects--) begin
+      lower = -100;
+      upper = 100;
+      for (int phase = 0; phase < 4; phase++) begin
+        count_trial(first, redirects, phase, lower, upper);
 
-    // update of the first block and a redirect to the second at edge t, another redirect at t + 1
-    address = rob[0].address;
-    drive.upd_valid = 1;
-    drive.upd_addr = rob[0].address;
-    drive.upd_id = rob[0].id;
-    drive.upd_wrap = rob[0].wrap;
-    drive.upd_dir = rob[0].resolved;
-    drive.upd_mask = rob[0].mask;
-    drive.upd_provider = rob[0].provider;
-    drive.rdr_valid = 1;
-    drive.rdr_id = rob[1].id;
-    drive.rdr_wrap = rob[1].wrap;
-    drive.rdr_slot = 0;
-    drive.rdr_dir = 0;
-    count_before = dut.u_events.counter[1];
-    step_cycle();
-    if (updates_accepted != 1)
-      fail("the update was not accepted");
-    accepted = cycle;
-    redirect(rob[0].id, rob[0].wrap, 3'd0, 1'b0);
-    moved = -1;
-    while (cycle < accepted + 8) begin
-      if (moved < 0 && dut.u_events.counter[1] != count_before)
-        moved = cycle;
-      step_cycle();
+        // the first update, held behind both redirects, trained table 0 and allocated into table 1
+        if (redirects == 2 && phase == 0) begin
+          axi_expect(REG_UPD_DROP, 32'd0);
+          if (partition_view) begin
+            entry = table0_entry(address);
+            word = partition_entry(0, entry[8:0], entry[9] ^ entry[0]);
+            if (entry_counter(word, 0) != 3'd1)
+              fail($sformatf("table 0 entry 0x%03h holds 0x%016h, slot 0 counter expected 1", entry, word));
+            set = tagged_set(address, 0, 1);
+            tag = tagged_tag(address, 0, 1);
+            found = 0;
+            for (int w = 0; w < 2; w++) begin
+              word = partition_entry(1, set, w[0]);
+              if (word[11:0] == tag && word[17] && entry_counter(word, 0) == 3'd4)
+                found = 1;
+            end
+            if (!found)
+              fail($sformatf("table 1 set 0x%03h has no entry with tag 0x%03h and slot 0 allocated taken", set, tag));
+          end
+        end
+      end
+      if (lower == upper)
+        $display("FIGURE count_delay_edges_%0d_redirects %0d", redirects, lower);
+      if (lower != upper || lower != 2 + redirects)
+        fail($sformatf("UPD_COUNT counted an update behind %0d redirects %0d to %0d edges after it was accepted, expected %0d",
+                       redirects, lower, upper, 2 + redirects));
     end
-    $display("FIGURE count_delay_edges %0d", moved - accepted);
-    if (moved != accepted + 4)
-      fail($sformatf("UPD_COUNT counted the update accepted at edge %0d at edge %0d, expected %0d", accepted, moved,
-                     accepted + 4));
-
-    // the update trained table 0 and allocated into table 1
-    updates_on = 1;
-    drain();
-    axi_expect(REG_UPD_COUNT, 32'd2);
     axi_expect(REG_UPD_DROP, 32'd0);
-    entry = table0_entry(address);
-    word = entry_word(0, entry[8:0], entry[9] ^ entry[0]);
-    if (entry_counter(word, 0) != 3'd1)
-      fail($sformatf("table 0 entry 0x%03h holds 0x%016h, slot 0 counter expected 1", entry, word));
-    set = tagged_set(address, 0, 1);
-    tag = tagged_tag(address, 0, 1);
-    found = 0;
-    for (int w = 0; w < 2; w++) begin
-      word = entry_word(1, set, w[0]);
-      if (word[11:0] == tag && word[17] && entry_counter(word, 0) == 3'd4)
-        found = 1;
-    end
-    if (!found)
-      fail($sformatf("table 1 set 0x%03h has no entry with tag 0x%03h and slot 0 allocated taken", set, tag));
   endtask
 
   // blocks climbed to table 5 whose entries share bank 2 (pair 1, way 0) and change at every update
@@ -1197,7 +1326,7 @@
     placed = 0;
     foreach (fillers[i]) begin
       bit [63:0] word;
-      word = entry_word(5, tagged_set(code.blocks[fillers[i]].address, 0, 5), 0);
+      word = model_entry(5, tagged_set(code.blocks[fillers[i]].address, 0, 5), 0);
       if (word[11:0] == tagged_tag(code.blocks[fillers[i]].address, 0, 5) && word[17])
         placed++;
     end
@@ -1207,63 +1336,152 @@
     update_lag = 16;
   endtask
 
-  // a software clear while merge registers of table 5 are dirty
-  task automatic test_clear_dirty();
+  // table 5's queue brought to all of its entries, then a software clear while its merge registers are dirty
+  task automatic test_table5();
     int fillers[$];
     int limit;
     int target;
+    int ready_low;
+    int depth_cycles;
     bit looked_up[int];
+    bit [31:0] full;
     table5_stream(fillers);
+    axi_write(REG_QFULL_CYCLES, 0);
+    queue_largest[5] = 0;
+    partition_queue_largest[5] = 0;
+
+    // the stream until 150 cycles after the queue first holds all its entries
+    // Near full a displaced lookup sends its block's operation to table 4, so the queue stops
+    // climbing once the updates of lookups from below the mark have arrived. The long lag
+    // leaves enough of those in flight to fill the queue.
+    update_lag = 48;
+    ready_low = 0;
+    depth_cycles = 0;
+    limit = 3000;
+    requests_on = 1;
+    while (limit > 0) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+      depth_cycles += int'(queue_count[5] == QUEUE_DEPTH);
+      limit--;
+      if (queue_largest[5] == QUEUE_DEPTH && limit > 150)
+        limit = 150;
+    end
+    requests_on = 0;
+    drive.req_valid = 0;
+    while (rob.size() > 0 || in_flight.size() > 0 || drive.upd_valid) begin
+      step_cycle();
+      ready_low += int'(!seen.upd_ready);
+    end
+    settle();
+    read_counter("table5_queue_full_cycles", REG_QFULL_CYCLES, full);
+    $display("FIGURE table5_largest_queue %0d", queue_largest[5]);
+    $display("FIGURE table5_cycles_at_depth %0d", depth_cycles);
+    if (partition_view && partition_queue_largest[5] != queue_largest[5])
+      fail($sformatf("the queue of table 5 held at most %0d operations, the model's %0d", partition_queue_largest[5],
+                     queue_largest[5]));
+    if (queue_largest[5] != QUEUE_DEPTH)
+      fail($sformatf("the queue of table 5 held at most %0d of %0d operations", queue_largest[5], QUEUE_DEPTH));
+    if (full != 32'(ready_low))
+      fail($sformatf("upd_ready low in %0d cycles, QFULL_CYCLES %0d", ready_low, full));
+    axi_expect(REG_UPD_DROP, 32'd0);
+
+    // clears with the queue near full and as it empties
+    clear_trial(fillers, 0);
+    table5_stream(fillers);
+    clear_trial(fillers, 3);
+    table5_stream(fillers);
+    clear_trial(fillers, 6);
+  endtask
+
+  // a software clear while merge registers of table 5 are dirty, then lookups that must not hit
+  // At threshold 0 the clear meets a queue near full. Otherwise requests stop, the last updates
+  // fill the queue once more, and the clear is written when it has drained to the threshold, so
+  // that it arrives with the registers still dirty and few operations to drop. A register that a
+  // clear left dirty would be written back in place of the zero words, from row 0 of its bank on,
+  // so the lookups also probe the first rows of bank 2 with the tags that the dirty registers held.
+  task automatic clear_trial(int fillers[$], int threshold);
+    int probes[$];
+    int limit;
+    int target;
+    bit looked_up[int];
+    update_lag = 16;
     requests_on = 1;
     limit = 3000;
-    while (queue_count[5] < NEAR_FULL || $countones(view[5].merge_dirty & view[5].merge_valid) < 2) begin
+    while (queue_count[5] < NEAR_FULL || dirty_registers(5) < 2) begin
       step_cycle();
       limit--;
       if (limit == 0)
         fail("the queue of table 5 did not fill with dirty merge registers");
     end
-    updates_on = 0;
-    drive.upd_valid = 0;
     requests_on = 0;
     drive.req_valid = 0;
+    if (threshold == 0) begin
+      updates_on = 0;
+      drive.upd_valid = 0;
+    end else begin
+      limit = 1000;
+      while (rob.size() > 0 || in_flight.size() > 0 || drive.upd_valid || queue_count[5] > threshold) begin
+        step_cycle();
+        limit--;
+        if (limit == 0)
+          fail($sformatf("the queue of table 5 did not drain to %0d operations", threshold));
+      end
+    end
     software_clear();
-    $display("FIGURE clear_dirty_registers %0d", clear_dirty_sets[5].size());
+    $display("FIGURE table5_clear%0d_queued %0d", threshold, clear_queue_count[5]);
+    $display("FIGURE table5_clear%0d_dirty_registers %0d", threshold, clear_dirty_sets[5].size());
     if (clear_dirty_sets[5].size() == 0)
       fail("no merge register of table 5 was dirty when the clear reached it");
+    if (partition_view && partition_clear_dirty[5].size() != clear_dirty_sets[5].size())
+      fail($sformatf("%0d merge registers of table 5 were dirty at the clear, the model's %0d",
+                     partition_clear_dirty[5].size(), clear_dirty_sets[5].size()));
 
-    // one pass over every block with updates held, so that no operation reaches table 5; no lookup may hit
-    window_limit = 64 + fillers.size();
-    target = serial + fillers.size();
+    // every block once and the probes, with updates held so that no operation reaches table 5
+    probes = fillers;
+    for (int row = 0; row < 8; row++)
+      foreach (clear_dirty_tags[5][i])
+        probes.push_back(scripted(address_of({1'b1 ^ (^row[7:0]), row[7:0]}, clear_dirty_tags[5][i]), "/N"));
+    chain(probes);
+    pc = probes[0];
+    updates_on = 0;
+    window_limit = 64 + probes.size();
+    target = serial + probes.size();
     requests_on = 1;
-    limit = 500;
-    for (int settled = 0; settled < 6; settled += int'(serial >= target)) begin
+    limit = 1000;
+    for (int settled = 0; settled < 8; settled += int'(serial >= target)) begin
       step_cycle();
       if (serial >= target) begin
         requests_on = 0;
         drive.req_valid = 0;
       end
-      if (dut.u_table5.res_hit != 0)
-        fail($sformatf("a lookup of table 5 hit slots 0x%02h after the clear", dut.u_table5.res_hit));
-      if (dut.u_table5.lk_valid)
-        looked_up[int'(dut.u_table5.lk_set)] = 1;
+      if (seen.pred_valid && seen.pred_provider != 0)
+        fail($sformatf("a prediction after the clear has providers 0x%06h", seen.pred_provider));
+      if (partition_view && partition[5].res_hit != 0)
+        fail($sformatf("a lookup of table 5 hit slots 0x%02h after the clear", partition[5].res_hit));
+      if (partition_view && partition[5].lk_valid)
+        looked_up[int'(partition[5].lk_set)] = 1;
       limit--;
       if (limit == 0)
         fail("requests stopped after the clear");
     end
-    foreach (clear_dirty_sets[5][i])
-      if (!looked_up.exists(clear_dirty_sets[5][i]))
-        fail($sformatf("set 0x%03h of a dirty register was not looked up after the clear", clear_dirty_sets[5][i]));
-    run(10);
-    for (int b = 0; b < 4; b++)
-      for (int address = 0; address < 256; address++)
-        if (bank_word(5, b, 8'(address)) != 0)
-          fail($sformatf("table 5 bank %0d word 0x%02h holds 0x%016h after the clear", b, address,
-                         bank_word(5, b, 8'(address))));
+    if (partition_view) begin
+      foreach (partition_clear_dirty[5][i])
+        if (!looked_up.exists(partition_clear_dirty[5][i]))
+          fail($sformatf("set 0x%03h of a dirty register was not looked up after the clear", partition_clear_dirty[5][i]));
+      run(10);
+      for (int b = 0; b < 4; b++)
+        for (int address = 0; address < 256; address++)
+          if (partition_word[5][b][address] != 0)
+            fail($sformatf("table 5 bank %0d word 0x%02h holds 0x%016h after the clear", b, address,
+                           partition_word[5][b][address]));
+    end
+    window_limit = 64;
     updates_on = 1;
     drain();
   endtask
 
-  // one queue brought to all of its entries
+  // table 0's queue brought to all of its entries
   // Every block resolves not taken in slot 0 and misses in the tagged tables, so that each update
   // trains table 0 alone. The blocks' table 0 entries are the 256 words of bank 2, and each of the
   // first three visits raises the useful field, so that every operation needs a fill read and a
@@ -1293,8 +1511,8 @@
     axi_write(REG_UPD_COUNT, 0);
     accepted_before = updates_accepted;
     first_serial = serial;
-    foreach (queue_largest[n])
-      queue_largest[n] = 0;
+    queue_largest[0] = 0;
+    partition_queue_largest[0] = 0;
 
     // a request in every cycle the window allows, until 200 cycles after the queue first held all its entries
     ready_low = 0;
@@ -1330,16 +1548,36 @@
       fail($sformatf("%0d blocks requested and %0d updates accepted", requested, updates_accepted - accepted_before));
     if (full != 32'(ready_low))
       fail($sformatf("upd_ready low in %0d cycles, QFULL_CYCLES %0d", ready_low, full));
-    for (int k = 0; k < length; k++) begin
-      bit [9:0] entry;
-      bit [63:0] word;
-      int visits;
-      entry = table0_entry(code.blocks[k].address);
-      word = entry_word(0, entry[8:0], entry[9] ^ entry[0]);
-      visits = requested / length + int'(k < requested % length);
-      if (!entry_parity_good(word) || entry_counter(word, 0) != 0 || int'(word[16:15]) != (visits < 3 ? visits : 3))
-        fail($sformatf("table 0 entry 0x%03h holds 0x%016h after %0d updates", entry, word, visits));
-    end
     if (queue_largest[0] != QUEUE_DEPTH)
       fail($sformatf("the queue of table 0 held at most %0d of %0d operations", queue_largest[0], QUEUE_DEPTH));
+    if (partition_view) begin
+      if (partition_queue_largest[0] != QUEUE_DEPTH)
+        fail($sformatf("the queue of table 0 held at most %0d of %0d operations by its ports", partition_queue_largest[0],
+                       QUEUE_DEPTH));
+      for (int k = 0; k < length; k++) begin
+        bit [9:0] entry;
+        bit [63:0] word;
+        int visits;
+        entry = table0_entry(code.blocks[k].address);
+        word = partition_entry(0, entry[8:0], entry[9] ^ entry[0]);
+        visits = requested / length + int'(k < requested % length);
+        if (!entry_parity_good(word) || entry_counter(word, 0) != 0 || int'(word[16:15]) != (visits < 3 ? visits : 3))
+          fail($sformatf("table 0 entry 0x%03h holds 0x%016h after %0d updates", entry, word, visits));
+      end
+    end
+  endtask
+
+  // the update-path cases of the second review, one after another from cold tables
+  task automatic test_review2();
+    test_count_delay();
+    restart();
+    test_same_entry();
+    restart();
+    test_way_spread();
+    restart();
+    test_displaced_alloc();
+    restart();
+    test_full_queue();
+    restart();
+    test_table5();
   endtask
