@@ -56,7 +56,9 @@ constraints. For each update port it finds the buffers between the port and
 the logic, and decides from the A0 hold timing, over both modes at the fast
 corner, how long a tail of that chain to keep in place. It then removes the
 fill, moves the update pins, removes the other repeaters with their wires,
-and routes the changed nets again on M2 to M5. Setup and hold are repaired
+puts a buffer at each update input pin, so that the long wire to the tail
+is driven inside the block and the timing model's port arcs match the
+layout, and routes the changed nets again on M2 to M5. Setup and hold are repaired
 only where an update path misses, with every A0 cell locked and every net
 and cell outside the update nets held. The script stops if more than 3% of
 the top's cells (rounded down) have changed, if a pin leaves the middle

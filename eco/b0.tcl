@@ -167,6 +167,13 @@ foreach inst [$block getInsts] {
 # modes. The prediction leaves out the new wire to the pin and the difference between this session's
 # reference register and those that sign-off picks at each corner, and was up to 2.3 ps high.
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+
+# Each update input gets a buffer by its pin, so that the long wire west to the tail is driven inside
+# the block. Without it the port alone drives that wire, which the timing model lumps at the port and
+# times 10 to 13 ps away from the layout. The buffer's delay counts toward each tail's hold, at 11 ps,
+# just under the fast corner's least delay of the cell in its library tables.
+set pin_buffer_cell BUFx6f_ASAP7_75t_R
+set pin_buffer_credit 11
 set update [ports_named $block {upd_*}]
 set repeaters {}
 set kept {}
@@ -209,7 +216,7 @@ foreach port $update {
     foreach step [lreverse [lsort -real -index 0 $on_path]] {
       lassign $step at inst
       set tail [linsert $tail 0 $inst]
-      set predicted [expr {$slack - ($at - $start)}]
+      set predicted [expr {$slack - ($at - $start) + $pin_buffer_credit}]
       if {$predicted >= $hold_target} {
         break
       }
@@ -393,10 +400,64 @@ foreach name $repeater_nets {
 }
 puts "nets of the removed repeaters: [llength $repeater_nets], [expr {[llength $repeater_nets] - $merged}] deleted, $merged kept as update port nets with no wire"
 
+# buffer at each update input pin
+set pin_master [[ord::get_db] findMaster $pin_buffer_cell]
+set pin_buffers {}
+set pin_nets {}
+set pin_ports {}
+foreach port $update {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set name [string map {[ _ ] {}} $port]
+  set inst [odb::dbInst_create $block $pin_master ${name}_pin_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $buffered
+    }
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$die yMin]
+  $inst setPlacementStatus PLACED
+  lappend pin_buffers $inst
+  lappend pin_nets [$buffered getName]
+  lappend pin_ports $port
+}
+
+# only the new buffers are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $pin_buffers} {
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+set distance 0
+foreach inst $pin_buffers port $pin_ports {
+  set bterm [$block findBTerm $port]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [$inst getLocation] x y
+  set distance [expr {max($distance, abs($x - [$box xMin]) + abs($y - [$die yMin]))}]
+}
+puts [format "pin buffers: %d %s, at most %.2f um from their pins" [llength $pin_buffers] $pin_buffer_cell [ord::dbu_to_microns $distance]]
+
 # The partitions' clock trunk runs on M6 along the south strip, where the tails stand. The new wires are
 # kept below it, because on the next M6 tracks they added 1.7 fF to the trunk and moved the partitions'
 # clock arrivals by up to 1.9 ps.
-set_net_routing -layers M2-M5 [get_nets [lmap name $port_nets {string map {[ \\[ ] \\]} $name}]]
+set_net_routing -layers M2-M5 [get_nets [lmap name [concat $port_nets $pin_nets] {string map {[ \\[ ] \\]} $name}]]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_b0_drc.rpt -verbose 1
 extract
@@ -408,7 +469,8 @@ report_check_types -max_slew -max_capacitance -violators
 # The repairs may change the update nets and their kept repeaters alone. Every other net and cell is
 # marked to be left alone, so that no repair reaches a request, prediction or redirect path, and every
 # A0 cell is locked, so that legalization places only new and resized cells.
-set open [concat $kept [lmap port $update {[$block findBTerm $port] getNet}] [lmap inst $kept {signal_net $inst 1}]]
+set open [concat $kept $pin_buffers [lmap port $update {[$block findBTerm $port] getNet}] [lmap inst $kept {signal_net $inst 1}] \
+  [lmap name $pin_nets {$block findNet $name}]]
 set closed {}
 foreach object [concat [$block getNets] [$block getInsts]] {
   if {$object ni $open && ![$object isDoNotTouch]} {
@@ -463,7 +525,7 @@ foreach object $held {
 # wiring: the update nets routed anew, no clock net moved, no dead end, no antenna fault
 # The router may move a neighbour to make way, and a clock net moved so would shift the clock arrivals.
 set b0_wiring [wiring $block]
-set update_nets [concat $port_nets [lmap inst $kept {[signal_net $inst 1] getName}]]
+set update_nets [concat $port_nets $pin_nets [lmap inst $kept {[signal_net $inst 1] getName}]]
 set rerouted {update {} clock {} other {}}
 foreach net [$block getNets] {
   set name [$net getName]

@@ -1,27 +1,30 @@
 # full sign-off: both levels from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks of what the command does not measure
-OWN_CHECKS := check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
+OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
   flat-timing b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0
 
+# SIGNOFF_FLAGS passes options such as --record to each sign-off run
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-table signoff-top signoff-b0 own-checks
-signoff: signoff-table signoff-top signoff-b0 handoff own-checks
+signoff: signoff-table signoff-top signoff-b0 own-checks
 
 signoff-table: views-table
-	signoff run signoff/bpu_table.toml
+	signoff run signoff/bpu_table.toml $(SIGNOFF_FLAGS)
 
 # The top reads the partition's views, which exist only once signoff-table has run, so its flow
 # starts in a make of its own that finds them.
 signoff-top: signoff-table
 	$(MAKE) --no-print-directory final-top
-	signoff run signoff/bpu.toml
+	signoff run signoff/bpu.toml $(SIGNOFF_FLAGS)
 
 # B0 is an ECO on the routed A0 top, and reads A0's views and sign-off of the partition
 signoff-b0: signoff-top
 	$(MAKE) --no-print-directory final-b0
-	signoff run signoff/bpu_b0.toml
+	signoff run signoff/bpu_b0.toml $(SIGNOFF_FLAGS)
 
-# every own check runs, and a miss fails the target at the end
+# the hand-off views and every own check run, and a miss fails the target at the end
 own-checks: signoff-b0
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
