@@ -380,3 +380,215 @@ Unreached cover          A cover point that no state reaches (no   None: it chec
                          credit with an empty queue) fails the run
                          after all 302,793 states
 ======================== ========================================= ==============================
+
+Queue occupancy proof
+---------------------
+
+The occupancy bound of the update queue is proven on the RTL itself with
+SymbiYosys. Two jobs in ``formal`` read the RTL with Yosys's SystemVerilog
+front end, with the SRAM macros and clock-gate cells as black boxes whose
+outputs are free in every cycle, and every task runs at the package's depth
+of 40. ``make formal`` runs both jobs under ``build/formal`` with at most
+four processes. It fails when a proof fails or stays undecided, when a task
+runs past 30 minutes, and when a planted fault is not caught by the check it
+was planted for. It is not part of CI.
+
+What each job holds
+~~~~~~~~~~~~~~~~~~~
+
+The partition job (``queue_drain.sby``) takes ``bpu_table`` alone, with every
+input free in every cycle: reset, lookups, operations (also into a full
+queue), ``uq_clear``, parity injection and the strap. A checker bound into the
+partition (``bpu_queue_drain.sv``) states the properties on which the bound
+rests. While the queue is near full, its head is valid and no clear is in
+progress (no ``uq_clear`` registered, no dropping and no clear writes), the
+head waits only when no merge register is free (rule 3 in Specification,
+Update merge queue), and it never waits in two cycles running. A head that
+names the entry of a register waiting for its fill (rule 2) therefore never
+waits. The checker also states that the queue is popped only with a valid
+head.
+
+The whole job (``queue_bound.sby``, harness ``bpu_queue_bound.sv``) joins the
+partition of table 1 to the hub's own update path (``bpu_update``), credit
+counter (``bpu_credit``) and clear sequencer (``bpu_clear``) as the top level
+joins them:
+
+* ``upd_ready`` is the counter's ready with the registered redirect masked
+  out. The same redirect holds the update in u0, and each accepted update
+  takes a credit.
+* The update port, the redirect register, the checkpoint read (valid bit,
+  wrap bit, word, and the displaced bits that drop an allocation),
+  ``TRAIN_EN``, the start of a software clear, the prediction pipeline's busy
+  flag and the lookups are free, so each update may or may not carry an
+  operation for the table.
+* The other five counters are held at their reset value, and a free input
+  stands for any of them at zero. Their ``res_ready`` is taken equal to this
+  partition's, since every partition starts a clear at the same edge, and a
+  partition that ends its clear later holds the hub as that input does.
+* Core reset is low in the first two cycles only. The counter leaves reset
+  at ``UQ_CREDITS``, which is asserted, and is then moved to the credit count
+  under test (``CREDITS``), one credit per cycle over the next 16 cycles,
+  while the hub still refuses updates after reset. ``CREDITS`` is 44 for the
+  design as built (Specification, Credits), 40 for the counter of
+  ``UQ_DEPTH`` credits that the design had before, and 45 or 48 as bad
+  inputs.
+
+A core reset in mid-traffic is covered by the partition job only. The
+``lemma`` task of the whole job cuts the arbiter's pop out of the partition,
+drives the queue with a free pop instead and assumes ``no_second_wait`` and
+``pop_has_head`` for it. It proves the counting on its own, so any partition
+that keeps those two properties keeps the bound.
+
+Properties
+~~~~~~~~~~
+
+==================== ========= ===================================================
+Check                Job       Property
+==================== ========= ===================================================
+``wait_all_busy``    Partition Near full, with a valid head and no clear, the head
+                               waits only when every merge register is valid and
+                               dirty or waiting for its fill
+``no_second_wait``   Partition Near full, with a valid head and no clear, the head
+                               leaves at least once in any two cycles
+``pop_has_head``     Partition The queue is popped only with a valid head
+``overflow``         Whole     No operation is written while the queue holds
+                               ``UQ_DEPTH`` and its head stays
+``bound``            Whole     The queue never holds more than ``LIMIT``
+                               operations
+``credits_held``     Whole     The counter, the update stages u0 to u3, the input
+                               register, the queue and the two return registers
+                               hold exactly ``CREDITS``
+==================== ========= ===================================================
+
+The whole job also asserts the partition's checker.
+
+The four credits above the depth follow from the timing of the loop. A credit
+that leaves the queue in cycle ``p`` is in ``uq_credit`` at ``p + 1``, in the
+hub's register at ``p + 2`` and in the counter at ``p + 3``, and the update
+that takes it reaches the queue at ``p + 9`` at the earliest. Every pop of
+the last eight cycles therefore holds a credit outside the queue. Near full
+the head leaves at least once in any two cycles, so four such credits are
+outside whenever the queue is near its top, and the queue never holds more
+than ``CREDITS - 4``. The invariant ``returns_held`` states this with an
+eight-bit history of pops. For ``j`` from 3 to 8, the pops of cycles
+``t - j`` to ``t - 3`` are at most the counter plus the update stages 0 to
+``j - 4`` (stage 4 is the input register).
+
+The other invariants are lemmas for the induction. The partition job has six
+on the fill stage. One register waits for a fill at a time, it is valid and
+clean, it is the one selected, the fill arrives at the next edge, and a head
+that merges into that register under rule 2 meets the fill in the same cycle
+(``fill_chained``). The whole job has five on the reset and the adjustment
+after it, the two return registers against the pop history, the stage valid
+bits, the counter at ready, the one-hot tail, the near-full flag against the
+occupancy, the partition out of reset, no return after a wait, and nine on
+the clear. These state that no update is accepted or in flight from the time
+the sequencer sends ``uq_clear`` until the partition is ready again, and that
+the queue is empty while the tables are written.
+
+Results
+~~~~~~~
+
+The proofs in ``make formal`` are k-inductions with ``smtbmc z3``, at depth 4
+on the partition and 12 on the whole, with the invariants above. The
+reachability tasks are bounded model checks with ``abc bmc3`` to depth 320 or
+420, each of which must end in a trace. The ``pdr`` tasks of both jobs prove
+the same checks with ``abc pdr`` instead, which needs no induction depth. They
+were run once on this RTL, outside ``make formal`` and side by side. They
+proved the partition job in 3 seconds and the whole job at 44 credits in 18
+minutes 52 seconds, so the bound at 44 credits has two proofs.
+
+The times and steps in the tables come from one run of ``make formal``, which
+took 8 minutes 40 seconds with four processes (2 minutes 52 seconds for the
+partition job and 5 minutes 48 seconds for the whole).
+
+======== ======= ========================================= ============ ======= =================
+Task     Credits Check                                     Engine       Seconds Result
+======== ======= ========================================= ============ ======= =================
+proof            ``wait_all_busy``, ``no_second_wait``,    z3, depth 4  6       Proved
+                 ``pop_has_head``
+c44      44      ``overflow``, ``bound`` at 40             z3, depth 12 347     Proved
+c40      40      ``bound`` at 36                           z3, depth 12 262     Proved
+lemma    44      ``overflow``, ``bound`` at 40, pop cut    z3, depth 12 13      Proved
+fill44   44      ``bound`` at 39                           bmc3         90      Fails at step 327
+fill40   40      ``bound`` at 35                           bmc3         82      Fails at step 319
+c45      45      ``overflow``                              bmc3         103     Fails at step 328
+======== ======= ========================================= ============ ======= =================
+
+With ``UQ_DEPTH + 4`` credits, as the counter resets, the queue reaches 40
+and never receives an operation while full. With one credit more it
+overflows, so four extra credits are the most that the queue allows. With
+``UQ_DEPTH`` credits the queue never holds more than 36 operations and
+reaches 36, so the top four entries would never be written. Rule 2 never
+makes the head wait. Near full the head waits only under rule 3, in one of
+any two cycles at most, and that wait alone sets the limit of four.
+
+In the trace at 45 credits, updates are accepted from step 261, the first
+cycle in which the hub takes updates after the reset clear, and each carries
+an operation for table 1. Below the near-full mark the eight merge registers
+fill up, and the head waits under rule 3 from step 286 to step 300, the first
+cycle near full. From step 301 the head alternates. It takes the register
+written back in the cycle before and leaves under rules 4 to 6, then waits
+under rule 3 while that register waits for its fill and the other seven are
+dirty. The queue climbs one entry in two cycles while the counter falls from
+14 to 1, and the last update is accepted at step 326. At step 328 the queue
+holds 40, the head waits under rule 3 in the same way, and the operation in
+the input register is written, with 2 credits still in the counter. No
+operation in the trace merges into a register that waits for its fill.
+
+Faults planted
+~~~~~~~~~~~~~~
+
+Each result and one invariant of each group were seen to fail on a bad
+input. The faults are tasks of the two jobs, made by a parameter or by cutting
+one RTL signal to a free value, and ``make formal`` requires each to fail on
+its own check. A signal is cut on the design as read, before any
+optimization, because the optimizer merges logic that equals the cut signal
+(in the checker too) into one net, which the cut would then also free.
+
+============ ============================================ ==================== ======
+Task         Fault                                        Check that fails     Step
+============ ============================================ ==================== ======
+pending      The arbiter's rule 1 is cut and given back   ``wait_all_busy``    258
+             its form from before rule 2 changed, so a
+             head that holds a register waiting for its
+             fill waits
+stall        The arbiter's displacement of the lookup for ``no_second_wait``   266
+             a dirty register is free, so the lookup
+             keeps the pair that holds every dirty
+             register
+headless     The arbiter's valid head is free             ``pop_has_head``     1
+waits        The limit is no wait at all                  ``no_wait``          265
+unfilled     The fill stage's valid register is free      ``fill_started``,    258
+                                                          ``fill_chained``
+fill44       ``LIMIT`` 39 at 44 credits                   ``bound``            327
+fill40       ``LIMIT`` 35 at 40 credits                   ``bound``            319
+c45          45 credits                                   ``overflow``         328
+c48          48 credits                                   ``overflow``         328
+leak         The update path's credit return is free      ``credits_held``     19
+ignored      The sequencer's view of the partitions'      ``clearing_idle``    66
+             readiness is free
+spurious     The partition's ``uq_credit`` is free        ``return_second``    3
+============ ============================================ ==================== ======
+
+In the ``pending`` trace the head takes merge register 0 at step 257, with the
+queue near full, and names the same entry at step 258. Seven registers are
+free, but the restored rule holds the head. In the ``waits`` trace the head
+takes one register in each cycle from step 257 to 264, the first seven for
+entries of one bank. The head's fill reads and the lookups of the same pair
+keep that bank busy in each of those cycles, so none of the seven is written
+back. At step 265 they are dirty and the eighth waits for its fill, so the
+head waits under rule 3, as ``wait_all_busy`` allows. The check that the
+counter leaves reset at ``UQ_CREDITS`` was seen to fail at step 2 in a bounded
+run on a copy of the RTL whose counter resets to ``UQ_DEPTH``, which is not a
+task. The other invariants were not given faults of their own. An invariant
+that could never fail would only weaken the induction, and every result that
+the invariants support fails on a bad input above.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+A core reset after the first is not in the whole job. Only table 1 is
+joined to the hub, since the partitions differ only in the strap, which is
+free. Depths of 24 and 32 were not run. The proofs say nothing about
+throughput, since every input may stall.

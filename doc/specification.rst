@@ -9,7 +9,7 @@ the block's checkpoint, and retired blocks train the tables in program
 order. It is built in ASAP7 at 960 MHz as a top level (``bpu``) that holds
 six copies of one hardened table partition (``bpu_table``) and the top's own
 logic, called the hub. The ports, registers and results are given in
-``interface.rst``.
+the Interface document.
 
 Levels and clocks
 -----------------
@@ -186,7 +186,7 @@ count, the history shift and the fold update, back into the GHR and the
 fold registers. The prefix counts (mask bits at or below each slot) are
 computed in S1 and carried in registers, so the loop selects a count rather
 than adding one. S1 reads the fold registers, which gives the lag stated in
-``interface.rst``.
+the Interface document.
 
 Checkpoints
 -----------
@@ -277,8 +277,8 @@ receives an operation while full only in a cycle in which the head leaves,
 and the entry that the head frees takes the new operation. Under sustained
 pressure the queue does run full, since the head then leaves in every
 second cycle and exactly four credits are outside it. A formal proof on the
-partition and the hub's credit counter shows the bound
-(``model_checking.rst``), and a directed testbench run fills the queue.
+partition and the hub's credit counter shows the bound (Model checking,
+Queue occupancy proof), and a directed testbench run fills the queue.
 
 Update merge queue
 ------------------
@@ -494,7 +494,7 @@ ASAP7 has no scan flop with an asynchronous reset, so every functional
 register takes a synchronous reset from its domain's synchronizer
 (``bpu_reset_sync``, two stages). The partitions take the hub's synchronized
 core reset and register it once more at their edge. A reset of one domain
-alone leaves the other running, as ``interface.rst`` states. The minimum low
+alone leaves the other running, as the Interface document states. The minimum low
 time of 8 ``clk`` cycles covers the pin-to-synchronizer uncertainty (one
 cycle), the two synchronizer stages, the partition's reset register and one
 edge for every register to take the reset, with margin for the deepest
@@ -815,7 +815,7 @@ and both levels have been routed from it. A later change to the RTL needs a
 reason from a sign-off report, a review finding or a failing test, and is
 recorded with that reason.
 
-The review of the update path after freeze (``design_review.rst``, findings
+The review of the update path after freeze (Design review, findings
 16 to 20) changed the RTL in commit ``dc1aa19``, with the outlines kept:
 
 ======= ==================================================================

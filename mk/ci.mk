@@ -1,5 +1,5 @@
 # the README's test command; every step runs, and the last line counts them
-CI_STEPS := bench-top bench-table mutants-top place-table equiv-table early-table early-top-synth
+CI_STEPS := bench-top bench-table mutants-top formal place-table equiv-table early-table early-top-synth
 CI_LOG := $(BUILD)/ci
 
 .PHONY: ci
@@ -29,6 +29,10 @@ ci-bench-table:
 
 ci-mutants-top:
 	signoff run signoff/bpu.toml --only mutants --out $(BUILD)/signoff/ci.bpu.mutants
+
+# the queue occupancy proof and its planted faults
+.PHONY: ci-formal
+ci-formal: formal
 
 # the partition through placement, held to its constraints, floorplan and scan targets
 .PHONY: ci-place-table ci-equiv-table ci-early-table ci-early-top-synth
