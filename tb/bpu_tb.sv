@@ -299,6 +299,9 @@ module bpu_tb;
   int allocations[6][2][2];
   int clear_dirty_sets[6][$];
   bit [11:0] clear_dirty_tags[6][$];
+  int clear_held_tables[$];
+  int clear_held_sets[$];
+  bit [11:0] clear_held_tags[$];
   int clear_queue_count[6];
   bit clear_sent;
 
@@ -341,11 +344,21 @@ module bpu_tb;
       if (clear_sent) begin
         clear_dirty_sets[n].delete();
         clear_dirty_tags[n].delete();
+        if (n == 0) begin
+          clear_held_tables.delete();
+          clear_held_sets.delete();
+          clear_held_tags.delete();
+        end
         clear_queue_count[n] = queue_count[n];
         foreach (reference.tables[n].queue.regs[i])
-          if (reference.tables[n].queue.regs[i].valid && reference.tables[n].queue.regs[i].dirty) begin
-            clear_dirty_sets[n].push_back(int'(reference.tables[n].queue.regs[i].set));
-            clear_dirty_tags[n].push_back(reference.tables[n].queue.regs[i].data[11:0]);
+          if (reference.tables[n].queue.regs[i].valid) begin
+            clear_held_tables.push_back(n);
+            clear_held_sets.push_back(int'(reference.tables[n].queue.regs[i].set));
+            clear_held_tags.push_back(reference.tables[n].queue.regs[i].data[11:0]);
+            if (reference.tables[n].queue.regs[i].dirty) begin
+              clear_dirty_sets[n].push_back(int'(reference.tables[n].queue.regs[i].set));
+              clear_dirty_tags[n].push_back(reference.tables[n].queue.regs[i].data[11:0]);
+            end
           end
       end
     end

@@ -1392,6 +1392,24 @@
     clear_trial(fillers, 3);
     table5_stream(fillers);
     clear_trial(fillers, 6);
+    refill_held(5);
+  endtask
+
+  // the entries that a table's merge registers held at the last clear, allocated once more from cold
+  // A register that kept its entry through the clear would take the allocation in place of the
+  // cleared word, and its old slots would hit again in the lookups of the last rounds.
+  task automatic refill_held(int table_number);
+    int order[$];
+    zero_history_start();
+    foreach (clear_held_tables[i])
+      if (clear_held_tables[i] == table_number)
+        order.push_back(scripted(address_of(9'(clear_held_sets[i]), clear_held_tags[i]), "/T"));
+    if (order.size() == 0)
+      fail($sformatf("no merge register of table %0d was valid when the clear reached it", table_number));
+    $display("FIGURE table%0d_refilled_entries %0d", table_number, order.size());
+    update_lag = 16;
+    rounds(order, table_number + 2);
+    expect_zero_history();
   endtask
 
   // a software clear while merge registers of table 5 are dirty, then lookups that must not hit
@@ -1567,6 +1585,51 @@
     end
   endtask
 
+  // neighbouring blocks on one entry of every table, so that the second operation follows the first one's fill
+  // Each tagged pair differs in address bit 36 alone and each table 0 pair in bits 0 and 10. Three tags share
+  // every tagged set, so that allocations decay and replace held entries, and the directions change between
+  // the phases, so that counters leave saturation.
+  task automatic test_entry_pairs();
+    branch_kind_t kinds[3];
+    int length;
+    kinds = '{KIND_MOSTLY_NOT, KIND_RANDOM, KIND_MOSTLY_TAKEN};
+    zero_history_start();
+    for (int set_index = 0; set_index < 4; set_index++)
+      for (int tag_index = 0; tag_index < 3; tag_index++) begin
+        bit [41:0] address;
+        address = address_of(9'h046 + 9'(set_index * 'h5B), 12'h3A5 ^ 12'(tag_index * 'h2C6) ^ 12'(set_index << 9));
+        for (int twin = 0; twin < 2; twin++) begin
+          bit [7:0] mask;
+          int index;
+          mask = 8'b0000_1001;
+          mask[1 + generator.below(7)] = 1'b1;
+          index = block_like(address ^ (42'(twin) << 36), mask, KIND_RANDOM);
+          for (int s = 0; s < 8; s++)
+            if (mask[s])
+              code.blocks[index].kind[s] = kinds[generator.below(3)];
+        end
+      end
+    for (int k = 0; k < 8; k++)
+      for (int twin = 0; twin < 2; twin++)
+        void'(block_like((42'h0_0E1E_0000 + 42'(8 * k)) ^ 42'(twin * 'h401), 8'b0000_1001 | 8'(1 << (1 + k % 7)),
+                         kinds[(k + twin) % 3]));
+    length = code.blocks.size();
+    close_loop(0, length - 1);
+    pc = 0;
+    update_lag = 40;
+    requests_on = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      run(1500);
+      for (int k = 0; k < length; k++)
+        for (int s = 0; s < 8; s++)
+          if (code.blocks[k].mask[s] && generator.chance(50))
+            code.blocks[k].kind[s] = kinds[generator.below(3)];
+    end
+    drain();
+    expect_zero_history();
+    check_history();
+  endtask
+
   // the update-path cases of the second review, one after another from cold tables
   task automatic test_review2();
     test_count_delay();
@@ -1580,4 +1643,6 @@
     test_full_queue();
     restart();
     test_table5();
+    restart();
+    test_entry_pairs();
   endtask
