@@ -10,19 +10,24 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-table signoff-top signoff-b0 own-checks
 signoff: signoff-table signoff-top signoff-b0 own-checks
 
+# A level that fails its sign-off is noted and the next levels still build, so that one run shows every
+# miss; the own checks end the target with a failure if any level failed.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed
+
 signoff-table: views-table
-	signoff run signoff/bpu_table.toml $(SIGNOFF_FLAGS)
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/bpu_table.toml $(SIGNOFF_FLAGS) || echo bpu_table >> $(SIGNOFF_FAILED)
 
 # The top reads the partition's views, which exist only once signoff-table has run, so its flow
 # starts in a make of its own that finds them.
 signoff-top: signoff-table
 	$(MAKE) --no-print-directory final-top
-	signoff run signoff/bpu.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/bpu.toml $(SIGNOFF_FLAGS) || echo bpu >> $(SIGNOFF_FAILED)
 
 # B0 is an ECO on the routed A0 top, and reads A0's views and sign-off of the partition
 signoff-b0: signoff-top
 	$(MAKE) --no-print-directory final-b0
-	signoff run signoff/bpu_b0.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/bpu_b0.toml $(SIGNOFF_FLAGS) || echo bpu_b0 >> $(SIGNOFF_FAILED)
 
 # the hand-off views and every own check run, and a miss fails the target at the end
 own-checks: signoff-b0
@@ -31,4 +36,5 @@ own-checks: signoff-b0
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then echo "pass $$check"; \
 	  else echo "FAIL $$check (see $(BUILD)/$$check.log)"; failed=$$((failed + 1)); fi; \
 	done; \
+	if [ -f $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=$$((failed + 1)); fi; \
 	test $$failed -eq 0
