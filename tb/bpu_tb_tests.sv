@@ -1630,6 +1630,66 @@
     check_history();
   endtask
 
+  // a table 0 entry stored with bad parity, then a pair of updates on it, the second chained to the
+  // fill that is taken as zero
+  // Every block address below differs from the first by k * 'h401, which keeps the table 0 entry
+  // and moves the tag of every tagged table, so that table 0 stays the provider.
+  task automatic test_parity_chain();
+    int blocks[7];
+    int order[$];
+    int chained;
+    int fillers[$];
+    bit [31:0] value;
+    bit [7:0] masks[7];
+    branch_kind_t kinds[7];
+    masks = '{8'b0000_0100, 8'b0000_0100, 8'b0010_0000, 8'b0000_0100, 8'b0000_0100, 8'b0000_0100, 8'b0010_0100};
+    kinds = '{KIND_NEVER, KIND_ALWAYS, KIND_ALWAYS, KIND_NEVER, KIND_NEVER, KIND_NEVER, KIND_NEVER};
+    zero_history_start();
+    for (int k = 0; k < 7; k++)
+      blocks[k] = block_like(42'h0_0F0F_0000 ^ 42'(k * 'h401), masks[k], kinds[k]);
+    for (int k = 0; fillers.size() < 8; k++)
+      if (table0_entry(42'h0_0F1F_0000 + 42'(k)) != table0_entry(code.blocks[blocks[0]].address))
+        fillers.push_back(block_like(42'h0_0F1F_0000 + 42'(k), 8'b0000_0001, KIND_NEVER));
+
+    // bad parity from the first write-back
+    axi_write(REG_PINJ, 32'h8000_0000);
+    order = '{blocks[0]};
+    rounds(order, 1);
+    axi_expect(REG_PINJ, 32'h0000_0000);
+
+    // other entries through every merge register, so that the next update reads the bank
+    rounds(fillers, 1);
+
+    // slot 2 then slot 5 trained taken, back to back
+    chained = reference.tables[0].queue.rule_cycles[2];
+    order = '{blocks[1], blocks[2]};
+    rounds(order, 1);
+    chained = reference.tables[0].queue.rule_cycles[2] - chained;
+    $display("FIGURE parity_chain_rule2_cycles %0d", chained);
+    if (chained == 0)
+      fail("the second update on the table 0 entry did not chain to the fill with the parity error");
+
+    // slot 2 not taken until its useful field saturates, the last write-back with bad parity again
+    // The third step changes the entry only while the useful field left by the zero fill was 0, so
+    // the next lookup sees a parity error exactly when that write-back took place.
+    for (int k = 3; k < 6; k++) begin
+      if (k == 5)
+        axi_write(REG_PINJ, 32'h8000_0000);
+      order = '{blocks[k]};
+      rounds(order, 1);
+    end
+    axi_expect(REG_PINJ, 32'h0000_0000);
+    order = '{blocks[6]};
+    rounds(order, 1);
+    axi_read(REG_PERR0, value);
+    $display("FIGURE parity_chain_lookup_errors %0d", value[31:16]);
+    $display("FIGURE parity_chain_update_errors %0d", value[15:0]);
+    if (value[31:16] != 3 || value[15:0] != 1)
+      fail($sformatf("PERR0 0x%08h after the chained case, expected 3 lookup errors and 1 update error", value));
+    expect_zero_history();
+    check_history();
+  endtask
+
   // the update-path cases of the second review, one after another from cold tables
   task automatic test_review2();
     test_count_delay();
@@ -1645,4 +1705,6 @@
     test_table5();
     restart();
     test_entry_pairs();
+    restart();
+    test_parity_chain();
   endtask
