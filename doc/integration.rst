@@ -96,11 +96,11 @@ rising edge of ``axi_clk`` aligned with a rising edge of ``clk`` at the
 block's pins. Both enter at the east edge. The block times them as
 synchronous clocks and has no synchronizer between them, and its timing
 models hold no path between the two domains, so the chip must keep the
-alignment itself. In the A0 layout the closest paths between the domains
-allow ``axi_clk`` to reach its pin at most 47.7 ps after ``clk`` (hold from
-``clk`` to ``axi_clk``) and at most 42.5 ps before it (hold from ``axi_clk``
-to ``clk``), both at the fast corner. Those margins include no derate on
-latency that the chip adds.
+alignment itself. In the A0 layout of release 1.0 the closest paths between
+the domains allow ``axi_clk`` to reach its pin at most 66.4 ps after ``clk``
+(hold from ``clk`` to ``axi_clk``) and at most 32.8 ps before it (hold from
+``axi_clk`` to ``clk``), both at the fast corner, and 66.5 ps and 32.6 ps in
+B0. Those margins include no derate on latency that the chip adds.
 
 The registers see each clock some time after its pin. The timing models
 include this insertion delay in their arcs, so a chip that times the block by
@@ -109,8 +109,8 @@ its models needs no allowance of its own.
 ================ ============ ============ =========================================
 Clock            Slow corner  Fast corner  Run
 ================ ============ ============ =========================================
-``clk``          350.5 ps     213.6 ps     A0, mean register arrival in
-``axi_clk``      359.7 ps     215.2 ps     ``make handoff-A0``
+``clk``          284.8 ps     193.8 ps     A0 of release 1.0, mean register
+``axi_clk``      287.9 ps     199.9 ps     arrival in ``make handoff-A0``
 ================ ============ ============ =========================================
 
 ``rst_n`` and ``axi_aresetn`` may be asserted at any time and must stay low

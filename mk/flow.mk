@@ -36,8 +36,12 @@ grt-table: cts-table
 route-table: grt-table
 	$(TABLE_ORFS) $(TABLE_RESULTS)/5_route.odb
 
+# The final steps stamp the time into the GDS, so they run only when the routed database is newer:
+# a second GDS of the same layout would no longer be the one that the sign-off judged.
 final-table: route-table
-	$(TABLE_ORFS) finish
+	if [ ! -f $(TABLE_RESULTS)/6_final.gds ] || [ $(TABLE_RESULTS)/5_route.odb -nt $(TABLE_RESULTS)/6_final.gds ]; then \
+	  $(TABLE_ORFS) finish; \
+	fi
 
 # slack, hold, cells and utilization of a saved stage, both corners
 TABLE_STAGE ?= 5_1_grt
@@ -79,6 +83,13 @@ TABLE_ABSTRACT_RESULTS := $(TABLE_DIR)/abstract/orfs/results/asap7/bpu_table/bas
 
 .PHONY: views-table
 views-table: final-table
+	if [ -f $(TABLE_VIEWS_DIR)/bpu_table.gds ] && [ ! $(TABLE_RESULTS)/6_final.gds -nt $(TABLE_VIEWS_DIR)/bpu_table.gds ]; then \
+	  echo "views-table: the views are current"; exit 0; \
+	fi; \
+	$(MAKE) --no-print-directory views-table-write
+
+.PHONY: views-table-write
+views-table-write:
 	rm -rf $(TABLE_ABSTRACT_RESULTS) $(TABLE_VIEWS_DIR)
 	mkdir -p $(TABLE_ABSTRACT_RESULTS) $(TABLE_VIEWS_DIR)
 	cp $(TABLE_RESULTS)/6_final.odb $(TABLE_RESULTS)/6_final.spef $(TABLE_ABSTRACT_RESULTS)/

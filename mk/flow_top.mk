@@ -63,7 +63,9 @@ route-top: grt-top
 	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) $(TOP_RESULTS)/5_route.odb
 
 final-top: route-top
-	$(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) finish
+	if [ ! -f $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.gds ]; then \
+	  $(TOP_ORFS) TABLE_VIEWS=$(TOP_TABLE_VIEWS) finish; \
+	fi
 
 # picture of the routed top for the run records
 .PHONY: picture-top
