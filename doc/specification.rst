@@ -681,9 +681,15 @@ hold falls under that. The prediction leaves out the new wire and was up to
 2.3 ps higher than sign-off in earlier layouts. In the rebuilt A0 the lowest
 prediction was 15.0 ps (``upd_addr[13]``), and the worst update hold with
 sign-off's parasitics is 15.9 ps (``upd_addr[3]``, predicted at 15.5 ps).
-Of the update inputs, 71 keep one repeater, 18 keep two and ``upd_valid``
-keeps one, and ``upd_ready`` keeps three, 111 in all. The other 175 are
-removed.
+Those figures are from the ECO before pin buffers were added. Each of the 90
+update inputs now also gets a ``BUFx6f_ASAP7_75t_R`` beside its pin, so that
+the long wire back to the tail is driven inside the block. Without it the
+timing model of B0 lumped that wire at the port and read its slack up to
+12.6 ps away from the layout's (``upd_addr[41]``). The tail prediction
+credits the buffer with 11 ps, and every update input then keeps one
+repeater, with ``upd_ready`` keeping three: 93 kept, 193 removed and 90
+buffers added in the release build, with the worst update hold at 20.6 ps in
+the ECO's session.
 
 After routing, setup and hold of the update paths are repaired only where
 they miss, setup below 0 and hold below the 10 ps margin. During the repairs
@@ -700,8 +706,8 @@ the 266 nets on the removed repeaters, 175 are deleted with the repeaters and
 It then compares every net's wire with A0's, reports what was routed again,
 and stops if a clock net has moved or if the router's wiring check finds an
 open, a dead end or a ring. ASAP7's LEF sets no antenna rule on any layer,
-so there is no antenna limit to meet, and the ECO adds no cell, so there is
-no diode to count against the budget.
+so there is no antenna limit to meet and no diode to count against the
+budget.
 
 The south strip is 15.39 um high, with 320 M4 and 240 M6 tracks, and was
 sized for 278 wires on half of them. At its busiest cut, at x = 268 um next
@@ -738,7 +744,7 @@ Sign-off bounds the same share (``eco_changed_pct``).
 =================== ============ =========== ========= =========== =========
 Level               A0 cells     Removed     Added     Moved       Share
 =================== ============ =========== ========= =========== =========
-Top                 14,331       175         0         0           1.22%
+Top                 14,331       193         90        0           1.97%
 Each partition      As in A0     0           0         0           0%
 =================== ============ =========== ========= =========== =========
 

@@ -17,3 +17,6 @@ top_11,bpu,clock tree,0.0368,0,0.0104,,,1871,"trunk ends in the south strip, bra
 top_11,bpu,global route,0.0753,0,0.0109,0,,2261,"flow estimate; 4,701 repair buffers and 677 hold buffers in all"
 top_11,bpu,final,0.0848,0,0.0094,0,0,2261,"sign-off slack, electrical, clocks pass; layout passes, drop 1.33% VDD, 1.24% VSS; clk latency 417 ps"
 top_12,bpu,final,0.0956,0,0.0102,0,0,2278,"trunk to the westernmost channel, branches at each channel, repeaters every 250 um; SIGNOFF PASS; clk latency 354 ps, drop 1.33%"
+table_G,bpu_table,final,0.0485,0,0.0180,0,0,2431,"release 1.0, commit c35f040; RTL after the update-path review (dc1aa19), SLVT clock tree; SIGNOFF PASS with --release; 52.6%, 24.6 mW"
+top_14,bpu,final,0.0573,0,0.0109,0,0,2116,"release 1.0 A0, commit c35f040; SLVT trunk and tree, pads trimmed on extracted arrivals, crosstalk repair off; SIGNOFF PASS with --release; clk insertion 301.0 ps mean, drop 1.33%, 198.3 mW"
+top_B0,bpu,final,0.0471,0,0.0109,0,0,2114,"release 1.0 B0, ECO on top_14: update bus to the south edge, 193 repeaters removed and 90 pin buffers added (1.97%); B0 budgets; SIGNOFF PASS"

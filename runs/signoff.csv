@@ -1,28 +1,39 @@
 name,figure,value
 bpu,bench_blocks_per_cycle,1
-bpu,bench_displaced_lookups,306
+bpu,bench_count_delay_edges_0_redirects,2
+bpu,bench_count_delay_edges_1_redirects,3
+bpu,bench_count_delay_edges_2_redirects,4
+bpu,bench_displaced_alloc_displaced,15
+bpu,bench_displaced_alloc_held_provider,3
+bpu,bench_displaced_alloc_other_provider,4
+bpu,bench_displaced_alloc_provider,2
+bpu,bench_displaced_lookups,280
 bpu,bench_dropped_updates,0
+bpu,bench_full_queue_blocks,227
+bpu,bench_full_queue_cycles,166
+bpu,bench_full_queue_cycles_at_depth,327
+bpu,bench_full_queue_largest,40
 bpu,bench_latency_cycles,6
 bpu,bench_loop128_blocks_per_cycle,1
 bpu,bench_loop128_displaced,0
 bpu,bench_loop128_queue_full_cycles,0
 bpu,bench_loop1_blocks_per_cycle,1
-bpu,bench_loop1_displaced,242
+bpu,bench_loop1_displaced,209
 bpu,bench_loop1_queue_full_cycles,0
 bpu,bench_loop2_blocks_per_cycle,1
 bpu,bench_loop2_displaced,0
 bpu,bench_loop2_one_pair_blocks_per_cycle,1
-bpu,bench_loop2_one_pair_displaced,141
+bpu,bench_loop2_one_pair_displaced,155
 bpu,bench_loop2_one_pair_queue_full_cycles,0
 bpu,bench_loop2_queue_full_cycles,0
 bpu,bench_loop36_counts_blocks_per_cycle,1
-bpu,bench_loop36_counts_displaced,464
+bpu,bench_loop36_counts_displaced,313
 bpu,bench_loop36_counts_queue_full_cycles,0
-bpu,bench_loop48_one_pair_blocks_per_cycle,0.953
-bpu,bench_loop48_one_pair_displaced,1550
-bpu,bench_loop48_one_pair_queue_full_cycles,105
+bpu,bench_loop48_one_pair_blocks_per_cycle,1
+bpu,bench_loop48_one_pair_displaced,1215
+bpu,bench_loop48_one_pair_queue_full_cycles,0
 bpu,bench_loop512_blocks_per_cycle,1
-bpu,bench_loop512_displaced,236
+bpu,bench_loop512_displaced,231
 bpu,bench_loop512_queue_full_cycles,0
 bpu,bench_loop64_blocks_per_cycle,1
 bpu,bench_loop64_displaced,0
@@ -30,49 +41,206 @@ bpu,bench_loop64_queue_full_cycles,0
 bpu,bench_loop7_blocks_per_cycle,1
 bpu,bench_loop7_displaced,0
 bpu,bench_loop7_queue_full_cycles,0
+bpu,bench_parity_chain_lookup_errors,3
+bpu,bench_parity_chain_rule2_cycles,1
+bpu,bench_parity_chain_update_errors,1
 bpu,bench_queue_full_cycles,0
 bpu,bench_reuse_dropped_updates,877
-bpu,bench_slot1_tagged_slot6_base,84
-bpu,bench_table0_lookup_parity_errors,5
+bpu,bench_same_entry_largest_queue,26
+bpu,bench_same_entry_near_full_cycles,729
+bpu,bench_same_entry_queue_full_cycles,0
+bpu,bench_slot1_tagged_slot6_base,125
+bpu,bench_table0_lookup_parity_errors,2
 bpu,bench_table0_update_parity_errors,2
-bpu,bench_tagged_queue_full_cycles,253
-bpu,cell_area_um2,2277.89
+bpu,bench_table1_allocations_way0_pair0,33
+bpu,bench_table1_allocations_way0_pair1,32
+bpu,bench_table1_allocations_way1_pair0,31
+bpu,bench_table1_allocations_way1_pair1,32
+bpu,bench_table2_allocations_way0_pair0,33
+bpu,bench_table2_allocations_way0_pair1,32
+bpu,bench_table2_allocations_way1_pair0,31
+bpu,bench_table2_allocations_way1_pair1,32
+bpu,bench_table3_allocations_way0_pair0,33
+bpu,bench_table3_allocations_way0_pair1,32
+bpu,bench_table3_allocations_way1_pair0,31
+bpu,bench_table3_allocations_way1_pair1,32
+bpu,bench_table4_allocations_way0_pair0,33
+bpu,bench_table4_allocations_way0_pair1,32
+bpu,bench_table4_allocations_way1_pair0,31
+bpu,bench_table4_allocations_way1_pair1,32
+bpu,bench_table5_allocations_way0_pair0,33
+bpu,bench_table5_allocations_way0_pair1,32
+bpu,bench_table5_allocations_way1_pair0,31
+bpu,bench_table5_allocations_way1_pair1,32
+bpu,bench_table5_clear0_dirty_registers,7
+bpu,bench_table5_clear0_queued,24
+bpu,bench_table5_clear3_dirty_registers,5
+bpu,bench_table5_clear3_queued,0
+bpu,bench_table5_clear6_dirty_registers,7
+bpu,bench_table5_clear6_queued,2
+bpu,bench_table5_cycles_at_depth,19
+bpu,bench_table5_largest_queue,40
+bpu,bench_table5_queue_full_cycles,62
+bpu,bench_table5_refilled_entries,8
+bpu,bench_tagged_queue_full_cycles,0
+bpu,bench_way_spread_provider0_blocks,0
+bpu,bench_way_spread_provider1_blocks,0
+bpu,bench_way_spread_provider2_blocks,0
+bpu,bench_way_spread_provider3_blocks,0
+bpu,bench_way_spread_provider4_blocks,0
+bpu,bench_way_spread_provider5_blocks,128
+bpu,cell_area_um2,2116.3
 bpu,core_area_um2,70948.9
 bpu,die_area_um2,72504.9
 bpu,excepted_endpoints,20
 bpu,exceptions,8
-bpu,hold_slack_ns,0.010187
+bpu,hold_slack_ns,0.010905
 bpu,max_delays_ns,1.04167
 bpu,period_ns,1.04167
-bpu,power_mw,197.543
-bpu,setup_slack_ns,0.095606
-bpu,synth_cells,9449
-bpu,timed_endpoints,11800
-bpu,wire_length_um,203517
+bpu,power_mw,198.34
+bpu,setup_slack_ns,0.057327
+bpu,synth_cells,10774
+bpu,timed_endpoints,13144
+bpu,wire_length_um,210878
+bpu_b0,bench_blocks_per_cycle,1
+bpu_b0,bench_count_delay_edges_0_redirects,2
+bpu_b0,bench_count_delay_edges_1_redirects,3
+bpu_b0,bench_count_delay_edges_2_redirects,4
+bpu_b0,bench_displaced_alloc_displaced,15
+bpu_b0,bench_displaced_alloc_held_provider,3
+bpu_b0,bench_displaced_alloc_other_provider,4
+bpu_b0,bench_displaced_alloc_provider,2
+bpu_b0,bench_displaced_lookups,280
+bpu_b0,bench_dropped_updates,0
+bpu_b0,bench_full_queue_blocks,227
+bpu_b0,bench_full_queue_cycles,166
+bpu_b0,bench_full_queue_cycles_at_depth,327
+bpu_b0,bench_full_queue_largest,40
+bpu_b0,bench_latency_cycles,6
+bpu_b0,bench_loop128_blocks_per_cycle,1
+bpu_b0,bench_loop128_displaced,0
+bpu_b0,bench_loop128_queue_full_cycles,0
+bpu_b0,bench_loop1_blocks_per_cycle,1
+bpu_b0,bench_loop1_displaced,209
+bpu_b0,bench_loop1_queue_full_cycles,0
+bpu_b0,bench_loop2_blocks_per_cycle,1
+bpu_b0,bench_loop2_displaced,0
+bpu_b0,bench_loop2_one_pair_blocks_per_cycle,1
+bpu_b0,bench_loop2_one_pair_displaced,155
+bpu_b0,bench_loop2_one_pair_queue_full_cycles,0
+bpu_b0,bench_loop2_queue_full_cycles,0
+bpu_b0,bench_loop36_counts_blocks_per_cycle,1
+bpu_b0,bench_loop36_counts_displaced,313
+bpu_b0,bench_loop36_counts_queue_full_cycles,0
+bpu_b0,bench_loop48_one_pair_blocks_per_cycle,1
+bpu_b0,bench_loop48_one_pair_displaced,1215
+bpu_b0,bench_loop48_one_pair_queue_full_cycles,0
+bpu_b0,bench_loop512_blocks_per_cycle,1
+bpu_b0,bench_loop512_displaced,231
+bpu_b0,bench_loop512_queue_full_cycles,0
+bpu_b0,bench_loop64_blocks_per_cycle,1
+bpu_b0,bench_loop64_displaced,0
+bpu_b0,bench_loop64_queue_full_cycles,0
+bpu_b0,bench_loop7_blocks_per_cycle,1
+bpu_b0,bench_loop7_displaced,0
+bpu_b0,bench_loop7_queue_full_cycles,0
+bpu_b0,bench_parity_chain_lookup_errors,3
+bpu_b0,bench_parity_chain_rule2_cycles,1
+bpu_b0,bench_parity_chain_update_errors,1
+bpu_b0,bench_queue_full_cycles,0
+bpu_b0,bench_reuse_dropped_updates,877
+bpu_b0,bench_same_entry_largest_queue,26
+bpu_b0,bench_same_entry_near_full_cycles,729
+bpu_b0,bench_same_entry_queue_full_cycles,0
+bpu_b0,bench_slot1_tagged_slot6_base,125
+bpu_b0,bench_table0_lookup_parity_errors,2
+bpu_b0,bench_table0_update_parity_errors,2
+bpu_b0,bench_table1_allocations_way0_pair0,33
+bpu_b0,bench_table1_allocations_way0_pair1,32
+bpu_b0,bench_table1_allocations_way1_pair0,31
+bpu_b0,bench_table1_allocations_way1_pair1,32
+bpu_b0,bench_table2_allocations_way0_pair0,33
+bpu_b0,bench_table2_allocations_way0_pair1,32
+bpu_b0,bench_table2_allocations_way1_pair0,31
+bpu_b0,bench_table2_allocations_way1_pair1,32
+bpu_b0,bench_table3_allocations_way0_pair0,33
+bpu_b0,bench_table3_allocations_way0_pair1,32
+bpu_b0,bench_table3_allocations_way1_pair0,31
+bpu_b0,bench_table3_allocations_way1_pair1,32
+bpu_b0,bench_table4_allocations_way0_pair0,33
+bpu_b0,bench_table4_allocations_way0_pair1,32
+bpu_b0,bench_table4_allocations_way1_pair0,31
+bpu_b0,bench_table4_allocations_way1_pair1,32
+bpu_b0,bench_table5_allocations_way0_pair0,33
+bpu_b0,bench_table5_allocations_way0_pair1,32
+bpu_b0,bench_table5_allocations_way1_pair0,31
+bpu_b0,bench_table5_allocations_way1_pair1,32
+bpu_b0,bench_table5_clear0_dirty_registers,7
+bpu_b0,bench_table5_clear0_queued,24
+bpu_b0,bench_table5_clear3_dirty_registers,5
+bpu_b0,bench_table5_clear3_queued,0
+bpu_b0,bench_table5_clear6_dirty_registers,7
+bpu_b0,bench_table5_clear6_queued,2
+bpu_b0,bench_table5_cycles_at_depth,19
+bpu_b0,bench_table5_largest_queue,40
+bpu_b0,bench_table5_queue_full_cycles,62
+bpu_b0,bench_table5_refilled_entries,8
+bpu_b0,bench_tagged_queue_full_cycles,0
+bpu_b0,bench_way_spread_provider0_blocks,0
+bpu_b0,bench_way_spread_provider1_blocks,0
+bpu_b0,bench_way_spread_provider2_blocks,0
+bpu_b0,bench_way_spread_provider3_blocks,0
+bpu_b0,bench_way_spread_provider4_blocks,0
+bpu_b0,bench_way_spread_provider5_blocks,128
+bpu_b0,cell_area_um2,2114.06
+bpu_b0,core_area_um2,70948.9
+bpu_b0,die_area_um2,72504.9
+bpu_b0,eco_changed_pct,1.97474
+bpu_b0,excepted_endpoints,20
+bpu_b0,exceptions,8
+bpu_b0,hold_slack_ns,0.010905
+bpu_b0,max_delays_ns,1.04167
+bpu_b0,period_ns,1.04167
+bpu_b0,power_mw,198.324
+bpu_b0,setup_slack_ns,0.047083
+bpu_b0,synth_cells,10774
+bpu_b0,timed_endpoints,13144
+bpu_b0,wire_length_um,200871
 bpu_table,bench_blocks_per_cycle,1
-bpu_table,bench_displaced_lookups,306
+bpu_table,bench_count_delay_edges_0_redirects,2
+bpu_table,bench_count_delay_edges_1_redirects,3
+bpu_table,bench_count_delay_edges_2_redirects,4
+bpu_table,bench_displaced_alloc_displaced,15
+bpu_table,bench_displaced_alloc_held_provider,3
+bpu_table,bench_displaced_alloc_other_provider,4
+bpu_table,bench_displaced_alloc_provider,2
+bpu_table,bench_displaced_lookups,280
 bpu_table,bench_dropped_updates,0
+bpu_table,bench_full_queue_blocks,227
+bpu_table,bench_full_queue_cycles,166
+bpu_table,bench_full_queue_cycles_at_depth,327
+bpu_table,bench_full_queue_largest,40
 bpu_table,bench_latency_cycles,6
 bpu_table,bench_loop128_blocks_per_cycle,1
 bpu_table,bench_loop128_displaced,0
 bpu_table,bench_loop128_queue_full_cycles,0
 bpu_table,bench_loop1_blocks_per_cycle,1
-bpu_table,bench_loop1_displaced,242
+bpu_table,bench_loop1_displaced,209
 bpu_table,bench_loop1_queue_full_cycles,0
 bpu_table,bench_loop2_blocks_per_cycle,1
 bpu_table,bench_loop2_displaced,0
 bpu_table,bench_loop2_one_pair_blocks_per_cycle,1
-bpu_table,bench_loop2_one_pair_displaced,141
+bpu_table,bench_loop2_one_pair_displaced,155
 bpu_table,bench_loop2_one_pair_queue_full_cycles,0
 bpu_table,bench_loop2_queue_full_cycles,0
 bpu_table,bench_loop36_counts_blocks_per_cycle,1
-bpu_table,bench_loop36_counts_displaced,464
+bpu_table,bench_loop36_counts_displaced,313
 bpu_table,bench_loop36_counts_queue_full_cycles,0
-bpu_table,bench_loop48_one_pair_blocks_per_cycle,0.953
-bpu_table,bench_loop48_one_pair_displaced,1550
-bpu_table,bench_loop48_one_pair_queue_full_cycles,105
+bpu_table,bench_loop48_one_pair_blocks_per_cycle,1
+bpu_table,bench_loop48_one_pair_displaced,1215
+bpu_table,bench_loop48_one_pair_queue_full_cycles,0
 bpu_table,bench_loop512_blocks_per_cycle,1
-bpu_table,bench_loop512_displaced,236
+bpu_table,bench_loop512_displaced,231
 bpu_table,bench_loop512_queue_full_cycles,0
 bpu_table,bench_loop64_blocks_per_cycle,1
 bpu_table,bench_loop64_displaced,0
@@ -80,21 +248,63 @@ bpu_table,bench_loop64_queue_full_cycles,0
 bpu_table,bench_loop7_blocks_per_cycle,1
 bpu_table,bench_loop7_displaced,0
 bpu_table,bench_loop7_queue_full_cycles,0
+bpu_table,bench_parity_chain_lookup_errors,3
+bpu_table,bench_parity_chain_rule2_cycles,1
+bpu_table,bench_parity_chain_update_errors,1
 bpu_table,bench_queue_full_cycles,0
 bpu_table,bench_reuse_dropped_updates,877
-bpu_table,bench_slot1_tagged_slot6_base,84
-bpu_table,bench_table0_lookup_parity_errors,5
+bpu_table,bench_same_entry_largest_queue,26
+bpu_table,bench_same_entry_near_full_cycles,729
+bpu_table,bench_same_entry_queue_full_cycles,0
+bpu_table,bench_slot1_tagged_slot6_base,125
+bpu_table,bench_table0_lookup_parity_errors,2
 bpu_table,bench_table0_update_parity_errors,2
-bpu_table,bench_tagged_queue_full_cycles,253
-bpu_table,cell_area_um2,2373.62
+bpu_table,bench_table1_allocations_way0_pair0,33
+bpu_table,bench_table1_allocations_way0_pair1,32
+bpu_table,bench_table1_allocations_way1_pair0,31
+bpu_table,bench_table1_allocations_way1_pair1,32
+bpu_table,bench_table2_allocations_way0_pair0,33
+bpu_table,bench_table2_allocations_way0_pair1,32
+bpu_table,bench_table2_allocations_way1_pair0,31
+bpu_table,bench_table2_allocations_way1_pair1,32
+bpu_table,bench_table3_allocations_way0_pair0,33
+bpu_table,bench_table3_allocations_way0_pair1,32
+bpu_table,bench_table3_allocations_way1_pair0,31
+bpu_table,bench_table3_allocations_way1_pair1,32
+bpu_table,bench_table4_allocations_way0_pair0,33
+bpu_table,bench_table4_allocations_way0_pair1,32
+bpu_table,bench_table4_allocations_way1_pair0,31
+bpu_table,bench_table4_allocations_way1_pair1,32
+bpu_table,bench_table5_allocations_way0_pair0,33
+bpu_table,bench_table5_allocations_way0_pair1,32
+bpu_table,bench_table5_allocations_way1_pair0,31
+bpu_table,bench_table5_allocations_way1_pair1,32
+bpu_table,bench_table5_clear0_dirty_registers,7
+bpu_table,bench_table5_clear0_queued,24
+bpu_table,bench_table5_clear3_dirty_registers,5
+bpu_table,bench_table5_clear3_queued,0
+bpu_table,bench_table5_clear6_dirty_registers,7
+bpu_table,bench_table5_clear6_queued,2
+bpu_table,bench_table5_cycles_at_depth,19
+bpu_table,bench_table5_largest_queue,40
+bpu_table,bench_table5_queue_full_cycles,62
+bpu_table,bench_table5_refilled_entries,8
+bpu_table,bench_tagged_queue_full_cycles,0
+bpu_table,bench_way_spread_provider0_blocks,0
+bpu_table,bench_way_spread_provider1_blocks,0
+bpu_table,bench_way_spread_provider2_blocks,0
+bpu_table,bench_way_spread_provider3_blocks,0
+bpu_table,bench_way_spread_provider4_blocks,0
+bpu_table,bench_way_spread_provider5_blocks,128
+bpu_table,cell_area_um2,2430.68
 bpu_table,core_area_um2,4131.86
 bpu_table,die_area_um2,7648.08
 bpu_table,excepted_endpoints,0
 bpu_table,exceptions,2
-bpu_table,hold_slack_ns,0.015428
+bpu_table,hold_slack_ns,0.018024
 bpu_table,period_ns,1.04167
-bpu_table,power_mw,24.4943
-bpu_table,setup_slack_ns,0.036029
-bpu_table,synth_cells,14896
+bpu_table,power_mw,24.59
+bpu_table,setup_slack_ns,0.048476
+bpu_table,synth_cells,15536
 bpu_table,timed_endpoints,11110
-bpu_table,wire_length_um,104744
+bpu_table,wire_length_um,102618
