@@ -233,3 +233,16 @@ for B0.
 
 Flat timing, the clock checks of ``tests/check_clocks.tcl`` and the hand-off
 views were not run on B0.
+
+Pin buffers
+-----------
+
+After the runs above, ``make handoff-B0`` found B0's timing model 10.3 to 12.6 ps away from the layout
+on update inputs (``upd_addr[41]``: setup 260.8 ps in the layout, 248.2 ps in the model; hold 149.2 and
+160.9 ps), against the hand-off's tolerance of 10 ps. Each pin drove the long wire west to its tail
+repeater, which the model lumps at the port as 23.9 fF. The ECO now puts a ``BUFx6f_ASAP7_75t_R`` beside
+each update input pin, and credits it with 11 ps in the tail prediction. In the release 1.0 build
+(commit ``c35f040``) the ECO removed 193 repeaters and added 90 buffers (1.97% against 3%), the worst
+update hold in the ECO's session was 20.6 ps, and the models agree with B0's layout within 3.7 ps. B0
+gave SIGNOFF PASS with ``--release`` (setup +47.1 ps, hold +10.9 ps). ``make timing-b0`` was not run
+again on that build.
