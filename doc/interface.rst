@@ -114,7 +114,9 @@ and the direction is bit 2 of that table's 3-bit counter for the slot. Table
 displaced by the update queue or saw a parity error, and no tagged table
 hit), the provider is 0 and the direction is not taken. ``pred_dir`` is the
 direction ANDed with ``req_mask``. When control bit ``PRED_EN`` is 0, every
-direction is not taken; providers are reported as selected.
+direction is not taken; providers are reported as selected. In revision B1 a
+table whose ``TBL_DIS`` bit is set takes no part in provider selection (Table
+disable, below).
 
 ``pred_slot`` is the lowest slot set in ``pred_dir``. ``pred_count`` is the
 number of mask bits at or below ``pred_slot`` when ``pred_taken`` is high,
@@ -177,6 +179,9 @@ tables:
   it allocates in table ``p + 1``, unless the block's lookup in table
   ``p + 1`` was displaced by that table's update queue (counted in
   ``DISPLACED``), in which case nothing is allocated.
+* In revision B1 a table whose ``TBL_DIS`` bit is set when the update forms
+  its operations gets none: its slots are not trained and nothing is
+  allocated in it (Table disable, below).
 
 Each table receives at most one operation per update, carrying the set, way
 and tag of the entry that the block's lookup used, the slots to train, the
@@ -225,6 +230,14 @@ AXI read of a counter                Returns the value at the ``axi_clk`` edge
 Software clear and traffic           Requests and updates are refused until
                                      the clear ends; checkpoints, valid bits
                                      and history are kept.
+Write to ``TBL_DIS`` and a           The prediction presented at edge ``p``
+prediction in flight (B1)            uses the value held in the cycle that
+                                     ends at ``p - 1``.
+Write to ``TBL_DIS`` and an update   The update uses the value held in the
+in flight (B1)                       cycle that ends at the edge at which it
+                                     forms its operations.
+``TBL_DIS`` and a software clear or  The clear writes every table, disabled or
+core reset (B1)                      not, and ``TBL_DIS`` keeps its value.
 ==================================== =========================================
 
 Resets
@@ -249,7 +262,9 @@ Reset           Minimum low time   What it does
 ``axi_aresetn`` 8 ``clk`` cycles   Ends any register transfer without a
                 (4 ``axi_clk``)    response, and restores ``CTRL`` and
                                    ``PINJ`` and the GHR snapshot to their reset
-                                   values. Prediction and training go on.
+                                   values. Prediction and training go on; in
+                                   B1 with every table enabled (Table
+                                   disable, below).
 =============== ================== =============================================
 
 No port accepts a transfer while the logic behind it is in reset: ``req_ready``
@@ -285,7 +300,9 @@ Address  Name         Type Fields
                            (reset 1), [2] ``CLEAR``: write 1 to start a
                            table clear, reads 1 while one runs, [3] ``SNAP``:
                            write 1 to copy the GHR into ``GHR0`` to ``GHR3``,
-                           reads 0
+                           reads 0, [8:4] ``TBL_DIS`` (B1 only, reset 0):
+                           bit ``3 + j`` disables table ``j``. In A0 and B0
+                           bits 8:4 read 0 and writes to them are ignored.
 0x04     STATUS       ro   [0] core domain in reset, [1] table clear running,
                            [2] redirect recovery running
 0x08     PINJ         rw   [2:0] table, [31] armed. Arming sends the
@@ -333,6 +350,61 @@ and data once both have been offered, and answers one cycle later; a read
 answers one cycle after its address. ``axi_awready`` and ``axi_wready`` rise
 together, for one cycle, when both valids are high and no response is
 waiting.
+
+Table disable (revision B1)
+---------------------------
+
+Revision B1 adds ``TBL_DIS``, ``CTRL[8:4]``, so that software can switch off a
+tagged table that misbehaves. Bit ``3 + j`` belongs to table ``j`` (1 to 5).
+Table 0, the untagged base, has no bit. The bits reset to 0 with the register
+interface, read back as written, and are written by every write to ``CTRL``
+together with ``PRED_EN`` and ``TRAIN_EN``. A core reset leaves them alone.
+
+A disabled table provides no prediction and gets no new operation. Its lookups
+are still made, so the update queue and ``DISPLACED`` behave as before, but
+provider selection treats every slot of the table as a miss. Updates form no
+operation for it, neither training nor allocation, and return its credit at
+once, as for any table without an operation; such an update is not dropped
+and ``UPD_DROP`` does not count it. Operations formed before the table was
+disabled are applied in order. Entries are not cleared, so re-enabling a table
+brings back its entries as they stand. Throughput stays one block per cycle
+and the latency six cycles with any set of tables disabled.
+
+A write to ``CTRL`` takes effect in the core domain at the ``clk`` edge after
+the ``axi_clk`` edge of the write, as for the other control bits. With that
+``axi_clk`` edge at ``w``, the core domain holds the new value in the cycle
+that ends at edge ``w + 1`` and in the cycles after it.
+
+================================ ===============================================
+Request                          Value of ``TBL_DIS`` that it uses
+================================ ===============================================
+Prediction presented at edge     The value held in the cycle that ends at
+``p`` (request accepted at       ``p - 1``, when provider selection (S5) is
+``p - 6``)                       registered. Predictions presented at
+                                 ``w + 2`` and later use the new value.
+Update accepted at edge ``t``    The value held in the cycle that ends at
+with ``r`` redirects (0, 1 or    ``t + 3 + r``, when its operations are
+2) delaying its checkpoint read  formed. Each redirect that holds the read
+                                 port while the update waits (Interface,
+                                 Updates) adds one. Updates with
+                                 ``t + 3 + r >= w + 1`` use the new value.
+================================ ===============================================
+
+The lookup of a block is made whatever ``TBL_DIS`` holds, so the way that it
+stores for each table in the checkpoint is always chosen from a read of the
+set, or marked displaced. A block looked up while table ``j`` was disabled
+and updated after ``j`` is enabled again may therefore allocate in ``j`` by
+the usual rule: when it mispredicts with provider ``j - 1``, its lookup in
+``j`` was not displaced, and ``j`` is enabled when the update forms its
+operations. Such a block never has ``j`` as a provider, because its
+prediction ignored ``j``.
+
+A register-interface reset alone sets ``TBL_DIS`` to 0, with ``PRED_EN`` and
+``TRAIN_EN`` at 1, at ``axi_clk`` edge ``a + 2``, where ``a`` is the first
+``axi_clk`` edge at which ``axi_aresetn`` is sampled low. That edge takes the
+place of ``w`` above, so every table is enabled in the core domain from the
+next ``clk`` edge, while prediction and training go on. Software must write
+``TBL_DIS`` again once the reset has ended.
 
 Table partition ports
 ---------------------
