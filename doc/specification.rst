@@ -810,6 +810,98 @@ layout's netlist register by register, scan chains included, and to A0's
 synthesized netlist in functional mode. The floorplan targets are checked on
 B0 with the update pins held to the middle third of the south edge.
 
+Revision B1
+-----------
+
+Revision B1 adds ``TBL_DIS`` (``CTRL[8:4]``), a disable bit for each tagged
+table, so that software can switch off a table that misbehaves in the field.
+The Interface document gives what is seen at the ports and registers. B1 is
+made by a functional ECO on the routed B0 top (run ``top_B0``), and the result
+is run ``top_B1``. The partitions do not change: B1 places the same views as
+A0 and B0, and the partition's A0 sign-off stands for B1 as well. A0 and B0
+are rebuilt unchanged.
+
+The frozen RTL, model and bench stay as they are. B1's changes to them are
+patches in ``eco/b1/`` that make applies to a copy under ``build/bpu_b1/src``,
+and B1's design file names that copy. The RTL patch touches ``bpu_axi``,
+``bpu_predict``, ``bpu_update`` and their connections in ``bpu``.
+
+Logic
+~~~~~
+
+=========================== ================================================
+Added                       Function
+=========================== ================================================
+``u_axi.table_disable_q``   Five registers on ``axi_clk``, reset 0 by the
+                            register interface's synchronized reset, loaded
+                            from ``axi_wdata[8:4]`` by a write to ``CTRL``
+                            (the enable of ``PRED_EN`` and ``TRAIN_EN``)
+Hit masks                   One AND gate for each of the 40 ``res_hit`` bits
+                            of tables 1 to 5, ahead of provider selection
+                            (S5)
+Operation masks             One AND gate at the input of each
+                            ``u_update.uq_valid_q[j]``, tables 1 to 5 (u3)
+Read path                   ``CTRL`` bits 8:4 into ``u_axi.rdata_q[8:4]``
+=========================== ================================================
+
+Each register's inverted output is the enable of its table, so every mask is
+an AND of the signal and that output.
+
+The hit masks sit at S5, where ``PRED_EN`` is applied too, rather than on the
+lookup's valid at S1, for two reasons. The lookup of a disabled table is
+still made, so the way that a block stores in its checkpoint is always chosen
+from a read of the set, or marked displaced, and an allocation after
+re-enable never uses a way chosen without a read (Design review, finding 17).
+Masking the lookup instead would have needed the disable carried through S2
+to S5 beside each lookup, 20 more registers, and a displaced bit set from it.
+And the hit paths have slack to spare: in ``top_B0`` the worst setup slack at
+the slow corner with sign-off parasitics is +161 ps into
+``u_predict.s5_dir_q`` and +244 ps into ``s5_provider_q``, against the
+delay of one AND gate.
+
+The operation masks sit at u3, where ``TRAIN_EN`` is applied. A masked table
+has no ``uq_valid``, so the existing credit return (a table without an
+operation returns its credit at u4) gives the credit back, and the partition
+ignores the other ``uq_`` fields without ``uq_valid``. The worst setup slack
+into ``uq_valid_q`` is +175 ps in ``top_B0``.
+
+The new registers feed the core domain directly, as ``PRED_EN`` and
+``TRAIN_EN`` do. Those are synchronous paths from ``axi_clk`` to ``clk``,
+timed over one ``clk`` period, and need no synchronizer (Levels and clocks).
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five registers stand beside ``u_axi.pred_enable_q`` in the hub, on the
+leaf net of the ``axi_clk`` tree that clocks it, and join scan chain 7 (the
+hub's ``axi_clk`` chain) next to it. The clock tree's buffers, gates and
+their places stay as B0 has them, so the leaf gains five sinks and no buffer.
+The hit masks stand by the provider logic, after the repeaters of the result
+buses, and the operation masks by their registers. ``axi_wdata[8:4]`` were
+unread in A0 and B0, and their pins on the east edge now get wires to the
+hub, with repeaters where slew or timing needs them.
+
+Limits
+~~~~~~
+
+Cells added, removed or moved count against 1% of the B0 top's placed
+standard cells (taps, fill and partitions aside), and the partitions do not
+change. Every B0 cell is locked while the new cells are placed, and repairs
+may change only the new and changed nets. Pins, the outline and the clock
+tree's cells and places are frozen. The ECO stops with an error when more
+than the limit have changed, or when a clock net other than the leaf with the
+new sinks is routed again.
+
+Checks
+~~~~~~
+
+B1 is signed off with the B0 constraints and the B1 limits, which are B0's.
+Sign-off proves the B1 layout's netlist equal to the resynthesized B1 RTL,
+and compares the layout with the routed B0 top, holding the ports, the clock
+tree apart from the five new sinks, the outline, the pins and their order.
+The clock comparison of B1 against B0 allows only the listed new sinks, and
+the scan flush runs through every chain of B1's layout.
+
 RTL freeze
 ----------
 
