@@ -161,6 +161,12 @@ blocks that were predicted and not flushed by a redirect. At most 64 blocks
 are accepted and not yet retired, so a redirect never names an ID that has
 been given out again since its block was predicted.
 
+An update accepted at edge ``t`` reads its checkpoint in the cycle after
+``t``. A redirect registered at ``t`` takes the read port first, and so does
+each redirect registered while the update still waits, one cycle each. With
+``r`` such redirects (``r`` is 0 or more) the read is made in the cycle after
+``t + r``, and the update forms its table operations at edge ``t + 3 + r``.
+
 An update is dropped, and counted in ``UPD_DROP``, when its checkpoint is
 not valid, when the stored wrap bit differs from ``upd_wrap``, when its
 checkpoint read meets a prediction's write of the same ID in one cycle, or
@@ -237,7 +243,9 @@ Write to ``TBL_DIS`` and an update   The update uses the value held in the
 in flight (B1)                       cycle that ends at the edge at which it
                                      forms its operations.
 ``TBL_DIS`` and a software clear or  The clear writes every table, disabled or
-core reset (B1)                      not, and ``TBL_DIS`` keeps its value.
+core reset (B1)                      not. A core reset leaves ``TBL_DIS``
+                                     alone. The ``CTRL`` write that starts a
+                                     clear also writes ``TBL_DIS``.
 ==================================== =========================================
 
 Resets
@@ -358,17 +366,30 @@ Revision B1 adds ``TBL_DIS``, ``CTRL[8:4]``, so that software can switch off a
 tagged table that misbehaves. Bit ``3 + j`` belongs to table ``j`` (1 to 5).
 Table 0, the untagged base, has no bit. The bits reset to 0 with the register
 interface, read back as written, and are written by every write to ``CTRL``
-together with ``PRED_EN`` and ``TRAIN_EN``. A core reset leaves them alone.
+together with ``PRED_EN`` and ``TRAIN_EN``, including a write that sets
+``CLEAR`` or ``SNAP``, so software that starts a clear or a snapshot must
+write the current bits with it. A core reset leaves them alone.
 
 A disabled table provides no prediction and gets no new operation. Its lookups
-are still made, so the update queue and ``DISPLACED`` behave as before, but
-provider selection treats every slot of the table as a miss. Updates form no
-operation for it, neither training nor allocation, and return its credit at
-once, as for any table without an operation; such an update is not dropped
-and ``UPD_DROP`` does not count it. Operations formed before the table was
-disabled are applied in order. Entries are not cleared, so re-enabling a table
-brings back its entries as they stand. Throughput stays one block per cycle
-and the latency six cycles with any set of tables disabled.
+are still made, with the same rules for displacement by the update queue
+and for parity errors, which ``DISPLACED`` and ``PERRn`` count as before, but
+provider selection treats every slot of the table as a miss. When no enabled
+table hits a slot, its provider is 0 and its direction not taken. Updates
+form no operation for a disabled table, neither training nor allocation, and
+the table's queue credit comes back as for any table without an operation,
+so a disabled table never holds ``upd_ready`` low. Such an update is not
+dropped, and ``UPD_DROP`` does not count it. Operations formed before the
+table was disabled are applied in order. Entries are not cleared, so
+re-enabling a table brings back its entries as they stand. Throughput stays
+one block per cycle and the latency six cycles with any set of tables
+disabled.
+
+Allocation keeps its rule: a slot mispredicted with provider ``p`` allocates
+in table ``p + 1`` only. When table ``p + 1`` is disabled nothing is
+allocated, and no other table takes the entry. With table ``j`` disabled,
+a slot whose provider is below ``j`` can no longer move above ``j``. Tables
+above ``j`` keep their entries, still provide and train, and a slot
+mispredicted with a provider above ``j`` allocates as usual.
 
 A write to ``CTRL`` takes effect in the core domain at the ``clk`` edge after
 the ``axi_clk`` edge of the write, as for the other control bits. With that
@@ -383,10 +404,8 @@ Prediction presented at edge     The value held in the cycle that ends at
 ``p - 6``)                       registered. Predictions presented at
                                  ``w + 2`` and later use the new value.
 Update accepted at edge ``t``    The value held in the cycle that ends at
-with ``r`` redirects (0, 1 or    ``t + 3 + r``, when its operations are
-2) delaying its checkpoint read  formed. Each redirect that holds the read
-                                 port while the update waits (Interface,
-                                 Updates) adds one. Updates with
+with ``r`` redirects delaying    ``t + 3 + r``, when its operations are
+its checkpoint read (Updates)    formed. Updates with
                                  ``t + 3 + r >= w + 1`` use the new value.
 ================================ ===============================================
 

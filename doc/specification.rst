@@ -876,17 +876,27 @@ The five registers stand beside ``u_axi.pred_enable_q`` in the hub, on the
 leaf net of the ``axi_clk`` tree that clocks it, and join scan chain 7 (the
 hub's ``axi_clk`` chain) next to it. The clock tree's buffers, gates and
 their places stay as B0 has them, so the leaf gains five sinks and no buffer.
-The hit masks stand by the provider logic, after the repeaters of the result
-buses, and the operation masks by their registers. ``axi_wdata[8:4]`` were
-unread in A0 and B0, and their pins on the east edge now get wires to the
-hub, with repeaters where slew or timing needs them.
+Chain 7 grows from 56 to 61 registers, so that it inverts from end to end,
+where in B0 it did not.
+
+Each result bus reaches provider selection through a chain of repeaters from
+its partition, and the selection logic hangs off several of them, from x =
+253 to 387 um. A hit mask therefore stands on the bit's net ahead of its
+first branch in the hub, so that every load sees the masked bit. The
+operation masks stand by their registers. Each register's output runs to
+eight hit masks, an operation mask and the read path, up to about 200 um
+apart, and gets buffers where slew needs them. ``axi_wdata[8:4]`` were unread
+in A0 and B0, and their pins on the east edge, about 270 um from the hub, now
+get wires to it, with repeaters where slew or timing needs them.
 
 Limits
 ~~~~~~
 
 Cells added, removed or moved count against 1% of the B0 top's placed
 standard cells (taps, fill and partitions aside), and the partitions do not
-change. Every B0 cell is locked while the new cells are placed, and repairs
+change. The plan needs about 95 of the 142 cells that 1% allows: 5
+registers, 50 masks, about 15 gates for loading and reading the registers,
+and about 25 repeaters and buffers on the new wires. Every B0 cell is locked while the new cells are placed, and repairs
 may change only the new and changed nets. Pins, the outline and the clock
 tree's cells and places are frozen. The ECO stops with an error when more
 than the limit have changed, or when a clock net other than the leaf with the
