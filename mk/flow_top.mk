@@ -73,6 +73,14 @@ picture-top: final-top
 	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/bpu.png) TABLE_VIEWS=$(TOP_TABLE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/bpu/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || (tail -20 $(TOP_DIR)/picture.log; exit 1)
 
+# the routed top without its nets, showing the partitions, the checkpoint macros and the hub's cells
+.PHONY: picture-top-placement
+picture-top-placement: final-top
+	mkdir -p $(TOP_DIR)/picture_placement
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WORK=$(TOP_DIR)/picture_placement PICTURE_FILE=$(abspath runs/bpu_top.png) \
+	  TABLE_VIEWS=$(TOP_TABLE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/bpu/picture_placement.tcl > $(TOP_DIR)/picture_placement.log 2>&1 || (tail -20 $(TOP_DIR)/picture_placement.log; exit 1)
+
 # placed timing at the slow corner
 timing-top: place-top
 	PROJECT_DIR=$(CURDIR) TABLE_VIEWS=$(TOP_TABLE_VIEWS) RESULTS_DIR=$(TOP_RESULTS) $(call TOP_ROUTER_SCRIPT,flow/bpu/placed_timing.tcl) > $(TOP_DIR)/placed_timing.log 2>&1 || (tail -20 $(TOP_DIR)/placed_timing.log; exit 1)

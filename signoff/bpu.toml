@@ -69,6 +69,15 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
 
+# merge registers left dirty by a table clear
+# The partition's bench checker is bound only into the project's own testbench build, so the
+# fault is judged by the run that holds the clear trials of table 5.
+[[fault]]
+name = "clear_leaves_dirty"
+patch = "tests/faults/clear_leaves_dirty.patch"
+command = "make build/tb/default/Vbpu_tb && build/tb/default/Vbpu_tb +test=review2 +period_ns=1.04167"
+says = "a lookup of table 5 hit slots"
+
 # M9 bumps of 16 um, 20 um apart along each row and alternating VDD and VSS, so that each rail has a bump
 # every 40 um; three rows 40.14 um apart. Four M9 straps of the bump's rail lie under each bump, 4 um
 # apart, and the bump feeds each of them at three points 6 um apart, one bump to a line.
