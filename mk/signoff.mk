@@ -1,40 +1,93 @@
-# full sign-off: both levels from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks of what the command does not measure
+# Levels in build order, each the name of its sign-off configuration and the target that builds it.
+# Each level builds in a make of its own, because a level finds the views of the one before only once
+# they exist.
+SIGNOFF_LEVELS := bpu_table:views-table bpu:final-top bpu_b0:final-b0
+
+# the project's checks of what the sign-off command does not measure
 OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
-  flat-timing b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
+  flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0
 
-# SIGNOFF_FLAGS passes options such as --record to each sign-off run
+# options of every sign-off run, which record and release set themselves
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-table signoff-top signoff-b0 own-checks
-signoff: signoff-table signoff-top signoff-b0 own-checks
+level_name = $(firstword $(subst :, ,$(1)))
+level_target = $(lastword $(subst :, ,$(1)))
+SIGNOFF_NAMES := $(foreach level,$(SIGNOFF_LEVELS),$(call level_name,$(level)))
+LEVEL_STEPS := $(foreach name,$(SIGNOFF_NAMES),build-$(name) signoff-$(name))
 
-# A level that fails its sign-off is noted and the next levels still build, so that one run shows every
-# miss; the own checks end the target with a failure if any level failed.
-SIGNOFF_FAILED := $(BUILD)/signoff_failed
+# A step that fails is written to STEPS_FAILED and the next steps still run, so that one run shows
+# every miss. The summary at the end fails the target.
+STEPS_FAILED := $(BUILD)/steps_failed
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff-table: views-table
-	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/bpu_table.toml $(SIGNOFF_FLAGS) || echo bpu_table >> $(SIGNOFF_FAILED)
+.PHONY: signoff own-checks record release
+signoff own-checks: own-checks-run
+	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
 
-# The top reads the partition's views, which exist only once signoff-table has run, so its flow
-# starts in a make of its own that finds them.
-signoff-top: signoff-table
-	$(MAKE) --no-print-directory final-top
-	signoff run signoff/bpu.toml $(SIGNOFF_FLAGS) || echo bpu >> $(SIGNOFF_FAILED)
+# sign-off figures of every level written to runs/signoff.csv, for the developer to read and commit
+record: override SIGNOFF_FLAGS := --record
+record: signoff-$(lastword $(SIGNOFF_NAMES))
+	@git diff --stat -- runs/signoff.csv
+	@$(call steps_summary,$@,$(LEVEL_STEPS))
 
-# B0 is an ECO on the routed A0 top, and reads A0's views and sign-off of the partition
-signoff-b0: signoff-top
-	$(MAKE) --no-print-directory final-b0
-	signoff run signoff/bpu_b0.toml $(SIGNOFF_FLAGS) || echo bpu_b0 >> $(SIGNOFF_FAILED)
+# From a clean clone and an empty build folder: every level against the release bars and the committed
+# record, then every own check.
+release: override SIGNOFF_FLAGS := --release
+release: override SIGNOFF_RELEASE := 1
+release: own-checks-run
+	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
 
-# the hand-off views and every own check run, and a miss fails the target at the end
-own-checks: signoff-b0
-	@failed=0; \
-	for check in $(OWN_CHECKS); do \
+# the release starts from its commit alone
+.PHONY: steps-start
+steps-start:
+	$(if $(SIGNOFF_RELEASE),@changes=$$(git status --porcelain) || { echo "release: not a git checkout"; exit 1; }; \
+	  test -z "$$changes" || { echo "$$changes" | head -20; echo "release: the checkout differs from its commit; release from a clean clone"; exit 1; })
+	$(if $(SIGNOFF_RELEASE),@test -z "$$(ls -A $(BUILD)/ 2> /dev/null)" || \
+	  { echo "release: $(BUILD) is not empty; release into an empty build folder"; exit 1; })
+	$(if $(SIGNOFF_RELEASE),@echo "release of commit $$(git rev-parse HEAD)")
+	mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(STEPS_FAILED) $(SIGNOFF_LOGS)/*.log
+
+# $(call signoff_level,NAME,TARGET,PREVIOUS)
+# The level's sign-off folder is emptied first, so that no later check reads the parasitics or the
+# report of an earlier run when this level fails to build.
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): $(3)
+	rm -rf $(BUILD)/signoff/$(1)
+	$$(MAKE) --no-print-directory $(2) || echo build-$(1) >> $(STEPS_FAILED)
+	@if grep -qx build-$(1) $(STEPS_FAILED) 2> /dev/null; then \
+	  echo "SIGNOFF NOT RUN $(1): the level did not build" | tee $(SIGNOFF_LOGS)/$(1).log; echo signoff-$(1) >> $(STEPS_FAILED); \
+	else \
+	  set -o pipefail; signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log || echo signoff-$(1) >> $(STEPS_FAILED); \
+	fi
+endef
+
+# each level after the one before it
+# $(call chain_levels,PREVIOUS,LEVELS)
+chain_levels = $(if $(2),$(eval $(call signoff_level,$(call level_name,$(firstword $(2))),$(call level_target,$(firstword $(2))),$(1))) \
+  $(call chain_levels,signoff-$(call level_name,$(firstword $(2))),$(wordlist 2,$(words $(2)),$(2))))
+$(call chain_levels,steps-start,$(SIGNOFF_LEVELS))
+
+# every own check after the last level, since b0-budgets and timing-b0 read its sign-off parasitics
+.PHONY: own-checks-run
+own-checks-run: signoff-$(lastword $(SIGNOFF_NAMES))
+	@for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then echo "pass $$check"; \
-	  else echo "FAIL $$check (see $(BUILD)/$$check.log)"; failed=$$((failed + 1)); fi; \
+	  else echo "FAIL $$check (see $(BUILD)/$$check.log)"; echo $$check >> $(STEPS_FAILED); fi; \
+	done
+
+# $(call steps_summary,TARGET,STEPS)
+define steps_summary
+	for name in $(SIGNOFF_NAMES); do \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log 2> /dev/null | tail -n 1); \
+	  echo "$$name: $${verdict:-SIGNOFF NOT RUN, no verdict in $(SIGNOFF_LOGS)/$$name.log}"; \
 	done; \
-	if [ -f $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=$$((failed + 1)); fi; \
-	test $$failed -eq 0
+	passed=0; failed=""; \
+	for step in $(2); do \
+	  if grep -qx $$step $(STEPS_FAILED) 2> /dev/null; then failed="$$failed $$step"; else passed=$$((passed + 1)); fi; \
+	done; \
+	echo "$(1): $$passed passed, $$(echo $$failed | wc -w) failed$${failed:+:$$failed}"; \
+	test -z "$$failed"
+endef

@@ -52,31 +52,57 @@ check-clocks-top: $(TOP_RESULTS)/6_final.def
 	done; \
 	exit $$failed
 
-# timing across the hierarchy: the top's netlist and parasitics with each partition's under its instance
+# timing across the hierarchy: a revision's top netlist and parasitics with each partition's under its
+# instance, in both modes at both corners, one session each
+FLAT_MODES := func shift
 FLAT_TABLE = FLAT_TABLE_NETLIST=$(TABLE_RESULTS)/6_final.v FLAT_TABLE_SPEF=$(TABLE_RESULTS)/6_final.spef
+FLAT_TABLE_FILES := $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
+FLAT_A0 = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+FLAT_B0 = FLAT_TOP_NETLIST=$(B0_RESULTS)/6_final.v FLAT_TOP_SPEF=$(B0_RESULTS)/6_final.spef
 
-.PHONY: flat-timing flat-timing-table
-flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
+# $(call flat_timing,NAME,TOP,FUNC_SDC,SHIFT_SDC,SETTINGS)
+# A run passes on its exit status and its own pass line, so that a session cut short never passes.
+define flat_timing
 	mkdir -p $(TARGETS_DIR)
-	failed=0; \
-	for corner in $(TARGETS_CORNERS); do \
-	  FLAT_CORNER=$$corner FLAT_TOP=bpu FLAT_SDC=constraints/bpu_func.sdc $(FLAT_TABLE) \
-	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    sta -no_splash -exit tests/flat_timing.tcl > $(TARGETS_DIR)/flat_$$corner.log 2>&1 || failed=1; \
-	  $(call TARGETS_SHOW,$(TARGETS_DIR)/flat_$$corner.log) | head -40; \
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  sdc=$$( [ $$mode = func ] && echo $(3) || echo $(4) ); \
+	  for corner in $(TARGETS_CORNERS); do \
+	    log=$(TARGETS_DIR)/flat_$(1)_$${mode}_$$corner.log; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(2) FLAT_SDC=$$sdc $(FLAT_TABLE) $(5) \
+	      sta -no_splash -exit tests/flat_timing.tcl > $$log 2>&1 && grep -q ': PASS$$' $$log || failed=1; \
+	    echo "$(1) $$mode $$corner:"; \
+	    grep -E '^(parasitics|setup wns|hold wns|flat timing)' $$log | sed 's/^/  /'; \
+	  done; \
 	done; \
 	exit $$failed
+endef
+
+.PHONY: flat-timing flat-timing-b0 flat-timing-table
+flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(FLAT_TABLE_FILES)
+	$(call flat_timing,a0,bpu,constraints/bpu_func.sdc,constraints/bpu_shift.sdc,$(FLAT_A0))
+
+flat-timing-b0: $(B0_RESULTS)/6_final.v $(B0_RESULTS)/6_final.spef $(FLAT_TABLE_FILES)
+	$(call flat_timing,b0,bpu,constraints/bpu_func_b0.sdc,constraints/bpu_shift_b0.sdc,$(FLAT_B0))
 
 # the partition alone, through the same script
-flat-timing-table: $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
+flat-timing-table: $(FLAT_TABLE_FILES)
+	$(call flat_timing,table,bpu_table,constraints/bpu_table_func.sdc,constraints/bpu_table_shift.sdc)
+
+# The script must fail on parasitics that are not the layout's: A0's netlist with B0's parasitics,
+# whose repaired nets then have none.
+.PHONY: flat-timing-case
+flat-timing-case: $(TOP_RESULTS)/6_final.v $(B0_RESULTS)/6_final.spef $(FLAT_TABLE_FILES)
 	mkdir -p $(TARGETS_DIR)
-	failed=0; \
-	for corner in $(TARGETS_CORNERS); do \
-	  FLAT_CORNER=$$corner FLAT_TOP=bpu_table FLAT_SDC=constraints/bpu_table_func.sdc $(FLAT_TABLE) \
-	    sta -no_splash -exit tests/flat_timing.tcl > $(TARGETS_DIR)/flat_table_$$corner.log 2>&1 || failed=1; \
-	  $(call TARGETS_SHOW,$(TARGETS_DIR)/flat_table_$$corner.log) | head -40; \
-	done; \
-	exit $$failed
+	@if FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP=bpu FLAT_SDC=constraints/bpu_func.sdc $(FLAT_TABLE) \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(B0_RESULTS)/6_final.spef \
+	  sta -no_splash -exit tests/flat_timing.tcl > $(TARGETS_DIR)/flat_case.log 2>&1; then \
+	  echo "flat-timing-case: A0's netlist passed with B0's parasitics"; exit 1; \
+	fi
+	@grep -E '^(parasitics|flat timing)' $(TARGETS_DIR)/flat_case.log
+	@grep -q '^flat timing: loaded nets without parasitics' $(TARGETS_DIR)/flat_case.log || \
+	  { echo "flat-timing-case: the run failed, but not on the parasitics"; exit 1; }
+	@echo "flat-timing-case: the script fails on another layout's parasitics, as it must"
 
 # the routed A0 top against the B0 budgets, with the sign-off run's parasitics
 B0_SIGNOFF := $(BUILD)/signoff/bpu

@@ -110,6 +110,8 @@ failed steps. Other targets:
 | `make views-table` | the partition's abstract and timing views, one corner a session |
 | `make final-top` | the top level to GDS |
 | `make signoff` | both levels and B0 from a clean checkout to GDS, the sign-off command on each, the hand-off and the own checks |
+| `make record`, `make release` | every level signed off with `--record` (rewrites `runs/signoff.csv`), or from a clean clone with `--release` and the own checks |
+| `make flat-timing`, `make flat-timing-b0` | A0 or B0 timed flat with the partitions' netlists and parasitics, both modes and corners |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of A0 and B0, with the pin lists |
 | `make eco-b0`, `make final-b0` | the B0 ECO on the routed A0 top, and its final steps |
 | `make formal` | the proof of the update queue's occupancy bound |
