@@ -1,12 +1,17 @@
-Revision B0
-===========
+ECO revisions
+=============
 
 Revision B0 is the A0 design with the B0 port budgets and the update bus on
 the south edge. It is made by an ECO on the routed A0 top and shares A0's
 netlist, clock trees and partitions. The specification's section on revision
 B0 gives the plan and its budget. The frozen RTL, its testbench and the A0
 scripts stay as they are, so make rebuilds A0 unchanged, and B0 needs no RTL
-or test change. This folder therefore holds no patch.
+or test change.
+
+Revision B1 adds the table disable bits (``TBL_DIS``, the Interface
+document's section on table disable) by a functional ECO on the routed B0
+top. Its RTL and test changes are patches in ``b1/``, which make applies to a
+copy under ``build/bpu_b1/src``.
 
 Files
 -----
@@ -17,11 +22,15 @@ File              Contents
 ``b0.tcl``        The ECO, run by the router on the routed A0 top
 ``b0_timing.tcl`` Worst port paths of a layout against the B0 budgets, one
                   corner a session
+``b1.tcl``        The B1 ECO, run by the router on the routed B0 top
+``b1_timing.tcl`` Worst paths into the registers that B1 changes, and through
+                  each cell that it adds, one corner a session
+``b1/*.patch``    B1's changes to the RTL and the testbench
 ================= ==============================================================
 
 The constraints of B0 are ``constraints/bpu_func_b0.sdc`` and
-``constraints/bpu_shift_b0.sdc``, and its sign-off configuration is
-``signoff/bpu_b0.toml``. The commands that call the router and the
+``constraints/bpu_shift_b0.sdc``, which B1 uses as well. The sign-off
+configurations are ``signoff/bpu_b0.toml`` and ``signoff/bpu_b1.toml``. The commands that call the router and the
 equivalence checker are in ``tools/``.
 
 Building
@@ -40,7 +49,19 @@ Target                  Result
 ``make timing-b0``      Request, prediction and update paths of A0 and B0 at the
                         slow and fast corners, from each sign-off run's
                         parasitics
+``make eco-b1``         ``build/bpu_b1/orfs/results/asap7/bpu/base/5_route.odb``
+                        from B0's ``6_final.odb``, with a line for each added
+                        cell and the change count
+``make final-b1``       B1's ``6_final`` database, DEF, netlist, SPEF and GDS
+``make equiv-b1``       B1's netlist proved equal to the synthesized B1 RTL
+``make timing-b1``      The paths that B1 changes in B0 and B1, and each added
+                        cell's worst paths, from each sign-off run's parasitics
+``make eco-checks-b1``  B1's clock trees and cells against B0's, with the
+                        ``TBL_DIS`` registers as the only new clock sinks
 ======================= ========================================================
+
+``make eco-b1`` runs the ECO again only when the content of the B0 database,
+the script or the constraints changes.
 
 ``make eco-b0`` needs the routed A0 top and the partition's views, which
 ``make final-top`` leaves in the build folder. The sign-off of B0 is
@@ -68,3 +89,24 @@ there, as they do for A0.
 
 The ECO on the rebuilt A0 (run ``top_14``) takes under a minute, and the
 final steps about 15 seconds, with four threads.
+
+The B1 ECO
+----------
+
+The script reads the routed B0 top and finds the cells that the new register
+joins by query: ``PRED_EN``'s register gives the clock leaf, the scan enable
+net and the place in chain 7, and the nets that write, reset and read
+``CTRL`` are found in the D cones of ``PRED_EN`` and of read data bit 0 by
+evaluating each candidate's Liberty functions over all values of its inputs.
+It adds the five ``TBL_DIS`` registers next to ``PRED_EN`` on its clock leaf
+and chain, an inverter at each of the write data pins 4 to 8, an AND gate on
+every repeater net that brings a hit of tables 1 to 5 to the provider logic,
+an AND gate at the D pin of each table's ``uq_valid_q`` register, and the read
+path into read data bits 4 to 8. Only the new cells are legalized, every B0
+cell is locked, and the repairs may change only the new and touched nets. The
+script routes the touched nets again and stops if a clock net other than the
+register's leaf was routed again, if the wiring has a fault, or if more than
+1% of the top's cells have changed.
+
+The ECO takes about 10 seconds, and the final steps about 12, with four
+threads.

@@ -13,12 +13,17 @@ HANDOFF_B0_DB ?= $(B0_RESULTS)/6_final.odb
 HANDOFF_B0_TABLE_VIEWS ?= $(HANDOFF_A0_TABLE_VIEWS)
 HANDOFF_A0_GDS ?= $(basename $(HANDOFF_A0_DB)).gds
 HANDOFF_B0_GDS ?= $(basename $(HANDOFF_B0_DB)).gds
+HANDOFF_B1_DB ?= $(B1_DIR)/orfs/results/asap7/bpu/base/6_final.odb
+HANDOFF_B1_TABLE_VIEWS ?= $(HANDOFF_B0_TABLE_VIEWS)
+HANDOFF_B1_GDS ?= $(basename $(HANDOFF_B1_DB)).gds
 
 # constraints of each mode; B0 changes only functional budgets, in constraints of its own
 HANDOFF_A0_FUNC_SDC ?= constraints/bpu_func.sdc
 HANDOFF_A0_SHIFT_SDC ?= constraints/bpu_shift.sdc
 HANDOFF_B0_FUNC_SDC ?= constraints/bpu_func_b0.sdc
 HANDOFF_B0_SHIFT_SDC ?= $(HANDOFF_A0_SHIFT_SDC)
+HANDOFF_B1_FUNC_SDC ?= $(HANDOFF_B0_FUNC_SDC)
+HANDOFF_B1_SHIFT_SDC ?= $(HANDOFF_B0_SHIFT_SDC)
 
 # largest difference in port slack between a timing model and its layout, 1% of the core clock period
 HANDOFF_MODEL_TOLERANCE := 10
@@ -32,8 +37,8 @@ HANDOFF_SDC_TOLERANCE := 0.5
 # without a verdict there.
 HANDOFF_FUNC_EXCLUDED := rst_n 'latency-free reset bound' axi_aresetn 'latency-free reset bound'
 
-.PHONY: handoff handoff-A0 handoff-B0 handoff-A0-layout handoff-B0-layout handoff-case
-handoff: handoff-A0 handoff-B0
+.PHONY: handoff handoff-A0 handoff-B0 handoff-B1 handoff-A0-layout handoff-B0-layout handoff-B1-layout handoff-case
+handoff: handoff-A0 handoff-B0 handoff-B1
 
 # the frozen layout is built when it is the project's own
 ifeq ($(HANDOFF_A0_DB),$(TOP_RESULTS)/6_final.odb)
@@ -113,6 +118,17 @@ endif
 handoff-B0: handoff-B0-layout
 	$(call handoff_revision,B0)
 
+# B1 is a functional ECO on the routed B0 top, with B0's constraints
+ifeq ($(HANDOFF_B1_DB),$(B1_DIR)/orfs/results/asap7/bpu/base/6_final.odb)
+handoff-B1-layout: handoff-B0-layout
+	$(MAKE) --no-print-directory final-b1
+else
+handoff-B1-layout:
+endif
+
+handoff-B1: handoff-B1-layout
+	$(call handoff_revision,B1)
+
 # Both port checks must fail on a bad input: the slow corner's layout read against the fast corner's
 # model, and sign-off's own port slack offered as the stand-alone constraints' (its outputs read better).
 handoff-case:
@@ -143,6 +159,7 @@ ECO_A0_TABLE_DB ?= $(TABLE_RESULTS)/6_final.odb
 ECO_B0_TABLE_DB ?= $(ECO_A0_TABLE_DB)
 ECO_TOP_LIMIT := 3
 ECO_TABLE_LIMIT := 1
+ECO_ADDED_SINKS :=
 
 # $(call eco_inventory,DATABASE,STEM,CLOCKS)
 eco_inventory = test -f "$(1)" || { echo "no database '$(1)'"; exit 1; }; \
@@ -163,7 +180,8 @@ eco-clocks: eco-inventory
 	@failed=0; \
 	for level in top table; do \
 	  echo "$$level:"; \
-	  tclsh tests/eco_clocks.tcl $(ECO_DIR)/A0_$$level.clocks $(ECO_DIR)/B0_$$level.clocks > $(ECO_DIR)/clocks_$$level.log 2>&1 || failed=1; \
+	  tclsh tests/eco_clocks.tcl $(ECO_DIR)/A0_$$level.clocks $(ECO_DIR)/B0_$$level.clocks \
+	    $$([ $$level = top ] && echo "$(ECO_ADDED_SINKS)") > $(ECO_DIR)/clocks_$$level.log 2>&1 || failed=1; \
 	  head -40 $(ECO_DIR)/clocks_$$level.log | sed 's/^/  /'; \
 	done; \
 	test $$failed -eq 0

@@ -28,6 +28,14 @@ check-targets-b0: $(B0_RESULTS)/6_final.def
 	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_b0.log 2>&1; \
 	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_b0.log); exit $$status
 
+# B1's final layout, with the update bus where B0 put it
+.PHONY: check-targets-b1
+check-targets-b1: $(B1_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)
+	CHECK_TARGETS_DEF=$< CHECK_TARGETS_UPDATE_EDGE=south CHECK_TARGETS_TABLE_LEF=$(TOP_TABLE_VIEWS)/bpu_table.lef \
+	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_b1.log 2>&1; \
+	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_b1.log); exit $$status
+
 # clock insertion, skew, port registers and banks of a routed level, each corner in its own session
 .PHONY: check-clocks-table check-clocks-top
 check-clocks-table: $(TABLE_RESULTS)/6_final.def
@@ -53,24 +61,33 @@ check-clocks-top: $(TOP_RESULTS)/6_final.def
 	exit $$failed
 
 # timing across the hierarchy: a revision's top netlist and parasitics with each partition's under its
-# instance, in both modes at both corners, one session each
+# instance, in both modes at both corners, one session each, the four side by side
 FLAT_MODES := func shift
 FLAT_TABLE = FLAT_TABLE_NETLIST=$(TABLE_RESULTS)/6_final.v FLAT_TABLE_SPEF=$(TABLE_RESULTS)/6_final.spef
 FLAT_TABLE_FILES := $(TABLE_RESULTS)/6_final.v $(TABLE_RESULTS)/6_final.spef
 FLAT_A0 = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 FLAT_B0 = FLAT_TOP_NETLIST=$(B0_RESULTS)/6_final.v FLAT_TOP_SPEF=$(B0_RESULTS)/6_final.spef
+FLAT_B1 = FLAT_TOP_NETLIST=$(B1_RESULTS)/6_final.v FLAT_TOP_SPEF=$(B1_RESULTS)/6_final.spef
 
 # $(call flat_timing,NAME,TOP,FUNC_SDC,SHIFT_SDC,SETTINGS)
 # A run passes on its exit status and its own pass line, so that a session cut short never passes.
 define flat_timing
 	mkdir -p $(TARGETS_DIR)
-	@failed=0; \
-	for mode in $(FLAT_MODES); do \
+	@for mode in $(FLAT_MODES); do \
 	  sdc=$$( [ $$mode = func ] && echo $(3) || echo $(4) ); \
 	  for corner in $(TARGETS_CORNERS); do \
 	    log=$(TARGETS_DIR)/flat_$(1)_$${mode}_$$corner.log; \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(2) FLAT_SDC=$$sdc $(FLAT_TABLE) $(5) \
-	      sta -no_splash -exit tests/flat_timing.tcl > $$log 2>&1 && grep -q ': PASS$$' $$log || failed=1; \
+	    rm -f $$log.status; \
+	    ( FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(2) FLAT_SDC=$$sdc $(FLAT_TABLE) $(5) \
+	      sta -no_splash -exit tests/flat_timing.tcl > $$log 2>&1; echo $$? > $$log.status ) & \
+	  done; \
+	done; \
+	wait; \
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(TARGETS_CORNERS); do \
+	    log=$(TARGETS_DIR)/flat_$(1)_$${mode}_$$corner.log; \
+	    { test "$$(cat $$log.status 2> /dev/null)" = 0 && grep -q ': PASS$$' $$log; } || failed=1; \
 	    echo "$(1) $$mode $$corner:"; \
 	    grep -E '^(parasitics|setup wns|hold wns|flat timing)' $$log | sed 's/^/  /'; \
 	  done; \
@@ -78,12 +95,15 @@ define flat_timing
 	exit $$failed
 endef
 
-.PHONY: flat-timing flat-timing-b0 flat-timing-table
+.PHONY: flat-timing flat-timing-b0 flat-timing-b1 flat-timing-table
 flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(FLAT_TABLE_FILES)
 	$(call flat_timing,a0,bpu,constraints/bpu_func.sdc,constraints/bpu_shift.sdc,$(FLAT_A0))
 
 flat-timing-b0: $(B0_RESULTS)/6_final.v $(B0_RESULTS)/6_final.spef $(FLAT_TABLE_FILES)
 	$(call flat_timing,b0,bpu,constraints/bpu_func_b0.sdc,constraints/bpu_shift_b0.sdc,$(FLAT_B0))
+
+flat-timing-b1: $(B1_RESULTS)/6_final.v $(B1_RESULTS)/6_final.spef $(FLAT_TABLE_FILES)
+	$(call flat_timing,b1,bpu,constraints/bpu_func_b0.sdc,constraints/bpu_shift_b0.sdc,$(FLAT_B1))
 
 # the partition alone, through the same script
 flat-timing-table: $(FLAT_TABLE_FILES)
