@@ -106,3 +106,11 @@ timing-b1:
 scan-flush-b1: $(B1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-flush SCAN_LEVEL=top SCAN_NETLIST=$(B1_RESULTS)/6_final.v \
 	  SCAN_PARTITION_NETLIST=$(TABLE_FINAL_NETLIST) SCAN_DIR=$(B1_DIR)/scan
+
+# picture of the changed region for the ECO's record, the added cells in red
+.PHONY: picture-b1
+picture-b1: $(B1_RESULTS)/6_final.gds
+	mkdir -p $(B1_DIR)/picture
+	PICTURE_DEF=$(B1_RESULTS)/6_final.def PICTURE_ECO_LOG=$(B1_DIR)/eco.log PICTURE_WORK=$(B1_DIR)/picture \
+	  PICTURE_FILE=$(abspath runs/bpu_b1_eco.png) TABLE_VIEWS=$(TOP_TABLE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/bpu/picture_b1.tcl > $(B1_DIR)/picture.log 2>&1 || (tail -20 $(B1_DIR)/picture.log; exit 1)
