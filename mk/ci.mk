@@ -1,5 +1,5 @@
 # the README's test command; every step runs, and the last line counts them
-CI_STEPS := bench-top bench-table mutants-top formal place-table equiv-table early-table early-top-synth
+CI_STEPS := bench-top bench-table bench-b1 mutants-top formal place-table equiv-table early-table early-top-synth early-b1-synth
 CI_LOG := $(BUILD)/ci
 
 .PHONY: ci
@@ -20,12 +20,17 @@ ci:
 	test $$failed -eq 0
 
 # function: design rules, the bench on the RTL, coverage (from RTL freeze on) and mutants
-.PHONY: ci-bench-top ci-bench-table ci-mutants-top
+.PHONY: ci-bench-top ci-bench-table ci-bench-b1 ci-mutants-top
 ci-bench-top:
 	signoff run signoff/bpu.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu.bench
 
 ci-bench-table:
 	signoff run signoff/bpu_table.toml --only lock,design,bench --out $(BUILD)/signoff/ci.bpu_table.bench
+
+# B1's bench and coverage on its patched copy of the RTL, model and bench
+ci-bench-b1:
+	$(MAKE) --no-print-directory b1-src
+	signoff run signoff/bpu_b1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu_b1.bench
 
 ci-mutants-top:
 	signoff run signoff/bpu.toml --only mutants --out $(BUILD)/signoff/ci.bpu.mutants
@@ -35,7 +40,7 @@ ci-mutants-top:
 ci-formal: formal
 
 # the partition through placement, held to its constraints, floorplan and scan targets
-.PHONY: ci-place-table ci-equiv-table ci-early-table ci-early-top-synth
+.PHONY: ci-place-table ci-equiv-table ci-early-table ci-early-top-synth ci-early-b1-synth
 ci-place-table: check-table
 
 ci-equiv-table: equiv-table
@@ -45,3 +50,6 @@ ci-early-table: early-table
 # the top is not placed in CI, so its early run reads the synthesized netlist
 ci-early-top-synth: $(TOP_NETLIST)
 	signoff run signoff/bpu.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci.bpu.early
+
+ci-early-b1-synth: $(B1_NETLIST)
+	signoff run signoff/bpu_b1.toml --early $(B1_NETLIST) --out $(BUILD)/signoff/ci.bpu_b1.early
