@@ -64,3 +64,20 @@ if {$::env(B1_TIMING_START_DEF) ne ""} {
     }
   }
 }
+
+# insertion and skew on the axi_clk leaf that clocks PRED_EN, which the TBL_DIS registers join
+set leaf [get_nets -of_objects [get_pins u_axi.pred_enable_q*/CLK]]
+set arrivals {}
+foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    puts "b1-timing no arrival at [get_full_name $pin]"
+    exit 1
+  }
+  lappend arrivals [expr {($early + $late) / 2}]
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "b1-timing %s leaf %s: %d sinks, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $corner \
+  [get_full_name $leaf] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+  [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
