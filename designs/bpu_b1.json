@@ -65,6 +65,9 @@
     "inc": [
       "build/bpu_b1/src/tb"
     ],
+    "defines": [
+      "BPU_B1"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
