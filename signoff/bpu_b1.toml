@@ -86,6 +86,17 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
 
+# the two masks of TBL_DIS, each left out of the RTL patch in turn
+[[fault]]
+patch = "tests/faults/b1_hit_unmasked.patch"
+build = "make b1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b1_operation_unmasked.patch"
+build = "make b1-src"
+fails = "bench"
+
 # M9 bumps of 16 um, 20 um apart along each row and alternating VDD and VSS, so that each rail has a bump
 # every 40 um; three rows 40.14 um apart. Four M9 straps of the bump's rail lie under each bump, 4 um
 # apart, and the bump feeds each of them at three points 6 um apart, one bump to a line.
