@@ -7,7 +7,10 @@ through it. Findings 16 to 20 come from a review of the update path after its
 merge-queue rules had changed, by a reader who had the specification, the
 interface and the update path's RTL. Findings 21 to 27 come from a review of
 the B0 plan (the specification's sections on the floorplan, the clock tree and
-revision B0) by a reader who had only those and the requirements. Every finding below held for the plan and changed it. The last
+revision B0) by a reader who had only those and the requirements. Findings
+28 to 34 come from a review of the B1 plan (the specification's Revision B1
+section) with the interface and B1's RTL patch, by a reader who had no part in
+them. Every finding below held for the plan and changed it. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -299,3 +302,72 @@ testbench runs are named by their ``+test`` argument.
        gap 0.432 um. It stops if a pin leaves the middle third (200.7 to
        401.4 um).
      - ECO log of ``top_B0``; ``check-targets-b0``
+   * - 28
+     - No bench run or model set ``TBL_DIS``: every ``CTRL`` write of the
+       bench leaves bits 8:4 at 0, so a mutant that drops either mask
+       would pass.
+     - high
+     - The model and the bench gain ``TBL_DIS`` as patches in ``eco/b1/``,
+       applied to B1's copy only, with directed cases in existing runs.
+     - B1 bench runs ``workload``, ``axi``, ``reset_core``,
+       ``reset_axi``, ``tagged`` and ``review2``; mutants on the B1 RTL;
+       sign-off faults ``b1_hit_unmasked`` and ``b1_operation_unmasked``
+   * - 29
+     - With table 1 disabled, a branch that misses every tagged table and
+       mispredicts would allocate in table 1, which is masked, and
+       ``allocate[2]`` needs provider 1, which S5 never selects. No new
+       entry reaches any tagged table.
+     - high
+     - Kept, and stated in the interface: allocation stays in ``p + 1``
+       only, so disabling table ``j`` stops new entries above it for
+       slots provided below it. Moving the allocation to the next enabled
+       table would rebuild the cones of ``uq_alloc_q`` and ``uq_valid_q``
+       of tables 2 to 5, about 40 more gates against the 1% limit, and
+       would put short-history branches into much longer histories.
+     - B1 bench run ``review2`` (allocation trials with the next table
+       disabled, no other table allocating), against the model
+   * - 30
+     - The write that starts a clear (``CTRL`` = 0x7) also loads
+       ``TBL_DIS``, so the interface's "keeps its value" was wrong for it,
+       and a clear re-enabled every table.
+     - medium
+     - The interface states that every ``CTRL`` write, ``CLEAR`` and
+       ``SNAP`` included, writes ``TBL_DIS``, ``PRED_EN`` and
+       ``TRAIN_EN``, so software writes the current bits with it.
+     - B1 bench run ``reset_core`` (software clear with tables disabled);
+       every run compares ``TBL_DIS`` with the model in every cycle
+   * - 31
+     - "``r`` redirects (0, 1 or 2)" is no bound: redirects have no ready,
+       and three at ``t``, ``t + 1`` and ``t + 2`` put the forming edge at
+       ``t + 6``.
+     - low
+     - The interface's Updates section gives the forming edge
+       ``t + 3 + r`` for any ``r``, and the table cites it.
+     - B1 bench run ``review2`` (0 to 3 redirects, the write's edge from
+       two before to two after the forming edge)
+   * - 32
+     - The provider logic hangs off several repeaters of each result bus,
+       from x = 253 to 387 um, so a mask after the last repeater would
+       leave most loads unmasked.
+     - low
+     - Each mask stands on the hit bit's net ahead of its first branch in
+       the hub. The equivalence check against the resynthesized B1 RTL
+       fails on any unmasked load.
+     - ECO log of ``top_B1``; sign-off equiv of B1
+   * - 33
+     - Chain 7 grows from 56 to 61 registers and inverts from end to end,
+       and the integration notes still said that B0 and later keep the
+       chains.
+     - low
+     - The integration notes give chain 7's length and inversion in B1.
+     - ``make scan-flush-b1``
+   * - 34
+     - "``DISPLACED`` behaves as before" read as equal counts, the parity
+       counters and the credit timing were not stated, and the 1% budget
+       was not derived.
+     - low
+     - The interface says which rules are kept, that ``PERRn`` and
+       ``DISPLACED`` still count a disabled table's lookups, and that its
+       credit never holds ``upd_ready`` low. The plan counts about 95
+       cells against 142.
+     - B1 bench run ``workload``; ECO log of ``top_B1``
