@@ -7,9 +7,11 @@ cores carries one copy. The block is closed at the slow corner (SS, 0.63 V,
 100 C) with the functional clock at 960 MHz and checked for hold at the fast
 corner.
 
-Two revisions are delivered. A0 is the layout built from the frozen RTL. B0
+Three revisions are delivered. A0 is the layout built from the frozen RTL. B0
 is an ECO of the A0 layout for the B0 fetch unit, which needs more time on
 the request and prediction ports and takes the update bus on the south edge.
+B1 is a functional ECO of the B0 layout that adds a disable bit for each
+tagged table.
 
 Revisions
 ---------
@@ -19,16 +21,31 @@ pins, and every top-level pin except the update bus. Its timing is recovered
 in the data path alone, by resizing, threshold swaps and added or moved
 cells, at most 3% of the top level's cells and 1% of each partition's.
 
-=========================== ==================================== ====================================
-Item                        A0                                   B0
-=========================== ==================================== ====================================
-Request inputs (``req_*``)  400 ps                               470 ps
-Prediction outputs          420 ps                               520 ps
+B1 keeps every pin, budget, clock tree cell and partition of B0. It adds the
+``TBL_DIS`` field (``CTRL[8:4]``) and the logic behind it in the hub, 101
+cells or 0.71% of the top level's, with no B0 cell moved. For software,
+``TBL_DIS`` switches off a tagged table that misbehaves: a disabled table
+provides no prediction and is neither trained nor allocated, and its entries
+come back as they stand when it is enabled again. Every write to ``CTRL``
+writes ``TBL_DIS``, so software that sets ``CLEAR`` or ``SNAP`` must write
+the current bits with it, and a register-interface reset enables every table.
+The Interface document gives the edges. In A0 and B0 the field reads 0 and
+ignores writes. For chip integration B1 changes nothing at the pins, and
+``axi_wdata[8:4]``, unread before, now have loads. Scan chain 7 is longer
+(Test, below).
+
+=========================== ================================ ================================ ====================
+Item                        A0                               B0                               B1
+=========================== ================================ ================================ ====================
+Request inputs (``req_*``)  400 ps                           470 ps                           As B0
+Prediction outputs          420 ps                           520 ps                           As B0
 (``pred_*``, ``req_ready``)
-``upd_*`` pins              West edge, level with the south      Middle third of the south edge
+``upd_*`` pins              West edge, level with the south  Middle third of the south edge   As B0
                             strip
-Other pins, clocks, scan    As listed below                      Unchanged
-=========================== ==================================== ====================================
+``CTRL[8:4]``               Reads 0                          Reads 0                          ``TBL_DIS``
+Scan chain 7                56 registers                     56 registers                     61 registers
+Other pins, clocks, scan    As listed below                  Unchanged                        Unchanged
+=========================== ================================ ================================ ====================
 
 Two checks compare the B0 databases with A0's, at the top level and in the
 partition. ``make eco-clocks`` lists every cell of the ``clk`` and
@@ -211,16 +228,21 @@ Test
 ----
 
 Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. The scan flop
-has only an inverted output, so each chain inverts. ``scan_en`` is held at 0
-in functional mode and at 1 in shift.
+has only an inverted output, so a chain of an odd number of registers
+inverts from end to end. ``scan_en`` is held at 0 in functional mode and at 1
+in shift.
 
-======= ================================== =========== =======
-Chain   Registers                          Clock       Length
-======= ================================== =========== =======
-0 to 5  Table partitions 0 to 5            ``clk``     2,612
-6       Top level                          ``clk``     2,497
-7       Top level                          ``axi_clk`` 56
-======= ================================== =========== =======
+======= ======================= =========== ============ ============== ============ ==============
+Chain   Registers               Clock       A0, B0       A0, B0         B1           B1
+                                            length       end to end     length       end to end
+======= ======================= =========== ============ ============== ============ ==============
+0 to 5  Table partitions 0 to 5 ``clk``     2,612        Not inverting  2,612        Not inverting
+6       Top level               ``clk``     2,833        Inverting      2,833        Inverting
+7       Top level               ``axi_clk`` 56           Not inverting  61           Inverting
+======= ======================= =========== ============ ============== ============ ==============
 
-The lengths are counted from the A0 netlists of commit ``c7546b5`` by the
-scan flush's own count. B0 adds no register, so its chains are the same.
+The lengths and inversions are those that the scan flush counts and
+simulates through every chain of each revision's final netlist, in the
+release 1.0 build for A0 and B0 (``make scan-flush-top``) and in the B1
+ECO's build for B1 (``make scan-flush-b1``). B0 adds no register. B1 adds the
+five ``TBL_DIS`` registers to chain 7, after ``PRED_EN``'s register.
