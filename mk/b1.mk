@@ -58,8 +58,9 @@ $(B1_RESULTS)/5_route.odb: $(B1_DIR)/eco.sums
 	$(call B1_ECO,$(abspath $(B1_START))) > $(B1_DIR)/eco.log 2>&1 || (tail -30 $(B1_DIR)/eco.log; exit 1)
 	grep -E '^(CTRL|new cells|nets routed|wiring faults|clock arrivals|paths through|cells:)' $(B1_DIR)/eco.log
 
-# final database, DEF, netlist and parasitics, then the merged GDS, by the flow's own last steps
-final-b1: $(B1_RESULTS)/6_final.gds
+# final database, DEF, netlist and parasitics, then the merged GDS, by the flow's own last steps,
+# and the synthesized B1 RTL that the sign-off proves the layout against
+final-b1: $(B1_RESULTS)/6_final.gds $(B1_NETLIST)
 
 $(B1_RESULTS)/6_final.gds: $(B1_RESULTS)/5_route.odb
 	$(B1_ORFS) do-finish > $(B1_DIR)/final.log 2>&1 || (tail -30 $(B1_DIR)/final.log; exit 1)
