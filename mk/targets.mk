@@ -60,6 +60,19 @@ check-clocks-top: $(TOP_RESULTS)/6_final.def
 	done; \
 	exit $$failed
 
+# B1's clock trees with the TBL_DIS registers on their leaf, against the same limits as A0's
+.PHONY: check-clocks-b1
+check-clocks-b1: $(B1_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)
+	failed=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	  CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=constraints/bpu_func_b0.sdc \
+	    CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/bpu_b1.spef CHECK_CLOCKS_TABLE_VIEWS=$(TOP_TABLE_VIEWS) \
+	    openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_b1_$$corner.log 2>&1 || failed=1; \
+	  $(call TARGETS_SHOW,$(TARGETS_DIR)/clocks_b1_$$corner.log); \
+	done; \
+	exit $$failed
+
 # timing across the hierarchy: a revision's top netlist and parasitics with each partition's under its
 # instance, in both modes at both corners, one session each, the four side by side
 FLAT_MODES := func shift
