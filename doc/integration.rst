@@ -48,7 +48,9 @@ Other pins, clocks, scan    As listed below                  Unchanged          
 =========================== ================================ ================================ ====================
 
 Two checks compare the B0 databases with A0's, at the top level and in the
-partition. ``make eco-clocks`` lists every cell of the ``clk`` and
+partition, and ``make eco-checks-b1`` runs them on B1 against B0, with the
+five ``TBL_DIS`` registers as the only allowed new clock sinks and a limit of
+1% at the top. ``make eco-clocks`` lists every cell of the ``clk`` and
 ``axi_clk`` networks, from the port through every clock net to the sinks,
 with its master, place and orientation, and every connection of those nets,
 and fails on any difference. ``make eco-size`` counts added, removed, moved
@@ -136,12 +138,14 @@ for at least 8 ``clk`` cycles.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions to ``build/handoff/A0``
-and ``build/handoff/B0``. A0 comes from the project's own routed top, or from
-the database that ``HANDOFF_A0_DB`` names. B0 comes from the ECO's routed
-top (``HANDOFF_B0_DB``) and its functional constraints
-(``HANDOFF_B0_FUNC_SDC``), and keeps A0's partition views unless it names
-its own.
+``make handoff`` writes the views of the three revisions to
+``build/handoff/A0``, ``build/handoff/B0`` and ``build/handoff/B1``. A0 comes
+from the project's own routed top, or from the database that
+``HANDOFF_A0_DB`` names. B0 comes from the ECO's routed top
+(``HANDOFF_B0_DB``) and its functional constraints (``HANDOFF_B0_FUNC_SDC``),
+and keeps A0's partition views unless it names its own. B1 comes from its
+ECO's routed top (``HANDOFF_B1_DB``) with B0's constraints and partition
+views.
 
 ===================== =============================================== ========================================
 View                  Files                                           Contents

@@ -873,8 +873,9 @@ Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The five registers stand beside ``u_axi.pred_enable_q`` in the hub, on the
-leaf net of the ``axi_clk`` tree that clocks it, and join scan chain 7 (the
-hub's ``axi_clk`` chain) next to it. The clock tree's buffers, gates and
+leaf net of the ``axi_clk`` tree that clocks it
+(``clknet_leaf_3_axi_clk_registers``, a ``BUFx10`` with 10 sinks in B0), and
+join scan chain 7 (the hub's ``axi_clk`` chain) after it. The clock tree's buffers, gates and
 their places stay as B0 has them, so the leaf gains five sinks and no buffer.
 Chain 7 grows from 56 to 61 registers, so that it inverts from end to end,
 where in B0 it did not.
@@ -901,6 +902,33 @@ may change only the new and changed nets. Pins, the outline and the clock
 tree's cells and places are frozen. The ECO stops with an error when more
 than the limit have changed, or when a clock net other than the leaf with the
 new sinks is routed again.
+
+Timing of the added gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner an ``AND2x2`` on a hit bit cost the provider paths 54 ps
+in the ECO's session, and an ``AND2x6`` 34 ps, so the hit masks are
+``AND2x6``. They stand in place of repeaters of up to ``BUFx16f``. Nine hit
+bits feed the provider logic from two or three repeater nets, so each such
+net gets a mask of its own, 51 in all, and no repeater is removed. The
+operation masks are ``AND2x2``, on paths with +175 ps of slack. With each
+layout's sign-off parasitics (run ``top_B1``, ``runs/bpu_b1_eco.rst``) the
+worst setup slack at the slow corner moves as follows:
+
+=============================== ============ ============
+Paths into                      ``top_B0``   ``top_B1``
+=============================== ============ ============
+``s5_dir_q``, ``s5_provider_q`` +161.3 ps    +125.9 ps
+``uq_valid_q``                  +174.9 ps    +143.2 ps
+``rdata_q[8:4]``                +208.8 ps    +171.4 ps
+Whole design                    +46.8 ps     +46.7 ps
+=============================== ============ ============
+
+The worst provider path passes no mask. It loses its slack to the new
+enable wires beside it in the north strip, which add about 3.3 fF, and the
+worst path through a mask keeps +156.1 ps. The ECO adds 101 cells, 0.71% of
+the B0 top's 14,228: 81 by the plan and 20 repeaters from the slew repair on
+the write data and enable nets. No setup or hold repair is needed.
 
 Checks
 ~~~~~~
