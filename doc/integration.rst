@@ -179,7 +179,7 @@ Each port delay counts from the clock pin and includes the clock's arrival
 at the reference register that sign-off picks near the mean, late for an
 input's maximum and an output's minimum and early for the others. Read
 against the layout, the inputs give sign-off's port slack, and the outputs
-read up to 49.0 ps worse at the slow corner and 28.3 ps at the fast one,
+read up to 43.2 ps worse at the slow corner and 25.1 ps at the fast one,
 because they lose the credit for the clock path that the launching register
 shares with the reference register.
 
@@ -197,18 +197,26 @@ budgets.
 =============== ================= ================= ===================================
 Revision, mode  Model setup       Model hold        Constraints against sign-off's
 =============== ================= ================= ===================================
-A0 func, slow   -2.8 ps           +5.5 ps           0.0 to -49.0 ps
-A0 func, fast   -2.6 ps           +2.6 ps           0.0 to -28.3 ps
-A0 shift, slow  -2.8 ps           +2.3 ps           0.0 to -49.0 ps
-A0 shift, fast  -2.6 ps           +2.3 ps           0.0 to -28.3 ps
+A0 func, slow   -5.0 ps           +4.8 ps           0.0 to -38.4 ps
+A0 func, fast   -4.1 ps           +3.6 ps           0.0 to -25.0 ps
+A0 shift, slow  -5.0 ps           +4.6 ps           0.0 to -38.4 ps
+A0 shift, fast  -4.1 ps           +3.6 ps           0.0 to -25.0 ps
+B0 func, slow   -3.7 ps           +3.7 ps           0.0 to -43.2 ps
+B0 func, fast   -3.3 ps           +2.9 ps           0.0 to -25.0 ps
+B0 shift, slow  -3.7 ps           +3.7 ps           0.0 to -43.2 ps
+B0 shift, fast  -3.3 ps           +2.9 ps           0.0 to -25.0 ps
+B1 func, slow   -3.7 ps           +3.7 ps           0.0 to -38.1 ps
+B1 func, fast   -3.3 ps           +2.9 ps           0.0 to -25.1 ps
+B1 shift, slow  -3.7 ps           +3.7 ps           0.0 to -38.1 ps
+B1 shift, fast  -3.3 ps           +2.9 ps           0.0 to -25.1 ps
 =============== ================= ================= ===================================
 
 The model columns give the largest difference of the model's port slack from
 the layout's, and the last column the range of the stand-alone constraints'
-port slack less sign-off's. The A0 figures come from ``make handoff-A0`` on
-the clean build of commit ``c7546b5``. No port path of the top passes a
+port slack less sign-off's. The figures come from ``make handoff`` in the
+release 1.1 build of commit ``3fb6427``. No port path of the top passes a
 checkpoint macro, so these figures do not rest on the macros' typical-only
-views. B0 has not been built yet.
+views.
 
 Power
 -----
@@ -221,12 +229,12 @@ as a pin of its supply, since the bumps land on the straps.
 The static drop limit of 3% per rail is counted from the bumps and shared
 between the levels: 2% at the top level and 1% inside each table partition.
 Drop in the package and in the chip's own bump network comes on top of it
-and belongs to the chip's budget. In the A0 sign-off run of commit
-``c7546b5`` the top level dropped 1.33% (9.3 mV) and a partition 0.34%
-(2.4 mV). The block drew 197.5 mW in that run, on the sustained workload at
-the typical corner. This power is an estimate,
-because it takes the SRAMs at an assumed 3 mW per table bank and 6 mW per
-checkpoint macro.
+and belongs to the chip's budget. In the sign-off runs of the release 1.1
+build (commit ``3fb6427``) the top level dropped 1.33% (9.3 mV) in A0 and B0
+and 1.35% (9.5 mV) in B1, and a partition 0.31% (2.2 mV). The block drew
+198.3 mW in A0 and B0 and 199.3 mW in B1, on the sustained workload at the
+typical corner. This power is an estimate, because it takes the SRAMs at an
+assumed 3 mW per table bank and 6 mW per checkpoint macro.
 
 Test
 ----
@@ -247,6 +255,6 @@ Chain   Registers               Clock       A0, B0       A0, B0         B1      
 
 The lengths and inversions are those that the scan flush counts and
 simulates through every chain of each revision's final netlist, in the
-release 1.0 build for A0 and B0 (``make scan-flush-top``) and in the B1
-ECO's build for B1 (``make scan-flush-b1``). B0 adds no register. B1 adds the
+release 1.1 build (``make scan-flush-top``, ``make scan-flush-b1``). B0 adds
+no register. B1 adds the
 five ``TBL_DIS`` registers to chain 7, after ``PRED_EN``'s register.

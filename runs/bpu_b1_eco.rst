@@ -7,7 +7,8 @@ plans it. The ECO found every object by query, added 101 cells and moved,
 removed or resized none of B0's. The figures below come from the ECO's log
 and from ``make timing-b1``, ``make eco-checks-b1`` and the sign-off of B1 on
 that layout, in the build that started from release 1.0's B0 database. The
-release 1.1 build repeats them (``runs/release_1_1.rst``).
+release 1.1 build of commit ``3fb6427`` repeated every one of them
+(``runs/release_1_1.rst``).
 
 Where the ECO joins the design
 ------------------------------

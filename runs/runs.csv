@@ -20,3 +20,4 @@ top_12,bpu,final,0.0956,0,0.0102,0,0,2278,"trunk to the westernmost channel, bra
 table_G,bpu_table,final,0.0485,0,0.0180,0,0,2431,"release 1.0, commit c35f040; RTL after the update-path review (dc1aa19), SLVT clock tree; SIGNOFF PASS with --release; 52.6%, 24.6 mW"
 top_14,bpu,final,0.0573,0,0.0109,0,0,2116,"release 1.0 A0, commit c35f040; SLVT trunk and tree, pads trimmed on extracted arrivals, crosstalk repair off; SIGNOFF PASS with --release; clk insertion 301.0 ps mean, drop 1.33%, 198.3 mW"
 top_B0,bpu,final,0.0471,0,0.0109,0,0,2114,"release 1.0 B0, ECO on top_14: update bus to the south edge, 193 repeaters removed and 90 pin buffers added (1.97%); B0 budgets; SIGNOFF PASS"
+top_B1,bpu,final,0.0467,0,0.0109,0,0,2129,"release 1.1 B1, commit 3fb6427, functional ECO on top_B0: TBL_DIS registers, 51 hit masks, 5 operation masks, read and write paths, 101 cells added (0.71%), none moved; SIGNOFF PASS with --release; 199.3 mW, drop 1.35%"

@@ -6,9 +6,11 @@ reads one level's DEF in OpenROAD and gives utilization, the channels between pa
 share, the pin sides and the layers. ``tests/check_clocks.tcl`` extracts parasitics from a routed
 DEF with the platform's RC rules and reports clock insertion, skew, port registers and bank clock
 pins, one corner a session. ``tests/flat_timing.tcl`` times the top's netlist in STA with each
-partition's netlist and parasitics under its instance, one corner a session. The make targets are
-``check-targets-table``, ``check-targets-top``, ``check-clocks-table``, ``check-clocks-top``,
-``flat-timing`` and ``flat-timing-table`` (the partition alone). Logs are written to
+partition's netlist and parasitics under its instance, one mode and corner a session. The make
+targets are ``check-targets-table``, ``check-targets-top``, ``check-clocks-table``,
+``check-clocks-top``, ``flat-timing`` and ``flat-timing-table`` (the partition alone), and for the
+ECO revisions ``check-targets-b0``, ``flat-timing-b0``, ``check-targets-b1``, ``check-clocks-b1``
+and ``flat-timing-b1``. Logs are written to
 ``build/targets``.
 
 Limits

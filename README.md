@@ -11,81 +11,88 @@ four checkpoint macros and the hub logic. The design is described in
 [doc/interface.rst](doc/interface.rst), and its use on the chip in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top level](runs/bpu.png)
+<img src="runs/bpu_top.png" width="600" alt="Routed top level: partitions in blue, checkpoint macros in green, hub cells in orange">
 
-Release 1.0 is commit `c35f040`. Both revisions are signed off: the
-partition, the A0 top and the B0 top each give SIGNOFF PASS with
-`signoff run ... --release`, B0 against its own budgets, and every own
-check passes ([runs/release_1_0.rst](runs/release_1_0.rst)). A0 is the
-layout of the RTL; B0 is an ECO of the routed A0 top that moves the update
-bus to the south edge and takes the B0 budgets
-([eco/README.rst](eco/README.rst)). `make handoff` writes the views of both
-revisions, and their pin lists are in [handoff/](handoff/).
+Release 1.1 is commit `3fb6427`. Three revisions are signed off: the
+partition and the A0, B0 and B1 tops each give SIGNOFF PASS with
+`signoff run ... --release` in one `make release` from a clean clone, and
+every own check passes ([runs/release_1_1.rst](runs/release_1_1.rst)). A0 is
+the layout of the RTL. B0 is an ECO of the routed A0 top that moves the
+update bus to the south edge and takes the B0 budgets. B1 is a functional
+ECO of the routed B0 top that adds `TBL_DIS`, a disable bit for each tagged
+table ([eco/README.rst](eco/README.rst)). `make handoff` writes the views of
+all three revisions, and their pin lists are in [handoff/](handoff/).
 
 ## Targets and results
 
-Figures come from the build of release 1.0 (partition run G, top run 14,
-B0 `top_B0`) and its records in [runs/](runs/) and
+Figures come from the release 1.1 build (partition run G, top run 14, B0
+`top_B0`, B1 `top_B1`) and its records in [runs/](runs/) and
 [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Required | A0 | B0 | Source |
-|---|---|---|---|---|
-| Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | as A0 (unchanged) | `signoff run signoff/bpu_table.toml --release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `signoff run signoff/bpu.toml`, `signoff/bpu_b0.toml --release` |
-| Clock | 960 MHz at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps (top) | sign-off slack |
-| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | sign-off slack |
-| Request input budget | 400 ps A0, 470 ps B0 | met | met | sign-off port budgets |
-| Prediction output budget | 420 ps A0, 520 ps B0 | met | met | sign-off port budgets |
-| Update and redirect inputs | 440 ps | met | met | sign-off port budgets |
-| Flat timing across the hierarchy | 0 ps or more | setup +50.7 ps, hold +11.1 ps | not run on the release build | `make flat-timing` |
-| Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | bench `workload` |
-| Latency, request to registered result | 7 cycles at most | 6 | same RTL | every bench run |
-| Partition utilization | 52% | 52.6% | unchanged | `make check-targets-table` |
-| Channels between partitions | 12 um at most | 5.4 um | unchanged | `make check-targets-top` |
-| SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | `make check-targets-*` |
-| Static IR drop | 1% partition, 2% top | within 1%, 1.33% VDD, 1.24% VSS | 1.33%, 1.24% | sign-off ir |
-| Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree identical | `make check-clocks-top`, `make eco-clocks` |
-| ECO size | 3% top, 1% partition | | 1.97% top, 0% partition | `make eco-size` |
-| B0 netlist equal to A0's | proved | | EQUIVALENT | `make equiv-b0` |
-| Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | sign-off coverage |
-| Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | sign-off mutants |
-| Queue occupancy bound | no overflow | proved with `UQ_DEPTH + 4` credits | same RTL | `make formal` |
-| Outline | 602.1 x 120.42 um, 85.32 x 89.64 um | held | held | sign-off goals |
-| Cells | about 22,000 a partition, 15,000 top | 15,536 a partition, 10,774 hub (synthesis) | 14,341 placed at the top | see below |
+| Target | Required | A0 | B0 | B1 | Source |
+|---|---|---|---|---|---|
+| Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | `signoff run signoff/bpu_table.toml --release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | `signoff run signoff/bpu*.toml --release` |
+| Clock | 960 MHz at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | sign-off slack |
+| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | sign-off slack |
+| Request input budget | 400 ps A0, 470 ps B0 and B1 | met | met | met | sign-off port budgets |
+| Prediction output budget | 420 ps A0, 520 ps B0 and B1 | met | met | met | sign-off port budgets |
+| Update and redirect inputs | 440 ps | met | met | met | sign-off port budgets |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | `make flat-timing`, `-b0`, `-b1` |
+| Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | bench `workload` |
+| Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | every bench run |
+| Partition utilization | 52% | 52.6% | unchanged | unchanged | `make check-targets-table` |
+| Channels between partitions | 12 um at most | 5.4 um | unchanged | unchanged | `make check-targets-top` |
+| SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | `make check-targets-*` |
+| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | sign-off ir |
+| Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
+| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | `make eco-size`, `make eco-checks-b1` |
+| ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
+| Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | sign-off coverage |
+| Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | sign-off mutants |
+| Queue occupancy bound | no overflow | proved with `UQ_DEPTH + 4` credits | same RTL | same queue | `make formal` |
+| Outline | 602.1 x 120.42 um, 85.32 x 89.64 um | held | held | held | sign-off goals |
+| Cells | about 22,000 a partition, 15,000 top | 15,536 a partition, 10,774 hub (synthesis) | 14,228 placed at the top | 10,818 hub (synthesis), 14,329 placed | see below |
 
 The design came out smaller than estimated: with every unit at the
 requirements' size and `UQ_DEPTH` at its largest accepted value, a
 partition synthesizes to 15,536 cells and the hub to 10,774. No logic was
-added to make up the size. The power figure (198.3 mW on the sustained
-workload at the typical corner) rests on typical-only SRAM views and is an
-estimate.
+added to make up the size. The power figure (198.3 mW for A0 on the
+sustained workload at the typical corner, 199.3 mW for B1) rests on
+typical-only SRAM views and is an estimate.
 
-## Closed in release 1.0
+## Closed in release 1.1
 
-- The update path's second review (findings 16 to 20 of
-  [doc/design_review.rst](doc/design_review.rst)) changed the RTL after
-  freeze, with the outlines kept; every case of the reference model's drain
-  table predicts one block per cycle.
-- The top's clock insertion (354 ps before) meets about 350 ps with SLVT
-  trunk and tree buffers and pads trimmed on extracted arrivals
-  ([runs/bpu_clock_insertion.rst](runs/bpu_clock_insertion.rst)).
-- The router's crosstalk repair, which no limit asks for, is off; it had
-  added 4,800 buffers at the top
-  ([runs/bpu_repair_buffers.rst](runs/bpu_repair_buffers.rst)).
-- B0 by ECO, reviewed (findings 21 to 27), with its sign-off, equivalence,
-  clock comparison and size check
-  ([runs/bpu_b0_eco.rst](runs/bpu_b0_eco.rst)).
+- `make record` and `make release` are separate targets. A release runs
+  every level with `--release` only, against the committed records, from a
+  clean clone, runs every own check after the parasitics that it reads, and
+  ends with the verdicts and a line of passed and failed steps.
+- Flat timing covers both modes at both corners, and B0 and B1 as well as
+  A0.
+- The bench's clear trials were seen to fail on a design that leaves merge
+  registers dirty after a clear, now a planted fault of the sign-off
+  ([runs/bench_clear_dirty.rst](runs/bench_clear_dirty.rst)).
+- A picture of the top without its power grid ([runs/bpu_top.png](runs/bpu_top.png)).
+- B1 by functional ECO, reviewed (findings 28 to 34 of
+  [doc/design_review.rst](doc/design_review.rst)), with its sign-off,
+  equivalence, clock comparison, scan flush and hand-off
+  ([runs/bpu_b1_eco.rst](runs/bpu_b1_eco.rst)).
 
 ## Open
 
 - One drawn mutant survives at the top (a counter step inside the fill of
   table 2) and four in the partition's draw; the four lie in allocation and
   replacement logic that table 0, the instance the partition's bench
-  mutates, never uses.
-- Flat timing was run on A0 only, not on B0.
-- In release 1.0's build, `b0-budgets` and `timing-b0` ran before the
-  sign-off parasitics existed and failed for that reason; they were not run
-  again.
+  mutates, never uses. The B1 draw catches all 30, but none of its mutants
+  fell in the B1 logic; the two planted faults of the masks stand in.
+- The bench's model lists of dirty registers collect those of lower tables
+  too, through Verilator's handling of arrays of queues. It does no harm
+  while only one table is dirty at a clear, and the frozen bench is kept.
+- The B1 bench does not check that a disabled table's parity errors still
+  count in `PERRn`, and checks a disabled table's credit return only through
+  `upd_ready`.
+- With table `j` disabled, a slot provided below `j` allocates nowhere when
+  it would allocate in `j` (finding 29, kept by design).
 - [signoff/pending](signoff/pending) is empty.
 
 ## Building and testing
@@ -94,31 +101,32 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels (with
-coverage on the top, since RTL freeze), the top's mutants, the
-partition's flow through global placement with its floorplan and scan
-checks, the equivalence check of that netlist against the RTL, and
-`signoff run --early` on both levels, and ends with a line of passed and
-failed steps. Other targets:
+It runs `signoff run --only lock,design,bench` on both levels and on B1
+(with coverage on the top and B1), the top's mutants, the queue occupancy
+proof, the partition's flow through global placement with its floorplan and
+scan checks, the equivalence check of that netlist against the RTL, and
+`signoff run --early` on the partition, the top and B1, and ends with a line
+of passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | every testbench run on the RTL against the reference model |
+| `make bench`, `make bench-b1` | every testbench run on the RTL, or on the B1 RTL, against the reference model |
 | `make bench-depth` | the sustained workload at `UQ_DEPTH` 24 and 40 |
 | `make model` | the Murphi models of the messages and of the merge queue (outside CI) |
 | `make place-table`, `make final-table` | the partition to placement, or to GDS |
 | `make views-table` | the partition's abstract and timing views, one corner a session |
 | `make final-top` | the top level to GDS |
-| `make signoff` | both levels and B0 from a clean checkout to GDS, the sign-off command on each, the hand-off and the own checks |
+| `make signoff` | every level and revision from a clean checkout to GDS, the sign-off command on each, the hand-off and the own checks |
 | `make record`, `make release` | every level signed off with `--record` (rewrites `runs/signoff.csv`), or from a clean clone with `--release` and the own checks |
-| `make flat-timing`, `make flat-timing-b0` | A0 or B0 timed flat with the partitions' netlists and parasitics, both modes and corners |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of A0 and B0, with the pin lists |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of A0, B0 and B1, with the pin lists |
 | `make eco-b0`, `make final-b0` | the B0 ECO on the routed A0 top, and its final steps |
+| `make b1-src`, `make synth-b1`, `make eco-b1`, `make final-b1` | the B1 copy of the RTL, its synthesis, the B1 ECO on the routed B0 top, and its final steps |
+| `make flat-timing`, `make flat-timing-b0`, `make flat-timing-b1` | a revision timed flat with the partitions' netlists and parasitics, both modes and corners |
 | `make formal` | the proof of the update queue's occupancy bound |
 | `make own-checks` | the checks of targets that the sign-off command does not measure |
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Verilator 5, and rumur for `make model`. Results go to
-`build/`.
+platform, OpenROAD, OpenSTA, Verilator 5, ImageMagick 7 for the pictures,
+and rumur for `make model`. Results go to `build/`.
