@@ -32,7 +32,12 @@ if {$uq_depth ne ""} {
 read_rtl -top bpu_table {*}$defines rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
 link_design bpu_table
 
-read_sdc -read_dir /opt/signoff constraints/bpu_table_func.sdc
+# functional constraints, the released grade's unless TABLE_SYNTH_SDC names another
+set sdc_file constraints/bpu_table_func.sdc
+if {[info exists ::env(TABLE_SYNTH_SDC)] && $::env(TABLE_SYNTH_SDC) ne ""} {
+  set sdc_file $::env(TABLE_SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $result_dir/stages
 write_netlist $result_dir/bpu_table.v
