@@ -5,7 +5,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $result_dir
 
-set_thread_count 8
+if {[info exists ::env(SYNTH_TOP_THREADS)]} {
+  set_thread_count $::env(SYNTH_TOP_THREADS)
+} else {
+  set_thread_count 8
+}
 
 # slow corner, three thresholds, macros last
 foreach vt {LVT RVT SLVT} {
@@ -34,7 +38,13 @@ set_design_rules -same_polarity
 read_rtl -top bpu -blackbox bpu_table {*}$rtl_files
 link_design bpu
 
-read_sdc -read_dir /opt/signoff constraints/bpu_func.sdc
+# functional constraints, the released ones unless a grade names its own
+if {[info exists ::env(SYNTH_TOP_SDC)]} {
+  set sdc_file $::env(SYNTH_TOP_SDC)
+} else {
+  set sdc_file constraints/bpu_func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $result_dir/stages
 write_netlist $result_dir/bpu.v
