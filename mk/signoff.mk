@@ -7,7 +7,8 @@ SIGNOFF_LEVELS := bpu_table:views-table bpu:final-top bpu_b0:final-b0 bpu_b1:fin
 OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
   flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0 \
-  flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1
+  flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
+  check-released-case check-released
 
 # options of every sign-off run, which record and release set themselves
 SIGNOFF_FLAGS ?=
