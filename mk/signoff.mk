@@ -1,7 +1,9 @@
 # Levels in build order, each the name of its sign-off configuration and the target that builds it.
 # Each level builds in a make of its own, because a level finds the views of the one before only once
-# they exist.
-SIGNOFF_LEVELS := bpu_table:views-table bpu:final-top bpu_b0:final-b0 bpu_b1:final-b1
+# they exist. The grade's levels come after B1, whose layout their frozen pins are read from.
+RELEASED_LEVELS := bpu_table:views-table bpu:final-top bpu_b0:final-b0 bpu_b1:final-b1
+GRADE_LEVELS := bpu_table_1080:views-table-1080 bpu_1080:final-1080
+SIGNOFF_LEVELS := $(RELEASED_LEVELS) $(GRADE_LEVELS)
 
 # the project's checks of what the sign-off command does not measure
 OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
@@ -10,13 +12,34 @@ OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-t
   flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
   check-released-case check-released
 
-# options of every sign-off run, which record and release set themselves
+# options of every sign-off run; record and release add their own
 SIGNOFF_FLAGS ?=
 
 level_name = $(firstword $(subst :, ,$(1)))
 level_target = $(lastword $(subst :, ,$(1)))
-SIGNOFF_NAMES := $(foreach level,$(SIGNOFF_LEVELS),$(call level_name,$(level)))
+RELEASED_NAMES := $(foreach level,$(RELEASED_LEVELS),$(call level_name,$(level)))
+GRADE_NAMES := $(foreach level,$(GRADE_LEVELS),$(call level_name,$(level)))
+
+# levels that make record builds and signs off, by name, such as RECORD_LEVELS='bpu_table_1080 bpu_1080'
+RECORD_LEVELS ?= $(RELEASED_NAMES) $(GRADE_NAMES)
+ifneq ($(filter record,$(MAKECMDGOALS)),)
+ifneq ($(filter-out $(RELEASED_NAMES) $(GRADE_NAMES),$(RECORD_LEVELS)),)
+$(error RECORD_LEVELS names no level $(filter-out $(RELEASED_NAMES) $(GRADE_NAMES),$(RECORD_LEVELS)))
+endif
+RUN_LEVELS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(filter $(call level_name,$(level)),$(RECORD_LEVELS)),$(level)))
+else
+RUN_LEVELS := $(SIGNOFF_LEVELS)
+endif
+SIGNOFF_NAMES := $(foreach level,$(RUN_LEVELS),$(call level_name,$(level)))
 LEVEL_STEPS := $(foreach name,$(SIGNOFF_NAMES),build-$(name) signoff-$(name))
+
+# A record rewrites the grade's rows only. The released levels are judged against their rows, which
+# stay as release 1.1 has them. A release runs every level with --release, but GRADE_OPEN=1 runs the
+# grade's levels without it while the grade is not closed.
+# $(call level_flags,NAME)
+level_flags = $(SIGNOFF_FLAGS) \
+  $(if $(filter record,$(SIGNOFF_PURPOSE)),$(if $(filter $(1),$(RELEASED_NAMES)),,--record)) \
+  $(if $(filter release,$(SIGNOFF_PURPOSE)),$(if $(and $(GRADE_OPEN),$(filter $(1),$(GRADE_NAMES))),,--release))
 
 # A step that fails is written to STEPS_FAILED and the next steps still run, so that one run shows
 # every miss. The summary at the end fails the target.
@@ -27,15 +50,18 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff own-checks: own-checks-run
 	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
 
-# sign-off figures of every level written to runs/signoff.csv, for the developer to read and commit
-record: override SIGNOFF_FLAGS := --record
+# sign-off figures of the grade's levels written to runs/signoff.csv, for the developer to read and
+# commit, then the released rows checked against release 1.1
+record: SIGNOFF_PURPOSE := record
 record: signoff-$(lastword $(SIGNOFF_NAMES))
 	@git diff --stat -- runs/signoff.csv
-	@$(call steps_summary,$@,$(LEVEL_STEPS))
+	@$(MAKE) --no-print-directory check-released > $(BUILD)/check-released.log 2>&1 || echo check-released >> $(STEPS_FAILED); \
+	  grep -E '^(FAIL|RELEASED)' $(BUILD)/check-released.log || tail -n 5 $(BUILD)/check-released.log
+	@$(call steps_summary,$@,$(LEVEL_STEPS) check-released)
 
 # From a clean clone and an empty build folder: every level against the release bars and the committed
 # record, then every own check.
-release: override SIGNOFF_FLAGS := --release
+release: SIGNOFF_PURPOSE := release
 release: override SIGNOFF_RELEASE := 1
 release: own-checks-run
 	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
@@ -62,7 +88,7 @@ signoff-$(1): $(3)
 	@if grep -qx build-$(1) $(STEPS_FAILED) 2> /dev/null; then \
 	  echo "SIGNOFF NOT RUN $(1): the level did not build" | tee $(SIGNOFF_LOGS)/$(1).log; echo signoff-$(1) >> $(STEPS_FAILED); \
 	else \
-	  set -o pipefail; signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log || echo signoff-$(1) >> $(STEPS_FAILED); \
+	  set -o pipefail; signoff run signoff/$(1).toml $$(call level_flags,$(1)) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log || echo signoff-$(1) >> $(STEPS_FAILED); \
 	fi
 endef
 
@@ -70,7 +96,7 @@ endef
 # $(call chain_levels,PREVIOUS,LEVELS)
 chain_levels = $(if $(2),$(eval $(call signoff_level,$(call level_name,$(firstword $(2))),$(call level_target,$(firstword $(2))),$(1))) \
   $(call chain_levels,signoff-$(call level_name,$(firstword $(2))),$(wordlist 2,$(words $(2)),$(2))))
-$(call chain_levels,steps-start,$(SIGNOFF_LEVELS))
+$(call chain_levels,steps-start,$(RUN_LEVELS))
 
 # every own check after the last level, since b0-budgets and timing-b0 read its sign-off parasitics
 .PHONY: own-checks-run
@@ -82,10 +108,8 @@ own-checks-run: signoff-$(lastword $(SIGNOFF_NAMES))
 
 # $(call steps_summary,TARGET,STEPS)
 define steps_summary
-	for name in $(SIGNOFF_NAMES); do \
-	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log 2> /dev/null | tail -n 1); \
-	  echo "$$name: $${verdict:-SIGNOFF NOT RUN, no verdict in $(SIGNOFF_LOGS)/$$name.log}"; \
-	done; \
+	$(foreach name,$(SIGNOFF_NAMES),verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$(name).log 2> /dev/null | tail -n 1); \
+	  echo "$(name): $${verdict:-SIGNOFF NOT RUN, no verdict in $(SIGNOFF_LOGS)/$(name).log}$(if $(filter release,$(SIGNOFF_PURPOSE)),$(if $(filter --release,$(call level_flags,$(name))),, (run without --release)))"; ) \
 	passed=0; failed=""; \
 	for step in $(2); do \
 	  if grep -qx $$step $(STEPS_FAILED) 2> /dev/null; then failed="$$failed $$step"; else passed=$$((passed + 1)); fi; \
