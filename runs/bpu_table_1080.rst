@@ -46,7 +46,7 @@ and at its centre, before the pin placer runs (``flow/bpu_table_1080/pins.tcl``)
 its abstract's pins equal run G's. The hook stops the flow when the released DEF and the design
 differ in their pins: on a copy of run G's DEF without ``lk_set[0]`` it ends with "placed 110 pins of
 the released layout, the design has 111 signal pins". It reads run G's final DEF, so the released
-partition must be built first. Its worst slack came out 10.5 ps better than run A's. That is
+partition must be built first. Run B's worst slack came out 10.5 ps better than run A's. That is
 within what another placement draw gives, and no report ties it to the pins.
 
 Worst slack by path class on the final layout, in ps (``make classes-table-1080``: setup at the slow
