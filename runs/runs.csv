@@ -21,3 +21,5 @@ table_G,bpu_table,final,0.0485,0,0.0180,0,0,2431,"release 1.0, commit c35f040; R
 top_14,bpu,final,0.0573,0,0.0109,0,0,2116,"release 1.0 A0, commit c35f040; SLVT trunk and tree, pads trimmed on extracted arrivals, crosstalk repair off; SIGNOFF PASS with --release; clk insertion 301.0 ps mean, drop 1.33%, 198.3 mW"
 top_B0,bpu,final,0.0471,0,0.0109,0,0,2114,"release 1.0 B0, ECO on top_14: update bus to the south edge, 193 repeaters removed and 90 pin buffers added (1.97%); B0 budgets; SIGNOFF PASS"
 top_B1,bpu,final,0.0467,0,0.0109,0,0,2129,"release 1.1 B1, commit 3fb6427, functional ECO on top_B0: TBL_DIS registers, 51 hit masks, 5 operation masks, read and write paths, 101 cells added (0.71%), none moved; SIGNOFF PASS with --release; 199.3 mW, drop 1.35%"
+table_1080_A,bpu_table_1080,final,0.0247,0,0.0153,0,0,2464,"grade 1,080 MHz, synthesis at 925.926 ps; the pin placer moved 104 of 111 pins with no path calling for it; path classes; rejected"
+table_1080_B,bpu_table_1080,final,0.0381,0,0.0184,0,0,2432,"grade 1,080 MHz, netlist of table_1080_A, pins held at run G's; sign-off setup +38.1 ps, hold +18.4 ps; 52.6%, SLVT 4.2%, 27.5 mW; views written"
