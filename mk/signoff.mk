@@ -10,7 +10,7 @@ OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-t
   flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0 \
   flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
-  check-released-case check-released
+  check-clocks-case check-released-case check-released
 
 # options of every sign-off run; record and release add their own
 SIGNOFF_FLAGS ?=

@@ -36,42 +36,54 @@ check-targets-b1: $(B1_RESULTS)/6_final.def
 	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_b1.log 2>&1; \
 	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_b1.log); exit $$status
 
-# clock insertion, skew, port registers and banks of a routed level, each corner in its own session
+# clock insertion, skew, port registers, banks and clock-path slew of a routed level, each corner and
+# mode in a session of its own; the shift mode is checked only where its constraints limit the slew
+CLOCKS_MODES := func shift
+
+# $(call check_clocks,NAME,DEF,FUNC_SDC,SHIFT_SDC,TABLE_VIEWS)
+define check_clocks
+	mkdir -p $(TARGETS_DIR)
+	failed=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	  for mode in $(CLOCKS_MODES); do \
+	    sdc=$$( [ $$mode = func ] && echo $(3) || echo $(4) ); \
+	    log=$(TARGETS_DIR)/clocks_$(1)_$$corner$$( [ $$mode = shift ] && echo _shift ).log; \
+	    CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_MODE=$$mode CHECK_CLOCKS_DEF=$(2) CHECK_CLOCKS_SDC=$$sdc \
+	      CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/$(1).spef $(if $(5),CHECK_CLOCKS_TABLE_VIEWS=$(5)) \
+	      openroad -exit -no_init tests/check_clocks.tcl > $$log 2>&1 || failed=1; \
+	    $(call TARGETS_SHOW,$$log); \
+	  done; \
+	done; \
+	exit $$failed
+endef
+
 .PHONY: check-clocks-table check-clocks-top
 check-clocks-table: $(TABLE_RESULTS)/6_final.def
-	mkdir -p $(TARGETS_DIR)
-	failed=0; \
-	for corner in $(TARGETS_CORNERS); do \
-	  CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=constraints/bpu_table_func.sdc \
-	    CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/bpu_table.spef \
-	    openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_table_$$corner.log 2>&1 || failed=1; \
-	  $(call TARGETS_SHOW,$(TARGETS_DIR)/clocks_table_$$corner.log); \
-	done; \
-	exit $$failed
+	$(call check_clocks,table,$<,constraints/bpu_table_func.sdc,constraints/bpu_table_shift.sdc)
 
 check-clocks-top: $(TOP_RESULTS)/6_final.def
-	mkdir -p $(TARGETS_DIR)
-	failed=0; \
-	for corner in $(TARGETS_CORNERS); do \
-	  CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=constraints/bpu_func.sdc \
-	    CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/bpu.spef CHECK_CLOCKS_TABLE_VIEWS=$(TOP_TABLE_VIEWS) \
-	    openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_top_$$corner.log 2>&1 || failed=1; \
-	  $(call TARGETS_SHOW,$(TARGETS_DIR)/clocks_top_$$corner.log); \
-	done; \
-	exit $$failed
+	$(call check_clocks,top,$<,constraints/bpu_func.sdc,constraints/bpu_shift.sdc,$(TOP_TABLE_VIEWS))
 
 # B1's clock trees with the TBL_DIS registers on their leaf, against the same limits as A0's
 .PHONY: check-clocks-b1
 check-clocks-b1: $(B1_RESULTS)/6_final.def
-	mkdir -p $(TARGETS_DIR)
-	failed=0; \
-	for corner in $(TARGETS_CORNERS); do \
-	  CHECK_CLOCKS_CORNER=$$corner CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=constraints/bpu_func_b0.sdc \
-	    CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/bpu_b1.spef CHECK_CLOCKS_TABLE_VIEWS=$(TOP_TABLE_VIEWS) \
-	    openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_b1_$$corner.log 2>&1 || failed=1; \
-	  $(call TARGETS_SHOW,$(TARGETS_DIR)/clocks_b1_$$corner.log); \
-	done; \
-	exit $$failed
+	$(call check_clocks,b1,$<,constraints/bpu_func_b0.sdc,constraints/bpu_shift_b0.sdc,$(TOP_TABLE_VIEWS))
+
+# The slew check must fail on constraints that limit the clock path far below the tree's slew: the
+# partition's, with tests/cases/clock_slew_limit.sdc appended.
+.PHONY: check-clocks-case
+check-clocks-case: $(TABLE_RESULTS)/6_final.def
+	mkdir -p $(TARGETS_DIR)/clocks_case
+	cat constraints/bpu_table_func.sdc tests/cases/clock_slew_limit.sdc > $(TARGETS_DIR)/clocks_case/bpu_table_func.sdc
+	@if CHECK_CLOCKS_CORNER=slow CHECK_CLOCKS_DEF=$< CHECK_CLOCKS_SDC=$(TARGETS_DIR)/clocks_case/bpu_table_func.sdc \
+	  CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/clocks_case/bpu_table.spef \
+	  openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_case/slow.log 2>&1; then \
+	  echo "check-clocks-case: the clock check passed a tree over its slew limit"; exit 1; \
+	fi
+	@grep -E '^(clock slew|  worst|clocks of)' $(TARGETS_DIR)/clocks_case/slow.log
+	@grep -q '^clock slew clk .* FAIL$$' $(TARGETS_DIR)/clocks_case/slow.log && grep -q ': 1 missed$$' $(TARGETS_DIR)/clocks_case/slow.log || \
+	  { echo "check-clocks-case: the check failed, but not on the slew alone"; exit 1; }
+	@echo "check-clocks-case: the clock check fails on a slew limit that the tree misses, as it must"
 
 # timing across the hierarchy: a revision's top netlist and parasitics with each partition's under its
 # instance, in both modes at both corners, one session each, the four side by side

@@ -2,6 +2,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CHECK_CLOCKS_CORNER)
 set corner_tag [dict get {slow SS fast FF} $corner]
+set mode [expr {[info exists ::env(CHECK_CLOCKS_MODE)] ? $::env(CHECK_CLOCKS_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "clocks: no mode '$mode'"
+  exit 1
+}
 set misses 0
 
 proc report {target figure limit passed} {
@@ -35,10 +40,38 @@ if {[info exists ::env(CHECK_CLOCKS_TABLE_VIEWS)]} {
 }
 read_def $::env(CHECK_CLOCKS_DEF)
 
-# functional constraints with the built tree, as the sign-off reads them
+# the mode's constraints with the built tree, as the sign-off reads them
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_CLOCKS_SDC)
 set_propagated_clock [all_clocks]
+
+# Clock-path slew limits are read back from the constraints as the timer holds them, so that any form
+# of set_max_transition -clock_path is found.
+set written [file rootname $::env(CHECK_CLOCKS_SPEF)]_${mode}_$corner.sdc
+write_sdc -no_timestamp $written
+set source [open $written]
+set written_lines [split [string map [list "\\\n" ""] [read $source]] \n]
+close $source
+set slew_limits {}
+foreach line $written_lines {
+  if {![string match "set_max_transition *" $line] || ![string match "* -clock_path *" $line]} continue
+  if {![regexp {^set_max_transition (-?[0-9.]+) .*\[get_clocks \{([^\}]+)\}\]$} $line -> limit clocks] &&
+      ![regexp {^set_max_transition .*-clock_path (-?[0-9.]+) .*\[get_clocks \{([^\}]+)\}\]$} $line -> limit clocks]} {
+    puts "clocks: unparsed clock-path slew limit: $line"
+    exit 1
+  }
+  foreach clock $clocks {
+    if {![dict exists $slew_limits $clock] || $limit < [dict get $slew_limits $clock]} {
+      dict set slew_limits $clock $limit
+    }
+  }
+}
+
+# The shift mode has the functional tree, so only a slew limit of its own is checked there.
+if {$mode eq "shift" && [dict size $slew_limits] == 0} {
+  puts "clocks in the shift mode at the $corner corner: no clock-path slew limit in $::env(CHECK_CLOCKS_SDC)"
+  exit 0
+}
 
 # parasitics extracted from the routed layout
 define_process_corner -ext_model_index 0 X
@@ -47,6 +80,77 @@ write_spef $::env(CHECK_CLOCKS_SPEF)
 read_spef $::env(CHECK_CLOCKS_SPEF)
 
 set level [[ord::get_db_block] getName]
+
+# clock-path slew: every pin of each limited clock's tree, from its port through buffers, inverters and
+# gates to the clock pins
+proc clock_tree_pins {clock} {
+  set pins {}
+  set nets {}
+  foreach source [get_property $clock sources] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL"} {
+      lappend nets [get_nets [[$bterm getNet] getName]]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend pins $load
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      set input [get_property $load lib_pin_name]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {[string match ICG* $master] && $input eq "CLK"} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        continue
+      }
+      lappend pins $output
+      lappend nets [get_nets -of_objects $output]
+    }
+  }
+  return $pins
+}
+
+if {[dict size $slew_limits] == 0} {
+  report "clock slew" "no clock-path limit in the constraints" "" ""
+}
+dict for {clock limit} $slew_limits {
+  set pins [clock_tree_pins [get_clocks $clock]]
+  if {![llength $pins]} {
+    report "clock slew $clock" "no pin in the tree" [format "at most %.1f" $limit] 0
+    continue
+  }
+  set worst 0
+  set worst_pin ""
+  set over {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $limit} {
+      lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+    }
+  }
+  report "clock slew $clock" [format "max %.1f over %d pins, %d over" $worst [llength $pins] [llength $over]] [format "at most %.1f (%s)" $limit $mode] [expr {[llength $over] == 0}]
+  puts "  worst: $worst_pin"
+  foreach finding [lrange $over 0 9] {
+    puts "  over: $finding"
+  }
+}
+
+if {$mode eq "shift"} {
+  if {$misses} {
+    puts "clocks of $level in the shift mode at $corner: $misses missed"
+    exit 1
+  }
+  puts "clocks of $level in the shift mode at $corner: all met"
+  exit 0
+}
+
 puts "clocks of $level at the $corner corner, late rising arrivals with the SDC's derates, in ps"
 
 # clock pins by kind: register, bank (table SRAM or checkpoint macro), partition
@@ -78,6 +182,10 @@ set insertion_limit 350.0
 report insertion [format "min %.1f mean %.1f max %.1f over %d registers" $earliest $mean $latest [llength $arrivals]] \
   [expr {$corner eq "slow" ? "max under 350" : "figure"}] [expr {$corner eq "slow" ? $latest < $insertion_limit : ""}]
 report skew [format "%.1f" [expr {$latest - $earliest}]] "figure" ""
+
+# The window of the port registers and the banks is 5% of the core clock's period, the sign-off's.
+set period [get_property [get_clocks clk] period]
+set window [expr {0.05 * $period}]
 
 # port registers: capture from an input or launch to an output, clock ports aside
 set clock_ports [get_ports [lsort -unique [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]]
@@ -112,15 +220,14 @@ foreach {name arrival} $port_registers {
   }
 }
 # The sign-off's clocks check judges this at each level alone, so it is a figure here.
-report "port registers" [format "%d, farthest %.1f from the mean" [dict size $port_registers] $spread] "figure (sign-off: 52)" ""
+report "port registers" [format "%d, farthest %.1f from the mean" [dict size $port_registers] $spread] [format "figure (sign-off: %.2f)" $window] ""
 if {[dict size $port_registers]} {
   puts "  farthest: $farthest at [format %.1f [dict get $port_registers $farthest]]"
 }
 
 # banks: each clock pin against the register mean, and the gate that drives it
-# A bank is balanced when its pin lies within 52 ps (5% of the period) of the mean, the window of the
-# port registers, since its address comes from registers and its data goes to them in the next cycle.
-set bank_window 52.0
+# A bank is balanced when its pin lies within the window of the port registers, since its address
+# comes from registers and its data goes to them in the next cycle.
 proc clock_gate {pin} {
   while {1} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -143,7 +250,7 @@ set ungated 0
 foreach {name arrival} $banks {
   set gate [clock_gate [get_pins $name]]
   set offset [expr {$arrival - $mean}]
-  if {abs($offset) > $bank_window} {
+  if {abs($offset) > $window} {
     incr unbalanced
   }
   if {$gate eq ""} {
@@ -157,7 +264,7 @@ foreach {name arrival} $banks {
 if {[dict size $banks]} {
   set bank_arrivals [dict values $banks]
   set bank_spread [expr {[tcl::mathfunc::max {*}$bank_arrivals] - [tcl::mathfunc::min {*}$bank_arrivals]}]
-  report banks [format "%d pins, %d off the mean, %d ungated, spread %.1f" [dict size $banks] $unbalanced $ungated $bank_spread] "within 52 of the mean, gated" [expr {$unbalanced == 0 && $ungated == 0}]
+  report banks [format "%d pins, %d off the mean, %d ungated, spread %.1f" [dict size $banks] $unbalanced $ungated $bank_spread] [format "within %.2f of the mean, gated" $window] [expr {$unbalanced == 0 && $ungated == 0}]
 }
 
 # partitions: the pin arrival, to which the partition's own insertion adds
