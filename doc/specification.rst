@@ -940,6 +940,503 @@ tree apart from the five new sinks, the outline, the pins and their order.
 The clock comparison of B1 against B0 allows only the listed new sinks, and
 the scan flush runs through every chain of B1's layout.
 
+Speed grade 1,080 MHz
+---------------------
+
+The 1,080 MHz grade pairs the core with DDR5-7200. The fixed ratio of 3:10 to
+its 3.6 GHz memory clock gives a core clock of 1,080 MHz (925.926 ps), and the
+register interface runs at half of it, derived and synchronous. Scan shift
+stays at 100 MHz. Both levels are implemented again from synthesis and closed
+at the slow corner (SS, 0.63 V, 100 C), with hold checked at the fast corner
+as well. Release 1.1 (A0, B0 and B1 at 960 MHz) does not change.
+
+==================== =========================================================
+Level                Contents
+==================== =========================================================
+``bpu_table_1080``   Table partition, six copies. The released partition RTL
+                     without change, so its speed comes from synthesis and
+                     layout alone. Outline 85.32 x 89.64 um as released
+``bpu_1080``         Top level. B1's RTL, with timing patches to the hub only
+                     where they are named below. A drop-in part for B1
+==================== =========================================================
+
+At its ports ``bpu_1080`` has B1's function and register map cycle for cycle,
+a latency of 6 cycles, one block per cycle, and the history loop in one cycle.
+Its pins are B1's in name, edge, layer, centre and width, and its outline
+(602.1 x 120.42 um) and supply bumps are B1's, so the chip's routing and bumps
+serve either part. The partition's pins stay where partition run G has them,
+unless a path report of the grade calls for a move.
+
+The hub's RTL is B1's source copy (the patches of ``eco/b1/``). A change for
+timing is a patch in ``eco/1080/``, applied after B1's patch to a copy under
+``build/bpu_1080/src``. Such a patch moves logic across a register inside the
+pipeline, precomputes a value or duplicates a register for fanout, and keeps
+every port cycle for cycle. It never changes the latency or the one-cycle
+history loop, and the plan below names the path report that calls for it.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in picoseconds, since the neighbours' delays do not
+shrink with the core clock. Only the register interface and scan keep a share
+of their period.
+
+=================================== ================== ==========================
+Item                                Value              Basis
+=================================== ================== ==========================
+``clk``                             925.926 ps         3:10 of 3.6 GHz
+``axi_clk``                         1,851.852 ps       ``clk`` / 2, rising edges
+                                                       aligned at the pins
+Scan shift, both clocks             10 ns              As released
+Uncertainty                         31 ps setup,       As released
+                                    8 ps hold
+Request inputs (``req_*``)          470 ps             B0
+Prediction outputs (``pred_*``,     520 ps             B0
+``req_ready``)
+Update and redirect inputs,         440 ps             As released
+``upd_ready``
+Register interface, each way        833.3 ps           45% of ``axi_clk``
+                                                       (937.5 ps at 960 MHz)
+Scan ports in shift mode            4,000 ps           40% of 10 ns
+``rst_n``, ``axi_aresetn``          925.926 ps         One ``clk`` period from
+                                                       the pin, no hold check
+Port registers from the mean        46.3 ps            5% of the ``clk`` period
+arrival
+=================================== ================== ==========================
+
+================================ ================== ==================
+Limit                            Partition          Top
+================================ ================== ==================
+Placed cells, at most            44,000             30,000
+Static IR drop, per rail         1%                 2%
+SLVT share of cells              35%                35%
+Utilization, channels            52%                At most 12 um
+Signal layers                    M1 to M6           M1 to M7, M8 and
+                                                    M9 for power
+SRAM power, at one access a      3.375 mW a bank    6.75 mW a
+cycle (3 and 6 mW at 960 MHz)                       checkpoint macro
+================================ ================== ==================
+
+Full scan and a clock gate per SRAM bank are kept as released.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition is closed alone against budgets at its pins, counted from its
+mean clock arrival. The grade gives the hub 560 ps on the lookup, operation,
+reset and scan inputs and on ``uq_credit`` and ``uq_perr``, and 600 ps on the
+results, in place of 650 and 700 ps at 960 MHz. ``cfg_untagged`` keeps 100 ps.
+
+The partition keeps what its own port paths need, with a margin, and the hub
+gets the rest of the period. Run G timed alone with the grade's constraints
+(``make retime-1080``) gives the partition's side of each port group, setup
+and uncertainty included. The hub's side comes from the flat timing of the
+same run at the slow corner, as the arrival at the first cell inside a
+partition (for results, from its last cell) less the reference register's
+clock arrival (304.4 ps).
+
+=============== ========= ========= ========== ======================== ========================
+Ports           Hub, 960  Hub,      Partition  Partition's path, run G  Hub's side in top_B1,
+                MHz       grade     keeps      alone                    worst partition pin
+=============== ========= ========= ========== ======================== ========================
+Lookup          650 ps    560 ps    366 ps     323 ps (``lk_valid``)    572 ps (table 5)
+Operations      650 ps    560 ps    366 ps     345 ps (``uq_valid``)    651 ps (table 5)
+Results         700 ps    600 ps    326 ps     260 ps (``res_way``)     711 ps (table 5)
+=============== ========= ========= ========== ======================== ========================
+
+``lk_valid`` enables the partition's lookup registers, and ``uq_valid`` loads
+43 queue bits through the hold buffers of its input, so those two set the
+partition's share. The split leaves 21 ps over the worst input path and 66 ps
+over the worst result path. The hub took more than the split gives it on the far
+partitions, and those paths still met (index to the partitions +106.7 ps,
+operations +60.5 ps, results +22.8 ps), because the partition's side of the
+same bits was short. The budgets therefore bind the partition alone. The
+top's sign-off reads each partition by its timing models and the flat timing
+reads its netlist and parasitics, so the hub has what the partition really
+leaves, and the flat path classes below are the top's criteria.
+
+Starting point
+~~~~~~~~~~~~~~
+
+``make retime-1080`` times the release 1.1 layouts at the grade's period with
+the grade's constraints: partition run G alone, and the B1 top (run
+``top_B1``) flat with run G's netlist and parasitics in every partition. Each
+class is the worst setup slack at the slow corner and the worst hold slack at
+the fast corner, in ps.
+
+======================= ======== ======= ===================================================
+Top class               Setup,   Hold,   Worst setup path
+                        SS       FF
+======================= ======== ======= ===================================================
+History loop            -65.1    +18.9   ``u_predict.s5_dir_q[0]`` to
+                                         ``u_history.g_fold[87]``
+Request inputs          -69.5    +17.5   ``req_valid`` to ``u_predict.s0_addr_q[19]``
+Update inputs           -32.3    +14.2   ``upd_valid`` to ``u_credit.credit_q[11]``
+Event counters          -51.6    +11.1   ``u_credit.credit_q[10]`` to
+                                         ``u_events.counter_q[191]``
+Results to provider     +22.8    +75.2   ``u_table5`` ``res_hit[7]`` to
+                                         ``u_predict.s5_dir_q[7]``
+Prediction outputs      +43.3    +68.4   ``u_redirect.read_q`` to ``req_ready``
+Operations to tables    +60.5    +47.9   ``u_update.uq_valid_q[2]`` to ``u_table2``
+Index to tables         +106.7   +52.2   ``u_predict.lk_tag_q[58]`` to ``u_table5``
+Checkpoint reads        +133.0   +171.7
+Index hash              +174.6   +21.7   ``u_history.ghr_q[7]`` to
+                                         ``u_predict.lk_tag_q[7]``
+Credits from tables     +212.2   +62.5
+``axi_clk`` to ``clk``  +151.5   +32.7   ``u_axi_reset.reset_n_q`` to
+                                         ``u_history.snapshot_q[42]``
+``clk`` to ``axi_clk``  +91.9    +66.1   ``u_clear.res_ready_q[4]`` to
+                                         ``u_axi.rdata_q[1]``
+Whole design            -69.5    +11.1
+======================= ======== ======= ===================================================
+
+======================= ======== ======= ===================================================
+Partition class         Setup,   Hold,   Worst setup path
+                        SS       FF
+======================= ======== ======= ===================================================
+Bank reads              -69.1    +209.2  ``g_bank[2]`` to ``u_merge.merge_data[332]``
+Merge and apply         -69.1    +18.5   As bank reads
+Lookup                  -48.7    +19.4   ``g_bank[3]`` to ``u_lookup.res_way``
+Bank writes             -45.8    +25.3   ``u_merge.merge_data[206]`` to ``g_bank[0]``
+                                         ``wd_in[60]``
+Inputs                  -30.7    +20.1   ``cfg_untagged`` to ``u_merge.merge_data[235]``
+Queue                   -7.9     +18.3   ``u_queue.entry[0]`` to ``u_queue.entry[16]``
+Outputs                 +66.1    +62.0   ``u_lookup.res_way`` to ``res_way``
+Whole partition         -69.1    +18.3
+======================= ======== ======= ===================================================
+
+The register interface's inputs keep +50.4 ps at their new budget
+(``axi_araddr[6]`` to ``u_axi.rdata_q[6]``). The paths behind the figures
+below were read with the timer's path reports in the same setting.
+
+Closing the classes
+~~~~~~~~~~~~~~~~~~~
+
+Each class is taken from physical design first: the floorplan and the places
+of its registers, macros and partition pins, then threshold voltage, then
+sizing, then a skew at a named register group. Both levels are synthesized
+at the grade's period, so that the structure of adders, parity and fold
+trees and fanout is chosen for it and not only sized after placement. An SLVT
+swap keeps the cell's footprint, so it costs leakage and some internal power
+but no area. Every SLVT cell counts against the 35% of its level, against
+1.6% in partition run G and 3.6% in B1's top. An RTL change is planned only
+where the logic itself is too deep. No timing patch is planned at the start.
+The three that the grade's own path reports could call for are given with
+their classes below, and the request inputs need none.
+
+History loop
+^^^^^^^^^^^^
+
+The worst loop path leaves ``u_predict.s5_dir_q[0]`` after 80 ps, takes
+250 ps through the first-taken priority and the selection of the count, most
+of it in SLVT already, and 156 ps to fan the selection out to the shift
+multiplexers through three buffers in series (fanouts 35, 39 and 46). The
+multiplexer takes 139 ps and the fold's XOR gates 302 ps, all of it LVT and
+RVT, one of the gates a full adder used as a three-input XOR. The paths from
+the GHR into the folds miss by 17.5 ps (``ghr_q[5]`` to ``g_fold[89]``), while
+those from S5 into the GHR meet by 141.0 ps.
+
+The S5 direction and prefix registers, the priority logic, the GHR and the
+fold registers are placed in one region of the hub, with each fold register
+beside its XOR tree. Synthesis at the grade's period builds the fold updates
+as balanced trees of two-input XOR gates, and the multiplexer and XOR stages
+go to SLVT. The count selection drives its loads through a tree of two
+levels in place of three buffers in series.
+
+The fold registers (``u_history.g_fold``, 74 registers in ``top_B1``) are
+then clocked 60 ps later than the mean at the slow corner, by a pad on a
+leaf of their own. That gives 60 ps to every path into them, the misses from
+S5 and from the GHR alike. The paths out of the folds are the index hash
+into ``u_predict.lk_*``, which keeps +537 ps of its +597.3 ps. The GHR is not
+moved. Its inputs meet by 141.0 ps, its own index hash paths have only
++174.6 ps, and moving it with the folds would leave the GHR-to-fold misses
+where they are. At the fast corner the pad delays the folds by about 40 ps
+(their insertion is 208.8 ps against 306.9 ps at the slow corner). Hold into
+their data inputs drops from +59.1 to about +18 ps on the core reset's branch,
+from +88.4 to +48 ps from the redirect and from +94.3 to +53 ps from S5, all
+above the top's hold margin of 10 ps. Scan links that enter a fold register
+from another register (+16.9 ps, ``u_predict.block_q[192]`` to
+``g_fold[57]``) would fail, so the folds are stitched as one run of the
+hub's ``clk`` chain and the hold repair delays its single entry link. The skew
+alone would leave the released data path at -5.1 ps, so the work above must
+give the rest and the margin.
+
+If the loop still misses on the grade's own placed top, the path report of
+its history loop class calls for one change: the S5
+direction and prefix registers are duplicated, one copy per group of GHR and
+fold bits, so that the selection needs no buffer tree. The latency and the
+one-cycle loop are unchanged.
+
+Results into provider selection
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The results meet by 22.8 ps. The worst comes from table 5, whose result pins
+stand 220 to 240 um from the hub's east edge, as table 2's do from its west
+edge. ``res_hit[7]`` crosses the north strip through three repeaters (194 ps),
+its hit mask takes 77 ps, and inside the hub three buffers on long wires
+(191 ps) lead to the selection gates, which the released layout spreads from
+x = 253 to 387 um. Provider selection is placed as one block at
+the hub's north edge, where the two result buses enter, and the strip's
+repeaters go to SLVT and larger sizes where the report shows them.
+
+The result pins lie near the middle of the partition's north edge (x = 20.8
+to 63.6 um of 85.32 um), and all six copies stand in the same orientation.
+A move toward one side helps the three tables on that side and costs the other
+three as much, so the pins stay unless the grade's report shows the class
+failing on one side only. The partition's result registers are port
+registers, so they are not clocked earlier.
+
+Index and operations to the partitions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The folded indexes meet by 106.7 ps. The worst leaves
+``u_predict.lk_tag_q[58]`` for table 5 through four ``BUFx2`` repeaters of
+about 100 ps each on 10 to 14 fF. Larger repeaters in the north strip give
+the margin if the grade's netlist needs it. The operations meet by 60.5 ps.
+Neither class needs a skew.
+
+Request inputs
+^^^^^^^^^^^^^^
+
+``req_valid`` misses ``u_predict.s0_addr_q[19]`` by 69.5 ps, and the other
+address registers by up to 66.4 ps. This is a fanout of the S0 load enable,
+not deep logic. After the pin and the accept gate (73 ps) the enable reaches
+the 58 S0 registers through three ``BUFx3`` in series (fanouts 18, 20 and 21,
+194 ps), passes each register's multiplexer (54 ps) and then four hold buffers
+(104 ps) that the released hold repair put at the register's input, where the
+address from the pin also passes.
+
+The enable is driven by a tree of two levels placed among the S0 registers
+under the north pins, the accept gate and the tree go to SLVT, and the hold
+delay of each address input (minimum input delay 0) goes on the address branch
+ahead of its multiplexer, where the enable does not pass it. The class keeps
+its hold (+17.5 ps at the fast corner), and the cost is a few buffers. The S0
+registers are port registers, held within 46.3 ps of the mean arrival, so they
+take no skew. No RTL change is planned.
+
+Update and redirect inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``upd_valid`` misses the credit counters by 32.3 ps (``u_credit.credit_q[11]``)
+and ``u_credit.ready_q`` by 25.3 ps. The input takes 114 ps from the pin
+through its pin buffer (``BUFx6f`` on 23.8 fF) and a repeater, the accept gate
+drives the six counters through two buffers, and 215 ps of counter logic
+follow. ``u_credit`` is placed beside the update input registers, which
+stand by the update pins in the middle third of the south edge, the accept is
+driven by a buffer per counter, and the counter logic goes to SLVT. Synthesis
+at the grade's period sees the 440 ps input delay and can put the accept last.
+The redirect inputs meet by 60.3 ps (``rdr_wrap`` through four repeaters from
+the west edge). If the update class still misses on the grade's placed top,
+its report calls for both next values of each credit counter, with and
+without the accepted update, to be formed from the registers and the returned
+credits, with the accept selecting between them as the last gate.
+
+Event counters
+^^^^^^^^^^^^^^
+
+``QFULL_CYCLES`` (``u_events.counter_q[191]``) misses by 51.6 ps. Its event is
+the OR of six zero tests on ``u_credit.credit_q`` (92 ps), and the released
+synthesis built its 32-bit increment as a ripple of 28 gates (686 ps), already
+in SLVT. ``DISPLACED`` misses by 24.5 ps on the same kind of chain. The logic
+is not deep, since a parallel-prefix increment needs five levels, so the fix is
+synthesis at the grade's period and not Vt. If the class still misses on the
+grade's placed top, its report calls for the carry into bit 8 of these two
+counters to come from a flag that is precomputed a cycle ahead from the low
+byte, so that the upper 24 bits count on a registered condition and every
+counter keeps its values cycle for cycle.
+
+Partition classes
+^^^^^^^^^^^^^^^^^
+
+The partition's RTL does not change. Its misses come from a netlist
+synthesized for 1,041.667 ps: after the bank's 240 ps to its output, 688 ps of
+mostly LVT and RVT logic reach the merge registers (bank reads, merge and
+apply), the lookup compares way and parity through two full adders used as
+XOR gates, the write parity of bits 29:0 passes three full adders in series
+(365 ps) before the bank's 50 ps of setup, and the queue's head compare fans
+out to the entry enables. ``cfg_untagged`` reaches the merge logic
+unregistered within its 100 ps budget. The top ties it to a constant beside
+each partition, so the flat timing has no such path, but the partition's own
+sign-off does.
+
+The partition is synthesized at the grade's period, so that these
+structures are chosen for it, and SLVT goes on the first stages after the
+banks. The banks stay in their columns, the floorplan, grid and scan chain are
+run G's, and the pins stay where run G has them. The partition's first layouts
+of the grade meet every class in this way (Table partition of the 1,080 MHz
+grade).
+
+The bank reads and the bank writes of one bank miss together (-69.1 and
+-45.8 ps), so a skew of the banks against the merge registers only moves
+slack from one to the other. Clocking a bank earlier, or its merge registers
+later, helps its reads and hurts its writes by as much. The banks keep the
+clock that the released tree gives them, behind their gates and 3 to 8 ps
+after the registers' mean in partition run F, which slightly favours the
+writes, and both classes are closed in the data path.
+
+Between ``axi_clk`` and ``clk``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both directions are timed over one ``clk`` period and meet: the register
+interface's reset into the GHR snapshot by 151.5 ps, and status and counters
+into the read data by 91.9 ps (``u_clear.res_ready_q[4]``) and more. Nothing
+is planned on them beyond keeping them above the alignment window below.
+
+Summary of the means and their costs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 22 22
+
+   * - Class
+     - Means
+     - Hold at the fast corner
+     - Power and area
+   * - History loop
+     - One region, XOR trees, SLVT, a fanout tree, folds 60 ps later
+     - About 40 ps into the folds, one scan link repaired
+     - SLVT leakage, a pad and a few buffers
+   * - Request inputs
+     - Enable tree, hold delay ahead of the multiplexers, SLVT
+     - Kept (+17.5 ps)
+     - A few buffers
+   * - Update inputs
+     - ``u_credit`` by the update registers, a buffer per counter, SLVT
+     - Repaired to the flow's margin
+     - Six buffers, SLVT leakage
+   * - Event counters
+     - Parallel-prefix increment from synthesis
+     - None
+     - A few more gates per counter
+   * - Results, index, operations
+     - Provider selection in one block, SLVT and larger repeaters
+     - None
+     - SLVT leakage
+   * - Partition classes
+     - Synthesis at the grade's period, SLVT after the banks
+     - Repaired to the flow's margin
+     - Same outline and utilization
+   * - Between the clocks
+     - None
+     - None
+     - None
+
+Skew schedule
+~~~~~~~~~~~~~
+
+================================ ================= ===============================
+Registers                        Offset, SS        Reason
+================================ ================= ===============================
+Fold registers                   60 ps later       History loop, against the
+(``u_history.g_fold``)                             index hash out of the folds
+GHR (``u_history.ghr_q``)        None              Its inputs meet by 141.0 ps
+Port registers of both levels    None              Held within 46.3 ps of the
+                                                   mean by sign-off
+Table banks                      None (as the      Reads and writes miss together
+                                 released tree)
+Every other register             None
+================================ ================= ===============================
+
+The offset is checked with the other clock figures on the grade's layout, and
+the folds are listed with their offset there.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+B1 drew 199.3 mW at 960 MHz on the sustained workload at the typical corner
+(release 1.1). It is an estimate, because the SRAMs have typical views only
+and count at the stated 3 mW a bank and 6 mW a checkpoint macro, 96 mW of the
+total. Almost all of it is dynamic and scales with the clock, so the grade
+draws about 224 mW (199.3 x 1.125), with the SRAMs at 3.375 and 6.75 mW
+(108 mW).
+
+The SLVT share adds to that. The timer's power report on release 1.1's final
+netlists with the kit's typical libraries gives 0.06 mW of leakage for the
+standard cells of B1, partitions included, and 1.42 mW with every cell in SLVT, so the 35% ceiling
+at both levels adds at most about 0.5 mW. In the same report SLVT cells take
+more internal energy per transition: with every cell swapped the cells'
+dynamic power under the default activity rose by 12%, so the ceiling could add
+about 4% of the standard cells' 116 mW at 1,080 MHz, some 5 mW. The grade is estimated
+at 224 to 230 mW.
+
+Static drop scales with the current. At 230 mW the top's 1.35% in B1 becomes
+about 1.56% against 2%, and the partition's 0.31% becomes 0.35% against 1%
+(the partition's first layout of the grade reads 0.32% at 27.5 mW). The worst
+drop stays at the checkpoint macros, whose power scales with the clock like
+the rest, so the released grid serves without a change.
+
+Hold, scan and the clock-alignment window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, but SLVT swaps shorten early paths and
+the fold skew moves them. Both flows keep their hold margins (20 ps in the
+partition, 10 ps at the top) in the repairs after the clock tree and after
+routing, and the path-class report is read at the fast corner for every class,
+as well as at the slow one. At the grade's constraints release 1.1 reads
++18.3 ps (partition) and +11.1 ps (top, a scan link into
+``u_events.counter_q[0]``) at the fast corner. The request inputs take their
+hold delay on the address branches and the folds pay about 40 ps, as given
+above.
+
+Scan shift stays at 100 MHz with the released shift constraints
+(``constraints/bpu_shift_b0.sdc`` at the top, ``constraints/bpu_table_shift.sdc``
+in the partition). The chains are stitched by location after global placement
+as released, with the fold registers as one run, and the scan flush runs
+through every chain of the grade's netlists.
+
+``clk`` and ``axi_clk`` come from one source, and the chip keeps their rising
+edges aligned at the block's pins. When ``axi_clk`` arrives ``d`` ps after
+``clk``, every path from ``axi_clk`` to ``clk`` is launched ``d`` ps later and
+every path from ``clk`` to ``axi_clk`` is captured ``d`` ps later. Setup from
+``axi_clk`` and hold into it then lose ``d``, and the other two checks gain it.
+An early ``axi_clk`` does the reverse. With the released B1 layout at the
+grade's period (``make retime-1080``):
+
+=================== =============================== ========= =========
+``axi_clk`` at its  Limit                           Slow      Fast
+pin                                                 corner    corner
+=================== =============================== ========= =========
+Late                Setup, ``axi_clk`` to ``clk``   151.5 ps  509.0 ps
+Late                Hold, ``clk`` to ``axi_clk``    169.2 ps  66.1 ps
+Early               Setup, ``clk`` to ``axi_clk``   91.9 ps   505.2 ps
+Early               Hold, ``axi_clk`` to ``clk``    84.7 ps   32.7 ps
+=================== =============================== ========= =========
+
+``axi_clk`` may therefore reach its pin at most 66.1 ps after ``clk`` and at
+most 32.7 ps before it. Hold at the fast corner sets both sides
+(``u_events.counter_q[53]`` to ``u_axi.rdata_q[21]``, and ``u_axi.command_q``
+to ``u_events.command_q``), as it did at 960 MHz (66.5 and 32.6 ps in B0).
+Setup allows 151.5 and 91.9 ps, less than at 960 MHz by the 115.7 ps that
+the period shrinks, while hold does not move with the period. Setup would bind
+first only if the grade's layout lost another 85 ps (late) or 59 ps (early) on
+those paths. The margins include no derate on latency that the chip adds. The window
+of the grade's integration notes is taken from the grade's own layout, as the
+smaller of the setup and hold limits on each side at both corners.
+
+Checks
+~~~~~~
+
+* Each level passes its sign-off with the grade's limits
+  (``signoff/bpu_table_1080.toml``, ``signoff/bpu_1080.toml``): setup at
+  925.926 ps at the slow corner and hold at the fast corner in both modes, the
+  port budgets above, port registers within 46.3 ps of the mean, the cell
+  ceilings, static drop, layers, DRC and LVS.
+* The top's outline, pins and pin order equal B1's final layout (its
+  ``[frozen]`` table).
+* The B1 testbench runs on the grade's RTL and netlists at the grade's period
+  against the reference model, with one block per cycle on the sustained
+  workload and a latency of 6 cycles, and the grade's netlists are proved equal
+  to its RTL. A timing patch, if any, is also proved equal at the ports to B1's
+  module that it changes.
+* Flat timing across the hierarchy passes in both modes at both corners, and
+  the path-class report of both levels shows every class met at both corners.
+* The clock checks hold the insertion delay, the port registers and banks to
+  their window and the fold registers to their offset, and the floorplan
+  targets hold utilization, channels, SLVT share, layers and pin sides.
+* The scan flush passes through every chain, the hand-off views' timing models
+  agree with the layout within 10 ps, and release 1.1's sources, records,
+  netlists and final layouts are unchanged.
+
 RTL freeze
 ----------
 
