@@ -10,7 +10,7 @@ OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-t
   flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0 \
   flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
-  check-clocks-case check-released-case check-released
+  check-clocks-case $(GRADE_CHECKS) check-released-case check-released
 
 # options of every sign-off run; record and release add their own
 SIGNOFF_FLAGS ?=
@@ -98,7 +98,7 @@ chain_levels = $(if $(2),$(eval $(call signoff_level,$(call level_name,$(firstwo
   $(call chain_levels,signoff-$(call level_name,$(firstword $(2))),$(wordlist 2,$(words $(2)),$(2))))
 $(call chain_levels,steps-start,$(RUN_LEVELS))
 
-# every own check after the last level, since b0-budgets and timing-b0 read its sign-off parasitics
+# every own check after the last level, since b0-budgets and timing-b0 read sign-off parasitics
 .PHONY: own-checks-run
 own-checks-run: signoff-$(lastword $(SIGNOFF_NAMES))
 	@for check in $(OWN_CHECKS); do \

@@ -30,10 +30,24 @@ if {$level ni {bpu bpu_table}} {
 }
 puts "targets of $level at the $stage layout, from $def_file"
 
+# the level's flow settings, the released ones unless named
+set flow_config [expr {[info exists ::env(CHECK_TARGETS_FLOW_CONFIG)] ? $::env(CHECK_TARGETS_FLOW_CONFIG) : [dict get {bpu flow/bpu/config.mk bpu_table flow/bpu_table/config.mk} $level]}]
+if {![file isfile $flow_config]} {
+  error "no flow settings $flow_config"
+}
+
 # partition floorplan
 # The floorplan check holds the partition to utilization, pin sides, pin layers and the router's top
 # layer, so it runs as it is and its findings are sorted under the targets here.
 if {$level eq "bpu_table"} {
+  # The floorplan check reads the core area and the router's top layer from the released partition's
+  # settings, so a partition with settings of its own must take both from there.
+  if {$flow_config ne "flow/bpu_table/config.mk"} {
+    set config [read [open $flow_config]]
+    if {![regexp -line {^include .*bpu_table/config\.mk$} $config] || [regexp -line {^export (CORE_AREA|DIE_AREA|MAX_ROUTING_LAYER) } $config]} {
+      error "$flow_config does not keep the released partition's core area and layers, which the floorplan check reads"
+    }
+  }
   set ::env(CHECK_FLOORPLAN_DEF) $def_file
   set ::env(CHECK_FLOORPLAN_STAGE) $stage
   set floorplan_failed [catch {exec openroad -exit -no_init [file dirname [info script]]/check_floorplan.tcl 2>@1} floorplan_log]
@@ -180,7 +194,7 @@ if {$level eq "bpu"} {
 # top layers: the router from M2 to M7 over M1 rails, and M8 and M9 carrying both supplies
 # No signal above M7 is the sign-off's routing check, on the final layout.
 if {$level eq "bpu"} {
-  set config [read [open flow/bpu/config.mk]]
+  set config [read [open $flow_config]]
   regexp -line {^export MIN_ROUTING_LAYER = (\S+)$} $config -> router_bottom
   regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> router_top
   set router "[expr {[info exists router_bottom] ? $router_bottom : {unset}}] to [expr {[info exists router_top] ? $router_top : {unset}}]"
