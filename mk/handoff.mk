@@ -17,6 +17,12 @@ HANDOFF_B1_DB ?= $(B1_DIR)/orfs/results/asap7/bpu/base/6_final.odb
 HANDOFF_B1_TABLE_VIEWS ?= $(HANDOFF_B0_TABLE_VIEWS)
 HANDOFF_B1_GDS ?= $(basename $(HANDOFF_B1_DB)).gds
 
+# The 1,080 MHz grade is a layout of its own, with its own partition views.
+HANDOFF_1080_DB ?= $(TOP1080_RESULTS)/6_final.odb
+HANDOFF_1080_TABLE_VIEWS ?= $(TOP1080_TABLE_VIEWS)
+HANDOFF_1080_GDS ?= $(basename $(HANDOFF_1080_DB)).gds
+HANDOFF_1080_NAME := the 1,080 MHz grade
+
 # constraints of each mode; B0 changes only functional budgets, in constraints of its own
 HANDOFF_A0_FUNC_SDC ?= constraints/bpu_func.sdc
 HANDOFF_A0_SHIFT_SDC ?= constraints/bpu_shift.sdc
@@ -24,9 +30,12 @@ HANDOFF_B0_FUNC_SDC ?= constraints/bpu_func_b0.sdc
 HANDOFF_B0_SHIFT_SDC ?= $(HANDOFF_A0_SHIFT_SDC)
 HANDOFF_B1_FUNC_SDC ?= $(HANDOFF_B0_FUNC_SDC)
 HANDOFF_B1_SHIFT_SDC ?= $(HANDOFF_B0_SHIFT_SDC)
+HANDOFF_1080_FUNC_SDC ?= constraints/bpu_1080_func.sdc
+HANDOFF_1080_SHIFT_SDC ?= $(HANDOFF_B1_SHIFT_SDC)
 
 # largest difference in port slack between a timing model and its layout, 1% of the core clock period
 HANDOFF_MODEL_TOLERANCE := 10
+HANDOFF_1080_MODEL_TOLERANCE := 9
 
 # The stand-alone constraints time inputs as sign-off does. Outputs lose the credit for the clock path
 # that the launching register shares with the reference register, so they may only read worse.
@@ -37,8 +46,8 @@ HANDOFF_SDC_TOLERANCE := 0.5
 # without a verdict there.
 HANDOFF_FUNC_EXCLUDED := rst_n 'latency-free reset bound' axi_aresetn 'latency-free reset bound'
 
-.PHONY: handoff handoff-A0 handoff-B0 handoff-B1 handoff-A0-layout handoff-B0-layout handoff-B1-layout handoff-case
-handoff: handoff-A0 handoff-B0 handoff-B1
+.PHONY: handoff handoff-A0 handoff-B0 handoff-B1 handoff-1080 handoff-A0-layout handoff-B0-layout handoff-B1-layout handoff-1080-layout handoff-case
+handoff: handoff-A0 handoff-B0 handoff-B1 handoff-1080
 
 # the frozen layout is built when it is the project's own
 ifeq ($(HANDOFF_A0_DB),$(TOP_RESULTS)/6_final.odb)
@@ -74,7 +83,8 @@ define handoff_revision
 	  $(call handoff_session,$(1),flow/handoff/views.tcl,HANDOFF_CORNER=$$corner) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 
-	$(call handoff_session,$(1),flow/handoff/pin_list.tcl,HANDOFF_PIN_LIST=$(abspath $(HANDOFF_PIN_DIR))/pins_$(1).rst) \
+	$(call handoff_session,$(1),flow/handoff/pin_list.tcl,HANDOFF_PIN_LIST=$(abspath $(HANDOFF_PIN_DIR))/pins_$(1).rst \
+	  HANDOFF_NAME='$(or $(HANDOFF_$(1)_NAME),revision $(1))') \
 	  > $(HANDOFF_ROOT)/$(1)/logs/pin_list.log 2>&1 || { tail -20 $(HANDOFF_ROOT)/$(1)/logs/pin_list.log; exit 1; }
 
 	@failed=0; \
@@ -93,7 +103,7 @@ define handoff_revision
 	    echo "$(1) $$mode $$corner, stand-alone constraints against sign-off's:"; grep -E '^(largest|PORT|FAIL)' $$log | head -8 | sed 's/^/  /'; \
 	    log=$(HANDOFF_ROOT)/$(1)/logs/model_ports_$${mode}_$$corner.log; \
 	    if [ $$mode = func ]; then set -- $(HANDOFF_FUNC_EXCLUDED); else set --; fi; \
-	    tclsh tests/compare_ports.tcl $${stem}_layout.txt $${stem}_model.txt $(HANDOFF_MODEL_TOLERANCE) "$$@" > $$log 2>&1 || failed=1; \
+	    tclsh tests/compare_ports.tcl $${stem}_layout.txt $${stem}_model.txt $(or $(HANDOFF_$(1)_MODEL_TOLERANCE),$(HANDOFF_MODEL_TOLERANCE)) "$$@" > $$log 2>&1 || failed=1; \
 	    echo "$(1) $$mode $$corner, timing model against the layout:"; grep -E '^(largest|PORT|FAIL|not judged .* setup)' $$log | head -8 | sed 's/^/  /'; \
 	  done; \
 	done; \
@@ -128,6 +138,18 @@ endif
 
 handoff-B1: handoff-B1-layout
 	$(call handoff_revision,B1)
+
+# the grade is built when it is the project's own, its partition first
+ifeq ($(HANDOFF_1080_DB),$(TOP1080_RESULTS)/6_final.odb)
+handoff-1080-layout:
+	$(MAKE) --no-print-directory views-table-1080
+	$(MAKE) --no-print-directory final-1080
+else
+handoff-1080-layout:
+endif
+
+handoff-1080: handoff-1080-layout
+	$(call handoff_revision,1080)
 
 # Both port checks must fail on a bad input: the slow corner's layout read against the fast corner's
 # model, and sign-off's own port slack offered as the stand-alone constraints' (its outputs read better).
