@@ -1,5 +1,6 @@
 # the README's test command; every step runs, and the last line counts them
-CI_STEPS := bench-top bench-table bench-b1 mutants-top formal place-table equiv-table early-table early-top-synth early-b1-synth
+CI_STEPS := bench-top bench-table bench-b1 bench-1080 mutants-top formal place-table equiv-table early-table early-top-synth \
+  early-b1-synth early-table-1080-synth early-1080-synth
 CI_LOG := $(BUILD)/ci
 
 .PHONY: ci
@@ -32,6 +33,12 @@ ci-bench-b1:
 	$(MAKE) --no-print-directory b1-src
 	signoff run signoff/bpu_b1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu_b1.bench
 
+# the grade's bench on its copy of the RTL, model and bench
+.PHONY: ci-bench-1080
+ci-bench-1080:
+	$(MAKE) --no-print-directory src-1080
+	signoff run signoff/bpu_1080.toml --only lock,design,bench --out $(BUILD)/signoff/ci.bpu_1080.bench
+
 ci-mutants-top:
 	signoff run signoff/bpu.toml --only mutants --out $(BUILD)/signoff/ci.bpu.mutants
 
@@ -53,3 +60,20 @@ ci-early-top-synth: $(TOP_NETLIST)
 
 ci-early-b1-synth: $(B1_NETLIST)
 	signoff run signoff/bpu_b1.toml --early $(B1_NETLIST) --out $(BUILD)/signoff/ci.bpu_b1.early
+
+# The grade's levels are not placed in CI either. Its hub is synthesized in a folder of CI's own, on the
+# grade's partition views where they are built and with the partitions as black boxes where not, as
+# the released top is.
+CI_GRADE_SYNTH_DIR := $(abspath $(BUILD))/ci/synth_1080
+CI_GRADE_NETLIST := $(CI_GRADE_SYNTH_DIR)/bpu.v
+
+.PHONY: ci-early-table-1080-synth ci-early-1080-synth
+ci-early-table-1080-synth: $(TABLE1080_NETLIST)
+	signoff run signoff/bpu_table_1080.toml --early $(TABLE1080_NETLIST) --out $(BUILD)/signoff/ci.bpu_table_1080.early
+
+ci-early-1080-synth: src-1080
+	mkdir -p $(CI_GRADE_SYNTH_DIR)
+	rm -f $(CI_GRADE_SYNTH_DIR)/run.json
+	$(call TOP1080_SYNTHESIZE,$(CI_GRADE_SYNTH_DIR),$(wildcard $(TOP1080_TABLE_LIB)),$(TOP1080_SDC),$(GRADE_RTL)) \
+	  > $(CI_GRADE_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(CI_GRADE_SYNTH_DIR)/synth.log; exit 1)
+	signoff run signoff/bpu_1080.toml --early $(CI_GRADE_NETLIST) --out $(BUILD)/signoff/ci.bpu_1080.early
