@@ -79,3 +79,11 @@ TOP1080_PIN_REFERENCE ?= $(B1_RESULTS)/6_final.def
 .PHONY: check-pins-1080
 check-pins-1080: final-1080
 	tclsh flow/bpu_1080/check_pins.tcl $(TOP1080_PIN_REFERENCE) $(TOP1080_RESULTS)/6_final.def
+
+# the placed database as a DEF, for the early sign-off run
+.PHONY: def-1080 early-1080
+def-1080: place-1080
+	STAGE=3_place RESULTS_DIR=$(TOP1080_RESULTS) $(call TOP1080_ROUTER_SCRIPT,flow/bpu/write_def.tcl) > $(TOP1080_DIR)/write_def.log 2>&1 || (tail -20 $(TOP1080_DIR)/write_def.log; exit 1)
+
+early-1080: def-1080
+	signoff run signoff/bpu_1080.toml --early $(TOP1080_RESULTS)/3_place.def -D table_views=$(patsubst $(CURDIR)/%,%,$(TOP1080_TABLE_VIEWS))
