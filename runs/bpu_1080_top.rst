@@ -57,7 +57,14 @@ Run top_1080_3 is run 1's configuration on the grade's partition views (``build/
 run 1080_B), with the partitions' clock insertion measured on those views, on 8 threads. Synthesis
 gives 10,786 cells. The layout met at every class from placement on, and the router ended with no
 violation. No repair stage on the routed database was needed, and no skew schedule or RTL change
-either. Its pins equal B1's (``make check-pins-1080``: 335 of 335, none differ).
+either. Its pins equal B1's (``make check-pins-1080``: 335 of 335, none differ). A clean rebuild
+from synthesis (``make final-1080`` after removing the top's build folder) gave the same final DEF
+and netlist, byte for byte.
+
+Both pin scripts were seen to fail on a bad input. The pin hook, given B1's DEF without
+``upd_valid``, stops the floorplan with "ports that the reference layout does not place:
+upd_valid". The pin check, given A0's routed DEF as the reference, reports 91 of 335 pins that differ
+(the update bus on the west edge) and exits with 1.
 
 Worst slack by class
 --------------------
