@@ -71,7 +71,7 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $reference] [d
 
 puts "[dict size $reference] pins in the reference, [dict size $candidate] in the candidate"
 if {$misses} {
-  puts "PIN LIST FAIL: $misses fields differ"
+  puts "PIN LIST FAIL: $misses of the compared fields differ"
   exit 1
 }
 puts "PIN LIST PASS: every pin's name, direction, edge, layer, centre and width as the reference's"

@@ -181,7 +181,7 @@ switch [lindex $argv 0] {
     puts "builds: [dict size [dict get $expected build]] netlists and DEFs checked in $build"
 
     if {$misses} {
-      puts "RELEASED FAIL: $misses differ from release 1.1"
+      puts "RELEASED FAIL: $misses of the listed items differ from release 1.1"
       exit 1
     }
     puts "RELEASED PASS: sources, record rows and builds as release 1.1"
