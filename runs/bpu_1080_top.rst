@@ -132,6 +132,14 @@ Wire length                     189,727 um
 Router violations               0
 =============================== ==============
 
+The project's own checks of the grade were run on run 3 as well, with their output in the top's
+build folder: ``check-targets-1080`` (channels 5.4 um, SLVT 5.0% of cells, no pin astray, router
+layers M2 to M7), ``check-clocks-1080`` (insertion 291.4 ps mean and 300.6 ps at most at the slow
+corner, skew 15.6 ps, port registers at most 9.2 ps from the mean at the slow corner and 18.1 ps at
+the fast one), ``flat-timing-1080`` (setup +44.4 ps and hold +11.0 ps in the functional mode, the
+setup inside the partition; +5,178 ps and +11.0 ps in the shift mode) and ``scan-flush-1080`` (all
+eight chains pass). All passed.
+
 The sign-off times the partitions by their views. Power and IR drop are estimates, since the
 checkpoint macros have a typical view only and each partition counts with the 27.49 mW of its own
 run. The whole sign-off (bench, coverage, mutants, netlist simulation, DRC and LVS among its
