@@ -63,6 +63,7 @@ if {$top eq "bpu"} {
   }
   set classes [list \
     history_loop [registers {u_predict.s5_* u_history.*}] [registers {u_history.ghr_q* u_history.g_fold*}] \
+    redirect_restore [registers {u_redirect.* u_ckpt.*}] [registers {u_history.ghr_q* u_history.g_fold*}] \
     results_to_provider [get_cells -quiet u_table*/u_lookup.res_*] [registers u_predict.s5_*] \
     index_hash [registers {u_predict.s0_* u_history.*}] [registers {u_predict.lk_*}] \
     index_to_tables [registers u_predict.lk_*] $table_registers \
