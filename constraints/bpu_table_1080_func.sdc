@@ -21,9 +21,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # lookup, update operations and reset from the hub
-# These leave hub registers about 300 um away and are registered at the partition's edge. At the
-# released layouts, timed at this period, the hub's register and wire took up to 520 ps and the
-# partition's port paths up to 330 ps, so the hub gets 560 ps and the partition keeps 366 ps.
+# These leave hub registers about 300 um away and are registered at the partition's edge. Released
+# partition run G, timed alone at this period, needs up to 345 ps behind its pins (uq_valid), so the
+# hub gets 560 ps and the partition keeps 366 ps. The split binds the partition alone: the hub is
+# timed against the partition's timing views, and flat timing checks the whole path.
 set hub_inputs [get_ports {rst_n lk_* uq_valid uq_set* uq_way uq_tag* uq_train* uq_dir* uq_alloc uq_alloc_slot* uq_clear uq_perr_inject}]
 set_input_delay {*}$outside -max 560 $hub_inputs
 set_input_delay {*}$outside -min 0 $hub_inputs
@@ -36,7 +37,7 @@ set_input_delay {*}$outside -min 0 [get_ports cfg_untagged]
 
 # lookup results to provider selection
 # Provider selection in the hub follows 300 um of wire in the same cycle, so the results leave from
-# edge registers and the hub gets 600 ps.
+# edge registers and the hub gets 600 ps. Run G's result paths take 260 ps of the 326 ps left.
 set result_outputs [get_ports res_*]
 set_output_delay {*}$outside -max 600 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
