@@ -10,7 +10,10 @@ the B0 plan (the specification's sections on the floorplan, the clock tree and
 revision B0) by a reader who had only those and the requirements. Findings
 28 to 34 come from a review of the B1 plan (the specification's Revision B1
 section) with the interface and B1's RTL patch, by a reader who had no part in
-them. Every finding below held for the plan and changed it. The last
+them. Findings 35 to 43 come from a review of the 1,080 MHz plan (the
+specification's Speed grade 1,080 MHz section) with the re-timing of the
+released layouts that it rests on and the grade's constraints, by a reader who
+had no part in them. Every finding below held for the plan and changed it. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -371,3 +374,87 @@ testbench runs are named by their ``+test`` argument.
        credit never holds ``upd_ready`` low. The plan counts about 95
        cells against 142.
      - B1 bench run ``workload``; ECO log of ``top_B1``
+   * - 35
+     - The hub and partition shares of the far tables' paths add up to more
+       than the period (572 + 366, 651 + 366 and 711 + 326 ps against
+       925.9 ps). A partition that spends its whole 600 ps result budget,
+       which its own sign-off allows, takes ``res_hit[7]`` of table 5 into
+       ``s5_dir_q[7]`` from +22.8 to -55.6 ps flat while both levels pass.
+     - high
+     - The split binds the partition alone, and the plan and the SDC say
+       so. The top is signed off against the partition's timing views,
+       not its budgets, and flat timing across the hierarchy checks the
+       whole path. The grade's results meet by +129.1 ps flat.
+     - Sign-off slack of ``bpu_1080``; ``make flat-timing-1080``; path
+       classes of ``top_1080_3``
+   * - 36
+     - Nothing held the clock-alignment window at B1's size. Both limits are
+       short paths (``u_axi.command_q`` to ``u_events.command_q`` at
+       +32.7 ps), which a new synthesis with SLVT can shorten, and a chip
+       aligned for B1 would then fail hold on the grade.
+     - medium
+     - An own check derives the grade's window from its crossing classes
+       at both corners and requires it to contain B1's. The grade allows
+       68.1 ps late and 41.7 ps early, B1 66.1 and 32.7 ps.
+     - ``make check-window-1080``, and ``check-window-case``, which fails
+       with the layouts swapped
+   * - 37
+     - A 60 ps pad on the fold registers puts them at 368 to 371 ps at the
+       slow corner, over the 350 ps that the clock check allows, and with
+       the late derate it gains only about 57 ps, which leaves the loop at
+       -8.1 ps.
+     - medium
+     - The plan quotes offsets with the derate and requires the tree to
+       be shorter by the pad, or a listed exception. The grade's loop met
+       by +102.7 ps from synthesis at its period, so no skew was applied.
+     - Path classes of ``top_1080_3``; ``make check-clocks-1080``
+       (insertion 291.4 ps mean, 300.6 ps at most)
+   * - 38
+     - The request inputs' worst hold path is the enable branch itself.
+       With the accept gate and its buffer in SLVT it reads +9.2 ps, under
+       the 10 ps margin, and any hold delay put back lies on the failing
+       setup path.
+     - medium
+     - The hold delay of the request inputs is part of their closure. The
+       grade's request inputs meet by +87.3 ps setup and +17.5 ps hold.
+     - Path classes of ``top_1080_3``; sign-off slack of ``bpu_1080``
+   * - 39
+     - Flat timing takes its reference from every register of the
+       hierarchy and picks a checkpoint macro's gated clock pin at the fast
+       corner, so port hold reads about 15 ps away from the sign-off, whose
+       reference lies among the hub's registers.
+     - medium
+     - Port budgets are judged by the sign-off. The flat runs and the
+       path classes judge the paths between registers and across the
+       partitions' pins, and the plan says that their port figures differ.
+     - Sign-off slack of ``bpu_1080`` (port budgets); ``make
+       flat-timing-1080``
+   * - 40
+     - Hold into the folds after the skew and SLVT would be +13 or +4 ps on
+       the core reset's branch, not the +18 ps that the plan gave.
+     - low
+     - No skew was applied. Hold into the folds is +16.8 ps at the fast
+       corner in the grade.
+     - Path classes of ``top_1080_3``
+   * - 41
+     - ``u_redirect.pass_q`` to ``g_fold[87]`` missed by 29.9 ps and lay in
+       no class, so only the whole design's line would have shown it.
+     - low
+     - The path-class report has a class for the redirect restore into
+       the GHR and the folds. It meets by +126.8 ps in the grade.
+     - Path classes of ``top_1080_3``
+   * - 42
+     - A timing patch that adds or moves state cannot be proved by an
+       equivalence check that matches registers, and the plan named no
+       other proof.
+     - low
+     - A patch needs a proof against B1's module with its invariant, by
+       induction. No patch was needed, and ``eco/1080/`` holds none.
+     - ``make src-1080`` (B1's patches alone)
+   * - 43
+     - The partition SDC's comment gave the hub 520 ps and the partition
+       330 ps, against the plan's 572 to 711 ps and 260 to 345 ps.
+     - low
+     - The comment gives run G's measured port paths and says that the
+       split binds the partition alone.
+     - ``constraints/bpu_table_1080_func.sdc``
