@@ -1050,10 +1050,13 @@ partition's share. The split leaves 21 ps over the worst input path and 66 ps
 over the worst result path. The hub took more than the split gives it on the far
 partitions, and those paths still met (index to the partitions +106.7 ps,
 operations +60.5 ps, results +22.8 ps), because the partition's side of the
-same bits was short. The budgets therefore bind the partition alone. The
-top's sign-off reads each partition by its timing models and the flat timing
-reads its netlist and parasitics, so the hub has what the partition really
-leaves, and the flat path classes below are the top's criteria.
+same bits was short. The shares therefore do not add up on the far
+partitions, and the budgets bind the partition alone: a partition that spent
+its whole 600 ps on the results would take table 5's ``res_hit[7]`` to
+-55.6 ps flat while both levels met their own budgets. The top's sign-off reads
+each partition by its timing models, not by its budgets, and the flat timing
+reads its netlist and parasitics, so the hub is held to what the partition
+really leaves, and the flat path classes below are the top's criteria.
 
 Starting point
 ~~~~~~~~~~~~~~
@@ -1105,7 +1108,12 @@ Outputs                 +66.1    +62.0   ``u_lookup.res_way`` to ``res_way``
 Whole partition         -69.1    +18.3
 ======================= ======== ======= ===================================================
 
-The register interface's inputs keep +50.4 ps at their new budget
+The flat sessions take their reference arrival from every register of the
+hierarchy and the checkpoint macros' gated clock pins, where the top's sign-off
+takes it among the hub's registers, so their port figures differ from the
+sign-off's by up to about 15 ps at the fast corner. Port budgets are therefore
+judged by the sign-off, and the flat classes judge the paths between
+registers. The register interface's inputs keep +50.4 ps at their new budget
 (``axi_araddr[6]`` to ``u_axi.rdata_q[6]``). The paths behind the figures
 below were read with the timer's path reports in the same setting.
 
@@ -1143,9 +1151,9 @@ as balanced trees of two-input XOR gates, and the multiplexer and XOR stages
 go to SLVT. The count selection drives its loads through a tree of two
 levels in place of three buffers in series.
 
-The fold registers (``u_history.g_fold``, 74 registers in ``top_B1``) are
-then clocked 60 ps later than the mean at the slow corner, by a pad on a
-leaf of their own. That gives 60 ps to every path into them, the misses from
+If the loop still misses after that, the fold registers
+(``u_history.g_fold``, 74 registers in ``top_B1``) are clocked 60 ps later
+than the mean at the slow corner, by a pad on a leaf of their own. That gives 60 ps to every path into them, the misses from
 S5 and from the GHR alike. The paths out of the folds are the index hash
 into ``u_predict.lk_*``, which keeps +537 ps of its +597.3 ps. The GHR is not
 moved. Its inputs meet by 141.0 ps, its own index hash paths have only
@@ -1159,7 +1167,14 @@ from another register (+16.9 ps, ``u_predict.block_q[192]`` to
 ``g_fold[57]``) would fail, so the folds are stitched as one run of the
 hub's ``clk`` chain and the hold repair delays its single entry link. The skew
 alone would leave the released data path at -5.1 ps, so the work above must
-give the rest and the margin.
+give the rest and the margin. With the 5% late derate on the pad, which is
+uncommon clock path, the gain is about 57 ps and the loop would stay at about
+-8.1 ps. The folds arrive at 305 to 308 ps at the slow corner in ``top_B1``,
+so the pad would take them over the 350 ps that the clock check allows unless
+the grade's tree is at least 21 ps shorter, and the fold leaf must stay under
+the S5 branch to keep its clock reconvergence credit. With the SLVT gates ahead
+of the fold inputs, hold on the core reset's branch would fall to +13 ps or
+less, so its hold delay goes on the reset branch ahead of the gate.
 
 If the loop still misses on the grade's own placed top, the path report of
 its history loop class calls for one change: the S5
@@ -1337,8 +1352,10 @@ Table banks                      None (as the      Reads and writes miss togethe
 Every other register             None
 ================================ ================= ===============================
 
-The offset is checked with the other clock figures on the grade's layout, and
-the folds are listed with their offset there.
+The fold offset is a fallback of the history loop, taken only if the
+grade's placed top misses it. It was not taken: the grade's top met the loop
+from synthesis at its period (below), and every register of the grade is
+held to the clock check's window.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1427,15 +1444,55 @@ Checks
   against the reference model, with one block per cycle on the sustained
   workload and a latency of 6 cycles, and the grade's netlists are proved equal
   to its RTL. A timing patch, if any, is also proved equal at the ports to B1's
-  module that it changes.
+  module that it changes, by induction with the invariant that relates the new
+  state to the old (a precomputed carry flag equals the test of the low byte,
+  and is written with the counter).
 * Flat timing across the hierarchy passes in both modes at both corners, and
-  the path-class report of both levels shows every class met at both corners.
+  the path-class report of both levels shows every class met at both corners,
+  the redirect restore into the GHR and the folds among them.
+* The grade's clock-alignment window, from its crossing classes at both
+  corners, contains B1's, so that a chip aligned for B1 serves either part.
 * The clock checks hold the insertion delay, the port registers and banks to
   their window and the fold registers to their offset, and the floorplan
   targets hold utilization, channels, SLVT share, layers and pin sides.
 * The scan flush passes through every chain, the hand-off views' timing models
   agree with the layout within 10 ps, and release 1.1's sources, records,
   netlists and final layouts are unchanged.
+
+Layouts of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels met the grade's period from synthesis at that period, with the
+released floorplans, power grids, clock structures, regions and scan
+stitching. Neither needed a skew schedule, a region of its own, a repair stage
+on the routed database or an RTL patch, and ``eco/1080/`` holds none. The
+partition keeps run G's pins: its first layout (run 1080_A) met every class,
+but the pin placer had moved 104 of its 111 signal pins with no path calling
+for it, so run 1080_B places them from run G's layout. At the top, placing the
+port registers beside their pins (run ``top_1080_2``) was judged at global
+route and rejected, because the request paths needed one more hold buffer and
+the loop lost 66 ps, so the released regions stay (run ``top_1080_3``).
+
+================================= ==================== ====================
+Figure                            ``bpu_table_1080``   ``bpu_1080``
+                                  (run 1080_B)         (``top_1080_3``)
+================================= ==================== ====================
+Setup, slow corner                +38.1 ps             +87.5 ps
+Hold, fast corner                 +18.4 ps             +10.7 ps
+Flat timing, setup and hold                            +44.4 ps, +11.0 ps
+SLVT share of cells               4.2%                 5.0%
+Utilization, channels             52.6%                5.4 um
+Clock insertion, slow corner      126.4 ps (mean)      291.4 ps (mean)
+Static drop                       0.32%                1.52%
+Power, typical corner, workload   27.5 mW              223.1 mW
+================================= ==================== ====================
+
+The figures are those of the sign-off records and of the own checks on the
+same layouts. Power and drop are estimates, since the SRAMs have typical views
+only. Every class of both levels meets at both corners, and the worst flat
+path lies inside a partition. The grade's crossings allow ``axi_clk`` to reach
+its pin at most 68.1 ps after ``clk`` and at most 41.7 ps before it (hold at
+the fast corner on both sides), which contains B1's 66.1 and 32.7 ps.
 
 RTL freeze
 ----------
