@@ -258,3 +258,54 @@ simulates through every chain of each revision's final netlist, in the
 release 1.1 build (``make scan-flush-top``, ``make scan-flush-b1``). B0 adds
 no register. B1 adds the
 five ``TBL_DIS`` registers to chain 7, after ``PRED_EN``'s register.
+
+Speed grade 1,080 MHz
+---------------------
+
+The 1,080 MHz grade (``bpu_1080``, with six copies of ``bpu_table_1080``)
+replaces B1 on a chip whose core runs at 1,080 MHz from a 3.6 GHz memory
+clock. Its function and register map are B1's cycle for cycle, with a latency
+of 6 cycles and one block per cycle. Its outline, every top pin (name, edge,
+layer, centre and width), the pin order and the supply bumps are B1's, so the
+chip's routing and bumps serve either part (``handoff/pins_1080.rst`` equals
+``handoff/pins_B1.rst`` pin for pin). The scan chains have B1's lengths and
+inversions.
+
+=================== ================ ================
+Item                B1               1,080 MHz grade
+=================== ================ ================
+``clk``             1,041.667 ps     925.926 ps
+``axi_clk``         2,083.333 ps     1,851.852 ps
+Scan shift          10 ns            10 ns
+Request inputs      470 ps           470 ps
+Prediction outputs  520 ps           520 ps
+Update, redirect    440 ps           440 ps
+Register interface  937.5 ps         833.3 ps
+=================== ================ ================
+
+The port budgets stay in picoseconds, since the neighbouring blocks' delays
+do not shrink with the clock. The register interface and scan keep 45% and
+40% of their periods.
+
+``axi_clk`` must still reach the block's pin with its rising edges aligned to
+those of ``clk``. The grade's crossings allow ``axi_clk`` to arrive at most
+68.1 ps after ``clk`` (hold from ``clk`` to ``axi_clk``) and at most 41.7 ps
+before it (hold from ``axi_clk`` to ``clk``), both at the fast corner, on the
+routed top ``top_1080_3``. Setup at the slow corner allows 172.4 ps late and
+179.5 ps early. The window contains B1's (66.1 and 32.7 ps at the same
+constraints), which ``make check-window-1080`` checks, so a chip aligned for
+B1 needs no new alignment for the grade. The margins include no derate on
+latency that the chip adds.
+
+The mean register arrival behind the clock pin is 291.4 ps at the slow corner
+and 192.1 ps at the fast corner (``make check-clocks-1080``), and the timing
+models include it in their arcs. ``make handoff-1080`` writes the grade's
+views to ``build/handoff/1080`` in the layout of the table above, with the
+grade's functional constraints and B1's shift constraints. Its models agree
+with the layout within 5.4 ps, against a tolerance of 9 ps (1% of the period).
+
+On the sustained workload at the typical corner the grade draws 223.1 mW,
+against 199.3 mW for B1 at 960 MHz, with the SRAMs taken at 3.375 mW a bank
+and 6.75 mW a checkpoint macro (108 mW of the total). The static drop is
+1.52% (top) and 0.32% (partition) against 2% and 1%. Both figures are
+estimates, since the SRAMs have typical views only.
