@@ -23,3 +23,6 @@ top_B0,bpu,final,0.0471,0,0.0109,0,0,2114,"release 1.0 B0, ECO on top_14: update
 top_B1,bpu,final,0.0467,0,0.0109,0,0,2129,"release 1.1 B1, commit 3fb6427, functional ECO on top_B0: TBL_DIS registers, 51 hit masks, 5 operation masks, read and write paths, 101 cells added (0.71%), none moved; SIGNOFF PASS with --release; 199.3 mW, drop 1.35%"
 table_1080_A,bpu_table_1080,final,0.0247,0,0.0153,0,0,2464,"grade 1,080 MHz, synthesis at 925.926 ps; the pin placer moved 104 of 111 pins with no path calling for it; path classes; rejected"
 table_1080_B,bpu_table_1080,final,0.0381,0,0.0184,0,0,2432,"grade 1,080 MHz, netlist of table_1080_A, pins held at run G's; sign-off setup +38.1 ps, hold +18.4 ps; 52.6%, SLVT 4.2%, 27.5 mW; views written"
+top_1080_1,bpu_1080,final,0.0531,0,0.0079,0,0,2122,"grade 1,080 MHz exploration on the released partition views, synthesis at 925.926 ps; flat class report, top classes only"
+top_1080_2,bpu_1080,global route,0.0177,0,0.0109,0,,2091,"port registers beside their pins; one more hold buffer on the request paths and the loop 66 ps worse; rejected"
+top_1080_3,bpu_1080,final,0.0875,0,0.0107,0,0,2144,"grade top on the bpu_table_1080 views, released regions and clock; SIGNOFF PASS with --record, commit 7c728d8; latency 287 ps, drop 1.52%, 223.1 mW"
