@@ -76,11 +76,12 @@ check-final-table-1080: final-table-1080
 	CHECK_FLOORPLAN_STAGE=final CHECK_FLOORPLAN_DEF=$(TABLE1080_RESULTS)/6_final.def openroad -exit -no_init tests/check_floorplan.tcl
 
 # hand-off views of the routed partition, each corner in a session of its own, without the SDC's
-# driving cell
+# driving cell. This is the level's build target, and the level's sign-off runs the locked bench on the
+# grade's copy of the sources, so the copy is made here too.
 TABLE1080_ABSTRACT_RESULTS := $(TABLE1080_DIR)/abstract/orfs/results/asap7/bpu_table/base
 
 .PHONY: views-table-1080
-views-table-1080: final-table-1080
+views-table-1080: final-table-1080 src-1080
 	if [ -f $(TABLE1080_VIEWS_DIR)/bpu_table.gds ] && [ ! $(TABLE1080_RESULTS)/6_final.gds -nt $(TABLE1080_VIEWS_DIR)/bpu_table.gds ]; then \
 	  echo "views-table-1080: the views are current"; exit 0; \
 	fi; \
