@@ -6,53 +6,62 @@ all eight branch slots from six history tables, keeps the speculative global
 history, restores it on a redirect, and trains the tables from retired
 blocks in program order. It is built in ASAP7 at 960 MHz as a top level
 (`bpu`) that holds six copies of a hardened table partition (`bpu_table`),
-four checkpoint macros and the hub logic. The design is described in
+four checkpoint macros and the hub logic, and in a 1,080 MHz speed grade
+(`bpu_1080` on `bpu_table_1080`). The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and its use on the chip in
 [doc/integration.rst](doc/integration.rst).
 
 <img src="runs/bpu_top.png" width="600" alt="Routed top level: partitions in blue, checkpoint macros in green, hub cells in orange">
 
-Release 1.1 is commit `3fb6427`. Three revisions are signed off: the
-partition and the A0, B0 and B1 tops each give SIGNOFF PASS with
+Release 1.2 is commit `22e38e3`. Three revisions at 960 MHz and a speed
+grade at 1,080 MHz are signed off: the partition and the A0, B0 and B1 tops,
+and the grade's partition and top, each give SIGNOFF PASS with
 `signoff run ... --release` in one `make release` from a clean clone, and
-every own check passes ([runs/release_1_1.rst](runs/release_1_1.rst)). A0 is
+every own check passes ([runs/release_1_2.rst](runs/release_1_2.rst)). A0 is
 the layout of the RTL. B0 is an ECO of the routed A0 top that moves the
 update bus to the south edge and takes the B0 budgets. B1 is a functional
 ECO of the routed B0 top that adds `TBL_DIS`, a disable bit for each tagged
-table ([eco/README.rst](eco/README.rst)). `make handoff` writes the views of
-all three revisions, and their pin lists are in [handoff/](handoff/).
+table ([eco/README.rst](eco/README.rst)). The 1,080 MHz grade is B1 built
+again from synthesis at 925.9 ps, a drop-in part with B1's function,
+register map, pins, outline and bumps
+([runs/bpu_1080.rst](runs/bpu_1080.rst)). The released revisions are built
+exactly as release 1.1 built them, which `make check-released` holds to
+checksums. `make handoff` writes the views of all four, and their pin lists
+are in [handoff/](handoff/).
 
 ## Targets and results
 
-Figures come from the release 1.1 build (partition run G, top run 14, B0
-`top_B0`, B1 `top_B1`) and its records in [runs/](runs/) and
-[runs/signoff.csv](runs/signoff.csv).
+Figures come from the release 1.2 build of commit `22e38e3` (partition run
+G, top run 14, B0 `top_B0`, B1 `top_B1`; grade partition run 1080_B and top
+`top_1080_3`) and its records in [runs/](runs/) and
+[runs/signoff.csv](runs/signoff.csv). The released revisions' figures are
+those of release 1.1, which the release 1.2 build repeats.
 
-| Target | Required | A0 | B0 | B1 | Source |
-|---|---|---|---|---|---|
-| Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | `signoff run signoff/bpu_table.toml --release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | `signoff run signoff/bpu*.toml --release` |
-| Clock | 960 MHz at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | sign-off slack |
-| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | sign-off slack |
-| Request input budget | 400 ps A0, 470 ps B0 and B1 | met | met | met | sign-off port budgets |
-| Prediction output budget | 420 ps A0, 520 ps B0 and B1 | met | met | met | sign-off port budgets |
-| Update and redirect inputs | 440 ps | met | met | met | sign-off port budgets |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | `make flat-timing`, `-b0`, `-b1` |
-| Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | bench `workload` |
-| Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | every bench run |
-| Partition utilization | 52% | 52.6% | unchanged | unchanged | `make check-targets-table` |
-| Channels between partitions | 12 um at most | 5.4 um | unchanged | unchanged | `make check-targets-top` |
-| SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | `make check-targets-*` |
-| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | sign-off ir |
-| Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
-| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | `make eco-size`, `make eco-checks-b1` |
-| ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
-| Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | sign-off coverage |
-| Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | sign-off mutants |
-| Queue occupancy bound | no overflow | proved with `UQ_DEPTH + 4` credits | same RTL | same queue | `make formal` |
-| Outline | 602.1 x 120.42 um, 85.32 x 89.64 um | held | held | held | sign-off goals |
-| Cells | about 22,000 a partition, 15,000 top | 15,536 a partition, 10,774 hub (synthesis) | 14,228 placed at the top | 10,818 hub (synthesis), 14,329 placed | see below |
+| Target | Required | A0 | B0 | B1 | 1,080 MHz | Source |
+|---|---|---|---|---|---|---|
+| Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | SIGNOFF PASS, 29 checks (`bpu_table_1080`) | `signoff run signoff/bpu_table.toml --release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | `signoff run signoff/bpu*.toml --release` |
+| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | sign-off slack |
+| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | sign-off slack |
+| Request input budget | 400 ps A0, 470 ps B0, B1 and 1,080 MHz | met | met | met | met | sign-off port budgets |
+| Prediction output budget | 420 ps A0, 520 ps B0, B1 and 1,080 MHz | met | met | met | met | sign-off port budgets |
+| Update and redirect inputs | 440 ps | met | met | met | met | sign-off port budgets |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | `make flat-timing`, `-b0`, `-b1` |
+| Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | 1.000 at 925.9 ps | bench `workload` |
+| Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | 6 | every bench run |
+| Partition utilization | 52% | 52.6% | unchanged | unchanged | 52.6% | `make check-targets-table` |
+| Channels between partitions | 12 um at most | 5.4 um | unchanged | unchanged | 5.4 um | `make check-targets-top` |
+| SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | 4.2% (partition), 5.0% (top) | `make check-targets-*` |
+| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | 0.32%, 1.52% | sign-off ir |
+| Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | 126.4 ps (partition), 291.4 ps mean (top) | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
+| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | `make eco-size`, `make eco-checks-b1` |
+| ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | sign-off equiv against its RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
+| Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | 99.72% and 99.65% (top), 100% and 100% (partition) | sign-off coverage |
+| Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (top), 26 of 30 (partition) | sign-off mutants |
+| Queue occupancy bound | no overflow | proved with `UQ_DEPTH + 4` credits | same RTL | same queue | same queue | `make formal` |
+| Outline | 602.1 x 120.42 um, 85.32 x 89.64 um | held | held | held | held, pins and bumps as B1 | sign-off goals |
+| Cells | about 22,000 a partition, 15,000 top | 15,536 a partition, 10,774 hub (synthesis) | 14,228 placed at the top | 10,818 hub (synthesis), 14,329 placed | 15,487 a partition, 10,786 hub (synthesis), 14,363 placed | see below |
 
 The design came out smaller than estimated: with every unit at the
 requirements' size and `UQ_DEPTH` at its largest accepted value, a
@@ -61,38 +70,44 @@ added to make up the size. The power figure (198.3 mW for A0 on the
 sustained workload at the typical corner, 199.3 mW for B1) rests on
 typical-only SRAM views and is an estimate.
 
-## Closed in release 1.1
+## Closed in release 1.2
 
-- `make record` and `make release` are separate targets. A release runs
-  every level with `--release` only, against the committed records, from a
-  clean clone, runs every own check after the parasitics that it reads, and
-  ends with the verdicts and a line of passed and failed steps.
-- Flat timing covers both modes at both corners, and B0 and B1 as well as
-  A0.
-- The bench's clear trials were seen to fail on a design that leaves merge
-  registers dirty after a clear, now a planted fault of the sign-off
-  ([runs/bench_clear_dirty.rst](runs/bench_clear_dirty.rst)).
-- A picture of the top without its power grid ([runs/bpu_top.png](runs/bpu_top.png)).
-- B1 by functional ECO, reviewed (findings 28 to 34 of
-  [doc/design_review.rst](doc/design_review.rst)), with its sign-off,
-  equivalence, clock comparison, scan flush and hand-off
-  ([runs/bpu_b1_eco.rst](runs/bpu_b1_eco.rst)).
+- The 1,080 MHz grade: the released layouts re-timed at 925.9 ps and their
+  failing paths listed by class, the plan in the specification's section
+  Speed grade 1,080 MHz, reviewed (findings 35 to 43 of
+  [doc/design_review.rst](doc/design_review.rst)), and both levels built from
+  synthesis at the grade's period and signed off
+  ([runs/bpu_1080.rst](runs/bpu_1080.rst)). Both closed at their first
+  layout, with no skew schedule and no RTL patch (`eco/1080/` is empty).
+- The grade's own checks as A0's, and two more: its clock-alignment window
+  must contain B1's (`make check-window-1080`), and its pin list must equal
+  B1's (`make check-pin-list-1080`); each is seen to fail on a bad input
+  ([runs/own_checks_1080.rst](runs/own_checks_1080.rst)).
+- `make check-released` holds release 1.1's sources, its rows of
+  `runs/signoff.csv`, and its synthesized netlists and final DEFs to
+  committed checksums; `make record RECORD_LEVELS=...` records chosen levels
+  alone; the own clock checks take their windows from the clock period.
 
 ## Open
 
-- One drawn mutant survives at the top (a counter step inside the fill of
-  table 2) and four in the partition's draw; the four lie in allocation and
-  replacement logic that table 0, the instance the partition's bench
-  mutates, never uses. The B1 draw catches all 30, but none of its mutants
-  fell in the B1 logic; the two planted faults of the masks stand in.
+- One drawn mutant survives at the top of A0 (a counter step inside the fill
+  of table 2) and four in the partition's draw, in A0 and in the grade alike
+  (the same RTL); the four lie in allocation and replacement logic that
+  table 0, the instance the partition's bench mutates, never uses. The B1
+  and grade draws catch all 30, but none of their mutants fell in the B1
+  logic; the two planted faults of the masks stand in.
 - The bench's model lists of dirty registers collect those of lower tables
   too, through Verilator's handling of arrays of queues. It does no harm
-  while only one table is dirty at a clear, and the frozen bench is kept.
+  while only one table is dirty at a clear, and the locked bench is kept.
 - The B1 bench does not check that a disabled table's parity errors still
   count in `PERRn`, and checks a disabled table's credit return only through
-  `upd_ready`.
+  `upd_ready`. The grade runs the same bench.
 - With table `j` disabled, a slot provided below `j` allocates nowhere when
   it would allocate in `j` (finding 29, kept by design).
+- The grade's flat timing takes its reference arrival from every register of
+  the hierarchy, so its port figures differ from the sign-off's by up to
+  about 15 ps at the fast corner (finding 39); port budgets are judged by the
+  sign-off.
 - [signoff/pending](signoff/pending) is empty.
 
 ## Building and testing
@@ -101,11 +116,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels and on B1
-(with coverage on the top and B1), the top's mutants, the queue occupancy
-proof, the partition's flow through global placement with its floorplan and
-scan checks, the equivalence check of that netlist against the RTL, and
-`signoff run --early` on the partition, the top and B1, and ends with a line
+It runs `signoff run --only lock,design,bench` on both levels, on B1 and on
+the 1,080 MHz top (with coverage on the top and B1), the top's mutants, the
+queue occupancy proof, the partition's flow through global placement with its
+floorplan and scan checks, the equivalence check of that netlist against the
+RTL, and `signoff run --early` on the partition, the top, B1 and the grade's
+two synthesized levels, and ends with a line
 of passed and failed steps. Other targets:
 
 | Target | What it does |
@@ -117,12 +133,15 @@ of passed and failed steps. Other targets:
 | `make views-table` | the partition's abstract and timing views, one corner a session |
 | `make final-top` | the top level to GDS |
 | `make signoff` | every level and revision from a clean checkout to GDS, the sign-off command on each, the hand-off and the own checks |
-| `make record`, `make release` | every level signed off with `--record` (rewrites `runs/signoff.csv`), or from a clean clone with `--release` and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of A0, B0 and B1, with the pin lists |
+| `make record`, `make release` | every level, or those in `RECORD_LEVELS`, signed off with `--record` (rewrites their rows of `runs/signoff.csv`), or from a clean clone with `--release` and the own checks (`GRADE_OPEN=1` runs the grade's levels without `--release`) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of A0, B0, B1 and the 1,080 MHz grade, with the pin lists |
 | `make eco-b0`, `make final-b0` | the B0 ECO on the routed A0 top, and its final steps |
 | `make b1-src`, `make synth-b1`, `make eco-b1`, `make final-b1` | the B1 copy of the RTL, its synthesis, the B1 ECO on the routed B0 top, and its final steps |
 | `make flat-timing`, `make flat-timing-b0`, `make flat-timing-b1` | a revision timed flat with the partitions' netlists and parasitics, both modes and corners |
 | `make formal` | the proof of the update queue's occupancy bound |
+| `make src-1080`, `make final-table-1080`, `make views-table-1080`, `make final-1080` | the grade's copy of the B1 sources, its partition to GDS and views, and its top to GDS |
+| `make retime-1080`, `make classes-1080`, `make classes-table-1080` | worst slack by path class of the released layouts at 925.9 ps, and of the grade's |
+| `make handoff-1080`, `make check-window-1080`, `make check-released` | the grade's views and pin list, its clock-alignment window against B1's, and release 1.1's checksums |
 | `make own-checks` | the checks of targets that the sign-off command does not measure |
 
 The project needs the installed `signoff` command (the sign-off), the
