@@ -188,6 +188,8 @@ tables:
 * In revision B1 a table whose ``TBL_DIS`` bit is set when the update forms
   its operations gets none: its slots are not trained and nothing is
   allocated in it (Table disable, below).
+* In revision C1 the allocation passes over disabled tables to the next
+  enabled one (Allocation past a disabled table, below).
 
 Each table receives at most one operation per update, carrying the set, way
 and tag of the entry that the block's lookup used, the slots to train, the
@@ -242,6 +244,10 @@ prediction in flight (B1)            uses the value held in the cycle that
 Write to ``TBL_DIS`` and an update   The update uses the value held in the
 in flight (B1)                       cycle that ends at the edge at which it
                                      forms its operations.
+Write to ``TBL_DIS`` and an update   The allocation target and the operations
+in flight (C1)                       are chosen from the same value, the one
+                                     held in the cycle that ends at the edge
+                                     at which the update forms its operations.
 ``TBL_DIS`` and a software clear or  The clear writes every table, disabled or
 core reset (B1)                      not. A core reset leaves ``TBL_DIS``
                                      alone. The ``CTRL`` write that starts a
@@ -308,9 +314,10 @@ Address  Name         Type Fields
                            (reset 1), [2] ``CLEAR``: write 1 to start a
                            table clear, reads 1 while one runs, [3] ``SNAP``:
                            write 1 to copy the GHR into ``GHR0`` to ``GHR3``,
-                           reads 0, [8:4] ``TBL_DIS`` (B1 only, reset 0):
-                           bit ``3 + j`` disables table ``j``. In A0 and B0
-                           bits 8:4 read 0 and writes to them are ignored.
+                           reads 0, [8:4] ``TBL_DIS`` (B1, C0 and C1,
+                           reset 0): bit ``3 + j`` disables table ``j``. In
+                           A0 and B0 bits 8:4 read 0 and writes to them are
+                           ignored.
 0x04     STATUS       ro   [0] core domain in reset, [1] table clear running,
                            [2] redirect recovery running
 0x08     PINJ         rw   [2:0] table, [31] armed. Arming sends the
@@ -384,8 +391,8 @@ re-enabling a table brings back its entries as they stand. Throughput stays
 one block per cycle and the latency six cycles with any set of tables
 disabled.
 
-Allocation keeps its rule: a slot mispredicted with provider ``p`` allocates
-in table ``p + 1`` only. When table ``p + 1`` is disabled nothing is
+In B1 and C0 allocation keeps its rule: a slot mispredicted with provider
+``p`` allocates in table ``p + 1`` only. When table ``p + 1`` is disabled nothing is
 allocated, and no other table takes the entry. With table ``j`` disabled,
 a slot whose provider is below ``j`` can no longer move above ``j``. Tables
 above ``j`` keep their entries, still provide and train, and a slot
@@ -424,6 +431,53 @@ A register-interface reset alone sets ``TBL_DIS`` to 0, with ``PRED_EN`` and
 place of ``w`` above, so every table is enabled in the core domain from the
 next ``clk`` edge, while prediction and training go on. Software must write
 ``TBL_DIS`` again once the reset has ended.
+
+Allocation past a disabled table (revision C1)
+----------------------------------------------
+
+Revisions C0 and C1 are drop-in parts for B1. C0 has B1's function exactly.
+C1 changes one rule, the choice of the table in which a misprediction
+allocates, and everything else, ``TBL_DIS`` included, is as in B1.
+
+In C1 the first mispredicted executed slot, with provider ``p`` (0 when the
+base provided or no table hit), allocates in table ``q``, the lowest-numbered
+table above ``p`` whose ``TBL_DIS`` bit is clear. Nothing is allocated when
+the block's lookup in table ``q`` was displaced by that table's update queue,
+or when every table above ``p`` is disabled, which includes ``p`` equal
+to 5. Only the lookup in ``q`` decides: a displaced lookup in a disabled table
+that was passed over does not stop the allocation. With no table disabled,
+``q`` is ``p + 1`` and C1 allocates exactly as B1 does.
+
+The ``TBL_DIS`` value that chooses ``q`` is the one that the update uses for
+its operations (Table disable, above), held in the cycle that ends at the
+edge ``t + 3 + r`` at which the operations are formed, so ``q`` is never a
+disabled table. The allocation is made in the set and way that the block's
+lookup in ``q`` used, with the tag formed for ``q``, as for any allocation,
+and takes the same single operation for ``q`` that carries the training of
+any executed slot whose provider is ``q``.
+
+================================== =============================================
+``p``, ``TBL_DIS`` at the update   Outcome in C1
+================================== =============================================
+Table ``p + 1`` enabled            Allocates in ``p + 1`` unless its lookup was
+                                   displaced, as in B1
+``p + 1`` disabled, ``p + 2``      Allocates in ``p + 2`` unless its lookup was
+enabled                            displaced. A displaced lookup in ``p + 1``
+                                   does not matter
+``p + 1`` to ``q - 1`` disabled,   Allocates in ``q`` unless the lookup in ``q``
+``q`` enabled                      was displaced
+Every table above ``p`` disabled,  Nothing is allocated
+or ``p`` is 5
+``TBL_DIS`` written while the      The value at the forming edge decides:
+update waits                       updates with ``t + 3 + r`` at or after
+                                   ``w + 1`` use the new value (Table disable,
+                                   above)
+================================== =============================================
+
+A block whose short history mispredicts with tables 1 to 4 disabled
+allocates in table 5, whose index and tag fold all 128 bits of history. Such
+entries are found again only when the whole long history repeats, so C1
+trades allocations that B1 drops for entries that are less often reused.
 
 Table partition ports
 ---------------------
