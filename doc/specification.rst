@@ -1494,6 +1494,195 @@ path lies inside a partition. The grade's crossings allow ``axi_clk`` to reach
 its pin at most 68.1 ps after ``clk`` and at most 41.7 ps before it (hold at
 the fast corner on both sides), which contains B1's 66.1 and 32.7 ps.
 
+Revisions C0 and C1
+-------------------
+
+Revision C0 is B1 with spare cells designed into the partition and the hub,
+so that a later fix can be made in metal alone. It is a base-layer revision
+and a drop-in part for B1: its function, register map and timing at the ports
+are B1's cycle for cycle, its top pins are B1's in name, edge, layer, centre
+and width, and its outline (602.1 x 120.42 um), pin order and supply bumps are
+B1's. The partition keeps run G's outline and pins. Revision C1 is the first
+metal-only fix, made on the routed C0 top: every cell, its place and
+orientation, and the fill stay as C0 has them, and only metal and vias change.
+Releases 1.1 and 1.2 do not change.
+
+==================== =========================================================
+Level                Contents
+==================== =========================================================
+``bpu_table_c0``     Table partition with spares, six copies in both tops.
+                     Run G's layout and RTL, module ``bpu_table``
+``bpu_c0``           Top level. B1's layout and RTL with spares in the hub
+``bpu_c1``           Top level. C0's cells with new wiring for the C1 rule
+==================== =========================================================
+
+C1 changes the allocation rule that B1 kept by design (Design review, finding
+29): a misprediction with provider ``p`` allocates in the lowest enabled table
+above ``p`` (Interface, Allocation past a disabled table). With tables 1 to 4
+disabled, every misprediction of the base then allocates in table 5, whose
+index and tag fold all 128 bits of history, so short-history branches take
+entries that are found again only when their whole long history repeats. C1
+accepts that cost for the allocations that B1 drops. In B1 the change would
+have cost about 40 gates against the ECO's 1% limit; in C1 it costs only
+spares that C0 already holds.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix follows the gates that synthesis uses in each level. Counted by
+function in the synthesized netlists (``build/bpu_b1/synth/bpu.v``, 7,909
+logic gates, and run G's ``bpu_table``, 12,918), with AND and OR gates under
+NAND and NOR, the AO and OA gates and majority gates under AOI and OAI, and
+full adders under XOR:
+
+============== ========= ===========
+Function       Hub       Partition
+============== ========= ===========
+NAND, AND      17.9%     4.4%
+NOR, OR        16.4%     5.2%
+AOI, OAI       33.1%     62.5%
+XOR            3.5%      3.6%
+Inverter       29.1%     24.3%
+============== ========= ===========
+
+Ten logic gates a group are shared out by these figures, with at least one of
+each function. Repair in the routed B1 top and run G used ``BUFx2`` most
+(1,642 and 757), then ``BUFx3`` and ``BUFx4``, so each group has a ``BUFx2``
+for hold and a ``BUFx4`` for drive. Each group also has one scan flop
+(``SDFHx1``, the flop of every register) and one ``TIELOx1``. Spares are RVT,
+as most of both levels' logic is, since a metal-only fix cannot swap a
+threshold voltage.
+
+============== ============================================= =====================
+Level          Group                                         Area
+============== ============================================= =====================
+Partition      ``NAND2x1``, ``NOR2x1``, 2 ``AOI21x1``,       1.662 um2, 14 cells
+               2 ``OAI21x1``, ``AOI22x1``, ``XOR2x1``,
+               2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
+               ``TIELOx1``
+Hub            2 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,       1.604 um2, 13 cells
+               ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
+               2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
+               ``TIELOx1``
+============== ============================================= =====================
+
+The cells that a fix would touch are logic gates and registers, so groups
+follow the logic (every standard cell but buffers, inverters, tie cells and
+the clock tree). A spare that stands ``d`` um away (Manhattan) from the logic
+that a fix changes adds a wire of ``d`` to it and one of ``d`` back. At the
+slow corner, with placement parasitics and an ``INVx2`` driving the spare
+(``flow/spare_reach.tcl``), that adds:
+
+======== ======== ======== ======== ======== ========
+Spare    10 um    20 um    30 um    40 um    60 um
+======== ======== ======== ======== ======== ========
+NAND2x1  16.6 ps  37.1 ps  58.3 ps  80.6 ps  128.2 ps
+AOI21x1  15.7 ps  34.9 ps  54.9 ps  75.7 ps  119.8 ps
+XOR2x1   18.7 ps  41.2 ps  63.2 ps  86.0 ps  132.6 ps
+INVx2    12.1 ps  27.0 ps  42.9 ps  59.5 ps  95.8 ps
+BUFx2    14.7 ps  32.2 ps  49.8 ps  67.6 ps  104.6 ps
+======== ======== ======== ======== ======== ========
+
+The reach is 20 um, so that a spare of every type costs at most 41.2 ps, less
+than the worst setup slack of either released level (+46.7 ps in ``top_B1``,
++48.5 ps in run G). Groups are placed by covering the logic with squares of
+20 um side, whose centres lie within 20 um of every point in them: a group
+stands at the centre of the square that holds the most logic not yet reached,
+until no square holds 6 logic cells more. The rest of each level's groups go
+to these places by the logic that each one reaches, 4 um apart, so the share
+follows the logic density. The cells of a group are legalized into free sites
+with every other cell locked, so they keep out of the bank and checkpoint
+keep-outs, the channels and the regions of the floorplan as the legalizer
+keeps any cell out of them.
+
+================================= ================= =================
+Share                             Partition         Hub
+================================= ================= =================
+Groups                            30                32
+Spare cells                       420               416
+Placed standard cells of B1       17,173            14,329
+Share                             2.45%             2.90%
+Spare area                        49.9 um2          51.3 um2
+Utilization                       52.1% to 53.1%    No target
+================================= ================= =================
+
+The share lies between 1% and 3% of each level's placed standard cells (taps,
+fill and partitions aside). In the partition it is capped by the utilization
+target of 52% plus or minus 2 points: at the mix's mean area of 0.119 um2 a
+cell, 3% (515 cells) would add 1.3 points to run G's 52.1%, so the partition
+takes 2.45%. In the hub the reach alone takes most of the share, because its
+logic and registers stand in the centre strip around the checkpoint macros,
+in the port-register regions under the north pins (requests and predictions)
+and the south pins (B1's update bus), in the update and redirect registers
+of the hub's south-west, whose pins lie on the west and south edges, by the
+register interface's pins at the east end of the north strip, and beside the
+partitions in both strips.
+
+Every input of a group's gates and its flop's ``D``, ``SI`` and ``SE`` are tied
+low by the group's ``TIELOx1``, and the outputs are left open. The flop's clock
+pin is on the clock leaf net of the nearest functional register, so a fix can
+take a register without a change to the clock tree, and the hub's flops near
+the register interface hang on ``axi_clk`` leaves. Spare flops stay out of
+the scan chains, whose lengths stay B1's. A spare flop that a fix takes is not
+scanned unless metal joins it to a chain, which changes that chain's length.
+Every spare, tie cell and spare flop has a name that begins with ``spare_``
+(group ``N``: ``spare_gN_tie``, ``spare_gN_nand2``, ``spare_gN_flop`` and so
+on, on the tie net ``spare_gN_lo``), so that every check can find them and one
+pattern covers them.
+
+C0 is built by an ECO on the routed databases (``eco/c0.tcl``): run G for the
+partition, and ``top_B1`` for the top with C0's partition views. The ECO adds
+only spares and their tie cells, locks every other cell while they are
+legalized, and routes only the new nets and the clock leaves that gain a spare
+flop, so B1's cells, places, clock tree, pins and wiring stay as they are and
+C0's timing is B1's but for the new clock loads. A new build from synthesis
+would re-close both levels and give every path new timing, which a drop-in
+part does not need.
+
+C1
+~~
+
+C1's RTL is B1's with the patch in ``eco/c1/``, applied after B1's to a copy
+under ``build/bpu_c1/src``. The model and bench changes are patches there too,
+written from the Interface alone before the RTL patch. The RTL patch changes
+the allocation select of ``bpu_update`` at u3 and nothing else, and needs no
+register: the target is the lowest enabled table above the provider, from
+``TBL_DIS`` (``axi_clk``) and the stored provider and displaced bits, into the
+registers of the operations (``clk``), as B1's operation masks are.
+
+The fix is a scripted stage on the routed ``bpu_c0`` database. The changed
+cone is synthesized to the spare types alone, each of its gates is mapped to
+the nearest free spare of its type, and the nets are rewired. Gates that the
+new cone replaces stay in place with their inputs tied low to the nearest
+group's tie net and their outputs open. The router then wires the changed nets
+alone. No cell is added, removed, moved, resized or swapped in threshold
+voltage, so timing is met by the choice of spares, by routing and by the
+groups' spare buffers.
+
+Checks
+~~~~~~
+
+* ``bpu_table_c0`` and ``bpu_c0`` pass their sign-off with the partition's and
+  B1's limits, each against its start (run G's and ``top_B1``'s final
+  layouts): placement, clock tree, logic, the netlist (every cell's master and
+  the drivers of its inputs), pins, pin order and outline, with the spares'
+  prefix the only exception.
+* ``bpu_c1`` passes its sign-off against C0's final layout, holding the base
+  layers (the same cells in the same places, fill included), the clock tree,
+  pins, pin order and outline, and its netlist is proved equal to the
+  synthesized C1 RTL.
+* An own check holds each level's spares to this plan: the share, the mix,
+  every logic cell within 20 um of a spare of each type, the ties, and every
+  spare flop clocked from a leaf and outside the chains.
+* The floorplan and scan check and the scan flush leave out only prefixed
+  flops whose ``D``, ``SI`` and ``SE`` are tied, so chain lengths stay B1's.
+* The clock-alignment windows of C0 and C1 contain B1's (``axi_clk`` at most
+  66.1 ps late and 32.7 ps early), since spare flops hang on leaves of both
+  clocks and C1 adds logic from ``TBL_DIS`` into u3.
+* Every own check of B1 runs for C0 and C1: targets, clocks with the spare
+  sinks, flat timing in both modes at both corners, the scan flush through all
+  eight chains, the four-state run and the hand-off models.
+
 RTL freeze
 ----------
 
