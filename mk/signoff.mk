@@ -17,14 +17,17 @@ SIGNOFF_FLAGS ?=
 
 level_name = $(firstword $(subst :, ,$(1)))
 level_target = $(lastword $(subst :, ,$(1)))
-RELEASED_NAMES := $(foreach level,$(RELEASED_LEVELS),$(call level_name,$(level)))
 GRADE_NAMES := $(foreach level,$(GRADE_LEVELS),$(call level_name,$(level)))
+LEVEL_NAMES := $(foreach level,$(SIGNOFF_LEVELS),$(call level_name,$(level)))
 
-# levels that make record builds and signs off, by name, such as RECORD_LEVELS='bpu_table_1080 bpu_1080'
-RECORD_LEVELS ?= $(RELEASED_NAMES) $(GRADE_NAMES)
+# levels that make record builds and signs off, by name, such as RECORD_LEVELS='bpu_table_c0 bpu_c0'
+RECORD_LEVELS ?= $(LEVEL_NAMES)
 ifneq ($(filter record,$(MAKECMDGOALS)),)
-ifneq ($(filter-out $(RELEASED_NAMES) $(GRADE_NAMES),$(RECORD_LEVELS)),)
-$(error RECORD_LEVELS names no level $(filter-out $(RELEASED_NAMES) $(GRADE_NAMES),$(RECORD_LEVELS)))
+ifneq ($(filter-out $(LEVEL_NAMES),$(RECORD_LEVELS)),)
+$(error RECORD_LEVELS names no level $(filter-out $(LEVEL_NAMES),$(RECORD_LEVELS)))
+endif
+ifeq ($(RELEASED_RECORD_LEVELS),)
+$(error no released level read from $(RELEASED_SUMS))
 endif
 RUN_LEVELS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(filter $(call level_name,$(level)),$(RECORD_LEVELS)),$(level)))
 else
@@ -33,12 +36,12 @@ endif
 SIGNOFF_NAMES := $(foreach level,$(RUN_LEVELS),$(call level_name,$(level)))
 LEVEL_STEPS := $(foreach name,$(SIGNOFF_NAMES),build-$(name) signoff-$(name))
 
-# A record rewrites the grade's rows only. The released levels are judged against their rows, which
-# stay as release 1.1 has them. A release runs every level with --release, but GRADE_OPEN=1 runs the
-# grade's levels without it while the grade is not closed.
+# A record rewrites the rows of the levels that no release holds. A released level is judged against
+# its rows, which stay as the release's checksums hold them. A release runs every level with
+# --release, but GRADE_OPEN=1 runs the grade's levels without it while the grade is not closed.
 # $(call level_flags,NAME)
 level_flags = $(SIGNOFF_FLAGS) \
-  $(if $(filter record,$(SIGNOFF_PURPOSE)),$(if $(filter $(1),$(RELEASED_NAMES)),,--record)) \
+  $(if $(filter record,$(SIGNOFF_PURPOSE)),$(if $(filter $(1),$(RELEASED_RECORD_LEVELS)),,--record)) \
   $(if $(filter release,$(SIGNOFF_PURPOSE)),$(if $(and $(GRADE_OPEN),$(filter $(1),$(GRADE_NAMES))),,--release))
 
 # A step that fails is written to STEPS_FAILED and the next steps still run, so that one run shows
@@ -50,8 +53,8 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff own-checks: own-checks-run
 	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
 
-# sign-off figures of the grade's levels written to runs/signoff.csv, for the developer to read and
-# commit, then the released rows checked against release 1.1
+# sign-off figures of the levels that no release holds written to runs/signoff.csv, for the developer
+# to read and commit, then the released rows checked against their releases
 record: SIGNOFF_PURPOSE := record
 record: signoff-$(lastword $(SIGNOFF_NAMES))
 	@git diff --stat -- runs/signoff.csv

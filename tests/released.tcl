@@ -1,9 +1,9 @@
-# Checksums of what release 1.1 signed off, and the check that a later checkout still holds them.
-#   tclsh tests/released.tcl write COMMIT RELEASE_BUILD > tests/released_1_1.sums
-#   tclsh tests/released.tcl check SUMS ROOT BUILD
+set record runs/signoff.csv
 
-# released sources, as folders or files of the checkout
-set sources {
+# release 1.1
+# A released folder must hold exactly its released files. Builds are relative to the build folder.
+dict set releases 1.1 folders {rtl eco/b1}
+dict set releases 1.1 sources {
   rtl eco/b0.tcl eco/b1
   designs/bpu.json designs/bpu_b1.json designs/bpu_table.json
   constraints/bpu_func.sdc constraints/bpu_func_b0.sdc constraints/bpu_shift.sdc constraints/bpu_shift_b0.sdc
@@ -11,13 +11,8 @@ set sources {
   flow/bpu/config.mk flow/bpu/route.mk flow/bpu_table/config.mk
   signoff/bpu.toml signoff/bpu_b0.toml signoff/bpu_b1.toml signoff/bpu_table.toml
 }
-
-# released levels, whose rows of the sign-off record stay as they are
-set levels {bpu_table bpu bpu_b0 bpu_b1}
-set record runs/signoff.csv
-
-# synthesized netlists and final DEFs, relative to the build folder
-set builds {
+dict set releases 1.1 levels {bpu_table bpu bpu_b0 bpu_b1}
+dict set releases 1.1 builds {
   bpu_table/synth/bpu_table.v bpu/synth/bpu.v bpu_b1/synth/bpu.v
   bpu_table/orfs/results/asap7/bpu_table/base/6_final.def
   bpu/orfs/results/asap7/bpu/base/6_final.def
@@ -25,8 +20,49 @@ set builds {
   bpu_b1/orfs/results/asap7/bpu/base/6_final.def
 }
 
+# release 1.2
+# The six levels' builds and sign-off runs read these files. The makefiles and the synthesis and
+# router hooks in tools/ are left out, because later revisions extend them with targets and options
+# of their own. The build checksums hold what they produce. The grade's patch folder is empty.
+dict set releases 1.2 folders {rtl eco/b1 eco/1080}
+dict set releases 1.2 sources {
+  rtl eco/b0.tcl eco/b1 eco/b1.tcl eco/1080
+  model/bpu_ref_pkg.sv
+  tb/bpu_tb.sv tb/bpu_tb_checks.sv tb/bpu_tb_pkg.sv tb/bpu_tb_tests.sv
+  tb/cells/ICGx4_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+  designs/bpu.json designs/bpu_b1.json designs/bpu_table.json designs/bpu_1080.json designs/bpu_table_1080.json
+  constraints/bpu_func.sdc constraints/bpu_func_b0.sdc constraints/bpu_shift.sdc constraints/bpu_shift_b0.sdc
+  constraints/bpu_table_func.sdc constraints/bpu_table_shift.sdc
+  constraints/bpu_1080_func.sdc constraints/bpu_table_1080_func.sdc
+  flow/bpu_table/config.mk
+  flow/scripts/bpu_table_macros.tcl flow/scripts/bpu_table_pdn.tcl flow/scripts/bpu_table_pins.tcl
+  flow/scripts/bpu_table_post_cts.tcl flow/scripts/bpu_table_rc.tcl flow/scripts/bpu_table_scan_stitch.tcl
+  flow/scripts/bpu_table_scan_swap.tcl
+  flow/bpu/config.mk flow/bpu/route.mk
+  flow/bpu/clock_balance.tcl flow/bpu/clock_pads.tcl flow/bpu/clock_trim.tcl flow/bpu/clock_trunk.tcl
+  flow/bpu/final_rc.tcl flow/bpu/macros.tcl flow/bpu/pdn.tcl flow/bpu/pins.tcl flow/bpu/post_cts.tcl
+  flow/bpu/rc.tcl flow/bpu/regions.tcl flow/bpu/scan_stitch.tcl
+  flow/bpu_table_1080/config.mk flow/bpu_table_1080/pins.tcl
+  flow/bpu_1080/config.mk flow/bpu_1080/route.mk flow/bpu_1080/pins.tcl flow/bpu_1080/def_pins.tcl
+  signoff/bpu.toml signoff/bpu_b0.toml signoff/bpu_b1.toml signoff/bpu_table.toml
+  signoff/bpu_table_1080.toml signoff/bpu_1080.toml
+  signoff/bpu.limits.toml signoff/bpu_b0.limits.toml signoff/bpu_b1.limits.toml signoff/bpu_table.limits.toml
+  signoff/bpu_table_1080.limits.toml signoff/bpu_1080.limits.toml
+}
+dict set releases 1.2 levels {bpu_table bpu bpu_b0 bpu_b1 bpu_table_1080 bpu_1080}
+dict set releases 1.2 builds {
+  bpu_table/synth/bpu_table.v bpu/synth/bpu.v bpu_b1/synth/bpu.v
+  bpu_table_1080/synth/bpu_table.v bpu_1080/synth/bpu.v
+  bpu_table/orfs/results/asap7/bpu_table/base/6_final.def
+  bpu/orfs/results/asap7/bpu/base/6_final.def
+  bpu_b0/orfs/results/asap7/bpu/base/6_final.def
+  bpu_b1/orfs/results/asap7/bpu/base/6_final.def
+  bpu_table_1080/orfs/results/asap7/bpu_table/base/6_final.def
+  bpu_1080/orfs/results/asap7/bpu/base/6_final.def
+}
+
 # A line that holds a date or a time of day is left out of a build file's checksum, so that a tool
-# that stamps its output does not fail the check. The release 1.1 files hold none.
+# that stamps its output does not fail the check. The released files hold none.
 set stamp {(19|20)[0-9][0-9][-/][01][0-9][-/][0-3][0-9]|[0-2][0-9]:[0-5][0-9]:[0-5][0-9]|(Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec) +[0-3]?[0-9]}
 
 proc checksum {data} {
@@ -69,16 +105,36 @@ proc record_rows {text level} {
   return $rows
 }
 
-switch [lindex $argv 0] {
+proc lines {text} {
+  lsearch -all -inline -not -exact [split $text \n] ""
+}
+
+proc usage {} {
+  puts "usage: tclsh tests/released.tcl write RELEASE COMMIT RELEASE_BUILD | check RELEASE SUMS ROOT BUILD"
+  exit 1
+}
+
+lassign $argv command release
+if {![dict exists $releases $release]} {
+  usage
+}
+dict with releases $release {}
+
+switch $command {
   write {
-    lassign [lrange $argv 1 end] commit release_build
+    if {[llength $argv] != 4} usage
+    lassign [lrange $argv 2 end] commit release_build
     set commit [exec git rev-parse --short $commit]
-    puts "# generated by tests/released.tcl write $commit $release_build; never edit by hand"
+    puts "# generated by tests/released.tcl write $release $commit $release_build; never edit by hand"
     puts "# source PATH SHA256: files of commit $commit, every file of a folder listed"
     puts "# record LEVEL ROWS SHA256: that level's rows of $record at $commit, in file order"
     puts "# build PATH SHA256 STAMPED: the clean release build of $commit, less STAMPED time-stamped lines"
     foreach source $sources {
-      foreach path [split [exec git ls-tree -r --name-only $commit -- $source] \n] {
+      set paths [lines [exec git ls-tree -r --name-only $commit -- $source]]
+      if {$source ni $folders && $paths ne [list $source]} {
+        error "$source is not a file of $commit"
+      }
+      foreach path $paths {
         puts [list source $path [commit_checksum $commit $path]]
       }
     }
@@ -97,7 +153,8 @@ switch [lindex $argv 0] {
   }
 
   check {
-    lassign [lrange $argv 1 end] sums_file root build
+    if {[llength $argv] != 5} usage
+    lassign [lrange $argv 2 end] sums_file root build
     set expected {}
     set source_files {}
     set source [open $sums_file]
@@ -127,12 +184,13 @@ switch [lindex $argv 0] {
     # sources, and no file added to a released folder
     set found {}
     foreach name $sources {
-      set path $root/$name
-      if {[file isdirectory $path]} {
-        foreach file [split [exec find $path -type f] \n] {
-          lappend found [string range $file [string length $root/] end]
+      if {$name in $folders} {
+        if {[file isdirectory $root/$name]} {
+          foreach file [lines [exec find $root/$name -type f]] {
+            lappend found [string range $file [string length $root/] end]
+          }
         }
-      } elseif {[file exists $path]} {
+      } elseif {[file exists $root/$name]} {
         lappend found $name
       }
     }
@@ -142,10 +200,10 @@ switch [lindex $argv 0] {
       } elseif {$path ni $found} {
         miss "source $path is missing"
       } elseif {[file_checksum $root/$path] ne [dict get $expected source $path]} {
-        miss "source $path differs from release 1.1"
+        miss "source $path differs from release $release"
       }
     }
-    puts "sources: [llength $source_files] files of release 1.1 checked"
+    puts "sources: [llength $source_files] files of release $release checked"
 
     # released rows of the sign-off record
     if {![file isfile $root/$record]} {
@@ -160,10 +218,10 @@ switch [lindex $argv 0] {
       lassign $figures count sum
       set rows [record_rows $text $level]
       if {[llength $rows] != $count || [checksum [join $rows \n]] ne $sum} {
-        miss "record rows of $level differ from release 1.1 ([llength $rows] rows, $count released)"
+        miss "record rows of $level differ from release $release ([llength $rows] rows, $count released)"
       }
     }
-    puts "record: rows of [dict size [dict get $expected record]] released levels checked"
+    puts "record: rows of [dict size [dict get $expected record]] levels of release $release checked"
 
     # netlists and final DEFs of a release build
     dict for {path sum} [dict get $expected build] {
@@ -173,22 +231,19 @@ switch [lindex $argv 0] {
       }
       lassign [build_checksum $build/$path] found_sum stamped
       if {$found_sum ne $sum} {
-        miss "build $path differs from the release 1.1 build"
+        miss "build $path differs from the release $release build"
       } elseif {$stamped} {
         puts "note: $stamped time-stamped lines of $path left out"
       }
     }
-    puts "builds: [dict size [dict get $expected build]] netlists and DEFs checked in $build"
+    puts "builds: [dict size [dict get $expected build]] netlists and DEFs of release $release checked in $build"
 
     if {$misses} {
-      puts "RELEASED FAIL: $misses of the listed items differ from release 1.1"
+      puts "RELEASED FAIL: $misses of the listed items differ from release $release"
       exit 1
     }
-    puts "RELEASED PASS: sources, record rows and builds as release 1.1"
+    puts "RELEASED PASS: sources, record rows and builds as release $release"
   }
 
-  default {
-    puts "usage: tclsh tests/released.tcl write COMMIT RELEASE_BUILD | check SUMS ROOT BUILD"
-    exit 1
-  }
+  default usage
 }
