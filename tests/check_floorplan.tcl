@@ -136,7 +136,7 @@ if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> top_layer] ||
   lappend failures "the flow routes up to [expr {[info exists top_layer] ? $top_layer : {an unset layer}}], not M6"
 }
 
-# scan: every flop a scan flop on scan_en, all in one chain from scan_in to scan_out
+# scan: every flop a scan flop on scan_en, all in one chain from scan_in to scan_out, spares aside
 # Repair buffers high-fanout and port nets, also with clock inverters, so each net is traced back
 # through buffers and inverter pairs to its source.
 proc source_net {net} {
@@ -159,11 +159,40 @@ proc source_net {net} {
   return [expr {$inversions % 2 ? "NULL" : $net}]
 }
 
+# a pin on a supply, or on a net whose one driver is a tie cell
+proc tied {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [[[$other getInst] getMaster] getName]
+    }
+  }
+  return [expr {[llength $drivers] == 1 && [regexp {^TIE(HI|LO)} [lindex $drivers 0]]}]
+}
+
+# A spare flop stands on no chain, so that chain lengths stay as released. Only a scan flop named
+# spare_ with D, SI and SE all tied is left out, and any other is counted and held to the rule.
 set follower {}
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master]} continue
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]] && [tied $inst D] && [tied $inst SI] && [tied $inst SE]} {
+    incr spares
+    continue
+  }
   incr flops
   if {![string match SDFH* $master]} {
     lappend failures "[$inst getName] is $master, no scan flop"
@@ -195,7 +224,7 @@ while {[dict exists $follower [$net getName]]} {
     break
   }
 }
-puts "scan chain: $length of $flops flops"
+puts "scan chain: $length of $flops flops, [expr {$spares == 1 ? "1 spare flop" : "$spares spare flops"}] left out"
 if {$length != $flops} {
   lappend failures "the scan chain holds $length of $flops flops"
 }

@@ -81,7 +81,10 @@ if {$level eq "bpu_table"} {
   }
   report "pin sides" "[llength [dict get $findings pins]] of $signal_pins pins astray" "lk_ res_ north, uq_ south, clk rst_n scan_ cfg_ east" [expr {[llength [dict get $findings pins]] == 0 && !$unsorted_failure}]
   report layers "[llength [dict get $findings layers]] layer findings" "router M2 to M6, pins up to M6, supply pins on M6" [expr {[llength [dict get $findings layers]] == 0 && !$unsorted_failure}]
-  report floorplan "[llength [dict get $findings other]] findings" "bank keep-outs and orientation, scan chain" [expr {[llength [dict get $findings other]] == 0 && !$unsorted_failure}]
+  # spare flops that the chain rule left out
+  set chain_counted [regexp -line {^scan chain: .*, (\d+ spare flops?) left out$} $floorplan_log -> spares]
+  set figure "[llength [dict get $findings other]] findings, [expr {$chain_counted ? "$spares left out" : "no chain count"}]"
+  report floorplan $figure "bank keep-outs and orientation, scan chain" [expr {[llength [dict get $findings other]] == 0 && !$unsorted_failure && $chain_counted}]
   foreach finding [concat {*}[dict values $findings]] {
     puts "  $finding"
   }

@@ -14,6 +14,7 @@ module scan_flush_tb;
   logic [MAX_CHAINS-1:0] scan_out;
 
   int chains;
+  int spares;
   int length [MAX_CHAINS];
   int longest;
   int failures;
@@ -116,6 +117,14 @@ module scan_flush_tb;
   initial begin
     if (!$value$plusargs("chains=%d", chains) || chains < 1 || chains > MAX_CHAINS) begin
       $fatal(1, "scan flush: +chains=N missing or out of range");
+    end
+    if (!$value$plusargs("spares=%d", spares) || spares < 0) begin
+      $fatal(1, "scan flush: +spares=N missing");
+    end
+    if (spares == 1) begin
+      $display("scan flush: 1 spare flop left out");
+    end else begin
+      $display("scan flush: %0d spare flops left out", spares);
     end
     longest = 0;
     for (int chain = 0; chain < chains; chain++) begin

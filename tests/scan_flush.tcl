@@ -15,10 +15,12 @@ proc read_netlist {path} {
   close $file
   set cells {}
   set drivers {}
+  set sources {}
   foreach statement [split $text ";"] {
     set statement [string trim [string map {"\n" " "} $statement]]
     if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
       dict set drivers $target [list assign $source]
+      dict incr sources $target
       continue
     }
     if {![regexp {^(\S+)\s+(\S+)\s*\((.*)\)$} $statement -> master name body]} continue
@@ -31,10 +33,11 @@ proc read_netlist {path} {
     foreach output {Y GCLK QN Q L H CON SN} {
       if {[dict exists $pins $output]} {
         dict set drivers [dict get $pins $output] [list $name [dict get $pins $output]]
+        dict incr sources [dict get $pins $output]
       }
     }
   }
-  return [list $cells $drivers]
+  return [list $cells $drivers $sources]
 }
 
 # input port behind a clock pin, through buffers, inverters and clock gates
@@ -63,10 +66,30 @@ proc clock_port {cells drivers ports net} {
   return ""
 }
 
-# scan flops by clock port
-# Any other sequential cell stands on no chain, which a flush can't cover.
+# a pin on a constant, or on a net whose one driver is a tie cell
+proc tied {cells drivers sources ports pins pin} {
+  if {![dict exists $pins $pin]} {
+    return 0
+  }
+  set net [dict get $pins $pin]
+  if {[regexp {^1'[bh][01]$} $net]} {
+    return 1
+  }
+  if {$net in $ports || ![dict exists $sources $net] || [dict get $sources $net] != 1} {
+    return 0
+  }
+  lassign [dict get $drivers $net] driver source
+  if {$driver eq "assign"} {
+    return [regexp {^1'[bh][01]$} $source]
+  }
+  return [regexp {^TIE(HI|LO)} [lindex [dict get $cells $driver] 0]]
+}
+
+# scan flops by clock port, and the spare flops left out
+# Any other sequential cell stands on no chain, which a flush can't cover. A spare flop is kept off the
+# chains on purpose, and only a scan flop named spare_ with D, SI and SE all tied counts as one.
 proc scan_flops {path} {
-  lassign [read_netlist $path] cells drivers
+  lassign [read_netlist $path] cells drivers sources
   set file [open $path]
   set ports {}
   foreach line [split [read $file] "\n"] {
@@ -77,8 +100,17 @@ proc scan_flops {path} {
   close $file
   set counts {}
   set macros {}
+  set spares 0
   dict for {name cell} $cells {
     lassign $cell master pins
+    set spare [expr {[string match SDFH* $master] && [regexp {^\\?spare_} $name]}]
+    foreach pin {D SI SE} {
+      set spare [expr {$spare && [tied $cells $drivers $sources $ports $pins $pin]}]
+    }
+    if {$spare} {
+      incr spares
+      continue
+    }
     if {[string match SDFH* $master]} {
       set port [clock_port $cells $drivers $ports [dict get $pins CLK]]
       if {$port eq ""} {
@@ -91,12 +123,12 @@ proc scan_flops {path} {
       dict lappend macros $master $name
     }
   }
-  return [list $counts $macros]
+  return [list $counts $macros $spares]
 }
 
 switch $level {
   table {
-    lassign [scan_flops $netlist] counts
+    lassign [scan_flops $netlist] counts - spares
     if {[dict keys $counts] ne "clk"} {
       fail "partition flops are clocked from [dict keys $counts]"
     }
@@ -106,8 +138,9 @@ switch $level {
     if {$partition_netlist eq ""} {
       fail "the top needs the partition's netlist"
     }
-    lassign [scan_flops $partition_netlist] table_counts
-    lassign [scan_flops $netlist] counts macros
+    lassign [scan_flops $partition_netlist] table_counts - table_spares
+    lassign [scan_flops $netlist] counts macros spares
+    set spares [expr {$spares + 6 * $table_spares}]
     if {![dict exists $macros bpu_table] || [llength [dict get $macros bpu_table]] != 6} {
       fail "the top holds [expr {[dict exists $macros bpu_table] ? [llength [dict get $macros bpu_table]] : 0}] partitions, not 6"
     }
@@ -127,7 +160,7 @@ switch $level {
   }
 }
 
-set plusargs [list +chains=[llength $lengths]]
+set plusargs [list +chains=[llength $lengths] +spares=$spares]
 set chain 0
 foreach length $lengths {
   lappend plusargs +length$chain=$length
