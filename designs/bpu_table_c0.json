@@ -1,0 +1,95 @@
+{
+  "top": "bpu_table",
+  "files": [
+    "rtl/bpu_pkg.sv",
+    "rtl/bpu_sram_bank.sv",
+    "rtl/bpu_table.sv",
+    "rtl/bpu_table_apply.sv",
+    "rtl/bpu_table_arbiter.sv",
+    "rtl/bpu_table_clear.sv",
+    "rtl/bpu_table_fill.sv",
+    "rtl/bpu_table_lookup.sv",
+    "rtl/bpu_table_merge.sv",
+    "rtl/bpu_table_parity.sv",
+    "rtl/bpu_table_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.041667,
+      "target_ns": 1.041667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bpu_tb",
+    "files": [
+      "rtl/bpu.sv",
+      "rtl/bpu_axi.sv",
+      "rtl/bpu_ckpt.sv",
+      "rtl/bpu_ckpt_bank.sv",
+      "rtl/bpu_clear.sv",
+      "rtl/bpu_credit.sv",
+      "rtl/bpu_events.sv",
+      "rtl/bpu_hash.sv",
+      "rtl/bpu_history.sv",
+      "rtl/bpu_predict.sv",
+      "rtl/bpu_provider.sv",
+      "rtl/bpu_redirect.sv",
+      "rtl/bpu_reset_sync.sv",
+      "rtl/bpu_update.sv",
+      "tb/cells/ICGx4_ASAP7_75t_R.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "model/bpu_ref_pkg.sv",
+      "tb/bpu_tb_pkg.sv",
+      "tb/bpu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_table1",
+    "plusargs": [
+      "+test=workload",
+      "+test=loops",
+      "+test=redirect",
+      "+test=reuse",
+      "+test=parity",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=review",
+      "+test=tagged",
+      "+test=review2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bpu_table/config.mk",
+    "sdc": [
+      "constraints/bpu_table_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,78 @@
+include = "signoff/bpu_table_c0.limits.toml"
+design = "designs/bpu_table_c0.json"
+
+[vars]
+released = "build/bpu_table/orfs/results/asap7/bpu_table/base"
+results = "build/bpu_table_c0/orfs/results/asap7/bpu_table/base"
+
+# C0 is run G with spare cells, so its netlist is proved against run G's synthesized one
+[files]
+synth = "$released/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu_table_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu_table_shift.sdc"]
+
+# strap, tied beside the partition and read unregistered
+[[timing.port]]
+name = ["cfg_untagged"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+# lookup, update operations, reset and scan from hub registers about 300 um away
+[[timing.port]]
+name = ["lk_*", "uq_*", "rst_n", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+# results to provider selection
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+# scan chain between neighbours
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+# scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads of the top
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# table banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# The ECO adds spare gates, their tie cells and spare flops to the routed run G, and moves, resizes or
+# removes no cell of it. Each spare flop is a new sink on an existing clock leaf.
+[frozen]
+start = "$released/6_final.def"
+keep = ["placement", "clock_tree", "logic", "netlist", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "spare gates, tie cells and flops, all named spare_, are the only cells that C0 adds; spare flops hang on existing clock leaves"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chain is stitched after global placement"
