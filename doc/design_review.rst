@@ -13,7 +13,12 @@ section) with the interface and B1's RTL patch, by a reader who had no part in
 them. Findings 35 to 43 come from a review of the 1,080 MHz plan (the
 specification's Speed grade 1,080 MHz section) with the re-timing of the
 released layouts that it rests on and the grade's constraints, by a reader who
-had no part in them. Every finding below held for the plan and changed it. The last
+had no part in them. Findings 44 to 48 come from a review of the C0 and C1
+job as first drafted, with the released project and the sign-off command's
+rules, and findings 49 to 56 from a review of the C0 and C1 plan (the
+specification's Revisions C0 and C1 section) with the interface's C1 text
+and the first C0 partition layout, each by a reader who had no part in them.
+Every finding below held for the plan and changed it. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -458,3 +463,136 @@ testbench runs are named by their ``+test`` argument.
      - The comment gives run G's measured port paths and says that the
        split binds the partition alone.
      - ``constraints/bpu_table_1080_func.sdc``
+   * - 44
+     - The C1 model and bench patches were to be written with the RTL patch.
+       A misreading shared by both (the displaced test kept on the skipped
+       table ``p + 1`` instead of the target ``q``) passes: provider 0,
+       ``TBL_DIS[1]`` set, table 1's lookup displaced and table 2's not. The
+       rule allocates in table 2, RTL and model both allocate nothing, and a
+       fault that restores B1's rule still fails the bench on the plain case.
+     - high
+     - The model and bench patches are written first, from the interface's
+       C1 text alone, by another author, and committed before the RTL
+       patch. Directed cases cover a displaced skipped table with the target
+       not displaced, and the converse.
+     - C1 bench, ``make bench-c1``; the ``[[fault]]`` that restores B1's
+       rule in ``signoff/bpu_c1.toml``
+   * - 45
+     - A ``[frozen]`` table with placement, clock tree and logic alone cannot
+       show that C0 only added spares: ``logic`` ignores buffers and sizes
+       and ``placement`` sees only start cells, so an added hold buffer or a
+       resized cell passes. An ``except`` for the tie cells alone matches no
+       change and fails as unlisted.
+     - medium
+     - ``netlist`` is kept as well, and spare gates, tie cells and spare
+       flops share the prefix ``spare_`` under one ``except``.
+     - Sign-off of ``bpu_table_c0`` and ``bpu_c0`` (frozen)
+   * - 46
+     - Spare flops kept off the chains fail two released checks: the
+       partition's floorplan and scan check (every flop on ``scan_en``, all
+       in one chain) and the scan flush, which counts every scan flop of a
+       clock as a chain member.
+     - medium
+     - Both leave out only prefixed flops with ``D``, ``SI`` and ``SE``
+       tied, and are seen to fail with one spare stitched into a chain. The
+       released levels' checks pass unchanged, and the integration notes
+       give the chain lengths.
+     - ``make check-spare-scan-case``, ``check-final-table-c0``,
+       ``scan-flush-table-c0``, ``scan-flush-c0``, ``scan-flush-c1``
+   * - 47
+     - The ``axi_clk`` to ``clk`` alignment window was not checked for C0 or
+       C1, though spare flops hang on leaves of both clocks and C1 adds logic
+       from ``TBL_DIS`` into u3. A window 1 ps shorter than B1's goes unseen,
+       and a chip aligned for B1 misses hold.
+     - medium
+     - ``check-window-c0`` and ``check-window-c1`` require each window to
+       contain B1's (66.1 ps late, 32.7 ps early), and the check is seen to
+       fail on a window 1 ps short of B1's.
+     - ``make check-window-c0``, ``check-window-c1``,
+       ``check-window-c-case``
+   * - 48
+     - ``make ci`` takes about 16.5 to 20.5 minutes and the job adds about 2
+       (the C1 bench and three early checks), so the 20 minute aim is missed
+       while the steps run one after another.
+     - medium
+     - Independent bench and early steps run two at a time, each measured,
+       and the README names the step that gives way if the total is still
+       over.
+     - ``make ci`` on 4 cores, times in the README
+   * - 49
+     - Squares of 20 um leave no room for legalization: their corners are
+       20 um from the centre. The partition built so had three logic cells
+       20.0 to 20.4 um from the nearest ``AOI22x1`` or ``SDFHx1``, and
+       legalization moved some spares up to 10 um over a bank column.
+     - medium
+     - The squares are 18 um, and the reach is checked on the final layout.
+     - ``make check-spares-table-c0`` (worst 17.6 um),
+       ``check-spares-c0`` (worst 18.4 um)
+   * - 50
+     - The hub cannot reach all of its logic within the 3% share. Reaching
+       every logic cell of ``top_B1`` needs 46 to 48 groups (4.2%), because
+       registers and gates beside the far partitions stand in the strips up
+       to 111 um from the hub, and an x1 spare driving 120 um has 350 ps of
+       slew at the slow corner.
+     - high
+     - The logic regions are taken from the floorplan: the hub's column
+       between the partitions next to it and the east end of the north strip.
+       The 338 logic cells in the strips beside the partitions stand outside
+       them, and the plan says that a fix there takes spares from the column
+       with spare buffers on the way. The check lists the cells that stand
+       apart.
+     - ``make check-spares-c0`` (8,188 cells reached, 6 apart, 338
+       outside)
+   * - 51
+     - A bound for one spare does not cover a chain of them. C1's select
+       maps to about 34 spare gates in 5 levels, which at 20 um a level adds
+       180 ps against +171.5 ps of slack into ``uq_valid_q[5]``, and only 10
+       hub groups lie within 20 um of the allocation logic.
+     - high
+     - The RTL patch computes each provider's target from ``TBL_DIS``
+       alone, so the decode passes few gates, and the fix was tried on C0's
+       spares before C0 was signed off: 19 gates and 5 constant inverters,
+       +83.0 ps into ``uq_valid_q`` in the ECO's session.
+     - ECO log of ``top_C1``; sign-off of ``bpu_c1``
+   * - 52
+     - A spare flop on the leaf of ``u_events.command_q``, the capture of the
+       crossing that sets the early side of the window, delays that leaf by
+       about 2 ps and moves the early limit from 32.7 to about 30.4 ps.
+     - medium
+     - No spare flop takes a clock leaf that clocks a register at either end
+       of a path between the clocks (665 registers on 46 leaves).
+     - ``make check-window-c0``
+   * - 53
+     - The hub group's figures disagreed: nine gates against the plan's ten,
+       two inverters where the plan's rounding gives three, and 1.516 um2 for
+       the cells listed against the 1.604 um2 given.
+     - low
+     - The hub group has ten gates (three ``INVx2``), 14 cells and
+       1.574 um2, in 30 groups (2.93%).
+     - ``make check-spares-c0`` (mix, share)
+   * - 54
+     - The utilization figures were wrong: run G stands at 52.6% by the
+       floorplan check and 53.6% with the spares, and 3% would still meet the
+       bound.
+     - low
+     - The plan gives 52.6% and 53.6% and says that 2.45% leaves 0.4 points
+       to the bound where 3% would leave 0.1.
+     - ``make check-final-table-c0`` (53.6%)
+   * - 55
+     - The plan said that the ECO routes only the new nets, but 52 nets with
+       unchanged pins had new wires in the first C0 partition, and nothing
+       bounded it. The router may also move a clock net, which
+       ``clock_tree`` does not compare.
+     - low
+     - The plan says that neighbours may be routed again. The ECO lists
+       every net routed again and stops when a register's clock arrival
+       moves by more than 2 ps.
+     - ECO logs of run C0_A (57 nets, no other clock net, 0.56 ps at most)
+       and ``top_C0`` (31 nets, one clock leaf, 1.13 ps at most)
+   * - 56
+     - The spare check failed C1 by design: reach counted spares that a fix
+       had taken, and the ``QN`` test ran only while no spare was taken.
+     - low
+     - Reach counts free spares only, and after a fix it is a figure for the
+       next one; the check lists the spares taken and always tests ``QN``.
+     - ``make check-spares-c1``

@@ -1545,8 +1545,8 @@ XOR            3.5%      3.6%
 Inverter       29.1%     24.3%
 ============== ========= ===========
 
-Ten logic gates a group are shared out by these figures, with at least one of
-each function. Repair in the routed B1 top and run G used ``BUFx2`` most
+Ten logic gates a group are shared out by these figures, one XOR first and
+the other nine by largest remainder, with at least one of each function. Repair in the routed B1 top and run G used ``BUFx2`` most
 (1,642 and 757), then ``BUFx3`` and ``BUFx4``, so each group has a ``BUFx2``
 for hold and a ``BUFx4`` for drive. Each group also has one scan flop
 (``SDFHx1``, the flop of every register) and one ``TIELOx1``. Spares are RVT,
@@ -1560,9 +1560,9 @@ Partition      ``NAND2x1``, ``NOR2x1``, 2 ``AOI21x1``,       1.662 um2, 14 cells
                2 ``OAI21x1``, ``AOI22x1``, ``XOR2x1``,
                2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
                ``TIELOx1``
-Hub            2 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,       1.604 um2, 13 cells
+Hub            2 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,       1.574 um2, 14 cells
                ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
-               2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
+               3 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
                ``TIELOx1``
 ============== ============================================= =====================
 
@@ -1583,40 +1583,56 @@ INVx2    12.1 ps  27.0 ps  42.9 ps  59.5 ps  95.8 ps
 BUFx2    14.7 ps  32.2 ps  49.8 ps  67.6 ps  104.6 ps
 ======== ======== ======== ======== ======== ========
 
-The reach is 20 um, so that a spare of every type costs at most 41.2 ps, less
-than the worst setup slack of either released level (+46.7 ps in ``top_B1``,
-+48.5 ps in run G). Groups are placed by covering the logic with squares of
-20 um side, whose centres lie within 20 um of every point in them: a group
-stands at the centre of the square that holds the most logic not yet reached,
-until no square holds 6 logic cells more. The rest of each level's groups go
-to these places by the logic that each one reaches, 4 um apart, so the share
-follows the logic density. The cells of a group are legalized into free sites
-with every other cell locked, so they keep out of the bank and checkpoint
-keep-outs, the channels and the regions of the floorplan as the legalizer
-keeps any cell out of them.
+The reach is 20 um, so that one spare of any type costs at most 41.2 ps,
+less than the worst setup slack of either released level (+46.7 ps in
+``top_B1``, +48.5 ps in run G). A fix that strings several spares adds the
+cost of each, so its own timing decides, as C1's does below. Groups are placed
+by covering the logic with squares of 18 um side, whose centres lie within
+18 um of every point in them, which leaves 2 um of the reach to legalization.
+A group stands at the centre of the square that holds the most logic not yet
+reached, until every logic cell is reached that has at least 6 logic cells
+(itself included) in the square centred on it. The rest of each level's
+groups go to these places by the logic that each one reaches, 4 um apart, so
+the share follows the logic density where the reach leaves groups over. The
+cells of a group are legalized into free sites with every other cell locked,
+so they keep out of the bank and checkpoint keep-outs, the channels and the
+regions of the floorplan as the legalizer keeps any cell out of them. Over a
+bank column a group can move up to 10 um, and the reach is measured on the
+final layout, not at the squares' centres.
+
+The logic regions are the partition's core, where the logic stands beside the
+banks, and in the hub the column between the partitions next to it (tables 0
+and 3), from the south edge to the north edge, and the east end of the north
+strip. The column holds the centre strip around the checkpoint macros, the
+port registers under the north pins (requests and predictions), those of the
+update bus under the south pins and of the redirects, whose pins lie on the
+west edge, in the hub's south-west, and the register interface's logic; the
+east end of the north strip holds the register interface's port registers by
+its pins. Outside the regions, 338 logic cells of ``top_B1`` stand in the
+strips beside the partitions (the lookup and operation registers that the
+far partitions' repeater chains carry, and a few gates beside them), up to
+about 110 um from a group. Reaching them too would take 46 groups, 4.2% of
+the hub's cells, over the 3% bound, so a fix there must take its spares from
+the column with spare buffers on the way, and its timing decides.
 
 ================================= ================= =================
 Share                             Partition         Hub
 ================================= ================= =================
-Groups                            30                32
-Spare cells                       420               416
+Groups to reach the logic         29                27
+Groups by density                 1                 3
+Spare cells                       420               420
 Placed standard cells of B1       17,173            14,329
-Share                             2.45%             2.90%
-Spare area                        49.9 um2          51.3 um2
-Utilization                       52.1% to 53.1%    No target
+Share                             2.45%             2.93%
+Spare area                        49.9 um2          47.2 um2
+Utilization                       52.6% to 53.6%    No target
 ================================= ================= =================
 
 The share lies between 1% and 3% of each level's placed standard cells (taps,
-fill and partitions aside). In the partition it is capped by the utilization
+fill and partitions aside). In the partition it is set by the utilization
 target of 52% plus or minus 2 points: at the mix's mean area of 0.119 um2 a
-cell, 3% (515 cells) would add 1.3 points to run G's 52.1%, so the partition
-takes 2.45%. In the hub the reach alone takes most of the share, because its
-logic and registers stand in the centre strip around the checkpoint macros,
-in the port-register regions under the north pins (requests and predictions)
-and the south pins (B1's update bus), in the update and redirect registers
-of the hub's south-west, whose pins lie on the west and south edges, by the
-register interface's pins at the east end of the north strip, and beside the
-partitions in both strips.
+cell, 3% (515 cells) would add 1.3 points to run G's 52.6% and leave 0.1 point
+to the bound, so the partition takes 2.45%, which leaves 0.4. In the hub the
+reach takes 27 of the 30 groups.
 
 Every input of a group's gates and its flop's ``D``, ``SI`` and ``SE`` are tied
 low by the group's ``TIELOx1``, and the outputs are left open. The flop's clock
@@ -1632,10 +1648,15 @@ pattern covers them.
 
 C0 is built by an ECO on the routed databases (``eco/c0.tcl``): run G for the
 partition, and ``top_B1`` for the top with C0's partition views. The ECO adds
-only spares and their tie cells, locks every other cell while they are
-legalized, and routes only the new nets and the clock leaves that gain a spare
-flop, so B1's cells, places, clock tree, pins and wiring stay as they are and
-C0's timing is B1's but for the new clock loads. A new build from synthesis
+only spares and their tie cells, and locks every other cell while they are
+legalized. It routes the new nets and the clock leaves that gain a spare flop,
+and the router may move a neighbouring wire to make room, so B1's cells,
+places, clock tree and pins stay as they are, and its wiring but for those
+nets. The ECO lists every net routed again and stops when a register's clock
+arrival moves by more than 2 ps at either corner. A spare flop takes no clock
+leaf that clocks a register at either end of a path between ``clk`` and
+``axi_clk`` (665 registers on 46 leaves in ``top_B1``), because its load would
+delay that leaf and narrow the clock-alignment window. A new build from synthesis
 would re-close both levels and give every path new timing, which a drop-in
 part does not need.
 
@@ -1650,14 +1671,23 @@ register: the target is the lowest enabled table above the provider, from
 ``TBL_DIS`` (``axi_clk``) and the stored provider and displaced bits, into the
 registers of the operations (``clk``), as B1's operation masks are.
 
-The fix is a scripted stage on the routed ``bpu_c0`` database. The changed
-cone is synthesized to the spare types alone, each of its gates is mapped to
-the nearest free spare of its type, and the nets are rewired. Gates that the
-new cone replaces stay in place with their inputs tied low to the nearest
-group's tie net and their outputs open. The router then wires the changed nets
+The fix is a scripted stage on the routed ``bpu_c0`` database
+(``eco/c1.tcl``). In C0 each table's allocation ends in a gate that ANDs the
+provider's decode with the table's inverted displaced bit, which the
+register's ``QN`` gives. The fix feeds that pin a constant one from a spare
+inverter whose input stays tied low, so the gate gives the decode alone, and
+its old output net, with its loads, takes the new select's output. The select
+(``eco/c1_allocate.sv``, the RTL patch's logic on that cut) is synthesized to
+the hub's spare types alone with the decodes arriving late and ``TBL_DIS``
+early, each gate is mapped in order of dependence to the free spare of its
+type nearest to what it joins, and the nets are rewired. No gate is replaced,
+so none is left with tied inputs. The router then wires the changed nets
 alone. No cell is added, removed, moved, resized or swapped in threshold
 voltage, so timing is met by the choice of spares, by routing and by the
-groups' spare buffers.
+groups' spare buffers. A trial of the fix on C0's spares, made before C0 was
+signed off, took 19 spares for the select and 5 inverters for the constant,
+at most 24.6 um from what each joins, and left +83.0 ps of setup into
+``uq_valid_q`` at the slow corner in the ECO's session.
 
 Checks
 ~~~~~~
@@ -1672,8 +1702,10 @@ Checks
   pins, pin order and outline, and its netlist is proved equal to the
   synthesized C1 RTL.
 * An own check holds each level's spares to this plan: the share, the mix,
-  every logic cell within 20 um of a spare of each type, the ties, and every
-  spare flop clocked from a leaf and outside the chains.
+  every logic cell of the regions within 20 um of a spare of each type, the
+  ties, and every spare flop clocked from a leaf and outside the chains. It
+  lists the cells that stand apart and, after a fix, the spares taken, and
+  gives the free spares' reach for the next fix.
 * The floorplan and scan check and the scan flush leave out only prefixed
   flops whose ``D``, ``SI`` and ``SE`` are tied, so chain lengths stay B1's.
 * The clock-alignment windows of C0 and C1 contain B1's (``axi_clk`` at most
