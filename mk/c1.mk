@@ -41,3 +41,50 @@ bench-c1: $(C1_TB_BUILD)/V$(TB_TOP)
 	  grep '^FIGURE' $$log | sed 's/^/  /'; \
 	done; \
 	exit $$status
+
+# the C1 RTL, synthesized as B1's is, which the sign-off proves the layout against
+C1_SYNTH_DIR := $(C1_DIR)/synth
+C1_NETLIST := $(C1_SYNTH_DIR)/bpu.v
+
+.PHONY: synth-c1
+synth-c1: $(C1_NETLIST)
+
+.SECONDEXPANSION:
+$(C1_NETLIST): $(C1_RTL) $$(TOP_SDC) tools/synth_top.tcl $$(TOP_TABLE_LIB)
+	mkdir -p $(C1_SYNTH_DIR)
+	rm -f $(C1_SYNTH_DIR)/run.json
+	$(call TOP_SYNTHESIZE,$(C1_SYNTH_DIR),$(TOP_TABLE_LIB),$(C1_RTL)) > $(C1_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(C1_SYNTH_DIR)/synth.log; exit 1)
+
+# the allocation select of C1, synthesized to the spare types
+C1_PATCH_DIR := $(C1_DIR)/patch
+C1_PATCH_NETLIST := $(C1_PATCH_DIR)/bpu_c1_allocate.v
+
+.PHONY: patch-c1 eco-c1 final-c1
+patch-c1: $(C1_PATCH_NETLIST)
+
+$(C1_PATCH_NETLIST): eco/c1_allocate.sv eco/c1_allocate.sdc tools/synth_spares.tcl
+	mkdir -p $(C1_PATCH_DIR)
+	rm -f $(C1_PATCH_DIR)/run.json
+	$(call C1_PATCH_SYNTHESIZE,$(C1_PATCH_DIR)) > $(C1_PATCH_DIR)/synth.log 2>&1 || (tail -20 $(C1_PATCH_DIR)/synth.log; exit 1)
+
+# the metal-only ECO on the routed C0 top
+C1_START ?= $(C0_RESULTS)/6_final.odb
+
+eco-c1: $(C1_RESULTS)/5_route.odb
+
+$(C1_DIR)/eco.sums: $(C1_START) eco/c1.tcl $(C1_PATCH_NETLIST)
+	mkdir -p $(C1_DIR)
+	sha256sum $^ > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(C1_RESULTS)/5_route.odb: $(C1_DIR)/eco.sums
+	rm -rf $(C1_DIR)/orfs
+	mkdir -p $(C1_RESULTS) $(C1_DIR)/orfs/logs/asap7/bpu/base
+	$(call C1_ECO,$(abspath $(C1_START)),$(abspath $(C1_PATCH_NETLIST))) > $(C1_DIR)/eco.log 2>&1 || (tail -30 $(C1_DIR)/eco.log; exit 1)
+	grep -E '^(table|select|mapped|timing|cells:|worst)' $(C1_DIR)/eco.log
+
+final-c1: $(C1_RESULTS)/6_final.gds $(C1_NETLIST)
+
+$(C1_RESULTS)/6_final.gds: $(C1_RESULTS)/5_route.odb
+	$(C1_ORFS) do-finish > $(C1_DIR)/final.log 2>&1 || (tail -30 $(C1_DIR)/final.log; exit 1)
+	$(C1_ORFS) do-gds > $(C1_DIR)/gds.log 2>&1 || (tail -30 $(C1_DIR)/gds.log; exit 1)

@@ -1,0 +1,382 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_START)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+set tables 5
+
+# a register by its RTL name and bit, as synthesis names it
+proc register_named {name bit} {
+  global block
+  set found {}
+  set pattern "^[string map {. \\.} $name]\\\\?\\\[$bit\\\\?\\\]"
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances match $name\[$bit\], where one was expected"
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# every net's wire and every cell's master and place, to hold the change to metal
+proc wiring {block} {
+  set wiring {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set text {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      append text [$wire getOpcode $index] . [$wire getData $index] " "
+    }
+    dict set wiring [$net getName] $text
+  }
+  return $wiring
+}
+proc cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set start_wiring [wiring $block]
+set start_cells [cells $block]
+
+# cut of the change at u3
+# In C0 the gate that ends each table's allocation ANDs the provider's decode with the inverted
+# displaced bit of the table, which the register's QN gives. Fed a constant one on that pin, the same
+# gate gives the decode alone, which is the select's input for the provider below the table. Its old
+# output net keeps its loads and takes the select's output instead.
+set cut {}
+for {set j 1} {$j <= $tables} {incr j} {
+  set displaced [register_named u_ckpt.displaced_saved_q $j]
+  set kept_net [[$displaced findITerm QN] getNet]
+  set register [register_named u_update.uq_alloc_q $j]
+  set end ""
+  set level [list [[$register findITerm D] getNet]]
+  for {set depth 0} {$depth < 6 && $end eq ""} {incr depth} {
+    set next {}
+    foreach net $level {
+      set source [driver $net]
+      if {$source eq "NULL" || [[[$source getInst] getMaster] isSequential]} {
+        continue
+      }
+      set inst [$source getInst]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $kept_net} {
+          set end [list $inst $iterm]
+        }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  if {$end eq ""} {
+    error "no gate ANDs the displaced bit of table $j into its allocation"
+  }
+  lassign $end gate pin
+  set enable [register_named u_axi.table_disable_q $j]
+  dict set cut $j [dict create gate $gate pin $pin allocate [output_net $gate] kept $kept_net \
+    enabled [[$enable findITerm QN] getNet]]
+  puts "table $j: allocation ends in [$gate getName] ([[$gate getMaster] getName]) on [[output_net $gate] getName], displaced bit on [[$pin getMTerm] getName]"
+}
+
+# the select, synthesized to the spare types, read as instances and nets
+set patch [open $::env(C1_PATCH_NETLIST)]
+set text [read $patch]
+close $patch
+set gates {}
+foreach {whole master name pins} [regexp -all -inline {(\S+_ASAP7_75t_R)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set connections {}
+  foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+    dict set connections $pin [string trim $net]
+  }
+  lappend gates [list $name $master $connections]
+}
+if {[regexp {\massign\M} $text]} {
+  error "the select's netlist holds an assign, which the mapping does not take"
+}
+puts "select: [llength $gates] gates"
+
+# nets of the cut by the select's port names
+proc cut_net {name} {
+  global cut patch_nets block
+  if {[dict exists $patch_nets $name]} {
+    return [dict get $patch_nets $name]
+  }
+  if {[regexp {^wrong_from\[(\d)\]$} $name -> provider]} {
+    set net [dict get $cut [expr {$provider + 1}] decode]
+  } elseif {[regexp {^enabled\[(\d)\]$} $name -> table]} {
+    set net [dict get $cut $table enabled]
+  } elseif {[regexp {^kept\[(\d)\]$} $name -> table]} {
+    set net [dict get $cut $table kept]
+  } elseif {[regexp {^allocate\[(\d)\]$} $name -> table]} {
+    set net [dict get $cut $table allocate]
+  } else {
+    set net [odb::dbNet_create $block c1_[string trim $name _]]
+  }
+  dict set patch_nets $name $net
+  return $net
+}
+
+# free spares by type, and a spare inverter's constant one for each cut gate
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] isSequential]} {
+    continue
+  }
+  set out [output_net $inst]
+  if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
+    continue
+  }
+  dict lappend free [[$inst getMaster] getName] $inst
+}
+proc take {master x y} {
+  global free
+  set best ""
+  set best_distance 1e12
+  if {![dict exists $free $master]} {
+    error "no spare $master in the layout"
+  }
+  foreach inst [dict get $free $master] {
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare $master is left"
+  }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  list $best $best_distance
+}
+
+proc tie_net {inst} {
+  global block
+  regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+  $block findNet ${group}_lo
+}
+
+set patch_nets {}
+set mapping {}
+set taken {}
+dict for {j item} $cut {
+  set gate [dict get $item gate]
+  lassign [centre $gate] x y
+  lassign [take INVx2_ASAP7_75t_R $x $y] one distance
+  set net [odb::dbNet_create $block c1_one_$j]
+  [$one findITerm Y] connect $net
+  set pin [dict get $item pin]
+  $pin disconnect
+  $pin connect $net
+  dict set patch_nets one_$j $net
+  lappend taken $one
+  puts [format "table %d: %s gives the constant one to %s/%s, %.1f um away" $j [$one getName] [$gate getName] \
+    [[$pin getMTerm] getName] [ord::dbu_to_microns $distance]]
+
+  # the gate's output becomes the decode, and its old net the select's output
+  set decode [odb::dbNet_create $block c1_decode_$j]
+  set output [driver [dict get $item allocate]]
+  $output disconnect
+  $output connect $decode
+  dict set cut $j decode $decode
+}
+
+# each gate of the select on the free spare of its type nearest to what it joins, in the netlist's order
+# of dependence
+set placed_at {}
+set remaining $gates
+while {[llength $remaining]} {
+  set deferred {}
+  set progress 0
+  foreach gate $remaining {
+    lassign $gate name master connections
+    set points {}
+    set waiting 0
+    dict for {pin net_name} $connections {
+      set net [cut_net $net_name]
+      set source [driver $net]
+      if {[dict exists $placed_at $net_name]} {
+        lappend points [dict get $placed_at $net_name]
+      } elseif {$source ne "NULL"} {
+        lappend points [centre [$source getInst]]
+      } elseif {[string match allocate* $net_name]} {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend points [centre [$iterm getInst]]
+          }
+        }
+      } elseif {$pin ne "Y"} {
+        set waiting 1
+      }
+    }
+    if {$waiting} {
+      lappend deferred $gate
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {$x / max(1, [llength $points])}]
+    set y [expr {$y / max(1, [llength $points])}]
+    lassign [take $master $x $y] spare distance
+    dict for {pin net_name} $connections {
+      set iterm [$spare findITerm $pin]
+      $iterm disconnect
+      $iterm connect [cut_net $net_name]
+      if {$pin eq "Y"} {
+        dict set placed_at $net_name [centre $spare]
+      }
+    }
+    lappend taken $spare
+    lappend mapping [list $name $master $spare $distance]
+    incr progress
+  }
+  if {!$progress} {
+    error "the select's netlist has a loop or an input that no net gives"
+  }
+  set remaining $deferred
+}
+
+# routing of the touched nets alone: every cell, its place and the fill stay as C0 has them
+set touched {}
+foreach inst $taken {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [$iterm getNet] 1
+    }
+  }
+  set tie [tie_net $inst]
+  if {$tie ne "NULL"} {
+    dict set touched $tie 1
+  }
+}
+dict for {j item} $cut {
+  foreach key {decode allocate kept} {
+    dict set touched [dict get $item $key] 1
+  }
+}
+dict for {name net} $patch_nets {
+  dict set touched $net 1
+}
+global_route -start_incremental
+dict for {net unused} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_c1_drc.rpt -verbose 1
+
+# each gate of the select and the spare that it took
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+define_process_corner -ext_model_index 0 X
+set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_EN_FREE)
+read_sdc $::env(SDC_FILE)
+extract
+foreach item $mapping {
+  lassign $item name master spare distance
+  set output [get_pins [$spare getName]/Y]
+  set slacks {}
+  foreach scene {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -through $output] 0]
+      lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+  }
+  lassign [$spare getLocation] x y
+  puts [format "mapped %-6s %-20s to %-22s at %7.2f %7.2f, %5.1f um from its inputs' centre, setup/hold slow %s/%s fast %s/%s ps" \
+    $name [regsub {_ASAP7_75t_R$} $master {}] [$spare getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $distance] {*}$slacks]
+}
+foreach group {uq_alloc_q uq_valid_q} {
+  set pins [get_pins u_update.${group}*/D]
+  foreach scene {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -scenes $scene -to $pins] 0]
+      puts [format "timing %-5s %-10s %s %7.1f ps from %s" $scene $group [expr {$delay eq "max" ? "setup" : "hold "}] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -digits 1 -fields {slew cap}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# metal only: the same cells in the same places, and the wires that changed
+set moved 0
+dict for {name was} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $was} {
+    incr moved
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $start_cells]}]
+set rerouted {touched 0 clock {} other 0}
+dict for {name text} [wiring $block] {
+  if {[dict exists $start_wiring $name] && [dict get $start_wiring $name] eq $text} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[dict exists $touched $net]} {
+    dict incr rerouted touched
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    dict lappend rerouted clock $name
+  } else {
+    dict incr rerouted other
+  }
+}
+puts [format "cells: %d added, %d moved, resized or removed; spares taken %d; nets routed again: %d touched, %d other, clock %s" \
+  $added $moved [llength $taken] [dict get $rerouted touched] [dict get $rerouted other] \
+  [expr {[llength [dict get $rerouted clock]] ? [join [dict get $rerouted clock] {, }] : "none"}]]
+if {$added || $moved} {
+  error "the ECO changed cells, not metal alone"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
