@@ -1,24 +1,37 @@
-# the README's test command; every step runs, and the last line counts them
-CI_STEPS := bench-top bench-table bench-b1 bench-1080 mutants-top formal place-table equiv-table early-table early-top-synth \
-  early-b1-synth early-table-1080-synth early-1080-synth
+# the README's test command; the steps run in two lanes side by side, each lane in order, and the last
+# line counts them
+# A lane holds the steps that build what its later steps read, so that no two makes build one file.
+CI_LANE_1 := formal bench-top bench-table early-table-1080-synth early-1080-synth
+CI_LANE_2 := bench-b1 bench-1080 bench-c1 mutants-top place-table equiv-table early-table early-table-c0-synth \
+  early-top-synth early-b1-synth early-c0-synth early-c1-synth
 CI_LOG := $(BUILD)/ci
+
+# $(call ci_lane,NUMBER)
+define ci_lane
+	for step in $(CI_LANE_$(1)); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
+	    echo "pass $$step ($$(( $$(date +%s) - start )) s, lane $(1))"; \
+	    grep -E '^(SIGNOFF|PASS|wns|tns|Verdict)' $(CI_LOG)/$$step.log | tail -n 4 | sed 's/^/  /'; \
+	  else \
+	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s, lane $(1))"; \
+	    tail -n 40 $(CI_LOG)/$$step.log | sed 's/^/  /'; \
+	  fi; \
+	done > $(CI_LOG)/lane$(1).txt
+endef
 
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_LOG)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass $$step ($$(( $$(date +%s) - start )) s)"; \
-	    grep -E '^(SIGNOFF|PASS|wns|tns|Verdict)' $(CI_LOG)/$$step.log | tail -n 4 | sed 's/^/  /'; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
-	    tail -n 40 $(CI_LOG)/$$step.log | sed 's/^/  /'; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@start=$$(date +%s); \
+	( $(call ci_lane,1) ) & \
+	( $(call ci_lane,2) ) & \
+	wait; \
+	cat $(CI_LOG)/lane1.txt $(CI_LOG)/lane2.txt; \
+	passed=$$(grep -c '^pass ' $(CI_LOG)/lane1.txt $(CI_LOG)/lane2.txt | awk -F: '{ sum += $$2 } END { print sum }'); \
+	failed=$$(grep -c '^FAIL ' $(CI_LOG)/lane1.txt $(CI_LOG)/lane2.txt | awk -F: '{ sum += $$2 } END { print sum }'); \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_LANE_1) $(CI_LANE_2))
 
 # function: design rules, the bench on the RTL, coverage (from RTL freeze on) and mutants
 .PHONY: ci-bench-top ci-bench-table ci-bench-b1 ci-mutants-top
@@ -32,6 +45,12 @@ ci-bench-table:
 ci-bench-b1:
 	$(MAKE) --no-print-directory b1-src
 	signoff run signoff/bpu_b1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu_b1.bench
+
+# C1's bench and coverage on its patched copy of the RTL, model and bench
+.PHONY: ci-bench-c1
+ci-bench-c1:
+	$(MAKE) --no-print-directory c1-src
+	signoff run signoff/bpu_c1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu_c1.bench
 
 # the grade's bench on its copy of the RTL, model and bench
 .PHONY: ci-bench-1080
@@ -77,3 +96,14 @@ ci-early-1080-synth: src-1080
 	$(call TOP1080_SYNTHESIZE,$(CI_GRADE_SYNTH_DIR),$(wildcard $(TOP1080_TABLE_LIB)),$(TOP1080_SDC),$(GRADE_RTL)) \
 	  > $(CI_GRADE_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(CI_GRADE_SYNTH_DIR)/synth.log; exit 1)
 	signoff run signoff/bpu_1080.toml --early $(CI_GRADE_NETLIST) --out $(BUILD)/signoff/ci.bpu_1080.early
+
+# C0's levels read the released partition's and B1's synthesized netlists, and C1 its own
+.PHONY: ci-early-table-c0-synth ci-early-c0-synth ci-early-c1-synth
+ci-early-table-c0-synth: $(TABLE_NETLIST)
+	signoff run signoff/bpu_table_c0.toml --early $(TABLE_NETLIST) --out $(BUILD)/signoff/ci.bpu_table_c0.early
+
+ci-early-c0-synth: $(B1_NETLIST)
+	signoff run signoff/bpu_c0.toml --early $(B1_NETLIST) --out $(BUILD)/signoff/ci.bpu_c0.early
+
+ci-early-c1-synth: $(C1_NETLIST)
+	signoff run signoff/bpu_c1.toml --early $(C1_NETLIST) --out $(BUILD)/signoff/ci.bpu_c1.early

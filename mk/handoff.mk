@@ -23,6 +23,14 @@ HANDOFF_1080_TABLE_VIEWS ?= $(TOP1080_TABLE_VIEWS)
 HANDOFF_1080_GDS ?= $(basename $(HANDOFF_1080_DB)).gds
 HANDOFF_1080_NAME := the 1,080 MHz grade
 
+# C0 is B1 with spares, with the C0 partition's views, and C1 a metal-only fix on C0
+HANDOFF_C0_DB ?= $(C0_RESULTS)/6_final.odb
+HANDOFF_C0_TABLE_VIEWS ?= $(TABLE_C0_VIEWS)
+HANDOFF_C0_GDS ?= $(basename $(HANDOFF_C0_DB)).gds
+HANDOFF_C1_DB ?= $(C1_DIR)/orfs/results/asap7/bpu/base/6_final.odb
+HANDOFF_C1_TABLE_VIEWS ?= $(HANDOFF_C0_TABLE_VIEWS)
+HANDOFF_C1_GDS ?= $(basename $(HANDOFF_C1_DB)).gds
+
 # constraints of each mode; B0 changes only functional budgets, in constraints of its own
 HANDOFF_A0_FUNC_SDC ?= constraints/bpu_func.sdc
 HANDOFF_A0_SHIFT_SDC ?= constraints/bpu_shift.sdc
@@ -32,6 +40,10 @@ HANDOFF_B1_FUNC_SDC ?= $(HANDOFF_B0_FUNC_SDC)
 HANDOFF_B1_SHIFT_SDC ?= $(HANDOFF_B0_SHIFT_SDC)
 HANDOFF_1080_FUNC_SDC ?= constraints/bpu_1080_func.sdc
 HANDOFF_1080_SHIFT_SDC ?= $(HANDOFF_B1_SHIFT_SDC)
+HANDOFF_C0_FUNC_SDC ?= $(HANDOFF_B1_FUNC_SDC)
+HANDOFF_C0_SHIFT_SDC ?= $(HANDOFF_B1_SHIFT_SDC)
+HANDOFF_C1_FUNC_SDC ?= $(HANDOFF_B1_FUNC_SDC)
+HANDOFF_C1_SHIFT_SDC ?= $(HANDOFF_B1_SHIFT_SDC)
 
 # largest difference in port slack between a timing model and its layout, 1% of the core clock period
 HANDOFF_MODEL_TOLERANCE := 10
@@ -47,7 +59,8 @@ HANDOFF_SDC_TOLERANCE := 0.5
 HANDOFF_FUNC_EXCLUDED := rst_n 'latency-free reset bound' axi_aresetn 'latency-free reset bound'
 
 .PHONY: handoff handoff-A0 handoff-B0 handoff-B1 handoff-1080 handoff-A0-layout handoff-B0-layout handoff-B1-layout handoff-1080-layout handoff-case
-handoff: handoff-A0 handoff-B0 handoff-B1 handoff-1080
+.PHONY: handoff-C0 handoff-C1 handoff-C0-layout handoff-C1-layout
+handoff: handoff-A0 handoff-B0 handoff-B1 handoff-1080 handoff-C0 handoff-C1
 
 # the frozen layout is built when it is the project's own
 ifeq ($(HANDOFF_A0_DB),$(TOP_RESULTS)/6_final.odb)
@@ -150,6 +163,34 @@ endif
 
 handoff-1080: handoff-1080-layout
 	$(call handoff_revision,1080)
+
+# C0 and C1 are built when they are the project's own, the partition and then the tops
+ifeq ($(HANDOFF_C0_DB),$(C0_RESULTS)/6_final.odb)
+handoff-C0-layout: handoff-B1-layout
+	$(MAKE) --no-print-directory views-table-c0
+	$(MAKE) --no-print-directory final-c0
+else
+handoff-C0-layout:
+endif
+
+handoff-C0: handoff-C0-layout
+	$(call handoff_revision,C0)
+
+ifeq ($(HANDOFF_C1_DB),$(C1_DIR)/orfs/results/asap7/bpu/base/6_final.odb)
+handoff-C1-layout: handoff-C0-layout
+	$(MAKE) --no-print-directory final-c1
+else
+handoff-C1-layout:
+endif
+
+# C1's views, and the spares that it leaves free for the next fix
+handoff-C1: handoff-C1-layout
+	$(call handoff_revision,C1)
+	CHECK_SPARES_TABLE_LEF=$(HANDOFF_C1_TABLE_VIEWS)/bpu_table.lef CHECK_SPARES_DEF=$(basename $(HANDOFF_C1_DB)).def \
+	  CHECK_SPARES_LIST=$(abspath $(HANDOFF_PIN_DIR))/spares_C1.rst CHECK_SPARES_NAME='revision C1' \
+	  openroad -exit -no_init tests/check_spares.tcl > $(HANDOFF_ROOT)/C1/logs/spares.log 2>&1 || \
+	  { grep -E ' FAIL$$|^SPARES' $(HANDOFF_ROOT)/C1/logs/spares.log; exit 1; }
+	@echo "handoff C1: free spares in $(HANDOFF_PIN_DIR)/spares_C1.rst"
 
 # Both port checks must fail on a bad input: the slow corner's layout read against the fast corner's
 # model, and sign-off's own port slack offered as the stand-alone constraints' (its outputs read better).

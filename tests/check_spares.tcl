@@ -325,6 +325,39 @@ foreach line [lrange $short 0 9] {
   puts "  beyond reach: $line"
 }
 
+# free spares by type and place, for the next fix
+if {[info exists ::env(CHECK_SPARES_LIST)]} {
+  set list [open $::env(CHECK_SPARES_LIST) w]
+  set title "Free spares of $::env(CHECK_SPARES_NAME)"
+  puts $list "$title\n[string repeat = [string length $title]]\n"
+  puts $list "Written by tests/check_spares.tcl from [file tail $def_file] of [$block getName]. Every spare below has"
+  puts $list "its inputs on its group's tie net (``spare_gN_lo``) and its output open; spare flops hang on the clock"
+  puts $list "leaf named. Places are the cell's lower-left corner in um.\n"
+  set rows {}
+  foreach inst $spares {
+    if {$inst in $taken_spares} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set clock ""
+    if {[[$inst getMaster] isSequential]} {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+    }
+    lappend rows [list [$inst getName] [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}] \
+      [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] $clock]
+  }
+  set rule "========================= ========= ========== ========== ================================"
+  puts $list $rule
+  puts $list [format "%-25s %-9s %-10s %-10s %s" Spare Type x y Clock]
+  puts $list $rule
+  foreach row [lsort -dictionary -index 0 $rows] {
+    puts $list [string trimright [format "%-25s %-9s %-10s %-10s %s" {*}$row]]
+  }
+  puts $list $rule
+  close $list
+  puts "free spares: [llength $rows] listed in $::env(CHECK_SPARES_LIST)"
+}
+
 if {$misses} {
   puts "SPARES FAIL: $misses of the plan's items missed"
   exit 1
