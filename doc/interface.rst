@@ -189,7 +189,8 @@ tables:
   its operations gets none: its slots are not trained and nothing is
   allocated in it (Table disable, below).
 * In revision C1 the allocation passes over disabled tables to the next
-  enabled one (Allocation past a disabled table, below).
+  enabled one, and only that table's lookup decides whether it was
+  displaced (Allocation past a disabled table, below).
 
 Each table receives at most one operation per update, carrying the set, way
 and tag of the entry that the block's lookup used, the slots to train, the
@@ -444,8 +445,10 @@ base provided or no table hit), allocates in table ``q``, the lowest-numbered
 table above ``p`` whose ``TBL_DIS`` bit is clear. Nothing is allocated when
 the block's lookup in table ``q`` was displaced by that table's update queue,
 or when every table above ``p`` is disabled, which includes ``p`` equal
-to 5. Only the lookup in ``q`` decides: a displaced lookup in a disabled table
-that was passed over does not stop the allocation. With no table disabled,
+to 5; a provider field of 6 or 7 allocates nothing either. Only the lookup in
+``q`` decides: a displaced lookup in a disabled table that was passed over
+does not stop the allocation. Whether table ``p`` itself is disabled does not
+matter. With no table disabled,
 ``q`` is ``p + 1`` and C1 allocates exactly as B1 does.
 
 The ``TBL_DIS`` value that chooses ``q`` is the one that the update uses for
