@@ -130,3 +130,13 @@ pictures-c: $(TABLE_C0_RESULTS)/6_final.gds $(C0_RESULTS)/6_final.gds
 	    TABLE_VIEWS=$(TABLE_C0_VIEWS) PICTURE_WORK=$(C1_DIR)/picture PICTURE_FILE=$(abspath runs/bpu_c1.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture_spares.tcl > $(C1_DIR)/picture.log 2>&1 || (tail -20 $(C1_DIR)/picture.log; exit 1); \
 	fi
+
+# The partition's bench watches u_table1 in C0, so its power is table 1's. Both tops take it for every
+# copy; the same layout measured on u_table0, as run G was, gives the figure to compare with.
+.PHONY: power-table0-c0
+power-table0-c0: $(TABLE_C0_VIEWS)/bpu_table.gds
+	mkdir -p $(TABLE_C0_DIR)/power
+	sed 's#^design = "designs/bpu_table_c0.json"#design = "designs/bpu_table.json"#' signoff/bpu_table_c0.toml \
+	  > $(TABLE_C0_DIR)/power/bpu_table_c0_table0.toml
+	grep -q '^design = "designs/bpu_table.json"' $(TABLE_C0_DIR)/power/bpu_table_c0_table0.toml
+	signoff run $(TABLE_C0_DIR)/power/bpu_table_c0_table0.toml --only power --out $(BUILD)/signoff/bpu_table_c0_table0

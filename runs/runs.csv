@@ -26,3 +26,5 @@ table_1080_B,bpu_table_1080,final,0.0381,0,0.0184,0,0,2432,"grade 1,080 MHz, net
 top_1080_1,bpu_1080,final,0.0531,0,0.0079,0,0,2122,"grade 1,080 MHz exploration on the released partition views, synthesis at 925.926 ps; flat class report, top classes only"
 top_1080_2,bpu_1080,global route,0.0177,0,0.0109,0,,2091,"port registers beside their pins; one more hold buffer on the request paths and the loop 66 ps worse; rejected"
 top_1080_3,bpu_1080,final,0.0875,0,0.0107,0,0,2144,"grade top on the bpu_table_1080 views, released regions and clock; SIGNOFF PASS with --record, commit 7c728d8; latency 287 ps, drop 1.52%, 223.1 mW"
+C0_A,bpu_table_c0,final,0.0483,0,0.0180,0,0,2480,"revision C0, spare ECO on run G: 30 groups, 420 spare cells (2.45%), none of run G's cells moved; SIGNOFF PASS with --record; 53.6%, reach 17.6 um at worst"
+top_C0,bpu_c0,final,0.0467,0,0.0096,0,0,2176,"revision C0, spare ECO on top_B1 with C0_A's views: 30 groups, 420 spare cells (2.93%), none of B1's cells moved; SIGNOFF PASS with --record; window 66.1 / 32.7 ps as B1"
