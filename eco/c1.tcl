@@ -300,9 +300,15 @@ dict for {j item} $cut {
 dict for {name net} $patch_nets {
   dict set touched $net 1
 }
+# A table's enable keeps its wire and gains branches: the register interface's clock leaf runs beside
+# it at the registers, and a new trunk there would load that leaf and narrow the clock-alignment window.
+set kept_wires {}
+dict for {j item} $cut {
+  dict set kept_wires [dict get $item enabled] 1
+}
 global_route -start_incremental
 dict for {net unused} $touched {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && ![dict exists $kept_wires $net]} {
     odb::dbWire_destroy [$net getWire]
   }
 }
