@@ -306,6 +306,11 @@ set kept_wires {}
 dict for {j item} $cut {
   dict set kept_wires [dict get $item enabled] 1
 }
+# The select's nets run from the register interface down to u3, and on M7 one ran beside the axi_clk
+# root's trunk for 15 um, which delayed that clock's registers by 0.16 ps and narrowed the
+# clock-alignment window. The trunks of both trees run on M7 through the hub, so the fix's nets are
+# routed on M2 to M6.
+set_routing_layers -signal M2-M6
 global_route -start_incremental
 dict for {net unused} $touched {
   if {[$net getWire] ne "NULL" && ![dict exists $kept_wires $net]} {
