@@ -198,6 +198,151 @@ proc tie_net {inst} {
 set patch_nets {}
 set mapping {}
 set taken {}
+# the gate's output becomes the decode, and its old net the select's output
+dict for {j item} $cut {
+  set decode [odb::dbNet_create $block c1_decode_$j]
+  set output [driver [dict get $item allocate]]
+  $output disconnect
+  $output connect $decode
+  dict set cut $j decode $decode
+}
+
+# each gate of the select on the free spare of its type nearest to what it joins, in the netlist's order
+# of dependence
+# The decodes arrive late and the enables and displaced bits early, from registers far off, so a gate
+# on a decode's path is placed by its late inputs and its loads alone, and the others by their inputs.
+set placed_at {}
+set late {}
+foreach gate $gates {
+  dict for {pin net_name} [lindex $gate 2] {
+    if {[string match wrong_from* $net_name]} {
+      dict set late $net_name 1
+    }
+  }
+}
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / max(1, [llength $points])}] [expr {$y / max(1, [llength $points])}]
+}
+set remaining $gates
+while {[llength $remaining]} {
+  set deferred {}
+  set progress 0
+  foreach gate $remaining {
+    lassign $gate name master connections
+    set early_points {}
+    set late_points {}
+    set load_points {}
+    set waiting 0
+    set output ""
+    dict for {pin net_name} $connections {
+      set net [cut_net $net_name]
+      if {$pin eq "Y"} {
+        set output $net_name
+        if {[string match allocate* $net_name]} {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              lappend load_points [centre [$iterm getInst]]
+            }
+          }
+        }
+        continue
+      }
+      set source [driver $net]
+      if {[dict exists $placed_at $net_name]} {
+        set point [dict get $placed_at $net_name]
+      } elseif {$source ne "NULL"} {
+        set point [centre [$source getInst]]
+      } else {
+        set waiting 1
+        continue
+      }
+      if {[dict exists $late $net_name]} {
+        lappend late_points $point
+      } else {
+        lappend early_points $point
+      }
+    }
+    if {$waiting} {
+      lappend deferred $gate
+      continue
+    }
+    if {[llength $late_points]} {
+      dict set late $output 1
+      lassign [centroid [concat $late_points $load_points]] x y
+    } else {
+      lassign [centroid [concat $early_points $load_points]] x y
+    }
+    lassign [take $master $x $y] spare distance
+    dict for {pin net_name} $connections {
+      set iterm [$spare findITerm $pin]
+      $iterm disconnect
+      $iterm connect [cut_net $net_name]
+      if {$pin eq "Y"} {
+        dict set placed_at $net_name [centre $spare]
+      }
+    }
+    lappend taken $spare
+    lappend mapping [list $name $master $spare $distance [dict exists $late $output]]
+    incr progress
+  }
+  if {!$progress} {
+    error "the select's netlist has a loop or an input that no net gives"
+  }
+  set remaining $deferred
+}
+
+# A repeater that carried the old allocation to its loads is passed over: the select's last spare drives
+# the loads, and the repeater stays in place with its input tied low and its output open.
+set replaced {}
+dict for {j item} $cut {
+  set net [dict get $item allocate]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set repeater [[lindex $loads 0] getInst]
+  set repeated [output_net $repeater]
+  foreach iterm [$repeated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$repeater findITerm A] disconnect
+  set nearest ""
+  set nearest_distance 1e12
+  lassign [centre $repeater] rx ry
+  foreach inst [$block getInsts] {
+    if {[string match spare_g*_tie [$inst getName]]} {
+      lassign [centre $inst] tx ty
+      set d [expr {abs($tx - $rx) + abs($ty - $ry)}]
+      if {$d < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $d
+      }
+    }
+  }
+  [$repeater findITerm A] connect [[$nearest findITerm L] getNet]
+  [$repeater findITerm Y] disconnect
+  odb::dbNet_destroy $repeated
+  lappend replaced $repeater
+  dict set patch_nets tie_[$nearest getName] [[$nearest findITerm L] getNet]
+  puts [format "table %d: repeater %s passed over, its input tied to %s, %.1f um away" $j [$repeater getName] \
+    [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+}
+
+# a spare inverter's constant one in place of each table's displaced bit, once the select has its spares
 dict for {j item} $cut {
   set gate [dict get $item gate]
   lassign [centre $gate] x y
@@ -211,72 +356,6 @@ dict for {j item} $cut {
   lappend taken $one
   puts [format "table %d: %s gives the constant one to %s/%s, %.1f um away" $j [$one getName] [$gate getName] \
     [[$pin getMTerm] getName] [ord::dbu_to_microns $distance]]
-
-  # the gate's output becomes the decode, and its old net the select's output
-  set decode [odb::dbNet_create $block c1_decode_$j]
-  set output [driver [dict get $item allocate]]
-  $output disconnect
-  $output connect $decode
-  dict set cut $j decode $decode
-}
-
-# each gate of the select on the free spare of its type nearest to what it joins, in the netlist's order
-# of dependence
-set placed_at {}
-set remaining $gates
-while {[llength $remaining]} {
-  set deferred {}
-  set progress 0
-  foreach gate $remaining {
-    lassign $gate name master connections
-    set points {}
-    set waiting 0
-    dict for {pin net_name} $connections {
-      set net [cut_net $net_name]
-      set source [driver $net]
-      if {[dict exists $placed_at $net_name]} {
-        lappend points [dict get $placed_at $net_name]
-      } elseif {$source ne "NULL"} {
-        lappend points [centre [$source getInst]]
-      } elseif {[string match allocate* $net_name]} {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isOutputSignal]} {
-            lappend points [centre [$iterm getInst]]
-          }
-        }
-      } elseif {$pin ne "Y"} {
-        set waiting 1
-      }
-    }
-    if {$waiting} {
-      lappend deferred $gate
-      continue
-    }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    set x [expr {$x / max(1, [llength $points])}]
-    set y [expr {$y / max(1, [llength $points])}]
-    lassign [take $master $x $y] spare distance
-    dict for {pin net_name} $connections {
-      set iterm [$spare findITerm $pin]
-      $iterm disconnect
-      $iterm connect [cut_net $net_name]
-      if {$pin eq "Y"} {
-        dict set placed_at $net_name [centre $spare]
-      }
-    }
-    lappend taken $spare
-    lappend mapping [list $name $master $spare $distance]
-    incr progress
-  }
-  if {!$progress} {
-    error "the select's netlist has a loop or an input that no net gives"
-  }
-  set remaining $deferred
 }
 
 # routing of the touched nets alone: every cell, its place and the fill stay as C0 has them
@@ -323,14 +402,19 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_c1_drc.rpt -verbose 1
 # each gate of the select and the spare that it took
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_c1.spef
+  read_spef $::env(RESULTS_DIR)/eco_c1.spef
 }
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_EN_FREE)
 read_sdc $::env(SDC_FILE)
+# the sign-off's on-chip variation, so that the slack here is the sign-off's
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 extract
 foreach item $mapping {
-  lassign $item name master spare distance
+  lassign $item name master spare distance on_decode
   set output [get_pins [$spare getName]/Y]
   set slacks {}
   foreach scene {slow fast} {
@@ -340,9 +424,9 @@ foreach item $mapping {
     }
   }
   lassign [$spare getLocation] x y
-  puts [format "mapped %-6s %-20s to %-22s at %7.2f %7.2f, %5.1f um from its inputs' centre, setup/hold slow %s/%s fast %s/%s ps" \
+  puts [format "mapped %-6s %-20s to %-22s at %7.2f %7.2f, %5.1f um from its target, %s, setup/hold slow %s/%s fast %s/%s ps" \
     $name [regsub {_ASAP7_75t_R$} $master {}] [$spare getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [ord::dbu_to_microns $distance] {*}$slacks]
+    [ord::dbu_to_microns $distance] [expr {$on_decode ? "decode path" : "enables only"}] {*}$slacks]
 }
 foreach group {uq_alloc_q uq_valid_q} {
   set pins [get_pins u_update.${group}*/D]
