@@ -18,7 +18,8 @@ job as first drafted, with the released project and the sign-off command's
 rules, and findings 49 to 56 from a review of the C0 and C1 plan (the
 specification's Revisions C0 and C1 section) with the interface's C1 text
 and the first C0 partition layout, each by a reader who had no part in them.
-Every finding below held for the plan and changed it. The last
+Every finding below held for the plan and changed it; finding 51 is still
+open. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -550,10 +551,14 @@ testbench runs are named by their ``+test`` argument.
        hub groups lie within 20 um of the allocation logic.
      - high
      - The RTL patch computes each provider's target from ``TBL_DIS``
-       alone, so the decode passes few gates, and the fix was tried on C0's
-       spares before C0 was signed off: 19 gates and 5 constant inverters,
-       +83.0 ps into ``uq_valid_q`` in the ECO's session.
-     - ECO log of ``top_C1``; sign-off of ``bpu_c1``
+       alone, and the fix was tried on C0's spares before C0 was signed off
+       (19 gates and 5 constant inverters). That trial read +83.0 ps in the
+       ECO's session, which timed without the sign-off's derates; the
+       sign-off read -110.2 ps, and three attempts ended at -107.5 ps. The
+       finding stands open: C1 is not signed off, and a revised mix for C0
+       is the fix.
+     - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``;
+       ``signoff/pending``
    * - 52
      - A spare flop on the leaf of ``u_events.command_q``, the capture of the
        crossing that sets the early side of the window, delays that leaf by

@@ -1686,8 +1686,21 @@ alone. No cell is added, removed, moved, resized or swapped in threshold
 voltage, so timing is met by the choice of spares, by routing and by the
 groups' spare buffers. A trial of the fix on C0's spares, made before C0 was
 signed off, took 19 spares for the select and 5 inverters for the constant,
-at most 24.6 um from what each joins, and left +83.0 ps of setup into
-``uq_valid_q`` at the slow corner in the ECO's session.
+at most 24.6 um from what each joins, and read +83.0 ps of setup into
+``uq_valid_q`` at the slow corner in the ECO's session, which then timed
+without the sign-off's derates.
+
+The sign-off reads the same layout at -110.2 ps. The decode leaves its gate
+about 90 ps before the operation registers need the allocation, and the
+select puts four levels of ``x1`` spares on that path, 110 ps with no wire and
+about 260 ps with the wires to the groups by u3, which hold one ``AOI21x1`` and
+one ``NOR2x1`` each. Three attempts on C0's spares, each at a cause that the
+sign-off's path report showed, ended at -107.5 ps (``runs/bpu_c1.rst``), so
+C1 is not signed off. The plan's mix gives no spare that forms two products
+in one level, though most of the hub's AOI and OAI logic is of that kind, and
+its reach counts one spare's cost where a fix strings several. A revision of
+C0's mix with ``AOI22x1`` and more groups by the update pipeline is the way to
+close C1, and C0, which is not yet released, can still take it.
 
 Checks
 ~~~~~~

@@ -13,6 +13,12 @@ document's section on table disable) by a functional ECO on the routed B0
 top. Its RTL and test changes are patches in ``b1/``, which make applies to a
 copy under ``build/bpu_b1/src``.
 
+Revision C0 is B1 with spare cells, added by an ECO on the routed partition
+of run G and on the routed B1 top (the specification's section Revisions C0
+and C1). Revision C1 is a metal-only fix on the routed C0 top that lets an
+allocation pass over disabled tables. Its RTL and test changes are patches in
+``c1/``, which make applies after B1's to a copy under ``build/bpu_c1/src``.
+
 Files
 -----
 
@@ -26,6 +32,12 @@ File              Contents
 ``b1_timing.tcl`` Worst paths into the registers that B1 changes, and through
                   each cell that it adds, one corner a session
 ``b1/*.patch``    B1's changes to the RTL and the testbench
+``c0.tcl``        The spare ECO, run by the router on run G's partition and on
+                  the routed B1 top
+``c1.tcl``        The C1 fix, run by the router on the routed C0 top
+``c1_allocate.*`` C1's allocation select on the fix's cut and its timing, which
+                  synthesis maps to the spare types
+``c1/*.patch``    C1's changes to the RTL, the model and the testbench
 ================= ==============================================================
 
 The constraints of B0 are ``constraints/bpu_func_b0.sdc`` and
@@ -110,3 +122,38 @@ register's leaf was routed again, if the wiring has a fault, or if more than
 
 The ECO takes about 10 seconds, and the final steps about 12, with four
 threads.
+
+The C0 ECO
+----------
+
+The script reads a routed level, counts its logic cells in the logic regions
+(``flow/spare_regions.tcl``) and places groups of spares by covering that
+logic with 18 um squares, then the rest of the level's groups by the logic
+that each place reaches. It creates each group's gates, scan flop and
+``TIELOx1`` with names that begin with ``spare_``, ties every input to the
+group's tie net, and legalizes them with every other cell locked. Each spare
+flop takes the clock leaf of the nearest functional register that no path
+between ``clk`` and ``axi_clk`` starts or ends at. The script routes the new
+nets and those leaves, lists every other net that the router moved, and stops
+if a start cell changed or a register's clock arrival moved by more than
+2 ps. ``make eco-table-c0`` and ``make eco-c0`` run it on the partition and
+the top, ``make final-table-c0``, ``views-table-c0`` and ``final-c0`` finish
+them, and ``make check-spares-table-c0`` and ``check-spares-c0`` hold them to
+the plan. Each takes under a minute with eight threads.
+
+The C1 fix
+----------
+
+The script reads the routed C0 top. For each tagged table it finds the gate
+that ANDs the provider's decode with the table's inverted displaced bit, gives
+that pin a constant one from a spare inverter, and moves the gate's old
+output net, with its loads, onto the new select. The select
+(``c1_allocate.sv``) is synthesized to the hub's spare types
+(``make patch-c1``); each of its gates takes the nearest free spare of its type
+in order of dependence, and the spare's inputs leave the tie net for the
+select's nets. The touched nets are routed again on M2 to M6, with the
+tables' enables keeping their wires, and the script stops if any cell was
+added, moved or resized. ``make eco-c1`` and ``make final-c1`` build it,
+``make synth-c1`` synthesizes the C1 RTL that the sign-off proves it against,
+and ``make check-spares-c1`` lists the spares taken and the reach of those
+left. The fix takes about a minute with eight threads.

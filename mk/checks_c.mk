@@ -3,7 +3,7 @@ C_CHECKS := check-final-table-c0 check-targets-table-c0 check-targets-c0 check-t
   check-clocks-table-c0 check-clocks-c0 check-clocks-c1 flat-timing-c0 flat-timing-c1 \
   scan-flush-table-c0 scan-flush-c0 scan-flush-c1 xcheck-c0 xcheck-c1 \
   check-spares-table-c0 check-spares-c0 check-spares-c1 check-spares-case check-spare-scan-case \
-  check-window-c0 check-window-c1 check-window-c-case
+  check-window-c0 check-window-c1 check-window-c-case check-pin-list-c0 check-pin-list-c1
 
 # utilization, keep-outs, pins and the chain of the C0 partition, with its spare flops left out
 .PHONY: check-final-table-c0 check-targets-table-c0 check-targets-c0 check-targets-c1
@@ -140,3 +140,11 @@ power-table0-c0: $(TABLE_C0_VIEWS)/bpu_table.gds
 	  > $(TABLE_C0_DIR)/power/bpu_table_c0_table0.toml
 	grep -q '^design = "designs/bpu_table.json"' $(TABLE_C0_DIR)/power/bpu_table_c0_table0.toml
 	signoff run $(TABLE_C0_DIR)/power/bpu_table_c0_table0.toml --only power --out $(BUILD)/signoff/bpu_table_c0_table0
+
+# Both revisions replace B1 on the chip, so their pin lists must give every pin as B1's does; the
+# comparison is seen to fail on a moved pin by check-pin-list-case.
+.PHONY: check-pin-list-c0 check-pin-list-c1
+check-pin-list-c0 check-pin-list-c1: check-pin-list-%:
+	@test -f $(HANDOFF_PIN_DIR)/pins_$(call uc,$*).rst || { echo "$@: no $(HANDOFF_PIN_DIR)/pins_$(call uc,$*).rst, run make handoff-$(call uc,$*)"; exit 1; }
+	tclsh tests/compare_pins.tcl handoff/pins_B1.rst $(HANDOFF_PIN_DIR)/pins_$(call uc,$*).rst
+uc = $(subst c,C,$(1))
