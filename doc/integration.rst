@@ -11,7 +11,8 @@ Three revisions are delivered. A0 is the layout built from the frozen RTL. B0
 is an ECO of the A0 layout for the B0 fetch unit, which needs more time on
 the request and prediction ports and takes the update bus on the south edge.
 B1 is a functional ECO of the B0 layout that adds a disable bit for each
-tagged table.
+tagged table. C0, B1 with spare cells, and C1, a metal-only fix of C0, are
+described under Revisions C0 and C1 at the end.
 
 Revisions
 ---------
@@ -309,3 +310,70 @@ against 199.3 mW for B1 at 960 MHz, with the SRAMs taken at 3.375 mW a bank
 and 6.75 mW a checkpoint macro (108 mW of the total). The static drop is
 1.52% (top) and 0.32% (partition) against 2% and 1%. Both figures are
 estimates, since the SRAMs have typical views only.
+
+Revisions C0 and C1
+-------------------
+
+C0 (``bpu_c0``, with six copies of ``bpu_table_c0``) is B1 with spare cells in
+the partition and the hub, so that later fixes can be made in metal alone.
+C1 (``bpu_c1``) is the first such fix, made on C0's routed layout: it changes
+the allocation rule so that a misprediction allocates in the lowest enabled
+table above its provider (Interface, Allocation past a disabled table). C1 is
+not signed off: its layout misses setup by 107.5 ps at the slow corner
+(``runs/bpu_c1.rst``), and its views are delivered for evaluation only. Both
+replace B1 on the chip. Their function is B1's apart from that rule in C1,
+their register map is B1's, and their outline, every top pin (name, edge,
+layer, centre and width), the pin order and the supply bumps are B1's
+(``handoff/pins_C0.rst`` and ``handoff/pins_C1.rst`` equal
+``handoff/pins_B1.rst`` pin for pin). C0 and C1 share every cell and base
+layer, so a chip can move from C0 to C1, or to a later fix of C0, with new
+metal masks alone.
+
+For software, C1 differs from B1 and C0 only where a tagged table is
+disabled: an allocation that B1 drops because table ``p + 1`` is disabled
+goes to the next enabled table in C1. With no table disabled the two are the
+same.
+
+=================== ================ ================ ================
+Item                B1               C0               C1
+=================== ================ ================ ================
+Port budgets        B0's             B1's             B1's, setup not met
+                                                      at the slow corner
+Spare cells         None             420 in each      396 free at the
+                                     partition, 420   top, 420 in each
+                                     at the top       partition
+Scan chains         B1's             B1's             B1's
+Clock-alignment     66.1 ps late,    66.1 ps late,    66.1 ps late,
+window              32.7 ps early    32.7 ps early    32.7 ps early
+=================== ================ ================ ================
+
+The scan chains keep B1's lengths and inversions (Test, above). The spare
+flops (30 in each partition and 30 at the top) stand outside the chains, with
+``D``, ``SI`` and ``SE`` tied low, and hang on clock leaves beside functional
+registers. A later fix that takes a spare flop leaves it unscanned unless its
+metal also joins it to a chain, and that changes the chain's length and may
+change its inversion, which the fix's notes must then give.
+
+``axi_clk`` must reach the block's pin as for B1. The windows of C0 and C1,
+from their crossing classes at 960 MHz on the routed tops ``top_C0`` and
+``top_C1``, allow ``axi_clk`` at most 66.1 ps after ``clk`` and 32.7 ps
+before it, as B1's do at the 0.1 ps to which ``make check-window-c0`` and
+``make check-window-c1`` compare them. At three decimals the early side is
+32.694 ps in C0 and 32.693 ps in C1, against 32.729 ps in B1, since the
+spares moved the clock arrivals by up to 1.1 ps; the late side is 66.098 and
+66.119 ps against 66.094 ps.
+
+``make handoff`` writes the views of C0 and C1 to ``build/handoff/C0`` and
+``build/handoff/C1`` in the layout of the table under Hand-off views, with
+B1's constraints and the C0 partition's views, and ``handoff/spares_C1.rst``
+lists the spares that C1 leaves free, by type and place, with the clock leaf
+of each spare flop, for the next fix. C0's timing models agree with its
+layout within 3.7 ps at both corners and in both modes, as B1's do, against
+the tolerance of 10 ps.
+
+On the sustained workload at the typical corner C0 draws 196.5 mW against
+B1's 199.3 mW. The difference is the partition's figure, which C0 measures on
+table 1 (24.12 mW) where B1 used table 0 (24.59 mW); measured on table 0 the
+C0 partition draws 24.63 mW, 0.04 mW more than B1's, for its spares' leakage
+and clock pins. The static drop is 1.35% at the top and 0.31% in the
+partition, as in B1.

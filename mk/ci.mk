@@ -1,8 +1,10 @@
 # the README's test command; the steps run in two lanes side by side, each lane in order, and the last
 # line counts them
 # A lane holds the steps that build what its later steps read, so that no two makes build one file.
-CI_LANE_1 := formal bench-top bench-table early-table-1080-synth early-1080-synth
-CI_LANE_2 := bench-b1 bench-1080 bench-c1 mutants-top place-table equiv-table early-table early-table-c0-synth \
+# The queue occupancy proof took 1,330 s of the 1,660 s that CI took on 4 cores with it, so it runs
+# with the own checks of make signoff and make release instead.
+CI_LANE_1 := mutants-top bench-top bench-table bench-1080 early-table-1080-synth early-1080-synth
+CI_LANE_2 := bench-b1 bench-c1 place-table equiv-table early-table early-table-c0-synth \
   early-top-synth early-b1-synth early-c0-synth early-c1-synth
 CI_LOG := $(BUILD)/ci
 
@@ -61,9 +63,6 @@ ci-bench-1080:
 ci-mutants-top:
 	signoff run signoff/bpu.toml --only mutants --out $(BUILD)/signoff/ci.bpu.mutants
 
-# the queue occupancy proof and its planted faults
-.PHONY: ci-formal
-ci-formal: formal
 
 # the partition through placement, held to its constraints, floorplan and scan targets
 .PHONY: ci-place-table ci-equiv-table ci-early-table ci-early-top-synth ci-early-b1-synth

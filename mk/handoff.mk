@@ -190,7 +190,11 @@ handoff-C1: handoff-C1-layout
 	  CHECK_SPARES_LIST=$(abspath $(HANDOFF_PIN_DIR))/spares_C1.rst CHECK_SPARES_NAME='revision C1' \
 	  openroad -exit -no_init tests/check_spares.tcl > $(HANDOFF_ROOT)/C1/logs/spares.log 2>&1 || \
 	  { grep -E ' FAIL$$|^SPARES' $(HANDOFF_ROOT)/C1/logs/spares.log; exit 1; }
-	@echo "handoff C1: free spares in $(HANDOFF_PIN_DIR)/spares_C1.rst"
+	CHECK_SPARES_DEF=$(TABLE_C0_RESULTS)/6_final.def CHECK_SPARES_LIST=$(abspath $(HANDOFF_PIN_DIR))/spares_C1_table.rst \
+	  CHECK_SPARES_NAME='revision C1, each table partition' \
+	  openroad -exit -no_init tests/check_spares.tcl > $(HANDOFF_ROOT)/C1/logs/spares_table.log 2>&1 || \
+	  { grep -E ' FAIL$$|^SPARES' $(HANDOFF_ROOT)/C1/logs/spares_table.log; exit 1; }
+	@echo "handoff C1: free spares in $(HANDOFF_PIN_DIR)/spares_C1.rst and $(HANDOFF_PIN_DIR)/spares_C1_table.rst"
 
 # Both port checks must fail on a bad input: the slow corner's layout read against the fast corner's
 # model, and sign-off's own port slack offered as the stand-alone constraints' (its outputs read better).

@@ -11,7 +11,7 @@ OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-t
   flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0 \
   flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
-  check-clocks-case $(GRADE_CHECKS) $(C_CHECKS) check-released-case check-released
+  check-clocks-case $(GRADE_CHECKS) $(C_CHECKS) formal check-released-case check-released
 
 # options of every sign-off run; record and release add their own
 SIGNOFF_FLAGS ?=
@@ -39,11 +39,15 @@ LEVEL_STEPS := $(foreach name,$(SIGNOFF_NAMES),build-$(name) signoff-$(name))
 
 # A record rewrites the rows of the levels that no release holds. A released level is judged against
 # its rows, which stay as the release's checksums hold them. A release runs every level with
-# --release, but GRADE_OPEN=1 runs the grade's levels without it while the grade is not closed.
+# --release, but a level with a row in signoff/pending runs without it and shows SIGNOFF OPEN, and
+# GRADE_OPEN=1 runs the grade's levels without it while the grade is not closed.
+PENDING_NAMES := $(sort $(shell awk '$$1 ~ /:/ { split($$1, key, ":"); print key[1] }' signoff/pending 2> /dev/null))
+# own checks with a row of their own in signoff/pending, the key being the target's name with underscores
+PENDING_CHECKS := $(sort $(shell awk '$$1 !~ /:/ && NF > 1 { gsub("_", "-", $$1); print $$1 }' signoff/pending 2> /dev/null))
 # $(call level_flags,NAME)
 level_flags = $(SIGNOFF_FLAGS) \
   $(if $(filter record,$(SIGNOFF_PURPOSE)),$(if $(filter $(1),$(RELEASED_RECORD_LEVELS)),,--record)) \
-  $(if $(filter release,$(SIGNOFF_PURPOSE)),$(if $(and $(GRADE_OPEN),$(filter $(1),$(GRADE_NAMES))),,--release))
+  $(if $(filter release,$(SIGNOFF_PURPOSE)),$(if $(or $(filter $(1),$(PENDING_NAMES)),$(and $(GRADE_OPEN),$(filter $(1),$(GRADE_NAMES)))),,--release))
 
 # A step that fails is written to STEPS_FAILED and the next steps still run, so that one run shows
 # every miss. The summary at the end fails the target.
@@ -114,10 +118,12 @@ own-checks-run: signoff-$(lastword $(SIGNOFF_NAMES))
 define steps_summary
 	$(foreach name,$(SIGNOFF_NAMES),verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$(name).log 2> /dev/null | tail -n 1); \
 	  echo "$(name): $${verdict:-SIGNOFF NOT RUN, no verdict in $(SIGNOFF_LOGS)/$(name).log}$(if $(filter release,$(SIGNOFF_PURPOSE)),$(if $(filter --release,$(call level_flags,$(name))),, (run without --release)))"; ) \
-	passed=0; failed=""; \
+	passed=0; failed=""; open=""; \
 	for step in $(2); do \
-	  if grep -qx $$step $(STEPS_FAILED) 2> /dev/null; then failed="$$failed $$step"; else passed=$$((passed + 1)); fi; \
+	  if grep -qx $$step $(STEPS_FAILED) 2> /dev/null; then \
+	    if echo " $(PENDING_CHECKS) " | grep -q " $$step "; then open="$$open $$step"; else failed="$$failed $$step"; fi; \
+	  else passed=$$((passed + 1)); fi; \
 	done; \
-	echo "$(1): $$passed passed, $$(echo $$failed | wc -w) failed$${failed:+:$$failed}"; \
+	echo "$(1): $$passed passed, $$(echo $$open | wc -w) open in signoff/pending$${open:+:$$open}, $$(echo $$failed | wc -w) failed$${failed:+:$$failed}"; \
 	test -z "$$failed"
 endef

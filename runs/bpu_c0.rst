@@ -115,7 +115,9 @@ The partition's power comes from the instance that its bench watches, which
 is ``u_table1`` for ``bpu_table_c0`` and ``u_table0`` for run G, so the two
 figures differ by the tables' activity and not by the spares; both tops take
 their partition's figure for all six copies, and ``top_C0``'s 2.8 mW less than
-``top_B1`` is that difference six times. The spares' leakage and their clock
+``top_B1`` is that difference six times. Measured on ``u_table0`` as run G was
+(``make power-table0-c0``, the C0 configuration with the released design file,
+``--only power``), C0_A draws 24.63 mW, 0.04 mW more than run G. The spares' leakage and their clock
 pins add no figure that the sign-off prints apart (the hub's clock power
 rose from 1.946 to 1.962 mW).
 

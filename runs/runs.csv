@@ -28,3 +28,6 @@ top_1080_2,bpu_1080,global route,0.0177,0,0.0109,0,,2091,"port registers beside 
 top_1080_3,bpu_1080,final,0.0875,0,0.0107,0,0,2144,"grade top on the bpu_table_1080 views, released regions and clock; SIGNOFF PASS with --record, commit 7c728d8; latency 287 ps, drop 1.52%, 223.1 mW"
 C0_A,bpu_table_c0,final,0.0483,0,0.0180,0,0,2480,"revision C0, spare ECO on run G: 30 groups, 420 spare cells (2.45%), none of run G's cells moved; SIGNOFF PASS with --record; 53.6%, reach 17.6 um at worst"
 top_C0,bpu_c0,final,0.0467,0,0.0096,0,0,2176,"revision C0, spare ECO on top_B1 with C0_A's views: 30 groups, 420 spare cells (2.93%), none of B1's cells moved; SIGNOFF PASS with --record; window 66.1 / 32.7 ps as B1"
+top_C1_1,bpu_c1,final,-0.1102,-0.3026,0.0096,0,0,2176,"revision C1, metal-only on top_C0, each spare nearest to all of its inputs: 19 select gates and 5 constants taken, nothing added or moved; setup misses into uq_valid_q[4] (the ECO session read +83.0 ps without the derates)"
+top_C1_2,bpu_c1,final,-0.1382,,0.0096,0,0,2176,"gates on the decodes' paths placed by their late inputs and loads, constants mapped last; the groups by u3 ran out of AOI21 and NOR2 and the chain got longer; rejected"
+top_C1_3,bpu_c1,final,-0.1075,-0.2779,0.0096,0,0,2176,"as top_C1_2 with the repeater on table 4's allocation passed over; SIGNOFF OPEN with --record, only setup open; C1 not signed off (signoff/pending)"

@@ -119,6 +119,7 @@ report mix "[llength $wrong_mix] groups differ from the plan [lrange $wrong_mix 
 # ties: every input of a free spare on its group's tie net, which drives spares of the group alone
 # A spare whose output drives a load is taken by a fix and is left out.
 set untied {}
+set replaced {}
 set taken 0
 foreach inst $spares {
   regexp {^spare_g([0-9]+)_} [$inst getName] -> group
@@ -134,9 +135,22 @@ foreach inst $spares {
       lappend untied "[$inst getName] drives no spare_g${group}_lo"
       continue
     }
+    # A gate that a fix replaced may stand on a tie net, with every output open.
     foreach iterm [$net getITerms] {
-      if {![string match spare_* [[$iterm getInst] getName]]} {
-        lappend untied "spare_g${group}_lo reaches [[$iterm getInst] getName]"
+      set load [$iterm getInst]
+      if {[string match spare_* [$load getName]]} {
+        continue
+      }
+      set open 1
+      foreach pin [$load getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} {
+          set open 0
+        }
+      }
+      if {$open} {
+        dict set replaced [$load getName] 1
+      } else {
+        lappend untied "spare_g${group}_lo reaches [$load getName], which drives a load"
       }
     }
     continue
@@ -156,8 +170,11 @@ foreach inst $spares {
     }
   }
 }
-report ties "[llength $untied] faults [lrange $untied 0 3]; $taken spares taken" "inputs on the group's TIELO, outputs open" \
-  [expr {[llength $untied] == 0}]
+report ties "[llength $untied] faults [lrange $untied 0 3]; $taken spares taken, [dict size $replaced] gates replaced" \
+  "inputs on the group's TIELO, outputs open" [expr {[llength $untied] == 0}]
+foreach name [dict keys $replaced] {
+  puts "  replaced: $name, inputs tied, outputs open"
+}
 
 # spare flops: clocked from a leaf of the tree, outside the chains
 set flop_faults {}

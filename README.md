@@ -7,7 +7,8 @@ history, restores it on a redirect, and trains the tables from retired
 blocks in program order. It is built in ASAP7 at 960 MHz as a top level
 (`bpu`) that holds six copies of a hardened table partition (`bpu_table`),
 four checkpoint macros and the hub logic, and in a 1,080 MHz speed grade
-(`bpu_1080` on `bpu_table_1080`). The design is described in
+(`bpu_1080` on `bpu_table_1080`). Revision C0 adds spare cells to both
+levels for metal-only fixes, and C1 is the first such fix. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and its use on the chip in
 [doc/integration.rst](doc/integration.rst).
@@ -30,38 +31,52 @@ exactly as release 1.1 built them, which `make check-released` holds to
 checksums. `make handoff` writes the views of all four, and their pin lists
 are in [handoff/](handoff/).
 
+Release 1.3, with revisions C0 and C1, is in progress on main and not yet
+released. C0 is B1 with 420 spare cells in the partition
+(`bpu_table_c0`) and 420 in the hub (`bpu_c0`), added by an ECO on the
+routed layouts with none of B1's cells moved; both levels give SIGNOFF PASS
+with `--record` ([runs/bpu_c0.rst](runs/bpu_c0.rst)). C1 (`bpu_c1`) lets an
+allocation pass over disabled tables, as a metal-only fix on C0: it is proved
+equal to its RTL and passes its bench, but **C1 is not signed off**. Its
+layout misses setup by 107.5 ps at the slow corner after three attempts, and
+its row stands in [signoff/pending](signoff/pending)
+([runs/bpu_c1.rst](runs/bpu_c1.rst)).
+
 ## Targets and results
 
 Figures come from the release 1.2 build of commit `22e38e3` (partition run
 G, top run 14, B0 `top_B0`, B1 `top_B1`; grade partition run 1080_B and top
 `top_1080_3`) and its records in [runs/](runs/) and
 [runs/signoff.csv](runs/signoff.csv). The released revisions' figures are
-those of release 1.1, which the release 1.2 build repeats.
+those of release 1.1, which the release 1.2 build repeats. The C0 and C1
+columns come from runs C0_A, `top_C0` and `top_C1` on main, built from the
+release 1.2 build and signed off with `--record`; C0 uses B1's RTL, and the
+partition's mutants and power are taken on table 1 there.
 
-| Target | Required | A0 | B0 | B1 | 1,080 MHz | Source |
-|---|---|---|---|---|---|---|
-| Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | SIGNOFF PASS, 29 checks (`bpu_table_1080`) | `signoff run signoff/bpu_table.toml --release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | `signoff run signoff/bpu*.toml --release` |
-| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | sign-off slack |
-| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | sign-off slack |
-| Request input budget | 400 ps A0, 470 ps B0, B1 and 1,080 MHz | met | met | met | met | sign-off port budgets |
-| Prediction output budget | 420 ps A0, 520 ps B0, B1 and 1,080 MHz | met | met | met | met | sign-off port budgets |
-| Update and redirect inputs | 440 ps | met | met | met | met | sign-off port budgets |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | `make flat-timing`, `-b0`, `-b1` |
-| Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | 1.000 at 925.9 ps | bench `workload` |
-| Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | 6 | every bench run |
-| Partition utilization | 52% | 52.6% | unchanged | unchanged | 52.6% | `make check-targets-table` |
-| Channels between partitions | 12 um at most | 5.4 um | unchanged | unchanged | 5.4 um | `make check-targets-top` |
-| SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | 4.2% (partition), 5.0% (top) | `make check-targets-*` |
-| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | 0.32%, 1.52% | sign-off ir |
-| Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | 126.4 ps (partition), 291.4 ps mean (top) | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
-| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | `make eco-size`, `make eco-checks-b1` |
-| ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | sign-off equiv against its RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
-| Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | 99.72% and 99.65% (top), 100% and 100% (partition) | sign-off coverage |
-| Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (top), 26 of 30 (partition) | sign-off mutants |
-| Queue occupancy bound | no overflow | proved with `UQ_DEPTH + 4` credits | same RTL | same queue | same queue | `make formal` |
-| Outline | 602.1 x 120.42 um, 85.32 x 89.64 um | held | held | held | held, pins and bumps as B1 | sign-off goals |
-| Cells | about 22,000 a partition, 15,000 top | 15,536 a partition, 10,774 hub (synthesis) | 14,228 placed at the top | 10,818 hub (synthesis), 14,329 placed | 15,487 a partition, 10,786 hub (synthesis), 14,363 placed | see below |
+| Target | Required | A0 | B0 | B1 | 1,080 MHz | C0 | C1 | Source |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | SIGNOFF PASS, 29 checks (`bpu_table_1080`) | SIGNOFF PASS, 29 checks (`bpu_table_c0`) | as C0 | `signoff run signoff/bpu_table.toml --release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF OPEN, 30 passed, setup open: **not signed off** | `signoff run signoff/bpu*.toml --release` |
+| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | +48.3 ps (partition), +46.7 ps (top) | -107.5 ps (top) | sign-off slack |
+| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | +18.0 ps (partition), +9.6 ps (top) | +9.6 ps (top) | sign-off slack |
+| Request input budget | 400 ps A0, 470 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
+| Prediction output budget | 420 ps A0, 520 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
+| Update and redirect inputs | 440 ps | met | met | met | met | met | met | sign-off port budgets |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | +47.3 ps, +9.4 ps | setup -127.6 ps (slow corner), hold +9.4 ps | `make flat-timing`, `-b0`, `-b1` |
+| Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | 1.000 at 925.9 ps | B1's RTL | 1.000, also with tables disabled | bench `workload` |
+| Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | 6 | 6 | 6 | every bench run |
+| Partition utilization | 52% | 52.6% | unchanged | unchanged | 52.6% | 53.6% | as C0 | `make check-targets-table` |
+| Channels between partitions | 12 um at most | 5.4 um | unchanged | unchanged | 5.4 um | 5.4 um | 5.4 um | `make check-targets-top` |
+| SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | 4.2% (partition), 5.0% (top) | 1.5% (partition), 3.5% (top) | 3.5% | `make check-targets-*` |
+| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | 0.32%, 1.52% | 0.31%, 1.35% | 1.35% | sign-off ir |
+| Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | 126.4 ps (partition), 291.4 ps mean (top) | 127.1 ps (partition), 303.4 ps mean (top) | clock tree as C0 | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
+| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | 420 spares in each level (2.45%, 2.93%), none of B1's cells moved | no cell added or moved, 24 spares taken | `make eco-size`, `make eco-checks-b1` |
+| ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | sign-off equiv against its RTL | sign-off equiv against B1's RTL | sign-off equiv against the C1 RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
+| Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | 99.72% and 99.65% (top), 100% and 100% (partition) | as B1 | 99.72% and 99.65% | sign-off coverage |
+| Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (top), 26 of 30 (partition) | 30 of 30 (top), 26 of 30 (partition, drawn in table 1) | 30 of 30, 20 of 20 (C1 copy) | sign-off mutants |
+| Queue occupancy bound | no overflow | proved with `UQ_DEPTH + 4` credits | same RTL | same queue | same queue | same queue | same queue | `make formal` |
+| Outline | 602.1 x 120.42 um, 85.32 x 89.64 um | held | held | held | held, pins and bumps as B1 | held, pins and bumps as B1 | held, pins and bumps as B1 | sign-off goals |
+| Cells | about 22,000 a partition, 15,000 top | 15,536 a partition, 10,774 hub (synthesis) | 14,228 placed at the top | 10,818 hub (synthesis), 14,329 placed | 15,487 a partition, 10,786 hub (synthesis), 14,363 placed | 17,593 a partition, 14,749 at the top (placed) | as C0 | see below |
 
 The design came out smaller than estimated: with every unit at the
 requirements' size and `UQ_DEPTH` at its largest accepted value, a
@@ -88,7 +103,50 @@ typical-only SRAM views and is an estimate.
   committed checksums; `make record RECORD_LEVELS=...` records chosen levels
   alone; the own clock checks take their windows from the clock period.
 
+## Done on main for release 1.3
+
+- The spare-cell plan in the specification's section Revisions C0 and C1,
+  from the design's own cell mix and the measured cost of a spare's wires,
+  reviewed (findings 44 to 56 of
+  [doc/design_review.rst](doc/design_review.rst)), and C0 built by it:
+  30 groups of 14 spares in the partition and 30 in the hub, every logic
+  cell of the regions within 20 um of a spare of each type
+  (`make check-spares-table-c0`, `make check-spares-c0`, seen to fail by
+  `make check-spares-case`). The scan checks leave out tied spare flops and
+  fail on one stitched in (`make check-spare-scan-case`), and the chains keep
+  B1's lengths.
+- C1's interface text, its model and bench patches written from it and
+  committed before the RTL patch, the RTL patch, and the metal-only ECO with
+  the select synthesized to the spare types and mapped to the nearest free
+  spares; C1's netlist is proved equal to the C1 RTL, and the bench, gate
+  simulation and four planted faults pass.
+- Both C revisions' own checks as B1's, their clock-alignment windows
+  against B1's (`make check-window-c0`, `make check-window-c1`, seen to fail
+  by `make check-window-c-case`), hand-off views with pin lists equal to
+  B1's, and the free spares after C1 in
+  [handoff/spares_C1.rst](handoff/spares_C1.rst).
+- `make check-released` holds release 1.2 as well as 1.1, and `make
+  record RECORD_LEVELS=...` records the C levels alone.
+
 ## Open
+
+- **C1 is not signed off.** Its setup at the slow corner misses by 107.5 ps
+  into `u_update.uq_valid_q[4]` after three metal-only attempts: the select
+  puts four levels of x1 spares after the decode gate, where the u3 paths
+  leave about 90 ps, and the groups by u3 hold one `AOI21x1` and one
+  `NOR2x1` each ([runs/bpu_c1.rst](runs/bpu_c1.rst), finding 51). The plan's
+  mix needs a gate that forms two products in one level (`AOI22x1`) and more
+  groups by the update pipeline; C0, not yet released, can take that
+  revision. Release 1.3 has not been made.
+- The clock-alignment windows of C0 and C1 equal B1's at the 0.1 ps to which
+  the check compares them; at three decimals their early side is 0.04 ps
+  narrower (32.694 and 32.693 ps against 32.729 ps).
+- The partition's four mutant survivors survive in table 1 as they do in
+  table 0 (`bpu_table_c0` draws in `u_table1`): they need two operations on
+  one entry in states that the locked bench does not make.
+- The ECO's own timing read +83.0 ps for C1's first layout, where the
+  sign-off read -110.2 ps, because it timed without the sign-off's derates;
+  it now applies them and reads within 30 ps of the sign-off.
 
 - One drawn mutant survives at the top of A0 (a counter step inside the fill
   of table 2) and four in the partition's draw, in A0 and in the grade alike
@@ -108,7 +166,7 @@ typical-only SRAM views and is an estimate.
   the hierarchy, so its port figures differ from the sign-off's by up to
   about 15 ps at the fast corner (finding 39); port budgets are judged by the
   sign-off.
-- [signoff/pending](signoff/pending) is empty.
+- [signoff/pending](signoff/pending) holds C1's setup.
 
 ## Building and testing
 
@@ -138,6 +196,9 @@ of passed and failed steps. Other targets:
 | `make eco-b0`, `make final-b0` | the B0 ECO on the routed A0 top, and its final steps |
 | `make b1-src`, `make synth-b1`, `make eco-b1`, `make final-b1` | the B1 copy of the RTL, its synthesis, the B1 ECO on the routed B0 top, and its final steps |
 | `make flat-timing`, `make flat-timing-b0`, `make flat-timing-b1` | a revision timed flat with the partitions' netlists and parasitics, both modes and corners |
+| `make eco-table-c0`, `make views-table-c0`, `make eco-c0`, `make final-c0` | the spare ECO on partition run G and on the B1 top, with the C0 partition's views |
+| `make c1-src`, `make bench-c1`, `make synth-c1`, `make eco-c1`, `make final-c1` | the C1 copy of the RTL, model and bench, its bench and synthesis, and the metal-only C1 fix on the C0 top |
+| `make check-spares-table-c0`, `make check-spares-c0`, `make check-spares-c1` | each level's spares against the plan, and after C1 the spares taken and the reach of those left |
 | `make formal` | the proof of the update queue's occupancy bound |
 | `make src-1080`, `make final-table-1080`, `make views-table-1080`, `make final-1080` | the grade's copy of the B1 sources, its partition to GDS and views, and its top to GDS |
 | `make retime-1080`, `make classes-1080`, `make classes-table-1080` | worst slack by path class of the released layouts at 925.9 ps, and of the grade's |
