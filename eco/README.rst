@@ -150,10 +150,14 @@ that pin a constant one from a spare inverter, and moves the gate's old
 output net, with its loads, onto the new select. The select
 (``c1_allocate.sv``) is synthesized to the hub's spare types
 (``make patch-c1``); each of its gates takes the nearest free spare of its type
-in order of dependence, and the spare's inputs leave the tie net for the
-select's nets. The touched nets are routed again on M2 to M6, with the
-tables' enables keeping their wires, and the script stops if any cell was
-added, moved or resized. ``make eco-c1`` and ``make final-c1`` build it,
+in order of dependence, a gate on a decode's path placed by its late inputs
+and its loads and the others by their inputs, and the spare's inputs leave the
+tie net for the select's nets. A repeater that carried an old allocation alone
+is passed over and left with its input tied. The touched nets are routed
+again on M2 to M6, with the tables' enables keeping their wires, the session
+times the result with the sign-off's derates, and the script stops if any
+cell was added, moved or resized. C1 does not meet setup
+(``runs/bpu_c1.rst``). ``make eco-c1`` and ``make final-c1`` build it,
 ``make synth-c1`` synthesizes the C1 RTL that the sign-off proves it against,
 and ``make check-spares-c1`` lists the spares taken and the reach of those
 left. The fix takes about a minute with eight threads.
