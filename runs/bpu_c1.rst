@@ -136,3 +136,33 @@ synthesized C1 RTL, the bench and gate simulation of C1's netlist, the four
 planted faults (B1's rule, the displaced test on ``p + 1``, and B1's two masks
 remade in the C1 copy), and ``[frozen]`` against C0's final DEF with base
 layers, clock tree, pins, pin order and outline held.
+
+Own checks
+----------
+
+C1's own checks, as B1's, on the last attempt: targets (channels 5.4 um,
+SLVT 3.5%, pins and layers as B1's), the scan flush through all eight chains
+(B1's lengths: 2,612 in each partition, 2,833 and 61 at the top), the
+four-state run of the C1 RTL, the pin list equal to B1's (``make
+check-pin-list-c1``) and the clock-alignment window pass::
+
+   window of bpu_c1: axi_clk at most 66.1 ps late and 32.7 ps early
+   window of B1: axi_clk at most 66.1 ps late and 32.7 ps early
+   check window: bpu_c1 allows at least what B1 allows: PASS
+
+Two changes to the fix's routing keep that window: the tables' enables keep
+their wires, since new trunks beside the ``TBL_DIS`` registers loaded the
+register interface's clock leaf there by 0.22 fF, and the fix's nets stay on
+M2 to M6, since one of them ran 15 um beside the ``axi_clk`` root's trunk on
+M7 and delayed that clock's registers by 0.16 ps (66.0 ps late). Twice the
+spacing for the fix's nets instead made the router move 206 other nets and two
+clock leaves. At three decimals the window is 66.119 ps late and 32.693 ps
+early, against B1's 66.094 and 32.729 ps.
+
+The spare check lists the 24 spares taken and the repeater replaced, and
+gives the free spares' reach for the next fix: 827 of 8,188 logic cells lie
+beyond 20 um of some free type, at most 42.8 um, since the fix took every
+``AOI21x1``, ``OAI21x1`` and ``NOR2x1`` of the groups by u3. Flat timing fails
+as the sign-off does, by 127.6 ps at the slow corner (``make
+flat-timing-c1``, listed in ``signoff/pending``), and passes hold and the
+fast corner.
