@@ -174,17 +174,35 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels, on B1 and on
-the 1,080 MHz top (with coverage on the top and B1), the top's mutants, the
-queue occupancy proof, the partition's flow through global placement with its
-floorplan and scan checks, the equivalence check of that netlist against the
-RTL, and `signoff run --early` on the partition, the top, B1 and the grade's
-two synthesized levels, and ends with a line
-of passed and failed steps. Other targets:
+It runs, in two lanes side by side, `signoff run --only lock,design,bench`
+on both levels, on B1, C1 and the 1,080 MHz top (with coverage on the top, B1
+and C1), the top's mutants, the partition's flow through global placement
+with its floorplan and scan checks, the equivalence check of that netlist
+against the RTL, and `signoff run --early` on the partition, the top, B1, the
+grade's two synthesized levels and the three C levels, and ends with a line
+of passed and failed steps and the time. On 4 cores, from a clean clone of
+commit `b9fdc52` (CI=true, empty HOME), each step took:
+
+| Lane 1 | Time | Lane 2 | Time |
+|---|---|---|---|
+| `mutants-top` | 513 s | `bench-b1` | 186 s |
+| `bench-top` | 130 s | `bench-c1` | 240 s |
+| `bench-table` | 65 s | `place-table` | 121 s |
+| `bench-1080` | 96 s | `equiv-table` | 6 s |
+| `early-table-1080-synth` | 46 s | `early-table`, `early-table-c0-synth` | 70 s, 37 s |
+| `early-1080-synth` | 51 s | `early-top-synth`, `early-b1-synth` | 50 s, 58 s |
+| | | `early-c0-synth`, `early-c1-synth` | 53 s, 55 s |
+| **Lane total** | **901 s** | **Lane total** | **876 s** |
+
+The whole run took 901 s (15.0 minutes), within the 20-minute aim. The queue
+occupancy proof (`make formal`) took 1,330 s of a 1,660-second run on 4 cores
+with it, so it runs with the own checks of `make signoff` and `make release`
+instead. If CI grows past 20 minutes again, the top's mutants, the longest
+step, give way next. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench`, `make bench-b1` | every testbench run on the RTL, or on the B1 RTL, against the reference model |
+| `make bench`, `make bench-b1`, `make bench-c1` | every testbench run on the RTL, or on the B1 or C1 RTL, against the reference model |
 | `make bench-depth` | the sustained workload at `UQ_DEPTH` 24 and 40 |
 | `make model` | the Murphi models of the messages and of the merge queue (outside CI) |
 | `make place-table`, `make final-table` | the partition to placement, or to GDS |
