@@ -1637,8 +1637,9 @@ reach takes 27 of the 30 groups.
 Every input of a group's gates and its flop's ``D``, ``SI`` and ``SE`` are tied
 low by the group's ``TIELOx1``, and the outputs are left open. The flop's clock
 pin is on the clock leaf net of the nearest functional register, so a fix can
-take a register without a change to the clock tree, and the hub's flops near
-the register interface hang on ``axi_clk`` leaves. Spare flops stay out of
+take a register without a change to the clock tree. Leaves that clock a
+register at either end of a path between the clocks are left out, so in the
+hub 29 spare flops hang on ``clk`` leaves and one on an ``axi_clk`` leaf. Spare flops stay out of
 the scan chains, whose lengths stay B1's. A spare flop that a fix takes is not
 scanned unless metal joins it to a chain, which changes that chain's length.
 Every spare, tie cell and spare flop has a name that begins with ``spare_``

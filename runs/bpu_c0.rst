@@ -53,7 +53,12 @@ partitions and the gates beside them.
 Spare flops take no leaf of a register at either end of a path between the
 clocks: 665 such registers stand on 46 leaves of ``top_B1``, so the hub's
 spare flops hang on the other 18 leaves, of which one is an ``axi_clk`` leaf
-with no crossing register.
+with no crossing register. Two of them, ``spare_g12_flop`` and
+``spare_g20_flop``, sit on a branch above the leaves where functional
+registers hang too, and see the clock at 232 ps at the slow corner against
+about 300 ps at the leaves (the top's earliest register arrival, 229.8 ps in
+``make check-clocks-c0``); a fix that takes one of them must time it with that
+early clock.
 
 .. image:: bpu_table_c0.png
    :alt: Partition C0_A, spares in red between the bank columns
