@@ -1692,10 +1692,10 @@ at most 24.6 um from what each joins, and read +83.0 ps of setup into
 without the sign-off's derates.
 
 The sign-off reads the same layout at -110.2 ps. The decode leaves its gate
-about 90 ps before the operation registers need the allocation, and the
-select puts four levels of ``x1`` spares on that path, 110 ps with no wire and
-about 260 ps with the wires to the groups by u3, which hold one ``AOI21x1`` and
-one ``NOR2x1`` each. Three attempts on C0's spares, each at a cause that the
+about 155 ps before the allocation must reach the logic that feeds the
+operation registers, and the select puts four levels of ``x1`` spares on that
+path, about 260 ps with the wires to the groups by u3, which hold one
+``AOI21x1`` and one ``NOR2x1`` each. Three attempts on C0's spares, each at a cause that the
 sign-off's path report showed, ended at -107.5 ps (``runs/bpu_c1.rst``), so
 C1 is not signed off. The plan's mix gives no spare that forms two products
 in one level, though most of the hub's AOI and OAI logic is of that kind, and

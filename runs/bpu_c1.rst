@@ -103,14 +103,18 @@ corner (times in ns)::
                     0.0140    0.0000    1.4027 v u_update.uq_valid_q[4]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
                                        -0.1075   slack (VIOLATED)
 
-The decode leaves its gate at 0.988 ns, and the operation register needs the
-allocation by about 1.10 ns, so the select has about 90 ps. Four levels of
-``x1`` spares with their wires take 262 ps here, and at least 110 ps even with
-no wire. The select cannot be made shallower from the hub's types: every
-table's allocation is an OR of up to five products of a decode and an early
-target term, which two-input gates give in four levels at best. A group with
-an ``AOI22x1`` would give four products in two levels, and the groups by u3
-would need several of them within 10 um.
+The decode leaves its gate at 0.988 ns. After the select the path takes
+154 ps more through ``_16136_``, ``_16137_`` and the operation mask to a
+required time of 1.295 ns, so the select has 154 ps. Four levels of ``x1``
+spares with their wires take 262 ps here. The select cannot be made shallower
+from the hub's types: every table's allocation is an OR of up to five products
+of a decode and an early target term, which two-input gates give in four
+levels at best, about 180 ps even with the spares side by side. A group with an
+``AOI22x1`` gives two products in one level, so four products take two levels
+and five take three, which would fit the 154 ps if the groups by u3 held
+several of them within 10 um. The synthesis of the select did not choose
+``AOI22x1`` when it was allowed, so such a fix also needs the select's
+structure written for depth.
 
 What the plan missed
 --------------------
@@ -120,7 +124,7 @@ What the plan missed
   that is, sums of two and three products. No spare gives two products in one
   level.
 * The reach was set by one spare's cost (41.2 ps at 20 um), but a fix on a
-  path with 90 ps strings four.
+  path with 154 ps strings four.
 * The trial before C0's sign-off was timed without the sign-off's derates.
 
 Each point calls for a revised plan for C0 (a mix with ``AOI22x1`` and more

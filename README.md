@@ -132,8 +132,8 @@ typical-only SRAM views and is an estimate.
 
 - **C1 is not signed off.** Its setup at the slow corner misses by 107.5 ps
   into `u_update.uq_valid_q[4]` after three metal-only attempts: the select
-  puts four levels of x1 spares after the decode gate, where the u3 paths
-  leave about 90 ps, and the groups by u3 hold one `AOI21x1` and one
+  puts four levels of x1 spares after the decode gate, 262 ps where the u3
+  paths leave 154 ps, and the groups by u3 hold one `AOI21x1` and one
   `NOR2x1` each ([runs/bpu_c1.rst](runs/bpu_c1.rst), finding 51). The plan's
   mix needs a gate that forms two products in one level (`AOI22x1`) and more
   groups by the update pipeline; C0, not yet released, can take that
