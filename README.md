@@ -27,9 +27,9 @@ table ([eco/README.rst](eco/README.rst)). The 1,080 MHz grade is B1 built
 again from synthesis at 925.9 ps, a drop-in part with B1's function,
 register map, pins, outline and bumps
 ([runs/bpu_1080.rst](runs/bpu_1080.rst)). The released revisions are built
-exactly as release 1.1 built them, which `make check-released` holds to
-checksums. `make handoff` writes the views of all four, and their pin lists
-are in [handoff/](handoff/).
+exactly as releases 1.1 and 1.2 built them, which `make check-released` holds
+to checksums. `make handoff` writes the views of all four and of C0 and C1,
+and their pin lists are in [handoff/](handoff/).
 
 Release 1.3, with revisions C0 and C1, is in progress on main and not yet
 released. C0 is B1 with 420 spare cells in the partition
