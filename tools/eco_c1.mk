@@ -1,6 +1,6 @@
 # revision C1: the metal-only ECO on the routed C0 top
 C1_RESULTS = $(C1_DIR)/orfs/results/asap7/bpu/base
-C1_SPARE_TYPES := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+C1_SPARE_TYPES := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R AOI221x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
   XOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # the changed cone synthesized to the hub's spare types alone
