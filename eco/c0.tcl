@@ -23,13 +23,13 @@ set least_cells 6
 set bin_um 2.0
 if {$level eq "table"} {
   set group_cells {
-    nand2 NAND2x1 nor2 NOR2x1 aoi21_0 AOI21x1 aoi21_1 AOI21x1 oai21_0 OAI21x1 oai21_1 OAI21x1 aoi22 AOI22x1
+    nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 aoi22_0 AOI22x1 aoi22_1 AOI22x1 aoi221 AOI221x1 oai21 OAI21x1
     xor2 XOR2x1 inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 buf_1 BUFx4 flop SDFHx1
   }
   set total_groups 30
 } else {
   set group_cells {
-    nand2_0 NAND2x1 nand2_1 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 oai21 OAI21x1 oai22 OAI22x1 xor2 XOR2x1
+    nand2_0 NAND2x1 nand2_1 NAND2x1 nor2 NOR2x1 aoi22 AOI22x1 aoi221 AOI221x1 oai22 OAI22x1 xor2 XOR2x1
     inv_0 INVx2 inv_1 INVx2 inv_2 INVx2 buf_0 BUFx2 buf_1 BUFx4 flop SDFHx1
   }
   set total_groups 30

@@ -1,6 +1,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set work_dir $::env(SPARE_REACH_DIR)
-set spares {NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 INVx2 BUFx2 BUFx4}
+set spares {NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 AOI221x1 OAI22x1 XOR2x1 INVx2 BUFx2 BUFx4}
 set distances {1 10 20 30 40 50 60 80}
 file mkdir $work_dir
 
@@ -27,7 +27,7 @@ foreach spare $spares {
     puts $out "  wire a_$path, y_$path;"
     puts $out "  INVx2_ASAP7_75t_R d_$path (.A(in_$path), .Y(a_$path));"
     set pins {}
-    foreach pin {A A1 A2 B B1 B2} {
+    foreach pin {A A1 A2 B B1 B2 C} {
       if {[llength [get_lib_pins -quiet */${spare}_ASAP7_75t_R/$pin]]} {
         lappend pins $pin
       }

@@ -119,14 +119,14 @@ check-window-c-case:
 # pictures for the run records, the spares of C0 and the spares that C1 took in red
 .PHONY: pictures-c
 pictures-c: $(TABLE_C0_RESULTS)/6_final.gds $(C0_RESULTS)/6_final.gds
-	PICTURE_DEF=$(TABLE_C0_RESULTS)/6_final.def PICTURE_MARK=spares PICTURE_WIDTH=600 PICTURE_AREA='0 0 85.32 89.64' PICTURE_NAME='run C0_A' \
+	PICTURE_DEF=$(TABLE_C0_RESULTS)/6_final.def PICTURE_MARK=spares PICTURE_WIDTH=600 PICTURE_AREA='0 0 85.32 89.64' PICTURE_NAME='run C0_B' \
 	  PICTURE_WORK=$(TABLE_C0_DIR)/picture PICTURE_FILE=$(abspath runs/bpu_table_c0.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture_spares.tcl > $(TABLE_C0_DIR)/picture.log 2>&1 || (tail -20 $(TABLE_C0_DIR)/picture.log; exit 1)
-	PICTURE_DEF=$(C0_RESULTS)/6_final.def PICTURE_MARK=spares PICTURE_WIDTH=800 PICTURE_AREA='240 0 362 120.42' PICTURE_NAME='run top_C0' \
+	PICTURE_DEF=$(C0_RESULTS)/6_final.def PICTURE_MARK=spares PICTURE_WIDTH=800 PICTURE_AREA='240 0 362 120.42' PICTURE_NAME='run top_C0_B' \
 	  TABLE_VIEWS=$(TABLE_C0_VIEWS) PICTURE_WORK=$(C0_DIR)/picture PICTURE_FILE=$(abspath runs/bpu_c0.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture_spares.tcl > $(C0_DIR)/picture.log 2>&1 || (tail -20 $(C0_DIR)/picture.log; exit 1)
 	if [ -f $(C1_RESULTS)/6_final.def ]; then \
-	  PICTURE_DEF=$(C1_RESULTS)/6_final.def PICTURE_MARK=taken PICTURE_WIDTH=800 PICTURE_AREA='240 0 362 120.42' PICTURE_NAME='run top_C1' \
+	  PICTURE_DEF=$(C1_RESULTS)/6_final.def PICTURE_MARK=taken PICTURE_WIDTH=800 PICTURE_AREA='240 0 362 120.42' PICTURE_NAME='run top_C1_4' \
 	    TABLE_VIEWS=$(TABLE_C0_VIEWS) PICTURE_WORK=$(C1_DIR)/picture PICTURE_FILE=$(abspath runs/bpu_c1.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture_spares.tcl > $(C1_DIR)/picture.log 2>&1 || (tail -20 $(C1_DIR)/picture.log; exit 1); \
 	fi
