@@ -1546,7 +1546,46 @@ Inverter       29.1%     24.3%
 ============== ========= ===========
 
 Ten logic gates a group are shared out by these figures, one XOR first and
-the other nine by largest remainder, with at least one of each function. Repair in the routed B1 top and run G used ``BUFx2`` most
+the other nine by largest remainder, with at least one of each function.
+The AOI and OAI gates of a group are then shared out in the same way, first
+between the AO and OA forms by their counts, then within each form by the
+number of terms that the gate joins (ORs for AO, ANDs for OA), and then by
+how many of those terms are products (sums for OA) rather than single inputs.
+Each slot takes the inverting cell of its shape at ``x1`` drive. Where the
+library has that shape only at weaker drive (``xp33``, ``xp5``), as for three
+products (``AOI222``) and for every OA shape of three terms, the slot takes
+the most used shape of as many terms that has an ``x1`` cell, or else of one
+term fewer. By gate counts:
+
+============================================ ======== ==========
+AO and OA gates by shape                     Hub      Partition
+============================================ ======== ==========
+AO, two terms with two products (AO22,       921      3,499
+AO32, AO33)
+AO, two terms with one product (AO21,        211      2,219
+AOI21)
+AO, three terms with three products          383      902
+(AO332, AO222)
+AO, three terms with two products (AO221,    169      510
+AO331)
+AO, three terms with one product (AOI211)    39       0
+OA, two terms with two sums (OA22, OA33,     153      136
+OAI22)
+OA, two terms with one sum (OA21, OAI21)     131      498
+OA, three terms (OA332, OA331, OA222,        611      291
+OA211)
+============================================ ======== ==========
+
+In the hub the three AOI and OAI gates go two to AO (1,723 gates) and one to
+OA (895); the AO pair goes one to two terms (1,132) and one to three (591),
+which take ``AOI22x1`` and, since ``AOI222`` has no ``x1`` cell,
+``AOI221x1``; the OA gate, with no three-term ``x1`` cell, takes
+``OAI22x1``. In the partition the five go four to AO (7,130) and one to OA
+(925); the four AO gates go three to two terms (5,718) and one to three
+(1,412), and the two-term ones two with two products and one with one,
+which gives two ``AOI22x1``, an ``AOI21x1`` and an ``AOI221x1``, and the OA
+gate takes ``OAI21x1``. An ``AOI221x1`` with its ``C`` input left tied
+serves as a third two-product gate. Repair in the routed B1 top and run G used ``BUFx2`` most
 (1,642 and 757), then ``BUFx3`` and ``BUFx4``, so each group has a ``BUFx2``
 for hold and a ``BUFx4`` for drive. Each group also has one scan flop
 (``SDFHx1``, the flop of every register) and one ``TIELOx1``. Spares are RVT,
@@ -1556,12 +1595,12 @@ threshold voltage.
 ============== ============================================= =====================
 Level          Group                                         Area
 ============== ============================================= =====================
-Partition      ``NAND2x1``, ``NOR2x1``, 2 ``AOI21x1``,       1.662 um2, 14 cells
-               2 ``OAI21x1``, ``AOI22x1``, ``XOR2x1``,
-               2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
-               ``TIELOx1``
-Hub            2 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,       1.574 um2, 14 cells
-               ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
+Partition      ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,         1.779 um2, 14 cells
+               2 ``AOI22x1``, ``AOI221x1``, ``OAI21x1``,
+               ``XOR2x1``, 2 ``INVx2``, ``BUFx2``, ``BUFx4``,
+               ``SDFHx1``, ``TIELOx1``
+Hub            2 ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,       1.691 um2, 14 cells
+               ``AOI221x1``, ``OAI22x1``, ``XOR2x1``,
                3 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
                ``TIELOx1``
 ============== ============================================= =====================
@@ -1578,14 +1617,16 @@ Spare    10 um    20 um    30 um    40 um    60 um
 ======== ======== ======== ======== ======== ========
 NAND2x1  16.6 ps  37.1 ps  58.3 ps  80.6 ps  128.2 ps
 AOI21x1  15.7 ps  34.9 ps  54.9 ps  75.7 ps  119.8 ps
+AOI22x1  15.8 ps  35.7 ps  56.3 ps  78.0 ps  124.0 ps
+AOI221x1 19.7 ps  43.9 ps  68.7 ps  94.3 ps  147.2 ps
 XOR2x1   18.7 ps  41.2 ps  63.2 ps  86.0 ps  132.6 ps
 INVx2    12.1 ps  27.0 ps  42.9 ps  59.5 ps  95.8 ps
 BUFx2    14.7 ps  32.2 ps  49.8 ps  67.6 ps  104.6 ps
 ======== ======== ======== ======== ======== ========
 
-The reach is 20 um, so that one spare of any type costs at most 41.2 ps,
-less than the worst setup slack of either released level (+46.7 ps in
-``top_B1``, +48.5 ps in run G). A fix that strings several spares adds the
+The reach is 20 um, so that one spare of any type costs at most 43.9 ps
+(``AOI221x1``), less than the worst setup slack of either released level
+(+46.7 ps in ``top_B1``, +48.5 ps in run G). A fix that strings several spares adds the
 cost of each, so its own timing decides, as C1's does below. Groups are placed
 by covering the logic with squares of 18 um side, whose centres lie within
 18 um of every point in them, which leaves 2 um of the reach to legalization.
@@ -1623,16 +1664,17 @@ Groups by density                 1                 3
 Spare cells                       420               420
 Placed standard cells of B1       17,173            14,329
 Share                             2.45%             2.93%
-Spare area                        49.9 um2          47.2 um2
-Utilization                       52.6% to 53.6%    No target
+Spare area                        53.4 um2          50.7 um2
+Utilization                       52.6% to 53.7%    No target
 ================================= ================= =================
 
 The share lies between 1% and 3% of each level's placed standard cells (taps,
 fill and partitions aside). In the partition it is set by the utilization
-target of 52% plus or minus 2 points: at the mix's mean area of 0.119 um2 a
-cell, 3% (515 cells) would add 1.3 points to run G's 52.6% and leave 0.1 point
-to the bound, so the partition takes 2.45%, which leaves 0.4. In the hub the
-reach takes 27 of the 30 groups.
+target of 52% plus or minus 2 points: at the mix's mean area of 0.127 um2 a
+cell, 3% (515 cells) would add 1.4 points to run G's 52.6% and leave nothing
+to the bound, so the partition takes 2.45%, which leaves 0.3 (53.7% at
+``make check-targets-table-c0``). In the hub the reach takes 27 of the 30
+groups.
 
 Every input of a group's gates and its flop's ``D``, ``SI`` and ``SE`` are tied
 low by the group's ``TIELOx1``, and the outputs are left open. The flop's clock
@@ -1674,34 +1716,50 @@ registers of the operations (``clk``), as B1's operation masks are.
 
 The fix is a scripted stage on the routed ``bpu_c0`` database
 (``eco/c1.tcl``). In C0 each table's allocation ends in a gate that ANDs the
-provider's decode with the table's inverted displaced bit, which the
-register's ``QN`` gives. The fix feeds that pin a constant one from a spare
-inverter whose input stays tied low, so the gate gives the decode alone, and
-its old output net, with its loads, takes the new select's output. The select
-(``eco/c1_allocate.sv``, the RTL patch's logic on that cut) is synthesized to
-the hub's spare types alone with the decodes arriving late and ``TBL_DIS``
-early, each gate is mapped in order of dependence to the free spare of its
-type nearest to what it joins, and the nets are rewired. No gate is replaced,
-so none is left with tied inputs. The router then wires the changed nets
+decode of a misprediction with provider ``p`` (table ``p + 1``'s gate) with
+the table's inverted displaced bit, which the register's ``QN`` gives. The fix
+feeds that pin ``allocates[p]`` instead: the lowest enabled table above ``p``
+exists and its lookup was not displaced. The gate then gives
+``chosen_from[p]``, a misprediction with provider ``p`` that allocates
+somewhere, and its old output net, with its loads, takes the select's
+``allocate[p + 1]``. Given that a target exists, provider ``p``'s target is
+table ``j < 5`` when ``j`` is enabled and the tables between are disabled,
+and table 5 when the tables between are disabled, so each table's allocation
+is an OR of up to five products of a late ``chosen_from`` and an early
+enable term, and provider 4's allocation reaches table 5 whole. The select
+(``eco/c1_allocate.sv``) is written in the hub's spare types: on each
+decode's path an ``AOI22x1`` (or ``AOI221x1``) forms two products and a
+``NAND2x1`` or an inverter ends the allocation, so a decode passes two spares;
+the enable terms and ``allocates[]`` are formed from ``TBL_DIS``, where B1's
+repeaters already carry each enable to u3, and the displaced bits, which stand
+there. It passes through synthesis to the spare types unchanged, and each gate
+is mapped to the free spare of its type nearest to what it joins: the gates on
+the decodes' paths first, tables 5 and 4 (the least slack in C0) first of
+them, each by its late inputs and its loads, then the others by their inputs
+and their mapped loads. An ``AOI221x1`` with its ``C`` input left on the tie
+serves as an ``AOI22x1``. No gate is replaced; table 4's repeater is passed
+over and left with its input tied. The router then wires the changed nets
 alone. No cell is added, removed, moved, resized or swapped in threshold
 voltage, so timing is met by the choice of spares, by routing and by the
-groups' spare buffers. A trial of the fix on C0's spares, made before C0 was
-signed off, took 19 spares for the select and 5 inverters for the constant,
-at most 24.6 um from what each joins, and read +83.0 ps of setup into
-``uq_valid_q`` at the slow corner in the ECO's session, which then timed
-without the sign-off's derates.
+groups' spare buffers.
 
-The sign-off reads the same layout at -110.2 ps. The decode leaves its gate
-about 155 ps before the allocation must reach the logic that feeds the
-operation registers, and the select puts four levels of ``x1`` spares on that
-path, about 260 ps with the wires to the groups by u3, which hold one
-``AOI21x1`` and one ``NOR2x1`` each. Three attempts on C0's spares, each at a cause that the
-sign-off's path report showed, ended at -107.5 ps (``runs/bpu_c1.rst``), so
-C1 is not signed off. The plan's mix gives no spare that forms two products
-in one level, though most of the hub's AOI and OAI logic is of that kind, and
-its reach counts one spare's cost where a fix strings several. A revision of
-C0's mix with ``AOI22x1`` and more groups by the update pipeline is the way to
-close C1, and C0, which is not yet released, can still take it.
+C1 is not signed off. C0's first mix, with the AOI and OAI forms chosen
+without the shape rule above (``AOI21x1``, ``OAI21x1`` and ``OAI22x1`` in the
+hub), gave no spare that forms two products in one level, and the select
+synthesized to it put four levels of ``x1`` spares on the decodes' paths,
+where those paths leave about 155 ps: three attempts on that C0 ended at
+-107.5 ps at the sign-off. The revised mix, built into C0 before its release,
+and the select above take the decodes' paths to two spares, and the fourth
+attempt misses by 31.4 ps at the sign-off on two endpoints
+(``uq_valid_q[4]`` and ``uq_valid_q[3]``). Both paths start at ``TBL_DIS``
+bit 3: B1's repeater that carries that enable to u3 (``BUFx2``) drives the
+fix's seven new loads, spread over the groups around u3, with a 238 ps slew,
+and the ``allocates[]`` logic that follows reaches the AND gate after the
+decode. The decodes' own paths are short of margin too: the ECO's session,
+which reads the worst path 23.5 ps below the sign-off here, has them 21.1 ps
+short, since each ``x1`` gate that forms ``chosen_from[]`` now drives up to
+five spares (``runs/bpu_c1.rst``). The record gives each attempt and its
+cause.
 
 Checks
 ~~~~~~

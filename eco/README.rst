@@ -145,15 +145,18 @@ The C1 fix
 ----------
 
 The script reads the routed C0 top. For each tagged table it finds the gate
-that ANDs the provider's decode with the table's inverted displaced bit, gives
-that pin a constant one from a spare inverter, and moves the gate's old
-output net, with its loads, onto the new select. The select
-(``c1_allocate.sv``) is synthesized to the hub's spare types
-(``make patch-c1``); each of its gates takes the nearest free spare of its type
-in order of dependence, a gate on a decode's path placed by its late inputs
-and its loads and the others by their inputs, and the spare's inputs leave the
-tie net for the select's nets. A repeater that carried an old allocation alone
-is passed over and left with its input tied. The touched nets are routed
+that ANDs the provider's decode with the table's inverted displaced bit, feeds
+that pin the select's ``allocates[p]``, and moves the gate's old output net,
+with its loads, onto the select's ``allocate[]``. It takes each table's enable
+from the copy that B1's repeaters carry nearest to that gate. The select
+(``c1_allocate.sv``, written in the hub's spare types) passes synthesis to
+those types unchanged (``make patch-c1``); each of its gates takes the nearest
+free spare of its type, an ``AOI221x1`` with ``C`` left tied serving as an
+``AOI22x1``: first the gates on the decodes' paths, tables 5 and 4 first, in
+order of dependence and each by its late inputs and its loads, then the others
+by their inputs and their mapped loads. The spare's inputs leave the tie net
+for the select's nets. A repeater that carried an old allocation alone is
+passed over and left with its input tied. The touched nets are routed
 again on M2 to M6, with the tables' enables keeping their wires, the session
 times the result with the sign-off's derates, and the script stops if any
 cell was added, moved or resized. C1 does not meet setup

@@ -78,10 +78,12 @@ set start_cells [cells $block]
 
 # cut of the change at u3
 # In C0 the gate that ends each table's allocation ANDs the provider's decode with the inverted
-# displaced bit of the table, which the register's QN gives. Fed a constant one on that pin, the same
-# gate gives the decode alone, which is the select's input for the provider below the table. Its old
-# output net keeps its loads and takes the select's output instead.
+# displaced bit of the table, which the register's QN gives. Fed the select's allocates[p] on that pin
+# instead (p = j - 1: the target of provider p exists and was not displaced), the same gate gives a
+# misprediction with provider p that allocates somewhere, which is the select's input chosen_from[p].
+# Its old output net keeps its loads and takes the select's output allocate[j] instead.
 set cut {}
+set tap_points {}
 for {set j 1} {$j <= $tables} {incr j} {
   set displaced [register_named u_ckpt.displaced_saved_q $j]
   set kept_net [[$displaced findITerm QN] getNet]
@@ -111,9 +113,38 @@ for {set j 1} {$j <= $tables} {incr j} {
     error "no gate ANDs the displaced bit of table $j into its allocation"
   }
   lassign $end gate pin
+  # The enable is taken where B1's repeaters already carry it to u3: of the register's output and the
+  # nets that buffers copy it to, the one with a load nearest the cut gate, at that load.
   set enable [register_named u_axi.table_disable_q $j]
-  dict set cut $j [dict create gate $gate pin $pin allocate [output_net $gate] kept $kept_net \
-    enabled [[$enable findITerm QN] getNet]]
+  lassign [centre $gate] gx gy
+  set tap ""
+  set tap_distance 1e12
+  set copies [list [[$enable findITerm QN] getNet]]
+  while {[llength $copies]} {
+    set net [lindex $copies 0]
+    set copies [lrange $copies 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^BUF} [[$load getMaster] getName]]} {
+        lappend copies [output_net $load]
+        continue
+      }
+      lassign [centre $load] lx ly
+      set distance [expr {abs($lx - $gx) + abs($ly - $gy)}]
+      if {$distance < $tap_distance} {
+        set tap $net
+        set tap_distance $distance
+        set tap_point [list $lx $ly]
+      }
+    }
+  }
+  dict set cut $j [dict create gate $gate pin $pin allocate [output_net $gate] kept $kept_net enabled $tap]
+  dict set tap_points [$tap getName] $tap_point
+  puts [format "table %d: enable taken from %s, %.1f um from the cut gate" $j [$tap getName] \
+    [ord::dbu_to_microns $tap_distance]]
   puts "table $j: allocation ends in [$gate getName] ([[$gate getMaster] getName]) on [[output_net $gate] getName], displaced bit on [[$pin getMTerm] getName]"
 }
 
@@ -140,8 +171,10 @@ proc cut_net {name} {
   if {[dict exists $patch_nets $name]} {
     return [dict get $patch_nets $name]
   }
-  if {[regexp {^wrong_from\[(\d)\]$} $name -> provider]} {
+  if {[regexp {^chosen_from\[(\d)\]$} $name -> provider]} {
     set net [dict get $cut [expr {$provider + 1}] decode]
+  } elseif {[regexp {^allocates\[(\d)\]$} $name -> provider]} {
+    set net [odb::dbNet_create $block c1_allocates_$provider]
   } elseif {[regexp {^enabled\[(\d)\]$} $name -> table]} {
     set net [dict get $cut $table enabled]
   } elseif {[regexp {^kept\[(\d)\]$} $name -> table]} {
@@ -155,7 +188,7 @@ proc cut_net {name} {
   return $net
 }
 
-# free spares by type, and a spare inverter's constant one for each cut gate
+# free spares by type
 set free {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [[$inst getMaster] isSequential]} {
@@ -167,25 +200,31 @@ foreach inst [$block getInsts] {
   }
   dict lappend free [[$inst getMaster] getName] $inst
 }
+# An AOI221 whose C input stays on its tie serves as an AOI22, as the plan counts it.
+set serves {AOI22x1_ASAP7_75t_R {AOI22x1_ASAP7_75t_R AOI221x1_ASAP7_75t_R}}
 proc take {master x y} {
-  global free
+  global free serves
   set best ""
   set best_distance 1e12
-  if {![dict exists $free $master]} {
-    error "no spare $master in the layout"
-  }
-  foreach inst [dict get $free $master] {
-    lassign [centre $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  set types [expr {[dict exists $serves $master] ? [dict get $serves $master] : [list $master]}]
+  foreach type $types {
+    if {![dict exists $free $type]} {
+      continue
+    }
+    foreach inst [dict get $free $type] {
+      lassign [centre $inst] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_type $type
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
     error "no free spare $master is left"
   }
-  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  dict set free $best_type [lsearch -all -inline -not -exact [dict get $free $best_type] $best]
   list $best $best_distance
 }
 
@@ -207,98 +246,9 @@ dict for {j item} $cut {
   dict set cut $j decode $decode
 }
 
-# each gate of the select on the free spare of its type nearest to what it joins, in the netlist's order
-# of dependence
-# The decodes arrive late and the enables and displaced bits early, from registers far off, so a gate
-# on a decode's path is placed by its late inputs and its loads alone, and the others by their inputs.
-set placed_at {}
-set late {}
-foreach gate $gates {
-  dict for {pin net_name} [lindex $gate 2] {
-    if {[string match wrong_from* $net_name]} {
-      dict set late $net_name 1
-    }
-  }
-}
-proc centroid {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / max(1, [llength $points])}] [expr {$y / max(1, [llength $points])}]
-}
-set remaining $gates
-while {[llength $remaining]} {
-  set deferred {}
-  set progress 0
-  foreach gate $remaining {
-    lassign $gate name master connections
-    set early_points {}
-    set late_points {}
-    set load_points {}
-    set waiting 0
-    set output ""
-    dict for {pin net_name} $connections {
-      set net [cut_net $net_name]
-      if {$pin eq "Y"} {
-        set output $net_name
-        if {[string match allocate* $net_name]} {
-          foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-              lappend load_points [centre [$iterm getInst]]
-            }
-          }
-        }
-        continue
-      }
-      set source [driver $net]
-      if {[dict exists $placed_at $net_name]} {
-        set point [dict get $placed_at $net_name]
-      } elseif {$source ne "NULL"} {
-        set point [centre [$source getInst]]
-      } else {
-        set waiting 1
-        continue
-      }
-      if {[dict exists $late $net_name]} {
-        lappend late_points $point
-      } else {
-        lappend early_points $point
-      }
-    }
-    if {$waiting} {
-      lappend deferred $gate
-      continue
-    }
-    if {[llength $late_points]} {
-      dict set late $output 1
-      lassign [centroid [concat $late_points $load_points]] x y
-    } else {
-      lassign [centroid [concat $early_points $load_points]] x y
-    }
-    lassign [take $master $x $y] spare distance
-    dict for {pin net_name} $connections {
-      set iterm [$spare findITerm $pin]
-      $iterm disconnect
-      $iterm connect [cut_net $net_name]
-      if {$pin eq "Y"} {
-        dict set placed_at $net_name [centre $spare]
-      }
-    }
-    lappend taken $spare
-    lappend mapping [list $name $master $spare $distance [dict exists $late $output]]
-    incr progress
-  }
-  if {!$progress} {
-    error "the select's netlist has a loop or an input that no net gives"
-  }
-  set remaining $deferred
-}
-
 # A repeater that carried the old allocation to its loads is passed over: the select's last spare drives
-# the loads, and the repeater stays in place with its input tied low and its output open.
+# the loads, and the repeater stays in place with its input tied low and its output open. This comes
+# first, so that the select's last gate is placed by the loads themselves.
 set replaced {}
 dict for {j item} $cut {
   set net [dict get $item allocate]
@@ -342,20 +292,199 @@ dict for {j item} $cut {
     [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
 
-# a spare inverter's constant one in place of each table's displaced bit, once the select has its spares
+# each gate of the select on the free spare of its type nearest to what it joins, in order of dependence
+# The decodes arrive late and the enables and displaced bits early, from registers far off, so a gate
+# on a decode's path is placed by its late inputs and its loads alone, and the others by their inputs.
+# The gates on the decodes' paths take their spares first, so that the groups by u3 serve them.
+set placed_at {}
+set late {}
+set late_gates {}
+set growing 1
+while {$growing} {
+  set growing 0
+  foreach gate $gates {
+    lassign $gate name master connections
+    if {[dict exists $late_gates $name]} {
+      continue
+    }
+    dict for {pin net_name} $connections {
+      if {$pin ne "Y" && ([string match chosen_from* $net_name] || [dict exists $late $net_name])} {
+        dict set late_gates $name 1
+        dict set late [dict get $connections Y] 1
+        set growing 1
+        break
+      }
+    }
+  }
+}
+foreach gate $gates {
+  dict for {pin net_name} [lindex $gate 2] {
+    if {[string match chosen_from* $net_name]} {
+      dict set late $net_name 1
+    }
+  }
+}
+# Tables 5 and 4 first: their allocations run to the operation registers' logic 25 um east of u3 and
+# have the least slack in C0.
+set table_of {}
+set growing 1
+while {$growing} {
+  set growing 0
+  foreach gate $gates {
+    lassign $gate name master connections
+    set output [dict get $connections Y]
+    set table [expr {[regexp {^allocate\[(\d)\]$} $output -> j] ? $j : 0}]
+    foreach other $gates {
+      if {[lsearch -exact [dict values [dict remove [lindex $other 2] Y]] $output] >= 0 && \
+          [dict exists $table_of [lindex $other 0]]} {
+        set table [expr {max($table, [dict get $table_of [lindex $other 0]])}]
+      }
+    }
+    if {![dict exists $table_of $name] || [dict get $table_of $name] < $table} {
+      dict set table_of $name $table
+      set growing 1
+    }
+  }
+}
+set phases {}
+foreach phase {1 0} {
+  set members {}
+  foreach gate $gates {
+    if {[dict exists $late_gates [lindex $gate 0]] == $phase} {
+      lappend members [list [dict get $table_of [lindex $gate 0]] $gate]
+    }
+  }
+  lappend phases [lmap item [lsort -integer -decreasing -index 0 $members] {lindex $item 1}]
+}
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / max(1, [llength $points])}] [expr {$y / max(1, [llength $points])}]
+}
+# The gates on the decodes' paths go first, in order of dependence, each by its late inputs and its loads.
+# The others, which combine the enables and displaced bits, follow, each by its inputs and those of its
+# loads that have their spares: the enables are taken where B1's repeaters bring them to u3, and the
+# displaced bits stand there.
+proc connect_spare {spare connections} {
+  global placed_at
+  dict for {pin net_name} $connections {
+    set iterm [$spare findITerm $pin]
+    $iterm disconnect
+    $iterm connect [cut_net $net_name]
+    if {$pin eq "Y"} {
+      dict set placed_at $net_name [centre $spare]
+    }
+  }
+}
+lassign $phases remaining early_gates
+while {[llength $remaining]} {
+  set deferred {}
+  set progress 0
+  foreach gate $remaining {
+    lassign $gate name master connections
+    set late_points {}
+    set load_points {}
+    set waiting 0
+    dict for {pin net_name} $connections {
+      set net [cut_net $net_name]
+      if {$pin eq "Y"} {
+        set output $net_name
+        if {[string match {allocate\[*} $net_name]} {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              lappend load_points [centre [$iterm getInst]]
+            }
+          }
+        }
+      } elseif {[dict exists $late $net_name]} {
+        if {[dict exists $placed_at $net_name]} {
+          lappend late_points [dict get $placed_at $net_name]
+        } elseif {[driver $net] ne "NULL"} {
+          lappend late_points [centre [[driver $net] getInst]]
+        } else {
+          set waiting 1
+        }
+      }
+    }
+    if {$waiting} {
+      lappend deferred $gate
+      continue
+    }
+    lassign [centroid [concat $late_points $load_points]] x y
+    lassign [take $master $x $y] spare distance
+    connect_spare $spare $connections
+    lappend taken $spare
+    lappend mapping [list $name $master $spare $distance 1]
+    incr progress
+  }
+  if {!$progress} {
+    error "the select's netlist has a loop or an input that no net gives"
+  }
+  set remaining $deferred
+}
+set remaining $early_gates
+while {[llength $remaining]} {
+  set deferred {}
+  set progress 0
+  foreach gate $remaining {
+    lassign $gate name master connections
+    set output [dict get $connections Y]
+    set points {}
+    set waiting 0
+    dict for {pin net_name} $connections {
+      if {$pin eq "Y"} {
+        continue
+      }
+      set net [cut_net $net_name]
+      if {[dict exists $placed_at $net_name]} {
+        lappend points [dict get $placed_at $net_name]
+      } elseif {[dict exists $tap_points [$net getName]]} {
+        lappend points [dict get $tap_points [$net getName]]
+      } elseif {[driver $net] ne "NULL"} {
+        lappend points [centre [[driver $net] getInst]]
+      } else {
+        set waiting 1
+      }
+    }
+    if {$waiting} {
+      lappend deferred $gate
+      continue
+    }
+    if {[regexp {^allocates\[(\d)\]$} $output -> provider]} {
+      lappend points [centre [dict get $cut [expr {$provider + 1}] gate]]
+    }
+    foreach other $gates {
+      set other_output [dict get [lindex $other 2] Y]
+      if {[dict exists $placed_at $other_output] && \
+          [lsearch -exact [dict values [dict remove [lindex $other 2] Y]] $output] >= 0} {
+        lappend points [dict get $placed_at $other_output]
+      }
+    }
+    lassign [centroid $points] x y
+    lassign [take $master $x $y] spare distance
+    connect_spare $spare $connections
+    lappend taken $spare
+    lappend mapping [list $name $master $spare $distance 0]
+    incr progress
+  }
+  if {!$progress} {
+    error "the select's netlist has a loop or an input that no net gives"
+  }
+  set remaining $deferred
+}
+
+# each table's displaced-bit pin takes allocates[p] of the provider below the table
 dict for {j item} $cut {
-  set gate [dict get $item gate]
-  lassign [centre $gate] x y
-  lassign [take INVx2_ASAP7_75t_R $x $y] one distance
-  set net [odb::dbNet_create $block c1_one_$j]
-  [$one findITerm Y] connect $net
   set pin [dict get $item pin]
+  set net [dict get $patch_nets "allocates\[[expr {$j - 1}]\]"]
   $pin disconnect
   $pin connect $net
-  dict set patch_nets one_$j $net
-  lappend taken $one
-  puts [format "table %d: %s gives the constant one to %s/%s, %.1f um away" $j [$one getName] [$gate getName] \
-    [[$pin getMTerm] getName] [ord::dbu_to_microns $distance]]
+  puts [format "table %d: %s/%s takes %s in place of the displaced bit" $j [[dict get $item gate] getName] \
+    [[$pin getMTerm] getName] [$net getName]]
 }
 
 # routing of the touched nets alone: every cell, its place and the fill stay as C0 has them
