@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set taken 0
-  foreach iterm [$inst getITerms] {
+  # a tie cell always drives its group's inputs, so it counts as taken only when all spares are marked
+  foreach iterm [expr {[string match spare_g*_tie [$inst getName]] ? {} : [$inst getITerms]}] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
       set taken 1
     }

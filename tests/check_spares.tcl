@@ -55,6 +55,7 @@ proc driver {net} {
 # cells of the start layout and the spares
 set spares {}
 set taken_spares {}
+set taken_tied {}
 set standard 0
 set logic {}
 foreach inst [$block getInsts] {
@@ -158,6 +159,12 @@ foreach inst $spares {
   if {$used} {
     incr taken
     lappend taken_spares $inst
+    # A taken spare may keep an input on a tie, as an AOI221 serving as an AOI22 keeps C: listed.
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_g*_lo [[$iterm getNet] getName]]} {
+        lappend taken_tied "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -174,6 +181,9 @@ report ties "[llength $untied] faults [lrange $untied 0 3]; $taken spares taken,
   "inputs on the group's TIELO, outputs open" [expr {[llength $untied] == 0}]
 foreach name [dict keys $replaced] {
   puts "  replaced: $name, inputs tied, outputs open"
+}
+foreach pin $taken_tied {
+  puts "  taken, input left on its tie: $pin"
 }
 
 # spare flops: clocked from a leaf of the tree, outside the chains
