@@ -18,7 +18,10 @@ job as first drafted, with the released project and the sign-off command's
 rules, and findings 49 to 56 from a review of the C0 and C1 plan (the
 specification's Revisions C0 and C1 section) with the interface's C1 text
 and the first C0 partition layout, each by a reader who had no part in them.
-Every finding below held for the plan and changed it; finding 51 is still
+Findings 57 to 66 come from a review of that section once the spare mix had
+been revised and C1 tried on it, with the requirements, the revised scripts
+and the layouts' logs, by a reader who had no part in them. Every finding
+below held for the plan and changed it; findings 51, 57, 58 and 59 are still
 open. The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
@@ -554,9 +557,12 @@ testbench runs are named by their ``+test`` argument.
        alone, and the fix was tried on C0's spares before C0 was signed off
        (19 gates and 5 constant inverters). That trial read +83.0 ps in the
        ECO's session, which timed without the sign-off's derates; the
-       sign-off read -110.2 ps, and three attempts ended at -107.5 ps. The
-       finding stands open: C1 is not signed off, and a revised mix for C0
-       is the fix.
+       sign-off read -110.2 ps, and three attempts ended at -107.5 ps. C0's
+       mix was then revised so that one spare forms two products
+       (``AOI22x1``, ``AOI221x1``) and C0 built again, and the select was
+       written for two spares on each decode's path; the fourth attempt
+       reads -31.4 ps on two endpoints. The finding stands open: C1 is not
+       signed off.
      - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``;
        ``signoff/pending``
    * - 52
@@ -573,7 +579,7 @@ testbench runs are named by their ``+test`` argument.
        the cells listed against the 1.604 um2 given.
      - low
      - The hub group has ten gates (three ``INVx2``), 14 cells and
-       1.574 um2, in 30 groups (2.93%).
+       1.574 um2, in 30 groups (2.93%); with the revised mix, 1.691 um2.
      - ``make check-spares-c0`` (mix, share)
    * - 54
      - The utilization figures were wrong: run G stands at 52.6% by the
@@ -581,8 +587,9 @@ testbench runs are named by their ``+test`` argument.
        bound.
      - low
      - The plan gives 52.6% and 53.6% and says that 2.45% leaves 0.4 points
-       to the bound where 3% would leave 0.1.
-     - ``make check-final-table-c0`` (53.6%)
+       to the bound where 3% would leave 0.1; with the revised mix, 53.7%,
+       0.3 points, and nothing at 3%.
+     - ``make check-final-table-c0`` (53.7%)
    * - 55
      - The plan said that the ECO routes only the new nets, but 52 nets with
        unchanged pins had new wires in the first C0 partition, and nothing
@@ -592,8 +599,10 @@ testbench runs are named by their ``+test`` argument.
      - The plan says that neighbours may be routed again. The ECO lists
        every net routed again and stops when a register's clock arrival
        moves by more than 2 ps.
-     - ECO logs of run C0_A (57 nets, no other clock net, 0.56 ps at most)
-       and ``top_C0`` (31 nets, one clock leaf, 1.13 ps at most)
+     - ECO logs of runs C0_B (65 nets, no other clock net, 0.56 ps at most)
+       and ``top_C0_B`` (26 nets, one clock leaf, 1.13 ps at most); before
+       the mix's revision, C0_A (57 nets) and ``top_C0`` (31 nets, one clock
+       leaf, 1.13 ps)
    * - 56
      - The spare check failed C1 by design: reach counted spares that a fix
        had taken, and the ``QN`` test ran only while no spare was taken.
@@ -601,3 +610,86 @@ testbench runs are named by their ``+test`` argument.
      - Reach counts free spares only, and after a fix it is a figure for the
        next one; the check lists the spares taken and always tests ``QN``.
      - ``make check-spares-c1``
+   * - 57
+     - The C1 cut takes ``TBL_DIS`` as early, but B1's repeater brings table
+       3's enable to u3 at 0.60 ns with a 238 ps slew under the fix's seven
+       new loads, and ``allocates[0]`` reaches the AND gate at 0.914 ns,
+       with the decode. The select's constraints gave the enables 100 ps.
+     - high
+     - The select's constraints give the arrivals measured in C0 (enables
+       600 ps at u3, displaced bits 420 ps, decodes 1,000 ps). The record
+       gives both failing paths, which start there. Open: C1 is not signed
+       off.
+     - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``;
+       ``signoff/pending``
+   * - 58
+     - The clock-alignment window's late side is the smaller of the hold from
+       ``clk`` to ``axi_clk`` and the setup from ``axi_clk`` to ``clk``; with
+       the ``TBL_DIS`` paths into u3 short of setup, C1's window no longer
+       holds B1's 66.1 ps.
+     - high
+     - Open with C1: ``check-window-c1`` fails and is listed in
+       ``signoff/pending``.
+     - ``make check-window-c1``
+   * - 59
+     - Two spares on a decode's path leave out the new load on the gate that
+       forms the decode: ``_16062_`` (``AND4x1``) drives five spares where it
+       drove two, 112 ps against 40 ps, and a metal-only fix cannot resize
+       it.
+     - high
+     - The record gives the cut gates' loads and delays. Open with C1.
+     - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``
+   * - 60
+     - An ``AOI221x1`` serving as an ``AOI22x1`` is 11 to 20 ps slower at the
+       same load and slew, and two stand on each failing path. The spare
+       check passed over a taken spare's input left on a tie.
+     - medium
+     - The plan gives the cost. The spare check lists every input of a
+       taken spare that is left on its tie.
+     - ``make check-spares-c1`` (four ``C`` inputs listed)
+   * - 61
+     - The shape rule counts products, not their widths: the hub has no
+       ``AO22`` gate, and ``AOI22x1`` comes from ``AO32`` and ``AO33``. Its
+       order (forms, then terms, then products) was not argued apart from
+       C1.
+     - medium
+     - The plan says why products and terms are counted and forms first,
+       that the rule followed C1's first attempts, and that the cells follow
+       from each level's counts.
+     - ``make check-spares-c0`` and ``make check-spares-table-c0`` (mix)
+   * - 62
+     - The reach bound is tight: 43.9 ps for an ``AOI221x1`` at 20 um is one
+       edge through the first input, from an ``INVx2``, without the 5%
+       derate (46.1 ps with it), against +46.7 ps. After C1 the free spares
+       leave 4,401 logic cells beyond 20 um of some type, at most 78.1 um.
+     - medium
+     - The plan says so and that a fix's own timing decides; the spare
+       check gives the reach left after a fix.
+     - ``flow/spare_reach.tcl``; ``make check-spares-c1`` (reach)
+   * - 63
+     - The partition's shape counts were one high (``AO331`` 73, not 74),
+       and its 19 majority gates had no row.
+     - low
+     - Counted again from run G's netlist; the plan names the majority
+       gates.
+     - Specification, Spare cells
+   * - 64
+     - The C1 text still described the first fix (a constant one from a
+       spare inverter, 19 gates, four levels, -107.5 ps).
+     - medium
+     - The specification and the record describe the fourth attempt and
+       keep the first three as its history.
+     - ``runs/bpu_c1.rst`` against the ECO log
+   * - 65
+     - The share table kept the first mix's areas (49.9 and 47.2 um2) and
+       53.6%.
+     - low
+     - 53.4 and 50.7 um2, 0.127 um2 a cell, 53.7%, 0.3 points to the bound.
+     - ``make check-targets-table-c0`` (53.7%)
+   * - 66
+     - The revised C0 and C1 had only a slack run behind them.
+     - medium
+     - Both were signed off again with ``--record`` and every own check ran
+       on them.
+     - ``make record RECORD_LEVELS='bpu_table_c0 bpu_c0 bpu_c1'``; own
+       checks in ``runs/bpu_c0.rst`` and ``runs/bpu_c1.rst``

@@ -339,12 +339,13 @@ Item                B1               C0               C1
 =================== ================ ================ ================
 Port budgets        B0's             B1's             B1's, setup not met
                                                       at the slow corner
-Spare cells         None             420 in each      396 free at the
+Spare cells         None             420 in each      375 free at the
                                      partition, 420   top, 420 in each
                                      at the top       partition
 Scan chains         B1's             B1's             B1's
-Clock-alignment     66.1 ps late,    66.1 ps late,    66.1 ps late,
-window              32.7 ps early    32.7 ps early    32.7 ps early
+Clock-alignment     66.1 ps late,    66.1 ps late,    -46.7 ps late
+window              32.7 ps early    32.7 ps early    (not met),
+                                                      32.7 ps early
 =================== ================ ================ ================
 
 The scan chains keep B1's lengths and inversions (Test, above). The spare
@@ -354,14 +355,14 @@ registers. A later fix that takes a spare flop leaves it unscanned unless its
 metal also joins it to a chain, and that changes the chain's length and may
 change its inversion, which the fix's notes must then give.
 
-``axi_clk`` must reach the block's pin as for B1. The windows of C0 and C1,
-from their crossing classes at 960 MHz on the routed tops ``top_C0`` and
-``top_C1``, allow ``axi_clk`` at most 66.1 ps after ``clk`` and 32.7 ps
-before it, as B1's do at the 0.1 ps to which ``make check-window-c0`` and
-``make check-window-c1`` compare them. At three decimals the early side is
-32.694 ps in C0 and 32.693 ps in C1, against 32.729 ps in B1, since the
-spares moved the clock arrivals by up to 1.1 ps; the late side is 66.098 and
-66.119 ps against 66.094 ps.
+``axi_clk`` must reach the block's pin as for B1. C0's window, from its
+crossing classes at 960 MHz on the routed top ``top_C0_B``, allows
+``axi_clk`` at most 66.1 ps after ``clk`` and 32.7 ps before it, as B1's
+does at the 0.1 ps to which ``make check-window-c0`` compares them; the
+spares moved the clock arrivals by up to 1.13 ps. C1's window does not hold
+B1's: the late side is the setup from ``axi_clk`` to ``clk`` on the fix's
+paths from ``TBL_DIS`` into u3, which miss by 46.7 ps (``make
+check-window-c1``), so C1, which is not signed off, also fails its window.
 
 ``make handoff`` writes the views of C0 and C1 to ``build/handoff/C0`` and
 ``build/handoff/C1`` in the layout of the table under Hand-off views, with

@@ -1566,7 +1566,7 @@ AO, two terms with one product (AO21,        211      2,219
 AOI21)
 AO, three terms with three products          383      902
 (AO332, AO222)
-AO, three terms with two products (AO221,    169      510
+AO, three terms with two products (AO221,    169      509
 AO331)
 AO, three terms with one product (AOI211)    39       0
 OA, two terms with two sums (OA22, OA33,     153      136
@@ -1580,12 +1580,24 @@ In the hub the three AOI and OAI gates go two to AO (1,723 gates) and one to
 OA (895); the AO pair goes one to two terms (1,132) and one to three (591),
 which take ``AOI22x1`` and, since ``AOI222`` has no ``x1`` cell,
 ``AOI221x1``; the OA gate, with no three-term ``x1`` cell, takes
-``OAI22x1``. In the partition the five go four to AO (7,130) and one to OA
+``OAI22x1``. In the partition the five go four to AO (7,129) and one to OA
 (925); the four AO gates go three to two terms (5,718) and one to three
-(1,412), and the two-term ones two with two products and one with one,
+(1,411), and the two-term ones two with two products and one with one,
 which gives two ``AOI22x1``, an ``AOI21x1`` and an ``AOI221x1``, and the OA
-gate takes ``OAI21x1``. An ``AOI221x1`` with its ``C`` input left tied
-serves as a third two-product gate. Repair in the routed B1 top and run G used ``BUFx2`` most
+gate takes ``OAI21x1``. The partition's 19 majority gates count under AOI
+and OAI above but have no AO or OA shape. A shape counts products and terms,
+not the inputs of each product: a fix that needs a wider product forms it
+ahead of the spare with a NAND, while the number of products that a spare
+sums sets how many levels a fix takes. The AO and OA forms are shared out
+first because one does not stand in for the other without an inverter on
+every input. The rule was added after C1's first three attempts showed that
+no spare of the first mix, chosen without it (``AOI21x1``, ``OAI21x1`` and
+``OAI22x1`` in the hub; two ``AOI21x1``, two ``OAI21x1`` and an
+``AOI22x1`` in the partition), formed two products in one level (C1, below);
+the cells follow from each level's own counts as given here. An
+``AOI221x1`` with its ``C`` input left tied serves as a two-product gate, 11
+to 20 ps slower than an ``AOI22x1`` at the same load and input slew by the
+library's tables. Repair in the routed B1 top and run G used ``BUFx2`` most
 (1,642 and 757), then ``BUFx3`` and ``BUFx4``, so each group has a ``BUFx2``
 for hold and a ``BUFx4`` for drive. Each group also has one scan flop
 (``SDFHx1``, the flop of every register) and one ``TIELOx1``. Spares are RVT,
@@ -1626,7 +1638,10 @@ BUFx2    14.7 ps  32.2 ps  49.8 ps  67.6 ps  104.6 ps
 
 The reach is 20 um, so that one spare of any type costs at most 43.9 ps
 (``AOI221x1``), less than the worst setup slack of either released level
-(+46.7 ps in ``top_B1``, +48.5 ps in run G). A fix that strings several spares adds the
+(+46.7 ps in ``top_B1``, +48.5 ps in run G). That bound is tight: the figures
+are for a rising edge through the first input, driven by an ``INVx2``, without
+the sign-off's 5% derate, which alone takes the ``AOI221x1`` to 46.1 ps, and a
+fix driven from an ``x1`` gate pays more. A fix that strings several spares adds the
 cost of each, so its own timing decides, as C1's does below. Groups are placed
 by covering the logic with squares of 18 um side, whose centres lie within
 18 um of every point in them, which leaves 2 um of the reach to legalization.

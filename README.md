@@ -38,8 +38,9 @@ routed layouts with none of B1's cells moved; both levels give SIGNOFF PASS
 with `--record` ([runs/bpu_c0.rst](runs/bpu_c0.rst)). C1 (`bpu_c1`) lets an
 allocation pass over disabled tables, as a metal-only fix on C0: it is proved
 equal to its RTL and passes its bench, but **C1 is not signed off**. Its
-layout misses setup by 107.5 ps at the slow corner after three attempts, and
-its row stands in [signoff/pending](signoff/pending)
+layout misses setup by 31.4 ps at the slow corner after four attempts, the
+last on C0 with a spare mix revised for it, and its rows stand in
+[signoff/pending](signoff/pending)
 ([runs/bpu_c1.rst](runs/bpu_c1.rst)).
 
 ## Targets and results
@@ -49,28 +50,29 @@ G, top run 14, B0 `top_B0`, B1 `top_B1`; grade partition run 1080_B and top
 `top_1080_3`) and its records in [runs/](runs/) and
 [runs/signoff.csv](runs/signoff.csv). The released revisions' figures are
 those of release 1.1, which the release 1.2 build repeats. The C0 and C1
-columns come from runs C0_A, `top_C0` and `top_C1` on main, built from the
-release 1.2 build and signed off with `--record`; C0 uses B1's RTL, and the
+columns come from runs C0_B, `top_C0_B` and `top_C1_4` on main (commit
+`e3d21ab` and its records), built from the release 1.2 build and signed off
+with `--record`; C0 uses B1's RTL, and the
 partition's mutants and power are taken on table 1 there.
 
 | Target | Required | A0 | B0 | B1 | 1,080 MHz | C0 | C1 | Source |
 |---|---|---|---|---|---|---|---|---|
 | Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | SIGNOFF PASS, 29 checks (`bpu_table_1080`) | SIGNOFF PASS, 29 checks (`bpu_table_c0`) | as C0 | `signoff run signoff/bpu_table.toml --release` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF OPEN, 30 passed, setup open: **not signed off** | `signoff run signoff/bpu*.toml --release` |
-| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | +48.3 ps (partition), +46.7 ps (top) | -107.5 ps (top) | sign-off slack |
-| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | +18.0 ps (partition), +9.6 ps (top) | +9.6 ps (top) | sign-off slack |
+| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | +48.3 ps (partition), +47.0 ps (top) | -31.4 ps (top) | sign-off slack |
+| Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | +18.0 ps (partition), +9.7 ps (top) | +9.7 ps (top) | sign-off slack |
 | Request input budget | 400 ps A0, 470 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
 | Prediction output budget | 420 ps A0, 520 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
 | Update and redirect inputs | 440 ps | met | met | met | met | met | met | sign-off port budgets |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | +47.3 ps, +9.4 ps | setup -127.6 ps (slow corner), hold +9.4 ps | `make flat-timing`, `-b0`, `-b1` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | +47.5 ps, +9.5 ps | setup -46.7 ps (slow corner), hold +9.5 ps | `make flat-timing`, `-b0`, `-b1` |
 | Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | 1.000 at 925.9 ps | B1's RTL | 1.000, also with tables disabled | bench `workload` |
 | Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | 6 | 6 | 6 | every bench run |
-| Partition utilization | 52% | 52.6% | unchanged | unchanged | 52.6% | 53.6% | as C0 | `make check-targets-table` |
+| Partition utilization | 52% | 52.6% | unchanged | unchanged | 52.6% | 53.7% | as C0 | `make check-targets-table` |
 | Channels between partitions | 12 um at most | 5.4 um | unchanged | unchanged | 5.4 um | 5.4 um | 5.4 um | `make check-targets-top` |
 | SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | 4.2% (partition), 5.0% (top) | 1.5% (partition), 3.5% (top) | 3.5% | `make check-targets-*` |
-| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | 0.32%, 1.52% | 0.31%, 1.35% | 1.35% | sign-off ir |
+| Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | 0.32%, 1.52% | 0.33%, 1.35% | 1.35% | sign-off ir |
 | Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | 126.4 ps (partition), 291.4 ps mean (top) | 127.1 ps (partition), 303.4 ps mean (top) | clock tree as C0 | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
-| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | 420 spares in each level (2.45%, 2.93%), none of B1's cells moved | no cell added or moved, 24 spares taken | `make eco-size`, `make eco-checks-b1` |
+| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | 420 spares in each level (2.45%, 2.93%), none of B1's cells moved | no cell added or moved, 45 spares taken | `make eco-size`, `make eco-checks-b1` |
 | ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | sign-off equiv against its RTL | sign-off equiv against B1's RTL | sign-off equiv against the C1 RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
 | Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | 99.72% and 99.65% (top), 100% and 100% (partition) | as B1 | 99.72% and 99.65% | sign-off coverage |
 | Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (top), 26 of 30 (partition) | 30 of 30 (top), 26 of 30 (partition, drawn in table 1) | 30 of 30, 20 of 20 (C1 copy) | sign-off mutants |
@@ -108,7 +110,10 @@ typical-only SRAM views and is an estimate.
 - The spare-cell plan in the specification's section Revisions C0 and C1,
   from the design's own cell mix and the measured cost of a spare's wires,
   reviewed (findings 44 to 56 of
-  [doc/design_review.rst](doc/design_review.rst)), and C0 built by it:
+  [doc/design_review.rst](doc/design_review.rst)), its mix revised after
+  C1's first three attempts (each group's AOI and OAI gates by the shapes
+  that the level's gates have, so that two products form in one spare), and
+  C0 built by it:
   30 groups of 14 spares in the partition and 30 in the hub, every logic
   cell of the regions within 20 um of a spare of each type
   (`make check-spares-table-c0`, `make check-spares-c0`, seen to fail by
@@ -117,9 +122,9 @@ typical-only SRAM views and is an estimate.
   B1's lengths.
 - C1's interface text, its model and bench patches written from it and
   committed before the RTL patch, the RTL patch, and the metal-only ECO with
-  the select synthesized to the spare types and mapped to the nearest free
-  spares; C1's netlist is proved equal to the C1 RTL, and the bench, gate
-  simulation and four planted faults pass.
+  the select written in the spare types (two spares on each decode's path)
+  and mapped to the nearest free spares; C1's netlist is proved equal to the
+  C1 RTL, and the bench, gate simulation and four planted faults pass.
 - Both C revisions' own checks as B1's, their clock-alignment windows
   against B1's (`make check-window-c0`, `make check-window-c1`, seen to fail
   by `make check-window-c-case`), hand-off views with pin lists equal to
@@ -130,23 +135,29 @@ typical-only SRAM views and is an estimate.
 
 ## Open
 
-- **C1 is not signed off.** Its setup at the slow corner misses by 107.5 ps
-  into `u_update.uq_valid_q[4]` after three metal-only attempts: the select
-  puts four levels of x1 spares after the decode gate, 262 ps where the u3
-  paths leave 154 ps, and the groups by u3 hold one `AOI21x1` and one
-  `NOR2x1` each ([runs/bpu_c1.rst](runs/bpu_c1.rst), finding 51). The plan's
-  mix needs a gate that forms two products in one level (`AOI22x1`) and more
-  groups by the update pipeline; C0, not yet released, can take that
-  revision. Release 1.3 has not been made.
-- The clock-alignment windows of C0 and C1 equal B1's at the 0.1 ps to which
-  the check compares them; at three decimals their early side is 0.04 ps
-  narrower (32.694 and 32.693 ps against 32.729 ps).
+- **C1 is not signed off.** Its setup at the slow corner misses by 31.4 ps
+  into `u_update.uq_valid_q[4]` (and 2.3 ps into `uq_valid_q[3]`) after four
+  metal-only attempts, the last on C0 with the revised mix: both paths start
+  at `TBL_DIS` bit 3, whose repeater to u3 drives the fix's seven new loads
+  with a 238 ps slew, and the decodes' own paths have little or no margin,
+  since each x1 gate that forms a decode now drives up to five spares
+  ([runs/bpu_c1.rst](runs/bpu_c1.rst), findings 51 and 57 to 59). On the
+  same paths C1's flat timing misses by 46.7 ps and its clock-alignment
+  window allows `axi_clk` at most -46.7 ps late against B1's 66.1 ps
+  (`make flat-timing-c1`, `make check-window-c1`, both in
+  [signoff/pending](signoff/pending)).
+- C0's clock-alignment window equals B1's at the 0.1 ps to which the check
+  compares it. On the first C0 layout (`top_C0`) the early side was 0.04 ps
+  narrower at three decimals (32.694 ps against 32.729 ps); `top_C0_B` moved
+  the clock arrivals by as much (1.13 ps at most), and the finer comparison
+  was not repeated for it.
 - The partition's four mutant survivors survive in table 1 as they do in
   table 0 (`bpu_table_c0` draws in `u_table1`): they need two operations on
   one entry in states that the locked bench does not make.
 - The ECO's own timing read +83.0 ps for C1's first layout, where the
   sign-off read -110.2 ps, because it timed without the sign-off's derates;
-  it now applies them and reads within 30 ps of the sign-off.
+  it now applies them and reads 23.5 ps below the sign-off on the fourth
+  attempt.
 
 - One drawn mutant survives at the top of A0 (a counter step inside the fill
   of table 2) and four in the partition's draw, in A0 and in the grade alike
@@ -166,7 +177,7 @@ typical-only SRAM views and is an estimate.
   the hierarchy, so its port figures differ from the sign-off's by up to
   about 15 ps at the fast corner (finding 39); port budgets are judged by the
   sign-off.
-- [signoff/pending](signoff/pending) holds C1's setup.
+- [signoff/pending](signoff/pending) holds C1's setup, flat timing and clock-alignment window.
 
 ## Building and testing
 
