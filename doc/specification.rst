@@ -1769,8 +1769,10 @@ attempt misses by 31.4 ps at the sign-off on two endpoints
 (``uq_valid_q[4]`` and ``uq_valid_q[3]``). Both paths start at ``TBL_DIS``
 bit 3: B1's repeater that carries that enable to u3 (``BUFx2``) drives the
 fix's seven new loads, spread over the groups around u3, with a 238 ps slew,
-and the ``allocates[]`` logic that follows reaches the AND gate after the
-decode. The decodes' own paths are short of margin too: the ECO's session,
+and the ``allocates[]`` logic that follows reaches the AND gate about when the
+decode does. The same paths set the late side of C1's clock-alignment
+window, which therefore falls to -46.7 ps and fails the check against B1's.
+The decodes' own paths are short of margin too: the ECO's session,
 which reads the worst path 23.5 ps below the sign-off here, has them 21.1 ps
 short, since each ``x1`` gate that forms ``chosen_from[]`` now drives up to
 five spares (``runs/bpu_c1.rst``). The record gives each attempt and its

@@ -15,11 +15,16 @@ levels for metal-only fixes, and C1 is the first such fix. The design is describ
 
 <img src="runs/bpu_top.png" width="600" alt="Routed top level: partitions in blue, checkpoint macros in green, hub cells in orange">
 
-Release 1.2 is commit `22e38e3`. Three revisions at 960 MHz and a speed
-grade at 1,080 MHz are signed off: the partition and the A0, B0 and B1 tops,
-and the grade's partition and top, each give SIGNOFF PASS with
-`signoff run ... --release` in one `make release` from a clean clone, and
-every own check passes ([runs/release_1_2.rst](runs/release_1_2.rst)). A0 is
+Release 1.3 is commit `600da01`. Three revisions at 960 MHz, a speed grade
+at 1,080 MHz and revision C0 are signed off: the partition and the A0, B0
+and B1 tops, the grade's partition and top, and C0's partition and top, each
+give SIGNOFF PASS with `signoff run ... --release` in one `make release` from
+a clean clone, and every own check of theirs passes
+([runs/release_1_3.rst](runs/release_1_3.rst)). **C1 is not signed off**: in
+the same release it gives SIGNOFF OPEN with only its setup open, and its flat
+timing and clock-alignment window fail on the same paths, all three listed
+in [signoff/pending](signoff/pending). Release 1.2 is commit `22e38e3`
+([runs/release_1_2.rst](runs/release_1_2.rst)). A0 is
 the layout of the RTL. B0 is an ECO of the routed A0 top that moves the
 update bus to the south edge and takes the B0 budgets. B1 is a functional
 ECO of the routed B0 top that adds `TBL_DIS`, a disable bit for each tagged
@@ -31,8 +36,7 @@ exactly as releases 1.1 and 1.2 built them, which `make check-released` holds
 to checksums. `make handoff` writes the views of all four and of C0 and C1,
 and their pin lists are in [handoff/](handoff/).
 
-Release 1.3, with revisions C0 and C1, is in progress on main and not yet
-released. C0 is B1 with 420 spare cells in the partition
+C0 is B1 with 420 spare cells in the partition
 (`bpu_table_c0`) and 420 in the hub (`bpu_c0`), added by an ECO on the
 routed layouts with none of B1's cells moved; both levels give SIGNOFF PASS
 with `--record` ([runs/bpu_c0.rst](runs/bpu_c0.rst)). C1 (`bpu_c1`) lets an
@@ -45,14 +49,15 @@ last on C0 with a spare mix revised for it, and its rows stand in
 
 ## Targets and results
 
-Figures come from the release 1.2 build of commit `22e38e3` (partition run
+The C0 and C1 columns are release 1.3's, commit `600da01`; the other
+figures come from the release 1.2 build of commit `22e38e3` (partition run
 G, top run 14, B0 `top_B0`, B1 `top_B1`; grade partition run 1080_B and top
 `top_1080_3`) and its records in [runs/](runs/) and
 [runs/signoff.csv](runs/signoff.csv). The released revisions' figures are
 those of release 1.1, which the release 1.2 build repeats. The C0 and C1
-columns come from runs C0_B, `top_C0_B` and `top_C1_4` on main (commit
-`e3d21ab` and its records), built from the release 1.2 build and signed off
-with `--record`; C0 uses B1's RTL, and the
+columns come from runs C0_B, `top_C0_B` and `top_C1_4` (commit `e3d21ab`
+and its records), built from the release 1.2 build and signed off with
+`--record`, and the release repeats them; C0 uses B1's RTL, and the
 partition's mutants and power are taken on table 1 there.
 
 | Target | Required | A0 | B0 | B1 | 1,080 MHz | C0 | C1 | Source |
@@ -105,7 +110,7 @@ typical-only SRAM views and is an estimate.
   committed checksums; `make record RECORD_LEVELS=...` records chosen levels
   alone; the own clock checks take their windows from the clock period.
 
-## Done on main for release 1.3
+## Closed in release 1.3
 
 - The spare-cell plan in the specification's section Revisions C0 and C1,
   from the design's own cell mix and the measured cost of a spare's wires,
