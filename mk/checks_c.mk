@@ -148,3 +148,17 @@ check-pin-list-c0 check-pin-list-c1: check-pin-list-%:
 	@test -f $(HANDOFF_PIN_DIR)/pins_$(call uc,$*).rst || { echo "$@: no $(HANDOFF_PIN_DIR)/pins_$(call uc,$*).rst, run make handoff-$(call uc,$*)"; exit 1; }
 	tclsh tests/compare_pins.tcl handoff/pins_B1.rst $(HANDOFF_PIN_DIR)/pins_$(call uc,$*).rst
 uc = $(subst c,C,$(1))
+
+# The paths behind C1's window, in the window check's own timer: every clk endpoint that an axi_clk path
+# reaches below B1's late side, and the update queue's setup from each clock (a report for the records).
+.PHONY: window-paths-c1
+window-paths-c1: $(C1_RESULTS)/6_final.gds
+	mkdir -p $(C1_DIR)/checks
+	@for corner in slow fast; do \
+	  WINDOW_CORNER=$$corner WINDOW_SDC=constraints/bpu_func_b0.sdc WINDOW_BELOW=66.1 \
+	  WINDOW_TABLE_NETLIST=$(TABLE_C0_RESULTS)/6_final.v WINDOW_TABLE_SPEF=$(TABLE_C0_RESULTS)/6_final.spef \
+	  WINDOW_TOP_NETLIST=$(C1_RESULTS)/6_final.v WINDOW_TOP_SPEF=$(C1_RESULTS)/6_final.spef \
+	  sta -no_splash -exit tests/window_paths.tcl > $(C1_DIR)/checks/window_paths_$$corner.log 2>&1 || \
+	    { tail -n 5 $(C1_DIR)/checks/window_paths_$$corner.log; exit 1; }; \
+	  grep -E '^(window paths|below|queue)' $(C1_DIR)/checks/window_paths_$$corner.log; \
+	done
