@@ -1,5 +1,5 @@
 # releases as signed off, each with its commit
-RELEASES := 1.1:3fb6427 1.2:22e38e3
+RELEASES := 1.1:3fb6427 1.2:22e38e3 1.3:600da01
 release_name = $(firstword $(subst :, ,$(1)))
 release_commit = $(lastword $(subst :, ,$(1)))
 release_sums = tests/released_$(subst .,_,$(1)).sums
@@ -34,7 +34,8 @@ released-sums:
 # The check must pass on a scratch copy of the checkout and the build, and fail on each copy that
 # differs by one byte, in every release that holds the changed item: in the RTL, in a released row
 # of the record and in a released netlist, and in a source, rows and netlist that only release 1.2
-# holds. A file added to the grade's patch folder must fail too.
+# holds, and in a source and rows that only release 1.3 holds (C0). A file added to the grade's patch
+# folder must fail too.
 RELEASED_CASE := $(abspath $(BUILD))/released_case
 RELEASED_BUILD_FILES := $(sort $(shell awk '$$1 == "build" { print $$2 }' $(RELEASED_SUMS) 2> /dev/null))
 
@@ -75,7 +76,7 @@ check-released-case:
 
 	$(call released_copy,rtl)
 	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/rtl/root/rtl/bpu_predict.sv '^module'
-	$(call released_fails,rtl,rtl/bpu_predict.sv,2)
+	$(call released_fails,rtl,rtl/bpu_predict.sv,3)
 
 	$(call released_copy,record)
 	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/record/root/runs/signoff.csv '^bpu_b1,'
@@ -103,4 +104,11 @@ check-released-case:
 	mkdir -p $(RELEASED_CASE)/patch_1080/root/eco/1080
 	cp eco/b1/rtl.patch $(RELEASED_CASE)/patch_1080/root/eco/1080/hub.patch
 	$(call released_fails,patch_1080,eco/1080/hub.patch,1)
+	$(call released_copy,source_c0)
+	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/source_c0/root/eco/c0.tcl '^read_db'
+	$(call released_fails,source_c0,eco/c0.tcl,1)
+
+	$(call released_copy,record_c0)
+	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/record_c0/root/runs/signoff.csv '^bpu_c0,'
+	$(call released_fails,record_c0,rows of bpu_c0,1)
 	@echo "check-released-case: the check passes the unchanged copy and fails on each changed item, as it must"

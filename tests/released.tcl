@@ -61,6 +61,27 @@ dict set releases 1.2 builds {
   bpu_1080/orfs/results/asap7/bpu/base/6_final.def
 }
 
+# release 1.3
+# Revision C0 at both levels: the spare ECO, the spare plan that it reads, the partition's and the top's
+# designs, constraints, flow settings and sign-off settings, and the bench that the sign-off runs. C1 was
+# not signed off in release 1.3 and is not held. The build checksums hold the two C0 layouts.
+dict set releases 1.3 folders {rtl eco/b1}
+dict set releases 1.3 sources {
+  rtl eco/b1 eco/c0.tcl flow/spare_regions.tcl
+  model/bpu_ref_pkg.sv
+  tb/bpu_tb.sv tb/bpu_tb_checks.sv tb/bpu_tb_pkg.sv tb/bpu_tb_tests.sv
+  tb/cells/ICGx4_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+  designs/bpu_table_c0.json designs/bpu_b1.json
+  constraints/bpu_func_b0.sdc constraints/bpu_shift_b0.sdc constraints/bpu_table_func.sdc constraints/bpu_table_shift.sdc
+  flow/bpu_table/config.mk flow/bpu/config.mk
+  signoff/bpu_table_c0.toml signoff/bpu_table_c0.limits.toml signoff/bpu_c0.toml signoff/bpu_c0.limits.toml
+}
+dict set releases 1.3 levels {bpu_table_c0 bpu_c0}
+dict set releases 1.3 builds {
+  bpu_table_c0/orfs/results/asap7/bpu_table/base/6_final.def
+  bpu_c0/orfs/results/asap7/bpu/base/6_final.def
+}
+
 # A line that holds a date or a time of day is left out of a build file's checksum, so that a tool
 # that stamps its output does not fail the check. The released files hold none.
 set stamp {(19|20)[0-9][0-9][-/][01][0-9][-/][0-3][0-9]|[0-2][0-9]:[0-5][0-9]:[0-5][0-9]|(Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec) +[0-3]?[0-9]}
