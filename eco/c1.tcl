@@ -192,6 +192,152 @@ dict for {j item} $cut {
 }
 lassign [centroid $and_points] anchor_x anchor_y
 
+# clock arrival at every register, midway between early and late, at both corners, from the parasitics
+# in hand; at the start C0's routed wires, extracted as at the end, so that the two compare
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach scene {slow fast} {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+      if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        dict set arrivals [list [get_full_name $pin] $scene] [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  return $arrivals
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set start_arrivals [clock_arrivals]
+puts "clock arrivals at the start: [dict size $start_arrivals] register pins and corners"
+
+proc clock_root {net} {
+  for {set step 0} {$step < 40} {incr step} {
+    set port [lindex [$net getBTerms] 0]
+    if {$port ne ""} {
+      return [$port getName]
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+# registers at either end of a path between the two clocks
+# Their clock arrivals set the clock-alignment window, so the fix may not move them. Nets are marked with the clocks whose registers reach them, forward
+# through gates; a register whose data comes from the other clock captures a crossing, and the
+# registers found backward from its inputs launch it.
+proc crossing_registers {block} {
+  set clock_of {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isSequential] && $pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict set clock_of $inst [clock_root [$pin getNet]]
+    }
+  }
+  set reach {}
+  set stack {}
+  dict for {inst clock} $clock_of {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend stack [list [$iterm getNet] $clock]
+      }
+    }
+  }
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net clock
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $reach $net $clock]} {
+      continue
+    }
+    dict set reach $net $clock 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $clock_of $inst] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend stack [list [$output getNet] $clock]
+        }
+      }
+    }
+  }
+  set crossing {}
+  dict for {inst clock} $clock_of {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL" || ![dict exists $reach [$iterm getNet]]} {
+        continue
+      }
+      foreach other [dict keys [dict get $reach [$iterm getNet]]] {
+        if {$other ne $clock && $other ne ""} {
+          dict set crossing $inst 1
+          dict set capture $inst $other
+        }
+      }
+    }
+  }
+  dict for {inst other} [expr {[info exists capture] ? $capture : {}}] {
+    set seen {}
+    set stack {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        lappend stack [$iterm getNet]
+      }
+    }
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set source [$iterm getInst]
+        if {[dict exists $clock_of $source]} {
+          if {[dict get $clock_of $source] eq $other} {
+            dict set crossing $source 1
+          }
+          continue
+        }
+        if {[[$source getMaster] getType] ne "CORE"} {
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend stack [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  dict keys $crossing
+}
+set crossing_pins {}
+foreach inst [crossing_registers $block] {
+  dict set crossing_pins [$inst getName]/CLK 1
+}
+puts "registers at the ends of paths between clocks: [dict size $crossing_pins]"
+
 # the select, synthesized to the spare types, read as instances and nets
 set patch [open $::env(C1_PATCH_NETLIST)]
 set text [read $patch]
@@ -583,9 +729,12 @@ proc plan_timing {{report 0}} {
       }
     }
     if {$report} {
-      lappend lines [format "plan: %-20s %-9s on %-20s load %5.1f fF slew %5.1f delay %5.1f ps, arrival clk %7.1f axi_clk %7.1f" \
-        $name [regsub {_ASAP7_75t_R$} $master {}] [[dict get $at $name] getName] $load $out_slew $delay \
-        [expr {$clk + $delay}] [expr {$axi + $delay}]]
+      set shown {}
+      foreach figure [list [expr {$clk + $delay}] [expr {$axi + $delay}]] {
+        lappend shown [expr {$figure < -1e8 ? "   none" : [format %7.1f $figure]}]
+      }
+      lappend lines [format "plan: %-20s %-9s on %-20s load %5.1f fF slew %5.1f delay %5.1f ps, arrival clk %s axi_clk %s" \
+        $name [regsub {_ASAP7_75t_R$} $master {}] [[dict get $at $name] getName] $load $out_slew $delay {*}$shown]
     }
   }
   if {$report} {
@@ -819,6 +968,40 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -digits 1 -fields {slew cap}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# clock arrivals against C0's: every register's within 2 ps, or the ECO stops; the crossing registers'
+# are listed where they move by more than 0.1 ps, which the window check resolves (the window itself is
+# checked by make check-window-c1)
+set largest {crossing 0 other 0}
+set largest_pin {crossing "" other ""}
+set moved_arrivals 0
+dict for {key arrival} [clock_arrivals] {
+  if {![dict exists $start_arrivals $key]} {
+    continue
+  }
+  set change [expr {$arrival - [dict get $start_arrivals $key]}]
+  set kind [expr {[dict exists $crossing_pins [lindex $key 0]] ? "crossing" : "other"}]
+  if {abs($change) > 0.05} {
+    incr moved_arrivals
+  }
+  if {$kind eq "crossing" && abs($change) > 0.1} {
+    puts [format "clock arrival moved beyond 0.1 ps: %.3f ps at %s (%s)" $change [join $key " at "] \
+      [[[$block findITerm [lindex $key 0]] getNet] getName]]
+  }
+  if {abs($change) > abs([dict get $largest $kind])} {
+    dict set largest $kind $change
+    dict set largest_pin $kind [join $key " at "]
+  }
+}
+puts [format "clock arrivals against C0: %d of %d moved by over 0.05 ps; the most %.3f ps at a crossing register (%s), %.3f ps at another (%s)" \
+  $moved_arrivals [dict size $start_arrivals] [dict get $largest crossing] [dict get $largest_pin crossing] \
+  [dict get $largest other] [dict get $largest_pin other]]
+if {abs([dict get $largest crossing]) > 2.0 || abs([dict get $largest other]) > 2.0} {
+  error "a register's clock arrival moved by more than 2 ps"
+}
+if {abs([dict get $largest crossing]) > 0.1} {
+  puts [format "clock arrivals: a crossing register moved by %.3f ps, beyond the 0.1 ps bound" [dict get $largest crossing]]
+}
 
 # metal only: the same cells in the same places, and the wires that changed
 set moved 0
