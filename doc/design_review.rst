@@ -20,9 +20,12 @@ specification's Revisions C0 and C1 section) with the interface's C1 text
 and the first C0 partition layout, each by a reader who had no part in them.
 Findings 57 to 66 come from a review of that section once the spare mix had
 been revised and C1 tried on it, with the requirements, the revised scripts
-and the layouts' logs, by a reader who had no part in them. Every finding
-below held for the plan and changed it; findings 51, 57, 58 and 59 are still
-open. The last
+and the layouts' logs, by a reader who had no part in them. Findings 67 to 73
+come from the review of C1's fourth attempt that set the work on its fifth,
+with the fourth attempt's sign-off reports, the window check and the ECO's
+logs. Every finding below held for the plan and changed it; finding 68 is
+still open, and findings 51, 57, 58 and 59 were closed by C1's fifth attempt.
+The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
 
@@ -561,10 +564,13 @@ testbench runs are named by their ``+test`` argument.
        mix was then revised so that one spare forms two products
        (``AOI22x1``, ``AOI221x1``) and C0 built again, and the select was
        written for two spares on each decode's path; the fourth attempt
-       reads -31.4 ps on two endpoints. The finding stands open: C1 is not
-       signed off.
-     - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``;
-       ``signoff/pending``
+       reads -31.4 ps on two endpoints. Closed by the fifth attempt: the
+       enables enter through spare buffers of the fix's own at their
+       registers, and a plan maps the whole select by a stage model, with
+       every product gate within 20 um of the AND gates; +17.2 ps at the
+       sign-off.
+     - Sign-off of ``bpu_c1`` with ``--record`` (``top_C1_5``, slack
+       +17.2/+9.7 ps), ``runs/bpu_c1.rst``
    * - 52
      - A spare flop on the leaf of ``u_events.command_q``, the capture of the
        crossing that sets the early side of the window, delays that leaf by
@@ -617,28 +623,36 @@ testbench runs are named by their ``+test`` argument.
        with the decode. The select's constraints gave the enables 100 ps.
      - high
      - The select's constraints give the arrivals measured in C0 (enables
-       600 ps at u3, displaced bits 420 ps, decodes 1,000 ps). The record
-       gives both failing paths, which start there. Open: C1 is not signed
-       off.
-     - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``;
-       ``signoff/pending``
+       600 ps at u3, displaced bits 420 ps, decodes 1,000 ps). Closed by the
+       fifth attempt: the fix takes each enable at its register's output
+       through an ``x4`` spare buffer, and B1's repeaters keep C0's loads
+       (``load_slew4481``: two loads, 111.9 ps against C0's 107.8 ps);
+       ``allocates[]`` leaves its gates at 0.66 to 0.79 ns in the session.
+     - Sign-off of ``bpu_c1`` with ``--record`` (``top_C1_5``);
+       ``runs/bpu_c1.rst`` (repeaters' loads and slews)
    * - 58
      - The clock-alignment window's late side is the smaller of the hold from
        ``clk`` to ``axi_clk`` and the setup from ``axi_clk`` to ``clk``; with
        the ``TBL_DIS`` paths into u3 short of setup, C1's window no longer
        holds B1's 66.1 ps.
      - high
-     - Open with C1: ``check-window-c1`` fails and is listed in
-       ``signoff/pending``.
-     - ``make check-window-c1``
+     - Closed by the fifth attempt: every path from an enable has 113.9 ps
+       or more of setup in the window's timer, and the late side is again
+       the hold from ``clk`` to ``axi_clk`` at the fast corner.
+     - ``make check-window-c1`` (66.2/32.7 ps against B1's 66.1/32.7 ps)
    * - 59
      - Two spares on a decode's path leave out the new load on the gate that
        forms the decode: ``_16062_`` (``AND4x1``) drives five spares where it
        drove two, 112 ps against 40 ps, and a metal-only fix cannot resize
        it.
      - high
-     - The record gives the cut gates' loads and delays. Open with C1.
-     - Sign-off of ``bpu_c1`` (slack), ``runs/bpu_c1.rst``
+     - The record gives the cut gates' loads and delays. Closed by the
+       fifth attempt: a buffer after the AND gate was modelled and tried (an
+       ``x4`` spare takes 64 ps, more than the load that it saves), so the
+       plan keeps each AND gate's loads within 20 um instead (``_16103_``,
+       four loads, 110 ps at the sign-off; the decodes' worst path +17.2 ps).
+     - Sign-off of ``bpu_c1`` with ``--record`` (``top_C1_5``); ``make
+       flat-timing-c1`` (+5.3 ps)
    * - 60
      - An ``AOI221x1`` serving as an ``AOI22x1`` is 11 to 20 ps slower at the
        same load and slew, and two stand on each failing path. The spare
@@ -693,3 +707,80 @@ testbench runs are named by their ``+test`` argument.
        on them.
      - ``make record RECORD_LEVELS='bpu_table_c0 bpu_c0 bpu_c1'``; own
        checks in ``runs/bpu_c0.rst`` and ``runs/bpu_c1.rst``
+   * - 67
+     - B1's late side, 66.1 ps, is its hold from ``clk`` to ``axi_clk`` at
+       the fast corner, and C0 sits exactly on B1's figures. A fix that moves
+       a crossing register's clock arrival, or leaves any setup from
+       ``axi_clk`` to ``clk`` below 66.1 ps in the window's timer, narrows
+       the window that a chip aligned for B1 relies on.
+     - high
+     - The ECO compares every register's clock arrival at both corners with
+       C0's from the same extraction, stops above 2 ps and lists each
+       crossing register beyond 0.1 ps; the window check compares both
+       sides with B1's.
+     - ECO log of ``top_C1_5``; ``make check-window-c1`` (66.2/32.7 ps)
+   * - 68
+     - Five crossing registers' clock arrivals move by 0.146 to 0.173 ps at
+       the slow corner (``u_redirect.check_q`` the most), beyond the 0.1 ps
+       that the window check resolves; none does at the fast corner, where
+       the window's binding terms stand. The fix's nets run beside clock
+       wires for short lengths (9.0 um of ``c1_038`` beside
+       ``clknet_4_9__f_clk_registers``).
+     - low
+     - Open. The fix's nets on M2 to M4 kept the crossing registers within
+       0.072 ps, but the router moved 25 other nets and a clock leaf; on M2
+       to M5 a crossing register moved by 0.271 ps. The ECO lists the moves,
+       and the window holds.
+     - ECO log of ``top_C1_5`` (clock arrivals against C0);
+       ``runs/bpu_c1.rst``
+   * - 69
+     - The window's timer reads below the sign-off on these paths (15.3 ps
+       on the fourth attempt's), so 66.1 ps there is about 81 ps at the
+       sign-off, and gates fed by ``TBL_DIS`` alone stood at 10.1 to 43.8 ps
+       in the ECO session. Setup alone does not show them.
+     - high
+     - Every trial lists each ``clk`` endpoint that ``axi_clk`` reaches below
+       66.1 ps in the window's timer, and the update queue's setup from each
+       clock, by which the offsets are measured on one set of paths; the
+       plan holds the paths from an enable 100 ps before their due time.
+     - ``make window-paths-c1`` (none below 66.1 ps at either corner;
+       113.9 ps the least); offsets in ``runs/bpu_c1.rst``
+   * - 70
+     - Wider spacing for the fix's nets (commit ``10ffbad``) made the router
+       move 206 other nets and two clock leaves.
+     - medium
+     - The fix's nets keep the default rules on M2 to M6, the ECO lists the
+       nets that it routes again and stops when any other net or clock wire
+       changes.
+     - ECO log of ``top_C1_5`` (84 nets, 0 other, no clock net)
+   * - 71
+     - The specification's reach table has no row for ``NOR2x1``,
+       ``OAI22x1`` or ``BUFx4`` and assumes one load, so it cannot budget a
+       chain whose gates drive up to seven loads over 100 um.
+     - medium
+     - A plan times each candidate mapping by a stage model with each
+       driver's fan-out, wire and slew, C0's arrivals and due times and the
+       sign-off's derate, and prints each stage before any wire is made; the
+       reach table only bounds the candidates.
+     - ECO log of ``top_C1_5`` (plan against the routed figures: within
+       about 20 ps a stage)
+   * - 72
+     - A register on the ``TBL_DIS`` path would give the select a cycle, but
+       the interface makes a ``CTRL`` write take effect at the ``clk`` edge
+       after its ``axi_clk`` edge.
+     - medium
+     - No register is added: the C1 RTL, model and bench patches, the
+       select's function and the planted faults stay as release 1.3 has
+       them; the fifth attempt changes the select's cells only (nine
+       buffers added).
+     - Sign-off of ``bpu_c1`` (equivalence, bench, gate simulation,
+       faults)
+   * - 73
+     - A buffer after each AND gate that forms a decode would leave that
+       gate one load.
+     - low
+     - Modelled and tried in the session: with the buffer the ``AND5x1``
+       takes 75 ps and an ``x4`` spare 64 ps more, against 104 ps for the
+       gate with its four loads, so the fifth attempt has no such buffer and
+       the plan keeps the loads within 20 um instead.
+     - Trials in ``runs/bpu_c1.rst``

@@ -319,8 +319,7 @@ the partition and the hub, so that later fixes can be made in metal alone.
 C1 (``bpu_c1``) is the first such fix, made on C0's routed layout: it changes
 the allocation rule so that a misprediction allocates in the lowest enabled
 table above its provider (Interface, Allocation past a disabled table). C1 is
-not signed off: its layout misses setup by 107.5 ps at the slow corner
-(``runs/bpu_c1.rst``), and its views are delivered for evaluation only. Both
+signed off at 960 MHz on its fifth attempt (``runs/bpu_c1.rst``). Both
 replace B1 on the chip. Their function is B1's apart from that rule in C1,
 their register map is B1's, and their outline, every top pin (name, edge,
 layer, centre and width), the pin order and the supply bumps are B1's
@@ -337,15 +336,13 @@ same.
 =================== ================ ================ ================
 Item                B1               C0               C1
 =================== ================ ================ ================
-Port budgets        B0's             B1's             B1's, setup not met
-                                                      at the slow corner
-Spare cells         None             420 in each      375 free at the
+Port budgets        B0's             B1's             B1's
+Spare cells         None             420 in each      366 free at the
                                      partition, 420   top, 420 in each
                                      at the top       partition
 Scan chains         B1's             B1's             B1's
-Clock-alignment     66.1 ps late,    66.1 ps late,    -46.7 ps late
-window              32.7 ps early    32.7 ps early    (not met),
-                                                      32.7 ps early
+Clock-alignment     66.1 ps late,    66.1 ps late,    66.2 ps late,
+window              32.7 ps early    32.7 ps early    32.7 ps early
 =================== ================ ================ ================
 
 The scan chains keep B1's lengths and inversions (Test, above). The spare
@@ -359,10 +356,12 @@ change its inversion, which the fix's notes must then give.
 crossing classes at 960 MHz on the routed top ``top_C0_B``, allows
 ``axi_clk`` at most 66.1 ps after ``clk`` and 32.7 ps before it, as B1's
 does at the 0.1 ps to which ``make check-window-c0`` compares them; the
-spares moved the clock arrivals by up to 1.13 ps. C1's window does not hold
-B1's: the late side is the setup from ``axi_clk`` to ``clk`` on the fix's
-paths from ``TBL_DIS`` into u3, which miss by 46.7 ps (``make
-check-window-c1``), so C1, which is not signed off, also fails its window.
+spares moved the clock arrivals by up to 1.13 ps. C1's window holds B1's:
+66.2 ps late and 32.7 ps early (``make check-window-c1``); the fix's paths from
+``TBL_DIS`` into u3 have 113.9 ps or more of setup, and its wires moved the
+clock arrivals of five crossing registers by up to 0.173 ps at the slow corner
+and none by more than 0.1 ps at the fast corner, where the window's limits are
+set.
 
 ``make handoff`` writes the views of C0 and C1 to ``build/handoff/C0`` and
 ``build/handoff/C1`` in the layout of the table under Hand-off views, with

@@ -1745,38 +1745,48 @@ enable term, and provider 4's allocation reaches table 5 whole. The select
 (``eco/c1_allocate.sv``) is written in the hub's spare types: on each
 decode's path an ``AOI22x1`` (or ``AOI221x1``) forms two products and a
 ``NAND2x1`` or an inverter ends the allocation, so a decode passes two spares;
-the enable terms and ``allocates[]`` are formed from ``TBL_DIS``, where B1's
-repeaters already carry each enable to u3, and the displaced bits, which stand
-there. It passes through synthesis to the spare types unchanged, and each gate
-is mapped to the free spare of its type nearest to what it joins: the gates on
-the decodes' paths first, tables 5 and 4 (the least slack in C0) first of
-them, each by its late inputs and its loads, then the others by their inputs
-and their mapped loads. An ``AOI221x1`` with its ``C`` input left on the tie
-serves as an ``AOI22x1``. No gate is replaced; table 4's repeater is passed
-over and left with its input tied. The router then wires the changed nets
-alone. No cell is added, removed, moved, resized or swapped in threshold
-voltage, so timing is met by the choice of spares, by routing and by the
-groups' spare buffers.
+the enable terms and ``allocates[]`` are formed from ``TBL_DIS`` and the
+displaced bits, which stand by u3. Each enable enters through spare buffers of
+the fix's own beside its register, 60 um north-east of u3: an ``x4`` buffer,
+fed by the register's output, carries it to the gates that form
+``allocates[]``, and an ``x2`` buffer fed by the ``x4`` one carries it to the
+enable-only terms and the products. The register's output gains one load, and
+B1's repeaters, which carry the enables to u3 for C0's logic, keep C0's
+loads. The select passes through synthesis to the spare types unchanged (54
+cells). Its mapping to free spares is planned as a whole before any wire is
+made: a model of each stage (the slow corner's delay tables with the
+sign-off's derate, each driver's load of pins and wire, Elmore wire delay, the
+input slew) times each candidate mapping from C0's arrivals at the cut to
+C0's due times at the allocation nets, and the plan keeps the mapping with the
+largest worst margin, then the smallest sum of shortfalls, then the least
+wire. The paths from an enable must end 100 ps before their due time, since
+the crossing earns no clock reconvergence credit and must keep B1's
+clock-alignment window; the decodes' paths may stand 5 ps past it, which flat
+timing reads about 7 ps better. The specification's reach table only bounds
+the candidates. An ``AOI221x1`` with its ``C`` input left on the tie serves as
+an ``AOI22x1``. No gate is replaced; table 4's repeater is passed over and
+left with its input tied. The router then wires the fix's nets alone, on M2 to
+M6 with the default rules, and the ECO stops if any other net or clock wire
+changes or a register's clock arrival moves by more than 2 ps. No cell is
+added, removed, moved, resized or swapped in threshold voltage, so timing is
+met by the choice of spares, by routing and by the spare buffers.
 
-C1 is not signed off. C0's first mix, with the AOI and OAI forms chosen
+C1 took five attempts. C0's first mix, with the AOI and OAI forms chosen
 without the shape rule above (``AOI21x1``, ``OAI21x1`` and ``OAI22x1`` in the
 hub), gave no spare that forms two products in one level, and the select
 synthesized to it put four levels of ``x1`` spares on the decodes' paths,
 where those paths leave about 155 ps: three attempts on that C0 ended at
 -107.5 ps at the sign-off. The revised mix, built into C0 before its release,
-and the select above take the decodes' paths to two spares, and the fourth
-attempt misses by 31.4 ps at the sign-off on two endpoints
-(``uq_valid_q[4]`` and ``uq_valid_q[3]``). Both paths start at ``TBL_DIS``
-bit 3: B1's repeater that carries that enable to u3 (``BUFx2``) drives the
-fix's seven new loads, spread over the groups around u3, with a 238 ps slew,
-and the ``allocates[]`` logic that follows reaches the AND gate about when the
-decode does. The same paths set the late side of C1's clock-alignment
-window, which therefore falls to -46.7 ps and fails the check against B1's.
-The decodes' own paths are short of margin too: the ECO's session,
-which reads the worst path 23.5 ps below the sign-off here, has them 21.1 ps
-short, since each ``x1`` gate that forms ``chosen_from[]`` now drives up to
-five spares (``runs/bpu_c1.rst``). The record gives each attempt and its
-cause.
+took the decodes' paths to two spares, and the fourth attempt missed by
+31.4 ps (release 1.3), since it took the enables from B1's repeaters at u3: the
+repeater for ``TBL_DIS`` bit 3 drove the fix's seven new loads with a 238 ps
+slew, the ``allocates[]`` logic reached the AND gate with the decode, and the
+window's late side fell to -46.7 ps. The fifth attempt, with the enables'
+own buffers and the planned mapping, meets setup at the sign-off by 17.2 ps
+(hold 9.7 ps), flat timing by 5.3 ps, and holds B1's window (66.2 and
+32.7 ps); its worst path from an enable has 113.9 ps in the window's timer.
+Five crossing registers' clock arrivals move by up to 0.173 ps at the slow
+corner, none beyond 0.1 ps at the fast corner (``runs/bpu_c1.rst``).
 
 Checks
 ~~~~~~

@@ -144,23 +144,29 @@ the plan. Each takes under a minute with eight threads.
 The C1 fix
 ----------
 
-The script reads the routed C0 top. For each tagged table it finds the gate
-that ANDs the provider's decode with the table's inverted displaced bit, feeds
-that pin the select's ``allocates[p]``, and moves the gate's old output net,
-with its loads, onto the select's ``allocate[]``. It takes each table's enable
-from the copy that B1's repeaters carry nearest to that gate. The select
-(``c1_allocate.sv``, written in the hub's spare types) passes synthesis to
-those types unchanged (``make patch-c1``); each of its gates takes the nearest
-free spare of its type, an ``AOI221x1`` with ``C`` left tied serving as an
-``AOI22x1``: first the gates on the decodes' paths, tables 5 and 4 first, in
-order of dependence and each by its late inputs and its loads, then the others
-by their inputs and their mapped loads. The spare's inputs leave the tie net
-for the select's nets. A repeater that carried an old allocation alone is
-passed over and left with its input tied. The touched nets are routed
-again on M2 to M6, with the tables' enables keeping their wires, the session
-times the result with the sign-off's derates, and the script stops if any
-cell was added, moved or resized. C1 does not meet setup
-(``runs/bpu_c1.rst``). ``make eco-c1`` and ``make final-c1`` build it,
-``make synth-c1`` synthesizes the C1 RTL that the sign-off proves it against,
-and ``make check-spares-c1`` lists the spares taken and the reach of those
-left. The fix takes about a minute with eight threads.
+The script reads the routed C0 top and times it with C0's parasitics and the
+sign-off's derates. For each tagged table it finds the gate that ANDs the
+provider's decode with the table's inverted displaced bit, feeds that pin the
+select's ``allocates[p]``, and moves the gate's old output net, with its loads,
+onto the select's ``allocate[]``. Each table's enable is taken at its
+register's output, which feeds the select's own ``x4`` buffer there. The
+select (``c1_allocate.sv``, written in the hub's spare types, 54 cells) passes
+synthesis to those types unchanged (``make patch-c1``). The mapping to free
+spares is planned before any wire is made: a stage model times each candidate
+from C0's arrivals at the cut to C0's due times, and the plan moves and swaps
+gates while the worst margin grows, then the sum of shortfalls shrinks, then
+the wire; it prints each stage's modelled load, slew, delay and arrival. An
+``AOI221x1`` with ``C`` left tied serves as an ``AOI22x1``, and the spare's
+inputs leave the tie net for the select's nets. A repeater that carried an old
+allocation alone is passed over and left with its input tied. The touched nets
+are routed again on M2 to M6, with the registers' outputs and other nets that
+only gain a branch keeping their wires; the session times the result with the
+sign-off's derates, lists the nets routed again, compares every register's
+clock arrival with C0's (listing crossing registers that move by more than
+0.1 ps), and stops if any cell was added, moved or resized, if any other net
+or clock wire changed, or if a clock arrival moved by more than 2 ps.
+``make eco-c1`` and ``make final-c1`` build it, ``make synth-c1`` synthesizes
+the C1 RTL that the sign-off proves it against, ``make check-spares-c1`` lists
+the spares taken and the reach of those left, and ``make window-paths-c1``
+lists the paths behind the clock-alignment window. The fix takes about half a
+minute with four threads.

@@ -126,7 +126,7 @@ pictures-c: $(TABLE_C0_RESULTS)/6_final.gds $(C0_RESULTS)/6_final.gds
 	  TABLE_VIEWS=$(TABLE_C0_VIEWS) PICTURE_WORK=$(C0_DIR)/picture PICTURE_FILE=$(abspath runs/bpu_c0.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture_spares.tcl > $(C0_DIR)/picture.log 2>&1 || (tail -20 $(C0_DIR)/picture.log; exit 1)
 	if [ -f $(C1_RESULTS)/6_final.def ]; then \
-	  PICTURE_DEF=$(C1_RESULTS)/6_final.def PICTURE_MARK=taken PICTURE_WIDTH=800 PICTURE_AREA='240 0 362 120.42' PICTURE_NAME='run top_C1_4' \
+	  PICTURE_DEF=$(C1_RESULTS)/6_final.def PICTURE_MARK=taken PICTURE_WIDTH=800 PICTURE_AREA='240 0 362 120.42' PICTURE_NAME='run top_C1_5' \
 	    TABLE_VIEWS=$(TABLE_C0_VIEWS) PICTURE_WORK=$(C1_DIR)/picture PICTURE_FILE=$(abspath runs/bpu_c1.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture_spares.tcl > $(C1_DIR)/picture.log 2>&1 || (tail -20 $(C1_DIR)/picture.log; exit 1); \
 	fi

@@ -34,3 +34,4 @@ top_C1_3,bpu_c1,final,-0.1075,-0.2779,0.0096,0,0,2176,"as top_C1_2 with the repe
 C0_B,bpu_table_c0,final,0.0483,0,0.0180,0,0,2484,"revision C0 with the spare mix by shape, spare ECO on run G: 30 groups, 420 spare cells (2.45%, 53.4 um2), none of run G's cells moved; SIGNOFF PASS with --record; 53.7%, reach 17.1 um at worst"
 top_C0_B,bpu_c0,final,0.0470,0,0.0097,0,0,2180,"revision C0 with the spare mix by shape, spare ECO on top_B1 with C0_B's views: 30 groups, 420 spare cells (2.93%, 50.7 um2), none of B1's cells moved; SIGNOFF PASS with --record; window 66.1 / 32.7 ps as B1"
 top_C1_4,bpu_c1,final,-0.0314,-0.0337,0.0097,0,0,2180,"revision C1 on top_C0_B: allocates[] on the AND gates' displaced pins, select written in spare cells, two spares on each decode's path, 45 spares taken; SIGNOFF OPEN with --record, only setup open (two endpoints, from TBL_DIS bit 3); window fails (late side -46.7 ps); C1 not signed off"
+top_C1_5,bpu_c1,final,0.0172,0,0.0097,0,0,2180,"revision C1 on top_C0_B, fifth attempt: enables through the fix's own x4 spare buffers at their registers (x2 buffers after them), B1's repeaters at C0's loads, mapping planned by a stage model, 54 spares taken; SIGNOFF PASS with --record; flat timing +5.3 ps, window 66.2/32.7 ps against B1's 66.1/32.7"

@@ -20,10 +20,11 @@ at 1,080 MHz and revision C0 are signed off: the partition and the A0, B0
 and B1 tops, the grade's partition and top, and C0's partition and top, each
 give SIGNOFF PASS with `signoff run ... --release` in one `make release` from
 a clean clone, and every own check of theirs passes
-([runs/release_1_3.rst](runs/release_1_3.rst)). **C1 is not signed off**: in
-the same release it gives SIGNOFF OPEN with only its setup open, and its flat
-timing and clock-alignment window fail on the same paths, all three listed
-in [signoff/pending](signoff/pending). Release 1.2 is commit `22e38e3`
+([runs/release_1_3.rst](runs/release_1_3.rst)). C1 was not signed off in
+release 1.3 (SIGNOFF OPEN, setup open); its fifth attempt, since, gives
+SIGNOFF PASS with `--record`, passes its flat timing and holds B1's
+clock-alignment window, and [signoff/pending](signoff/pending) is empty.
+Release 1.2 is commit `22e38e3`
 ([runs/release_1_2.rst](runs/release_1_2.rst)). A0 is
 the layout of the RTL. B0 is an ECO of the routed A0 top that moves the
 update bus to the south edge and takes the B0 budgets. B1 is a functional
@@ -41,35 +42,36 @@ C0 is B1 with 420 spare cells in the partition
 routed layouts with none of B1's cells moved; both levels give SIGNOFF PASS
 with `--record` ([runs/bpu_c0.rst](runs/bpu_c0.rst)). C1 (`bpu_c1`) lets an
 allocation pass over disabled tables, as a metal-only fix on C0: it is proved
-equal to its RTL and passes its bench, but **C1 is not signed off**. Its
-layout misses setup by 31.4 ps at the slow corner after four attempts, the
-last on C0 with a spare mix revised for it, and its rows stand in
-[signoff/pending](signoff/pending)
+equal to its RTL, passes its bench, and gives SIGNOFF PASS with `--record` on
+its fifth attempt (`top_C1_5`, setup +17.2 ps, hold +9.7 ps), with the table
+enables taken at their registers through spare buffers of the fix's own and
+the mapping to spares planned as a whole
 ([runs/bpu_c1.rst](runs/bpu_c1.rst)).
 
 ## Targets and results
 
-The C0 and C1 columns are release 1.3's, commit `600da01`; the other
+The C0 column is release 1.3's, commit `600da01`, and the C1 column is the
+fifth attempt's record (commit `5db4395`, run `top_C1_5`); the other
 figures come from the release 1.2 build of commit `22e38e3` (partition run
 G, top run 14, B0 `top_B0`, B1 `top_B1`; grade partition run 1080_B and top
 `top_1080_3`) and its records in [runs/](runs/) and
 [runs/signoff.csv](runs/signoff.csv). The released revisions' figures are
 those of release 1.1, which the release 1.2 build repeats. The C0 and C1
-columns come from runs C0_B, `top_C0_B` and `top_C1_4` (commit `e3d21ab`
-and its records), built from the release 1.2 build and signed off with
-`--record`, and the release repeats them; C0 uses B1's RTL, and the
+column comes from runs C0_B and `top_C0_B` (commit `e3d21ab` and its
+records), built from the release 1.2 build and signed off with `--record`,
+and the release repeats them; C0 uses B1's RTL, and the
 partition's mutants and power are taken on table 1 there.
 
 | Target | Required | A0 | B0 | B1 | 1,080 MHz | C0 | C1 | Source |
 |---|---|---|---|---|---|---|---|---|
 | Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | SIGNOFF PASS, 29 checks (`bpu_table_1080`) | SIGNOFF PASS, 29 checks (`bpu_table_c0`) | as C0 | `signoff run signoff/bpu_table.toml --release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF OPEN, 30 passed, setup open: **not signed off** | `signoff run signoff/bpu*.toml --release` |
-| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | +48.3 ps (partition), +47.0 ps (top) | -31.4 ps (top) | sign-off slack |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (`--record`) | `signoff run signoff/bpu*.toml --release` |
+| Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | +48.3 ps (partition), +47.0 ps (top) | +17.2 ps (top) | sign-off slack |
 | Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | +18.0 ps (partition), +9.7 ps (top) | +9.7 ps (top) | sign-off slack |
 | Request input budget | 400 ps A0, 470 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
 | Prediction output budget | 420 ps A0, 520 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
 | Update and redirect inputs | 440 ps | met | met | met | met | met | met | sign-off port budgets |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | +47.5 ps, +9.5 ps | setup -46.7 ps (slow corner), hold +9.5 ps | `make flat-timing`, `-b0`, `-b1` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup +50.7 ps, hold +11.1 ps | +46.4 ps, +11.1 ps | +46.2 ps, +11.1 ps | +44.4 ps, +11.0 ps | +47.5 ps, +9.5 ps | +5.3 ps, +9.5 ps | `make flat-timing`, `-b0`, `-b1` |
 | Throughput | 1 block per cycle | 1.000 (also at `UQ_DEPTH` 24 and 40) | same RTL | 1.000, also with tables disabled | 1.000 at 925.9 ps | B1's RTL | 1.000, also with tables disabled | bench `workload` |
 | Latency, request to registered result | 7 cycles at most | 6 | same RTL | 6 | 6 | 6 | 6 | every bench run |
 | Partition utilization | 52% | 52.6% | unchanged | unchanged | 52.6% | 53.7% | as C0 | `make check-targets-table` |
@@ -77,7 +79,7 @@ partition's mutants and power are taken on table 1 there.
 | SLVT share | 35% at most | 1.6% (partition), 3.7% (top) | 3.7% | 3.6% | 4.2% (partition), 5.0% (top) | 1.5% (partition), 3.5% (top) | 3.5% | `make check-targets-*` |
 | Static IR drop | 1% partition, 2% top | 0.31%, 1.33% | 1.33% | 1.35% | 0.32%, 1.52% | 0.33%, 1.35% | 1.35% | sign-off ir |
 | Clock insertion, slow corner | about 350 ps | 301.0 ps mean (297.9 to 311.2) | clock tree as A0 | 301.8 ps mean, 5 new sinks | 126.4 ps (partition), 291.4 ps mean (top) | 127.1 ps (partition), 303.4 ps mean (top) | clock tree as C0 | `make check-clocks-top`, `make check-clocks-b1`, `make eco-checks-b1` |
-| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | 420 spares in each level (2.45%, 2.93%), none of B1's cells moved | no cell added or moved, 45 spares taken | `make eco-size`, `make eco-checks-b1` |
+| ECO size | B0: 3% top, 1% partition; B1: 1% | | 1.97% top, 0% partition | 0.71% top, 0% partition | new layout | 420 spares in each level (2.45%, 2.93%), none of B1's cells moved | no cell added or moved, 54 spares taken | `make eco-size`, `make eco-checks-b1` |
 | ECO netlist proved | equivalent | | EQUIVALENT to A0 | EQUIVALENT to the B1 RTL | sign-off equiv against its RTL | sign-off equiv against B1's RTL | sign-off equiv against the C1 RTL | `make equiv-b0`, `make equiv-b1`, sign-off equiv |
 | Coverage | 90% of lines and branches | 99.72% and 99.30% | same RTL | 99.72% and 99.65% | 99.72% and 99.65% (top), 100% and 100% (partition) | as B1 | 99.72% and 99.65% | sign-off coverage |
 | Mutants | 85% and 70% | 29 of 30 (top), 26 of 30 (partition) | same RTL | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (top), 26 of 30 (partition) | 30 of 30 (top), 26 of 30 (partition, drawn in table 1) | 30 of 30, 20 of 20 (C1 copy) | sign-off mutants |
@@ -138,19 +140,26 @@ typical-only SRAM views and is an estimate.
 - `make check-released` holds release 1.2 as well as 1.1, and `make
   record RECORD_LEVELS=...` records the C levels alone.
 
+## Closed since release 1.3
+
+- C1, on its fifth attempt (`top_C1_5`): each table enable is taken at its
+  register's output through an x4 spare buffer of the fix's own (and an x2
+  after it), so that B1's repeaters keep C0's loads, and the select's
+  mapping to spares is planned as a whole by a stage model before any wire
+  is made. SIGNOFF PASS with `--record` (setup +17.2 ps, hold +9.7 ps), flat
+  timing +5.3 ps, and a clock-alignment window of 66.2 ps late and 32.7 ps
+  early against B1's 66.1 and 32.7 ps; every path from `axi_clk` into `clk`
+  has 113.9 ps or more in the window's timer (`make window-paths-c1`)
+  ([runs/bpu_c1.rst](runs/bpu_c1.rst), findings 51, 57 to 59 and 67 to 73).
+- `make check-released` holds release 1.3's C0 levels as well as releases
+  1.1 and 1.2.
+
 ## Open
 
-- **C1 is not signed off.** Its setup at the slow corner misses by 31.4 ps
-  into `u_update.uq_valid_q[4]` (and 2.3 ps into `uq_valid_q[3]`) after four
-  metal-only attempts, the last on C0 with the revised mix: both paths start
-  at `TBL_DIS` bit 3, whose repeater to u3 drives the fix's seven new loads
-  with a 238 ps slew, and the decodes' own paths have little or no margin,
-  since each x1 gate that forms a decode now drives up to five spares
-  ([runs/bpu_c1.rst](runs/bpu_c1.rst), findings 51 and 57 to 59). On the
-  same paths C1's flat timing misses by 46.7 ps and its clock-alignment
-  window allows `axi_clk` at most -46.7 ps late against B1's 66.1 ps
-  (`make flat-timing-c1`, `make check-window-c1`, both in
-  [signoff/pending](signoff/pending)).
+- C1's wires move the clock arrivals of five crossing registers by 0.146 to
+  0.173 ps at the slow corner, beyond the 0.1 ps that the window check
+  resolves; none moves by more than 0.1 ps at the fast corner, where the
+  window's limits are set, and the window holds (finding 68).
 - C0's clock-alignment window equals B1's at the 0.1 ps to which the check
   compares it. On the first C0 layout (`top_C0`) the early side was 0.04 ps
   narrower at three decimals (32.694 ps against 32.729 ps); `top_C0_B` moved
@@ -161,8 +170,9 @@ typical-only SRAM views and is an estimate.
   one entry in states that the locked bench does not make.
 - The ECO's own timing read +83.0 ps for C1's first layout, where the
   sign-off read -110.2 ps, because it timed without the sign-off's derates;
-  it now applies them and reads 23.5 ps below the sign-off on the fourth
-  attempt.
+  it now applies them and reads 17.6 to 23.3 ps below the sign-off on the
+  fifth attempt's decode paths, and the window's timer 5.9 to 11.9 ps above
+  it.
 
 - One drawn mutant survives at the top of A0 (a counter step inside the fill
   of table 2) and four in the partition's draw, in A0 and in the grade alike
@@ -182,7 +192,7 @@ typical-only SRAM views and is an estimate.
   the hierarchy, so its port figures differ from the sign-off's by up to
   about 15 ps at the fast corner (finding 39); port budgets are judged by the
   sign-off.
-- [signoff/pending](signoff/pending) holds C1's setup, flat timing and clock-alignment window.
+- [signoff/pending](signoff/pending) is empty.
 
 ## Building and testing
 
@@ -233,10 +243,11 @@ step, give way next. Other targets:
 | `make eco-table-c0`, `make views-table-c0`, `make eco-c0`, `make final-c0` | the spare ECO on partition run G and on the B1 top, with the C0 partition's views |
 | `make c1-src`, `make bench-c1`, `make synth-c1`, `make eco-c1`, `make final-c1` | the C1 copy of the RTL, model and bench, its bench and synthesis, and the metal-only C1 fix on the C0 top |
 | `make check-spares-table-c0`, `make check-spares-c0`, `make check-spares-c1` | each level's spares against the plan, and after C1 the spares taken and the reach of those left |
+| `make check-window-c0`, `make check-window-c1`, `make window-paths-c1` | the C revisions' clock-alignment windows against B1's, and every path from `axi_clk` into `clk` below B1's late side in the window's timer |
 | `make formal` | the proof of the update queue's occupancy bound |
 | `make src-1080`, `make final-table-1080`, `make views-table-1080`, `make final-1080` | the grade's copy of the B1 sources, its partition to GDS and views, and its top to GDS |
 | `make retime-1080`, `make classes-1080`, `make classes-table-1080` | worst slack by path class of the released layouts at 925.9 ps, and of the grade's |
-| `make handoff-1080`, `make check-window-1080`, `make check-released` | the grade's views and pin list, its clock-alignment window against B1's, and release 1.1's checksums |
+| `make handoff-1080`, `make check-window-1080`, `make check-released` | the grade's views and pin list, its clock-alignment window against B1's, and the checksums of releases 1.1 to 1.3 |
 | `make own-checks` | the checks of targets that the sign-off command does not measure |
 
 The project needs the installed `signoff` command (the sign-off), the
