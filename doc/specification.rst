@@ -1609,12 +1609,12 @@ Level          Group                                         Area
 ============== ============================================= =====================
 Partition      ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,         1.779 um2, 14 cells
                2 ``AOI22x1``, ``AOI221x1``, ``OAI21x1``,
-               ``XOR2x1``, 2 ``INVx2``, ``BUFx2``, ``BUFx4``,
-               ``SDFHx1``, ``TIELOx1``
+               ``XOR2x1``, 2 ``INVx2``, ``BUFx2``,
+               ``BUFx4``, ``SDFHx1``, ``TIELOx1``
 Hub            2 ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,       1.691 um2, 14 cells
                ``AOI221x1``, ``OAI22x1``, ``XOR2x1``,
-               3 ``INVx2``, ``BUFx2``, ``BUFx4``, ``SDFHx1``,
-               ``TIELOx1``
+               3 ``INVx2``, ``BUFx2``, ``BUFx4``,
+               ``SDFHx1``, ``TIELOx1``
 ============== ============================================= =====================
 
 The cells that a fix would touch are logic gates and registers, so groups

@@ -45,23 +45,23 @@ Figures
 The six released levels give release 1.2's figures (``runs/release_1_2.rst``), which
 ``check-released`` holds to release 1.1's and 1.2's checksums. The C levels:
 
-================================== ============== ============== ==============
-Figure                             ``bpu_table_c0`` ``bpu_c0``   ``bpu_c1``
-                                   (C0_B)         (``top_C0_B``) (``top_C1_4``)
-================================== ============== ============== ==============
-Sign-off                           SIGNOFF PASS   SIGNOFF PASS   SIGNOFF OPEN,
-                                                                 slack open
-Setup, slow corner                 +48.3 ps       +47.0 ps       -31.4 ps
-Hold, fast corner                  +18.0 ps       +9.7 ps        +9.7 ps
-Flat timing, setup and hold                       +47.5, +9.5    -46.7, +9.5
-Clock-alignment window                            66.1 / 32.7 ps -46.7 / 32.7 ps
-Power, workload, typical corner    24.12 mW       196.5 mW       196.5 mW
-Static drop                        0.33%          1.35%          1.35%
-Spares                             420 (2.45%)    420 (2.93%)    45 taken, 375 free
+================================== ================== ================ ==================
+Figure                             ``bpu_table_c0``   ``bpu_c0``       ``bpu_c1``
+                                   (C0_B)             (``top_C0_B``)   (``top_C1_4``)
+================================== ================== ================ ==================
+Sign-off                           SIGNOFF PASS       SIGNOFF PASS     SIGNOFF OPEN,
+                                                                       slack open
+Setup, slow corner                 +48.3 ps           +47.0 ps         -31.4 ps
+Hold, fast corner                  +18.0 ps           +9.7 ps          +9.7 ps
+Flat timing, setup and hold                           +47.5, +9.5      -46.7, +9.5
+Clock-alignment window                                66.1 / 32.7 ps   -46.7 / 32.7 ps
+Power, workload, typical corner    24.12 mW           196.5 mW         196.5 mW
+Static drop                        0.33%              1.35%            1.35%
+Spares                             420 (2.45%)        420 (2.93%)      45 taken, 375 free
 Utilization                        53.7%
-Coverage, lines and branches                      as B1          99.72, 99.65
-Mutants                            26 of 30       30 of 30       30 of 30
-================================== ============== ============== ==============
+Coverage, lines and branches                          as B1            99.72, 99.65
+Mutants                            26 of 30           30 of 30         30 of 30
+================================== ================== ================ ==================
 
 The partition's power and mutants are taken on ``u_table1``, the instance that
 ``bpu_table_c0``'s design file names; on ``u_table0`` the C0 partition draws 24.63 mW against run
