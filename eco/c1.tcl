@@ -240,9 +240,9 @@ proc clock_root {net} {
 }
 
 # registers at either end of a path between the two clocks
-# Their clock arrivals set the clock-alignment window, so the fix may not move them. Nets are marked with the clocks whose registers reach them, forward
-# through gates; a register whose data comes from the other clock captures a crossing, and the
-# registers found backward from its inputs launch it.
+# Their clock arrivals set the clock-alignment window, so the fix may not move them. Nets are marked
+# with the clocks whose registers reach them, forward through gates; a register whose data comes from
+# the other clock captures a crossing, and the registers found backward from its inputs launch it.
 proc crossing_registers {block} {
   set clock_of {}
   foreach inst [$block getInsts] {
@@ -470,13 +470,14 @@ dict for {j item} $cut {
 #   and each enable at its register's output;
 # - each allocate[j] is due when C0's AND gate output (or the repeater after it) was due; the decodes'
 #   paths may stand 5 ps past it, since this model reads about 6 ps below the routed session and flat
-#   timing about 8 ps above it; the paths that start at an enable must end 100 ps before it: the crossing
+#   timing about 7 ps above it; the paths that start at an enable must end 100 ps before it: the crossing
 #   earns no clock reconvergence credit (about 36 ps), and the clock-alignment window needs 66.1 ps in
 #   flat timing, about 58 ps in this session, with 6 ps for the model.
-# The plan starts from each gate on the free spare nearest the AND gates (each enable's x4 buffer on the
-# one nearest its register), and moves single gates to free spares and swaps gates of one type while the
-# worst margin grows, or holds and the wire shrinks. It then prints each stage's modelled delay and
-# margin, before any wire is made; the routed session's figures follow at the end of the run.
+# The plan starts from each gate on the free spare nearest the AND gates (each enable's buffers on the
+# ones nearest its register), and moves single gates to free spares and swaps gates of one type while the
+# worst margin grows, or holds and the sum of shortfalls shrinks, or both hold and the wire shrinks. It
+# then prints each stage's modelled delay and margin, before any wire is made; the routed session's
+# figures follow at the end of the run.
 set model_delay {
   INVx2_ASAP7_75t_R {15 3.5} NAND2x1_ASAP7_75t_R {22 6.5} NOR2x1_ASAP7_75t_R {22 6.2}
   AOI22x1_ASAP7_75t_R {21 6.4} AOI221x1_ASAP7_75t_R {24 9.5} OAI22x1_ASAP7_75t_R {18 6.4}
