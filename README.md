@@ -15,16 +15,15 @@ levels for metal-only fixes, and C1 is the first such fix. The design is describ
 
 <img src="runs/bpu_top.png" width="600" alt="Routed top level: partitions in blue, checkpoint macros in green, hub cells in orange">
 
-Release 1.3 is commit `600da01`. Three revisions at 960 MHz, a speed grade
-at 1,080 MHz and revision C0 are signed off: the partition and the A0, B0
-and B1 tops, the grade's partition and top, and C0's partition and top, each
-give SIGNOFF PASS with `signoff run ... --release` in one `make release` from
-a clean clone, and every own check of theirs passes
-([runs/release_1_3.rst](runs/release_1_3.rst)). C1 was not signed off in
-release 1.3 (SIGNOFF OPEN, setup open); its fifth attempt, since, gives
-SIGNOFF PASS with `--record`, passes its flat timing and holds B1's
-clock-alignment window, and [signoff/pending](signoff/pending) is empty.
-Release 1.2 is commit `22e38e3`
+Release 1.4 is commit `faa5194`. Three revisions at 960 MHz, a speed grade
+at 1,080 MHz, revision C0 and the metal-only fix C1 are signed off: the
+partition and the A0, B0 and B1 tops, the grade's partition and top, C0's
+partition and top, and C1, each give SIGNOFF PASS with `signoff run ...
+--release` in one `make release` from a clean clone, and every own check of
+theirs passes, with [signoff/pending](signoff/pending) empty
+([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.3 is commit
+`600da01`, in which C1 was not signed off
+([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2 is commit `22e38e3`
 ([runs/release_1_2.rst](runs/release_1_2.rst)). A0 is
 the layout of the RTL. B0 is an ECO of the routed A0 top that moves the
 update bus to the south edge and takes the B0 budgets. B1 is a functional
@@ -33,7 +32,7 @@ table ([eco/README.rst](eco/README.rst)). The 1,080 MHz grade is B1 built
 again from synthesis at 925.9 ps, a drop-in part with B1's function,
 register map, pins, outline and bumps
 ([runs/bpu_1080.rst](runs/bpu_1080.rst)). The released revisions are built
-exactly as releases 1.1 and 1.2 built them, which `make check-released` holds
+exactly as releases 1.1 to 1.3 built them, which `make check-released` holds
 to checksums. `make handoff` writes the views of all four and of C0 and C1,
 and their pin lists are in [handoff/](handoff/).
 
@@ -42,30 +41,31 @@ C0 is B1 with 420 spare cells in the partition
 routed layouts with none of B1's cells moved; both levels give SIGNOFF PASS
 with `--record` ([runs/bpu_c0.rst](runs/bpu_c0.rst)). C1 (`bpu_c1`) lets an
 allocation pass over disabled tables, as a metal-only fix on C0: it is proved
-equal to its RTL, passes its bench, and gives SIGNOFF PASS with `--record` on
-its fifth attempt (`top_C1_5`, setup +17.2 ps, hold +9.7 ps), with the table
-enables taken at their registers through spare buffers of the fix's own and
-the mapping to spares planned as a whole
+equal to its RTL, passes its bench, and gives SIGNOFF PASS with `--release`
+on its fifth attempt (`top_C1_5`, setup +17.2 ps, hold +9.7 ps), with the
+table enables taken at their registers through spare buffers of the fix's own
+and the mapping to spares planned as a whole
 ([runs/bpu_c1.rst](runs/bpu_c1.rst)).
 
 ## Targets and results
 
-The C0 column is release 1.3's, commit `600da01`, and the C1 column is the
-fifth attempt's record (commit `5db4395`, run `top_C1_5`); the other
+The C0 column is release 1.3's, commit `600da01`, which release 1.4 repeats,
+and the C1 column is release 1.4's, commit `faa5194` (run `top_C1_5`); the other
 figures come from the release 1.2 build of commit `22e38e3` (partition run
 G, top run 14, B0 `top_B0`, B1 `top_B1`; grade partition run 1080_B and top
 `top_1080_3`) and its records in [runs/](runs/) and
 [runs/signoff.csv](runs/signoff.csv). The released revisions' figures are
-those of release 1.1, which the release 1.2 build repeats. The C0 and C1
-column comes from runs C0_B and `top_C0_B` (commit `e3d21ab` and its
-records), built from the release 1.2 build and signed off with `--record`,
-and the release repeats them; C0 uses B1's RTL, and the
-partition's mutants and power are taken on table 1 there.
+those of release 1.1, which the release 1.2 build repeats. The C0 column
+comes from runs C0_B and `top_C0_B` (commit `e3d21ab` and its records),
+built from the release 1.2 build and signed off with `--record`, and
+releases 1.3 and 1.4 repeat them; C0 uses B1's RTL, and the partition's
+mutants and power are taken on table 1 there. The C1 column's record
+(commit `5db4395`) and release 1.4 give the same figures.
 
 | Target | Required | A0 | B0 | B1 | 1,080 MHz | C0 | C1 | Source |
 |---|---|---|---|---|---|---|---|---|
 | Sign-off, partition `bpu_table` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | as A0 | as A0 | SIGNOFF PASS, 29 checks (`bpu_table_1080`) | SIGNOFF PASS, 29 checks (`bpu_table_c0`) | as C0 | `signoff run signoff/bpu_table.toml --release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (`--record`) | `signoff run signoff/bpu*.toml --release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | `signoff run signoff/bpu*.toml --release` |
 | Clock | 960 MHz (1,080 MHz for the grade) at SS, 0.63 V, 100 C | setup +48.5 ps (partition), +57.3 ps (top) | +47.1 ps | +46.7 ps | +38.1 ps (partition), +87.5 ps (top) | +48.3 ps (partition), +47.0 ps (top) | +17.2 ps (top) | sign-off slack |
 | Hold, fast corner | 0 ps or more | +18.0 ps (partition), +10.9 ps (top) | +10.9 ps | +10.9 ps | +18.4 ps (partition), +10.7 ps (top) | +18.0 ps (partition), +9.7 ps (top) | +9.7 ps (top) | sign-off slack |
 | Request input budget | 400 ps A0, 470 ps B0, B1 and 1,080 MHz | met | met | met | met | met | met | sign-off port budgets |
@@ -140,13 +140,13 @@ typical-only SRAM views and is an estimate.
 - `make check-released` holds release 1.2 as well as 1.1, and `make
   record RECORD_LEVELS=...` records the C levels alone.
 
-## Closed since release 1.3
+## Closed in release 1.4
 
 - C1, on its fifth attempt (`top_C1_5`): each table enable is taken at its
   register's output through an x4 spare buffer of the fix's own (and an x2
   after it), so that B1's repeaters keep C0's loads, and the select's
   mapping to spares is planned as a whole by a stage model before any wire
-  is made. SIGNOFF PASS with `--record` (setup +17.2 ps, hold +9.7 ps), flat
+  is made. SIGNOFF PASS with `--release` (setup +17.2 ps, hold +9.7 ps), flat
   timing +5.3 ps, and a clock-alignment window of 66.2 ps late and 32.7 ps
   early against B1's 66.1 and 32.7 ps; every path from `axi_clk` into `clk`
   has 113.9 ps or more in the window's timer (`make window-paths-c1`)
