@@ -82,6 +82,27 @@ dict set releases 1.3 builds {
   bpu_c0/orfs/results/asap7/bpu/base/6_final.def
 }
 
+# release 1.4
+# Revision C1, the metal-only fix on the C0 top: its patches to the RTL, model and bench, the fix and its
+# select, the C1 design, and its sign-off settings, with the C0 sources that it is built on. The build
+# checksums hold C1's synthesized netlist, its synthesized select and its final layout.
+dict set releases 1.4 folders {rtl eco/b1 eco/c1}
+dict set releases 1.4 sources {
+  rtl eco/b1 eco/c1 eco/c0.tcl eco/c1.tcl eco/c1_allocate.sv eco/c1_allocate.sdc flow/spare_regions.tcl
+  model/bpu_ref_pkg.sv
+  tb/bpu_tb.sv tb/bpu_tb_checks.sv tb/bpu_tb_pkg.sv tb/bpu_tb_tests.sv
+  tb/cells/ICGx4_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+  designs/bpu_c1.json designs/bpu_b1.json
+  constraints/bpu_func_b0.sdc constraints/bpu_shift_b0.sdc
+  flow/bpu/config.mk
+  signoff/bpu_c1.toml signoff/bpu_c1.limits.toml
+}
+dict set releases 1.4 levels {bpu_c1}
+dict set releases 1.4 builds {
+  bpu_c1/synth/bpu.v bpu_c1/patch/bpu_c1_allocate.v
+  bpu_c1/orfs/results/asap7/bpu/base/6_final.def
+}
+
 # A line that holds a date or a time of day is left out of a build file's checksum, so that a tool
 # that stamps its output does not fail the check. The released files hold none.
 set stamp {(19|20)[0-9][0-9][-/][01][0-9][-/][0-3][0-9]|[0-2][0-9]:[0-5][0-9]:[0-5][0-9]|(Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec) +[0-3]?[0-9]}

@@ -151,7 +151,8 @@ typical-only SRAM views and is an estimate.
   early against B1's 66.1 and 32.7 ps; every path from `axi_clk` into `clk`
   has 113.9 ps or more in the window's timer (`make window-paths-c1`)
   ([runs/bpu_c1.rst](runs/bpu_c1.rst), findings 51, 57 to 59 and 67 to 73).
-- `make check-released` holds release 1.3's C0 levels as well as releases
+- `make check-released` holds release 1.3's C0 levels and release 1.4's C1
+  (written from the clean release build of `faa5194`) as well as releases
   1.1 and 1.2.
 
 ## Open
@@ -247,7 +248,7 @@ step, give way next. Other targets:
 | `make formal` | the proof of the update queue's occupancy bound |
 | `make src-1080`, `make final-table-1080`, `make views-table-1080`, `make final-1080` | the grade's copy of the B1 sources, its partition to GDS and views, and its top to GDS |
 | `make retime-1080`, `make classes-1080`, `make classes-table-1080` | worst slack by path class of the released layouts at 925.9 ps, and of the grade's |
-| `make handoff-1080`, `make check-window-1080`, `make check-released` | the grade's views and pin list, its clock-alignment window against B1's, and the checksums of releases 1.1 to 1.3 |
+| `make handoff-1080`, `make check-window-1080`, `make check-released` | the grade's views and pin list, its clock-alignment window against B1's, and the checksums of releases 1.1 to 1.4 |
 | `make own-checks` | the checks of targets that the sign-off command does not measure |
 
 The project needs the installed `signoff` command (the sign-off), the
