@@ -29,7 +29,17 @@ set defines {}
 if {$uq_depth ne ""} {
   lappend defines -define BPU_UQ_DEPTH=$uq_depth
 }
-read_rtl -top bpu_table {*}$defines rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
+# partition sources, from a patched copy where TABLE_RTL_DIR names its folder
+set rtl_dir rtl
+if {[info exists ::env(TABLE_RTL_DIR)] && $::env(TABLE_RTL_DIR) ne ""} {
+  set rtl_dir $::env(TABLE_RTL_DIR)
+}
+set rtl_files [list $rtl_dir/bpu_pkg.sv $rtl_dir/bpu_sram_bank.sv]
+if {[file exists $rtl_dir/bpu_clock_gate.sv]} {
+  lappend rtl_files $rtl_dir/bpu_clock_gate.sv
+}
+lappend rtl_files $rtl_dir/bpu_table*.sv
+read_rtl -top bpu_table {*}$defines {*}$rtl_files
 link_design bpu_table
 
 # functional constraints, the released grade's unless TABLE_SYNTH_SDC names another
