@@ -84,7 +84,7 @@ check-spares-c0: $(C0_RESULTS)/6_final.gds
 
 check-spares-case: $(TABLE_C0_RESULTS)/6_final.gds
 	mkdir -p $(TABLE_C0_DIR)/checks
-	for kind in missing untied; do \
+	for kind in missing untied gated; do \
 	  SPARE_CASE_DEF=$(TABLE_C0_RESULTS)/6_final.def SPARE_CASE_KIND=$$kind SPARE_CASE_OUT=$(TABLE_C0_DIR)/checks/case_$$kind.def \
 	    openroad -exit -no_init tests/cases/spare_plan.tcl > $(TABLE_C0_DIR)/checks/case_$$kind.make.log 2>&1 || exit 1; \
 	  if CHECK_SPARES_DEF=$(TABLE_C0_DIR)/checks/case_$$kind.def openroad -exit -no_init tests/check_spares.tcl \
@@ -93,6 +93,7 @@ check-spares-case: $(TABLE_C0_RESULTS)/6_final.gds
 	  fi; \
 	  grep -E ' FAIL$$' $(TABLE_C0_DIR)/checks/case_$$kind.log | cut -c1-110; \
 	done
-	grep -q '^mix .* FAIL$$' $(TABLE_C0_DIR)/checks/case_missing.log && grep -q '^ties .* FAIL$$' $(TABLE_C0_DIR)/checks/case_untied.log || \
-	  { echo "check-spares-case: the check failed, but not on the mix and the ties"; exit 1; }
-	@echo "check-spares-case: the check fails on a missing and an untied spare, as it must"
+	grep -q '^mix .* FAIL$$' $(TABLE_C0_DIR)/checks/case_missing.log && grep -q '^ties .* FAIL$$' $(TABLE_C0_DIR)/checks/case_untied.log && \
+	  grep -q '^flops .*behind clock gate.* FAIL$$' $(TABLE_C0_DIR)/checks/case_gated.log || \
+	  { echo "check-spares-case: the check failed, but not on the mix, the ties and the gated flop"; exit 1; }
+	@echo "check-spares-case: the check fails on a missing and an untied spare and on a spare flop behind a clock gate, as it must"

@@ -203,10 +203,16 @@ foreach inst $spares {
     lappend flop_faults "[$inst getName] is not on a leaf of the tree"
     continue
   }
+  # a gated leaf clocks its spare only while the gate is open, which a fix cannot count on
   set root $net
+  set gate ""
   for {set step 0} {$step < 40} {incr step} {
     set source [driver $root]
     if {$source eq "NULL"} {
+      break
+    }
+    if {[string match ICG* [[[$source getInst] getMaster] getName]]} {
+      set gate [[$source getInst] getName]
       break
     }
     set input [[$source getInst] findITerm A]
@@ -214,6 +220,10 @@ foreach inst $spares {
       break
     }
     set root [$input getNet]
+  }
+  if {$gate ne ""} {
+    lappend flop_faults "[$inst getName] is behind clock gate $gate"
+    continue
   }
   set port [lindex [$root getBTerms] 0]
   dict incr clocks [expr {$port eq "" ? [$root getName] : [$port getName]}]
@@ -229,7 +239,7 @@ foreach inst $spares {
   }
 }
 report flops "[llength $flop_faults] faults [lrange $flop_faults 0 3]; clocks [join [lmap {clock count} $clocks {format "%s %d" $clock $count}] {, }]" \
-  "leaf clock, D SI SE tied, not in a chain" [expr {[llength $flop_faults] == 0}]
+  "ungated leaf clock, D SI SE tied, not in a chain" [expr {[llength $flop_faults] == 0}]
 
 # floorplan: no spare in a region, on a macro's keep-out, or off the rows
 set astray {}

@@ -31,6 +31,31 @@ switch $::env(SPARE_CASE_KIND) {
     $pin disconnect
     $pin connect $functional
   }
+  gated {
+    # a spare flop moved to a leaf behind a bank's clock gate
+    set flop ""
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set flop $inst
+        break
+      }
+    }
+    set gate [$block findInst {g_bank\[0\].u_bank.u_clock_gate}]
+    if {$flop eq "" || $gate eq "NULL"} {
+      error "no spare flop or bank clock gate in $::env(SPARE_CASE_DEF)"
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set leaf_net [odb::dbNet_create $block spare_case_gated_leaf]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] spare_case_gated_buffer]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+  }
   default {
     error "no case $::env(SPARE_CASE_KIND)"
   }
