@@ -62,3 +62,15 @@ $(POWER_DIR)/table%_c1.passed: designs/bpu_table_c1.json $(TABLE_C0_RESULTS)/6_f
 	$(call power_config,signoff/bpu_table_c0.toml,$(POWER_DIR)/table$*_c1.json,,$(POWER_DIR)/table$*_c1.toml)
 	$(call power_run,$(POWER_DIR)/table$*_c1.toml,table$*_c1)
 	touch $@
+
+# D0's trial partition, each table in turn; its configuration holds the basis already
+.PHONY: power-tables-d0
+power-tables-d0: $(foreach n,$(POWER_TABLES),$(POWER_DIR)/table$(n)_d0.passed)
+
+$(POWER_DIR)/table%_d0.passed: designs/bpu_table_d0.json signoff/bpu_table_d0.toml $(TABLE_D0_RESULTS)/6_final.def | d0-src
+	mkdir -p $(POWER_DIR)
+	sed 's/"dut.u_table0"/"dut.u_table$*"/' designs/bpu_table_d0.json > $(POWER_DIR)/table$*_d0.json
+	sed 's|^design = .*|design = "$(POWER_DIR)/table$*_d0.json"|' signoff/bpu_table_d0.toml > $(POWER_DIR)/table$*_d0.toml
+	grep -q '^to_ns = $(POWER_TO_NS)$$' $(POWER_DIR)/table$*_d0.toml && signoff validate $(POWER_DIR)/table$*_d0.toml > /dev/null
+	$(call power_run,$(POWER_DIR)/table$*_d0.toml,table$*_d0)
+	touch $@
