@@ -112,13 +112,13 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
 +  logic                  slot_kept;
 +  table_op_t             head_q;
 +  table_op_t             slot_head;
-+  table_op_t             slot [SLOTS_BEHIND];
++  table_op_t [SLOTS_BEHIND-1:0] slot_read;
 +  logic [SLOTS_BEHIND-1:0] read_slot;
 +  logic [SLOTS_BEHIND-1:0] write_slot;
  
    // occupancy, one-hot at the first empty entry
    always_comb begin
-@@ -47,30 +60,69 @@
+@@ -47,30 +60,72 @@
      end
    end
  
@@ -126,10 +126,7 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
 -  assign head_op = entry[0];
 +  assign empty = tail[0];
 +  assign single = tail[1];
- 
--  // entries shift toward the head on a pop
--  for (genvar i = 0; i < UQ_DEPTH; i++) begin : g_entry
--    logic load;
++
 +  // head entry, then the entries behind it in a ring of slots
 +  // A push into a non-empty queue always writes the slot under the write pointer, so that the slot
 +  // gates see registers only; with one entry popped in the same cycle the write pointer stays, and
@@ -146,11 +143,16 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
 +      head_q <= slot_head;
 +    end
 +  end
- 
--    assign load = push & (pop ? tail[i+1] : tail[i]);
++
 +  assign head_valid = ~empty;
 +  assign head_op = head_q;
  
+-  // entries shift toward the head on a pop
+-  for (genvar i = 0; i < UQ_DEPTH; i++) begin : g_entry
+-    logic load;
+-
+-    assign load = push & (pop ? tail[i+1] : tail[i]);
+-
 -    if (i == UQ_DEPTH - 1) begin : g_last
 -      always_ff @(posedge clk) begin
 -        if (load) begin
@@ -178,18 +180,11 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
      end
    end
  
-+  // slot under the read pointer
-+  always_comb begin
-+    slot_head = '0;
-+    for (int i = 0; i < SLOTS_BEHIND; i++) begin
-+      slot_head = slot_head | ({$bits(table_op_t){read_slot[i]}} & slot[i]);
-+    end
-+  end
-+
 +  // each slot clocked only when written
 +  for (genvar i = 0; i < SLOTS_BEHIND; i++) begin : g_slot
-+    logic load;
-+    logic slot_clk;
++    logic      load;
++    logic      slot_clk;
++    table_op_t value;
 +
 +    assign load = slot_write & write_slot[i];
 +
@@ -201,7 +196,17 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
 +    );
 +
 +    always_ff @(posedge slot_clk) begin
-+      slot[i] <= push_op;
++      value <= push_op;
++    end
++
++    assign slot_read[i] = read_slot[i] ? value : '0;
++  end
++
++  // slot under the read pointer
++  always_comb begin
++    slot_head = '0;
++    for (int i = 0; i < SLOTS_BEHIND; i++) begin
++      slot_head = slot_head | slot_read[i];
 +    end
 +  end
 +
