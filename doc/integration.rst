@@ -234,8 +234,13 @@ and belongs to the chip's budget. In the sign-off runs of the release 1.1
 build (commit ``3fb6427``) the top level dropped 1.33% (9.3 mV) in A0 and B0
 and 1.35% (9.5 mV) in B1, and a partition 0.31% (2.2 mV). The block drew
 198.3 mW in A0 and B0 and 199.3 mW in B1, on the sustained workload at the
-typical corner. This power is an estimate, because it takes the SRAMs at an
-assumed 3 mW per table bank and 6 mW per checkpoint macro.
+typical corner. This power is an estimate, because the SRAMs have typical
+views only: each counts at an assumed 3 mW per table bank and 6 mW per
+checkpoint macro, plus the energy that its Liberty view charges on each clock
+pulse. Of B1's 199.3 mW the SRAMs draw 158.4 mW (96.0 mW stated, 62.4 mW
+Liberty) and the standard cells 40.9 mW, 5.5 mW in each partition and 7.7 mW
+in the hub. The split on one basis, and the same figures for C1, are in the
+specification (Power measurement).
 
 Test
 ----
@@ -306,8 +311,9 @@ grade's functional constraints and B1's shift constraints. Its models agree
 with the layout within 5.4 ps, against a tolerance of 9 ps (1% of the period).
 
 On the sustained workload at the typical corner the grade draws 223.1 mW,
-against 199.3 mW for B1 at 960 MHz, with the SRAMs taken at 3.375 mW a bank
-and 6.75 mW a checkpoint macro (108 mW of the total). The static drop is
+against 199.3 mW for B1 at 960 MHz, with the SRAMs' stated figures at
+3.375 mW a bank and 6.75 mW a checkpoint macro (108 mW) and their Liberty
+clock energy (68.9 mW) on top, and the standard cells at 46.2 mW. The static drop is
 1.52% (top) and 0.32% (partition) against 2% and 1%. Both figures are
 estimates, since the SRAMs have typical views only.
 

@@ -111,6 +111,34 @@ The logic scales a little under the clock ratio of 1.125: the SLVT share rose fr
 the partition and from 3.6% to 5.0% in the hub, and synthesis at the shorter period chose slightly
 fewer cells (15,487 and 10,786 against 15,536 and 10,818). The drop stays within 1% and 2%.
 
+Correction
+----------
+
+The power table above splits the figures wrongly. Its rows without banks, macros or SRAMs take away
+only the stated figures, 3 mW a bank and 6 mW a checkpoint macro at 960 MHz, but the sign-off adds
+each stated figure to the macro's own Liberty power, and both macros' Liberty views charge energy on
+each clock pulse. In the same runs (``bpu_table`` and ``bpu_b1`` of release 1.1, ``bpu_table_1080``
+and ``bpu_1080`` of release 1.2), read from each run's figures and ``power/instances.tsv``:
+
+=================================== ============= ============= =============
+Figure                              B1, 960 MHz   Grade         Ratio
+=================================== ============= ============= =============
+Partition, total                    24.59 mW      27.49 mW      1.118
+Partition, banks' stated figures    12.00 mW      13.50 mW      1.125
+Partition, banks' Liberty energy    7.06 mW       7.72 mW       1.094
+Partition, standard cells           5.53 mW       6.27 mW       1.133
+Hub, checkpoint macros' stated      24.00 mW      27.00 mW      1.125
+Hub, checkpoint macros' Liberty     20.12 mW      22.57 mW      1.122
+Hub, standard cells                 7.65 mW       8.54 mW       1.115
+Block, standard cells               40.86 mW      46.16 mW      1.130
+Block, total                        199.31 mW     223.05 mW     1.119
+=================================== ============= ============= =============
+
+The standard cells draw 40.9 mW of B1's 199.3 mW, not 103.3 mW, and the SRAMs 158.4 mW, of which
+62.4 mW is their Liberty clock energy. The partition's ratio also compares two workloads: run G was
+measured with the A0 bench (5,257 ns), the grade's partition with the B1 bench (10,039 ns), whose
+workload run goes on with tables disabled. The figures on one basis are in runs/power_study.rst.
+
 Worst paths
 -----------
 

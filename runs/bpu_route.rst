@@ -281,3 +281,13 @@ at the hub's root (``BUFx2``, 31 to 36 ps each) overshoot their goal by about 14
 tree takes about 210 ps below its tap, which only a faster tree could cut. ``u_table3`` to ``u_table5``
 now share only the first one or two repeaters with the hub, so their pads lie off the common path and
 the derates act on them on both sides; sign-off slack did not suffer.
+
+Correction
+----------
+
+The power line of run 10 above misreads its own figure. The 43.5 mW that the run counted for the four
+checkpoint macros is their stated 6 mW each (24 mW) plus the clock energy that their Liberty views
+charge at each read and write clock pulse (19.5 mW), since the sign-off adds the stated figure to a
+macro's own Liberty power. Of run 10's 50.8 mW the hub's standard cells drew 7.3 mW, with the
+partitions at nothing. The split by group and by unit, on one stated basis, is in
+runs/power_study.rst.
