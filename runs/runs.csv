@@ -35,3 +35,6 @@ C0_B,bpu_table_c0,final,0.0483,0,0.0180,0,0,2484,"revision C0 with the spare mix
 top_C0_B,bpu_c0,final,0.0470,0,0.0097,0,0,2180,"revision C0 with the spare mix by shape, spare ECO on top_B1 with C0_B's views: 30 groups, 420 spare cells (2.93%, 50.7 um2), none of B1's cells moved; SIGNOFF PASS with --record; window 66.1 / 32.7 ps as B1"
 top_C1_4,bpu_c1,final,-0.0314,-0.0337,0.0097,0,0,2180,"revision C1 on top_C0_B: allocates[] on the AND gates' displaced pins, select written in spare cells, two spares on each decode's path, 45 spares taken; SIGNOFF OPEN with --record, only setup open (two endpoints, from TBL_DIS bit 3); window fails (late side -46.7 ps); C1 not signed off"
 top_C1_5,bpu_c1,final,0.0172,0,0.0097,0,0,2180,"revision C1 on top_C0_B, fifth attempt: enables through the fix's own x4 spare buffers at their registers (x2 buffers after them), B1's repeaters at C0's loads, mapping planned by a stage model, 54 spares taken; SIGNOFF PASS with --record; flat timing +5.3 ps, window 66.2/32.7 ps against B1's 66.1/32.7"
+D0_trial_1,bpu_table_d0,final,0.0514,0,0.0185,0,0,,"D0 draft 7862614: queue as a head register and 39 gated slots (one array), 8 gated merge data registers, chain by place; 1,676 hold buffers, 47.7% at global route; 21.249 mW on the basis (run G 24.591); mutants 26/30, 18/20 with three undecided on the slot array; sign-off runs of the trial only, not a release"
+D0_trial_2,bpu_table_d0,final,0.0527,0,0.0185,0,0,2201,"D0 draft 39de48c: each slot in its own generate scope; 1,741 hold buffers, 47.6%; 21.302 mW; mutants 27/30, 20/20"
+D0_trial_3,bpu_table_d0,final,0.0342,0,0.0172,0,0,2080,"D0 draft 39de48c with the chain ordered by gate (98011e0): 170 hold buffers, 45.1%; 21.230 mW, tables 0 to 5 sum 118.99 mW; bench, gatesim, coverage, equiv, clocks, electrical, routing, placement pass; the trial the D0 targets come from"

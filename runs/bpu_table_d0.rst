@@ -1,0 +1,201 @@
+Trial partition of revision D0
+==============================
+
+.. image:: bpu_table_d0.png
+   :width: 360
+
+The trial builds the partition of revision D0 from its draft RTL (``eco/d0/rtl.patch``,
+applied to a copy after B1's and C1's patches) to a routed layout at 960 MHz on
+the partition's outline, with run G's floorplan, grid and clock tree settings.
+It carries the plan's largest items (Revision D0 in the specification): the
+update queue as a head register and a ring of 39 slots, each behind its own
+clock gate, and a gate on each merge register's data. It has no spares.
+Commands::
+
+    make d0-src bench-d0 final-table-d0 picture-table-d0 enables-table-d0
+    make report-table-d0 TABLE_D0_STAGE=3_place      # and 4_cts, 5_1_grt
+    signoff run signoff/bpu_table_d0.toml --only power --out build/signoff/bpu_table_d0.power
+    signoff run signoff/bpu_table_d0.toml --only slack --out build/signoff/bpu_table_d0.slack
+    signoff run signoff/bpu_table_d0.toml --only bench,gatesim,coverage --out build/signoff/bpu_table_d0.bench
+    signoff run signoff/bpu_table_d0.toml --only mutants --out build/signoff/bpu_table_d0.mutants
+    signoff run signoff/bpu_table_d0.toml --only equiv,clocks,electrical,routing,placement --out build/signoff/bpu_table_d0.equiv
+    make power-tables-d0
+
+The configuration holds the released partition's limits and the power basis;
+its design file runs the C1 bench on the D0 copy, with table 0 as the
+partition's instance. Synthesis and the layout take under two minutes on 8
+threads.
+
+Three trials
+------------
+
+=============================== ============ ============ ============ ============
+Figure                          Run G        Trial 1      Trial 2      Trial 3
+=============================== ============ ============ ============ ============
+Slots                                        one array    own scopes   own scopes
+Chain order                     by place     by place     by place     by gate
+Hold buffers, global route      676          1,676        1,741        170
+Utilization, global route       52.6%        47.7%        47.6%        45.1%
+Setup, slow corner (sign-off)   +48.5 ps     +51.4 ps     +52.7 ps     +34.2 ps
+Hold, fast corner (sign-off)    +18.0 ps     +18.5 ps     +18.5 ps     +17.2 ps
+``power_mw`` on the basis       24.591 mW    21.249 mW    21.302 mW    21.230 mW
+Mutants, all and control        26/30, 20/20 26/30, 18/20 27/30, 20/20 as trial 2
+=============================== ============ ============ ============ ============
+
+Trial 1 kept the slots as one array written from 39 gated processes.
+Synthesis made a memory of it, which the mutant check's proof could not read::
+
+    Cannot find the model for subcircuit $mem_v2
+
+so three mutants that the released draw settles stayed undecided and counted
+as survivors: a slot gate's test enable stuck at 0, ``bank_enable`` stuck at 1
+and ``uq_valid`` stuck at 1. The draw stood exactly at its bar (Design review,
+finding 74). Trial 2 keeps each slot in its own generate scope and reads the
+slots through an AND-OR; its draw sets the three aside and catches 27 of 30
+and 20 of 20 in 170 s. The RTL of trial 3 is trial 2's, so its draw stands.
+
+Trials 1 and 2 stitched the chain by place, which links registers behind
+different gates, whose clocks arrive up to 186 ps against 72 to 150 ps for the
+ungated ones: 1,333 of trial 1's 1,676 hold buffers drove the scan inputs of
+queue slots. Trial 3 stitches with ``flow/bpu_table_d0/scan_stitch.tcl``, which
+keeps each gate's registers together where the first of them stands in the
+order by place::
+
+    scan chain: 2690 flops, 47 clock gates' registers kept together
+
+The hold buffers fell to 170 and the area by 125 um2. Trial 3's placement
+differs, and its worst setup path, a bank's read data into a merge register
+(``g_bank[2].u_bank.u_ram/rd_out[54]`` to ``u_merge.merge_data[175]/D``),
+has 34.2 ps. Trial 3 is the trial the plan's figures come from.
+
+Layout of trial 3
+-----------------
+
+================= ================ ============= ============= ============ ============
+Stage             Cells            Utilization   Setup, slow   Hold, fast   Hold buffers
+================= ================ ============= ============= ============ ============
+Placed            12,887 (17,325)  44.1 (50.6)%  +51.2 (+39.9) +11.5 (+8.5) 0
+Clock tree        13,020 (17,920)  44.9 (52.0)%  +18.3 (+33.0) +20.0 (+20)  163 (634)
+Global route      13,026 (17,994)  45.1 (52.6)%  +16.9 (+36.0) +20.0 (+20)  170 (676)
+================= ================ ============= ============= ============ ============
+
+Run G's figures in parentheses; slack in ps from ``make report-table-d0``.
+Global routing ended without overflow and detailed routing without violations.
+The sign-off reads 2,080 um2 of cells against run G's 2,431 um2. The placed
+utilization lies below the placed check's 47% to 51%, and the final one below
+the specification's 52% with its band of 2 points; the plan lists both.
+
+Clock tree and gates
+--------------------
+
+Each gate's clock pin is a sink of the tree and its registers hang on a subtree
+below it. The sign-off's clock check passes::
+
+    pass port_skew/func/SS/clk: 0.0061614 ns (at most 0.052084), op_q[40]$_DFFE_PP_/CLK at 0.1384, mean 0.1446; 0 of 596 port registers over
+    pass slew/func/TT: 34.889 ps (at most 60), u_merge.merge_data[410]$_DFF_P_/CLK; 0 of 2690 pins over
+    figures: clock_latency_ns=0.14456 clock_skew_ns=0.0121 port_skew_ns=0.0061614 clock_slew_ps=34.889
+
+The mean arrival at the slow corner rose from 120.2 to 144.6 ps, since the gated
+registers sit a gate and a subtree deeper, and the port registers stay within
+6.2 ps of it. A top built on D0 balances its tree to the partition's port
+registers (Revision D0).
+
+``make enables-table-d0`` times each gate's enable against the gate's own clock
+at the slow corner with 5% derate, on the routed layout and its extraction:
+
+============ ================= =============== ===============
+Gates        Enable setup      Gate's clock    Its registers
+============ ================= =============== ===============
+39 slots     400.5 to 614.4 ps 90.7 to 95.3 ps 155.3 to 162.7
+8 merge      300.4 to 433.2 ps 62.6 to 63.3 ps 159.1 to 163.0
+4 banks      48.1 to 101.6 ps  93.7 to 95.9 ps 158.0 to 163.6
+============ ================= =============== ===============
+
+The bank gates are run G's; their enables come from the arbiter, late in the
+cycle (run G: 83.7 ps at global route). Registers that later gates would take
+start from their own setup less the gate's lead of about 65 to 100 ps::
+
+    group u_merge.merge_set              72 registers, worst setup   157.3 ps
+    group u_merge.fill_select             8 registers, worst setup   160.7 ps
+    group u_lookup.bypass_entry_q       120 registers, worst setup   192.4 ps
+
+Sign-off
+--------
+
+============================= ============ ============ =================================
+Figure                        Run G        Trial 3      Run
+============================= ============ ============ =================================
+``power_mw``, basis           24.591 mW    21.230 mW    ``power``
+``clock_power_mw``            1.307        0.561
+``sequential_power_mw``       3.207        0.929
+``combinational_power_mw``    1.020        0.685
+``macro_power_mw``            19.057       19.055
+Setup, slow corner            +48.5 ps     +34.2 ps     ``slack``, 36 of 36
+Hold, fast corner             +18.0 ps     +17.2 ps
+Bench, gate simulation,       pass         pass         15, 24 and 3 items
+coverage
+Equivalence                   pass         pass         ``equiv``, 6 of 6
+Clocks, electrical, routing,  pass         pass         10, 13, 6 and 4 items
+placement
+============================= ============ ============ =================================
+
+The worst hold path is a scan link between slots, at the fast corner::
+
+    pass hold/func/FF: 0.017203 ns (at least 0), u_queue.g_slot[19].value[34]$_DFF_P_/QN to u_queue.g_slot[21].value[13]$_DFF_P_/SI
+
+By unit (``tclsh tests/power_split.tcl build/signoff/bpu_table_d0.power table ...``)::
+
+    g_bank[0..3].u_bank.u_ram                 19.191   (run G 19.199)
+    u_merge                  4061.9    636     0.547   (1.109)
+    clock tree                114.0 cells      0.533   (1.298, 75 cells)
+    u_queue                  3186.1   1800     0.444   (2.497)
+    u_lookup                  967.9    173     0.298   (0.290)
+    clock gates                51.0            0.028   (0.009)
+
+The partition's standard cells fall from 5.53 to 2.18 mW. A slot's 42 registers
+draw 3 uW, against about 50 uW for a released entry, and the head register and
+the two pointers 0.16 mW together.
+
+Every table's figure of trial 3, against B1's (``make power-tables-d0``):
+
+======= ============ ============ ============
+Table   B1 (run G)   Trial 3      Saved
+======= ============ ============ ============
+0       24.591 mW    21.230 mW    3.361 mW
+1       24.072 mW    20.741 mW    3.332 mW
+2       22.675 mW    19.464 mW    3.212 mW
+3       22.365 mW    19.183 mW    3.182 mW
+4       22.364 mW    19.184 mW    3.180 mW
+5       22.371 mW    19.191 mW    3.180 mW
+Sum     138.44 mW    118.99 mW    19.45 mW
+======= ============ ============ ============
+
+The saving is nearly the same in every table, since it comes from the clock of
+registers that hold, which every table has alike. Six times table 0's figure
+stands 8.4 mW above the trial's sum (9.1 mW in B1). A top of six trial
+partitions with C1's hub part (50.85 mW) would draw 178.2 mW on the basis,
+against C1's 198.66 mW.
+
+Mutants
+-------
+
+Trial 2's draw (the RTL of trial 3)::
+
+    6,all,survived   bpu_table_apply.sv:66  u_merge.u_fill.u_zero_both.g_slot[5].counter_new[0] inverted
+    10,all,set aside bpu_clock_gate.sv:9    scan_en stuck at 0 at pin SE of u_queue.g_slot[33].u_gate.u_cell
+    20,all,survived  bpu_table_apply.sv:54  bit 1 of the zero counter step stuck at 0
+    22,all,survived  bpu_table_fill.sv:227  u_merge.u_fill.first[19] stuck at 1
+    97,control,set aside   bpu_table_arbiter.sv:136  'clear_writing | lookup_bank[b]' stuck at 1
+    101,control,set aside  bpu_table.sv:115  uq_valid stuck at 1
+
+The three survivors are run G's (6, 20 and 22 of its draw): a merged write's
+zero-counter step and the fill's held terms, which need two operations on one
+entry in states that the locked bench does not make.
+
+Not run
+-------
+
+The power grid and its drop, DRC and LVS, crossings, the scan flush, the
+floorplan check and the early sign-off were not run on the trial, and no timing
+views were written. The trial has no spares. The SRAMs have typical views only,
+so the power is an estimate.
