@@ -23,8 +23,14 @@ been revised and C1 tried on it, with the requirements, the revised scripts
 and the layouts' logs, by a reader who had no part in them. Findings 67 to 73
 come from the review of C1's fourth attempt that set the work on its fifth,
 with the fourth attempt's sign-off reports, the window check and the ECO's
-logs. Every finding below held for the plan and changed it; finding 68 is
-still open, and findings 51, 57, 58 and 59 were closed by C1's fifth attempt.
+logs. Findings 74 to 85 come from a review of the D0 plan (the
+specification's Power measurement and Revision D0 sections) with the power
+study, the trial partition's draft RTL and the trial's results, and findings
+86 to 90 from a review of the D0 job as first drafted, with the released
+project and the macros' Liberty files, each by a reader who had no part in
+them. Every finding below held for the plan and changed it, except finding 75,
+which the trial's coverage run did not bear out; finding 68 is still open,
+and findings 51, 57, 58 and 59 were closed by C1's fifth attempt.
 The last
 column names the testbench run, model or layout run that covers the finding;
 testbench runs are named by their ``+test`` argument.
@@ -784,3 +790,164 @@ testbench runs are named by their ``+test`` argument.
        gate with its four loads, so the fifth attempt has no such buffer and
        the plan keeps the loads within 20 um instead.
      - Trials in ``runs/bpu_c1.rst``
+   * - 74
+     - The draft keeps the queue's slots as one array written from 39 gated
+       processes. Synthesis infers a memory (``$mem_v2``) that the mutant
+       check's proof cannot model, so three mutants that the released draw
+       settles (a gate's test enable stuck at 0, ``bank_enable`` stuck at 1,
+       ``uq_valid`` stuck at 1) count as survivors and the draw stands exactly
+       at its bar, 26 of 30.
+     - high
+     - Each slot is a register of its own generate scope, read through an AND-
+       OR of the slots; the trial's draw then catches 27 of 30 and 20 of 20,
+       the three set aside.
+     - Mutants of the trial (``bpu_table_d0.toml --only mutants``),
+       runs/bpu_table_d0.rst
+   * - 75
+     - The clock-gate wrapper has no procedure, so coverage would hold it to
+       toggles, and ``scan_en`` never rises in a functional run (3 of 4 bits).
+     - medium
+     - None: the trial's coverage passes without an exclusion (3 of 3 items),
+       and an exclusion of ``scan_en`` in ``bpu_clock_gate`` matched 0 points
+       and failed.
+     - Coverage of the trial (``--only coverage``)
+   * - 76
+     - The plan enabled the checkpoint valid bits by the write decode alone,
+       but ``rst_n`` clears them (duty 0.0170 a bit against 0.0142 for the
+       displaced bits); after a core reset in mid-traffic an ID written before
+       it would stay valid and an update to it would train from a zero
+       checkpoint.
+     - medium
+     - The valid bits' gate is enabled by the write decode or the core reset,
+       and the displaced bits of an ID share it.
+     - D0's bench runs ``reset_core`` and ``reset_both`` (when D0 is built)
+   * - 77
+     - The top's clock balance and trim take the mean of every register. With
+       384 hub registers gated, arriving later, the ``clk`` mean rises about
+       6.4 ps and the ``axi_clk`` tree follows it, so the window's late side
+       falls to about 62 ps; raising the partition's insertion by its later
+       mean (146.6 against 120.2 ps) pads both hub trees by about 16 ps and
+       costs each side about 1.6 ps in derate.
+     - medium
+     - Balance and trim use ungated registers only, the partition's insertion
+       is its port registers' mean, and the window is checked on the clock-tree
+       database with 3 ps to spare on each side, then at the end.
+     - D0's ``check-window`` on its tree and its final layout (when D0 is
+       built)
+   * - 78
+     - The project's flat timing holds ``scan_en`` at 1 at the port in shift
+       mode, where a gate whose test enable is 1 passes no edge in the timer,
+       so every gated register is untimed in shift, and the trial's worst hold
+       is such a shift path (+18.5 ps into a slot's ``SI``).
+     - medium
+     - D0's flat timing holds the scan flops' ``SE`` pins in place of the port
+       and fails on any register clock pin without an arrival.
+     - D0's flat timing (when D0 is built); the sign-off times shift in the
+       trial (hold +17.2 ps)
+   * - 79
+     - D0 is called a drop-in part, but its partition chains hold 2,690
+       registers against B1's 2,612, which changes the chip's test program.
+     - medium
+     - The specification states the new length (the chain still does not
+       invert), and the integration notes will give it when D0 is built.
+     - D0's scan flush (when D0 is built)
+   * - 80
+     - The plan put D0 near 48.5% utilization; the trial's hold buffers took
+       2.7 points, the placed check wants 47% to 51% and the trial placed at
+       44.2%, and 'answer with a reason' would relax a target.
+     - medium
+     - Figures from the trial with the chain ordered by gate (44.1% placed,
+       45.1% at global route, about 46% with spares); both misses are to stand
+       in D0's pending list with their figures.
+     - ``make report-table-d0`` on the trial; D0's ``check-table`` and ``check-
+       targets-table``
+   * - 81
+     - Only table 0's figure was given for the trial, and the saving differs by
+       table, so the gap between six times table 0 and the sum moves.
+     - low
+     - Every table of the trial measured on the basis and given beside the
+       targets (8.4 mW gap against 9.1 mW in B1).
+     - ``make power-tables-d0``
+   * - 82
+     - The banks' Liberty power was all called clock energy, but 2.51 pulses a
+       cycle at 2.72 pJ give 6.54 mW of the partition's 7.06 mW; each bank
+       carries 0.128 mW of leakage.
+     - low
+     - The specification and the study split the Liberty part into pulses and
+       leakage (39.2 and 3.1 mW over six partitions, 19.0 and 0.5 mW for the
+       checkpoint macros).
+     - ``make power-split`` (energy per edge without leakage)
+   * - 83
+     - The figures behind keeping D0's draws out of CI were not measured: the
+       4-core run is in the README only, and the trial's first draw ran with
+       its proofs skipped.
+     - low
+     - The trial's draw with working proofs took 170 s on 15 cores; CI took 901
+       s on 4 cores with the top's draw at 513 s (README) and 452 s on 15
+       (release 1.4), so the D0 draws run in ``make signoff`` and ``make
+       release``.
+     - runs/bpu_table_d0.rst, README
+   * - 84
+     - C0's spare ECO hangs each spare flop on the leaf of its nearest register
+       with a buffered clock and does not skip leaves below a gate, so in D0
+       most spare flops would land behind gates.
+     - low
+     - D0's spare ECO leaves out registers whose clock passes a gate; the spare
+       check fails on a spare flop behind a gate (seen to fail).
+     - ``make check-spares-case`` (gated case)
+   * - 85
+     - The plan quoted gate slacks from two extractions and left the bank gates
+       out of its ranges.
+     - low
+     - One extraction, the routed trial's, per group with the bank gates: slots
+       400.5 to 614.4 ps, merge 300.4 to 433.2 ps, banks 48.1 to 101.6 ps.
+     - ``make enables-table-d0``
+   * - 86
+     - The draft took the top's 199.3 mW as 96 mW of stated SRAM figures and
+       about 100 mW of logic, but the sign-off adds each macro's stated figure
+       to its Liberty power, which charges about 2.7 pJ a clock pulse; a
+       partition's standard cells draw about 5.5 mW, and a 22.0 mW goal would
+       have asked 2.6 mW of it.
+     - high
+     - A power study first, on the sign-off's own figures and
+       ``power/instances.tsv``, with each macro's stated and Liberty parts
+       apart; the released documents corrected; the goals set from a trial
+       partition.
+     - ``make power-basis``, ``make power-split``, runs/power_study.rst,
+       corrections in runs/bpu_1080.rst and runs/bpu_route.rst
+   * - 87
+     - The basis was not fixed: run G was measured with the A0 bench, the tops
+       and the grade with the B1 bench, which runs tables disabled after 5,256
+       ns, and table 1 in place of table 0 moved C0 by 0.47 mW.
+     - high
+     - One basis stated in the specification (workload run, revision's defines,
+       0 to 5,256 ns, typical, functional, ``u_table0``) and B1 and C1 measured
+       again on it.
+     - ``make power-basis`` (run G gives 24.591 mW under the A0, B1 and C1
+       benches)
+   * - 88
+     - Gate enables decoded from other state, or a bench that counts clock
+       pulses inside the design, cannot be settled by the sign-off's draw; the
+       partition's draw stood at its bar.
+     - high
+     - Every enable is the hold multiplexer's own select, and the mutants were
+       drawn on the draft before the plan's review.
+     - Mutants of the trial, finding 74
+   * - 89
+     - Nothing kept B1's clock-alignment window on a new top, whose sides are
+       set by crossing registers that a gating plan could take.
+     - medium
+     - Registers at either end of a path between ``axi_clk`` and ``clk`` stay
+       ungated, and the window is checked on the clock-tree database before
+       routing (finding 77).
+     - D0's ``check-window`` (when D0 is built)
+   * - 90
+     - C0's spare ECO puts spare flops on the leaf of the nearest register, and
+       the spare check accepted any buffered leaf, so spare flops would land
+       behind gates; C0's partition left little area for gates.
+     - medium
+     - Spare flops only on ungated leaves, the spare check failing on one
+       behind a gate; the area is budgeted with the spares in the plan.
+     - ``make check-spares-case`` (gated case), the specification's Revision D0
+       (Area)
+

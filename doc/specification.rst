@@ -487,6 +487,87 @@ array and its model of ``fakeregfile_64x64`` is single-port, so the project
 uses its own behavioral models with the Liberty pins, plain writes, and X on
 a read of the word being written in the same cycle.
 
+Power measurement
+-----------------
+
+Power is the sign-off's figure (``power_mw``), and every comparison between
+revisions is made on one basis:
+
+==================== ==========================================================
+Item                 Basis
+==================== ==========================================================
+Run                  ``+test=workload`` of the testbench, with the revision's
+                     own defines: none in A0, ``BPU_B1`` in B1, ``BPU_B1`` and
+                     ``BPU_C1`` in C1 and D0
+Window               0 to 5,256 ns (``[power] to_ns = 5256``)
+Corner and mode      Typical, functional
+Partition            Instance ``u_table0``
+SRAMs                Stated figure (3 mW a bank, 6 mW a checkpoint macro) plus
+                     the energy that the Liberty view charges on each clock
+                     pulse, about 2.7 pJ
+==================== ==========================================================
+
+Up to 5,256 ns every bench runs the same sustained workload: the table clear
+after reset, 600 blocks of warm-up and 4,000 measured blocks at one block per
+cycle over a footprint of 1,536 blocks, the drain and the history check. A0's
+run ends there. The B1 and C1 benches go on with tables disabled, where B1 and
+C1 differ in function, so the window leaves that part out. Run G's partition
+gives 24.591 mW under all three benches on this basis.
+
+A partition's figure is table 0's. Table 0 is the untagged base and takes an
+operation in 63% of the cycles, so it draws the most of the six, and the top,
+which counts one partition figure for every copy, then gives an upper bound:
+
+==================== ============= ============= =================================
+Figure               B1            C1            Note
+==================== ============= ============= =================================
+Table 0              24.591 mW     24.635 mW     The partition's figure
+Table 1              24.072 mW     24.117 mW
+Table 2              22.675 mW     22.719 mW
+Tables 3, 4, 5       22.364 to     22.408 to
+                     22.371 mW     22.415 mW
+Sum of the six       138.44 mW     138.70 mW
+Six times table 0    147.55 mW     147.81 mW     9.1 mW above the sum
+Top                  198.34 mW     198.66 mW
+==================== ============= ============= =================================
+
+C1's partition is C0's, whose spares add 0.044 mW on table 0.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the basis B1's top draws 198.34 mW. The SRAMs take 157.9 mW of it, 96.0 mW
+as stated figures and 61.9 mW from their Liberty views, and the standard cells
+40.5 mW:
+
+========================================== =========== ==========================
+Part                                       Power       Note
+========================================== =========== ==========================
+Partitions, banks' stated figures          72.0 mW     6 x 4 x 3 mW
+Partitions, banks' clock pulses            39.2 mW     2.51 pulses a cycle in a
+                                                       partition, 2.72 pJ each
+Partitions, banks' leakage                 3.1 mW      0.128 mW a bank
+Partitions, standard cells                 33.2 mW     6 x 5.53 mW
+Checkpoint macros' stated figures          24.0 mW     4 x 6 mW
+Checkpoint macros' clock pulses            19.0 mW     0.93 write and 0.91 read
+                                                       pulses a cycle each,
+                                                       2.69 pJ each
+Checkpoint macros' leakage                 0.5 mW
+Hub, standard cells                        7.3 mW
+Top                                        198.3 mW
+========================================== =========== ==========================
+
+In table 0 the banks' clocks pulse in 0.56, 0.58, 0.68 and 0.68 of the cycles,
+which is the function's own access rate: every lookup reads both ways of its
+pair, since a parity error in either way raises ``res_perr``, untagged too, and
+every fill read, in-place write, write-back and clear write is needed. The
+partition's 5.53 mW of standard cells is mostly clock: the queue's 1,722
+registers draw 2.10 mW although entries 26 to 39 never held an operation in
+the window, the merge registers 0.78 mW, the clock tree 1.30 mW and the
+remaining logic about 1.3 mW. Most registers of the hub take a new value in
+most cycles, at one block per cycle. The study, with every table, is in
+runs/power_study.rst.
+
 Resets
 ------
 
@@ -1361,11 +1442,13 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 B1 drew 199.3 mW at 960 MHz on the sustained workload at the typical corner
-(release 1.1). It is an estimate, because the SRAMs have typical views only
-and count at the stated 3 mW a bank and 6 mW a checkpoint macro, 96 mW of the
-total. Almost all of it is dynamic and scales with the clock, so the grade
-draws about 224 mW (199.3 x 1.125), with the SRAMs at 3.375 and 6.75 mW
-(108 mW).
+(release 1.1). It is an estimate, because the SRAMs have typical views only.
+The SRAMs count at their stated figures, 3 mW a bank and 6 mW a checkpoint
+macro (96 mW), plus the energy that their Liberty views charge on each clock
+pulse (62.4 mW), so they draw 158.4 mW, and the standard cells of the
+partitions and the hub draw 40.9 mW (Power measurement). Almost all of it is
+dynamic and scales with the clock, so the grade draws about 224 mW
+(199.3 x 1.125), with the SRAMs' stated figures at 3.375 and 6.75 mW (108 mW).
 
 The SLVT share adds to that. The timer's power report on release 1.1's final
 netlists with the kit's typical libraries gives 0.06 mW of leakage for the
@@ -1373,8 +1456,8 @@ standard cells of B1, partitions included, and 1.42 mW with every cell in SLVT, 
 at both levels adds at most about 0.5 mW. In the same report SLVT cells take
 more internal energy per transition: with every cell swapped the cells'
 dynamic power under the default activity rose by 12%, so the ceiling could add
-about 4% of the standard cells' 116 mW at 1,080 MHz, some 5 mW. The grade is estimated
-at 224 to 230 mW.
+about 4% of the standard cells' 46 mW at 1,080 MHz, some 2 mW. The grade is estimated
+at 224 to 227 mW.
 
 Static drop scales with the current. At 230 mW the top's 1.35% in B1 becomes
 about 1.56% against 2%, and the partition's 0.31% becomes 0.35% against 1%
@@ -1813,6 +1896,146 @@ Checks
 * Every own check of B1 runs for C0 and C1: targets, clocks with the spare
   sinks, flat timing in both modes at both corners, the scan flush through all
   eight chains, the four-state run and the hand-off models.
+
+Revision D0
+-----------
+
+Revision D0 takes power out of the partition at 960 MHz. It is a base-layer
+revision and a drop-in part for B1 and C1: C1's function, register map and
+timing at the ports cycle for cycle, B1's pins, outline and bumps, and C0's
+spares, built from synthesis. Its scan chains are longer (below), which the
+chip's test program must take. D0 is planned and not yet built. A trial
+partition (runs/bpu_table_d0.rst) sets its targets, which are locked with the
+basis before it is built. Figures are on the basis of Power measurement.
+
+The partition's standard cells draw 5.53 mW of its 24.59 mW, and over 90% of a
+register's power is its clock pin, so D0 stops the clock of registers that
+hold. The banks' and checkpoint macros' pulses are the function's own and stay.
+
+Items
+~~~~~
+
+=============================== ========== ============================================ ===========
+Item                            Saving     Reason                                       Taken
+=============================== ========== ============================================ ===========
+Update queue as a head register 2.05 mW    Entries shifted at every pop, 14 of 40 never Yes, trial
+and a ring of 39 gated slots               held an operation
+Merge data registers gated      0.56 mW    Written in 0.22 of the cycles at most        Yes, trial
+Gated subtrees of the tree      0.77 mW    Follows from the two above                   Yes, trial
+Checkpoint valid and displaced  0.35 mW    Each ID written in 0.017 of the cycles       Yes, hub
+bits gated per ID               (est.)
+Merge set and bank on ``take``  0.12 mW    ``take`` is the arbiter's last output        No
+Fill stage on any ``take``      0.04 mW    Same                                         No
+Lookup bypass entries           0.13 mW    No hold multiplexer to take the enable from  No
+Input registers                 0.03 mW    Enabled in 0.63 and 0.91 of the cycles       No
+Bank and checkpoint pulses      none       The function's accesses                      No
+Bus toggling                    0.15 mW    Spread over many nets                        No
+=============================== ========== ============================================ ===========
+
+Every enable is the hold multiplexer's own select: a slot's write select, a
+merge register's fill or merge, and a checkpoint ID's write decode or the core
+reset, since ``rst_n`` clears every valid bit. The displaced bits of an ID
+share its gate, as the valid bit masks them. A mutant that forces such an
+enable on writes the register in cycles in which the RTL holds it, which the
+testbench sees, and the mutant check's proof settles one that changes nothing.
+
+Queue
+~~~~~
+
+The queue keeps its occupancy register, its near-full flag and its timing at
+the ports. The oldest operation stands in a head register, and the others in a
+ring of ``UQ_DEPTH - 1`` slots with one-hot read and write pointers. A push into
+a non-empty queue writes the slot under the write pointer, and a push into an
+empty queue, or with the only operation popped, writes the head. A pop takes
+the slot under the read pointer into the head. Each slot is clocked only in the
+cycle in which it is written, and its gate's enable comes from registers alone
+(the input register's valid bit, the empty flag and the write pointer). The
+late ``pop`` now selects the head register's 42 inputs in place of the shift of
+1,680 registers. Each slot is a register of its own generate scope, not an
+element of an array, so that synthesis infers no memory and the mutant check's
+proof can read the slots. The partition has 2,690 registers, 78 more than B1's
+(the pointers), in one chain that does not invert, as before.
+
+Clock gates, scan and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is an instance of ``bpu_clock_gate``, which wraps ``ICGx4`` with its
+test enable on ``scan_en``. In shift every gate is open, so every register
+stays on its chain and the scan flush reaches it, and full scan is kept. The
+gates are placed with their registers, and the tree builder takes each gate's
+clock pin as a sink and builds a subtree below it. In the trial the slot and
+merge gates' clocks arrive at 63 to 96 ps at the slow corner, their registers'
+at about 160 ps, and the port registers' within 6.2 ps of the mean of 144.6 ps
+(run G: 120.2 ps).
+
+The chain keeps each gate's registers together where the first of them stands
+in the chain's order by place, so that it crosses between clocks once a gate;
+stitched by place alone, the trial's chain took 1,741 hold buffers, and with
+this order 170 (run G: 676). The partition's port registers and the registers
+at either end of a path between ``axi_clk`` and ``clk`` (the register
+interface, the event and parity counters, the history snapshot) stay
+ungated. Spare flops go only on ungated leaves: D0's spare ECO leaves out every
+register whose clock passes a gate when it picks a spare flop's leaf, and the
+spare check fails on a spare flop behind a gate.
+
+D0's top keeps B1's clock-alignment window (``axi_clk`` at most 66.1 ps late
+and 32.7 ps early). Its clock balance and trim take their register means from
+ungated registers only, since the gated ones arrive later and would move the
+``axi_clk`` tree off the crossing registers, and the partition's insertion for
+the top's tree is its port registers' mean. The window is checked on the
+top's clock-tree database before routing (``check-window``), where it must
+contain B1's with 3 ps to spare on each side for the trim after routing, and
+again at the end. The project's flat timing holds ``scan_en`` at 1 in shift
+mode by the scan flops' ``SE`` pins, not at the port, because a gate whose test
+enable is held at 1 passes no edge in the timer, and it fails if any
+register's clock pin has no arrival.
+
+Area
+~~~~
+
+The trial partition ends at 45.1% utilization at global route against run G's
+52.6%, and placed at 44.1% against the placed check's 47% to 51%: the ring
+removes the shift multiplexers of 1,680 registers for a read multiplexer and
+51 gates, and the chain's order saves 500 hold buffers. C0's spares add 1.1
+points, so D0 stands near 46%, below the specification's 52% and its band of
+2 points. The outline is fixed by the drop-in and no logic is added to reach a
+size, so D0 lists both misses, placed and final, in its pending list with their
+figures.
+
+Targets
+~~~~~~~
+
+D0 is held to these figures on the basis, each no lower than the trial's
+figure plus what the remaining items are estimated to add:
+
+=========================== ============ =========================================
+Figure                      Target       Derivation
+=========================== ============ =========================================
+Partition, ``power_mw``     21.5 mW      Trial 21.23, C0's spares 0.04, and 0.23
+                                         for the spare ECO and a build from the
+                                         D0 hub's views
+Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not
+partitions)                              counted on
+Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0
+=========================== ============ =========================================
+
+The basis (run, window, corner, mode, and ``u_table0`` as the partition's
+instance) is locked with them. The top counts table 0's figure six times; the
+trial's tables draw 21.23, 20.74, 19.46, 19.18, 19.18 and 19.19 mW, so six times
+table 0 stands 8.4 mW above their sum, and D0 gives every table's figure
+beside its targets.
+
+Checks
+~~~~~~
+
+* The C1 testbench passes on D0's RTL and netlists cycle for cycle.
+* D0's mutants are drawn on the partition and on the top. The trial's draw
+  catches 27 of 30 and 20 of 20 in control logic in 170 s, with the three
+  survivors that run G's draw leaves. The draws run in ``make signoff`` and
+  ``make release``, not in CI: CI takes 452 s on 15 cores (release 1.4) and
+  901 s on 4 (README), and the top's own draw takes 513 s of that.
+* Every own check of C1 runs for D0, and ``enables-table-d0`` reports every
+  gate's enable setup against the gate's own clock arrival.
 
 RTL freeze
 ----------

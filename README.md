@@ -92,7 +92,10 @@ requirements' size and `UQ_DEPTH` at its largest accepted value, a
 partition synthesizes to 15,536 cells and the hub to 10,774. No logic was
 added to make up the size. The power figure (198.3 mW for A0 on the
 sustained workload at the typical corner, 199.3 mW for B1) rests on
-typical-only SRAM views and is an estimate.
+typical-only SRAM views and is an estimate. Of B1's 199.3 mW the SRAMs draw
+158.4 mW (their stated 96 mW and 62.4 mW of Liberty clock energy) and the
+standard cells 40.9 mW; the released records that counted the logic at
+103.3 mW carry a correction.
 
 ## Closed in release 1.2
 
@@ -154,6 +157,34 @@ typical-only SRAM views and is an estimate.
 - `make check-released` holds release 1.3's C0 levels and release 1.4's C1
   (written from the clean release build of `faa5194`) as well as releases
   1.1 and 1.2.
+
+## Power study and revision D0
+
+The block's power is now compared on one basis, stated in the specification
+(Power measurement): the workload run of each revision's own bench from 0 to
+5,256 ns, where every bench runs the same sustained workload, at the typical
+corner in functional mode, with table 0 as the partition's instance
+(`make power-basis`, commit `3bbefb1`). On it B1 draws 24.591 mW in the
+partition and 198.34 mW at the top, and C1 24.635 and 198.66 mW; the six
+tables of B1 draw 22.36 to 24.59 mW, so six times table 0's figure stands
+9.1 mW above their sum ([runs/power_study.rst](runs/power_study.rst)).
+
+In the partition the banks draw 19.06 mW (12 mW stated, 7.06 mW Liberty at
+2.51 pulses a cycle, the function's own accesses) and the standard cells
+5.53 mW, most of it the clock of registers that hold: the update queue's
+1,722 registers 2.10 mW, the merge registers 0.78 mW and the clock tree
+1.30 mW. At the top the checkpoint macros draw 43.5 mW and the hub's cells
+7.3 mW (`make power-split`, `make power-duty`, commit `51eab28`).
+
+Revision D0 is planned and not yet built (the specification's Revision D0).
+Its trial partition, with the queue as a ring of gated slots, gated merge
+registers and a scan chain ordered by gate, draws 21.230 mW on the basis
+against run G's 24.591 mW (standard cells 2.18 against 5.53 mW), with setup
++34.2 ps, hold +17.2 ps, and 27 of 30 and 20 of 20 mutants caught
+([runs/bpu_table_d0.rst](runs/bpu_table_d0.rst), trial 3, commit `98011e0`). D0's proposed
+targets are 21.5 mW for the partition, 51.0 mW for the hub's part and
+180.0 mW for the top, on the basis; its partition stands at about 46%
+utilization against the 52% target, since the outline is B1's.
 
 ## Open
 
