@@ -280,6 +280,8 @@ step, give way next. Other targets:
 | `make src-1080`, `make final-table-1080`, `make views-table-1080`, `make final-1080` | the grade's copy of the B1 sources, its partition to GDS and views, and its top to GDS |
 | `make retime-1080`, `make classes-1080`, `make classes-table-1080` | worst slack by path class of the released layouts at 925.9 ps, and of the grade's |
 | `make handoff-1080`, `make check-window-1080`, `make check-released` | the grade's views and pin list, its clock-alignment window against B1's, and the checksums of releases 1.1 to 1.4 |
+| `make power-basis`, `make power-split`, `make power-duty` | B1's and C1's power on the basis, every table and both tops; the split by unit, macro and register group; each group's write-enable duty on the RTL |
+| `make d0-src`, `make bench-d0`, `make final-table-d0`, `make enables-table-d0`, `make power-tables-d0` | the D0 copy of the sources, its bench, the trial partition to GDS, its gates' enable timing, and its power in each table |
 | `make own-checks` | the checks of targets that the sign-off command does not measure |
 
 The project needs the installed `signoff` command (the sign-off), the
