@@ -288,4 +288,4 @@ The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, OpenSTA, Verilator 5, ImageMagick 7 for the pictures,
-and rumur for `make model`. Results go to `build/`.
+rumur for `make model`, and tcllib for `make power-split`. Results go to `build/`.
