@@ -8,7 +8,8 @@ POWER_DUTY_PERIOD_NS := 1.041667
 
 .PHONY: power-split power-duty power-split-case
 
-# the partition of each top counts at its own table 0 run's power_mw
+# the partition of each top counts at its own table 0 run's power_mw; the D0 trial's power run is split
+# where it has been made
 power-split:
 	mkdir -p $(POWER_SPLIT_OUT)
 	for name in table0_b1 table0_c1; do \
@@ -20,6 +21,10 @@ power-split:
 	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/power.top_$$revision top $(POWER_SPLIT_MACROS) bpu_table=$$figure \
 	    > $(POWER_SPLIT_OUT)/split_top_$$revision.txt || exit 1; \
 	done
+	if [ -f $(POWER_SPLIT_RUNS)/bpu_table_d0.power/report.json ]; then \
+	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/bpu_table_d0.power table $(POWER_SPLIT_MACROS) \
+	    > $(POWER_SPLIT_OUT)/split_table0_d0.txt || exit 1; \
+	fi
 	@echo "written $(POWER_SPLIT_OUT)/split_*.txt"
 
 # table 0's B1 run with instances.tsv cut short, which the split must refuse
