@@ -224,6 +224,15 @@ utilization against the 52% target, since the outline is B1's.
   the hierarchy, so its port figures differ from the sign-off's by up to
   about 15 ps at the fast corner (finding 39); port budgets are judged by the
   sign-off.
+- D0 is planned and not built. Its partition would stand near 46%
+  utilization against the 52% target and its band of 2 points, and placed
+  below the placed check's 47% to 51%, since the outline is B1's and the ring
+  removes logic; both misses are to stand in D0's pending list. Its hub items
+  (the checkpoint's valid and displaced bits) are estimated, not tried.
+- A top's power run of the check alone counts its partitions at nothing
+  unless their figure is stated, so `make power-basis` states table 0's
+  figure in the tops' copies of their configurations
+  ([runs/power_study.rst](runs/power_study.rst)).
 - [signoff/pending](signoff/pending) is empty.
 
 ## Building and testing
