@@ -1,6 +1,55 @@
+diff -ruN a/rtl/bpu_ckpt.sv b/rtl/bpu_ckpt.sv
+--- a/rtl/bpu_ckpt.sv	2026-12-25 20:58:24.867683597 +0000
++++ b/rtl/bpu_ckpt.sv	2026-12-25 20:58:32.174300510 +0000
+@@ -62,20 +62,34 @@
+     );
+   end
+ 
+-  // valid bits, set by block writes, cleared by core reset only
+-  always_ff @(posedge clk) begin
+-    if (!reset_n) begin
+-      valid_q <= '0;
+-    end else if (block_write) begin
+-      valid_q[block_id] <= 1'b1;
++  // Each ID's valid bit and displaced bits are clocked only when a block writes the ID or the core is
++  // in reset. The displaced bits then take whatever the block input holds in reset, which the cleared
++  // valid bit masks until the ID is written.
++  for (genvar i = 0; i < CKPT_DEPTH; i++) begin : g_id
++    logic id_write;
++    logic id_clk;
++    logic valid;
++    logic [TABLES-1:1] displaced;
++
++    assign id_write = block_write & (block_id == ID_W'(i));
++
++    bpu_clock_gate u_gate (
++      .clk       (clk),
++      .scan_en   (scan_en),
++      .enable    (id_write | ~reset_n),
++      .gated_clk (id_clk)
++    );
++
++    always_ff @(posedge id_clk) begin
++      valid <= reset_n;
+     end
+-  end
+ 
+-  // displaced lookups of each block, beside the valid bits and without a reset
+-  always_ff @(posedge clk) begin
+-    if (block_write) begin
+-      displaced_q[block_id] <= block_displaced;
++    always_ff @(posedge id_clk) begin
++      displaced <= block_displaced;
+     end
++
++    assign valid_q[i] = valid;
++    assign displaced_q[i] = displaced;
+   end
+ 
+   // a read that meets a write of the same word has no defined data
 diff -ruN a/rtl/bpu_clock_gate.sv b/rtl/bpu_clock_gate.sv
---- a/rtl/bpu_clock_gate.sv
-+++ b/rtl/bpu_clock_gate.sv
+--- a/rtl/bpu_clock_gate.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/bpu_clock_gate.sv	2026-12-25 20:58:24.869078403 +0000
 @@ -0,0 +1,16 @@
 +module bpu_clock_gate (
 +  input  logic clk,
@@ -19,8 +68,8 @@ diff -ruN a/rtl/bpu_clock_gate.sv b/rtl/bpu_clock_gate.sv
 +
 +endmodule
 diff -ruN a/rtl/bpu_table.sv b/rtl/bpu_table.sv
---- a/rtl/bpu_table.sv
-+++ b/rtl/bpu_table.sv
+--- a/rtl/bpu_table.sv	2026-12-25 20:58:24.867929187 +0000
++++ b/rtl/bpu_table.sv	2026-12-25 20:58:24.869107217 +0000
 @@ -135,6 +135,7 @@
    // update queue
    bpu_table_queue u_queue (
@@ -38,8 +87,8 @@ diff -ruN a/rtl/bpu_table.sv b/rtl/bpu_table.sv
      .discard             (clear_q),
      .untagged            (cfg_untagged),
 diff -ruN a/rtl/bpu_table_merge.sv b/rtl/bpu_table_merge.sv
---- a/rtl/bpu_table_merge.sv
-+++ b/rtl/bpu_table_merge.sv
+--- a/rtl/bpu_table_merge.sv	2026-12-25 20:58:24.868042600 +0000
++++ b/rtl/bpu_table_merge.sv	2026-12-25 20:58:24.869139016 +0000
 @@ -2,6 +2,7 @@
    import bpu_pkg::*;
  (
@@ -77,8 +126,8 @@ diff -ruN a/rtl/bpu_table_merge.sv b/rtl/bpu_table_merge.sv
    end
  
 diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
---- a/rtl/bpu_table_queue.sv
-+++ b/rtl/bpu_table_queue.sv
+--- a/rtl/bpu_table_queue.sv	2026-12-25 20:58:24.868077756 +0000
++++ b/rtl/bpu_table_queue.sv	2026-12-25 20:58:24.869554536 +0000
 @@ -2,6 +2,7 @@
    import bpu_pkg::*;
  (
