@@ -115,3 +115,47 @@ enables-table-d0: final-table-d0
 	ENABLES_NETLIST=$(TABLE_D0_RESULTS)/6_final.v ENABLES_SPEF=$(TABLE_D0_RESULTS)/6_final.spef ENABLES_SDC=$(TABLE_D0_SDC) \
 	  sta -no_splash -exit flow/bpu_table_d0/enables.tcl > $(TABLE_D0_DIR)/enables.log 2>&1 || (tail -n 5 $(TABLE_D0_DIR)/enables.log; exit 1)
 	grep -E '^(enables|group)' $(TABLE_D0_DIR)/enables.log
+
+# C0's spares by the spare ECO on the routed partition, with spare flops on ungated leaves only; no
+# start cell is moved, resized or removed
+TABLE_D0_SPARE_START = $(TABLE_D0_RESULTS)/6_final.odb
+TABLE_D0_VIEWS = $(TABLE_D0_DIR)/views
+TABLE_D0_ABSTRACT_RESULTS = $(TABLE_D0_DIR)/abstract/orfs/results/asap7/bpu_table/base
+
+.PHONY: spares-table-d0 final-spares-table-d0 views-table-d0
+spares-table-d0: $(TABLE_D0_SPARE_RESULTS)/5_route.odb
+
+# the ECO runs again only when the content of one of its inputs changes
+$(TABLE_D0_DIR)/spares.sums: final-table-d0 eco/spares.tcl flow/spare_regions.tcl
+	sha256sum $(TABLE_D0_SPARE_START) eco/spares.tcl flow/spare_regions.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TABLE_D0_SPARE_RESULTS)/5_route.odb: $(TABLE_D0_DIR)/spares.sums
+	rm -rf $(TABLE_D0_SPARE_DIR)/orfs
+	mkdir -p $(TABLE_D0_SPARE_RESULTS) $(TABLE_D0_SPARE_DIR)/orfs/logs/asap7/bpu_table/base
+	$(call TABLE_D0_SPARE_ECO,$(TABLE_D0_SPARE_START)) > $(TABLE_D0_SPARE_DIR)/eco.log 2>&1 || (tail -30 $(TABLE_D0_SPARE_DIR)/eco.log; exit 1)
+	grep -E "^(spare plan|spares|spare flop|clock leaves|clock arrivals|nets routed|registers at)" $(TABLE_D0_SPARE_DIR)/eco.log | grep -v "^spare flop"
+
+final-spares-table-d0: $(TABLE_D0_SPARE_RESULTS)/6_final.gds
+
+$(TABLE_D0_SPARE_RESULTS)/6_final.gds: $(TABLE_D0_SPARE_RESULTS)/5_route.odb
+	$(TABLE_D0_SPARE_ORFS) do-finish > $(TABLE_D0_SPARE_DIR)/final.log 2>&1 || (tail -30 $(TABLE_D0_SPARE_DIR)/final.log; exit 1)
+	$(TABLE_D0_SPARE_ORFS) do-gds > $(TABLE_D0_SPARE_DIR)/gds.log 2>&1 || (tail -30 $(TABLE_D0_SPARE_DIR)/gds.log; exit 1)
+
+# hand-off views of the D0 partition, each corner in a session of its own, as for C0's
+views-table-d0: $(TABLE_D0_VIEWS)/bpu_table.gds
+
+$(TABLE_D0_VIEWS)/bpu_table.gds: $(TABLE_D0_SPARE_RESULTS)/6_final.gds
+	rm -rf $(TABLE_D0_ABSTRACT_RESULTS) $(TABLE_D0_VIEWS)
+	mkdir -p $(TABLE_D0_ABSTRACT_RESULTS) $(TABLE_D0_VIEWS)
+	cp $(TABLE_D0_SPARE_RESULTS)/6_final.odb $(TABLE_D0_SPARE_RESULTS)/6_final.spef $(TABLE_D0_ABSTRACT_RESULTS)/
+	grep -v set_driving_cell $(TABLE_D0_SDC) > $(TABLE_D0_ABSTRACT_RESULTS)/6_final.sdc
+	for corner in slow typical fast; do \
+	  $(call TABLE_D0_ABSTRACT,$$corner) > $(TABLE_D0_DIR)/abstract/$$corner.log 2>&1 || { tail -20 $(TABLE_D0_DIR)/abstract/$$corner.log; exit 1; }; \
+	  cp $(TABLE_D0_ABSTRACT_RESULTS)/bpu_table_$$corner.lib $(TABLE_D0_VIEWS)/; \
+	done
+	cp $(TABLE_D0_ABSTRACT_RESULTS)/bpu_table.lef $(TABLE_D0_VIEWS)/
+	cp $(TABLE_D0_SPARE_RESULTS)/6_final.v $(TABLE_D0_VIEWS)/bpu_table.v
+	cp $(TABLE_D0_SPARE_RESULTS)/6_final.spef $(TABLE_D0_VIEWS)/bpu_table.spef
+	grep -v set_driving_cell $(TABLE_D0_SDC) > $(TABLE_D0_VIEWS)/bpu_table.sdc
+	cp $(TABLE_D0_SPARE_RESULTS)/6_final.gds $@

@@ -1,11 +1,13 @@
-include = "signoff/bpu_table.limits.toml"
+include = "signoff/bpu_table_d0.limits.toml"
 design = "designs/bpu_table_d0.json"
 
 [vars]
-results = "build/bpu_table_d0/orfs/results/asap7/bpu_table/base"
+layout = "build/bpu_table_d0/orfs/results/asap7/bpu_table/base"
+results = "build/bpu_table_d0/spares/orfs/results/asap7/bpu_table/base"
 
+# the routed partition with C0's spares, made by the spare ECO, proved against its synthesized netlist
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$layout/1_2_yosys.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
@@ -67,6 +69,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched after global placement"
 
-# the part of the sustained workload that the B1, C1 and D0 benches share
-[power]
-to_ns = 5256
