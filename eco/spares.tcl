@@ -435,6 +435,11 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
     continue
   }
+
+  # A clock gate's own clock net lies high in the tree, where a spare flop would be clocked early.
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     continue
@@ -450,6 +455,8 @@ foreach inst [$block getInsts] {
     lappend registers [list {*}[$inst getLocation] $net]
   }
 }
+# With gated registers left out, the spares of a queue area all find one ungated leaf, and six spare
+# flops there moved its registers by 2.7 ps; a leaf takes at most two.
 set leaves {}
 foreach inst $spares {
   if {![[$inst getMaster] isSequential]} {
@@ -461,13 +468,16 @@ foreach inst $spares {
   foreach register $registers {
     lassign $register rx ry net
     set d [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {[dict exists $leaves $net] && [dict get $leaves $net] >= 2} {
+      continue
+    }
     if {$d < $distance} {
       set distance $d
       set nearest $net
     }
   }
   [$inst findITerm CLK] connect $nearest
-  dict set leaves $nearest 1
+  dict incr leaves $nearest
   puts [format "spare flop %s on %s, %.1f um from its nearest register" [$inst getName] [$nearest getName] [ord::dbu_to_microns $distance]]
 }
 
