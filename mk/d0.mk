@@ -104,15 +104,15 @@ report-table-d0:
 
 # picture of the routed partition for the run record
 .PHONY: picture-table-d0
-picture-table-d0: final-table-d0
-	PICTURE_DEF=$(TABLE_D0_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/bpu_table_d0.png) QT_QPA_PLATFORM=offscreen \
+picture-table-d0: $(TABLE_D0_SPARE_RESULTS)/6_final.gds
+	PICTURE_DEF=$(TABLE_D0_SPARE_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/bpu_table_d0.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/bpu_table_picture.tcl > $(TABLE_D0_DIR)/picture.log 2>&1 || (tail -20 $(TABLE_D0_DIR)/picture.log; exit 1)
 
 # the clock gates' enable setup against each gate's own clock arrival, and the setup of the registers
-# that later gates would take, slow corner with the sign-off's derate
+# that later gates would take, slow corner with the sign-off's derate; a negative enable setup fails
 .PHONY: enables-table-d0
-enables-table-d0: final-table-d0
-	ENABLES_NETLIST=$(TABLE_D0_RESULTS)/6_final.v ENABLES_SPEF=$(TABLE_D0_RESULTS)/6_final.spef ENABLES_SDC=$(TABLE_D0_SDC) \
+enables-table-d0: $(TABLE_D0_SPARE_RESULTS)/6_final.gds
+	ENABLES_GATE_COUNT=$(D0_TABLE_GATES) ENABLES_NETLIST=$(TABLE_D0_SPARE_RESULTS)/6_final.v ENABLES_SPEF=$(TABLE_D0_SPARE_RESULTS)/6_final.spef ENABLES_SDC=$(TABLE_D0_SDC) \
 	  sta -no_splash -exit flow/bpu_table_d0/enables.tcl > $(TABLE_D0_DIR)/enables.log 2>&1 || (tail -n 5 $(TABLE_D0_DIR)/enables.log; exit 1)
 	grep -E '^(enables|group)' $(TABLE_D0_DIR)/enables.log
 

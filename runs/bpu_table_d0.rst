@@ -1,7 +1,7 @@
 Trial partition of revision D0
 ==============================
 
-.. image:: bpu_table_d0.png
+.. image:: bpu_table_d0_trial.png
    :width: 360
 
 The trial builds the partition of revision D0 from its draft RTL (``eco/d0/rtl.patch``,
