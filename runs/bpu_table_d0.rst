@@ -1,5 +1,129 @@
-Trial partition of revision D0
-==============================
+Partition of revision D0
+========================
+
+.. image:: bpu_table_d0.png
+   :width: 360
+
+The partition of revision D0 is built from synthesis at 960 MHz on D0's RTL
+(``eco/d0/rtl.patch`` at d7861d8, the trial's partition items and the hub's
+checkpoint gates), on an outline derived from its own netlist, with C0's
+spares by the spare ECO. Its first full pass ends in SIGNOFF PASS (recorded at
+b17b26a). Commands::
+
+    make d0-src final-table-d0 views-table-d0 picture-table-d0
+    make report-table-d0 TABLE_D0_STAGE=3_place      # and 4_cts, 5_1_grt
+    signoff run signoff/bpu_table_d0.toml --record
+
+Outline
+-------
+
+The outline follows the method of bpu_table_floorplan.rst from D0's own cells:
+the trial's 2,106 um2 at global route and C0's 51 um2 of spares at 52%, plus
+the four banks (2,809 um2), over the released core height of 88.56 um give a
+core 78.57 um wide (1,455 sites) and a die of 79.434 x 89.64 um (7,120.5 um2,
+against the locked ceiling of 7,290 um2). The banks stay flush with the east
+and west core edges, and the pins, grid and macros come from the released
+scripts' queries. Utilization is 49.5% placed and 51.3% at the final layout
+(2,126.5 um2 of cells over 4,149 um2), inside the floorplan check's 47% to 51%
+placed and 52% +/- 2 final.
+
+Clock tree
+----------
+
+The tree builder's own tree (run D0_1) takes each gate's clock pin as a sink,
+puts most slot gates a level down, and balances every register to the slowest
+gated branch, so every register came 16 to 20 ps later than run G's:
+
+============ ===================== =====================================
+Run          Registers at global   Structure
+             route (flow estimate)
+============ ===================== =====================================
+Run G        port 145.7, others    No gates
+             144.4 ps
+D0_1         port 161.9, others    Gates as sinks of one tree, ungated
+             163.9, gated 165.6 ps registers padded to the gated depth
+D0_2         port 147.8, others    Gates on a branch of their own at the
+             148.2, gated 146.5 ps clock pin, the register tree balanced
+                                   against it
+============ ===================== =====================================
+
+In D0_2 ``flow/bpu_table_d0/clock_tree.tcl`` builds each gate's subtree,
+moves the 47 register-group gates to a net of their own behind one buffer at
+the clock pin, builds that branch, and then builds the register tree, which
+the tree builder balances against the branch. The gates' clock pins stand at
+about 90 ps and the gated registers with the others. The tree builder sizes
+the gates by their load (``ICGx2`` to ``ICGx8DC``, mostly SLVT), which the
+gate simulation takes from Liberty as it does the wrapper's ``ICGx4``. The
+bank gates stay sinks of the register tree. At sign-off the registers stand at
+124.6 ps mean at the slow corner (run G: 120.2 ps, trial 3: 144.6 ps)::
+
+    pass port_skew/func/SS/clk: 0.003719 ns (at most 0.052084), u_merge.merge_data[460]$_DFF_P_/CLK at 0.1286, mean 0.1249; 0 of 596 port registers over
+    figures: clock_latency_ns=0.12456 clock_skew_ns=0.0105 port_skew_ns=0.0053823 clock_slew_ps=31.957
+
+Layout of D0_2
+--------------
+
+============ ======= ============ ============= ============ ============
+Stage        Cells   Utilization  Setup, slow   Hold, fast   Hold buffers
+============ ======= ============ ============= ============ ============
+Placed       12,859  49.5%        +84.9 ps      +11.2 ps     0
+Clock tree   13,160  50.5%        +18.0 ps      +20.1 ps     156
+Global route 13,167  50.5%        +22.4 ps      +19.9 ps     163
+============ ======= ============ ============= ============ ============
+
+Slack from ``make report-table-d0``. D0_1 reached global route at +16.9 ps and
++19.8 ps with 248 hold buffers. Global routing ended without overflow and
+detailed routing without violations.
+
+Spares
+------
+
+``eco/spares.tcl`` is C0's spare ECO (``eco/c0.tcl``, kept as released) with a
+spare flop hung only on a leaf that no clock gate drives. Two faults showed on
+the way. Clock gates are sequential cells, so the first run hung spare flops
+beside gates, on nets high in the tree, and the sign-off read 54 ps of clock
+skew (spare flops at 52 ps); gates are now left out. With the gated registers
+left out, the queue area's spares then all found one ungated leaf, and six
+spare flops there moved its registers by 2.65 ps, which the ECO's own check
+stops at 2 ps; a leaf now takes at most two::
+
+    spares: 30 groups, 420 cells, 3.40% of 12346 standard cells, 53.4 um2, 0.1271 um2 a cell on average
+    clock arrivals against the start: 576 of 5388 moved by over 0.05 ps, the most 0.935 ps at u_lookup.bypass_entry_q[105]$_SDFF_PP0_/CLK at slow
+
+Sign-off
+--------
+
+Every check passes, and the run is recorded in runs/signoff.csv::
+
+    SIGNOFF PASS bpu_table_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    pass setup/func/SS: 0.050521 ns (at least 0), lookup_set_q[2]$_DFFE_PP_/QN to u_merge.merge_dirty[3]$_DFFE_PP_/D
+    pass hold/func/FF: 0.016342 ns (at least 0), uq_set[4] to op_q[37]$_DFFE_PP_/D
+    pass drop/VSS: 0.27529 % (at most 1), 1.93 mV at g_bank[2].u_bank.u_ram (8.792, 22.944)
+    pass total: 21.33 mW on the run test=workload, mode func, corner TT
+
+============================= ============ ============ ============
+Figure                        Run G        Trial 3      D0_2
+============================= ============ ============ ============
+``power_mw``, basis           24.591 mW    21.230 mW    21.335 mW
+``clock_power_mw``            1.307        0.561        0.644
+``sequential_power_mw``       3.207        0.929        0.946
+``combinational_power_mw``    1.020        0.685        0.690
+``macro_power_mw``            19.057       19.055       19.054
+Setup, slow corner            +48.5 ps     +34.2 ps     +50.5 ps
+Hold, fast corner             +18.0 ps     +17.2 ps     +16.3 ps
+Clock, slow corner mean       120.2 ps     144.6 ps     124.6 ps
+Mutants, all and control      26/30, 20/20 27/30, 20/20 27/30, 20/20
+Coverage, lines and branches  pass         pass         100, 100%
+Die                           7,648.1 um2  7,648.1 um2  7,120.5 um2
+============================= ============ ============ ============
+
+The power target is 21.5 mW. The clock tree draws 0.08 mW more than the
+trial's, for its second branch and the buffers that bring the ungated
+registers down to run G's insertion. The survivors of the draw are run G's
+three (a merged write's zero-counter step and the fill's held terms).
+
+Trial
+-----
 
 .. image:: bpu_table_d0_trial.png
    :width: 360
@@ -27,7 +151,7 @@ partition's instance. Synthesis and the layout take under two minutes on 8
 threads.
 
 Three trials
-------------
+~~~~~~~~~~~~
 
 =============================== ============ ============ ============ ============
 Figure                          Run G        Trial 1      Trial 2      Trial 3
@@ -69,7 +193,7 @@ differs, and its worst setup path, a bank's read data into a merge register
 has 34.2 ps. Trial 3 is the trial the plan's figures come from.
 
 Layout of trial 3
------------------
+~~~~~~~~~~~~~~~~~
 
 ================= ================ ============= ============= ============ ============
 Stage             Cells            Utilization   Setup, slow   Hold, fast   Hold buffers
@@ -86,7 +210,7 @@ utilization lies below the placed check's 47% to 51%, and the final one below
 the specification's 52% with its band of 2 points; the plan lists both.
 
 Clock tree and gates
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Each gate's clock pin is a sink of the tree and its registers hang on a subtree
 below it. The sign-off's clock check passes::
@@ -120,7 +244,7 @@ start from their own setup less the gate's lead of about 65 to 100 ps::
     group u_lookup.bypass_entry_q       120 registers, worst setup   192.4 ps
 
 Sign-off
---------
+~~~~~~~~
 
 ============================= ============ ============ =================================
 Figure                        Run G        Trial 3      Run
@@ -177,7 +301,7 @@ partitions with C1's hub part (50.85 mW) would draw 178.2 mW on the basis,
 against C1's 198.66 mW.
 
 Mutants
--------
+~~~~~~~
 
 Trial 2's draw (the RTL of trial 3)::
 
@@ -193,7 +317,7 @@ zero-counter step and the fill's held terms, which need two operations on one
 entry in states that the locked bench does not make.
 
 Not run
--------
+~~~~~~~
 
 The power grid and its drop, DRC and LVS, crossings, the scan flush, the
 floorplan check and the early sign-off were not run on the trial, and no timing
