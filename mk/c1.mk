@@ -26,13 +26,15 @@ C1_TB_BUILD = $(BUILD)/bpu_c1/tb
 C1_TB_SOURCES = $(C1_RTL) $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) \
 	$(addprefix $(C1_SRC)/,model/bpu_ref_pkg.sv tb/bpu_tb_pkg.sv tb/bpu_tb.sv tb/bpu_tb_checks.sv)
 
+# The bench's top is named in a file read after this one, so the model is a pattern on it.
 .PHONY: bench-c1
+.SECONDEXPANSION:
 
-$(C1_TB_BUILD)/V$(TB_TOP): $(C1_SRC_STAMP)
+$(C1_TB_BUILD)/V%: $(C1_SRC_STAMP)
 	mkdir -p $(@D)
-	$(call sim_build,$(@D),$(TB_TOP),BPU_B1 BPU_C1,$(C1_SRC)/tb,$(C1_TB_SOURCES)) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+	$(call sim_build,$(@D),$*,BPU_B1 BPU_C1,$(C1_SRC)/tb,$(C1_TB_SOURCES)) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
 
-bench-c1: $(C1_TB_BUILD)/V$(TB_TOP)
+bench-c1: $$(C1_TB_BUILD)/V$$(TB_TOP)
 	@status=0; \
 	for run in $(TB_RUNS); do \
 	  log=$(C1_TB_BUILD)/$$run.log; \
@@ -49,7 +51,6 @@ C1_NETLIST := $(C1_SYNTH_DIR)/bpu.v
 .PHONY: synth-c1
 synth-c1: $(C1_NETLIST)
 
-.SECONDEXPANSION:
 $(C1_NETLIST): $(C1_RTL) $$(TOP_SDC) tools/synth_top.tcl $$(TOP_TABLE_LIB)
 	mkdir -p $(C1_SYNTH_DIR)
 	rm -f $(C1_SYNTH_DIR)/run.json
