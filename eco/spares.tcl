@@ -83,6 +83,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The spares stay within 3% of the level's standard cells, so a level smaller than C0's takes fewer
+# groups than C0's 30.
+set group_size [expr {[llength $group_cells] / 2 + 1}]
+set total_groups [expr {min($total_groups, int(0.03 * $standard_cells / $group_size))}]
+puts "spare groups within 3% of $standard_cells standard cells: $total_groups"
+
 # logic cells: every standard cell but buffers, inverters, ties, taps, fill and the clock tree's cells
 proc is_logic {inst} {
   set master [$inst getMaster]

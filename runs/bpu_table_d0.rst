@@ -7,8 +7,8 @@ Partition of revision D0
 The partition of revision D0 is built from synthesis at 960 MHz on D0's RTL
 (``eco/d0/rtl.patch`` at d7861d8, the trial's partition items and the hub's
 checkpoint gates), on an outline derived from its own netlist, with C0's
-spares by the spare ECO. Its first full pass ends in SIGNOFF PASS (recorded at
-b17b26a). Commands::
+spares by the spare ECO. Its first full pass ends in SIGNOFF PASS, recorded
+with ``--record``. Commands::
 
     make d0-src final-table-d0 views-table-d0 picture-table-d0
     make report-table-d0 TABLE_D0_STAGE=3_place      # and 4_cts, 5_1_grt
@@ -23,8 +23,8 @@ the four banks (2,809 um2), over the released core height of 88.56 um give a
 core 78.57 um wide (1,455 sites) and a die of 79.434 x 89.64 um (7,120.5 um2,
 against the locked ceiling of 7,290 um2). The banks stay flush with the east
 and west core edges, and the pins, grid and macros come from the released
-scripts' queries. Utilization is 49.5% placed and 51.3% at the final layout
-(2,126.5 um2 of cells over 4,149 um2), inside the floorplan check's 47% to 51%
+scripts' queries. Utilization is 49.5% placed and 51.1% at the final layout
+(2,119.4 um2 of cells over 4,149 um2), inside the floorplan check's 47% to 51%
 placed and 52% +/- 2 final.
 
 Clock tree
@@ -55,10 +55,9 @@ about 90 ps and the gated registers with the others. The tree builder sizes
 the gates by their load (``ICGx2`` to ``ICGx8DC``, mostly SLVT), which the
 gate simulation takes from Liberty as it does the wrapper's ``ICGx4``. The
 bank gates stay sinks of the register tree. At sign-off the registers stand at
-124.6 ps mean at the slow corner (run G: 120.2 ps, trial 3: 144.6 ps)::
+124.5 ps mean at the slow corner (run G: 120.2 ps, trial 3: 144.6 ps)::
 
-    pass port_skew/func/SS/clk: 0.003719 ns (at most 0.052084), u_merge.merge_data[460]$_DFF_P_/CLK at 0.1286, mean 0.1249; 0 of 596 port registers over
-    figures: clock_latency_ns=0.12456 clock_skew_ns=0.0105 port_skew_ns=0.0053823 clock_slew_ps=31.957
+    pass port_skew/func/SS/clk: 0.0046038 ns (at most 0.052084), op_q[35]$_DFFE_PP_/CLK at 0.1291, mean 0.1245; 0 of 596 port registers over
 
 Layout of D0_2
 --------------
@@ -85,10 +84,15 @@ beside gates, on nets high in the tree, and the sign-off read 54 ps of clock
 skew (spare flops at 52 ps); gates are now left out. With the gated registers
 left out, the queue area's spares then all found one ungated leaf, and six
 spare flops there moved its registers by 2.65 ps, which the ECO's own check
-stops at 2 ps; a leaf now takes at most two::
+stops at 2 ps; a leaf now takes at most two. Last, C0's 30 groups are 3.40% of
+D0's 12,346 standard cells, over the plan's bound of 3% (the spare check's
+share), since the ring removed logic; the ECO now takes the largest number of
+groups within 3% of the level's cells, 26 here, and the cover needs 25::
 
-    spares: 30 groups, 420 cells, 3.40% of 12346 standard cells, 53.4 um2, 0.1271 um2 a cell on average
-    clock arrivals against the start: 576 of 5388 moved by over 0.05 ps, the most 0.935 ps at u_lookup.bypass_entry_q[105]$_SDFF_PP0_/CLK at slow
+    spare groups within 3% of 12346 standard cells: 26
+    spare plan: 9431 logic cells in the logic regions, 0 outside; 25 groups reach all but 0, which have under 6 logic cells in a square of 18 um
+    spares: 26 groups, 364 cells, 2.95% of 12346 standard cells, 46.2 um2, 0.1271 um2 a cell on average
+    clock arrivals against the start: 542 of 5388 moved by over 0.05 ps, the most 0.897 ps at op_q[20]$_DFFE_PP_/CLK at slow
 
 Sign-off
 --------
@@ -97,21 +101,22 @@ Every check passes, and the run is recorded in runs/signoff.csv::
 
     SIGNOFF PASS bpu_table_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     pass setup/func/SS: 0.050521 ns (at least 0), lookup_set_q[2]$_DFFE_PP_/QN to u_merge.merge_dirty[3]$_DFFE_PP_/D
-    pass hold/func/FF: 0.016342 ns (at least 0), uq_set[4] to op_q[37]$_DFFE_PP_/D
+    pass hold/func/FF: 0.016196 ns (at least 0), uq_set[4] to op_q[37]$_DFFE_PP_/D
     pass drop/VSS: 0.27529 % (at most 1), 1.93 mV at g_bank[2].u_bank.u_ram (8.792, 22.944)
     pass total: 21.33 mW on the run test=workload, mode func, corner TT
+    figures: clock_latency_ns=0.12454 clock_skew_ns=0.01089 port_skew_ns=0.00538 clock_slew_ps=31.956
 
 ============================= ============ ============ ============
 Figure                        Run G        Trial 3      D0_2
 ============================= ============ ============ ============
-``power_mw``, basis           24.591 mW    21.230 mW    21.335 mW
-``clock_power_mw``            1.307        0.561        0.644
-``sequential_power_mw``       3.207        0.929        0.946
+``power_mw``, basis           24.591 mW    21.230 mW    21.329 mW
+``clock_power_mw``            1.307        0.561        0.643
+``sequential_power_mw``       3.207        0.929        0.941
 ``combinational_power_mw``    1.020        0.685        0.690
 ``macro_power_mw``            19.057       19.055       19.054
 Setup, slow corner            +48.5 ps     +34.2 ps     +50.5 ps
-Hold, fast corner             +18.0 ps     +17.2 ps     +16.3 ps
-Clock, slow corner mean       120.2 ps     144.6 ps     124.6 ps
+Hold, fast corner             +18.0 ps     +17.2 ps     +16.2 ps
+Clock, slow corner mean       120.2 ps     144.6 ps     124.5 ps
 Mutants, all and control      26/30, 20/20 27/30, 20/20 27/30, 20/20
 Coverage, lines and branches  pass         pass         100, 100%
 Die                           7,648.1 um2  7,648.1 um2  7,120.5 um2

@@ -39,4 +39,4 @@ D0_trial_1,bpu_table_d0,final,0.0514,0,0.0185,0,0,,"D0 draft 7862614: queue as a
 D0_trial_2,bpu_table_d0,final,0.0527,0,0.0185,0,0,2201,"D0 draft 39de48c: each slot in its own generate scope; 1,741 hold buffers, 47.6%; 21.302 mW; mutants 27/30, 20/20"
 D0_trial_3,bpu_table_d0,final,0.0342,0,0.0172,0,0,2080,"D0 draft 39de48c with the chain ordered by gate (98011e0): 170 hold buffers, 45.1%; 21.230 mW, tables 0 to 5 sum 118.99 mW; bench, gatesim, coverage, equiv, clocks, electrical, routing, placement pass; the trial the D0 targets come from"
 D0_1,bpu_table_d0,global route,0.0169,0,0.0198,0,,2113,"D0 RTL d7861d8 on the derived outline (79.434 x 89.64 um), the tree builder's own tree with the gates as sinks: every register at 162 to 166 ps at global route against run G's 144 to 146 (flow estimate), 248 hold buffers, 50.9%; rejected"
-D0_2,bpu_table_d0,final,0.0505,0,0.0163,0,0,2127,"as D0_1 with the gates on a branch of their own at the clock pin (flow/bpu_table_d0/clock_tree.tcl): clock 124.6 ps mean at SS (run G 120.2), port skew 5.4 ps, 163 hold buffers; C0's spares by eco/spares.tcl (420 cells, 30 groups, no spare flop behind a gate, at most two a leaf); SIGNOFF PASS with --record, commit b17b26a; 51.3%, 21.335 mW"
+D0_2,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"as D0_1 with the gates on a branch of their own at the clock pin (flow/bpu_table_d0/clock_tree.tcl): clock 124.5 ps mean at SS (run G 120.2), port skew 5.4 ps, 163 hold buffers; spares by eco/spares.tcl (26 groups, 364 cells within the plan's 3%, no spare flop behind a gate, at most two a leaf); SIGNOFF PASS with --record; 51.1%, 21.329 mW"

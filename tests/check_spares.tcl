@@ -32,6 +32,9 @@ set plan [dict create \
   bpu_table {NAND2x1 1 NOR2x1 1 AOI21x1 1 AOI22x1 2 AOI221x1 1 OAI21x1 1 XOR2x1 1 INVx2 2 BUFx2 1 BUFx4 1 SDFHx1 1 TIELOx1 1} \
   bpu {NAND2x1 2 NOR2x1 1 AOI22x1 1 AOI221x1 1 OAI22x1 1 XOR2x1 1 INVx2 3 BUFx2 1 BUFx4 1 SDFHx1 1 TIELOx1 1}]
 set plan_groups [dict create bpu_table 30 bpu 30]
+if {[info exists ::env(CHECK_SPARES_GROUPS)]} {
+  dict set plan_groups $level $::env(CHECK_SPARES_GROUPS)
+}
 if {![dict exists $plan $level]} {
   error "$def_file holds $level, neither bpu nor bpu_table"
 }
