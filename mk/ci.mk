@@ -5,7 +5,7 @@
 # with the own checks of make signoff and make release instead.
 CI_LANE_1 := mutants-top bench-top bench-table bench-1080 early-table-1080-synth early-1080-synth
 CI_LANE_2 := bench-b1 bench-c1 place-table equiv-table early-table early-table-c0-synth \
-  early-top-synth early-b1-synth early-c0-synth early-c1-synth
+  early-top-synth early-b1-synth early-c0-synth early-c1-synth bench-d0 early-table-d0-synth early-d0-synth
 CI_LOG := $(BUILD)/ci
 
 # $(call ci_lane,NUMBER)
@@ -106,3 +106,26 @@ ci-early-c0-synth: $(B1_NETLIST)
 
 ci-early-c1-synth: $(C1_NETLIST)
 	signoff run signoff/bpu_c1.toml --early $(C1_NETLIST) --out $(BUILD)/signoff/ci.bpu_c1.early
+
+# D0's bench and coverage on its patched copy; its mutants run in make signoff and make release
+.PHONY: ci-bench-d0
+ci-bench-d0:
+	$(MAKE) --no-print-directory d0-src
+	signoff run signoff/bpu_table_d0.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu_table_d0.bench
+
+# D0's levels are not placed in CI either. The partition's early run reads its synthesized netlist, and the
+# hub is synthesized in a folder of CI's own, on the D0 partition's views where they are built and with
+# the partitions as black boxes where not.
+CI_D0_SYNTH_DIR := $(abspath $(BUILD))/ci/synth_d0
+CI_D0_NETLIST := $(CI_D0_SYNTH_DIR)/bpu.v
+
+.PHONY: ci-early-table-d0-synth ci-early-d0-synth
+ci-early-table-d0-synth: $(TABLE_D0_NETLIST)
+	signoff run signoff/bpu_table_d0.toml --early $(TABLE_D0_NETLIST) --out $(BUILD)/signoff/ci.bpu_table_d0.early
+
+ci-early-d0-synth: d0-src
+	mkdir -p $(CI_D0_SYNTH_DIR)
+	rm -f $(CI_D0_SYNTH_DIR)/run.json
+	$(call TOP_D0_SYNTHESIZE,$(CI_D0_SYNTH_DIR),$(wildcard $(TOP_D0_TABLE_LIB)),$(TOP_D0_SDC),$(TOP_D0_RTL)) \
+	  > $(CI_D0_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(CI_D0_SYNTH_DIR)/synth.log; exit 1)
+	signoff run signoff/bpu_d0.toml --early $(CI_D0_NETLIST) --out $(BUILD)/signoff/ci.bpu_d0.early

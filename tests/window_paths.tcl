@@ -57,6 +57,20 @@ foreach path $paths {
   puts [format "below %7.1f ps  %s  from %s" [get_property $path slack] \
     [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
 }
+# with WINDOW_HOLD_BELOW (ps), also the late side's other term: every axi_clk endpoint that a clk path
+# reaches with less hold slack than that
+if {[info exists ::env(WINDOW_HOLD_BELOW)] && $::env(WINDOW_HOLD_BELOW) ne ""} {
+  set hold_below $::env(WINDOW_HOLD_BELOW)
+  set paths [find_timing_paths -path_delay min -from [get_clocks clk] -to [get_clocks axi_clk] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_below -sort_by_slack]
+  puts [format "window hold paths at the %s corner: %d axi_clk endpoints reached from clk with hold below %.1f ps" \
+    $corner [llength $paths] $hold_below]
+  foreach path $paths {
+    puts [format "hold below %7.1f ps  %s  from %s" [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+}
+
 # the update queue's registers: worst setup from each clock
 foreach clock {clk axi_clk} {
   foreach pin [get_pins {u_update.uq_valid_q*/D u_update.uq_alloc_q*/D}] {
