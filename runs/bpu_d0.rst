@@ -1,0 +1,149 @@
+Top of revision D0
+==================
+
+.. image:: bpu_d0.png
+   :width: 600
+
+D0's top (``bpu_d0``) is built from synthesis at 960 MHz on D0's RTL (d7861d8:
+C1's hub with each checkpoint ID's valid and displaced bits behind a gate),
+with B1's outline, pins, pin order and bumps, the checkpoint macros placed as
+B1's, and six copies of the D0 partition (runs/bpu_table_d0.rst). The flow is
+the 1,080 MHz grade's at 960 MHz with the B0 constraints. Its fourth layout
+(``top_D0_4``) gives SIGNOFF PASS, recorded with ``--record``. Commands::
+
+    make views-table-d0 final-d0 picture-d0
+    make report-d0 STAGE=4_cts                       # and 3_place, 5_1_grt, 6_final
+    make check-window-d0-cts check-window-d0 window-paths-d0 check-pin-list-d0
+    signoff run signoff/bpu_d0.toml --record
+
+Floorplan and clock
+-------------------
+
+``flow/bpu/macros.tcl`` places the partitions from their LEF width with the
+released 5.4 um channels, so the six 79.434 um partitions, each 5.9 um
+narrower than B1's, stand nearer the hub, with channels of 5.24 to 5.67 um
+once snapped to the 0.432 um grid, and the row runs from x = 19.872 to
+582.282 um.
+The pins are B1's (335 of 335 equal in layer and rectangle,
+``make check-pins-d0``), and ``handoff/pins_D0.rst`` equals
+``handoff/pins_B1.rst`` pin for pin (``make check-pin-list-d0``).
+
+The hub's trees are balanced to the partition's port registers, 115.1 ps
+behind its clock pin with the pin driven at the branch's slew
+(``make table-insertion-d0``: 103 registers at the ``lk_``, ``uq_`` and
+``res_`` ports, 112.0 to 118.9 ps), against the grade's 102 ps. The clock
+balance and trim (``flow/bpu_d0/clock_balance.tcl``, ``clock_trim.tcl``)
+take their means from ungated registers only, so the 384 registers behind the
+64 checkpoint gates, a gate's delay later, do not move the ``axi_clk`` tree
+off the crossing registers. The hub's ``clk`` chain keeps each gate's
+registers together::
+
+    scan chain 6 (clk): 2833 flops, 64 clock gates' registers kept together
+    scan chain 7 (axi_clk): 61 flops, 0 clock gates' registers kept together
+
+Clock-alignment window
+----------------------
+
+The chip aligns ``axi_clk`` to ``clk`` as for B1, so D0 must accept
+``axi_clk`` up to 66.1 ps late and 32.7 ps early, with 3 ps to spare on the
+clock-tree database. A late ``axi_clk`` takes its margin from the setup of
+paths into ``clk`` and the hold of paths into ``axi_clk``; an early one from
+the other two checks. The flow's repairs give each of the four its own
+uncertainty (``flow/bpu_d0/route.mk``), 74 ps late and 41 ps early by the
+SDC's own terms; the sign-off constraints keep 8 and 31 ps.
+
+============ ======================= ===================== =====================
+Run          Crossing targets        Window, clock tree    Result
+============ ======================= ===================== =====================
+top_D0_2     72 ps hold both ways    60.7 late, 87.6 early Fails the late side
+top_D0_3     Four targets            86.4 late, 53.3 early Passes
+top_D0_4     Four targets            85.3 late, 52.2 early Passes
+============ ======================= ===================== =====================
+
+In ``top_D0_2`` the hold repair of the ``axi_clk`` to ``clk`` paths delayed
+them so far that their setup, the late side's other term, fell to 60.7 ps.
+On the routed ``top_D0_4`` the window is 116.4 ps late and 70.6 ps early
+(``make check-window-d0``), and no ``clk`` endpoint reached from ``axi_clk``
+has less than 66.1 ps of setup, nor any ``axi_clk`` endpoint reached from
+``clk`` less than 66.1 ps of hold, at either corner in the window's timer::
+
+    window of bpu_d0_cts: axi_clk at most 85.3 ps late and 52.2 ps early
+    check window: bpu_d0_cts allows what B1 allows with 3 ps to spare: PASS
+    window of bpu_d0: axi_clk at most 116.4 ps late and 70.6 ps early
+    window paths at the slow corner: 0 clk endpoints reached from axi_clk below 66.1 ps
+    window hold paths at the fast corner: 0 axi_clk endpoints reached from clk with hold below 66.1 ps
+
+The targets cost the crossing paths setup slack they do not need: at the
+final layout the classes ``axi_to_core`` and ``core_to_axi`` keep 246.4 and
+148.7 ps of setup at the slow corner (flow estimate), and the design's worst
+paths lie elsewhere (the event counters). The hold buffers rose to 952 at
+global route.
+
+Runs
+----
+
+``top_D0_1`` was laid out on the partition's first views and lost when a
+second flow started on the same folder after the views changed; its window
+was 121.7 ps late and 101.0 ps early at the end. ``top_D0_3`` passed every
+sign-off check but the record, and failed the spare check: C0's 30 groups
+were 3.00% of its 13,981 standard cells (the plan allows 3%), and one logic
+cell stood 20.5 um from its nearest spare ``AOI22x1``. The ECO now takes the
+largest number of groups within 3% of a level's cells (29 here), and the
+partition's views changed with its own spares (26 groups), so ``top_D0_4`` is
+a new layout from the floorplan on.
+
+Layout of top_D0_4
+------------------
+
+=============== ======= ========= ============== ============== =============
+Stage           Cells   Hold      Setup, slow    Hold, fast     Clock, slow
+                        buffers   (flow)         (flow)         corner mean
+=============== ======= ========= ============== ============== =============
+Placed          12,770  0         +102.1 ps      -5.7 ps        ideal
+Clock tree      13,384  692       +39.1 ps       +10.2 ps       358.2 ps
+Global route    13,644  952       +100.1 ps      +10.8 ps       354.6 ps
+Final           14,021  952       +95.6 ps       +10.6 ps       297.7 ps
+=============== ======= ========= ============== ============== =============
+
+Slack from ``make report-d0`` by path class. Until routing the clock wires
+are estimated on M5; the extracted tree is about 57 ps faster. Global
+routing ended without overflow and detailed routing without violations. The
+spare ECO adds 29 groups (406 cells, 2.91%) and routes 29 new nets and the 19
+clock leaves that take a spare flop; no clock arrival moves by more than
+0.58 ps::
+
+    spare plan: 7985 logic cells in the logic regions, 159 outside; 28 groups reach all but 2, which have under 6 logic cells in a square of 18 um
+    registers at the ends of paths between clocks: 670, on 42 clock nets
+    spares: 29 groups, 406 cells, 2.91% of 13937 standard cells, 49.0 um2, 0.1208 um2 a cell on average
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS bpu_d0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    pass setup/func/SS: 0.10185 ns (at least 0), u_credit.credit_q[22]$_SDFF_PP0_/QN to u_events.counter_q[191]$_SDFF_PP0_/D
+    pass hold/func/FF: 0.010566 ns (at least 0), u_predict.block_q[397]$_SDFF_PP0_/QN to u_predict.s5_displaced_q[1]$_SDFF_PP0_/SI
+    pass port_skew/func/SS/clk: 0.0054736 ns (at most 0.052084), u_redirect.slot_q[1]$_SDFF_PP0_/CLK at 0.3065, mean 0.301; 0 of 247 port registers over
+    pass drop/VDD: 1.3351 % (at most 2), 9.35 mV at u_ckpt.g_bank[2].u_bank.u_regfile (311.764, 44.16)
+    pass power_mw: 178.16 (at most 180)
+    pass levels bpu_table: build/signoff/bpu_table_d0/report.json says PASS
+
+============================= ============ ============ ============
+Figure                        B1           C1           D0
+============================= ============ ============ ============
+Setup, slow corner            +46.7 ps     +17.2 ps     +101.9 ps
+Hold, fast corner             +10.9 ps     +9.7 ps      +10.6 ps
+Clock, slow corner mean       301.8 ps     303.4 ps     301.0 ps
+``power_mw``, basis           198.34 mW    198.66 mW    178.16 mW
+Static drop                   1.35%        1.35%        1.34%
+Mutants                       30/30        30/30        30/30, 20/20
+Coverage, lines and branches  99.72, 99.65 99.72, 99.65 99.72, 99.65
+Synthesized hub cells         10,818       B1's         10,129
+============================= ============ ============ ============
+
+B1's and C1's clock means are their check-clocks figures (C1's tree is C0's).
+The clock insertion at the slow corner, 301.0 ps by the sign-off and 297.7 ps
+by the flow, stays under the plan's 350 ps, and ``axi_clk`` reaches its
+registers at 300.9 ps. The two uncovered lines are C1's
+(``bpu_clear.sv`` 80 and 81).
