@@ -27,8 +27,10 @@ logs. Findings 74 to 85 come from a review of the D0 plan (the
 specification's Power measurement and Revision D0 sections) with the power
 study, the trial partition's draft RTL and the trial's results, and findings
 86 to 90 from a review of the D0 job as first drafted, with the released
-project and the macros' Liberty files, each by a reader who had no part in
-them. Every finding below held for the plan and changed it, except finding 75,
+project and the macros' Liberty files, and findings 91 to 94 from a review of
+the D0 build as first drafted, with the plan, the study, the trial, the
+floorplan record, the draft limits and the sign-off's help, each by a reader
+who had no part in them. Every finding below held for the plan and changed it, except finding 75,
 which the trial's coverage run did not bear out; finding 68 is still open,
 and findings 51, 57, 58 and 59 were closed by C1's fifth attempt.
 The last
@@ -950,4 +952,51 @@ testbench runs are named by their ``+test`` argument.
        behind a gate; the area is budgeted with the spares in the plan.
      - ``make check-spares-case`` (gated case), the specification's Revision D0
        (Area)
-
+   * - 91
+     - Only the run, the window's end and the mode of the power basis were
+       fixed: a configuration could skip the table clear (``from_ns = 300``,
+       0.53 mW of table 0), take the slow corner, measure ``u_table3``
+       (19.18 mW), or state ``macro_mw.bpu_table`` at the top in place of the
+       partition's own run, and pass validation.
+     - high
+     - The corner and the window's start are fixed with the rest; D0's
+       configurations measure ``dut.u_table0`` and state no ``macro_mw`` for
+       the partition, and the project's power table fails otherwise.
+     - ``make power-basis-d0`` and its case; D0's sign-off runs on the basis
+       (partition 21.329 mW, top 178.16 mW)
+   * - 92
+     - The trial's tree padded every partition register to the gated ones'
+       depth (144.6 ps against run G's 120.2 ps), which would delay the top's
+       hub trees by 18 ps or more, take 1.2 to 1.6 ps from each side of the
+       clock-alignment window through the derates, and raise the top's
+       insertion to about 341 ps; and the strap ``cfg_untagged`` reaches gated
+       merge registers, so not every port register can stay ungated.
+     - high
+     - The partition's gates hang on a branch of their own at the clock pin
+       and the register tree is balanced against it, so every register stands
+       at run G's insertion; the strap is left out of the port registers'
+       rule; the top's crossing paths get repair targets of their own in the
+       flow, sized for B1's window with 3 ps to spare on the clock-tree
+       database.
+     - D0_2 (124.5 ps, port skew 5.4 ps); ``top_D0_4``: window 85.3 and
+       52.2 ps on the clock tree (``make check-window-d0-cts``), 116.4 and
+       70.6 ps at the end, insertion 301.0 ps
+   * - 93
+     - The floorplan and targets checks read the released partition's core
+       area and bank edges, so D0's layout on its own outline would read 46.2%
+       and its east banks as not flush.
+     - medium
+     - The checks read the core area and bank edges from the level's own flow
+       settings, with a case that fails when D0's layout is read against the
+       released core.
+     - ``make check-final-table-d0``, ``make check-placed-table-d0``,
+       ``make check-floorplan-d0-case``
+   * - 94
+     - The draft locked a partition ceiling of 7,290 um2 before D0's outline
+       was fixed, so a later build up to 81.2 um wide would pass the limit and
+       the checks with another LEF and GDS, and at the ceiling the final
+       layout would read 49.97%.
+     - low
+     - The job ends at D0's RTL freeze with the outline derived and recorded
+       (79.434 x 89.64 um, 7,120.5 um2), which then joins the locked limits.
+     - The specification's Revision D0 (Area), runs/bpu_table_d0.rst

@@ -648,6 +648,13 @@ The strips set the die's height, so the die would not shrink with the hub,
 and channels at the 12 um limit would leave the hub narrower than its two
 checkpoint columns.
 
+Revision D0 keeps the die, the hub and the strips, and its partition takes an
+outline of its own, derived in the same way from D0's netlist: 79.434 x
+89.64 um, core 78.57 x 88.56 um (Revision D0, Area). The six narrower
+partitions stand nearer the hub with the same channels (5.24 to 5.67 um on
+the placement grid), their pin sides kept, so the far partitions' results and
+the folded indexes run shorter.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1904,9 +1911,11 @@ Revision D0 takes power out of the partition at 960 MHz. It is a base-layer
 revision and a drop-in part for B1 and C1: C1's function, register map and
 timing at the ports cycle for cycle, B1's pins, outline and bumps, and C0's
 spares, built from synthesis. Its scan chains are longer (below), which the
-chip's test program must take. D0 is planned and not yet built. A trial
-partition (runs/bpu_table_d0.rst) sets its targets, which are locked with the
-basis before it is built. Figures are on the basis of Power measurement.
+chip's test program must take. A trial partition set its targets, which are
+locked with the basis, and both levels have been built from D0's RTL to GDS:
+the partition (runs/bpu_table_d0.rst) and the top (runs/bpu_d0.rst) each give
+SIGNOFF PASS at their first full pass. Figures are on the basis of Power
+measurement.
 
 The partition's standard cells draw 5.53 mW of its 24.59 mW, and over 90% of a
 register's power is its clock pin, so D0 stops the clock of registers that
@@ -1918,10 +1927,10 @@ Items
 =============================== ========== ============================================ ===========
 Item                            Saving     Reason                                       Taken
 =============================== ========== ============================================ ===========
-Update queue as a head register 2.05 mW    Entries shifted at every pop, 14 of 40 never Yes, trial
+Update queue as a head register 2.05 mW    Entries shifted at every pop, 14 of 40 never Yes
 and a ring of 39 gated slots               held an operation
-Merge data registers gated      0.56 mW    Written in 0.22 of the cycles at most        Yes, trial
-Gated subtrees of the tree      0.77 mW    Follows from the two above                   Yes, trial
+Merge data registers gated      0.56 mW    Written in 0.22 of the cycles at most        Yes
+Gated subtrees of the tree      0.77 mW    Follows from the two above                   Yes
 Checkpoint valid and displaced  0.35 mW    Each ID written in 0.017 of the cycles       Yes, hub
 bits gated per ID               (est.)
 Merge set and bank on ``take``  0.12 mW    ``take`` is the arbiter's last output        No
@@ -1956,17 +1965,34 @@ element of an array, so that synthesis infers no memory and the mutant check's
 proof can read the slots. The partition has 2,690 registers, 78 more than B1's
 (the pointers), in one chain that does not invert, as before.
 
+In the hub each checkpoint ID's valid bit and its five displaced bits stand in
+a generate scope of their own behind one gate (``u_ckpt.g_id[i].u_gate``),
+enabled by the ID's write decode or the core reset, so the hub has 64 more
+gates and 384 gated registers.
+
 Clock gates, scan and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every gate is an instance of ``bpu_clock_gate``, which wraps ``ICGx4`` with its
 test enable on ``scan_en``. In shift every gate is open, so every register
 stays on its chain and the scan flush reaches it, and full scan is kept. The
-gates are placed with their registers, and the tree builder takes each gate's
-clock pin as a sink and builds a subtree below it. In the trial the slot and
-merge gates' clocks arrive at 63 to 96 ps at the slow corner, their registers'
-at about 160 ps, and the port registers' within 6.2 ps of the mean of 144.6 ps
-(run G: 120.2 ps).
+tree builder sizes each gate by its load (``ICGx2`` to ``ICGx8DC``, most of
+them SLVT).
+
+A gate and its subtree take about 80 ps at the slow corner. Built as sinks of
+one tree, as in the trial, the gates stood a level down and every register was
+padded to the gated depth: 144.6 ps mean at sign-off against run G's 120.2 ps,
+which the top's hub trees would have to follow. In D0 the 47 gates of register
+groups hang on a branch of their own behind one buffer at the clock pin, their
+clock pins at about 90 ps, and the register tree is balanced against that
+branch (``flow/bpu_table_d0/clock_tree.tcl``). Every register, gated or not,
+then stands at 124.5 ps mean at the slow corner, 94.4 ps at the typical and
+79.0 ps at the fast corner, with 10.9 ps of skew and the port registers within
+5.4 ps of the mean. The top balances its tree to the port registers' mean
+behind the clock pin, 115.1 ps with the pin driven at the top's branch slew
+(``make table-insertion-d0``).
+The bank gates stay sinks of the register tree. The strap ``cfg_untagged``
+reaches gated merge registers and is left out of the port registers' rule.
 
 The chain keeps each gate's registers together where the first of them stands
 in the chain's order by place, so that it crosses between clocks once a gate;
@@ -1978,14 +2004,29 @@ ungated. Spare flops go only on ungated leaves: D0's spare ECO leaves out every
 register whose clock passes a gate when it picks a spare flop's leaf, and the
 spare check fails on a spare flop behind a gate.
 
+The chains keep their ports and order: the partition's 2,690 registers in one
+chain, and the hub's ``clk`` chain (chain 6) 2,833 registers with each gate's
+registers together, and its ``axi_clk`` chain (chain 7) 61 as B1's. The
+spare flops stand outside the chains.
+
 D0's top keeps B1's clock-alignment window (``axi_clk`` at most 66.1 ps late
 and 32.7 ps early). Its clock balance and trim take their register means from
 ungated registers only, since the gated ones arrive later and would move the
 ``axi_clk`` tree off the crossing registers, and the partition's insertion for
-the top's tree is its port registers' mean. The window is checked on the
-top's clock-tree database before routing (``check-window``), where it must
-contain B1's with 3 ps to spare on each side for the trim after routing, and
-again at the end. The project's flat timing holds ``scan_en`` at 1 in shift
+the top's tree is its port registers' mean. A late ``axi_clk`` takes its
+margin from the setup of paths into ``clk`` and the hold of paths into
+``axi_clk``, an early one from the other two checks, so the flow repairs each
+of the four with an uncertainty of its own, 74 ps for the late side and 41 ps
+for the early side by the SDC's own terms; the sign-off constraints keep 8
+and 31 ps. A single hold target of 72 ps both ways delayed the paths into
+``clk`` until their setup gave only 60.7 ps. The window is checked on the
+top's clock-tree database before routing (``check-window-d0-cts``), where it
+must contain B1's with 3 ps to spare on each side for the trim after routing,
+and again at the end (``check-window-d0``): 85.3 ps late and 52.2 ps early on
+the clock tree, 116.4 and 70.6 ps at the end (``top_D0_4``), and no path
+behind the late side has less than 66.1 ps (``window-paths-d0``). The top's
+registers stand at 301.0 ps mean at the slow corner, under the planned
+350 ps. The project's flat timing holds ``scan_en`` at 1 in shift
 mode by the scan flops' ``SE`` pins, not at the port, because a gate whose test
 enable is held at 1 passes no edge in the timer, and it fails if any
 register's clock pin has no arrival.
@@ -1993,14 +2034,19 @@ register's clock pin has no arrival.
 Area
 ~~~~
 
-The trial partition ends at 45.1% utilization at global route against run G's
-52.6%, and placed at 44.1% against the placed check's 47% to 51%: the ring
-removes the shift multiplexers of 1,680 registers for a read multiplexer and
-51 gates, and the chain's order saves 500 hold buffers. C0's spares add 1.1
-points, so D0 stands near 46%, below the specification's 52% and its band of
-2 points. The outline is fixed by the drop-in and no logic is added to reach a
-size, so D0 lists both misses, placed and final, in its pending list with their
-figures.
+The drop-in fixes the top's outline, pins, pin order and bumps, not the
+partition's, so D0's partition takes an outline derived from its own netlist
+by the method of the released one (Floorplan, Outlines). The trial's 2,106 um2
+of cells at global route and C0's 51 um2 of spares, at 52%, with the four
+banks (2,809 um2) over the released core height of 88.56 um, give a core of
+78.57 x 88.56 um (1,455 sites) and a die of 79.434 x 89.64 um (7,120.5 um2).
+The banks stay flush with the east and west core edges, and the pin sides are
+kept. The first layout on it stands at 49.5% placed and 51.1% at the final
+layout (runs/bpu_table_d0.rst), inside the floorplan check's 47% to 51% and
+52% +/- 2. The outline is fixed at D0's RTL freeze. At the top the six
+narrower partitions stand nearer the hub with the released 5.4 um channels,
+so the far partitions' results and the folded indexes run 5.9 um shorter for
+each partition between them and the hub.
 
 Targets
 ~~~~~~~
@@ -2028,14 +2074,30 @@ beside its targets.
 Checks
 ~~~~~~
 
-* The C1 testbench passes on D0's RTL and netlists cycle for cycle.
-* D0's mutants are drawn on the partition and on the top. The trial's draw
-  catches 27 of 30 and 20 of 20 in control logic in 170 s, with the three
-  survivors that run G's draw leaves. The draws run in ``make signoff`` and
-  ``make release``, not in CI: CI takes 452 s on 15 cores (release 1.4) and
-  901 s on 4 (README), and the top's own draw takes 513 s of that.
-* Every own check of C1 runs for D0, and ``enables-table-d0`` reports every
-  gate's enable setup against the gate's own clock arrival.
+* The C1 testbench passes on D0's RTL and netlists cycle for cycle, in all
+  twelve runs, ``reset_core`` and ``reset_both`` among them.
+* The occupancy proof and the sustained workload run on D0's RTL at
+  ``UQ_DEPTH`` 24 and 40 (``make formal-d0``, ``make workload-d0``), since the
+  workload never fills the queue past 26 entries. The proof reads the gate
+  cell's model, so each gated register takes its gate's enable.
+* D0's mutants are drawn on the partition and on the top: 27 of 30 and 20 of
+  20 in control logic in the partition, with the three survivors that run G's
+  draw leaves, and 30 of 30 and 20 of 20 at the top. The draws run in
+  ``make signoff`` and ``make release``, not in CI.
+* Every own check of C1 runs for D0, and ``enables-table-d0`` and
+  ``enables-d0`` fail on a negative enable setup against a gate's own clock
+  arrival.
+
+RTL freeze of D0
+~~~~~~~~~~~~~~~~
+
+D0's RTL is frozen at commit ``d7861d8``, the last change to
+``eco/d0/rtl.patch``, which both levels were placed from, with ``UQ_DEPTH`` 40
+and the outlines above. It has passed all twelve testbench runs, coverage
+(100% of the partition's lines and branches, 99.72% and 99.65% at the top),
+both mutant draws, and the occupancy proof at both accepted depths. A later
+change to D0's RTL needs a reason from a sign-off report, a review finding or
+a failing test, and is recorded with that reason.
 
 RTL freeze
 ----------
