@@ -383,3 +383,65 @@ table 1 (24.12 mW) where B1 used table 0 (24.59 mW); measured on table 0 the
 C0 partition draws 24.63 mW, 0.04 mW more than B1's, for its spares' leakage
 and clock pins. The static drop is 1.35% at the top and 0.31% in the
 partition, as in B1.
+
+Revision D0
+-----------
+
+D0 (``bpu_d0``, with six copies of ``bpu_table_d0``) is C1 with clock gates on
+the registers that hold, built again from synthesis at 960 MHz. It replaces B1
+or C1 on the chip. Its function and register map are C1's cycle for cycle,
+with a latency of 6 cycles and one block per cycle, and its port budgets are
+B1's. Its outline, every top pin (name, edge, layer, centre and width), the pin
+order and the supply bumps are B1's (``handoff/pins_D0.rst`` equals
+``handoff/pins_B1.rst`` pin for pin). D0 shares no base layer with C0 or C1,
+so it needs a full mask set.
+
+=================== ================ ================ ================
+Item                B1               C1               D0
+=================== ================ ================ ================
+Power, basis        198.34 mW        198.66 mW        178.16 mW
+Spare cells         None             420 in each      364 in each
+                                     partition, 366   partition, 406
+                                     free at the top  at the top
+Chains 0 to 5       2,612 registers, B1's             2,690 registers,
+                    not inverting                     not inverting
+Chain 6 (``clk``)   2,833 registers, B1's             B1's
+                    inverting
+Chain 7             61 registers,    B1's             B1's
+(``axi_clk``)       inverting
+Clock-alignment     66.1 ps late,    66.2 ps late,    116.4 ps late,
+window              32.7 ps early    32.7 ps early    70.6 ps early
+=================== ================ ================ ================
+
+The chains keep their ports, clocks and inversions. Each partition's chain
+grows by the queue's 78 pointer registers, and the hub's chains keep B1's
+lengths, with the checkpoint IDs' registers in groups by clock gate. In shift
+every gate is open. The chip's test program must take the partitions' new
+length.
+
+``axi_clk`` must reach the block's pin as for B1. D0's crossings allow
+``axi_clk`` at most 116.4 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
+and at most 70.6 ps before it (hold from ``axi_clk`` to ``clk``), both at the
+fast corner, on the routed top ``top_D0_4``; setup at the slow corner allows
+148.6 ps late and 246.6 ps early. The window contains B1's, which
+``make check-window-d0`` checks, so a chip aligned for B1 needs no new
+alignment for D0. The margins include no derate on latency that the chip
+adds.
+
+================ ============ ============
+Clock            Slow corner  Fast corner
+================ ============ ============
+``clk``          301.0 ps     206.8 ps
+``axi_clk``      300.9 ps     204.6 ps
+================ ============ ============
+
+The table gives the mean register arrival behind each clock pin, from the
+sign-off of ``top_D0_4``. In the partition every register, gated or not,
+stands at 124.5 ps mean at the slow corner and 79.0 ps at the fast corner
+with the sign-off's clock driver.
+
+On the basis of the specification's Power measurement (the sustained
+workload, typical corner) D0 draws 178.16 mW against C1's 198.66 mW, with
+21.33 mW a partition against 24.64 mW. Both figures are estimates, since the
+SRAMs have typical views only. The static drop is 1.34% at the top and 0.28%
+in the partition.

@@ -2005,9 +2005,9 @@ register whose clock passes a gate when it picks a spare flop's leaf, and the
 spare check fails on a spare flop behind a gate.
 
 The chains keep their ports and order: the partition's 2,690 registers in one
-chain, and the hub's ``clk`` chain (chain 6) 2,833 registers with each gate's
-registers together, and its ``axi_clk`` chain (chain 7) 61 as B1's. The
-spare flops stand outside the chains.
+chain, and the hub's chains B1's 2,833 (chain 6, ``clk``, with each gate's
+registers together) and 61 (chain 7, ``axi_clk``). The spare flops stand
+outside the chains.
 
 D0's top keeps B1's clock-alignment window (``axi_clk`` at most 66.1 ps late
 and 32.7 ps early). Its clock balance and trim take their register means from
