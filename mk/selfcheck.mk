@@ -10,22 +10,36 @@ $(SELFCHECK_CELLS):
 	mkdir -p $(@D)
 	$(call cell_models,$@) > $(SELFCHECK_DIR)/cells.log 2>&1 || (tail -n 20 $(SELFCHECK_DIR)/cells.log; exit 1)
 
+# Repair may size a clock gate or change its threshold, and the testbench models ICGx4_ASAP7_75t_R
+# alone. Every clock gate of the kit has the same function, so each other one wraps that model.
+SELFCHECK_GATES := $(SELFCHECK_DIR)/clock_gates.v
+
+$(SELFCHECK_GATES):
+	mkdir -p $(@D)
+	for gate in $$(zcat -f $(filter %_SEQ_RVT_TT_nldm_220123.lib %_SEQ_LVT_TT_nldm_220123.lib %_SEQ_SLVT_TT_nldm_220123.lib,$(SELFCHECK_LIBERTY)) | \
+	    sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' | grep -vx ICGx4_ASAP7_75t_R); do \
+	  printf 'module %s (output GCLK, input ENA, input SE, input CLK);\n  ICGx4_ASAP7_75t_R model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n\n' $$gate; \
+	done > $@.new
+	test $$(grep -c '^module' $@.new) -ge 29
+	mv $@.new $@
+
 # scan flush of one level: SCAN_LEVEL is table or top, SCAN_NETLIST its routed netlist,
 # and SCAN_PARTITION_NETLIST the partition's for the top
 SCAN_LEVEL ?= table
 SCAN_NETLIST ?= $(TABLE_FINAL_NETLIST)
 SCAN_PARTITION_NETLIST ?=
 SCAN_DIR = $(SELFCHECK_DIR)/scan_$(SCAN_LEVEL)
+SCAN_GATE_MODELS ?=
 
 .PHONY: scan-flush scan-flush-table scan-flush-top
-scan-flush: $(SELFCHECK_CELLS)
+scan-flush: $(SELFCHECK_CELLS) $(SCAN_GATE_MODELS)
 	@for netlist in $(SCAN_NETLIST) $(SCAN_PARTITION_NETLIST); do \
 	  test -f $$netlist || { echo "scan flush: no netlist $$netlist"; exit 1; }; \
 	done
 	mkdir -p $(SCAN_DIR)
 	tclsh tests/scan_flush.tcl $(SCAN_LEVEL) $(SCAN_NETLIST) $(SCAN_PARTITION_NETLIST) > $(SCAN_DIR)/plusargs
 	$(call scan_flush_build,$(SCAN_DIR),$(if $(filter top,$(SCAN_LEVEL)),SCAN_FLUSH_TOP), \
-	  $(SCAN_NETLIST) $(SCAN_PARTITION_NETLIST) $(SELFCHECK_CELLS) $(SELFCHECK_MODELS) tests/scan_flush.sv) \
+	  $(SCAN_NETLIST) $(SCAN_PARTITION_NETLIST) $(SELFCHECK_CELLS) $(SCAN_GATE_MODELS) $(SELFCHECK_MODELS) tests/scan_flush.sv) \
 	  > $(SCAN_DIR)/build.log 2>&1 || (tail -n 30 $(SCAN_DIR)/build.log; exit 1)
 	@$(call scan_flush_run,$(SCAN_DIR),$$(cat $(SCAN_DIR)/plusargs),$(SELFCHECK_SEED)) > $(SCAN_DIR)/run.log 2>&1; \
 	status=$$?; \

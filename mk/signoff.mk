@@ -4,14 +4,15 @@
 RELEASED_LEVELS := bpu_table:views-table bpu:final-top bpu_b0:final-b0 bpu_b1:final-b1
 GRADE_LEVELS := bpu_table_1080:views-table-1080 bpu_1080:final-1080
 C_LEVELS := bpu_table_c0:views-table-c0 bpu_c0:final-c0 bpu_c1:final-c1
-SIGNOFF_LEVELS := $(RELEASED_LEVELS) $(GRADE_LEVELS) $(C_LEVELS)
+D0_LEVELS := bpu_table_d0:views-table-d0 bpu_d0:final-d0
+SIGNOFF_LEVELS := $(RELEASED_LEVELS) $(GRADE_LEVELS) $(C_LEVELS) $(D0_LEVELS)
 
 # the project's checks of what the sign-off command does not measure
 OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-targets-top check-clocks-table check-clocks-top \
   flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0 \
   flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
-  check-clocks-case $(GRADE_CHECKS) $(C_CHECKS) formal check-released-case check-released
+  check-clocks-case $(GRADE_CHECKS) $(C_CHECKS) $(D0_CHECKS) formal formal-d0 workload-d0 check-released-case check-released
 
 # options of every sign-off run; record and release add their own
 SIGNOFF_FLAGS ?=

@@ -7,6 +7,11 @@ if {$mode ni {func shift}} {
   puts "clocks: no mode '$mode'"
   exit 1
 }
+set shift_hold [expr {[info exists ::env(CHECK_CLOCKS_SHIFT_HOLD)] ? $::env(CHECK_CLOCKS_SHIFT_HOLD) : "port"}]
+if {$shift_hold ni {port scan_flops}} {
+  puts "clocks: CHECK_CLOCKS_SHIFT_HOLD is '$shift_hold', neither port nor scan_flops"
+  exit 1
+}
 set misses 0
 
 proc report {target figure limit passed} {
@@ -67,8 +72,9 @@ foreach line $written_lines {
   }
 }
 
-# The shift mode has the functional tree, so only a slew limit of its own is checked there.
-if {$mode eq "shift" && [dict size $slew_limits] == 0} {
+# The shift mode has the functional tree, so only a slew limit of its own is checked there. With the
+# scan flops' SE pins held, as a level with gated registers needs, the shift mode is checked in full.
+if {$mode eq "shift" && [dict size $slew_limits] == 0 && $shift_hold eq "port"} {
   puts "clocks in the shift mode at the $corner corner: no clock-path slew limit in $::env(CHECK_CLOCKS_SDC)"
   exit 0
 }
@@ -80,6 +86,24 @@ write_spef $::env(CHECK_CLOCKS_SPEF)
 read_spef $::env(CHECK_CLOCKS_SPEF)
 
 set level [[ord::get_db_block] getName]
+
+# A clock gate whose test enable is held at 1 passes no edge in the timer, so in shift the SE pins of
+# the scan flops are held in place of the port, and the gates' SE pins stay free.
+if {$mode eq "shift" && $shift_hold eq "scan_flops"} {
+  set scan_enables {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend scan_enables $pin
+    }
+  }
+  if {[llength $scan_enables] == 0} {
+    puts "clocks: no scan flop takes scan_en"
+    exit 1
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "scan_en held at 1 on [llength $scan_enables] scan flop SE pins, free at the port and at the clock gates"
+}
 
 # clock-path slew: every pin of each limited clock's tree, from its port through buffers, inverters and
 # gates to the clock pins
@@ -115,6 +139,20 @@ proc clock_tree_pins {clock} {
 
 if {[dict size $slew_limits] == 0} {
   report "clock slew" "no clock-path limit in the constraints" "" ""
+  foreach clock [all_clocks] {
+    set worst 0
+    set worst_pin ""
+    set pins [clock_tree_pins $clock]
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    report "clock slew [get_name $clock]" [format "max %.1f over %d pins" $worst [llength $pins]] "figure ($mode)" ""
+    puts "  worst: $worst_pin"
+  }
 }
 dict for {clock limit} $slew_limits {
   set pins [clock_tree_pins [get_clocks $clock]]
@@ -142,7 +180,7 @@ dict for {clock limit} $slew_limits {
   }
 }
 
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $shift_hold eq "port"} {
   if {$misses} {
     puts "clocks of $level in the shift mode at $corner: $misses missed"
     exit 1
@@ -151,7 +189,8 @@ if {$mode eq "shift"} {
   exit 0
 }
 
-puts "clocks of $level at the $corner corner, late rising arrivals with the SDC's derates, in ps"
+set title [expr {$mode eq "shift" ? "clocks of $level in the shift mode at $corner" : "clocks of $level at $corner"}]
+puts "clocks of $level at the $corner corner[expr {$mode eq "shift" ? " in the shift mode" : ""}], late rising arrivals with the SDC's derates, in ps"
 
 # clock pins by kind: register, bank (table SRAM or checkpoint macro), partition
 set registers {}
@@ -171,6 +210,25 @@ foreach pin [all_registers -clock_pins] {
 if {[dict size $registers] == 0} {
   report insertion "no registers" "" 0
   exit 1
+}
+
+# every register and bank must see its clock
+set unclocked {}
+foreach kind {registers banks} {
+  dict for {name arrival} [set $kind] {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unclocked $name
+      dict unset $kind $name
+    }
+  }
+}
+if {[llength $unclocked]} {
+  report arrivals "[llength $unclocked] clock pins without one" "every register and bank" 0
+  puts "  such as [lrange $unclocked 0 4]"
+  if {[dict size $registers] == 0} {
+    puts "$title: no register with an arrival"
+    exit 1
+  }
 }
 set arrivals [dict values $registers]
 set earliest [tcl::mathfunc::min {*}$arrivals]
@@ -276,7 +334,7 @@ if {[dict size $partitions]} {
 }
 
 if {$misses} {
-  puts "clocks of $level at $corner: $misses missed"
+  puts "$title: $misses missed"
   exit 1
 }
-puts "clocks of $level at $corner: all met"
+puts "$title: all met"

@@ -1,6 +1,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(CHECK_FLOORPLAN_DEF)
-set config_file flow/bpu_table/config.mk
+set config_file [expr {[info exists ::env(CHECK_FLOORPLAN_CONFIG)] ? $::env(CHECK_FLOORPLAN_CONFIG) : "flow/bpu_table/config.mk"}]
 set failures {}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -14,12 +14,27 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 proc microns {dbu} { ord::dbu_to_microns $dbu }
 
-# a DEF holds no core area, and rows are cut around the banks, so the core is the flow's setting
-set config [read [open $config_file]]
-if {![regexp -line {^export CORE_AREA = (.*)$} $config -> core_area_setting]} {
+# A DEF holds no core area, and rows are cut around the banks, so the core is the flow's setting.
+# The settings are read through make, so that an included file and a later setting count as in the flow.
+proc flow_setting {config name} {
+  exec env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -s --no-print-directory -f $config -f - flow_setting \
+    << "flow_setting:\n\t@echo '\$($name)'\n"
+}
+if {![file isfile $config_file]} {
+  error "no flow settings $config_file"
+}
+set core_area_setting [flow_setting $config_file CORE_AREA]
+if {[llength $core_area_setting] != 4} {
   error "no CORE_AREA in $config_file"
 }
 lassign [lmap value $core_area_setting { ord::microns_to_dbu $value }] core_left core_bottom core_right core_top
+puts "core [join $core_area_setting { }] from $config_file"
+
+# the layout's outline must be the one that the settings give
+set die_setting [lmap value [flow_setting $config_file DIE_AREA] { ord::microns_to_dbu $value }]
+if {$die_setting ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+  lappend failures [format "die %.3f x %.3f um is not DIE_AREA of %s" [microns [$die dx]] [microns [$die dy]] $config_file]
+}
 
 # utilization: cells and taps over the core less the banks, no fill
 # The target holds at the final layout. The clock tree, repair and hold buffers added about 2 points
@@ -132,8 +147,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # routing layers of the flow
-if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> top_layer] || $top_layer ne "M6"} {
-  lappend failures "the flow routes up to [expr {[info exists top_layer] ? $top_layer : {an unset layer}}], not M6"
+set top_layer [flow_setting $config_file MAX_ROUTING_LAYER]
+if {$top_layer ne "M6"} {
+  lappend failures "the flow routes up to [expr {$top_layer ne "" ? $top_layer : {an unset layer}}], not M6"
 }
 
 # scan: every flop a scan flop on scan_en, all in one chain from scan_in to scan_out, spares aside

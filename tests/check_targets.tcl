@@ -40,14 +40,7 @@ if {![file isfile $flow_config]} {
 # The floorplan check holds the partition to utilization, pin sides, pin layers and the router's top
 # layer, so it runs as it is and its findings are sorted under the targets here.
 if {$level eq "bpu_table"} {
-  # The floorplan check reads the core area and the router's top layer from the released partition's
-  # settings, so a partition with settings of its own must take both from there.
-  if {$flow_config ne "flow/bpu_table/config.mk"} {
-    set config [read [open $flow_config]]
-    if {![regexp -line {^include .*bpu_table/config\.mk$} $config] || [regexp -line {^export (CORE_AREA|DIE_AREA|MAX_ROUTING_LAYER) } $config]} {
-      error "$flow_config does not keep the released partition's core area and layers, which the floorplan check reads"
-    }
-  }
+  set ::env(CHECK_FLOORPLAN_CONFIG) $flow_config
   set ::env(CHECK_FLOORPLAN_DEF) $def_file
   set ::env(CHECK_FLOORPLAN_STAGE) $stage
   set floorplan_failed [catch {exec openroad -exit -no_init [file dirname [info script]]/check_floorplan.tcl 2>@1} floorplan_log]

@@ -15,6 +15,12 @@ if {![dict exists {slow SS fast FF} $corner] || ![dict exists {func 0 shift 1} $
   puts "flat timing: no corner '$corner' or no mode '$mode'"
   exit 1
 }
+set shift_hold [expr {[info exists ::env(FLAT_SHIFT_HOLD)] ? $::env(FLAT_SHIFT_HOLD) : "port"}]
+if {$shift_hold ni {port scan_flops}} {
+  puts "flat timing: FLAT_SHIFT_HOLD is '$shift_hold', neither port nor scan_flops"
+  exit 1
+}
+set every_clock_pin [expr {[info exists ::env(FLAT_EVERY_CLOCK_PIN)] && $::env(FLAT_EVERY_CLOCK_PIN) eq "1"}]
 
 # every input must exist before the first is read
 set inputs [list $sdc $table_netlist $table_spef]
@@ -123,6 +129,41 @@ if {$scan_enable ne [dict get {func 0 shift 1} $mode]} {
   exit 1
 }
 
+# A clock gate whose test enable is held at 1 passes no clock edge in the timer, so every register
+# behind a gate would go untimed in shift. With FLAT_SHIFT_HOLD=scan_flops the port is let go and the
+# SE pins of the scan flops that it held are held instead; the gates' SE pins stay free.
+if {$mode eq "shift" && $shift_hold eq "scan_flops"} {
+  set scan_enables {}
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *]
+  foreach pin [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend scan_enables $pin
+    }
+  }
+  if {[llength $scan_enables] == 0} {
+    puts "flat timing: no scan flop takes scan_en"
+    exit 1
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  puts "scan_en: held at 1 on [llength $scan_enables] scan flop SE pins, free at the port and at [llength $gates] clock gates"
+}
+
+# every register clock pin must see its clock
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "clock pins: [llength $clock_pins], [llength $unclocked] without an arrival"
+if {$every_clock_pin && [llength $unclocked] > 0} {
+  puts "flat timing: register clock pins without an arrival, such as [lrange $unclocked 0 4]"
+}
+
 puts "flat timing of $top in the $mode mode at the $corner corner, in ps"
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
@@ -147,7 +188,7 @@ report_checks -path_delay min -through $boundary -group_path_count 10 -format en
 report_checks -path_delay max -through $boundary -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -through $boundary -fields {slew cap fanout} -digits 1
 
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || ($every_clock_pin && [llength $unclocked] > 0)} {
   puts "flat timing of $top in $mode at $corner: FAIL"
   exit 1
 }

@@ -17,6 +17,7 @@ module scan_flush_tb;
   int spares;
   int length [MAX_CHAINS];
   int longest;
+  int gated;
   int failures;
 
   // shift clocks
@@ -135,6 +136,10 @@ module scan_flush_tb;
       end
       if (length[chain] > longest) begin
         longest = length[chain];
+      end
+      name = $sformatf("gated%0d=%%d", chain);
+      if ($value$plusargs(name, gated)) begin
+        $display("scan flush: chain %0d holds %0d flops behind clock gates", chain, gated);
       end
     end
   end

@@ -40,11 +40,12 @@ proc read_netlist {path} {
   return [list $cells $drivers $sources]
 }
 
-# input port behind a clock pin, through buffers, inverters and clock gates
+# input port behind a clock pin, through buffers, inverters and clock gates, and whether a gate was passed
 proc clock_port {cells drivers ports net} {
+  set gated 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net in $ports} {
-      return $net
+      return [list $net $gated]
     }
     if {![dict exists $drivers $net]} {
       return ""
@@ -57,6 +58,7 @@ proc clock_port {cells drivers ports net} {
     lassign [dict get $cells $driver] master pins
     if {[string match ICG* $master]} {
       set net [dict get $pins CLK]
+      set gated 1
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net [dict get $pins A]
     } else {
@@ -99,6 +101,7 @@ proc scan_flops {path} {
   }
   close $file
   set counts {}
+  set gated_counts {}
   set macros {}
   set spares 0
   dict for {name cell} $cells {
@@ -112,34 +115,41 @@ proc scan_flops {path} {
       continue
     }
     if {[string match SDFH* $master]} {
-      set port [clock_port $cells $drivers $ports [dict get $pins CLK]]
-      if {$port eq ""} {
+      set clock [clock_port $cells $drivers $ports [dict get $pins CLK]]
+      if {$clock eq ""} {
         fail "scan flop $name is clocked from no input port"
       }
+      lassign $clock port gated
       dict incr counts $port
+      dict incr gated_counts $port $gated
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC|SDF)} $master]} {
       fail "$master $name is on no scan chain"
     } elseif {![string match *_ASAP7_75t_* $master]} {
       dict lappend macros $master $name
     }
   }
-  return [list $counts $macros $spares]
+  return [list $counts $macros $spares $gated_counts]
+}
+
+proc gated_count {gated_counts port} {
+  expr {[dict exists $gated_counts $port] ? [dict get $gated_counts $port] : 0}
 }
 
 switch $level {
   table {
-    lassign [scan_flops $netlist] counts - spares
+    lassign [scan_flops $netlist] counts - spares gated_counts
     if {[dict keys $counts] ne "clk"} {
       fail "partition flops are clocked from [dict keys $counts]"
     }
     set lengths [list [dict get $counts clk]]
+    set gated [list [gated_count $gated_counts clk]]
   }
   top {
     if {$partition_netlist eq ""} {
       fail "the top needs the partition's netlist"
     }
-    lassign [scan_flops $partition_netlist] table_counts - table_spares
-    lassign [scan_flops $netlist] counts macros spares
+    lassign [scan_flops $partition_netlist] table_counts - table_spares table_gated
+    lassign [scan_flops $netlist] counts macros spares gated_counts
     set spares [expr {$spares + 6 * $table_spares}]
     if {![dict exists $macros bpu_table] || [llength [dict get $macros bpu_table]] != 6} {
       fail "the top holds [expr {[dict exists $macros bpu_table] ? [llength [dict get $macros bpu_table]] : 0}] partitions, not 6"
@@ -150,10 +160,13 @@ switch $level {
       }
     }
     set lengths {}
+    set gated {}
     for {set chain 0} {$chain < 6} {incr chain} {
       lappend lengths [dict get $table_counts clk]
+      lappend gated [gated_count $table_gated clk]
     }
     lappend lengths [dict get $counts clk] [dict get $counts axi_clk]
+    lappend gated [gated_count $gated_counts clk] [gated_count $gated_counts axi_clk]
   }
   default {
     fail "level must be table or top, not '$level'"
@@ -162,8 +175,11 @@ switch $level {
 
 set plusargs [list +chains=[llength $lengths] +spares=$spares]
 set chain 0
-foreach length $lengths {
+foreach length $lengths count $gated {
   lappend plusargs +length$chain=$length
+  if {$count > 0} {
+    lappend plusargs +gated$chain=$count
+  }
   incr chain
 }
 puts [join $plusargs " "]
