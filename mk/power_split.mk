@@ -8,10 +8,11 @@ POWER_DUTY_PERIOD_NS := 1.041667
 
 .PHONY: power-split power-duty power-split-case
 
-# the partition of each top counts at its own table 0 run's power_mw; the D0 trial's power run is split
-# where it has been made
+# the partition of each top counts at its own table 0 run's power_mw; D0's runs are split where they
+# have been made, and set unit by unit beside B1's
 power-split:
 	mkdir -p $(POWER_SPLIT_OUT)
+	rm -f $(POWER_SPLIT_OUT)/split_table0_d0.txt $(POWER_SPLIT_OUT)/split_top_d0.txt $(POWER_SPLIT_OUT)/units_*_b1_d0.txt
 	for name in table0_b1 table0_c1; do \
 	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/power.$$name table $(POWER_SPLIT_MACROS) \
 	    > $(POWER_SPLIT_OUT)/split_$$name.txt || exit 1; \
@@ -21,11 +22,28 @@ power-split:
 	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/power.top_$$revision top $(POWER_SPLIT_MACROS) bpu_table=$$figure \
 	    > $(POWER_SPLIT_OUT)/split_top_$$revision.txt || exit 1; \
 	done
-	if [ -f $(POWER_SPLIT_RUNS)/bpu_table_d0.power/report.json ]; then \
-	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/bpu_table_d0.power table $(POWER_SPLIT_MACROS) \
+	if [ -f $(POWER_SPLIT_RUNS)/power.table0_d0/report.json ]; then \
+	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/power.table0_d0 table $(POWER_SPLIT_MACROS) \
 	    > $(POWER_SPLIT_OUT)/split_table0_d0.txt || exit 1; \
+	  tclsh tests/power_compare.tcl units B1 $(POWER_SPLIT_OUT)/split_table0_b1.txt D0 $(POWER_SPLIT_OUT)/split_table0_d0.txt \
+	    > $(POWER_SPLIT_OUT)/units_table0_b1_d0.txt || exit 1; \
 	fi
-	@echo "written $(POWER_SPLIT_OUT)/split_*.txt"
+	if [ -f $(POWER_SPLIT_RUNS)/power.top_d0/report.json ]; then \
+	  figure=$$(tclsh tests/power_split.tcl --figure $(POWER_SPLIT_RUNS)/power.table0_d0 power_mw) || exit 1; \
+	  tclsh tests/power_split.tcl $(POWER_SPLIT_RUNS)/power.top_d0 top $(POWER_SPLIT_MACROS) bpu_table=$$figure \
+	    > $(POWER_SPLIT_OUT)/split_top_d0.txt || exit 1; \
+	  tclsh tests/power_compare.tcl units B1 $(POWER_SPLIT_OUT)/split_top_b1.txt D0 $(POWER_SPLIT_OUT)/split_top_d0.txt \
+	    > $(POWER_SPLIT_OUT)/units_top_b1_d0.txt || exit 1; \
+	fi
+	@echo "written $(POWER_SPLIT_OUT)/split_*.txt and units_*.txt"
+
+# D0's split by unit beside B1's, table 0 and the top, both of which must have been measured
+.PHONY: power-split-d0
+power-split-d0: power-split
+	@for level in table0 top; do \
+	  test -f $(POWER_SPLIT_OUT)/units_$${level}_b1_d0.txt || { echo "power-split-d0: no D0 power run of $$level, make power-top-d0"; exit 1; }; \
+	  cat $(POWER_SPLIT_OUT)/units_$${level}_b1_d0.txt; \
+	done
 
 # table 0's B1 run with instances.tsv cut short, which the split must refuse
 power-split-case:
