@@ -518,20 +518,22 @@ A partition's figure is table 0's. Table 0 is the untagged base and takes an
 operation in 63% of the cycles, so it draws the most of the six, and the top,
 which counts one partition figure for every copy, then gives an upper bound:
 
-==================== ============= ============= =================================
-Figure               B1            C1            Note
-==================== ============= ============= =================================
-Table 0              24.591 mW     24.635 mW     The partition's figure
-Table 1              24.072 mW     24.117 mW
-Table 2              22.675 mW     22.719 mW
-Tables 3, 4, 5       22.364 to     22.408 to
-                     22.371 mW     22.415 mW
-Sum of the six       138.44 mW     138.70 mW
-Six times table 0    147.55 mW     147.81 mW     9.1 mW above the sum
-Top                  198.34 mW     198.66 mW
-==================== ============= ============= =================================
+==================== ============= ============= ============= ===========================
+Figure               B1            C1            D0            Note
+==================== ============= ============= ============= ===========================
+Table 0              24.591 mW     24.635 mW     21.329 mW     The partition's figure
+Table 1              24.072 mW     24.117 mW     20.837 mW
+Table 2              22.675 mW     22.719 mW     19.560 mW
+Tables 3, 4, 5       22.364 to     22.408 to     19.280 to
+                     22.371 mW     22.415 mW     19.288 mW
+Sum of the six       138.44 mW     138.70 mW     119.57 mW
+Six times table 0    147.55 mW     147.81 mW     127.97 mW     8.4 to 9.1 mW above the sum
+Top                  198.34 mW     198.66 mW     178.16 mW
+Hub part             50.79 mW      50.85 mW      50.19 mW      Top less six times table 0
+==================== ============= ============= ============= ===========================
 
-C1's partition is C0's, whose spares add 0.044 mW on table 0.
+C1's partition is C0's, whose spares add 0.044 mW on table 0. D0's figures
+come from its first full pass (``make power-table``).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -2041,8 +2043,8 @@ of cells at global route and C0's 51 um2 of spares, at 52%, with the four
 banks (2,809 um2) over the released core height of 88.56 um, give a core of
 78.57 x 88.56 um (1,455 sites) and a die of 79.434 x 89.64 um (7,120.5 um2).
 The banks stay flush with the east and west core edges, and the pin sides are
-kept. The first layout on it stands at 49.5% placed and 51.1% at the final
-layout (runs/bpu_table_d0.rst), inside the floorplan check's 47% to 51% and
+kept. The first layout on it stands at 49.5% placed and 51.7% at the final
+layout (``make check-placed-table-d0``, ``make check-final-table-d0``), inside the floorplan check's 47% to 51% and
 52% +/- 2. The outline is fixed at D0's RTL freeze. At the top the six
 narrower partitions stand nearer the hub with the released 5.4 um channels,
 so the far partitions' results and the folded indexes run 5.9 um shorter for
@@ -2054,16 +2056,20 @@ Targets
 D0 is held to these figures on the basis, each no lower than the trial's
 figure plus what the remaining items are estimated to add:
 
-=========================== ============ =========================================
-Figure                      Target       Derivation
-=========================== ============ =========================================
-Partition, ``power_mw``     21.5 mW      Trial 21.23, C0's spares 0.04, and 0.23
+=========================== ============ ========================================= ==========
+Figure                      Target       Derivation                                First pass
+=========================== ============ ========================================= ==========
+Partition, ``power_mw``     21.5 mW      Trial 21.23, C0's spares 0.04, and 0.23   21.329 mW
                                          for the spare ECO and a build from the
                                          D0 hub's views
-Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not
+Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.190 mW
 partitions)                              counted on
-Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0
-=========================== ============ =========================================
+Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.164 mW
+=========================== ============ ========================================= ==========
+
+In the first pass the queue saves 2.049 mW of the partition, its clock tree
+0.708 mW and the merge registers 0.568 mW, and the hub's checkpoint gates
+0.431 mW and its clock tree 0.210 mW (``make power-split-d0``).
 
 The basis (run, window, corner, mode, and ``u_table0`` as the partition's
 instance) is locked with them. The top counts table 0's figure six times; the

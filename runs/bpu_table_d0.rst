@@ -23,8 +23,9 @@ the four banks (2,809 um2), over the released core height of 88.56 um give a
 core 78.57 um wide (1,455 sites) and a die of 79.434 x 89.64 um (7,120.5 um2,
 against the locked ceiling of 7,290 um2). The banks stay flush with the east
 and west core edges, and the pins, grid and macros come from the released
-scripts' queries. Utilization is 49.5% placed and 51.1% at the final layout
-(2,119.4 um2 of cells over 4,149 um2), inside the floorplan check's 47% to 51%
+scripts' queries. Utilization is 49.5% placed and 51.7% at the final layout (cells and taps
+over the core less the banks, ``make check-placed-table-d0`` and
+``make check-final-table-d0``), inside the floorplan check's 47% to 51%
 placed and 52% +/- 2 final.
 
 Clock tree
