@@ -399,9 +399,9 @@ so it needs a full mask set.
 =================== ================ ================ ================
 Item                B1               C1               D0
 =================== ================ ================ ================
-Power, basis        198.34 mW        198.66 mW        178.16 mW
+Power, basis        198.34 mW        198.66 mW        178.21 mW
 Spare cells         None             420 in each      364 in each
-                                     partition, 366   partition, 406
+                                     partition, 366   partition, 420
                                      free at the top  at the top
 Chains 0 to 5       2,612 registers, B1's             2,690 registers,
                     not inverting                     not inverting
@@ -409,8 +409,8 @@ Chain 6 (``clk``)   2,833 registers, B1's             B1's
                     inverting
 Chain 7             61 registers,    B1's             B1's
 (``axi_clk``)       inverting
-Clock-alignment     66.1 ps late,    66.2 ps late,    116.4 ps late,
-window              32.7 ps early    32.7 ps early    70.6 ps early
+Clock-alignment     66.1 ps late,    66.2 ps late,    113.0 ps late,
+window              32.7 ps early    32.7 ps early    68.9 ps early
 =================== ================ ================ ================
 
 The chains keep their ports, clocks and inversions. Each partition's chain
@@ -420,10 +420,10 @@ every gate is open. The chip's test program must take the partitions' new
 length.
 
 ``axi_clk`` must reach the block's pin as for B1. D0's crossings allow
-``axi_clk`` at most 116.4 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
-and at most 70.6 ps before it (hold from ``axi_clk`` to ``clk``), both at the
-fast corner, on the routed top ``top_D0_4``; setup at the slow corner allows
-148.6 ps late and 246.6 ps early. The window contains B1's, which
+``axi_clk`` at most 113.0 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
+and at most 68.9 ps before it (hold from ``axi_clk`` to ``clk``), both at the
+fast corner, on the routed top ``top_D0_5``; setup at the slow corner allows
+307.7 ps late and 142.0 ps early. The window contains B1's, which
 ``make check-window-d0`` checks, so a chip aligned for B1 needs no new
 alignment for D0. The margins include no derate on latency that the chip
 adds.
@@ -431,17 +431,17 @@ adds.
 ================ ============ ============
 Clock            Slow corner  Fast corner
 ================ ============ ============
-``clk``          301.0 ps     206.8 ps
-``axi_clk``      300.9 ps     204.6 ps
+``clk``          289.1 ps     195.9 ps
+``axi_clk``      293.1 ps     205.8 ps
 ================ ============ ============
 
 The table gives the mean register arrival behind each clock pin, from the
-sign-off of ``top_D0_4``. In the partition every register, gated or not,
+sign-off of ``top_D0_5``. In the partition every register, gated or not,
 stands at 124.5 ps mean at the slow corner and 79.0 ps at the fast corner
 with the sign-off's clock driver.
 
 On the basis of the specification's Power measurement (the sustained
-workload, typical corner) D0 draws 178.16 mW against C1's 198.66 mW, with
+workload, typical corner) D0 draws 178.21 mW against C1's 198.66 mW, with
 21.33 mW a partition against 24.64 mW. Both figures are estimates, since the
 SRAMs have typical views only. The static drop is 1.34% at the top and 0.28%
 in the partition.

@@ -2024,11 +2024,12 @@ and 31 ps. A single hold target of 72 ps both ways delayed the paths into
 ``clk`` until their setup gave only 60.7 ps. The window is checked on the
 top's clock-tree database before routing (``check-window-d0-cts``), where it
 must contain B1's with 3 ps to spare on each side for the trim after routing,
-and again at the end (``check-window-d0``): 85.3 ps late and 52.2 ps early on
-the clock tree, 116.4 and 70.6 ps at the end (``top_D0_4``), and no path
+and again at the end (``check-window-d0``): 84.7 ps late and 55.1 ps early on
+the clock tree, 113.0 and 68.9 ps at the end (``top_D0_5``), and no path
 behind the late side has less than 66.1 ps (``window-paths-d0``). The top's
-registers stand at 301.0 ps mean at the slow corner, under the planned
-350 ps. The project's flat timing holds ``scan_en`` at 1 in shift
+registers stand at 289.1 ps mean at the slow corner, under the planned
+350 ps. The trunk takes a repeater every 200 um or less, since at 250 um the
+shorter row left it one repeater short of B1's. The project's flat timing holds ``scan_en`` at 1 in shift
 mode by the scan flops' ``SE`` pins, not at the port, because a gate whose test
 enable is held at 1 passes no edge in the timer, and it fails if any
 register's clock pin has no arrival.

@@ -22,9 +22,10 @@ D0_TABLE_CHAIN := 2690
 # top: 64 checkpoint IDs and the checkpoint macros' 8 ports behind gates; 384 hub flops on the clk chain
 D0_TOP_GATES := 72
 D0_HUB_GATED := 384
-# spare groups of 14 cells within 3% of each level's standard cells (12,346 and 13,937), as the ECO takes
-D0_TABLE_SPARE_GROUPS := 26
-D0_TOP_SPARE_GROUPS := 29
+# spare groups of 14 cells, as many as 3% of each level's standard cells allow and at most C0's 30, as
+# the ECO takes them
+D0_TABLE_SPARE_GROUPS := share
+D0_TOP_SPARE_GROUPS := share
 
 # utilization, keep-outs, pins and the chain of the D0 partition, on its own outline
 .PHONY: check-final-table-d0 check-targets-table-d0 check-placed-table-d0 check-floorplan-d0-case check-targets-d0

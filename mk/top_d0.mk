@@ -5,9 +5,9 @@ TOP_D0_TABLE_LIB := $(TOP_D0_TABLE_VIEWS)/bpu_table_slow.lib
 TOP_D0_SDC := constraints/bpu_func_b0.sdc
 TOP_D0_SHIFT_SDC := constraints/bpu_shift_b0.sdc
 TOP_D0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpu_d0.json"))["files"]))' 2> /dev/null)
-TOP_D0_FLOW := $(addprefix flow/bpu_d0/,config.mk route.mk scan_stitch.tcl) \
+TOP_D0_FLOW := $(addprefix flow/bpu_d0/,config.mk route.mk scan_stitch.tcl clock_trunk.tcl) \
   $(addprefix flow/bpu_1080/,pins.tcl def_pins.tcl) \
-  $(addprefix flow/bpu/,macros.tcl pdn.tcl regions.tcl clock_trunk.tcl) flow/scripts/bpu_table_scan_swap.tcl
+  $(addprefix flow/bpu/,macros.tcl pdn.tcl regions.tcl) flow/scripts/bpu_table_scan_swap.tcl tools/dp_top.tcl
 TOP_D0_ORFS_VIEWS = $(TOP_D0_ORFS) TABLE_VIEWS=$(TOP_D0_TABLE_VIEWS)
 TOP_D0_ECO_SCRIPT := eco/spares.tcl
 

@@ -8,8 +8,8 @@ D0's top (``bpu_d0``) is built from synthesis at 960 MHz on D0's RTL (d7861d8:
 C1's hub with each checkpoint ID's valid and displaced bits behind a gate),
 with B1's outline, pins, pin order and bumps, the checkpoint macros placed as
 B1's, and six copies of the D0 partition (runs/bpu_table_d0.rst). The flow is
-the 1,080 MHz grade's at 960 MHz with the B0 constraints. Its fourth layout
-(``top_D0_4``) gives SIGNOFF PASS, recorded with ``--record``. Commands::
+the 1,080 MHz grade's at 960 MHz with the B0 constraints. Its fifth layout
+(``top_D0_5``) gives SIGNOFF PASS, recorded with ``--record``. Commands::
 
     make views-table-d0 final-d0 picture-d0
     make report-d0 STAGE=4_cts                       # and 3_place, 5_1_grt, 6_final
@@ -27,6 +27,12 @@ once snapped to the 0.432 um grid, and the row runs from x = 19.872 to
 The pins are B1's (335 of 335 equal in layer and rectangle,
 ``make check-pins-d0``), and ``handoff/pins_D0.rst`` equals
 ``handoff/pins_B1.rst`` pin for pin (``make check-pin-list-d0``).
+
+The clock trunk is the released one (``flow/bpu_d0/clock_trunk.tcl``) with a
+repeater every 200 um or less in place of 250 um. The narrower partitions end
+the trunk 12 um further east, under 500 um long, and at 250 um it kept two
+repeaters in place of B1's three, so that the westernmost branches took
+148.4 ps of slew at their first buffer (C1: 102.7 ps) in ``top_D0_4``.
 
 The hub's trees are balanced to the partition's port registers, 115.1 ps
 behind its clock pin with the pin driven at the branch's slew
@@ -58,26 +64,26 @@ Run          Crossing targets        Window, clock tree    Result
 top_D0_2     72 ps hold both ways    60.7 late, 87.6 early Fails the late side
 top_D0_3     Four targets            86.4 late, 53.3 early Passes
 top_D0_4     Four targets            85.3 late, 52.2 early Passes
+top_D0_5     Four targets            84.7 late, 55.1 early Passes
 ============ ======================= ===================== =====================
 
 In ``top_D0_2`` the hold repair of the ``axi_clk`` to ``clk`` paths delayed
 them so far that their setup, the late side's other term, fell to 60.7 ps.
-On the routed ``top_D0_4`` the window is 116.4 ps late and 70.6 ps early
+On the routed ``top_D0_5`` the window is 113.0 ps late and 68.9 ps early
 (``make check-window-d0``), and no ``clk`` endpoint reached from ``axi_clk``
 has less than 66.1 ps of setup, nor any ``axi_clk`` endpoint reached from
 ``clk`` less than 66.1 ps of hold, at either corner in the window's timer::
 
-    window of bpu_d0_cts: axi_clk at most 85.3 ps late and 52.2 ps early
+    window of bpu_d0_cts: axi_clk at most 84.7 ps late and 55.1 ps early
     check window: bpu_d0_cts allows what B1 allows with 3 ps to spare: PASS
-    window of bpu_d0: axi_clk at most 116.4 ps late and 70.6 ps early
+    window of bpu_d0: axi_clk at most 113.0 ps late and 68.9 ps early
     window paths at the slow corner: 0 clk endpoints reached from axi_clk below 66.1 ps
     window hold paths at the fast corner: 0 axi_clk endpoints reached from clk with hold below 66.1 ps
 
 The targets cost the crossing paths setup slack they do not need: at the
-final layout the classes ``axi_to_core`` and ``core_to_axi`` keep 246.4 and
-148.7 ps of setup at the slow corner (flow estimate), and the design's worst
-paths lie elsewhere (the event counters). The hold buffers rose to 952 at
-global route.
+final layout the classes ``axi_to_core`` and ``core_to_axi`` keep 307.8 and
+142.1 ps of setup at the slow corner (flow estimate), and the design's worst
+paths lie elsewhere. The hold buffers stand at 995 at global route.
 
 Runs
 ----
@@ -90,31 +96,36 @@ were 3.00% of its 13,981 standard cells (the plan allows 3%), and one logic
 cell stood 20.5 um from its nearest spare ``AOI22x1``. The ECO now takes the
 largest number of groups within 3% of a level's cells (29 here), and the
 partition's views changed with its own spares (26 groups), so ``top_D0_4`` is
-a new layout from the floorplan on.
+a new layout from the floorplan on, with 29 groups. It gave SIGNOFF PASS
+(setup +101.9 ps, hold +10.6 ps, 178.16 mW, insertion 301.0 ps, window 116.4
+and 70.6 ps), and the own clock check showed the trunk's slew above;
+``top_D0_5`` is the layout again with the trunk's third repeater, and its
+14,177 standard cells take 30 spare groups within 3%.
 
-Layout of top_D0_4
+Layout of top_D0_5
 ------------------
 
 =============== ======= ========= ============== ============== =============
 Stage           Cells   Hold      Setup, slow    Hold, fast     Clock, slow
                         buffers   (flow)         (flow)         corner mean
 =============== ======= ========= ============== ============== =============
-Placed          12,770  0         +102.1 ps      -5.7 ps        ideal
-Clock tree      13,384  692       +39.1 ps       +10.2 ps       358.2 ps
-Global route    13,644  952       +100.1 ps      +10.8 ps       354.6 ps
-Final           14,021  952       +95.6 ps       +10.6 ps       297.7 ps
+Placed          12,771  0         +102.5 ps      -5.6 ps        ideal
+Clock tree      13,523  636       +81.6 ps       +6.8 ps        337.1 ps
+Global route    13,884  995       +81.5 ps       +10.3 ps       335.6 ps
+Final           14,274  995       +90.3 ps       +9.9 ps        286.5 ps
 =============== ======= ========= ============== ============== =============
 
 Slack from ``make report-d0`` by path class. Until routing the clock wires
-are estimated on M5; the extracted tree is about 57 ps faster. Global
+are estimated on M5; the extracted tree is about 49 ps faster. Global
 routing ended without overflow and detailed routing without violations. The
-spare ECO adds 29 groups (406 cells, 2.91%) and routes 29 new nets and the 19
+spare ECO adds 30 groups (420 cells, 2.96%) and routes 30 new nets and the 19
 clock leaves that take a spare flop; no clock arrival moves by more than
-0.58 ps::
+0.48 ps::
 
-    spare plan: 7985 logic cells in the logic regions, 159 outside; 28 groups reach all but 2, which have under 6 logic cells in a square of 18 um
-    registers at the ends of paths between clocks: 670, on 42 clock nets
-    spares: 29 groups, 406 cells, 2.91% of 13937 standard cells, 49.0 um2, 0.1208 um2 a cell on average
+    spare groups within 3% of 14177 standard cells: 30
+    spare plan: 7987 logic cells in the logic regions, 157 outside; 28 groups reach all but 1, which have under 6 logic cells in a square of 18 um
+    registers at the ends of paths between clocks: 670, on 39 clock nets
+    spares: 30 groups, 420 cells, 2.96% of 14177 standard cells, 50.7 um2, 0.1208 um2 a cell on average
 
 Sign-off
 --------
@@ -122,20 +133,20 @@ Sign-off
 ::
 
     SIGNOFF PASS bpu_d0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    pass setup/func/SS: 0.10185 ns (at least 0), u_credit.credit_q[22]$_SDFF_PP0_/QN to u_events.counter_q[191]$_SDFF_PP0_/D
-    pass hold/func/FF: 0.010566 ns (at least 0), u_predict.block_q[397]$_SDFF_PP0_/QN to u_predict.s5_displaced_q[1]$_SDFF_PP0_/SI
-    pass port_skew/func/SS/clk: 0.0054736 ns (at most 0.052084), u_redirect.slot_q[1]$_SDFF_PP0_/CLK at 0.3065, mean 0.301; 0 of 247 port registers over
-    pass drop/VDD: 1.3351 % (at most 2), 9.35 mV at u_ckpt.g_bank[2].u_bank.u_regfile (311.764, 44.16)
-    pass power_mw: 178.16 (at most 180)
+    pass setup/func/SS: 0.093525 ns (at least 0), req_valid to u_predict.s0_addr_q[0]$_SDFFE_PP0P_/D
+    pass hold/func/FF: 0.009784 ns (at least 0), u_redirect.valid_q$_SDFF_PP0_/QN to u_ckpt.ghr_q[55]$_SDFF_PP0_/SI
+    pass port_skew/func/SS/clk: 0.0048967 ns (at most 0.052084), u_predict.s0_addr_q[28]$_SDFFE_PP0P_/CLK at 0.2842, mean 0.2891; 0 of 247 port registers over
+    pass drop/VDD: 1.3356 % (at most 2), 9.35 mV at u_ckpt.g_bank[2].u_bank.u_regfile (311.764, 44.16)
+    pass power_mw: 178.21 (at most 180)
     pass levels bpu_table: build/signoff/bpu_table_d0/report.json says PASS
 
 ============================= ============ ============ ============
 Figure                        B1           C1           D0
 ============================= ============ ============ ============
-Setup, slow corner            +46.7 ps     +17.2 ps     +101.9 ps
-Hold, fast corner             +10.9 ps     +9.7 ps      +10.6 ps
-Clock, slow corner mean       301.8 ps     303.4 ps     301.0 ps
-``power_mw``, basis           198.34 mW    198.66 mW    178.16 mW
+Setup, slow corner            +46.7 ps     +17.2 ps     +93.5 ps
+Hold, fast corner             +10.9 ps     +9.7 ps      +9.8 ps
+Clock, slow corner mean       301.8 ps     303.4 ps     289.1 ps
+``power_mw``, basis           198.34 mW    198.66 mW    178.21 mW
 Static drop                   1.35%        1.35%        1.34%
 Mutants                       30/30        30/30        30/30, 20/20
 Coverage, lines and branches  99.72, 99.65 99.72, 99.65 99.72, 99.65
@@ -143,9 +154,9 @@ Synthesized hub cells         10,818       B1's         10,129
 ============================= ============ ============ ============
 
 B1's and C1's clock means are their check-clocks figures (C1's tree is C0's).
-The clock insertion at the slow corner, 301.0 ps by the sign-off and 297.7 ps
+The clock insertion at the slow corner, 289.1 ps by the sign-off and 286.5 ps
 by the flow, stays under the plan's 350 ps, and ``axi_clk`` reaches its
-registers at 300.9 ps. The two uncovered lines are C1's
+registers at 293.1 ps. The two uncovered lines are C1's
 (``bpu_clear.sv`` 80 and 81).
 
 Power

@@ -42,4 +42,5 @@ D0_1,bpu_table_d0,global route,0.0169,0,0.0198,0,,2113,"D0 RTL d7861d8 on the de
 D0_2,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"as D0_1 with the gates on a branch of their own at the clock pin (flow/bpu_table_d0/clock_tree.tcl): clock 124.5 ps mean at SS (run G 120.2), port skew 5.4 ps, 163 hold buffers; spares by eco/spares.tcl (26 groups, 364 cells within the plan's 3%, no spare flop behind a gate, at most two a leaf); SIGNOFF PASS with --record; 51.1%, 21.329 mW"
 top_D0_2,bpu_d0,clock tree,,,,,,,"D0 top from synthesis on D0's RTL and the D0 partition's views, one 72 ps hold target both ways on the crossing paths: the window on the clock-tree database 60.7 ps late, 87.6 ps early, under B1's 66.1 plus 3; rejected"
 top_D0_3,bpu_d0,final,0.0363,0,0.0100,0,0,2168,"four crossing targets of their own (74 ps late, 41 ps early): window 86.4/53.3 ps on the clock tree, 114.0/71.9 at the end; every sign-off check but the record passes, 178.36 mW; C0's 30 spare groups 3.00% of 13,981 cells and one cell 20.5 um from a spare type; rejected"
-top_D0_4,bpu_d0,final,0.1019,0,0.0106,0,0,2170,"as top_D0_3 on the partition's final views (26 spare groups), 29 hub spare groups within 3%: window 85.3/52.2 ps on the clock tree, 116.4/70.6 at the end, no late-side path below 66.1 ps; insertion 301.0 ps; SIGNOFF PASS with --record, 178.16 mW"
+top_D0_4,bpu_d0,final,0.1019,0,0.0106,0,0,2170,"as top_D0_3 on the partition's final views (26 spare groups), 29 hub spare groups within 3%: window 85.3/52.2 ps on the clock tree, 116.4/70.6 at the end, no late-side path below 66.1 ps; insertion 301.0 ps; SIGNOFF PASS with --record, 178.16 mW; the trunk kept two repeaters (148.4 ps of slew at the far branches), so top_D0_5 replaces it"
+top_D0_5,bpu_d0,final,0.0935,0,0.0098,0,0,2172,"as top_D0_4 with a clock-trunk repeater every 200 um (flow/bpu_d0/clock_trunk.tcl): three repeaters as B1's, where two left 148.4 ps of slew at the westernmost branches; 30 spare groups within 3% of 14,177 cells; window 84.7/55.1 ps on the clock tree, 113.0/68.9 at the end; insertion 289.1 ps; SIGNOFF PASS with --record, 178.21 mW"

@@ -32,9 +32,7 @@ set plan [dict create \
   bpu_table {NAND2x1 1 NOR2x1 1 AOI21x1 1 AOI22x1 2 AOI221x1 1 OAI21x1 1 XOR2x1 1 INVx2 2 BUFx2 1 BUFx4 1 SDFHx1 1 TIELOx1 1} \
   bpu {NAND2x1 2 NOR2x1 1 AOI22x1 1 AOI221x1 1 OAI22x1 1 XOR2x1 1 INVx2 3 BUFx2 1 BUFx4 1 SDFHx1 1 TIELOx1 1}]
 set plan_groups [dict create bpu_table 30 bpu 30]
-if {[info exists ::env(CHECK_SPARES_GROUPS)]} {
-  dict set plan_groups $level $::env(CHECK_SPARES_GROUPS)
-}
+set groups_by_share [expr {[info exists ::env(CHECK_SPARES_GROUPS)] && $::env(CHECK_SPARES_GROUPS) eq "share"}]
 if {![dict exists $plan $level]} {
   error "$def_file holds $level, neither bpu nor bpu_table"
 }
@@ -95,6 +93,11 @@ foreach inst $spares {
     continue
   }
   dict lappend groups $group $inst
+}
+# A level smaller than C0's takes the largest number of groups within 3% of its standard cells.
+if {$groups_by_share} {
+  set group_size [tcl::mathop::+ {*}[dict values $group_plan]]
+  dict set plan_groups $level [expr {min([dict get $plan_groups $level], int(0.03 * $standard / $group_size))}]
 }
 set share [expr {100.0 * [llength $spares] / $standard}]
 report share [format "%d spare cells, %.2f%% of %d standard cells" [llength $spares] $share $standard] "1% to 3%" \

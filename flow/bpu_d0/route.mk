@@ -8,6 +8,7 @@ export CTS_ARGS = -clk_nets {clk_registers axi_clk_registers} \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(D0_FLOW_DIR)/post_cts.tcl
 export TOP_FLOW_DIR = $(RELEASED_FLOW_DIR)
+export CLOCK_TRUNK_TCL = $(D0_FLOW_DIR)/clock_trunk.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/bpu_func_b0.sdc
 
 # mean arrival at the port registers behind a partition's clock pin at the slow corner, with the pin
