@@ -963,7 +963,7 @@ testbench runs are named by their ``+test`` argument.
        configurations measure ``dut.u_table0`` and state no ``macro_mw`` for
        the partition, and the project's power table fails otherwise.
      - ``make power-basis-d0`` and its case; D0's sign-off runs on the basis
-       (partition 21.329 mW, top 178.16 mW)
+       (partition 21.329 mW, top 178.215 mW)
    * - 92
      - The trial's tree padded every partition register to the gated ones'
        depth (144.6 ps against run G's 120.2 ps), which would delay the top's
@@ -978,9 +978,9 @@ testbench runs are named by their ``+test`` argument.
        rule; the top's crossing paths get repair targets of their own in the
        flow, sized for B1's window with 3 ps to spare on the clock-tree
        database.
-     - D0_2 (124.5 ps, port skew 5.4 ps); ``top_D0_4``: window 85.3 and
-       52.2 ps on the clock tree (``make check-window-d0-cts``), 116.4 and
-       70.6 ps at the end, insertion 301.0 ps
+     - D0_2 (124.5 ps, port skew 5.4 ps); ``top_D0_5``: window 84.7 and
+       55.1 ps on the clock tree (``make check-window-d0-cts``), 113.0 and
+       68.9 ps at the end, insertion 289.1 ps
    * - 93
      - The floorplan and targets checks read the released partition's core
        area and bank edges, so D0's layout on its own outline would read 46.2%

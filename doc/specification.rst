@@ -528,8 +528,8 @@ Tables 3, 4, 5       22.364 to     22.408 to     19.280 to
                      22.371 mW     22.415 mW     19.288 mW
 Sum of the six       138.44 mW     138.70 mW     119.57 mW
 Six times table 0    147.55 mW     147.81 mW     127.97 mW     8.4 to 9.1 mW above the sum
-Top                  198.34 mW     198.66 mW     178.16 mW
-Hub part             50.79 mW      50.85 mW      50.19 mW      Top less six times table 0
+Top                  198.34 mW     198.66 mW     178.22 mW
+Hub part             50.79 mW      50.85 mW      50.24 mW      Top less six times table 0
 ==================== ============= ============= ============= ===========================
 
 C1's partition is C0's, whose spares add 0.044 mW on table 0. D0's figures
@@ -2063,14 +2063,14 @@ Figure                      Target       Derivation                             
 Partition, ``power_mw``     21.5 mW      Trial 21.23, C0's spares 0.04, and 0.23   21.329 mW
                                          for the spare ECO and a build from the
                                          D0 hub's views
-Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.190 mW
+Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.241 mW
 partitions)                              counted on
-Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.164 mW
+Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.215 mW
 =========================== ============ ========================================= ==========
 
 In the first pass the queue saves 2.049 mW of the partition, its clock tree
 0.708 mW and the merge registers 0.568 mW, and the hub's checkpoint gates
-0.431 mW and its clock tree 0.210 mW (``make power-split-d0``).
+0.434 mW and its clock tree 0.167 mW (``make power-split-d0``).
 
 The basis (run, window, corner, mode, and ``u_table0`` as the partition's
 instance) is locked with them. The top counts table 0's figure six times; the

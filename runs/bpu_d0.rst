@@ -177,12 +177,12 @@ Table 4                            22.364   22.408   19.281
 Table 5                            22.371   22.415   19.288
 Sum of the six                    138.438  138.703  119.574
 Six times table 0                 147.546  147.811  127.974
-Top                               198.339  198.659  178.164
-Hub (top less six times table 0)   50.794   50.848   50.190
+Top                               198.339  198.659  178.215
+Hub (top less six times table 0)   50.794   50.848   50.241
 ================================  =======  =======  =======
 
 Against the targets (21.5 mW, 51.0 mW and 180.0 mW) the partition stands
-0.171 mW under, the hub's part 0.810 mW and the top 1.836 mW. By unit, against
+0.171 mW under, the hub's part 0.759 mW and the top 1.785 mW. By unit, against
 B1 (mW):
 
 =================================  =======  =======  =======
@@ -193,13 +193,13 @@ Partition clock tree                 1.298    0.590   -0.708
 Partition ``u_merge``                1.109    0.541   -0.568
 Partition clock gates                0.009    0.053   +0.044
 Partition banks                     19.199   19.191   -0.008
-Hub clock tree                       1.843    1.633   -0.210
-Hub ``u_ckpt``                       0.858    0.427   -0.431
+Hub clock tree                       1.843    1.676   -0.167
+Hub ``u_ckpt``                       0.858    0.424   -0.434
 Hub clock gates                      0.100    0.126   +0.026
-Checkpoint macros                   43.653   43.683   +0.030
-Hub spares                               -    0.033   +0.033
-Other hub units                      4.340    4.287   -0.053
+Checkpoint macros                   43.653   43.681   +0.028
+Hub spares                               -    0.034   +0.034
+Other hub units                      4.340    4.298   -0.042
 =================================  =======  =======  =======
 
-The checkpoint gates save 0.431 mW against the plan's estimate of 0.35 mW.
+The checkpoint gates save 0.434 mW against the plan's estimate of 0.35 mW.
 The SRAMs have typical views only, so every figure is an estimate.
