@@ -34,10 +34,15 @@ File              Contents
 ``b1/*.patch``    B1's changes to the RTL and the testbench
 ``c0.tcl``        The spare ECO, run by the router on run G's partition and on
                   the routed B1 top
+``spares.tcl``    C0's spare ECO for later levels (D0), run on the routed partition
+                  and top: no spare flop beside a clock gate or on a leaf behind
+                  one, at most two on a leaf, and as many groups as 3% of the
+                  level's cells allow; ``c0.tcl`` stays as released
 ``c1.tcl``        The C1 fix, run by the router on the routed C0 top
 ``c1_allocate.*`` C1's allocation select on the fix's cut and its timing, which
                   synthesis maps to the spare types
 ``c1/*.patch``    C1's changes to the RTL, the model and the testbench
+``d0/rtl.patch``  D0's clock gates, applied after C1's patches
 ================= ==============================================================
 
 The constraints of B0 are ``constraints/bpu_func_b0.sdc`` and
