@@ -37,7 +37,7 @@ uncertainty_ns = [0.008, 0.031]
 figure = "power_mw"
 max = 21.5
 
-# ceiling until the outline is fixed at RTL freeze: 50% utilization for the trial's cells and C0's spares, 81.3 x 89.64 um
+# outline fixed at RTL freeze, 79.434 x 89.64 um: 52% of the core less the banks for D0's cells and spares
 [[goal]]
 figure = "die_area_um2"
-max = 7290.0
+max = 7120.5
