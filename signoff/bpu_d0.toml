@@ -16,6 +16,12 @@ synth = "build/bpu_d0/synth/bpu.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# D0 drops in for B1 and C1 on the chip: outline, pins and pin order stay B1's
+[frozen]
+start = "build/bpu_b1/orfs/results/asap7/bpu/base/6_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "D0 replaces B1 and C1 on the chip without a change to the chip's routing or bumps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpu_func_b0.sdc"]
