@@ -20,10 +20,13 @@ $(TOP_D0_NETLIST): $(TOP_D0_RTL) $(TOP_D0_SDC) tools/synth_top.tcl $(TOP_D0_TABL
 	$(call TOP_D0_SYNTHESIZE,$(TOP_D0_SYNTH_DIR),$(TOP_D0_TABLE_LIB),$(TOP_D0_SDC),$(TOP_D0_RTL)) > $(TOP_D0_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(TOP_D0_SYNTH_DIR)/synth.log; exit 1)
 
 # The stock flow is told that its netlist is current, so the stages of an older netlist, constraint,
-# partition view or floorplan hook are removed here.
+# partition view or floorplan hook are removed here. The spare ECO writes its routed stage into the same
+# folder, so its checksums and the final GDS go too: a netlist of equal content would otherwise leave
+# the ECO's inputs unchanged and the final stage without its database.
 $(TOP_D0_RESULTS)/1_2_yosys.v: $(TOP_D0_NETLIST) $(TOP_D0_SDC) $(TOP_D0_FLOW) $(TOP_D0_TABLE_LIB)
 	mkdir -p $(TOP_D0_RESULTS)
-	rm -f $(TOP_D0_RESULTS)/[1-9]_*.odb $(TOP_D0_RESULTS)/[1-9]_*.sdc $(TOP_D0_RESULTS)/*.def
+	rm -f $(TOP_D0_RESULTS)/[1-9]_*.odb $(TOP_D0_RESULTS)/[1-9]_*.sdc $(TOP_D0_RESULTS)/*.def \
+	  $(TOP_D0_RESULTS)/6_final.gds $(TOP_D0_DIR)/eco.sums
 	cp $< $@
 
 $(TOP_D0_RESULTS)/1_2_yosys.sdc: $(TOP_D0_RESULTS)/1_2_yosys.v
