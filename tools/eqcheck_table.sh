@@ -2,6 +2,7 @@
 set -euo pipefail
 synth_dir=$(realpath "$1")
 work_dir=$(realpath -m "$2")
+rtl_dir=${3:-rtl}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses links and inputs in its working folder, so the inputs go one folder below a real path
@@ -23,13 +24,19 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
+# partition sources, from a patched copy where a third argument names its folder, with the clock gate
+# wrapper where that copy has it
+rtl_files=("$rtl_dir/bpu_pkg.sv" "$rtl_dir/bpu_sram_bank.sv")
+if [ -f "$rtl_dir/bpu_clock_gate.sv" ]; then
+  rtl_files+=("$rtl_dir/bpu_clock_gate.sv")
+fi
+rtl_files+=("$rtl_dir"/bpu_table*.sv)
 depth_args=()
 if [ -n "${TABLE_UQ_DEPTH:-}" ]; then
   depth_args=(-D "BPU_UQ_DEPTH=$TABLE_UQ_DEPTH")
 fi
 gatesyn ref --top bpu_table "${lib_args[@]}" "${depth_args[@]}" \
-  -o "$work_dir/in/ref.v" --findings "$work_dir/in/findings.txt" \
-  rtl/bpu_pkg.sv rtl/bpu_sram_bank.sv rtl/bpu_table*.sv
+  -o "$work_dir/in/ref.v" --findings "$work_dir/in/findings.txt" "${rtl_files[@]}"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work_dir/job.yaml" <<JOB
