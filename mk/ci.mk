@@ -3,9 +3,9 @@
 # A lane holds the steps that build what its later steps read, so that no two makes build one file.
 # The queue occupancy proof took 1,330 s of the 1,660 s that CI took on 4 cores with it, so it runs
 # with the own checks of make signoff and make release instead.
-CI_LANE_1 := mutants-top bench-top bench-table bench-1080 early-table-1080-synth early-1080-synth
+CI_LANE_1 := mutants-top bench-top bench-table bench-d0 place-table-d0 equiv-table-d0 early-d0-synth
 CI_LANE_2 := bench-b1 bench-c1 place-table equiv-table early-table early-table-c0-synth \
-  early-top-synth early-b1-synth early-c0-synth early-c1-synth bench-d0 early-table-d0-synth early-d0-synth
+  early-top-synth early-b1-synth early-c0-synth early-c1-synth bench-1080 early-table-1080-synth early-1080-synth
 CI_LOG := $(BUILD)/ci
 
 # $(call ci_lane,NUMBER)
@@ -113,16 +113,32 @@ ci-bench-d0:
 	$(MAKE) --no-print-directory d0-src
 	signoff run signoff/bpu_table_d0.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci.bpu_table_d0.bench
 
-# D0's levels are not placed in CI either. The partition's early run reads its synthesized netlist, and the
-# hub is synthesized in a folder of CI's own, on the D0 partition's views where they are built and with
-# the partitions as black boxes where not.
+# D0's partition through placement, held to its constraints and to its own floorplan and scan targets,
+# with the early run on that placement. The placed DEF goes to a folder of its own, apart from the
+# flow's results.
+CI_TABLE_D0_CHECKS := $(TABLE_D0_DIR)/checks
+CI_TABLE_D0_DEF := $(CI_TABLE_D0_CHECKS)/placed.def
+
+.PHONY: ci-place-table-d0 ci-equiv-table-d0
+ci-place-table-d0: place-table-d0
+	mkdir -p $(CI_TABLE_D0_CHECKS)
+	TABLE_CHECK_DB=$(TABLE_D0_RESULTS)/3_place.odb TABLE_CHECK_DEF=$(CI_TABLE_D0_DEF) TABLE_SDC_FILE=$(TABLE_D0_SDC) \
+	  $(call TABLE_D0_ROUTER_SCRIPT,flow/scripts/bpu_table_check.tcl) > $(CI_TABLE_D0_CHECKS)/placed.log 2>&1 || \
+	  (grep -E 'FAIL|Error' $(CI_TABLE_D0_CHECKS)/placed.log; exit 1)
+	grep -E '^(wns|tns)' $(CI_TABLE_D0_CHECKS)/placed.log
+	CHECK_FLOORPLAN_STAGE=placed CHECK_FLOORPLAN_DEF=$(CI_TABLE_D0_DEF) CHECK_FLOORPLAN_CONFIG=flow/bpu_table_d0/config.mk \
+	  openroad -exit -no_init tests/check_floorplan.tcl
+	signoff run signoff/bpu_table_d0.toml --early $(CI_TABLE_D0_DEF) --out $(BUILD)/signoff/ci.bpu_table_d0.early
+
+ci-equiv-table-d0: $(TABLE_D0_NETLIST)
+	$(TABLE_D0_EQUIVALENCE)
+
+# D0's top is not placed in CI. Its hub is synthesized in a folder of CI's own, on the D0 partition's
+# views where they are built and with the partitions as black boxes where not.
 CI_D0_SYNTH_DIR := $(abspath $(BUILD))/ci/synth_d0
 CI_D0_NETLIST := $(CI_D0_SYNTH_DIR)/bpu.v
 
-.PHONY: ci-early-table-d0-synth ci-early-d0-synth
-ci-early-table-d0-synth: $(TABLE_D0_NETLIST)
-	signoff run signoff/bpu_table_d0.toml --early $(TABLE_D0_NETLIST) --out $(BUILD)/signoff/ci.bpu_table_d0.early
-
+.PHONY: ci-early-d0-synth
 ci-early-d0-synth: d0-src
 	mkdir -p $(CI_D0_SYNTH_DIR)
 	rm -f $(CI_D0_SYNTH_DIR)/run.json
