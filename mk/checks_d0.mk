@@ -45,9 +45,9 @@ check-targets-table-d0:
 check-placed-table-d0:
 	$(call d0_inputs,$@,$(TABLE_D0_RESULTS)/3_place.odb)
 	mkdir -p $(TABLE_D0_DIR)/checks
-	STAGE=3_place RESULTS_DIR=$(TABLE_D0_RESULTS) $(call TABLE_D0_ROUTER_SCRIPT,flow/bpu/write_def.tcl) \
+	STAGE=3_place RESULTS_DIR=$(TABLE_D0_RESULTS) DEF_FILE=$(TABLE_D0_DIR)/checks/3_place.def $(call TABLE_D0_ROUTER_SCRIPT,flow/bpu/write_def.tcl) \
 	  > $(TABLE_D0_DIR)/checks/placed_def.log 2>&1 || (tail -n 5 $(TABLE_D0_DIR)/checks/placed_def.log; exit 1)
-	CHECK_FLOORPLAN_STAGE=placed CHECK_FLOORPLAN_DEF=$(TABLE_D0_RESULTS)/3_place.def CHECK_FLOORPLAN_CONFIG=flow/bpu_table_d0/config.mk \
+	CHECK_FLOORPLAN_STAGE=placed CHECK_FLOORPLAN_DEF=$(TABLE_D0_DIR)/checks/3_place.def CHECK_FLOORPLAN_CONFIG=flow/bpu_table_d0/config.mk \
 	  openroad -exit -no_init tests/check_floorplan.tcl
 
 # D0's layout read against the released partition's settings must fail on its outline and bank edges
