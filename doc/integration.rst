@@ -362,7 +362,10 @@ change its inversion, which the fix's notes must then give.
 crossing classes at 960 MHz on the routed top ``top_C0_B``, allows
 ``axi_clk`` at most 66.1 ps after ``clk`` and 32.7 ps before it, as B1's
 does at the 0.1 ps to which ``make check-window-c0`` compares them; the
-spares moved the clock arrivals by up to 1.13 ps. C1's window holds B1's:
+spares moved the clock arrivals by up to 1.13 ps. On the first C0 layout
+(``top_C0``) the early side was 0.04 ps narrower than B1's at three decimals
+(32.694 ps against 32.729 ps), and the finer comparison was not repeated for
+``top_C0_B``. C1's window holds B1's:
 66.2 ps late and 32.7 ps early (``make check-window-c1``); the fix's paths from
 ``TBL_DIS`` into u3 have 113.9 ps or more of setup, and its wires moved the
 clock arrivals of five crossing registers by up to 0.173 ps at the slow corner

@@ -1978,8 +1978,11 @@ Clock gates, scan and the tree
 Every gate is an instance of ``bpu_clock_gate``, which wraps ``ICGx4`` with its
 test enable on ``scan_en``. In shift every gate is open, so every register
 stays on its chain and the scan flush reaches it, and full scan is kept. The
-tree builder sizes each gate by its load (``ICGx2`` to ``ICGx8DC``, most of
-them SLVT).
+tree builder sizes each gate by its load (``ICGx1`` to ``ICGx8DC`` in the
+partition of run D0_2, most of them SLVT). The locked testbench models only
+``ICGx4_ASAP7_75t_R``, so the project's scan flush and four-state run wrap that
+model for every other gate of the kit, and the sign-off's gate simulation
+takes every gate from Liberty.
 
 A gate and its subtree take about 80 ps at the slow corner. Built as sinks of
 one tree, as in the trial, the gates stood a level down and every register was
@@ -2084,9 +2087,12 @@ Checks
 * The C1 testbench passes on D0's RTL and netlists cycle for cycle, in all
   twelve runs, ``reset_core`` and ``reset_both`` among them.
 * The occupancy proof and the sustained workload run on D0's RTL at
-  ``UQ_DEPTH`` 24 and 40 (``make formal-d0``, ``make workload-d0``), since the
-  workload never fills the queue past 26 entries. The proof reads the gate
-  cell's model, so each gated register takes its gate's enable.
+  ``UQ_DEPTH`` 24 and 40 (``make formal-d0``, ``make workload-d0``, commit
+  ``4182de3``), since the workload never fills the queue past 26 entries. The
+  proof reads the gate cell's model, so each gated register takes its gate's
+  enable. Its harness leaves the hub's ``table_disable`` input free in every
+  cycle, as the released one does, which covers more than the register can
+  do.
 * D0's mutants are drawn on the partition and on the top: 27 of 30 and 20 of
   20 in control logic in the partition, with the three survivors that run G's
   draw leaves, and 30 of 30 and 20 of 20 at the top. The draws run in

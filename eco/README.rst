@@ -175,3 +175,40 @@ the C1 RTL that the sign-off proves it against, ``make check-spares-c1`` lists
 the spares taken and the reach of those left, and ``make window-paths-c1``
 lists the paths behind the clock-alignment window. The fix takes about half a
 minute with four threads.
+
+The spare ECO of D0
+-------------------
+
+``spares.tcl`` is ``c0.tcl`` with four rules added, for levels after C0.
+``c0.tcl`` stays as released, since releases 1.3 and 1.4 hold it to their
+checksums. ``make spares-table-d0`` runs it on the routed D0 partition and
+``make eco-d0`` on the routed D0 top. The rules, each from a fault that D0's
+partition showed (``runs/bpu_table_d0.rst``, Spares) or from the plan's bound:
+
+================================= ==============================================
+Rule                              Reason
+================================= ==============================================
+No spare flop takes the leaf of a Clock gates are sequential cells, so the first
+clock gate                        run hung spare flops beside gates, on nets high
+                                  in the tree, and the sign-off read 54 ps of
+                                  clock skew
+No spare flop takes a leaf behind A leaf behind a gate is clocked only while the
+a clock gate                      gate is open, so its spare flop could not take
+                                  a fix that needs the clock in every cycle, and
+                                  the spare check fails on one
+At most two spare flops on a leaf With the gated leaves left out, the queue
+                                  area's spares all found one ungated leaf, and
+                                  six spare flops there moved its registers by
+                                  2.65 ps, over the 2 ps at which the ECO stops
+As many groups as 3% of the       C0's 30 groups of 14 cells are 3.40% of D0's
+level's standard cells allow, at  12,346 partition cells, since the ring removed
+most C0's 30                      logic, and 420 of the 13,981 cells of
+                                  ``top_D0_3``, just over the plan's 3%
+================================= ==============================================
+
+The script prints the count it takes (``spare groups within 3% of N standard
+cells``) and writes its DRC report as ``eco_spares_drc.rpt`` in place of
+``eco_c0_drc.rpt``. Everything else is C0's. D0_2 takes 26 groups (364 cells,
+2.95%) and ``top_D0_5`` 30 (420 cells, 2.96% of 14,177), and no register's
+clock arrival moves by more than 0.897 ps in the partition and 0.48 ps at the
+top (``runs/bpu_table_d0.rst``, ``runs/bpu_d0.rst``).
