@@ -60,7 +60,7 @@ HANDOFF_FUNC_EXCLUDED := rst_n 'latency-free reset bound' axi_aresetn 'latency-f
 
 .PHONY: handoff handoff-A0 handoff-B0 handoff-B1 handoff-1080 handoff-A0-layout handoff-B0-layout handoff-B1-layout handoff-1080-layout handoff-case
 .PHONY: handoff-C0 handoff-C1 handoff-C0-layout handoff-C1-layout
-handoff: handoff-A0 handoff-B0 handoff-B1 handoff-1080 handoff-C0 handoff-C1
+handoff: handoff-A0 handoff-B0 handoff-B1 handoff-1080 handoff-C0 handoff-C1 handoff-D0
 
 # the frozen layout is built when it is the project's own
 ifeq ($(HANDOFF_A0_DB),$(TOP_RESULTS)/6_final.odb)
@@ -84,7 +84,7 @@ define handoff_revision
 	rm -rf $(HANDOFF_ROOT)/$(1)
 	mkdir -p $(HANDOFF_ROOT)/$(1)/timing $(HANDOFF_ROOT)/$(1)/logs $(HANDOFF_ROOT)/$(1)/bpu_table $(HANDOFF_PIN_DIR)
 
-	@for corner in $(HANDOFF_CORNERS); do \
+	@for corner in $(or $(HANDOFF_$(1)_CORNERS),$(HANDOFF_CORNERS)); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF_ROOT)/$(1)/logs/constraints_$${mode}_$$corner.log; \
 	    sdc=$$( [ $$mode = func ] && echo $(HANDOFF_$(1)_FUNC_SDC) || echo $(HANDOFF_$(1)_SHIFT_SDC) ); \
@@ -101,7 +101,7 @@ define handoff_revision
 	  > $(HANDOFF_ROOT)/$(1)/logs/pin_list.log 2>&1 || { tail -20 $(HANDOFF_ROOT)/$(1)/logs/pin_list.log; exit 1; }
 
 	@failed=0; \
-	for corner in $(HANDOFF_CORNERS); do \
+	for corner in $(or $(HANDOFF_$(1)_CORNERS),$(HANDOFF_CORNERS)); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    stem=$(HANDOFF_ROOT)/$(1)/timing/ports_$${mode}_$$corner; \
 	    for view in layout model; do \

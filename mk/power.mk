@@ -24,8 +24,8 @@ power_partition = figure=$$(sed -n 's/.*"power_mw": \([0-9.]*\).*/\1/p' $(abspat
   test -n "$$figure" && sed -i "s/^to_ns = $(POWER_TO_NS)$$/&\nmacro_mw.bpu_table = $$figure/" $(2) && \
   grep -q '^macro_mw.bpu_table = ' $(2) && signoff validate $(2) > /dev/null
 
-# $(call power_run,CONFIG,NAME), with POWER_RUN_FLAGS such as -j 2
-POWER_RUN_FLAGS ?=
+# $(call power_run,CONFIG,NAME); a power run is light, and two cores leave the rest to the sign-offs beside it
+POWER_RUN_FLAGS ?= -j 2
 power_run = signoff run $(1) --only power $(POWER_RUN_FLAGS) --out $(abspath $(BUILD))/signoff/power.$(2) > $(POWER_DIR)/$(2).log 2>&1; \
   grep -E '^(PASS|FAIL)  power|^figures|activity is counted' $(POWER_DIR)/$(2).log; \
   grep -q '^PASS  power' $(POWER_DIR)/$(2).log
@@ -136,8 +136,9 @@ power-basis-d0-case:
 	  { echo "power-basis-d0-case: table1 failed, but not on the instance alone"; exit 1; }
 	@echo "power-basis-d0-case: the check fails on a stated partition figure and on another table, as it must"
 
-# every table, the top and the hub's part of B1, C1 and D0 side by side, from the runs above
-power-table:
+# every table, the top and the hub's part of B1, C1 and D0 side by side, from the runs above, which
+# are made first where missing
+power-table: power-tables power-basis power-tables-d0 power-top-d0
 	mkdir -p $(POWER_DIR)
 	tclsh tests/power_compare.tcl figures $(abspath $(BUILD))/signoff b1 c1 d0 > $(POWER_DIR)/table.txt; \
 	  status=$$?; cat $(POWER_DIR)/table.txt; exit $$status

@@ -10,7 +10,7 @@ POWER_DUTY_PERIOD_NS := 1.041667
 
 # the partition of each top counts at its own table 0 run's power_mw; D0's runs are split where they
 # have been made, and set unit by unit beside B1's
-power-split:
+power-split: power-basis
 	mkdir -p $(POWER_SPLIT_OUT)
 	rm -f $(POWER_SPLIT_OUT)/split_table0_d0.txt $(POWER_SPLIT_OUT)/split_top_d0.txt $(POWER_SPLIT_OUT)/units_*_b1_d0.txt
 	for name in table0_b1 table0_c1; do \
@@ -37,9 +37,11 @@ power-split:
 	fi
 	@echo "written $(POWER_SPLIT_OUT)/split_*.txt and units_*.txt"
 
-# D0's split by unit beside B1's, table 0 and the top, both of which must have been measured
+# D0's split by unit beside B1's, table 0 and the top, whose runs are made first where missing; the split
+# runs after them, since it leaves D0 out where its runs are not there
 .PHONY: power-split-d0
-power-split-d0: power-split
+power-split-d0: power-basis power-top-d0
+	$(MAKE) --no-print-directory power-split
 	@for level in table0 top; do \
 	  test -f $(POWER_SPLIT_OUT)/units_$${level}_b1_d0.txt || { echo "power-split-d0: no D0 power run of $$level, make power-top-d0"; exit 1; }; \
 	  cat $(POWER_SPLIT_OUT)/units_$${level}_b1_d0.txt; \

@@ -12,7 +12,8 @@ OWN_CHECKS := handoff handoff-case check-final-table check-targets-table check-t
   flat-timing flat-timing-b0 flat-timing-case b0-budgets scan-flush-table scan-flush-top xcheck-rtl \
   equiv-b0 check-targets-b0 eco-clocks eco-size eco-cases timing-b0 \
   flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 timing-b1 \
-  check-clocks-case $(GRADE_CHECKS) $(C_CHECKS) $(D0_CHECKS) formal formal-d0 workload-d0 check-released-case check-released
+  check-clocks-case $(GRADE_CHECKS) $(C_CHECKS) power-tables power-basis $(D0_CHECKS) formal formal-d0 workload-d0 \
+  check-released-case check-released
 
 # options of every sign-off run; record and release add their own
 SIGNOFF_FLAGS ?=
@@ -56,7 +57,7 @@ STEPS_FAILED := $(BUILD)/steps_failed
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff own-checks record release
-signoff own-checks: own-checks-run
+signoff own-checks: lanes-run
 	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
 
 # sign-off figures of the levels that no release holds written to runs/signoff.csv, for the developer
@@ -72,7 +73,7 @@ record: signoff-$(lastword $(SIGNOFF_NAMES))
 # record, then every own check.
 release: SIGNOFF_PURPOSE := release
 release: override SIGNOFF_RELEASE := 1
-release: own-checks-run
+release: lanes-run
 	@$(call steps_summary,$@,$(LEVEL_STEPS) $(OWN_CHECKS))
 
 # the release starts from its commit alone
@@ -107,13 +108,68 @@ chain_levels = $(if $(2),$(eval $(call signoff_level,$(call level_name,$(firstwo
   $(call chain_levels,signoff-$(call level_name,$(firstword $(2))),$(wordlist 2,$(words $(2)),$(2))))
 $(call chain_levels,steps-start,$(RUN_LEVELS))
 
-# every own check after the last level, since b0-budgets and timing-b0 read sign-off parasitics
-.PHONY: own-checks-run
-own-checks-run: signoff-$(lastword $(SIGNOFF_NAMES))
-	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then echo "pass $$check"; \
-	  else echo "FAIL $$check (see $(BUILD)/$$check.log)"; echo $$check >> $(STEPS_FAILED); fi; \
-	done
+# Lanes of make signoff and make release, run side by side by mk/lane.sh, each step after the steps
+# named behind its '@'. The levels build one after another in lane B, each in a make of its own, and
+# are signed off one after another in lane S as their builds end, so that no two whole sign-offs share
+# the machine. D0's partition reads no other level and builds second; the grade's and D0's tops read
+# B1's final DEF through their flow settings, which make cannot order, so they build after B1. The
+# released flows keep their thread counts. Own checks, proofs and power runs take lanes of their own:
+# K1 the released chain's and the grade's checks, K2 the hand-off, D0's and C's checks (every window
+# check that rewrites B1's crossing classes, and every make through a D0 or C build chain, in this one
+# lane), W the power runs, one at a time, and P the proofs. The check lanes start once every level is
+# built, since their makes walk the build chains; a check that reads a sign-off's parasitics or report
+# waits for that sign-off, and the pin lists wait for the hand-off that writes them.
+LANE_DIR := $(BUILD)/lanes
+lane_steps = $(foreach entry,$(1),$(firstword $(subst @, ,$(entry))))
+LANE_LEVELS := bpu_table bpu_table_d0 bpu bpu_b0 bpu_b1 bpu_d0 bpu_table_c0 bpu_c0 bpu_c1 bpu_table_1080 bpu_1080
+LANE_B := $(addprefix build-,$(LANE_LEVELS))
+LANE_S := $(foreach name,$(LANE_LEVELS),signoff-$(name)@build-$(name))
+LANE_K1 := check-final-table@B check-targets-table check-targets-top check-clocks-table check-clocks-top flat-timing \
+  flat-timing-b0 flat-timing-case scan-flush-table scan-flush-top xcheck-rtl equiv-b0 check-targets-b0 eco-clocks eco-size \
+  eco-cases flat-timing-b1 equiv-b1 check-targets-b1 check-clocks-b1 eco-checks-b1 scan-flush-b1 check-clocks-case \
+  $(filter-out check-pin-list-%,$(GRADE_CHECKS)) b0-budgets@signoff-bpu timing-b0@signoff-bpu_b0 timing-b1@signoff-bpu_b1 \
+  check-pin-list-1080@handoff check-pin-list-case check-released-case check-released
+LANE_W := power-tables@B power-basis power-basis-d0 power-basis-d0-case power-tables-d0 power-top-d0@signoff-bpu_table_d0 \
+  power-table power-split-d0
+LANE_K2 := handoff@B handoff-case $(filter-out $(call lane_steps,$(LANE_W)) check-pin-list-%,$(D0_CHECKS)) $(filter-out check-pin-list-%,$(C_CHECKS)) \
+  check-pin-list-c0 check-pin-list-c1 check-pin-list-d0
+LANE_P := formal formal-d0 workload-d0
+LANES := B S K1 K2 W P
+
+# every level and own check in exactly one lane
+LANE_CHECKS := $(call lane_steps,$(LANE_K1) $(LANE_K2) $(LANE_W) $(LANE_P))
+ifneq ($(sort $(LANE_CHECKS)),$(sort $(OWN_CHECKS)))
+$(error lanes and OWN_CHECKS differ: $(filter-out $(LANE_CHECKS),$(OWN_CHECKS)) $(filter-out $(OWN_CHECKS),$(LANE_CHECKS)))
+endif
+ifneq ($(words $(LANE_CHECKS)),$(words $(sort $(LANE_CHECKS))))
+$(error an own check stands in two lanes)
+endif
+ifneq ($(sort $(LANE_LEVELS)),$(sort $(LEVEL_NAMES)))
+$(error lanes and SIGNOFF_LEVELS differ)
+endif
+
+# $(call lane_level,NAME,TARGET)
+define lane_level
+.PHONY: lane-build-$(1) lane-signoff-$(1)
+lane-build-$(1):
+	$$(MAKE) --no-print-directory $(2)
+
+lane-signoff-$(1):
+	rm -rf $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml $$(call level_flags,$(1))
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call lane_level,$(call level_name,$(level)),$(call level_target,$(level)))))
+
+# The source copies and the cell models that several lanes read are made once, before the lanes.
+.PHONY: lanes-run
+lanes-run: steps-start
+	rm -rf $(LANE_DIR)
+	mkdir -p $(LANE_DIR)
+	$(MAKE) --no-print-directory b1-src c1-src src-1080 d0-src $(SELFCHECK_CELLS) $(SELFCHECK_GATES) > $(LANE_DIR)/prelude.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/prelude.log; echo "lanes: the source copies or cell models were not made"; exit 1; }
+	@echo "lanes from $$(date '+%H:%M:%S'): $(foreach lane,$(LANES),$(lane) $(words $(LANE_$(lane))))"
+	@$(foreach lane,$(LANES),MAKE='$(MAKE) SIGNOFF_PURPOSE=$(SIGNOFF_PURPOSE)' mk/lane.sh $(lane) $(BUILD) $(STEPS_FAILED) $(SIGNOFF_LOGS) $(LANE_$(lane)) & ) wait
+	@echo "lanes ended at $$(date '+%H:%M:%S')"
 
 # $(call steps_summary,TARGET,STEPS)
 define steps_summary

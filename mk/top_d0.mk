@@ -154,10 +154,13 @@ HANDOFF_D0_TABLE_VIEWS ?= $(TOP_D0_TABLE_VIEWS)
 HANDOFF_D0_GDS ?= $(basename $(HANDOFF_D0_DB)).gds
 HANDOFF_D0_FUNC_SDC ?= $(TOP_D0_SDC)
 HANDOFF_D0_SHIFT_SDC ?= $(TOP_D0_SHIFT_SDC)
+# the typical corner's model too, for the chip's power estimates
+HANDOFF_D0_CORNERS := slow typical fast
 
 .PHONY: handoff-D0 handoff-D0-layout
 ifeq ($(HANDOFF_D0_DB),$(TOP_D0_RESULTS)/6_final.odb)
-handoff-D0-layout:
+handoff-D0-layout: handoff-B1-layout
+	$(MAKE) --no-print-directory views-table-d0
 	$(MAKE) --no-print-directory final-d0
 else
 handoff-D0-layout:
