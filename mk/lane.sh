@@ -2,15 +2,17 @@
 # One lane of make signoff or make release: its steps in order, each after the steps named behind '@'
 # (in any lane) have ended. A step that fails is written to the failed-steps file and the lane goes
 # on, so that one run shows every miss. Usage:
-#   lane.sh LANE BUILD_DIR FAILED_FILE SIGNOFF_LOG_DIR STEP[@AFTER[,AFTER]] ...
+#   lane.sh LANE BUILD_DIR FAILED_FILE SIGNOFF_LOG_DIR MAKE_COMMAND STEP[@AFTER[,AFTER]] ...
+# The make command is an argument and never the environment's MAKE, which the simulator and the
+# sign-off's copies read as the make that they run.
 set -u
 lane=$1
 build=$2
 failed=$3
 signoff_logs=$4
-shift 4
+read -r -a make_command <<< "$5"
+shift 5
 lanes=$build/lanes
-make_command=${MAKE:-make}
 mkdir -p "$lanes" "$signoff_logs"
 
 for entry in "$@"; do
@@ -31,7 +33,7 @@ for entry in "$@"; do
   case $step in
     build-*)
       log=$lanes/$step.log
-      $make_command --no-print-directory lane-$step > "$log" 2>&1 || status=1
+      "${make_command[@]}" --no-print-directory lane-$step > "$log" 2>&1 || status=1
       ;;
     signoff-*)
       name=${step#signoff-}
@@ -40,12 +42,12 @@ for entry in "$@"; do
         echo "SIGNOFF NOT RUN $name: the level did not build" > "$log"
         status=1
       else
-        $make_command --no-print-directory lane-$step > "$log" 2>&1 || status=1
+        "${make_command[@]}" --no-print-directory lane-$step > "$log" 2>&1 || status=1
       fi
       ;;
     *)
       log=$build/$step.log
-      $make_command --no-print-directory "$step" > "$log" 2>&1 || status=1
+      "${make_command[@]}" --no-print-directory "$step" > "$log" 2>&1 || status=1
       ;;
   esac
 

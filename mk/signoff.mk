@@ -168,7 +168,7 @@ lanes-run: steps-start
 	$(MAKE) --no-print-directory b1-src c1-src src-1080 d0-src $(SELFCHECK_CELLS) $(SELFCHECK_GATES) > $(LANE_DIR)/prelude.log 2>&1 || \
 	  { tail -n 20 $(LANE_DIR)/prelude.log; echo "lanes: the source copies or cell models were not made"; exit 1; }
 	@echo "lanes from $$(date '+%H:%M:%S'): $(foreach lane,$(LANES),$(lane) $(words $(LANE_$(lane))))"
-	@$(foreach lane,$(LANES),MAKE='$(MAKE) SIGNOFF_PURPOSE=$(SIGNOFF_PURPOSE)' mk/lane.sh $(lane) $(BUILD) $(STEPS_FAILED) $(SIGNOFF_LOGS) $(LANE_$(lane)) & ) wait
+	@$(foreach lane,$(LANES),mk/lane.sh $(lane) $(BUILD) $(STEPS_FAILED) $(SIGNOFF_LOGS) '$(MAKE) SIGNOFF_PURPOSE=$(SIGNOFF_PURPOSE)' $(LANE_$(lane)) & ) wait
 	@echo "lanes ended at $$(date '+%H:%M:%S')"
 
 # $(call steps_summary,TARGET,STEPS)
