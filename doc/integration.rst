@@ -448,3 +448,15 @@ workload, typical corner) D0 draws 178.21 mW against C1's 198.66 mW, with
 21.33 mW a partition against 24.64 mW. Both figures are estimates, since the
 SRAMs have typical views only. The static drop is 1.34% at the top and 0.28%
 in the partition.
+
+``make handoff`` writes D0's views to ``build/handoff/D0`` in the layout of
+the table under Hand-off views, with B1's constraints (the B0 functional
+budgets and the B0 shift constraints) and the D0 partition's views in
+``bpu_table/``. For D0 the top's timing model, parasitics and constraints are
+written at the typical corner too (``bpu_typical.lib``, ``bpu_typical.spef``,
+``bpu_func_typical.sdc``, ``bpu_shift_typical.sdc``), for the chip's power
+estimates. A chip that takes D0 in place of B1 or C1 replaces the GDS, the
+abstract, the timing models, the netlist and the parasitics, and keeps its
+routing, bumps and top-level constraints, since the pins and budgets are B1's.
+The timing models agree with the layout within 2.8 ps at every corner and in
+both modes (``make handoff-D0`` on ``top_D0_5``).

@@ -219,8 +219,8 @@ Own checks
 
 The own checks cover the targets that the sign-off command does not measure.
 ``make signoff`` and ``make release`` run the list ``OWN_CHECKS`` of
-``mk/signoff.mk`` after the last level, one after the other, and name each that
-fails. A check run on its own reads the layouts and sign-off runs that are in the
+``mk/signoff.mk`` in the lanes described under Sign-off and release, and name
+each that fails. A check run on its own reads the layouts and sign-off runs that are in the
 build folder. A target ending in ``-case`` feeds a
 check a bad input and passes only when the check fails on it.
 
@@ -458,33 +458,38 @@ Target                        Result
 ``ci-early-c0-synth``         ``--early`` of C0 on B1's synthesized netlist
 ``ci-early-c1-synth``         ``--early`` on the synthesized C1 top
 ``ci-bench-d0``               The D0 copy, then the D0 partition's bench with coverage
-``ci-early-table-d0-synth``   ``--early`` on the synthesized D0 partition
+``ci-place-table-d0``         The D0 partition through global placement, its constraints, macros and
+                              supplies checked, the floorplan check at the placed stage with D0's own
+                              settings (utilization, chain), and ``--early`` on the placed DEF, which
+                              goes to ``build/bpu_table_d0/checks``
+``ci-equiv-table-d0``         The synthesized D0 partition proved equal to D0's RTL
 ``ci-early-d0-synth``         The D0 hub synthesized in a folder of CI's own, then ``--early`` on it
 ============================= ========================================================================
 
-On 4 cores, from a clean clone of commit ``8d7f1be`` (``CI=true``, empty ``HOME``),
-each step took:
+On 4 cores (``taskset -c 0-3``), from a clean clone of commit ``fd01121`` with
+the CI changes of ``e93f58f`` and an empty build folder (``CI=true``, empty
+``HOME``), each step took:
 
 =========================== ======= ========================== =======
 Lane 1                      Time    Lane 2                     Time
 =========================== ======= ========================== =======
-``mutants-top``             381 s   ``bench-b1``               154 s
-``bench-top``               99 s    ``bench-c1``               198 s
-``bench-table``             60 s    ``place-table``            87 s
-``bench-1080``              74 s    ``equiv-table``            6 s
-``early-table-1080-synth``  39 s    ``early-table``            55 s
-``early-1080-synth``        46 s    ``early-table-c0-synth``   40 s
-..                                  ``early-top-synth``        46 s
-..                                  ``early-b1-synth``         42 s
-..                                  ``early-c0-synth``         48 s
-..                                  ``early-c1-synth``         44 s
-..                                  ``bench-d0``               123 s
-..                                  ``early-table-d0-synth``   33 s
-..                                  ``early-d0-synth``         40 s
-Lane total                  699 s   Lane total                 916 s
+``mutants-top``             411 s   ``bench-b1``               171 s
+``bench-top``               112 s   ``bench-c1``               199 s
+``bench-table``             60 s    ``place-table``            92 s
+``bench-d0``                142 s   ``equiv-table``            5 s
+``place-table-d0``          99 s    ``early-table``            61 s
+``equiv-table-d0``          5 s     ``early-table-c0-synth``   39 s
+``early-d0-synth``          50 s    ``early-top-synth``        51 s
+..                                  ``early-b1-synth``         46 s
+..                                  ``early-c0-synth``         43 s
+..                                  ``early-c1-synth``         42 s
+..                                  ``bench-1080``             87 s
+..                                  ``early-table-1080-synth`` 43 s
+..                                  ``early-1080-synth``       43 s
+Lane total                  879 s   Lane total                 922 s
 =========================== ======= ========================== =======
 
-The whole run took 916 s (15.3 minutes), within the 20-minute aim. The queue
+The whole run took 922 s (15.4 minutes), 20 passed, within the 20-minute aim. The queue
 occupancy proof took 1,330 s of a 1,660-second run on 4 cores with it, so
 ``formal`` and ``formal-d0`` run with the own checks of ``make signoff`` and
 ``make release`` instead, and so do D0's mutants. If CI grows past 20 minutes
@@ -494,20 +499,42 @@ again, the top's mutants, the longest step, give way next.
 Sign-off and release
 --------------------
 
-The levels are built and signed off in the order of ``SIGNOFF_LEVELS`` in
-``mk/signoff.mk``: ``bpu_table``, ``bpu``, ``bpu_b0``, ``bpu_b1``,
-``bpu_table_1080``, ``bpu_1080``, ``bpu_table_c0``, ``bpu_c0``, ``bpu_c1``,
-``bpu_table_d0`` and ``bpu_d0``, each in a make of its own. A step that fails is
-noted and the next steps still run, and the last lines give each level's verdict
-and the count of passed, open and failed steps.
+``make signoff`` and ``make release`` run in six lanes side by side
+(``mk/lane.sh``), each in its own order, a step starting once the steps that it
+reads have ended in any lane. A step that fails is noted and the next steps
+still run, and the last lines give each level's verdict and the count of
+passed, open and failed steps.
+
+====== ====================================================================================
+Lane   Steps
+====== ====================================================================================
+B      Every level's build, each in a make of its own and one after another:
+       ``bpu_table``, ``bpu_table_d0``, ``bpu``, ``bpu_b0``, ``bpu_b1``, ``bpu_d0``,
+       ``bpu_table_c0``, ``bpu_c0``, ``bpu_c1``, ``bpu_table_1080``, ``bpu_1080``
+S      Each level's sign-off as its build ends, one at a time
+K1     The checks of A0, B0, B1 and the grade, then those that read the sign-offs'
+       parasitics, the grade's pin lists and ``check-released``
+K2     ``handoff``, then D0's checks and C's, then the pin lists of C0, C1 and D0
+W      The power runs of B1, C1 and D0, one at a time on two cores, then
+       ``power-table`` and ``power-split-d0``
+P      ``formal``, ``formal-d0`` and ``workload-d0``
+====== ====================================================================================
+
+The source copies and cell models that several lanes read are made before the
+lanes start. The check lanes start once every level is built, since their
+makes walk the build chains. D0's partition reads no other level, and the
+grade's and D0's tops read B1's final DEF through their flow settings, which
+make cannot order, so they build after B1. Every window check that rewrites
+B1's crossing classes, and every make through a D0 or C build chain, stands in
+lane K2. No two whole sign-offs share the machine.
 
 ================= ========================================================================
 Target            Result
 ================= ========================================================================
 ``signoff``       Every level from a clean checkout to GDS, ECOs included, the ``signoff``
                   command on each, then every own check
-``own-checks``    The same as ``make signoff``, since the own checks run only after every
-                  level has been built and signed off
+``own-checks``    The same as ``make signoff``, since the own checks read the built and
+                  signed-off levels
 ``record``        Every level, or those named in ``RECORD_LEVELS``, built and signed off,
                   those that no release holds with ``--record``, which rewrites their rows
                   of ``runs/signoff.csv``, then ``check-released``
@@ -515,11 +542,11 @@ Target            Result
                   ``--release`` and every own check; a level with a row in
                   ``signoff/pending`` runs without ``--release`` and shows SIGNOFF OPEN,
                   and ``GRADE_OPEN=1`` runs the grade's levels without it
-``signoff-LEVEL`` One level built and signed off after the levels before it, such as
-                  ``signoff-bpu_d0``
+``signoff-LEVEL`` One level built and signed off after the levels before it in
+                  ``SIGNOFF_LEVELS``, as ``make record`` runs them, such as ``signoff-bpu_d0``
 ================= ========================================================================
 
-``steps-start`` and ``own-checks-run`` are the steps that these targets share. A
+``steps-start`` is the step that these targets share. A
 release must start from a checkout without changes and an empty build folder,
 or it stops.
 
