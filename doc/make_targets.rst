@@ -337,11 +337,9 @@ Target                       Result
 ``window-paths-c1``          Every ``clk`` endpoint that an ``axi_clk`` path reaches below B1's late
                              side in C1 (a report, not in ``make own-checks``)
 ``check-window-d0-cts``      D0's window on the clock-tree database, with 3 ps to spare on each side
-                             (not in ``make own-checks``)
 ``check-window-d0``          D0's window at the end, flat with the partitions
 ``window-paths-d0``          No ``clk`` endpoint reached from ``axi_clk`` with setup, nor ``axi_clk``
-                             endpoint reached from ``clk`` with hold, below 66.1 ps in D0 (not in
-                             ``make own-checks``)
+                             endpoint reached from ``clk`` with hold, below 66.1 ps in D0
 ``check-pin-list-1080``      The grade's pin list against ``handoff/pins_B1.rst``
 ``check-pin-list-c0``        C0's pin list against B1's
 ``check-pin-list-c1``        C1's pin list against B1's
@@ -397,8 +395,9 @@ Target                  Result
 ``power-table0-c0``     The C0 partition measured on ``u_table0``, as run G was
 ======================= ========================================================================
 
-Only the D0 targets (``power-basis-d0`` to ``power-split-d0`` and ``power-table``)
-are in ``make own-checks``.
+The D0 targets (``power-basis-d0`` to ``power-split-d0`` and ``power-table``) and
+``power-tables`` and ``power-basis``, whose runs ``power-table`` reads, are in
+``make own-checks``.
 
 
 Hand-off

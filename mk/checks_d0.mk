@@ -3,7 +3,7 @@
 D0_CHECKS := check-final-table-d0 check-targets-table-d0 check-placed-table-d0 check-floorplan-d0-case check-targets-d0 \
   check-clocks-table-d0 check-clocks-d0 check-clocks-d0-case flat-timing-table-d0 flat-timing-d0 flat-timing-d0-case \
   scan-flush-table-d0 scan-flush-d0 xcheck-d0 xcheck-table-d0 check-spares-table-d0 check-spares-d0 check-spares-d0-case \
-  check-window-d0 check-pin-list-d0 enables-table-d0 enables-d0 enables-d0-case \
+  check-window-d0-cts check-window-d0 window-paths-d0 check-pin-list-d0 enables-table-d0 enables-d0 enables-d0-case \
   power-basis-d0 power-basis-d0-case power-tables-d0 power-top-d0 power-table power-split-d0
 
 # The checks read layouts and never build them, so a missing one fails the check at once.

@@ -103,6 +103,36 @@ dict set releases 1.4 builds {
   bpu_c1/orfs/results/asap7/bpu/base/6_final.def
 }
 
+# release 1.5
+# Revision D0 at both levels: D0's patch over C1's, its designs, the partition's and the top's flow
+# settings and hooks with the released scripts that they read, the spare ECO, the bench that the
+# sign-off runs, and the sign-off settings. The build checksums hold both synthesized netlists and both
+# final layouts, the partition's with its spares.
+dict set releases 1.5 folders {rtl eco/b1 eco/c1 eco/d0}
+dict set releases 1.5 sources {
+  rtl eco/b1 eco/c1 eco/d0 eco/spares.tcl flow/spare_regions.tcl
+  model/bpu_ref_pkg.sv
+  tb/bpu_tb.sv tb/bpu_tb_checks.sv tb/bpu_tb_pkg.sv tb/bpu_tb_tests.sv
+  tb/cells/ICGx4_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+  designs/bpu_table_d0.json designs/bpu_d0.json
+  constraints/bpu_func_b0.sdc constraints/bpu_shift_b0.sdc constraints/bpu_table_func.sdc constraints/bpu_table_shift.sdc
+  flow/bpu_table/config.mk
+  flow/scripts/bpu_table_macros.tcl flow/scripts/bpu_table_pdn.tcl flow/scripts/bpu_table_pins.tcl
+  flow/scripts/bpu_table_post_cts.tcl flow/scripts/bpu_table_rc.tcl flow/scripts/bpu_table_scan_swap.tcl
+  flow/bpu_table_d0/config.mk flow/bpu_table_d0/clock_tree.tcl flow/bpu_table_d0/scan_stitch.tcl
+  flow/bpu/macros.tcl flow/bpu/pdn.tcl flow/bpu/regions.tcl flow/bpu/rc.tcl flow/bpu/final_rc.tcl flow/bpu/clock_pads.tcl
+  flow/bpu_1080/pins.tcl flow/bpu_1080/def_pins.tcl
+  flow/bpu_d0/config.mk flow/bpu_d0/route.mk flow/bpu_d0/post_cts.tcl flow/bpu_d0/clock_trunk.tcl
+  flow/bpu_d0/clock_balance.tcl flow/bpu_d0/clock_trim.tcl flow/bpu_d0/clock_gates.tcl flow/bpu_d0/scan_stitch.tcl
+  signoff/bpu_table_d0.toml signoff/bpu_table_d0.limits.toml signoff/bpu_d0.toml signoff/bpu_d0.limits.toml
+}
+dict set releases 1.5 levels {bpu_table_d0 bpu_d0}
+dict set releases 1.5 builds {
+  bpu_table_d0/synth/bpu_table.v bpu_d0/synth/bpu.v
+  bpu_table_d0/spares/orfs/results/asap7/bpu_table/base/6_final.def
+  bpu_d0/orfs/results/asap7/bpu/base/6_final.def
+}
+
 # A line that holds a date or a time of day is left out of a build file's checksum, so that a tool
 # that stamps its output does not fail the check. The released files hold none.
 set stamp {(19|20)[0-9][0-9][-/][01][0-9][-/][0-3][0-9]|[0-2][0-9]:[0-5][0-9]:[0-5][0-9]|(Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec) +[0-3]?[0-9]}

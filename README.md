@@ -6,10 +6,8 @@ branch slots from six history tables, keeps the speculative global history,
 restores it on a redirect, and trains the tables from retired blocks in
 program order. It is built in ASAP7 at 960 MHz as a top level (`bpu`) that
 holds six copies of a hardened table partition (`bpu_table`), four checkpoint
-macros and the hub logic. The design is described in the
-[specification](doc/specification.rst), its ports and registers in the
-[interface](doc/interface.rst), and its use on the chip in the [integration
-notes](doc/integration.rst).
+macros and the hub logic. See the [specification](doc/specification.rst), the
+[interface](doc/interface.rst) and the [integration notes](doc/integration.rst).
 
 A0 is the layout of the frozen RTL, B0 an ECO of it with the B0 port budgets
 and the update bus on the south edge, and B1 a functional ECO that adds a
@@ -61,8 +59,8 @@ clocks check of its own, since `make eco-clocks` finds its clock tree equal to
 A0's, and C1's check passed without a recorded figure. The G and C0_B power is
 table 0's under the B1 and C1 benches. The SRAMs have typical views only, so
 every power figure is an estimate. The bench keeps one block per cycle with
-tables disabled too from B1 on, and at `UQ_DEPTH` 24 and 40 in A0 (`bench-depth`) and D0
-(`workload-d0`). Every netlist is proved equal to its RTL by the sign-off, and
+tables disabled from B1 on, and at `UQ_DEPTH` 24 and 40 (`bench-depth`,
+`workload-d0`). Every netlist is proved equal to its RTL by the sign-off, and
 B0's also to A0's netlists (`make equiv-b0`). The design came out smaller than
 estimated, and no logic was added to make up the size.
 
@@ -113,26 +111,28 @@ targets rest on [runs/power_study.rst](runs/power_study.rst).
 
 The test command is `make ci`. CI runs it through `.ci/run`, which first makes
 a home folder when `HOME` is empty or missing and installs make, python3,
-rsync and z3 with apt-get. `make ci` runs 19 steps in two lanes: the bench
-steps of the sign-off on six levels, the top's mutants, the partition through
-placement with its floorplan and scan checks, the equivalence of that netlist
-with the RTL, and early sign-off runs on the placed partition and nine
-synthesized netlists. The last line counts passed and failed steps: 19 passed
-in 916 s on 4 cores, from a clean clone of `8d7f1be`.
+rsync and z3 with apt-get. `make ci` runs 20 steps in two lanes: the bench
+steps of the sign-off on six levels, the top's mutants, the released and the
+D0 partitions through placement with their floorplan and scan checks and
+early sign-off runs on the placed DEF, the equivalence of both netlists with
+their RTL, and early sign-off runs on eight synthesized netlists. The last
+line counts passed and failed steps: 20 passed in 922 s on 4 cores, from an
+empty build folder (commit `e93f58f`).
 
 The sign-off is the machine's `signoff` command, configured in `signoff/` for
 each level, and a level is signed off only at SIGNOFF PASS. `make signoff`
 builds every level from a clean checkout to GDS, runs the command on each and
-then every own check. `make release` does the same with `--release`, from a
+every own check, in lanes: the levels build one after another and are signed
+off one at a time as their builds end, while the own checks, power runs and
+proofs run beside them. `make release` does the same with `--release`, from a
 clean clone into an empty build folder. `make record` builds and signs off the
 levels, those that no release holds with `--record`, which rewrites their rows
 of `runs/signoff.csv`, and then runs `make check-released`. `make handoff`
 writes the GDS, LEF, Liberty, netlist, SPEF, SDC and pin list of A0, B0, B1,
-the grade, C0 and C1, and `make handoff-D0` those of D0. Every target is
-listed in [doc/make_targets.rst](doc/make_targets.rst).
+the grade, C0, C1 and D0. Every target is listed in
+[doc/make_targets.rst](doc/make_targets.rst).
 
-The project needs the `signoff` command, the synthesis, place-and-route,
-simulation and equivalence tools named in
+The project needs the `signoff` command, the tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, OpenSTA, Verilator 5, ImageMagick 7 for the pictures,
 rumur for `make model`, tcllib for `make power-split`, and Python 3.11 or
