@@ -1,5 +1,5 @@
 # releases as signed off, each with its commit
-RELEASES := 1.1:3fb6427 1.2:22e38e3 1.3:600da01 1.4:faa5194
+RELEASES := 1.1:3fb6427 1.2:22e38e3 1.3:600da01 1.4:faa5194 1.5:b214b97
 release_name = $(firstword $(subst :, ,$(1)))
 release_commit = $(lastword $(subst :, ,$(1)))
 release_sums = tests/released_$(subst .,_,$(1)).sums
@@ -34,8 +34,9 @@ released-sums:
 # The check must pass on a scratch copy of the checkout and the build, and fail on each copy that
 # differs by one byte, in every release that holds the changed item: in the RTL, in a released row
 # of the record and in a released netlist, and in a source, rows and netlist that only release 1.2
-# holds, in C0's ECO (releases 1.3 and 1.4) and rows (release 1.3), and in C1's fix and rows
-# (release 1.4). A file added to the grade's patch folder must fail too.
+# holds, in C0's ECO (releases 1.3 and 1.4) and rows (release 1.3), in C1's fix and rows (release
+# 1.4), and in D0's patch and rows (release 1.5). A file added to the grade's patch folder must fail
+# too.
 RELEASED_CASE := $(abspath $(BUILD))/released_case
 RELEASED_BUILD_FILES := $(sort $(shell awk '$$1 == "build" { print $$2 }' $(RELEASED_SUMS) 2> /dev/null))
 
@@ -76,7 +77,7 @@ check-released-case:
 
 	$(call released_copy,rtl)
 	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/rtl/root/rtl/bpu_predict.sv '^module'
-	$(call released_fails,rtl,rtl/bpu_predict.sv,4)
+	$(call released_fails,rtl,rtl/bpu_predict.sv,5)
 
 	$(call released_copy,record)
 	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/record/root/runs/signoff.csv '^bpu_b1,'
@@ -118,4 +119,12 @@ check-released-case:
 	$(call released_copy,record_c1)
 	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/record_c1/root/runs/signoff.csv '^bpu_c1,'
 	$(call released_fails,record_c1,rows of bpu_c1,1)
+
+	$(call released_copy,source_d0)
+	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/source_d0/root/eco/d0/rtl.patch '^@@'
+	$(call released_fails,source_d0,eco/d0/rtl.patch,1)
+
+	$(call released_copy,record_d0)
+	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/record_d0/root/runs/signoff.csv '^bpu_d0,'
+	$(call released_fails,record_d0,rows of bpu_d0,1)
 	@echo "check-released-case: the check passes the unchanged copy and fails on each changed item, as it must"
