@@ -29,8 +29,10 @@ study, the trial partition's draft RTL and the trial's results, and findings
 86 to 90 from a review of the D0 job as first drafted, with the released
 project and the macros' Liberty files, and findings 91 to 94 from a review of
 the D0 build as first drafted, with the plan, the study, the trial, the
-floorplan record, the draft limits and the sign-off's help, each by a reader
-who had no part in them. Every finding below held for the plan and changed it, except finding 75,
+floorplan record, the draft limits and the sign-off's help, and findings 95 to
+99 from a review of release 1.5 as first drafted, with the plan, the locked
+limits and the project as it stood (make files, own checks, the release
+checksum script and the records), each by a reader who had no part in them. Every finding below held for the plan and changed it, except finding 75,
 which the trial's coverage run did not bear out; finding 68 is still open,
 and findings 51, 57, 58 and 59 were closed by C1's fifth attempt.
 The last
@@ -1000,3 +1002,55 @@ testbench runs are named by their ``+test`` argument.
      - The job ends at D0's RTL freeze with the outline derived and recorded
        (79.434 x 89.64 um, 7,120.5 um2), which then joins the locked limits.
      - The specification's Revision D0 (Area), runs/bpu_table_d0.rst
+   * - 95
+     - A release run writes no row of ``runs/signoff.csv`` (finding 21), and
+       ``check-released`` takes release 1.5's checksums from the release
+       commit's rows, so D0's rows written from the release run would fail
+       against the release.
+     - high
+     - D0's two levels are signed off with ``make record
+       RECORD_LEVELS='bpu_table_d0 bpu_d0'`` on the locked outline and the
+       ``[frozen]`` table, and those rows are in the release commit; the
+       release record quotes the run's figures.
+     - The record run at ``e9abbd3`` (SIGNOFF PASS, 28 and 30 checks, rows
+       equal byte for byte to D0_2's and ``top_D0_5``'s); release 1.5
+   * - 96
+     - ``power-table`` and ``power-split-d0`` read B1's and C1's power runs,
+       which only ``make power-tables`` and ``make power-basis`` made and no
+       check depended on, so both failed from an empty build folder.
+     - high
+     - The runs are steps of the release (lane W) and prerequisites of both
+       checks, which make what they read.
+     - Release 1.5 from an empty build folder (lane W)
+   * - 97
+     - ``handoff-D0`` ran only ``make final-d0``, whose hub synthesis needs
+       the D0 partition's Liberty views and whose floorplan reads B1's DEF,
+       so alone from a clean clone it stopped at a missing rule; ``make
+       handoff`` left D0 out, and the D0 pin-list check read the committed
+       list.
+     - medium
+     - ``handoff-D0`` builds B1's layout and D0's partition views before
+       D0's top, and ``make handoff`` takes D0, with the typical corner's
+       model too, ahead of the pin-list checks.
+     - Release 1.5 from an empty build folder (``handoff``, then
+       ``check-pin-list-d0``)
+   * - 98
+     - The draft held D0's sources, scripts and rows as release 1.5 in every
+       outcome, the fallback included, so a later fix of an unsigned D0 at
+       its cause would fail ``check-released``.
+     - medium
+     - In the fallback, release 1.5 holds nothing of D0 and is named as the
+       nine levels released again; D0 joins the release checksums only once
+       it is signed off with ``--release``.
+     - Release 1.5 (``tests/released_1_5.sums``, ``make
+       check-released-case``)
+   * - 99
+     - Run in series, eleven levels, their checks, the proofs at two depths
+       and the power runs come to five or six hours, and a failed step means
+       a second run, against a session of eight hours.
+     - high
+     - The release runs in lanes from measured step times: builds in series
+       (about 11 minutes), one whole sign-off at a time as the builds end,
+       and the own checks, power runs and proofs in four lanes beside them;
+       the released flows keep their thread counts.
+     - Release 1.5 (``runs/release_1_5.rst``)

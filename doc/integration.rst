@@ -425,7 +425,7 @@ length.
 ``axi_clk`` must reach the block's pin as for B1. D0's crossings allow
 ``axi_clk`` at most 113.0 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
 and at most 68.9 ps before it (hold from ``axi_clk`` to ``clk``), both at the
-fast corner, on the routed top ``top_D0_5``; setup at the slow corner allows
+fast corner, on the routed top ``top_D0_5`` in release 1.5; setup at the slow corner allows
 307.7 ps late and 142.0 ps early. The window contains B1's, which
 ``make check-window-d0`` checks, so a chip aligned for B1 needs no new
 alignment for D0. The margins include no derate on latency that the chip
@@ -438,14 +438,14 @@ Clock            Slow corner  Fast corner
 ``axi_clk``      293.1 ps     205.8 ps
 ================ ============ ============
 
-The table gives the mean register arrival behind each clock pin, from the
-sign-off of ``top_D0_5``. In the partition every register, gated or not,
+The table gives the mean register arrival behind each clock pin, from
+release 1.5's sign-off of ``top_D0_5``. In the partition every register, gated or not,
 stands at 124.5 ps mean at the slow corner and 79.0 ps at the fast corner
 with the sign-off's clock driver.
 
 On the basis of the specification's Power measurement (the sustained
 workload, typical corner) D0 draws 178.21 mW against C1's 198.66 mW, with
-21.33 mW a partition against 24.64 mW. Both figures are estimates, since the
+21.33 mW a partition against 24.64 mW (release 1.5's power table). Both figures are estimates, since the
 SRAMs have typical views only. The static drop is 1.34% at the top and 0.28%
 in the partition.
 
@@ -459,4 +459,4 @@ estimates. A chip that takes D0 in place of B1 or C1 replaces the GDS, the
 abstract, the timing models, the netlist and the parasitics, and keeps its
 routing, bumps and top-level constraints, since the pins and budgets are B1's.
 The timing models agree with the layout within 2.8 ps at every corner and in
-both modes (``make handoff-D0`` on ``top_D0_5``).
+both modes (``make handoff`` in release 1.5, ``runs/release_1_5.rst``).

@@ -44,3 +44,5 @@ top_D0_2,bpu_d0,clock tree,,,,,,,"D0 top from synthesis on D0's RTL and the D0 p
 top_D0_3,bpu_d0,final,0.0363,0,0.0100,0,0,2168,"four crossing targets of their own (74 ps late, 41 ps early): window 86.4/53.3 ps on the clock tree, 114.0/71.9 at the end; every sign-off check but the record passes, 178.36 mW; C0's 30 spare groups 3.00% of 13,981 cells and one cell 20.5 um from a spare type; rejected"
 top_D0_4,bpu_d0,final,0.1019,0,0.0106,0,0,2170,"as top_D0_3 on the partition's final views (26 spare groups), 29 hub spare groups within 3%: window 85.3/52.2 ps on the clock tree, 116.4/70.6 at the end, no late-side path below 66.1 ps; insertion 301.0 ps; SIGNOFF PASS with --record, 178.16 mW; the trunk kept two repeaters (148.4 ps of slew at the far branches), so top_D0_5 replaces it"
 top_D0_5,bpu_d0,final,0.0935,0,0.0098,0,0,2172,"as top_D0_4 with a clock-trunk repeater every 200 um (flow/bpu_d0/clock_trunk.tcl): three repeaters as B1's, where two left 148.4 ps of slew at the westernmost branches; 30 spare groups within 3% of 14,177 cells; window 84.7/55.1 ps on the clock tree, 113.0/68.9 at the end; insertion 289.1 ps; SIGNOFF PASS with --record, 178.21 mW"
+D0_2_release,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"release 1.5, commit b214b97; D0_2 built again from synthesis by make release, final DEF byte-identical; SIGNOFF PASS with --release (29 checks) on the locked outline 79.434 x 89.64 um; 21.329 mW, drop 0.28%, 51.7%"
+top_D0_5_release,bpu_d0,final,0.0935,0,0.0098,0,0,2172,"release 1.5, commit b214b97; top_D0_5 built again from synthesis by make release, final DEF byte-identical; SIGNOFF PASS with --release (31 checks, frozen to B1's final DEF); 178.215 mW, insertion 289.1 ps, window 113.0/68.9 ps (84.7/55.1 on the clock tree), drop 1.34%"

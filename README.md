@@ -24,18 +24,17 @@ outline, pins and bumps, with a partition on an outline of its own.
 The top columns are runs `top_14` (A0), `top_B0`, `top_B1`, `top_1080_3` (the
 grade), `top_C0_B`, `top_C1_5` and `top_D0_5`. The partition columns are runs G
 (`bpu_table`, under A0, B0 and B1), 1080_B, C0_B (under C0 and C1) and D0_2.
-Released figures are those of the release records, C0's were recorded at
-commit `e3d21ab`, and D0's come from its first full pass. A dash marks a
-target that does not apply to the level.
+Every figure is that of the level's release record, and D0's come from
+release 1.5. A dash marks a target that does not apply to the level.
 
 | Figure (check) | Required | A0 | B0 | B1 | 1080 | C0 | C1 | D0 | G | 1080_B | C0_B | D0_2 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Sign-off, checks passed | SIGNOFF PASS | PASS 31 | PASS 31 | PASS 32 | PASS 32 | PASS 32 | PASS 32 | PASS 29 | PASS 29 | PASS 29 | PASS 30 | PASS 28 |
+| Sign-off, checks passed | SIGNOFF PASS | PASS 31 | PASS 31 | PASS 32 | PASS 32 | PASS 32 | PASS 32 | PASS 31 | PASS 29 | PASS 29 | PASS 30 | PASS 29 |
 | Setup SS / hold FF, ps (sign-off) | 0 or more | +57.3/+10.9 | +47.1/+10.9 | +46.7/+10.9 | +87.5/+10.7 | +47.0/+9.7 | +17.2/+9.7 | +93.5/+9.8 | +48.5/+18.0 | +38.1/+18.4 | +48.3/+18.0 | +50.5/+16.2 |
 | Port budgets (sign-off) | request 400/470 ps, prediction 420/520 ps (A0/later), update 440 ps | met | met | met | met | met | met | met | - | - | - | - |
 | Flat timing, ps (`flat-timing*`) | 0 or more | +50.7/+11.1 | +46.4/+11.1 | +46.2/+11.1 | +44.4/+11.0 | +47.5/+9.5 | +5.3/+9.5 | +42.1/+9.9 | - | - | - | - |
 | Alignment window, ps (`check-window*`) | contains B1's | - | - | 66.1/32.7 | 68.1/41.7 | 66.1/32.7 | 66.2/32.7 | 113.0/68.9 | - | - | - | - |
-| Clock insertion, ps (`check-clocks*`) | about 350 | 301.0 | not measured | 301.8 | 291.4 | 303.4 | not recorded | 302.4 | 127.0 | 126.4 | 127.1 | 132.4 |
+| Clock insertion, ps (`check-clocks*`) | about 350 | 301.0 | not measured | 301.8 | 291.4 | 303.4 | 303.6 | 302.4 | 127.0 | 126.4 | 127.1 | 132.4 |
 | Blocks per cycle (bench) | 1 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
 | Latency, cycles (bench) | 7 at most | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
 | Utilization (`check-targets*`) | 52% | - | - | - | - | - | - | - | 52.6% | 52.6% | 53.7% | 51.7% |
@@ -56,7 +55,7 @@ corner, with the constraints' derates, over every standard-cell register of
 the level (at the top, of both clocks). The sign-off's mean over the `clk`
 registers reads 289.1 ps for `top_D0_5` and 124.5 ps for D0_2. B0 has no
 clocks check of its own, since `make eco-clocks` finds its clock tree equal to
-A0's, and C1's check passed without a recorded figure. The G and C0_B power is
+A0's; C0's and C1's figures are from release 1.5's checks. The G and C0_B power is
 table 0's under the B1 and C1 benches. The SRAMs have typical views only, so
 every power figure is an estimate. The bench keeps one block per cycle with
 tables disabled from B1 on, and at `UQ_DEPTH` 24 and 40 (`bench-depth`,
@@ -95,17 +94,17 @@ The release records:
 [1.0](runs/release_1_0.rst) (A0 and B0, commit `c35f040`),
 [1.1](runs/release_1_1.rst) (B1, `3fb6427`),
 [1.2](runs/release_1_2.rst) (the 1,080 MHz grade, `22e38e3`),
-[1.3](runs/release_1_3.rst) (C0, `600da01`) and
-[1.4](runs/release_1_4.rst) (C1, `faa5194`). `make check-released` holds
+[1.3](runs/release_1_3.rst) (C0, `600da01`),
+[1.4](runs/release_1_4.rst) (C1, `faa5194`) and
+[1.5](runs/release_1_5.rst) (D0, `b214b97`). `make check-released` holds
 them to checksums.
 
-Release 1.5 is not yet made. D0 is to be released as 1.5, with the nine
-earlier levels built again unchanged, by one `make release` from a clean
-clone. D0's figures above are from its first full pass, partition run D0_2
-(commit `216dee8`, [runs/bpu_table_d0.rst](runs/bpu_table_d0.rst)) and top run
-`top_D0_5` (commit `8d7f1be`, [runs/bpu_d0.rst](runs/bpu_d0.rst)), both signed
-off with `--record`. Every own check of D0 passes on both levels. Its power
-targets rest on [runs/power_study.rst](runs/power_study.rst).
+Release 1.5 released D0 and the nine earlier levels again unchanged, by one
+`make release` from a clean clone: SIGNOFF PASS with `--release` on all eleven
+levels and every own check passed, in 2 h 10 min on 15 cores. D0's layouts
+are those of partition run D0_2 ([runs/bpu_table_d0.rst](runs/bpu_table_d0.rst))
+and top run `top_D0_5` ([runs/bpu_d0.rst](runs/bpu_d0.rst)), byte for byte.
+Its power targets rest on [runs/power_study.rst](runs/power_study.rst).
 
 ## Building and testing
 
