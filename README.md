@@ -115,8 +115,8 @@ steps of the sign-off on six levels, the top's mutants, the released and the
 D0 partitions through placement with their floorplan and scan checks and
 early sign-off runs on the placed DEF, the equivalence of both netlists with
 their RTL, and early sign-off runs on eight synthesized netlists. The last
-line counts passed and failed steps: 20 passed in 922 s on 4 cores, from an
-empty build folder (commit `e93f58f`).
+line counts passed and failed steps: 20 passed in 873 s on 4 cores, from a
+clean clone of the release commit `b214b97`.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/` for
 each level, and a level is signed off only at SIGNOFF PASS. `make signoff`
