@@ -35,3 +35,6 @@ TABLE_ROUTER_SCRIPT = /usr/local/bin/laypnr -exit -no_init $(1)
 
 # equivalence of the synthesized netlist and the RTL
 TABLE_EQUIVALENCE = tools/eqcheck_table.sh $(TABLE_SYNTH_DIR) $(TABLE_DIR)/eqcheck
+
+# equivalence of the placed database's netlist and the RTL
+TABLE_PLACED_EQUIVALENCE = tools/eqcheck_table_placed.sh $(TABLE_RESULTS)/3_place.odb $(TABLE_DIR)/eqcheck_placed

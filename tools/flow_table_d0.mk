@@ -20,5 +20,6 @@ TABLE_D0_ORFS = SCAN_EN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 # a script on a saved database, in a router session of its own
 TABLE_D0_ROUTER_SCRIPT = /usr/local/bin/laypnr -exit -no_init -threads $(FLOW_THREADS) $(1)
 
-# equivalence of the synthesized netlist and the D0 copy of the RTL
-TABLE_D0_EQUIVALENCE = tools/eqcheck_table.sh $(TABLE_D0_DIR)/synth $(TABLE_D0_DIR)/eqcheck $(D0_SRC)/rtl
+# equivalence of the placed database's netlist and the D0 copy of the RTL
+TABLE_D0_PLACED_EQUIVALENCE = tools/eqcheck_table_placed.sh $(TABLE_D0_RESULTS)/3_place.odb $(TABLE_D0_DIR)/eqcheck_placed \
+  $(D0_SRC)/rtl
