@@ -449,7 +449,9 @@ Target                        Result
 ``ci-bench-b1``               The B1 copy, then its bench with coverage
 ``ci-bench-c1``               The C1 copy, then its bench with coverage
 ``ci-place-table``            ``check-table``, the partition through placement with its checks
-``ci-equiv-table``            ``equiv-table``
+``ci-equiv-table``            The netlist of the placed partition (``3_place.odb``), with its scan
+                              flops, chain and repair, proved equal to the RTL, with ``scan_en`` held
+                              at 0 and ``scan_out`` taken off both sides
 ``ci-early-table``            ``early-table``
 ``ci-early-table-c0-synth``   ``--early`` of the C0 partition on the released partition's netlist
 ``ci-early-top-synth``        ``--early`` on the synthesized top
@@ -461,7 +463,8 @@ Target                        Result
                               supplies checked, the floorplan check at the placed stage with D0's own
                               settings (utilization, chain), and ``--early`` on the placed DEF, which
                               goes to ``build/bpu_table_d0/checks``
-``ci-equiv-table-d0``         The synthesized D0 partition proved equal to D0's RTL
+``ci-equiv-table-d0``         The netlist of the placed D0 partition proved equal to D0's RTL, as in
+                              ``ci-equiv-table``
 ``ci-early-d0-synth``         The D0 hub synthesized in a folder of CI's own, then ``--early`` on it
 ============================= ========================================================================
 

@@ -1,6 +1,7 @@
 # the README's test command; the steps run in two lanes side by side, each lane in order, and the last
 # line counts them
 # A lane holds the steps that build what its later steps read, so that no two makes build one file.
+# A partition's equivalence step reads the database that the placement step before it writes.
 # The queue occupancy proof took 1,330 s of the 1,660 s that CI took on 4 cores with it, so it runs
 # with the own checks of make signoff and make release instead.
 CI_LANE_1 := mutants-top bench-top bench-table bench-d0 place-table-d0 equiv-table-d0 early-d0-synth
@@ -68,7 +69,9 @@ ci-mutants-top:
 .PHONY: ci-place-table ci-equiv-table ci-early-table ci-early-top-synth ci-early-b1-synth
 ci-place-table: check-table
 
-ci-equiv-table: equiv-table
+# the netlist of the placed database, with the scan swap, the chain and the repair, against the RTL
+ci-equiv-table:
+	$(TABLE_PLACED_EQUIVALENCE)
 
 ci-early-table: early-table
 
@@ -130,8 +133,9 @@ ci-place-table-d0: place-table-d0
 	  openroad -exit -no_init tests/check_floorplan.tcl
 	signoff run signoff/bpu_table_d0.toml --early $(CI_TABLE_D0_DEF) --out $(BUILD)/signoff/ci.bpu_table_d0.early
 
-ci-equiv-table-d0: $(TABLE_D0_NETLIST)
-	$(TABLE_D0_EQUIVALENCE)
+# the netlist of D0's placed database against the D0 copy of the RTL
+ci-equiv-table-d0: d0-src
+	$(TABLE_D0_PLACED_EQUIVALENCE)
 
 # D0's top is not placed in CI. Its hub is synthesized in a folder of CI's own, on the D0 partition's
 # views where they are built and with the partitions as black boxes where not.
