@@ -73,34 +73,39 @@ check-targets-d0:
 	  openroad -exit -no_init tests/check_targets.tcl > $(TARGETS_DIR)/targets_d0.log 2>&1; \
 	  status=$$?; $(call TARGETS_SHOW,$(TARGETS_DIR)/targets_d0.log); exit $$status
 
-# Clock insertion, skew, port registers, banks and clock-path slew, each corner and mode. Gated registers
-# see no clock in shift while the gates' test enables are held, so the shift mode holds the scan flops'
-# SE pins, is checked in full and needs an arrival at every register.
+# Clock insertion, skew, port registers, banks and clock-path slew, each corner and mode, under the
+# constraints that the sign-off reads. Both modes are checked in full and need an arrival at every register.
 .PHONY: check-clocks-table-d0 check-clocks-d0 check-clocks-d0-case
-check-clocks-table-d0 check-clocks-d0 check-clocks-d0-case: export CHECK_CLOCKS_SHIFT_HOLD = scan_flops
+check-clocks-table-d0 check-clocks-d0 check-clocks-d0-case: export CHECK_CLOCKS_SHIFT = full
 
 check-clocks-table-d0:
 	$(call d0_inputs,$@,$(D0_TABLE_DEF))
-	$(call check_clocks,table_d0,$(D0_TABLE_DEF),constraints/bpu_table_func.sdc,constraints/bpu_table_shift.sdc)
+	$(call check_clocks,table_d0,$(D0_TABLE_DEF),$(TABLE_D0_SDC),$(TABLE_D0_SHIFT_SDC))
 
 check-clocks-d0:
 	$(call d0_inputs,$@,$(D0_TOP_DEF) $(addprefix $(D0_VIEWS)/,bpu_table.lef bpu_table_slow.lib bpu_table_fast.lib))
 	$(call check_clocks,d0,$(D0_TOP_DEF),$(TOP_D0_SDC),$(TOP_D0_SHIFT_SDC),$(D0_VIEWS))
 
-# the shift mode with the gates' test enables held as well must fail on the registers behind them
-check-clocks-d0-case:
-	$(call d0_inputs,$@,$(D0_TABLE_DEF))
-	mkdir -p $(TARGETS_DIR)/clocks_d0_case
-	cat constraints/bpu_table_shift.sdc tests/cases/gate_test_enable.sdc > $(TARGETS_DIR)/clocks_d0_case/bpu_table_shift.sdc
-	@if CHECK_CLOCKS_CORNER=slow CHECK_CLOCKS_MODE=shift CHECK_CLOCKS_DEF=$(D0_TABLE_DEF) \
-	  CHECK_CLOCKS_SDC=$(TARGETS_DIR)/clocks_d0_case/bpu_table_shift.sdc CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/clocks_d0_case/bpu_table.spef \
-	  openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_d0_case/slow_shift.log 2>&1; then \
-	  echo "check-clocks-d0-case: the clock check passed with the gates stopped"; exit 1; \
+# The shift constraints that hold scan_en at the port stop every gated clock in the timer, so the check must
+# fail on the arrivals alone at both levels with them.
+# $(call clocks_d0_case,NAME,DEF,SDC,VIEWS)
+define clocks_d0_case
+	@if CHECK_CLOCKS_CORNER=slow CHECK_CLOCKS_MODE=shift CHECK_CLOCKS_DEF=$(2) CHECK_CLOCKS_SDC=$(3) \
+	  CHECK_CLOCKS_SPEF=$(TARGETS_DIR)/clocks_d0_case/$(1).spef $(if $(4),CHECK_CLOCKS_TABLE_VIEWS=$(4)) \
+	  openroad -exit -no_init tests/check_clocks.tcl > $(TARGETS_DIR)/clocks_d0_case/$(1).log 2>&1; then \
+	  echo "check-clocks-d0-case: the clock check of $(1) passed in shift with $(3)"; exit 1; \
 	fi
-	@grep -E '^(arrivals|  such as|insertion|clocks of)' $(TARGETS_DIR)/clocks_d0_case/slow_shift.log
-	@grep -q '^arrivals .* FAIL$$' $(TARGETS_DIR)/clocks_d0_case/slow_shift.log && grep -q ': 1 missed$$' $(TARGETS_DIR)/clocks_d0_case/slow_shift.log || \
-	  { echo "check-clocks-d0-case: the check failed, but not on the arrivals alone"; exit 1; }
-	@echo "check-clocks-d0-case: the clock check fails on registers without a clock arrival, as it must"
+	@grep -E '^(scan_en|arrivals|  such as|insertion|clocks of)' $(TARGETS_DIR)/clocks_d0_case/$(1).log
+	@grep -q '^arrivals .* FAIL$$' $(TARGETS_DIR)/clocks_d0_case/$(1).log && grep -q ': 1 missed$$' $(TARGETS_DIR)/clocks_d0_case/$(1).log || \
+	  { echo "check-clocks-d0-case: the check of $(1) failed, but not on the arrivals alone"; exit 1; }
+endef
+
+check-clocks-d0-case:
+	$(call d0_inputs,$@,$(D0_TABLE_DEF) $(D0_TOP_DEF) $(addprefix $(D0_VIEWS)/,bpu_table.lef bpu_table_slow.lib))
+	mkdir -p $(TARGETS_DIR)/clocks_d0_case
+	$(call clocks_d0_case,table_d0,$(D0_TABLE_DEF),constraints/bpu_table_shift.sdc)
+	$(call clocks_d0_case,d0,$(D0_TOP_DEF),constraints/bpu_shift_b0.sdc,$(D0_VIEWS))
+	@echo "check-clocks-d0-case: the clock check fails on the gated registers with scan_en held at the port, as it must"
 
 # Timing across the hierarchy, both modes at both corners, two sessions at a time. The shift mode holds
 # the scan flops' SE pins in place of the port and fails on a register clock pin without an arrival.
@@ -112,7 +117,7 @@ define flat_timing_d0
 	  for corner in $(TARGETS_CORNERS); do \
 	    log=$(TARGETS_DIR)/flat_$(1)_$${mode}_$$corner.log; \
 	    rm -f $$log.status; \
-	    ( FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(2) FLAT_SDC=$$sdc FLAT_SHIFT_HOLD=scan_flops FLAT_EVERY_CLOCK_PIN=1 $(5) \
+	    ( FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(2) FLAT_SDC=$$sdc FLAT_EVERY_CLOCK_PIN=1 $(5) \
 	      sta -no_splash -exit tests/flat_timing.tcl > $$log 2>&1; echo $$? > $$log.status ) & \
 	  done; \
 	  wait; \
@@ -136,7 +141,7 @@ D0_FLAT_TOP = FLAT_TABLE_NETLIST=$(D0_VIEWS)/bpu_table.v FLAT_TABLE_SPEF=$(D0_VI
 .PHONY: flat-timing-table-d0 flat-timing-d0 flat-timing-d0-case
 flat-timing-table-d0:
 	$(call d0_inputs,$@,$(D0_TABLE_RESULTS)/6_final.v $(D0_TABLE_RESULTS)/6_final.spef)
-	$(call flat_timing_d0,table_d0,bpu_table,constraints/bpu_table_func.sdc,constraints/bpu_table_shift.sdc,$(D0_FLAT_TABLE))
+	$(call flat_timing_d0,table_d0,bpu_table,$(TABLE_D0_SDC),$(TABLE_D0_SHIFT_SDC),$(D0_FLAT_TABLE))
 
 # the top with the partition as handed to it, its views
 flat-timing-d0:
@@ -148,7 +153,7 @@ flat-timing-d0-case:
 	$(call d0_inputs,$@,$(D0_TABLE_RESULTS)/6_final.v $(D0_TABLE_RESULTS)/6_final.spef)
 	mkdir -p $(TARGETS_DIR)
 	@if FLAT_CORNER=slow FLAT_MODE=shift FLAT_TOP=bpu_table FLAT_SDC=constraints/bpu_table_shift.sdc $(D0_FLAT_TABLE) \
-	  FLAT_SHIFT_HOLD=port FLAT_EVERY_CLOCK_PIN=1 \
+	  FLAT_EVERY_CLOCK_PIN=1 \
 	  sta -no_splash -exit tests/flat_timing.tcl > $(TARGETS_DIR)/flat_d0_case.log 2>&1; then \
 	  echo "flat-timing-d0-case: the partition passed in shift with scan_en held at the port"; exit 1; \
 	fi

@@ -49,6 +49,7 @@ bench-d0: $$(D0_TB_BUILD)/V$$(TB_TOP)
 # the D0 partition, synthesized from the copy with the released constraints
 # The clock gate wrapper comes with the D0 patch, so the copy is also synthesized without it.
 TABLE_D0_SDC := constraints/bpu_table_func.sdc
+TABLE_D0_SHIFT_SDC := constraints/bpu_table_shift_d0.sdc
 TABLE_D0_SYNTH_RTL = $(filter-out %/bpu_clock_gate.sv,$(D0_TABLE_RTL)) $(wildcard $(D0_SRC)/rtl/bpu_clock_gate.sv)
 
 .PHONY: synth-table-d0

@@ -3,7 +3,7 @@
 TOP_D0_TABLE_VIEWS ?= $(abspath $(BUILD))/bpu_table_d0/views
 TOP_D0_TABLE_LIB := $(TOP_D0_TABLE_VIEWS)/bpu_table_slow.lib
 TOP_D0_SDC := constraints/bpu_func_b0.sdc
-TOP_D0_SHIFT_SDC := constraints/bpu_shift_b0.sdc
+TOP_D0_SHIFT_SDC := constraints/bpu_shift_d0.sdc
 TOP_D0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpu_d0.json"))["files"]))' 2> /dev/null)
 TOP_D0_FLOW := $(addprefix flow/bpu_d0/,config.mk route.mk scan_stitch.tcl clock_trunk.tcl) \
   $(addprefix flow/bpu_1080/,pins.tcl def_pins.tcl) \

@@ -28,7 +28,7 @@ sdc = ["constraints/bpu_func_b0.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bpu_shift_b0.sdc"]
+sdc = ["constraints/bpu_shift_d0.sdc"]
 
 # checkpoint store
 [[macro]]

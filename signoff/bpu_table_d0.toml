@@ -17,7 +17,7 @@ sdc = ["constraints/bpu_table_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bpu_table_shift.sdc"]
+sdc = ["constraints/bpu_table_shift_d0.sdc"]
 
 # strap, tied beside the partition and read unregistered
 [[timing.port]]

@@ -7,9 +7,9 @@ if {$mode ni {func shift}} {
   puts "clocks: no mode '$mode'"
   exit 1
 }
-set shift_hold [expr {[info exists ::env(CHECK_CLOCKS_SHIFT_HOLD)] ? $::env(CHECK_CLOCKS_SHIFT_HOLD) : "port"}]
-if {$shift_hold ni {port scan_flops}} {
-  puts "clocks: CHECK_CLOCKS_SHIFT_HOLD is '$shift_hold', neither port nor scan_flops"
+set shift_check [expr {[info exists ::env(CHECK_CLOCKS_SHIFT)] ? $::env(CHECK_CLOCKS_SHIFT) : "slew"}]
+if {$shift_check ni {slew full}} {
+  puts "clocks: CHECK_CLOCKS_SHIFT is '$shift_check', neither slew nor full"
   exit 1
 }
 set misses 0
@@ -72,9 +72,9 @@ foreach line $written_lines {
   }
 }
 
-# The shift mode has the functional tree, so only a slew limit of its own is checked there. With the
-# scan flops' SE pins held, as a level with gated registers needs, the shift mode is checked in full.
-if {$mode eq "shift" && [dict size $slew_limits] == 0 && $shift_hold eq "port"} {
+# The shift mode has the functional tree, so only a slew limit of its own is checked there. A level with
+# gated registers (CHECK_CLOCKS_SHIFT=full) is checked in full in shift, with the SDC's holds.
+if {$mode eq "shift" && [dict size $slew_limits] == 0 && $shift_check eq "slew"} {
   puts "clocks in the shift mode at the $corner corner: no clock-path slew limit in $::env(CHECK_CLOCKS_SDC)"
   exit 0
 }
@@ -87,22 +87,26 @@ read_spef $::env(CHECK_CLOCKS_SPEF)
 
 set level [[ord::get_db_block] getName]
 
-# A clock gate whose test enable is held at 1 passes no edge in the timer, so in shift the SE pins of
-# the scan flops are held in place of the port, and the gates' SE pins stay free.
-if {$mode eq "shift" && $shift_hold eq "scan_flops"} {
-  set scan_enables {}
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"] {
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend scan_enables $pin
-    }
-  }
+# In a full shift check the SDC must hold every scan flop's SE pin at 1, at the port or on the pins;
+# spare flops keep their tied inputs
+if {$mode eq "shift" && $shift_check eq "full"} {
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF* && name !~ spare_*" *] -filter "lib_pin_name == SE"]
   if {[llength $scan_enables] == 0} {
-    puts "clocks: no scan flop takes scan_en"
+    puts "clocks: no scan flop in $level"
     exit 1
   }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts "scan_en held at 1 on [llength $scan_enables] scan flop SE pins, free at the port and at the clock gates"
+  set shifting 0
+  foreach pin $scan_enables {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      incr shifting
+    }
+  }
+  if {$shifting != [llength $scan_enables]} {
+    puts "clocks: $::env(CHECK_CLOCKS_SDC) holds [expr {[llength $scan_enables] - $shifting}] of [llength $scan_enables] scan flop SE pins at other than 1"
+    exit 1
+  }
+  set port_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
+  puts "scan_en at 1 on [llength $scan_enables] scan flop SE pins, [expr {$port_value eq "1" ? "held at the port" : "free at the port"}]"
 }
 
 # clock-path slew: every pin of each limited clock's tree, from its port through buffers, inverters and
@@ -180,7 +184,7 @@ dict for {clock limit} $slew_limits {
   }
 }
 
-if {$mode eq "shift" && $shift_hold eq "port"} {
+if {$mode eq "shift" && $shift_check eq "slew"} {
   if {$misses} {
     puts "clocks of $level in the shift mode at $corner: $misses missed"
     exit 1

@@ -15,11 +15,6 @@ if {![dict exists {slow SS fast FF} $corner] || ![dict exists {func 0 shift 1} $
   puts "flat timing: no corner '$corner' or no mode '$mode'"
   exit 1
 }
-set shift_hold [expr {[info exists ::env(FLAT_SHIFT_HOLD)] ? $::env(FLAT_SHIFT_HOLD) : "port"}]
-if {$shift_hold ni {port scan_flops}} {
-  puts "flat timing: FLAT_SHIFT_HOLD is '$shift_hold', neither port nor scan_flops"
-  exit 1
-}
 set every_clock_pin [expr {[info exists ::env(FLAT_EVERY_CLOCK_PIN)] && $::env(FLAT_EVERY_CLOCK_PIN) eq "1"}]
 
 # every input must exist before the first is read
@@ -122,32 +117,33 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# the constraints must be the mode's
-set scan_enable [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
-if {$scan_enable ne [dict get {func 0 shift 1} $mode]} {
-  puts "flat timing: $sdc holds scan_en at '$scan_enable', which is not the $mode mode"
-  exit 1
-}
-
-# A clock gate whose test enable is held at 1 passes no clock edge in the timer, so every register
-# behind a gate would go untimed in shift. With FLAT_SHIFT_HOLD=scan_flops the port is let go and the
-# SE pins of the scan flops that it held are held instead; the gates' SE pins stay free.
-if {$mode eq "shift" && $shift_hold eq "scan_flops"} {
-  set scan_enables {}
-  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *]
-  foreach pin [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"] {
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend scan_enables $pin
-    }
-  }
-  if {[llength $scan_enables] == 0} {
-    puts "flat timing: no scan flop takes scan_en"
+# the constraints must be the mode's: scan_en at 0 in func, and at 1 on every scan flop's SE pin in shift,
+# at the port or on the pins themselves; spare flops keep their tied inputs
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF* && name !~ spare_*" *]
+set scan_enables [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+if {$mode eq "func"} {
+  set scan_enable [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
+  if {$scan_enable ne "0"} {
+    puts "flat timing: $sdc holds scan_en at '$scan_enable', which is not the func mode"
     exit 1
   }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
-  puts "scan_en: held at 1 on [llength $scan_enables] scan flop SE pins, free at the port and at [llength $gates] clock gates"
+} else {
+  if {[llength $scan_enables] == 0} {
+    puts "flat timing: no scan flop in $top"
+    exit 1
+  }
+  set shifting 0
+  foreach pin $scan_enables {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      incr shifting
+    }
+  }
+  if {$shifting != [llength $scan_enables]} {
+    puts "flat timing: $sdc holds [expr {[llength $scan_enables] - $shifting}] of [llength $scan_enables] scan flop SE pins at other than 1 in shift"
+    exit 1
+  }
+  set port_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
+  puts "scan_en: 1 on [llength $scan_enables] scan flop SE pins, [expr {$port_value eq "1" ? "held at the port" : "free at the port"}]"
 }
 
 # every register clock pin must see its clock
