@@ -85,7 +85,8 @@
       "+test=reset_both",
       "+test=review",
       "+test=tagged",
-      "+test=review2"
+      "+test=review2",
+      "+test=reset_valids"
     ]
   },
   "spec": "doc/specification.rst",

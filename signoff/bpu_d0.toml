@@ -54,6 +54,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# AXI's reset rule: both response valids fall at the first axi_clk edge that samples the pin low
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_axi.bvalid_q", "u_axi.rvalid_q"]
+modes = ["func"]
+reason = "the two response valids are cleared by the pin itself, two edges before the synchronized reset reaches them; a sample taken as the pin falls can only delay the fall by one edge, and while the pin rises the synchronized reset still holds both low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]

@@ -260,3 +260,88 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
 +  end
 +
  endmodule
+--- a/rtl/bpu.sv	2026-12-26 13:17:42.494889288 +0000
++++ b/rtl/bpu.sv	2026-12-26 13:17:42.497305573 +0000
+@@ -359,6 +359,7 @@
+   bpu_axi u_axi (
+     .axi_clk          (axi_clk),
+     .reset_n          (axi_reset_n),
++    .pin_reset_n      (axi_aresetn),
+     .axi_awvalid      (axi_awvalid),
+     .axi_awready      (axi_awready),
+     .axi_awaddr       (axi_awaddr),
+--- a/rtl/bpu_axi.sv	2026-12-26 13:17:42.500164116 +0000
++++ b/rtl/bpu_axi.sv	2026-12-26 13:17:42.502694064 +0000
+@@ -3,6 +3,7 @@
+ (
+   input  logic                          axi_clk,
+   input  logic                          reset_n,
++  input  logic                          pin_reset_n,
+ 
+   input  logic                          axi_awvalid,
+   output logic                          axi_awready,
+@@ -100,9 +101,20 @@
+   assign write_select[CLEAR_BIT] = (axi_awaddr == CTRL) & axi_wdata[2];
+   assign write_select[SNAP_BIT] = (axi_awaddr == CTRL) & axi_wdata[3];
+ 
++  // The response valids also fall at the first edge that samples the pin low, two edges before the
++  // synchronized reset, so that neither is high in a cycle of a register-interface reset.
+   always_ff @(posedge axi_clk) begin
+-    if (!reset_n) begin
++    if (!reset_n | !pin_reset_n) begin
++      bvalid_q <= 1'b0;
++    end else if (write) begin
++      bvalid_q <= 1'b1;
++    end else if (axi_bready) begin
+       bvalid_q <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge axi_clk) begin
++    if (!reset_n) begin
+       bresp_q <= 1'b0;
+       pred_enable_q <= 1'b1;
+       train_enable_q <= 1'b1;
+@@ -113,10 +125,7 @@
+       command_select_q <= '0;
+     end else begin
+       if (write) begin
+-        bvalid_q <= 1'b1;
+         bresp_q <= write_error;
+-      end else if (axi_bready) begin
+-        bvalid_q <= 1'b0;
+       end
+       if (write & (axi_awaddr == CTRL)) begin
+         pred_enable_q <= axi_wdata[0];
+@@ -165,18 +174,22 @@
+   end
+ 
+   always_ff @(posedge axi_clk) begin
+-    if (!reset_n) begin
++    if (!reset_n | !pin_reset_n) begin
+       rvalid_q <= 1'b0;
++    end else if (read) begin
++      rvalid_q <= 1'b1;
++    end else if (axi_rready) begin
++      rvalid_q <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge axi_clk) begin
++    if (!reset_n) begin
+       rdata_q <= '0;
+       rresp_q <= 1'b0;
+-    end else begin
+-      if (read) begin
+-        rvalid_q <= 1'b1;
+-        rdata_q <= read_data;
+-        rresp_q <= read_error;
+-      end else if (axi_rready) begin
+-        rvalid_q <= 1'b0;
+-      end
++    end else if (read) begin
++      rdata_q <= read_data;
++      rresp_q <= read_error;
+     end
+   end
+ 
