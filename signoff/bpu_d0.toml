@@ -87,6 +87,37 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
 
+# merge registers left dirty by a table clear, judged by the D0 copy's own bench build, which binds the
+# partition's checker, in the run that holds the clear trials of table 5
+[[fault]]
+name = "clear_leaves_dirty"
+patch = "tests/faults/clear_leaves_dirty.patch"
+command = "make d0-src build/bpu_d0/tb/Vbpu_tb && build/bpu_d0/tb/Vbpu_tb +test=review2 +period_ns=1.04167"
+says = "a lookup of table 5 hit slots"
+
+# C1's rule replaced by B1's, and the two masks of TBL_DIS, each left out of its RTL patch in turn; each
+# remakes the D0 copy, over which the C1 and D0 patches still apply
+[[fault]]
+patch = "tests/faults/c1_b1_rule.patch"
+build = "make d0-src"
+fails = "bench"
+
+# the displaced test kept on the table above the provider, where the rule puts it on the target
+[[fault]]
+patch = "tests/faults/c1_displaced_next.patch"
+build = "make d0-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b1_hit_unmasked.patch"
+build = "make d0-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b1_operation_unmasked.patch"
+build = "make d0-src"
+fails = "bench"
+
 # M9 bumps of 16 um, 20 um apart along each row and alternating VDD and VSS, so that each rail has a bump
 # every 40 um; three rows 40.14 um apart. Four M9 straps of the bump's rail lie under each bump, 4 um
 # apart, and the bump feeds each of them at three points 6 um apart, one bump to a line.

@@ -63,6 +63,8 @@ load_ff = 10.0
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The project's planted faults run at the top (bpu_d0.toml), on the same D0 copy and bench.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
