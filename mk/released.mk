@@ -6,8 +6,10 @@ release_sums = tests/released_$(subst .,_,$(1)).sums
 RELEASE_NAMES := $(foreach release,$(RELEASES),$(call release_name,$(release)))
 RELEASED_SUMS := $(foreach name,$(RELEASE_NAMES),$(call release_sums,$(name)))
 
-# levels whose rows of the sign-off record a release holds, which a record never rewrites
-RELEASED_RECORD_LEVELS := $(sort $(shell awk '$$1 == "record" { print $$2 }' $(RELEASED_SUMS) 2> /dev/null))
+# levels whose rows of the sign-off record a release holds, which a record never rewrites, less the levels
+# changed since their release, whose released rows are checked in the release's commit
+SUPERSEDED_LEVELS := $(shell tclsh tests/released.tcl superseded-levels 2> /dev/null)
+RELEASED_RECORD_LEVELS := $(filter-out $(SUPERSEDED_LEVELS),$(sort $(shell awk '$$1 == "record" { print $$2 }' $(RELEASED_SUMS) 2> /dev/null)))
 
 # Every release is checked, so that one run shows each miss.
 # $(call released_check,ROOT,BUILD)
@@ -35,8 +37,8 @@ released-sums:
 # differs by one byte, in every release that holds the changed item: in the RTL, in a released row
 # of the record and in a released netlist, and in a source, rows and netlist that only release 1.2
 # holds, in C0's ECO (releases 1.3 and 1.4) and rows (release 1.3), in C1's fix and rows (release
-# 1.4), and in D0's patch and rows (release 1.5). A file added to the grade's patch folder must fail
-# too.
+# 1.4), and in a D0 flow setting and the D0 partition's netlist (release 1.5), which D0's later change
+# left as released. A file added to the grade's patch folder must fail too.
 RELEASED_CASE := $(abspath $(BUILD))/released_case
 RELEASED_BUILD_FILES := $(sort $(shell awk '$$1 == "build" { print $$2 }' $(RELEASED_SUMS) 2> /dev/null))
 
@@ -121,10 +123,11 @@ check-released-case:
 	$(call released_fails,record_c1,rows of bpu_c1,1)
 
 	$(call released_copy,source_d0)
-	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/source_d0/root/eco/d0/rtl.patch '^@@'
-	$(call released_fails,source_d0,eco/d0/rtl.patch,1)
+	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/source_d0/root/flow/bpu_d0/route.mk '^export'
+	$(call released_fails,source_d0,flow/bpu_d0/route.mk,1)
 
-	$(call released_copy,record_d0)
-	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/record_d0/root/runs/signoff.csv '^bpu_d0,'
-	$(call released_fails,record_d0,rows of bpu_d0,1)
+	$(call released_copy,netlist_d0)
+	$(call released_own_copy,netlist_d0,bpu_table_d0/synth/bpu_table.v)
+	tclsh tests/cases/flip_byte.tcl $(RELEASED_CASE)/netlist_d0/build/bpu_table_d0/synth/bpu_table.v '^module'
+	$(call released_fails,netlist_d0,bpu_table_d0/synth/bpu_table.v,1)
 	@echo "check-released-case: the check passes the unchanged copy and fails on each changed item, as it must"
