@@ -127,7 +127,8 @@ but are still registered from S5 in every cycle. ``pred_id``, ``pred_wrap``
 and the mask behind ``pred_count`` are those of the last request accepted
 at least six edges before, flushed or not, and the other fields are formed
 as for a prediction from the lookup results that reach S5, which hit in no
-slot when no lookup was made.
+slot when no lookup was made. A redirect registered at edge ``t`` stops the
+lookup of the request accepted at ``t``, but not of those accepted before it.
 
 History
 -------
@@ -261,7 +262,13 @@ Resets
 ``rst_n`` resets the core domain and ``axi_aresetn`` the register interface.
 Either may be asserted at any time and alone. Each is synchronized in its
 own domain by two flip-flops, and every register takes a synchronous reset
-from the synchronizer.
+from the synchronizer. With ``rst_n`` first sampled low at ``clk`` edge ``a``
+and first sampled high at edge ``b``, the core domain is in reset in the
+cycles that end at edges ``a + 2`` to ``b + 1``. The top's registers in the
+core domain take the reset at those edges, and those of the table partitions
+one edge later. ``req_ready`` and ``upd_ready`` are low from the cycle that
+ends at ``a + 3``, and a transfer accepted at edge ``a + 1`` or ``a + 2`` is
+lost with the others in flight.
 
 =============== ================== =============================================
 Reset           Minimum low time   What it does
@@ -282,9 +289,10 @@ Reset           Minimum low time   What it does
                                    disable, below).
 =============== ================== =============================================
 
-No port accepts a transfer while the logic behind it is in reset: ``req_ready``
-and ``upd_ready`` stay low while the core domain is in reset, and the AXI
-ready outputs stay low while the register interface is in reset. A register
+No port accepts a transfer once the logic behind it has taken its reset:
+``req_ready`` and ``upd_ready`` stay low until the clear after a core reset
+ends, and the AXI ready outputs stay low while the register interface is in
+reset. A register
 access to a core-domain register (``STATUS`` aside) while the core domain is
 in reset completes with ``SLVERR``, reads 0 and has no effect. Inputs in the
 first cycle after a reset ends are refused in the same way, since the readys
@@ -304,9 +312,10 @@ checkpoints, their valid bits and the history alone. ``req_ready`` and
 Registers
 ---------
 
-Word addresses, 32 bits each. Writes to a read-only register and to an
-unmapped address complete with ``SLVERR`` and have no effect. Reads of an
-unmapped address return 0 with ``SLVERR``.
+Word addresses, 32 bits each. An address with bit 1 or bit 0 set is
+unmapped. Writes to a read-only register and to an unmapped address complete
+with ``SLVERR`` and have no effect. Reads of an unmapped address return 0 with
+``SLVERR``. Bits that the table does not name read 0.
 
 ======== ============ ==== ==================================================
 Address  Name         Type Fields
@@ -343,11 +352,23 @@ Address  Name         Type Fields
 ======== ============ ==== ==================================================
 
 The counters are 32 bits and wrap. Any write to a counter sets it to 0.
-``PERRn`` reset to 0 with the core domain. The snapshot is taken at the
-``clk`` edge after the ``axi_clk`` edge that writes ``SNAP``, and holds the
-GHR as registered at that edge. ``CLEAR`` and ``SNAP`` written while the
-core domain is in reset have no effect. A ``PINJ`` table number above 5
-sends no request and leaves ``PINJ[31]`` set.
+``PERRn`` reset to 0 with the core domain. The snapshot resets to 0 with the
+register interface. The snapshot is taken at the ``clk`` edge after the
+``axi_clk`` edge that writes ``SNAP``, and holds the GHR as registered at
+that edge. ``CLEAR`` and ``SNAP`` written while the core domain is in reset
+have no effect. A ``CLEAR`` written while a clear runs, the one after a core
+reset included, has no effect. A ``PINJ`` table number above 5 sends no
+request and leaves ``PINJ[31]`` set.
+
+A read takes its data as it stands in the ``clk`` cycle that ends at the
+``axi_clk`` edge that takes its address. ``STATUS[0]`` is set in the cycles
+in which the core domain is in reset (Resets). ``STATUS[1]`` and ``CTRL[2]``
+are set from the cycle that ends at ``w + 2`` for a ``CLEAR`` written at
+``axi_clk`` edge ``w``, and from the cycle that ends at ``a + 3`` for a core
+reset (Resets). They clear at the edge at which ``req_ready`` rises after a
+``CLEAR``, and one edge earlier after a core reset, unless a redirect holds
+``req_ready`` low. ``STATUS[2]`` is set in the cycles that end at ``t + 1``
+to ``t + 3`` after a redirect registered at ``t``.
 
 Each counter takes its event from a register in the core domain and counts
 it at the next edge: a prediction one edge after it is presented, an update

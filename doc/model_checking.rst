@@ -183,10 +183,10 @@ specification's section on the update merge queue gives them:
 * at or above the near-full mark, the lookup is displaced when the head
   reads a bank of its pair (rule 6) or when a dirty register that is not
   waiting for a fill has its bank in that pair, unless rule 4 applies;
-* the banks are given out in order of precedence: the lookup's read, the
-  fill read, the in-place writes of dirty registers of the looked-up set,
-  then in every other bank a write-back of its lowest-numbered dirty
-  register;
+* the banks are given out in order of precedence: the lookup's read, or in
+  its place the in-place writes of dirty registers of the looked-up set, the
+  fill read, then in every other bank a write-back of its lowest-numbered
+  dirty register;
 * the registers written in place or back become clean, unless rule 1
   changes them at the same edge;
 * the fill stage completes, and under rule 2 the head's operation is

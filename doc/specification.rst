@@ -150,7 +150,12 @@ table stores inverted parity bits, and the flag then clears. The pulse is
 registered at the partition's edge like the other inputs, and the flag is
 set one edge later. The hub sends the pulse for the table that ``PINJ``
 names, once per arming, and ``PINJ[31]`` clears at the next ``axi_clk``
-edge.
+edge. The hub registers the pulse at the first ``clk`` edge after the
+``axi_clk`` edge that writes ``PINJ``. An arming made while the core domain
+is in reset waits, with ``PINJ[31]`` set, and is sent at the first edge at
+which the hub is out of reset (``b + 2`` in the notation of Interface,
+Resets), so it meets the clear after the reset. Only ``axi_aresetn`` or a
+later ``PINJ`` write cancels an arming.
 
 Prediction pipeline
 -------------------
@@ -293,8 +298,8 @@ register holds one entry: valid, set, way, data, dirty and a fill-pending
 flag. Each bank does one read or one write per cycle.
 
 Each bank does one access per cycle. In order of precedence it serves the
-lookup's read, a fill read for the head (rules 4 to 6), an in-place write,
-or a write-back.
+lookup's read or the in-place write that takes its place, a fill read for the
+head (rules 4 to 6), or a write-back.
 
 Each cycle the head operation is handled by the first rule that applies:
 
@@ -309,14 +314,15 @@ Each cycle the head operation is handled by the first rule that applies:
 4. The lookup in S3 this cycle is for the same set: a free merge register
    is taken, filled from the lookup's read of the head's way, and the
    operation leaves the queue into the fill stage.
-5. The head's bank is not read by the lookup: a free merge register is
-   taken, the bank is read, and the operation leaves into the fill stage.
+5. The head's bank is not in the pair of the lookup in S3: a free merge
+   register is taken, the bank is read, and the operation leaves into the
+   fill stage.
 6. The queue is near full: the head proceeds as in rule 5, with the
    lookup displaced.
 7. Otherwise the head waits.
 
 While the queue is near full, the lookup is displaced whenever its pair
-holds the bank that the head reads under rules 5 and 6, or the bank of a
+holds the bank that the head reads under rule 6, or the bank of a
 dirty register that is not waiting for a fill, unless rule 4 applies. A
 displaced lookup has no bank read, raises ``res_displaced`` and hits in no
 slot. The queue is near full when it holds at least ``UQ_DEPTH - 14``
@@ -457,12 +463,14 @@ to 6,300, mostly in table 1, which receives that many fewer operations.
 Table clear
 ~~~~~~~~~~~
 
-A partition clears after its reset ends and on ``uq_clear``. On
-``uq_clear`` it first drops the queued operations one per cycle, returning a
-credit for each, and empties the merge registers and the fill stage. It then
-writes zero to word ``r`` of all four banks for ``r`` = 0 to 255.
-The writes after ``uq_clear`` start in the cycle after the first cycle in
-which the queue is empty and no operation arrives.
+A partition clears after its reset ends and on ``uq_clear``, writing zero
+to word ``r`` of all four banks for ``r`` = 0 to 255. In the cycle after it
+registers ``uq_clear`` it makes no lookup and moves no queued operation, each
+bank that holds a dirty merge register writes one back, and the merge
+registers and the fill stage are then empty. From the next cycle it drops one
+queued operation a cycle, returning a credit for each, and the writes start
+in the cycle after the first of these cycles in which the queue is empty and
+no operation arrives.
 ``res_ready`` is low from reset or ``uq_clear`` until the last write. A
 ``uq_clear`` during a clear starts it again. The hub
 raises ``req_ready`` only when every partition is ready and, after a core
@@ -470,7 +478,10 @@ reset, all 64 checkpoint words have been written.
 The hub registers each ``res_ready`` once, so ``req_ready`` and
 ``upd_ready`` rise two edges after the last partition's ``res_ready``.
 A software clear registers ``uq_clear`` one edge after the edge at which it
-finds S0 to S5, u0 to u2 and the ``uq_*`` registers empty.
+finds S0 to S5, u0 to u2 and the ``uq_*`` registers empty. A request counts
+in S0 to S5 from its acceptance until it is predicted, unless a redirect
+flushes it, and an update counts in the ``uq_*`` registers only when it formed
+an operation.
 
 Clock gating and macros
 -----------------------
