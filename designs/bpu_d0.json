@@ -85,8 +85,7 @@
       "+test=reset_both",
       "+test=review",
       "+test=tagged",
-      "+test=review2",
-      "+test=reset_valids"
+      "+test=review2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,8 +23,7 @@ $(D0_SRC_STAMP): $(wildcard rtl/*.sv model/*.sv tb/*.sv) $(D0_PATCHES)
 $(D0_RTL): $(D0_SRC_STAMP)
 	@test -f $@
 
-# the D0 bench: C1's runs and D0's own on the D0 copy
-D0_TB_RUNS = $(TB_RUNS) reset_valids
+# the D0 bench: C1's runs on the D0 copy
 D0_TB_BUILD = $(BUILD)/bpu_d0/tb
 D0_TB_SOURCES = $(D0_RTL) $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) \
 	$(addprefix $(D0_SRC)/,model/bpu_ref_pkg.sv tb/bpu_tb_pkg.sv tb/bpu_tb.sv tb/bpu_tb_checks.sv)
@@ -39,7 +38,7 @@ $(D0_TB_BUILD)/V%: $(D0_SRC_STAMP)
 
 bench-d0: $$(D0_TB_BUILD)/V$$(TB_TOP)
 	@status=0; \
-	for run in $(D0_TB_RUNS); do \
+	for run in $(TB_RUNS); do \
 	  log=$(D0_TB_BUILD)/$$run.log; \
 	  $(call sim_run,$(D0_TB_BUILD),$(TB_TOP),+test=$$run +period_ns=$(TB_PERIOD)) > $$log 2>&1; \
 	  if $(call tb_passed,$$log); then echo "pass $$run"; else echo "FAIL $$run"; status=1; fi; \

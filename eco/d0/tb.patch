@@ -61,17 +61,21 @@
      write_active = null;
      read_active = null;
      write_waiting = null;
-@@ -1050,6 +1083,7 @@
+@@ -1045,7 +1078,10 @@
+       "parity":      test_parity();
+       "axi":         test_axi();
+       "reset_core":  test_reset_core();
+-      "reset_axi":   test_reset_axi();
++      "reset_axi":   begin
++        test_reset_axi();
++        test_reset_valids();
++      end
+       "reset_both":  test_reset_both();
        "review":      test_review();
        "tagged":      test_tagged();
-       "review2":     test_review2();
-+      "reset_valids": test_reset_valids();
-       default:       fail($sformatf("unknown test %s", test_name));
-     endcase
-     if (latency_max == 0)
 --- a/tb/bpu_tb_tests.sv
 +++ b/tb/bpu_tb_tests.sv
-@@ -2858,3 +2858,62 @@
+@@ -2858,3 +2858,64 @@
      check_history();
    endtask
  `endif
@@ -84,6 +88,8 @@
 +    axi_transfer transfer;
 +    bit write;
 +    int limit;
++    cut_reads = 0;
++    cut_writes = 0;
 +    new_program();
 +    code.build_footprint(generator, 200, 42'h8_0000_0500);
 +    wait_request_ready();
