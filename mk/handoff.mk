@@ -115,9 +115,9 @@ define handoff_revision
 	    tclsh tests/compare_ports.tcl -one_sided $${stem}_signoff.txt $${stem}_layout.txt $(HANDOFF_SDC_TOLERANCE) > $$log 2>&1 || failed=1; \
 	    echo "$(1) $$mode $$corner, stand-alone constraints against sign-off's:"; grep -E '^(largest|PORT|FAIL)' $$log | head -8 | sed 's/^/  /'; \
 	    log=$(HANDOFF_ROOT)/$(1)/logs/model_ports_$${mode}_$$corner.log; \
-	    if [ $$mode = func ]; then set -- $(HANDOFF_FUNC_EXCLUDED); else set --; fi; \
+	    if [ $$mode = func ]; then set -- $(HANDOFF_FUNC_EXCLUDED); else set -- $(HANDOFF_$(1)_SHIFT_EXCLUDED); fi; \
 	    tclsh tests/compare_ports.tcl $${stem}_layout.txt $${stem}_model.txt $(or $(HANDOFF_$(1)_MODEL_TOLERANCE),$(HANDOFF_MODEL_TOLERANCE)) "$$@" > $$log 2>&1 || failed=1; \
-	    echo "$(1) $$mode $$corner, timing model against the layout:"; grep -E '^(largest|PORT|FAIL|not judged .* setup)' $$log | head -8 | sed 's/^/  /'; \
+	    echo "$(1) $$mode $$corner, timing model against the layout:"; grep -E '^(largest|PORT|FAIL|not judged .* setup|one-sided)' $$log | head -8 | sed 's/^/  /'; \
 	  done; \
 	done; \
 	test $$failed -eq 0

@@ -154,6 +154,9 @@ HANDOFF_D0_TABLE_VIEWS ?= $(TOP_D0_TABLE_VIEWS)
 HANDOFF_D0_GDS ?= $(basename $(HANDOFF_D0_DB)).gds
 HANDOFF_D0_FUNC_SDC ?= $(TOP_D0_SDC)
 HANDOFF_D0_SHIFT_SDC ?= $(TOP_D0_SHIFT_SDC)
+# One model serves both modes, so its scan_en arcs hold every scan flop's SE pin, which D0's shift
+# constraints hold at 1 and leave untimed, and in shift it may have less slack at scan_en than the layout.
+HANDOFF_D0_SHIFT_EXCLUDED := +scan_en 'the model times every scan flop SE pin, the shift constraints only the gates'
 # the typical corner's model too, for the chip's power estimates
 HANDOFF_D0_CORNERS := slow typical fast
 

@@ -1,6 +1,7 @@
 # port slack of one view against another, such as a timing model against its layout
 # usage: tclsh tests/compare_ports.tcl [-one_sided] REFERENCE CANDIDATE TOLERANCE_PS [PORT_PATTERN REASON]...
-# With -one_sided only a candidate slack above the reference's counts against the tolerance.
+# With -one_sided only a candidate slack above the reference's counts against the tolerance. A listed port
+# is not judged, or judged one-sided where its pattern starts with '+'.
 set one_sided [expr {[lindex $argv 0] eq "-one_sided"}]
 lassign [lrange $argv $one_sided end] reference_file candidate_file tolerance
 set excluded [lrange $argv [expr {$one_sided + 3}] end]
@@ -47,8 +48,14 @@ foreach port [lsort -dictionary [lsort -unique [concat [dict keys $reference] [d
     continue
   }
   set reason ""
+  set port_one_sided 0
   foreach {pattern text} $excluded {
-    if {[string match $pattern $port]} {
+    if {[string index $pattern 0] eq "+"} {
+      if {[string match [string range $pattern 1 end] $port]} {
+        set port_one_sided 1
+        puts "one-sided $port: $text"
+      }
+    } elseif {[string match $pattern $port]} {
       set reason $text
     }
   }
@@ -75,7 +82,7 @@ foreach port [lsort -dictionary [lsort -unique [concat [dict keys $reference] [d
     if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
       dict set worst $check [list $difference $port]
     }
-    if {($one_sided ? $difference : abs($difference)) > $tolerance} {
+    if {(($one_sided || $port_one_sided) ? $difference : abs($difference)) > $tolerance} {
       puts [format "FAIL %s %s: reference %.1f, candidate %.1f ps, %+.1f ps" $port $check $reference_slack $candidate_slack $difference]
       incr misses
     }
