@@ -159,6 +159,87 @@ by the flow, stays under the plan's 350 ps, and ``axi_clk`` reaches its
 registers at 293.1 ps. The two uncovered lines are C1's
 (``bpu_clear.sv`` 80 and 81).
 
+Response valids and shift constraints (top_D0_6)
+------------------------------------------------
+
+Two faults of ``top_D0_5`` and its sign-off were mended together and laid out
+once, as ``top_D0_6``.
+
+In a register-interface reset ``bvalid_q`` and ``rvalid_q`` were cleared only
+by the synchronized reset, so a response that waited with its ready low stayed
+presented after the first two ``axi_clk`` edges that sampled ``axi_aresetn``
+low, against AXI's rule that a slave drive ``RVALID`` and ``BVALID`` low during
+reset. The D0 patch now clears both at the first such edge from the pin
+itself (``c89e753``), D0's model does the same, and D0's bench checks both
+valids low from that edge in every run and holds eight resets across waiting
+responses in ``reset_axi``. On the RTL as it stood::
+
+    BENCH FAIL test=reset_axi cycle=739 time=770000: axi_rvalid high after axi_clk edge a + 0 of a register interface reset
+    BENCH FAIL test=reset_both cycle=1519 time=1583000: axi_rvalid high after axi_clk edge a + 0 of a register interface reset
+
+On the mended RTL all twelve runs pass, with 4 reads and 4 writes cut in
+``reset_axi``. The crossing check takes the pin into the two valid registers
+as a listed scheme with its reason; with the reset scheme alone it fails on
+them (``stage 1 of 2 (u_axi.bvalid_q) must feed one flip-flop of its own clock
+and nothing else``).
+
+The shift constraints that the sign-off read held ``scan_en`` at the port, and
+the timer passes no clock through a gate whose test enable is held at 1, so in
+shift 388 register and macro clock pins of the hub, its 384 checkpoint valid
+and displaced registers among them, had no arrival and no check.
+``constraints/bpu_shift_d0.sdc`` holds the scan flops' ``SE`` pins instead and
+gives ``scan_en`` an input delay, which the gates now see; without that delay
+the sign-off's constrained check failed (``1 inputs have no set_input_delay:
+scan_en`` and 78 unconstrained gate ``SE`` endpoints). The hand-off delivers
+the new file; its one timing model serves both modes and is judged one-sided
+at ``scan_en`` in shift, where it gives up to 31.6 ps less hold slack than the
+layout.
+
+The flow, its settings and the spare ECO are ``top_D0_5``'s; only the hub's
+RTL changed. ``make record RECORD_LEVELS='bpu_table_d0 bpu_d0'`` at
+``c37b5dc``::
+
+    SIGNOFF PASS bpu_d0: 31 passed; not applicable: antenna, rebuilt, record
+    pass setup/func/SS: 0.11111 ns (at least 0), req_valid to u_predict.s0_addr_q[12]$_SDFFE_PP0P_/D
+    pass hold/func/FF: 0.011082 ns (at least 0), u_core_reset.reset_n_q$_DFF_P_/QN to u_history.snapshot_q[43]$_SDFFE_PP0P_/SI
+    pass hold/shift/FF: 0.011082 ns (at least 0), u_core_reset.reset_n_q$_DFF_P_/QN to u_history.snapshot_q[43]$_SDFFE_PP0P_/SI
+    pass drop/VDD: 1.333 % (at most 2), 9.33 mV at u_ckpt.g_bank[2].u_bank.u_regfile (311.764, 44.16)
+    pass faults: 5 of 5, 1,214 s
+
+The sign-off now plants the project's five faults on D0's copy, each caught by
+D0's bench: ``clear_leaves_dirty`` in ``review2`` ("a lookup of table 5 hit
+slots 0x01 after the clear"), and ``c1_b1_rule``, ``c1_displaced_next``,
+``b1_hit_unmasked`` and ``b1_operation_unmasked`` in the sign-off's bench.
+
+=============================== ================== ==================
+Figure                          ``top_D0_5``       ``top_D0_6``
+=============================== ================== ==================
+Synthesized hub cells           10,129             10,049
+Standard cells, spares aside    14,177             14,132
+Spares                          30 groups, 2.96%   30 groups, 2.97%
+Setup, slow corner              +93.5 ps           +111.1 ps
+Hold, fast corner               +9.8 ps            +11.1 ps
+Clock pins without an arrival   388                0
+in shift (``check-clocks``)
+Flat timing, setup and hold     +42.1, +9.9 ps     +42.1, +11.4 ps
+Clock insertion, slow corner    302.4 ps           304.9 ps
+(``check-clocks-d0``)
+Window, clock tree              84.7 late, 55.1    84.4 late, 52.1
+                                early              early
+Window, end                     113.0 late, 68.9   132.4 late, 54.7
+                                early              early
+``power_mw``, basis             178.21 mW          178.17 mW
+Static drop                     1.34%              1.33%
+Mutants, all and control        30/30, 20/20       30/30, 20/20
+Coverage, lines and branches    99.72, 99.65       99.72, 99.65
+Planted faults                  none               5 of 5 caught
+=============================== ================== ==================
+
+The window still contains B1's (66.1 ps late, 32.7 ps early) with 3 ps to
+spare on the clock tree (``check-window-d0-cts``), and no ``clk`` endpoint
+behind its late side has less than 66.1 ps (``window-paths-d0``). The
+outline, pins and pin order are B1's (``frozen``, ``check-pin-list-d0``).
+
 Power
 -----
 

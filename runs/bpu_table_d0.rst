@@ -128,6 +128,53 @@ trial's, for its second branch and the buffers that bring the ungated
 registers down to run G's insertion. The survivors of the draw are run G's
 three (a merged write's zero-counter step and the fill's held terms).
 
+Shift constraints
+-----------------
+
+The partition's first sign-off read the released shift constraints
+(``constraints/bpu_table_shift.sdc``), which hold ``scan_en`` at 1 on the
+port. ``scan_en`` also drives the test enable of every ``bpu_clock_gate``, and
+the timer passes no clock through an ``ICGx4_ASAP7_75t_R`` whose ``SE`` is held
+at 1, so in shift every register behind a gate had no clock arrival and no
+check, without an error: 2,122 register clock pins, the 39 queue slots and
+the eight merge data registers. ``make check-clocks-d0-case`` now shows it on
+D0_2 with those constraints::
+
+    scan_en at 1 on 2690 scan flop SE pins, held at the port
+    arrivals             2122 clock pins without one                  every register and bank        FAIL
+      such as {u_merge.merge_data[0]$_DFF_P_} {u_merge.merge_data[100]$_DFF_P_} ...
+    clocks of bpu_table in the shift mode at slow: 1 missed
+
+D0's shift constraints (``constraints/bpu_table_shift_d0.sdc``) hold the scan
+flops' ``SE`` pins instead, spare flops aside, and leave the gates' ``SE``
+pins free. The clock check now reads the sign-off's constraints as they stand
+and needs an arrival at every register in both modes (``make
+check-clocks-table-d0``), and the flat timing the same. D0_2's layout is
+unchanged (its final DEF has release 1.5's checksum), and nothing missed, so
+no repair was needed. ``make record RECORD_LEVELS='bpu_table_d0 bpu_d0'`` at
+``c37b5dc``::
+
+    SIGNOFF PASS bpu_table_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================== ================ ================
+Figure                         Release 1.5      c37b5dc
+============================== ================ ================
+Shift constraints              port held        ``SE`` pins held
+Clock pins without an arrival  2,122            0
+in shift (``check-clocks``)
+Timed endpoints (sign-off)     11,516           11,567
+Hold, fast corner, shift       not recorded     +16.2 ps
+Setup, slow corner, shift      not recorded     +5,201.1 ps
+Hold and setup, functional     +16.2, +50.5 ps  +16.2, +50.5 ps
+Flat timing, shift, hold       -                +46.1 ps slow,
+                                                +16.6 ps fast
+============================== ================ ================
+
+The bench adds the register-interface reset trials of the top's D0 bench (in
+the run ``reset_axi``, since the sign-off takes twelve runs at most). The
+project's planted faults run at the top, on the same copy and bench
+(``runs/bpu_d0.rst``).
+
 Trial
 -----
 

@@ -46,3 +46,5 @@ top_D0_4,bpu_d0,final,0.1019,0,0.0106,0,0,2170,"as top_D0_3 on the partition's f
 top_D0_5,bpu_d0,final,0.0935,0,0.0098,0,0,2172,"as top_D0_4 with a clock-trunk repeater every 200 um (flow/bpu_d0/clock_trunk.tcl): three repeaters as B1's, where two left 148.4 ps of slew at the westernmost branches; 30 spare groups within 3% of 14,177 cells; window 84.7/55.1 ps on the clock tree, 113.0/68.9 at the end; insertion 289.1 ps; SIGNOFF PASS with --record, 178.21 mW"
 D0_2_release,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"release 1.5, commit b214b97; D0_2 built again from synthesis by make release, final DEF byte-identical; SIGNOFF PASS with --release (29 checks) on the locked outline 79.434 x 89.64 um; 21.329 mW, drop 0.28%, 51.7%"
 top_D0_5_release,bpu_d0,final,0.0935,0,0.0098,0,0,2172,"release 1.5, commit b214b97; top_D0_5 built again from synthesis by make release, final DEF byte-identical; SIGNOFF PASS with --release (31 checks, frozen to B1's final DEF); 178.215 mW, insertion 289.1 ps, window 113.0/68.9 ps (84.7/55.1 on the clock tree), drop 1.34%"
+D0_2_shift,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"D0_2 signed off again at c37b5dc on D0's shift constraints (scan_en held at the scan flops' SE pins): layout unchanged, 0 register clock pins without an arrival in shift against 2,122 with the released constraints; shift hold +16.2 ps; SIGNOFF PASS with --record (28 checks)"
+top_D0_6,bpu_d0,final,0.1111,0,0.0111,0,0,2202,"RTL c89e753 (both AXI response valids cleared by the pin) on top_D0_5's flow, D0's shift constraints (0 clock pins without an arrival against 388), five planted faults caught; 30 spare groups within 3% of 14,132 cells; window 84.4/52.1 ps on the clock tree, 132.4/54.7 at the end; insertion 304.9 ps; SIGNOFF PASS with --record (31 checks), 178.17 mW, drop 1.33%"
