@@ -402,7 +402,7 @@ so it needs a full mask set.
 =================== ================ ================ ================
 Item                B1               C1               D0
 =================== ================ ================ ================
-Power, basis        198.34 mW        198.66 mW        178.21 mW
+Power, basis        198.34 mW        198.66 mW        178.17 mW
 Spare cells         None             420 in each      364 in each
                                      partition, 366   partition, 420
                                      free at the top  at the top
@@ -412,8 +412,8 @@ Chain 6 (``clk``)   2,833 registers, B1's             B1's
                     inverting
 Chain 7             61 registers,    B1's             B1's
 (``axi_clk``)       inverting
-Clock-alignment     66.1 ps late,    66.2 ps late,    113.0 ps late,
-window              32.7 ps early    32.7 ps early    68.9 ps early
+Clock-alignment     66.1 ps late,    66.2 ps late,    132.4 ps late,
+window              32.7 ps early    32.7 ps early    54.7 ps early
 =================== ================ ================ ================
 
 The chains keep their ports, clocks and inversions. Each partition's chain
@@ -422,11 +422,28 @@ lengths, with the checkpoint IDs' registers in groups by clock gate. In shift
 every gate is open. The chip's test program must take the partitions' new
 length.
 
+D0's shift constraints (``constraints/bpu_shift_d0.sdc``, and
+``constraints/bpu_table_shift_d0.sdc`` for the partition) hold ``scan_en`` at
+1 on the scan flops' ``SE`` pins and leave it free at the port and at the
+clock gates, since the timer passes no clock through a gate whose test
+enable is held at 1. The chip must time D0 in shift with these constraints or
+hold ``scan_en`` the same way. With ``scan_en`` held at the port, as B1's shift
+constraints do, the timer leaves every register behind a gate untimed without
+an error: the 39 queue slots and eight merge data registers of each
+partition and the hub's 384 checkpoint valid and displaced registers.
+
+In D0, ``axi_bvalid`` and ``axi_rvalid`` fall at the first ``axi_clk`` edge
+that samples ``axi_aresetn`` low, as AXI's reset rule asks of a slave (AMBA
+AXI and ACE Protocol Specification, Reset). A0, B0, B1, the 1,080 MHz grade,
+C0 and C1 keep the earlier behaviour: a response that waits when the reset
+starts is still presented after the first two ``axi_clk`` edges of the reset
+and falls at the third, with the rest of the register interface.
+
 ``axi_clk`` must reach the block's pin as for B1. D0's crossings allow
-``axi_clk`` at most 113.0 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
-and at most 68.9 ps before it (hold from ``axi_clk`` to ``clk``), both at the
-fast corner, on the routed top ``top_D0_5`` in release 1.5; setup at the slow corner allows
-307.7 ps late and 142.0 ps early. The window contains B1's, which
+``axi_clk`` at most 132.4 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
+and at most 54.7 ps before it (hold from ``axi_clk`` to ``clk``), both at the
+fast corner, on the routed top ``top_D0_6``; setup at the slow corner allows
+338.8 ps late and 164.5 ps early. The window contains B1's, which
 ``make check-window-d0`` checks, so a chip aligned for B1 needs no new
 alignment for D0. The margins include no derate on latency that the chip
 adds.
@@ -434,29 +451,32 @@ adds.
 ================ ============ ============
 Clock            Slow corner  Fast corner
 ================ ============ ============
-``clk``          289.1 ps     195.9 ps
-``axi_clk``      293.1 ps     205.8 ps
+``clk``          289.7 ps     193.9 ps
+``axi_clk``      296.1 ps     209.3 ps
 ================ ============ ============
 
 The table gives the mean register arrival behind each clock pin, from
-release 1.5's sign-off of ``top_D0_5``. In the partition every register, gated or not,
+the sign-off of ``top_D0_6``. In the partition every register, gated or not,
 stands at 124.5 ps mean at the slow corner and 79.0 ps at the fast corner
 with the sign-off's clock driver.
 
 On the basis of the specification's Power measurement (the sustained
-workload, typical corner) D0 draws 178.21 mW against C1's 198.66 mW, with
-21.33 mW a partition against 24.64 mW (release 1.5's power table). Both figures are estimates, since the
-SRAMs have typical views only. The static drop is 1.34% at the top and 0.28%
-in the partition.
+workload, typical corner) D0 draws 178.17 mW against C1's 198.66 mW, with
+21.33 mW a partition against 24.64 mW (the sign-off of ``top_D0_6`` and D0_2).
+Both figures are estimates, since the SRAMs have typical views only. The static
+drop is 1.33% at the top and 0.28% in the partition.
 
 ``make handoff`` writes D0's views to ``build/handoff/D0`` in the layout of
-the table under Hand-off views, with B1's constraints (the B0 functional
-budgets and the B0 shift constraints) and the D0 partition's views in
-``bpu_table/``. For D0 the top's timing model, parasitics and constraints are
+the table under Hand-off views, with the B0 functional budgets, D0's shift
+constraints and the D0 partition's views in ``bpu_table/``. For D0 the top's timing model, parasitics and constraints are
 written at the typical corner too (``bpu_typical.lib``, ``bpu_typical.spef``,
 ``bpu_func_typical.sdc``, ``bpu_shift_typical.sdc``), for the chip's power
 estimates. A chip that takes D0 in place of B1 or C1 replaces the GDS, the
 abstract, the timing models, the netlist and the parasitics, and keeps its
-routing, bumps and top-level constraints, since the pins and budgets are B1's.
-The timing models agree with the layout within 2.8 ps at every corner and in
-both modes (``make handoff`` in release 1.5, ``runs/release_1_5.rst``).
+routing, bumps and functional constraints, since the pins and budgets are
+B1's, and takes D0's shift constraints.
+The timing models agree with the layout within 3.1 ps at every port, corner
+and mode (``make handoff-D0`` on ``top_D0_6``), but for ``scan_en`` in shift.
+One model serves both modes, so its ``scan_en`` arcs hold every scan flop's
+``SE`` pin, which the shift constraints hold at 1, and it gives up to 31.6 ps
+less hold slack there than the layout does.

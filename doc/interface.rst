@@ -262,13 +262,21 @@ Resets
 ``rst_n`` resets the core domain and ``axi_aresetn`` the register interface.
 Either may be asserted at any time and alone. Each is synchronized in its
 own domain by two flip-flops, and every register takes a synchronous reset
-from the synchronizer. With ``rst_n`` first sampled low at ``clk`` edge ``a``
+from the synchronizer (in D0 the two AXI response valids take the pin as
+well, below). With ``rst_n`` first sampled low at ``clk`` edge ``a``
 and first sampled high at edge ``b``, the core domain is in reset in the
 cycles that end at edges ``a + 2`` to ``b + 1``. The top's registers in the
 core domain take the reset at those edges, and those of the table partitions
 one edge later. ``req_ready`` and ``upd_ready`` are low from the cycle that
 ends at ``a + 3``, and a transfer accepted at edge ``a + 1`` or ``a + 2`` is
-lost with the others in flight.
+lost with the others in flight. The register interface takes
+``axi_aresetn`` at ``axi_clk`` edges in the same way, and its ready outputs
+are low from the cycle that ends at ``a + 3``. In D0, ``axi_bvalid``
+and ``axi_rvalid`` are low from the first ``axi_clk`` edge that samples
+``axi_aresetn`` low to the end of the reset. In A0 to C1 they fall two
+``axi_clk`` edges later, with the rest of the interface, so a response that
+is waiting is still presented in the first two ``axi_clk`` cycles of the
+reset.
 
 =============== ================== =============================================
 Reset           Minimum low time   What it does
@@ -291,8 +299,7 @@ Reset           Minimum low time   What it does
 
 No port accepts a transfer once the logic behind it has taken its reset:
 ``req_ready`` and ``upd_ready`` stay low until the clear after a core reset
-ends, and the AXI ready outputs stay low while the register interface is in
-reset. A register
+ends, and the AXI ready outputs until the register-interface reset ends. A register
 access to a core-domain register (``STATUS`` aside) while the core domain is
 in reset completes with ``SLVERR``, reads 0 and has no effect. Inputs in the
 first cycle after a reset ends are refused in the same way, since the readys

@@ -257,13 +257,13 @@ Target                       Result
 ``check-clocks-table-c0``    The same for the C0 partition, the spare flops among the sinks
 ``check-clocks-c0``          The same for the C0 top
 ``check-clocks-c1``          The same for the C1 top
-``check-clocks-table-d0``    The same for the D0 partition, the shift mode with the scan flops'
-                             ``SE`` pins held and an arrival needed at every register
+``check-clocks-table-d0``    The same for the D0 partition under the sign-off's constraints, both
+                             modes in full and an arrival needed at every register
 ``check-clocks-d0``          The same for the D0 top
 ``check-clocks-case``        The partition with a clock-path slew limit far below the tree's must
                              fail on the slew
-``check-clocks-d0-case``     The D0 partition in shift with the gates' test enables held must fail on
-                             the registers behind them
+``check-clocks-d0-case``     Both D0 levels in shift with ``scan_en`` held at the port (the released
+                             shift constraints) must fail on the registers behind the gates
 ``flat-timing``              The A0 top's netlist and parasitics with the partition's under each
                              instance, both modes at both corners
 ``flat-timing-b0``           The same for B0
@@ -271,8 +271,8 @@ Target                       Result
 ``flat-timing-1080``         The same for the grade
 ``flat-timing-c0``           The same for C0, with the C0 partition
 ``flat-timing-c1``           The same for C1, with the C0 partition
-``flat-timing-d0``           The same for D0, with ``scan_en`` held at the scan flops and every
-                             register clock pin needing an arrival
+``flat-timing-d0``           The same for D0 on its shift constraints, with every register clock
+                             pin needing an arrival
 ``flat-timing-table``        The partition alone through the same script (not in ``make own-checks``)
 ``flat-timing-table-d0``     The D0 partition alone
 ``flat-timing-case``         A0's netlist with B0's parasitics must fail on the nets without
@@ -352,8 +352,10 @@ Target                       Result
 ``enables-d0``               The same for the D0 hub's gates, with each partition as routed under it
 ``enables-d0-case``          The partition's enables with a margin 1 ps above its worst gate must
                              fail on that gate
-``check-released``           The sources, record rows and build files of releases 1.1 to 1.4 against
-                             ``tests/released_*.sums``
+``check-released``           The sources, record rows and build files of releases 1.1 to 1.5 against
+                             ``tests/released_*.sums``; D0's items that changed after release 1.5
+                             are checked in the release's commit, and its top's builds are not
+                             checked
 ``check-released-case``      The check passes an unchanged copy and fails on a byte changed in each
                              held item
 ``released-sums``            A release's checksums, written once from its clean release build
@@ -413,7 +415,7 @@ project's own database (``handoff-REVISION-layout``).
 ================ ========================================================================
 Target           Result
 ================ ========================================================================
-``handoff``      The views of A0, B0, B1, the grade, C0 and C1
+``handoff``      The views of A0, B0, B1, the grade, C0, C1 and D0
 ``handoff-A0``   A0's views
 ``handoff-B0``   B0's views
 ``handoff-B1``   B1's views
@@ -421,7 +423,8 @@ Target           Result
 ``handoff-C0``   C0's views
 ``handoff-C1``   C1's views and the free spares in ``handoff/spares_C1.rst`` and
                  ``handoff/spares_C1_table.rst``
-``handoff-D0``   D0's views, not part of ``make handoff``
+``handoff-D0``   D0's views with its shift constraints, the model judged one-sided at
+                 ``scan_en`` in shift
 ``handoff-case`` The model check must fail on a model of the wrong corner, and the
                  constraints check on the sign-off's own port slack
 ================ ========================================================================

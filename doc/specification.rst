@@ -539,8 +539,8 @@ Tables 3, 4, 5       22.364 to     22.408 to     19.280 to
                      22.371 mW     22.415 mW     19.288 mW
 Sum of the six       138.44 mW     138.70 mW     119.57 mW
 Six times table 0    147.55 mW     147.81 mW     127.97 mW     8.4 to 9.1 mW above the sum
-Top                  198.34 mW     198.66 mW     178.22 mW
-Hub part             50.79 mW      50.85 mW      50.24 mW      Top less six times table 0
+Top                  198.34 mW     198.66 mW     178.17 mW
+Hub part             50.79 mW      50.85 mW      50.20 mW      Top less six times table 0
 ==================== ============= ============= ============= ===========================
 
 C1's partition is C0's, whose spares add 0.044 mW on table 0. D0's figures
@@ -587,7 +587,14 @@ Resets
 ASAP7 has no scan flop with an asynchronous reset, so every functional
 register takes a synchronous reset from its domain's synchronizer
 (``bpu_reset_sync``, two stages). The partitions take the hub's synchronized
-core reset and register it once more at their edge. A reset of one domain
+core reset and register it once more at their edge. A slave must drive
+``RVALID`` and ``BVALID`` low during reset (AMBA AXI and ACE Protocol
+Specification, Reset), so in D0 ``bvalid_q`` and ``rvalid_q`` are also cleared
+by ``axi_aresetn`` itself at the first ``axi_clk`` edge that samples it low,
+two edges before the synchronized reset. The pin can only clear them: a
+sample taken as it falls delays the fall by one edge at most, and while it
+rises the synchronized reset still holds both low. A0 to C1 clear them with
+the synchronized reset alone. A reset of one domain
 alone leaves the other running, as the Interface document states. The minimum low
 time of 8 ``clk`` cycles covers the pin-to-synchronizer uncertainty (one
 cycle), the two synchronizer stages, the partition's reset register and one
@@ -2038,15 +2045,17 @@ and 31 ps. A single hold target of 72 ps both ways delayed the paths into
 ``clk`` until their setup gave only 60.7 ps. The window is checked on the
 top's clock-tree database before routing (``check-window-d0-cts``), where it
 must contain B1's with 3 ps to spare on each side for the trim after routing,
-and again at the end (``check-window-d0``): 84.7 ps late and 55.1 ps early on
-the clock tree, 113.0 and 68.9 ps at the end (``top_D0_5``), and no path
+and again at the end (``check-window-d0``): 84.4 ps late and 52.1 ps early on
+the clock tree, 132.4 and 54.7 ps at the end (``top_D0_6``), and no path
 behind the late side has less than 66.1 ps (``window-paths-d0``). The top's
-registers stand at 289.1 ps mean at the slow corner, under the planned
+registers stand at 289.7 ps mean at the slow corner, under the planned
 350 ps. The trunk takes a repeater every 200 um or less, since at 250 um the
-shorter row left it one repeater short of B1's. The project's flat timing holds ``scan_en`` at 1 in shift
-mode by the scan flops' ``SE`` pins, not at the port, because a gate whose test
-enable is held at 1 passes no edge in the timer, and it fails if any
-register's clock pin has no arrival.
+shorter row left it one repeater short of B1's. D0's shift constraints, which
+its sign-off, its checks and its hand-off read, hold ``scan_en`` at 1 on the
+scan flops' ``SE`` pins and not at the port, because a gate whose test enable
+is held at 1 passes no edge in the timer. The gates' ``SE`` pins stay free, and
+the clock check and the flat timing fail if any register's clock pin has no
+arrival in either mode.
 
 Area
 ~~~~
@@ -2072,14 +2081,14 @@ D0 is held to these figures on the basis, each no lower than the trial's
 figure plus what the remaining items are estimated to add:
 
 =========================== ============ ========================================= ==========
-Figure                      Target       Derivation                                First pass
+Figure                      Target       Derivation                                Result
 =========================== ============ ========================================= ==========
 Partition, ``power_mw``     21.5 mW      Trial 21.23, C0's spares 0.04, and 0.23   21.329 mW
                                          for the spare ECO and a build from the
                                          D0 hub's views
-Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.241 mW
+Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.197 mW
 partitions)                              counted on
-Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.215 mW
+Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.171 mW
 =========================== ============ ========================================= ==========
 
 In the first pass the queue saves 2.049 mW of the partition, its clock tree

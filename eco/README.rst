@@ -42,7 +42,9 @@ File              Contents
 ``c1_allocate.*`` C1's allocation select on the fix's cut and its timing, which
                   synthesis maps to the spare types
 ``c1/*.patch``    C1's changes to the RTL, the model and the testbench
-``d0/rtl.patch``  D0's clock gates, applied after C1's patches
+``d0/*.patch``    D0's changes over C1's: the clock gates and the AXI response
+                  valids' reset in the RTL, the valids in the model, and the
+                  register-interface reset trials in the testbench
 ================= ==============================================================
 
 The constraints of B0 are ``constraints/bpu_func_b0.sdc`` and
@@ -209,6 +211,6 @@ most C0's 30                      logic, and 420 of the 13,981 cells of
 The script prints the count it takes (``spare groups within 3% of N standard
 cells``) and writes its DRC report as ``eco_spares_drc.rpt`` in place of
 ``eco_c0_drc.rpt``. Everything else is C0's. D0_2 takes 26 groups (364 cells,
-2.95%) and ``top_D0_5`` 30 (420 cells, 2.96% of 14,177), and no register's
-clock arrival moves by more than 0.897 ps in the partition and 0.48 ps at the
+2.95%) and ``top_D0_6`` 30 (420 cells, 2.97% of 14,132), and no register's
+clock arrival moves by more than 0.897 ps in the partition and 0.506 ps at the
 top (``runs/bpu_table_d0.rst``, ``runs/bpu_d0.rst``).
