@@ -135,3 +135,16 @@ release 1.5 alone.
 cores (``taskset -c 0-3``), started as the release's last sign-off ran: ``20 passed, 0 failed in
 873 s`` (lane 1 852 s, lane 2 873 s), D0's partition through placement in 98 s and its equivalence
 in 9 s.
+
+After the release
+-----------------
+
+D0 changed after release 1.5, from ``6032a1a``: both AXI response valids fall at the first ``axi_clk``
+edge that samples ``axi_aresetn`` low, the shift constraints hold ``scan_en`` on the scan flops' ``SE``
+pins so that the registers behind the clock gates are timed in shift, and the sign-off plants the
+project's five faults. The top was laid out once more as ``top_D0_6`` and both levels were signed off by
+``make record`` at ``c37b5dc`` (``runs/bpu_d0.rst``, ``runs/bpu_table_d0.rst``). That D0 is in no
+release. ``tests/released.tcl`` names release 1.5's D0 items that it changed (``eco/d0``, both D0
+designs and sign-off configurations, the D0 rows of ``runs/signoff.csv`` and the top's synthesized
+netlist and final DEF); ``make check-released`` holds them in commit ``b214b97`` and the rest of the
+release in the checkout, and the D0 of release 1.5 is built from that commit.
