@@ -471,30 +471,30 @@ Target                        Result
 ``ci-early-d0-synth``         The D0 hub synthesized in a folder of CI's own, then ``--early`` on it
 ============================= ========================================================================
 
-On 4 cores (``taskset -c 0-3``), from a clean clone of commit ``fd01121`` with
-the CI changes of ``e93f58f`` and an empty build folder (``CI=true``, empty
-``HOME``), each step took:
+On 4 cores (``taskset -c 0-3``), from a clean clone of commit ``d2cc8e1`` and an
+empty build folder (``CI=true``, empty ``HOME``), while power runs and flat timing
+used the machine's other cores, each step took:
 
 =========================== ======= ========================== =======
 Lane 1                      Time    Lane 2                     Time
 =========================== ======= ========================== =======
-``mutants-top``             411 s   ``bench-b1``               171 s
-``bench-top``               112 s   ``bench-c1``               199 s
-``bench-table``             60 s    ``place-table``            92 s
-``bench-d0``                142 s   ``equiv-table``            5 s
-``place-table-d0``          99 s    ``early-table``            61 s
-``equiv-table-d0``          5 s     ``early-table-c0-synth``   39 s
-``early-d0-synth``          50 s    ``early-top-synth``        51 s
-..                                  ``early-b1-synth``         46 s
+``mutants-top``             497 s   ``bench-b1``               197 s
+``bench-top``               122 s   ``bench-c1``               236 s
+``bench-table``             71 s    ``place-table``            95 s
+``bench-d0``                178 s   ``equiv-table``            12 s
+``place-table-d0``          104 s   ``early-table``            63 s
+``equiv-table-d0``          8 s     ``early-table-c0-synth``   38 s
+``early-d0-synth``          43 s    ``early-top-synth``        54 s
+..                                  ``early-b1-synth``         58 s
 ..                                  ``early-c0-synth``         43 s
-..                                  ``early-c1-synth``         42 s
+..                                  ``early-c1-synth``         48 s
 ..                                  ``bench-1080``             87 s
-..                                  ``early-table-1080-synth`` 43 s
-..                                  ``early-1080-synth``       43 s
-Lane total                  879 s   Lane total                 922 s
+..                                  ``early-table-1080-synth`` 40 s
+..                                  ``early-1080-synth``       50 s
+Lane total                  1,023 s Lane total                 1,021 s
 =========================== ======= ========================== =======
 
-The whole run took 922 s (15.4 minutes), 20 passed, within the 20-minute aim. The queue
+The whole run took 1,023 s (17.1 minutes), 20 passed, within the 20-minute aim. The queue
 occupancy proof took 1,330 s of a 1,660-second run on 4 cores with it, so
 ``formal`` and ``formal-d0`` run with the own checks of ``make signoff`` and
 ``make release`` instead, and so do D0's mutants. If CI grows past 20 minutes
