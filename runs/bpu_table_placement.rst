@@ -62,4 +62,5 @@ Equivalence
 
 The synthesized netlist is equivalent to the RTL with ``scan_en`` held at 0, registers free, the
 four banks compared at their pins (``make equiv-table``, about 30 seconds). The placed netlist,
-with its scan flops and chain, is not checked yet.
+with its scan flops and chain, was not checked in this run; CI proves it since ``b8aefd2``
+(``make ci-equiv-table``).
