@@ -215,7 +215,15 @@ handoff-case:
 	  echo "handoff-case: the constraints check passed port slack above the stand-alone constraints'"; exit 1; \
 	fi
 	@grep -E '^(largest|PORT)' $(HANDOFF_ROOT)/case/sdc_ports.log
-	@echo "handoff-case: both port checks fail on their bad inputs, as they must"
+	@test -f $(HANDOFF_ROOT)/D0/timing/ports_shift_fast_model.txt || { echo "handoff-case: run make handoff-D0 first"; exit 1; }
+	@if tclsh tests/compare_ports.tcl $(HANDOFF_ROOT)/D0/timing/ports_shift_fast_model.txt $(HANDOFF_ROOT)/D0/timing/ports_shift_fast_layout.txt \
+	  $(HANDOFF_MODEL_TOLERANCE) $(HANDOFF_D0_SHIFT_EXCLUDED) > $(HANDOFF_ROOT)/case/one_sided_ports.log 2>&1; then \
+	  echo "handoff-case: the one-sided judgement passed a candidate with more slack at scan_en"; exit 1; \
+	fi
+	@grep -E '^(one-sided|FAIL|PORT)' $(HANDOFF_ROOT)/case/one_sided_ports.log
+	@grep -q '^FAIL scan_en hold' $(HANDOFF_ROOT)/case/one_sided_ports.log || \
+	  { echo "handoff-case: the one-sided judgement failed, but not on scan_en"; exit 1; }
+	@echo "handoff-case: the three port checks fail on their bad inputs, as they must"
 
 # ECO checks of B0 against A0, each level from its routed database
 # The six partitions are copies of one layout, which B0 keeps unless it names another database.
