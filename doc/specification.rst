@@ -2104,8 +2104,12 @@ beside its targets.
 Checks
 ~~~~~~
 
-* The C1 testbench passes on D0's RTL and netlists cycle for cycle, in all
-  twelve runs, ``reset_core`` and ``reset_both`` among them.
+* The C1 testbench, with D0's patches for the response valids in the model
+  and the bench, passes on D0's RTL and netlists cycle for cycle in all twelve
+  runs, ``reset_core``, ``reset_axi`` and ``reset_both`` among them. Every run
+  checks both valids low from the first ``axi_clk`` edge that samples
+  ``axi_aresetn`` low, and ``reset_axi`` also holds eight register-interface
+  resets across a waiting read or write response.
 * The occupancy proof and the sustained workload run on D0's RTL at
   ``UQ_DEPTH`` 24 and 40 (``make formal-d0``, ``make workload-d0``, commit
   ``4182de3``), since the workload never fills the queue past 26 entries. The
