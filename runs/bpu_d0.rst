@@ -240,6 +240,12 @@ spare on the clock tree (``check-window-d0-cts``), and no ``clk`` endpoint
 behind its late side has less than 66.1 ps (``window-paths-d0``). The
 outline, pins and pin order are B1's (``frozen``, ``check-pin-list-d0``).
 
+On the power basis (``make power-table`` and ``make power-split-d0`` on
+``top_D0_6``) the six tables keep their figures (21.329 to 19.288 mW), the top
+draws 178.171 mW and the hub's part 50.197 mW, against 178.215 and 50.241 mW for
+``top_D0_5``. The hub's clock tree draws 1.612 mW (1.676), ``u_ckpt`` 0.423 mW
+and ``u_axi`` 0.038 mW.
+
 Power
 -----
 
