@@ -439,6 +439,15 @@ C0 and C1 keep the earlier behaviour: a response that waits when the reset
 starts is still presented after the first two ``axi_clk`` edges of the reset
 and falls at the third, with the rest of the register interface.
 
+In D0, ``req_ready`` and ``upd_ready`` are low in every cycle of a core
+reset, from the cycle that ends at edge ``a + 2`` (Interface, Resets), so no
+request or update offered in the reset is taken. A0, B0, B1, the 1,080 MHz
+grade, C0 and C1 keep both readys high in the cycle that ends at ``a + 2``
+when they were high before the reset. A request or update that the core
+offers in that cycle is taken at the edge at which the block takes its reset
+and is lost. A core that goes on offering transfers as ``rst_n`` falls must
+count those as lost with the others in flight.
+
 ``axi_clk`` must reach the block's pin as for B1. D0's crossings allow
 ``axi_clk`` at most 132.4 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
 and at most 54.7 ps before it (hold from ``axi_clk`` to ``clk``), both at the

@@ -267,11 +267,15 @@ well, below). With ``rst_n`` first sampled low at ``clk`` edge ``a``
 and first sampled high at edge ``b``, the core domain is in reset in the
 cycles that end at edges ``a + 2`` to ``b + 1``. The top's registers in the
 core domain take the reset at those edges, and those of the table partitions
-one edge later. ``req_ready`` and ``upd_ready`` are low from the cycle that
-ends at ``a + 3``, and a transfer accepted at edge ``a + 1`` or ``a + 2`` is
-lost with the others in flight. The register interface takes
-``axi_aresetn`` at ``axi_clk`` edges in the same way, and its ready outputs
-are low from the cycle that ends at ``a + 3``. In D0, ``axi_bvalid``
+one edge later. In D0 ``req_ready`` and ``upd_ready`` are low in those
+cycles, and a transfer accepted at edge ``a + 1`` is lost with the others in
+flight. In A0 to C1 both readys are still high in the cycle that ends at
+``a + 2``, and a transfer accepted at that edge is lost as well. The
+register interface takes ``axi_aresetn`` at ``axi_clk`` edges in the same
+way, and its ready outputs are low from the cycle that ends at ``a + 3``. No
+transfer is offered to them in the cycle that ends at ``a + 2``, since a
+master drives ``ARVALID``, ``AWVALID`` and ``WVALID`` low during reset (AMBA
+AXI and ACE Protocol Specification, Reset). In D0, ``axi_bvalid``
 and ``axi_rvalid`` are low from the first ``axi_clk`` edge that samples
 ``axi_aresetn`` low to the end of the reset. In A0 to C1 they fall two
 ``axi_clk`` edges later, with the rest of the interface, so a response that
@@ -297,7 +301,8 @@ Reset           Minimum low time   What it does
                                    disable, below).
 =============== ================== =============================================
 
-No port accepts a transfer once the logic behind it has taken its reset:
+No port accepts a transfer while the logic behind it is in reset, but for the
+two readys of A0 to C1 at edge ``a + 2`` of a core reset (above).
 ``req_ready`` and ``upd_ready`` stay low until the clear after a core reset
 ends, and the AXI ready outputs until the register-interface reset ends. A register
 access to a core-domain register (``STATUS`` aside) while the core domain is

@@ -594,7 +594,12 @@ by ``axi_aresetn`` itself at the first ``axi_clk`` edge that samples it low,
 two edges before the synchronized reset. The pin can only clear them: a
 sample taken as it falls delays the fall by one edge at most, and while it
 rises the synchronized reset still holds both low. A0 to C1 clear them with
-the synchronized reset alone. A reset of one domain
+the synchronized reset alone. In D0 ``req_ready`` and ``upd_ready`` are
+also gated by the synchronized core reset, the synchronizer's second stage,
+so both are low from the cycle that ends at ``a + 2`` (Interface, Resets),
+where the clear unit's ready register and the update credit take the reset
+one edge later. A0 to C1 leave the gate out, so both readys can be high in
+that cycle. A reset of one domain
 alone leaves the other running, as the Interface document states. The minimum low
 time of 8 ``clk`` cycles covers the pin-to-synchronizer uncertainty (one
 cycle), the two synchronizer stages, the partition's reset register and one

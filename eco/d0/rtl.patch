@@ -260,9 +260,23 @@ diff -ruN a/rtl/bpu_table_queue.sv b/rtl/bpu_table_queue.sv
 +  end
 +
  endmodule
---- a/rtl/bpu.sv	2026-12-26 13:17:42.494889288 +0000
-+++ b/rtl/bpu.sv	2026-12-26 13:17:42.497305573 +0000
-@@ -359,6 +359,7 @@
+--- a/rtl/bpu.sv	2026-12-26 17:31:49.941109901 +0000
++++ b/rtl/bpu.sv	2026-12-26 17:31:53.222309950 +0000
+@@ -154,9 +154,10 @@
+     .reset_n    (axi_reset_n)
+   );
+ 
+-  // readys: registers gated by a redirect in recovery
+-  assign req_ready = request_enable & ~hold_requests;
+-  assign upd_ready = update_credit & ~flush;
++  // readys: registers, gated by the synchronized core reset so that both are low in every cycle of a
++  // core reset, and by a redirect in recovery
++  assign req_ready = core_reset_n & request_enable & ~hold_requests;
++  assign upd_ready = core_reset_n & update_credit & ~flush;
+ 
+   // prediction pipeline
+   bpu_predict u_predict (
+@@ -359,6 +360,7 @@
    bpu_axi u_axi (
      .axi_clk          (axi_clk),
      .reset_n          (axi_reset_n),
