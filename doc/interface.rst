@@ -378,8 +378,8 @@ in which the core domain is in reset (Resets). ``STATUS[1]`` and ``CTRL[2]``
 are set from the cycle that ends at ``w + 2`` for a ``CLEAR`` written at
 ``axi_clk`` edge ``w``, and from the cycle that ends at ``a + 3`` for a core
 reset (Resets). They clear at the edge at which ``req_ready`` rises after a
-``CLEAR``, and one edge earlier after a core reset, unless a redirect holds
-``req_ready`` low. ``STATUS[2]`` is set in the cycles that end at ``t + 1``
+``CLEAR``, or would rise if a redirect did not hold it low, and one edge
+earlier after a core reset. ``STATUS[2]`` is set in the cycles that end at ``t + 1``
 to ``t + 3`` after a redirect registered at ``t``.
 
 Each counter takes its event from a register in the core domain and counts
