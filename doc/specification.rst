@@ -2032,6 +2032,16 @@ ungated. Spare flops go only on ungated leaves: D0's spare ECO leaves out every
 register whose clock passes a gate when it picks a spare flop's leaf, and the
 spare check fails on a spare flop behind a gate.
 
+In D0's hub a group reaches all logic within 18 um of its centre, the reach
+less legalization's 2 um, and not only the logic in its square, which holds
+half of that diamond. With squares alone the cover leaves slivers of the
+hub's column just outside a group's square, and each takes a group of its
+own, so that the count follows small moves of the placement and can exceed
+what 3% of the hub's cells allow (``runs/bpu_d0.rst``). The group still stands at the centre of the square that
+holds the most logic not yet reached. The D0 partition and C0 keep the
+square of the plan by which their layouts were made. The spare check
+measures the reach on the final layout in both levels.
+
 The chains keep their ports and order: the partition's 2,690 registers in one
 chain, and the hub's chains B1's 2,833 (chain 6, ``clk``, with each gate's
 registers together) and 61 (chain 7, ``axi_clk``). The spare flops stand

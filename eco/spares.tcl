@@ -16,7 +16,10 @@ source [file dirname [info script]]/../flow/spare_regions.tcl
 # spare plan of each level: the group's cells, the number of groups and the reach
 # A group stands where a square holds the most logic not yet reached, until no square holds the least
 # number of logic cells; the remaining groups follow the logic each group reaches. The square's side
-# leaves 2 um of the reach to legalization.
+# leaves 2 um of the reach to legalization. In the hub a group reaches all logic within the square's
+# side of its centre, a diamond twice the square's area, since squares alone leave slivers of the
+# hub's column beside each group that take a group of their own. The partition keeps the square of
+# the plan by which its layout was made.
 set reach_um 20.0
 set square_um 18.0
 set least_cells 6
@@ -27,12 +30,14 @@ if {$level eq "table"} {
     xor2 XOR2x1 inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 buf_1 BUFx4 flop SDFHx1
   }
   set total_groups 30
+  set cover square
 } else {
   set group_cells {
     nand2_0 NAND2x1 nand2_1 NAND2x1 nor2 NOR2x1 aoi22 AOI22x1 aoi221 AOI221x1 oai22 OAI22x1 xor2 XOR2x1
     inv_0 INVx2 inv_1 INVx2 inv_2 INVx2 buf_0 BUFx2 buf_1 BUFx4 flop SDFHx1
   }
   set total_groups 30
+  set cover diamond
 }
 
 # every net's wire, to find what the router moved
@@ -163,7 +168,8 @@ foreach point $points {
   incr weight($i,$j)
 }
 
-# greedy cover by squares: a cell in the square is within its side of its centre
+# greedy cover by squares: a cell in the square is within its side of its centre, and so is a cell in
+# a bin whose farthest corner is within that distance of it
 set side [expr {int($square_um / $bin_um)}]
 set groups {}
 while 1 {
@@ -195,9 +201,22 @@ while 1 {
     break
   }
   lassign $best_at i j
-  for {set a $i} {$a < $i + $side} {incr a} {
-    for {set b $j} {$b < $j + $side} {incr b} {
-      set weight($a,$b) 0
+  if {$cover eq "square"} {
+    for {set a $i} {$a < $i + $side} {incr a} {
+      for {set b $j} {$b < $j + $side} {incr b} {
+        set weight($a,$b) 0
+      }
+    }
+  } else {
+    set ci [expr {$i + $side / 2.0}]
+    set cj [expr {$j + $side / 2.0}]
+    for {set a [expr {max(0, $i - $side)}]} {$a < min($columns, $i + 2 * $side)} {incr a} {
+      for {set b [expr {max(0, $j - $side)}]} {$b < min($rows, $j + 2 * $side)} {incr b} {
+        set far [expr {max(abs($a - $ci), abs($a + 1 - $ci)) + max(abs($b - $cj), abs($b + 1 - $cj))}]
+        if {$far * $bin_um <= $square_um} {
+          set weight($a,$b) 0
+        }
+      }
     }
   }
   set x [expr {$x0 + ($i + $side / 2.0) * $bin_um}]

@@ -133,13 +133,14 @@ dict set releases 1.5 builds {
   bpu_d0/orfs/results/asap7/bpu/base/6_final.def
 }
 
-# D0 was changed after release 1.5: its response valids, its shift constraints and its planted faults.
-# Its patch, bench runs, designs, sign-off settings, record rows and top build in the checkout are no
-# longer release 1.5's, so they are checked in the release's commit and the release's D0 top is built from
-# that commit. The partition's netlist and layout are unchanged and stay checked in the build.
+# D0 was changed after release 1.5: its response valids, its shift constraints, its planted faults, its
+# readys in a core reset and the hub's spare plan. Its patch, bench runs, designs, sign-off settings,
+# spare ECO, record rows and top build in the checkout are no longer release 1.5's, so they are checked in
+# the release's commit and the release's D0 top is built from that commit. The partition's netlist and
+# layout are unchanged and stay checked in the build.
 dict set releases 1.5 superseded {
   since 6032a1a
-  sources {eco/d0 designs/bpu_table_d0.json designs/bpu_d0.json signoff/bpu_table_d0.toml signoff/bpu_d0.toml}
+  sources {eco/d0 eco/spares.tcl designs/bpu_table_d0.json designs/bpu_d0.json signoff/bpu_table_d0.toml signoff/bpu_d0.toml}
   levels {bpu_table_d0 bpu_d0}
   builds {bpu_d0/synth/bpu.v bpu_d0/orfs/results/asap7/bpu/base/6_final.def}
 }
