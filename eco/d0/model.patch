@@ -14,3 +14,16 @@
        awready = start_write;
        arready = start_read;
      endfunction
+@@ -1461,8 +1468,10 @@
+ 
+     function bpu_out_t outputs();
+       bpu_out_t o;
+-      o.req_ready = req_ready;
+-      o.upd_ready = upd_ready;
++      // The readys are gated by the synchronizer output after this edge, so both are low from
++      // the cycle that ends at edge a + 2 of a core reset.
++      o.req_ready = req_ready && sync2;
++      o.upd_ready = upd_ready && sync2;
+       o.pred_valid = pred_valid;
+       o.pred_id = pred_id;
+       o.pred_wrap = pred_wrap;
