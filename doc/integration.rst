@@ -402,9 +402,9 @@ so it needs a full mask set.
 =================== ================ ================ ================
 Item                B1               C1               D0
 =================== ================ ================ ================
-Power, basis        198.34 mW        198.66 mW        178.17 mW
+Power, basis        198.34 mW        198.66 mW        178.20 mW
 Spare cells         None             420 in each      364 in each
-                                     partition, 366   partition, 420
+                                     partition, 366   partition, 406
                                      free at the top  at the top
 Chains 0 to 5       2,612 registers, B1's             2,690 registers,
                     not inverting                     not inverting
@@ -412,8 +412,8 @@ Chain 6 (``clk``)   2,833 registers, B1's             B1's
                     inverting
 Chain 7             61 registers,    B1's             B1's
 (``axi_clk``)       inverting
-Clock-alignment     66.1 ps late,    66.2 ps late,    132.4 ps late,
-window              32.7 ps early    32.7 ps early    54.7 ps early
+Clock-alignment     66.1 ps late,    66.2 ps late,    118.2 ps late,
+window              32.7 ps early    32.7 ps early    64.3 ps early
 =================== ================ ================ ================
 
 The chains keep their ports, clocks and inversions. Each partition's chain
@@ -449,10 +449,10 @@ and is lost. A core that goes on offering transfers as ``rst_n`` falls must
 count those as lost with the others in flight.
 
 ``axi_clk`` must reach the block's pin as for B1. D0's crossings allow
-``axi_clk`` at most 132.4 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
-and at most 54.7 ps before it (hold from ``axi_clk`` to ``clk``), both at the
-fast corner, on the routed top ``top_D0_6``; setup at the slow corner allows
-338.8 ps late and 164.5 ps early. The window contains B1's, which
+``axi_clk`` at most 118.2 ps after ``clk`` (hold from ``clk`` to ``axi_clk``)
+and at most 64.3 ps before it (hold from ``axi_clk`` to ``clk``), both at the
+fast corner, on the routed top ``top_D0_7``; setup at the slow corner allows
+257.7 ps late and 153.8 ps early. The window contains B1's, which
 ``make check-window-d0`` checks, so a chip aligned for B1 needs no new
 alignment for D0. The margins include no derate on latency that the chip
 adds.
@@ -460,20 +460,20 @@ adds.
 ================ ============ ============
 Clock            Slow corner  Fast corner
 ================ ============ ============
-``clk``          289.7 ps     193.9 ps
-``axi_clk``      296.1 ps     209.3 ps
+``clk``          289.2 ps     195.9 ps
+``axi_clk``      287.7 ps     197.3 ps
 ================ ============ ============
 
 The table gives the mean register arrival behind each clock pin, from
-the sign-off of ``top_D0_6``. In the partition every register, gated or not,
+the sign-off of ``top_D0_7``. In the partition every register, gated or not,
 stands at 124.5 ps mean at the slow corner and 79.0 ps at the fast corner
 with the sign-off's clock driver.
 
 On the basis of the specification's Power measurement (the sustained
-workload, typical corner) D0 draws 178.17 mW against C1's 198.66 mW, with
-21.33 mW a partition against 24.64 mW (the sign-off of ``top_D0_6`` and D0_2).
+workload, typical corner) D0 draws 178.20 mW against C1's 198.66 mW, with
+21.33 mW a partition against 24.64 mW (the sign-off of ``top_D0_7`` and D0_2).
 Both figures are estimates, since the SRAMs have typical views only. The static
-drop is 1.33% at the top and 0.28% in the partition.
+drop is 1.34% at the top and 0.28% in the partition.
 
 ``make handoff`` writes D0's views to ``build/handoff/D0`` in the layout of
 the table under Hand-off views, with the B0 functional budgets, D0's shift
@@ -484,8 +484,8 @@ estimates. A chip that takes D0 in place of B1 or C1 replaces the GDS, the
 abstract, the timing models, the netlist and the parasitics, and keeps its
 routing, bumps and functional constraints, since the pins and budgets are
 B1's, and takes D0's shift constraints.
-The timing models agree with the layout within 3.1 ps at every port, corner
-and mode (``make handoff-D0`` on ``top_D0_6``), but for ``scan_en`` in shift.
+The timing models agree with the layout within 2.8 ps at every port, corner
+and mode (``make handoff-D0`` on ``top_D0_7``), but for ``scan_en`` in shift.
 One model serves both modes, so its ``scan_en`` arcs hold every scan flop's
-``SE`` pin, which the shift constraints hold at 1, and it gives up to 31.6 ps
+``SE`` pin, which the shift constraints hold at 1, and it gives up to 38.1 ps
 less hold slack there than the layout does.

@@ -539,8 +539,8 @@ Tables 3, 4, 5       22.364 to     22.408 to     19.280 to
                      22.371 mW     22.415 mW     19.288 mW
 Sum of the six       138.44 mW     138.70 mW     119.57 mW
 Six times table 0    147.55 mW     147.81 mW     127.97 mW     8.4 to 9.1 mW above the sum
-Top                  198.34 mW     198.66 mW     178.17 mW
-Hub part             50.79 mW      50.85 mW      50.20 mW      Top less six times table 0
+Top                  198.34 mW     198.66 mW     178.20 mW
+Hub part             50.79 mW      50.85 mW      50.23 mW      Top less six times table 0
 ==================== ============= ============= ============= ===========================
 
 C1's partition is C0's, whose spares add 0.044 mW on table 0. D0's figures
@@ -2060,10 +2060,10 @@ and 31 ps. A single hold target of 72 ps both ways delayed the paths into
 ``clk`` until their setup gave only 60.7 ps. The window is checked on the
 top's clock-tree database before routing (``check-window-d0-cts``), where it
 must contain B1's with 3 ps to spare on each side for the trim after routing,
-and again at the end (``check-window-d0``): 84.4 ps late and 52.1 ps early on
-the clock tree, 132.4 and 54.7 ps at the end (``top_D0_6``), and no path
+and again at the end (``check-window-d0``): 86.8 ps late and 52.7 ps early on
+the clock tree, 118.2 and 64.3 ps at the end (``top_D0_7``), and no path
 behind the late side has less than 66.1 ps (``window-paths-d0``). The top's
-registers stand at 289.7 ps mean at the slow corner, under the planned
+registers stand at 289.2 ps mean at the slow corner, under the planned
 350 ps. The trunk takes a repeater every 200 um or less, since at 250 um the
 shorter row left it one repeater short of B1's. D0's shift constraints, which
 its sign-off, its checks and its hand-off read, hold ``scan_en`` at 1 on the
@@ -2101,9 +2101,9 @@ Figure                      Target       Derivation                             
 Partition, ``power_mw``     21.5 mW      Trial 21.23, C0's spares 0.04, and 0.23   21.329 mW
                                          for the spare ECO and a build from the
                                          D0 hub's views
-Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.197 mW
+Hub part (top less six      51.0 mW      C1's 50.85; the checkpoint items are not  50.227 mW
 partitions)                              counted on
-Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.171 mW
+Top, ``power_mw``           180.0 mW     6 x 21.5 + 51.0                           178.200 mW
 =========================== ============ ========================================= ==========
 
 In the first pass the queue saves 2.049 mW of the partition, its clock tree
@@ -2119,12 +2119,17 @@ beside its targets.
 Checks
 ~~~~~~
 
-* The C1 testbench, with D0's patches for the response valids in the model
-  and the bench, passes on D0's RTL and netlists cycle for cycle in all twelve
-  runs, ``reset_core``, ``reset_axi`` and ``reset_both`` among them. Every run
-  checks both valids low from the first ``axi_clk`` edge that samples
-  ``axi_aresetn`` low, and ``reset_axi`` also holds eight register-interface
-  resets across a waiting read or write response.
+* The C1 testbench, with D0's patches for the response valids and the core
+  domain's readys in the model and the bench, passes on D0's RTL and netlists
+  cycle for cycle in all twelve runs, ``reset_core``, ``reset_axi`` and
+  ``reset_both`` among them. Every run checks both response valids low from
+  the first ``axi_clk`` edge that samples ``axi_aresetn`` low, and
+  ``req_ready`` and ``upd_ready`` low, with no request or update taken, in
+  the cycles that end at ``a + 2`` to ``b + 1`` of a core reset.
+  ``reset_axi`` also holds eight register-interface resets across a waiting
+  read or write response, and ``reset_core`` eight core resets in a stream
+  with a request and an update offered at every edge, on either ``clk``
+  phase of an ``axi_clk`` cycle.
 * The occupancy proof and the sustained workload run on D0's RTL at
   ``UQ_DEPTH`` 24 and 40 (``make formal-d0``, ``make workload-d0``, commit
   ``4182de3``), since the workload never fills the queue past 26 entries. The

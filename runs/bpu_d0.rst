@@ -9,7 +9,10 @@ C1's hub with each checkpoint ID's valid and displaced bits behind a gate),
 with B1's outline, pins, pin order and bumps, the checkpoint macros placed as
 B1's, and six copies of the D0 partition (runs/bpu_table_d0.rst). The flow is
 the 1,080 MHz grade's at 960 MHz with the B0 constraints. Its fifth layout
-(``top_D0_5``) gives SIGNOFF PASS, recorded with ``--record``. Commands::
+(``top_D0_5``) gave SIGNOFF PASS and went into release 1.5. Two later
+changes of the RTL were each laid out once from synthesis, ``top_D0_6`` and
+``top_D0_7`` (below), and ``top_D0_7`` gives SIGNOFF PASS, recorded with
+``--record``. Commands::
 
     make views-table-d0 final-d0 picture-d0
     make report-d0 STAGE=4_cts                       # and 3_place, 5_1_grt, 6_final
@@ -245,6 +248,112 @@ On the power basis (``make power-table`` and ``make power-split-d0`` on
 draws 178.171 mW and the hub's part 50.197 mW, against 178.215 and 50.241 mW for
 ``top_D0_5``. The hub's clock tree draws 1.612 mW (1.676), ``u_ckpt`` 0.423 mW
 and ``u_axi`` 0.038 mW.
+
+Readys in a core reset (top_D0_7)
+---------------------------------
+
+In the cycle that ends at edge ``a + 2`` of a core reset (``rst_n`` first
+sampled low at ``a``), ``req_ready`` and ``upd_ready`` of ``top_D0_6`` could
+still be high: both are registers (the clear unit's ready register and the
+update credit) that take the synchronized reset at that edge, so a request
+or update offered in that cycle was taken at the edge at which the hub takes
+its reset, and lost, while ``STATUS[0]`` already read 1. The D0 patch gates
+both readys with the synchronized core reset, the synchronizer's second
+stage (``164b5e2``), and D0's model does the same. D0's bench checks in
+every run that both readys are low in the cycles that end at ``a + 2`` to
+``b + 1`` and that nothing is taken at those edges, and ``reset_core`` holds
+eight core resets in a stream with a request and an update offered at every
+edge (``b273285``). On the RTL as it stood, with the previous model::
+
+    BENCH FAIL test=reset_core cycle=525 time=547000: req_ready high in the cycle that ends at edge a + 2 of a core reset
+    BENCH FAIL test=reset_both cycle=433 time=451000: req_ready high in the cycle that ends at edge a + 2 of a core reset
+
+and with the new model the comparison fails first (``req_ready expected
+0x0 got 0x1; upd_ready expected 0x0 got 0x1``). On the mended RTL all
+twelve runs pass, and the eight resets lose 8 requests and 8 updates, those
+taken at ``a + 1``.
+
+The top was laid out again from synthesis with ``top_D0_6``'s flow and
+settings. The spare ECO then stopped on the routed database::
+
+    spare groups within 3% of 13710 standard cells: 29
+    spare plan: 7963 logic cells in the logic regions, 146 outside; 33 groups reach all but 1, which have under 6 logic cells in a square of 18 um
+    Error: spares.tcl, 212 the reach needs 33 groups, more than the 29 of the plan
+
+The plan's cover, read out group by group, held 27 groups of 15 to 911
+logic cells, the register interface's 12 cells by its pins, and five groups
+of 1 to 7 cells in slivers just outside earlier squares, one of them 2 um
+from a group of 29, all within 18 um of a group's centre. An 18 um square
+holds half of the diamond of 18 um around its centre, the reach less 2 um
+for legalization, so in the hub the cover now marks that diamond
+(``e81369c``). It takes 23 groups to reach the logic and 29 in all, and the
+spare check passes on the final layout with the worst logic cell 17.8 um
+from a spare of its type. The partition keeps the square: its spare ECO,
+run again with the new script, gives the final DEF with release 1.5's
+checksum (``make check-released``), and the top, laid out again on the
+partition's views written from it, the same final DEF as before.
+
+====================== ======= ========= ============== ============== =============
+Stage of ``top_D0_7``  Cells   Hold      Setup, slow    Hold, fast     Clock, slow
+                               buffers   (flow)         (flow)         corner mean
+====================== ======= ========= ============== ============== =============
+Placed                 12,665  0         +58.7 ps       -6.1 ps        ideal
+Clock tree             13,161  644       +62.9 ps       +9.3 ps        342.4 ps
+Global route           13,417  900       +48.1 ps       +8.3 ps        350.4 ps
+Final                  13,794  900       +55.7 ps       +10.5 ps       286.1 ps
+====================== ======= ========= ============== ============== =============
+
+Global routing ended without overflow and detailed routing without
+violations. The readys' new input is not on a worst path: at the sign-off
+the worst path to an output is ``u_redirect.read_q`` to ``req_ready`` with
+134.4 ps of setup at the slow corner.
+``make record RECORD_LEVELS='bpu_table_d0 bpu_d0'`` at ``b273285`` (35
+min)::
+
+    SIGNOFF PASS bpu_table_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bpu_d0: 31 passed; not applicable: antenna, rebuilt, record
+    pass setup/func/SS: 0.062611 ns (at least 0), u_update.u1_valid_q$_SDFF_PP0_/QN to u_events.counter_q[63]$_SDFF_PP0_/D
+    pass output_setup/func/SS: 0.13442 ns (at least 0), u_redirect.read_q$_SDFF_PP0_/QN to req_ready
+    pass hold/func/FF: 0.010601 ns (at least 0), u_ckpt.displaced_saved_q[5]$_SDFF_PP0_/QN to u_ckpt.g_id[55].displaced[5]$_DFF_P_/SI
+    pass hold/shift/FF: 0.010601 ns (at least 0), u_ckpt.displaced_saved_q[5]$_SDFF_PP0_/QN to u_ckpt.g_id[55].displaced[5]$_DFF_P_/SI
+    pass drop/VDD: 1.3351 % (at most 2), 9.35 mV at u_ckpt.g_bank[2].u_bank.u_regfile (311.764, 44.16)
+    pass total: 178.2 mW on the run test=workload, mode func, corner TT
+    pass faults: 5 of 5, 1,116 s
+
+=============================== ================== ==================
+Figure                          ``top_D0_6``       ``top_D0_7``
+=============================== ================== ==================
+Synthesized hub cells           10,049             10,085
+Standard cells, spares aside    14,132             13,710
+Spares                          30 groups, 2.97%   29 groups, 2.96%
+Setup, slow corner              +111.1 ps          +62.6 ps
+Hold, fast corner               +11.1 ps           +10.6 ps
+Flat timing, setup and hold     +42.1, +11.4 ps    +42.1, +10.6 ps
+Clock insertion, slow corner    304.9 ps           302.5 ps
+(``check-clocks-d0``)
+Window, clock tree              84.4 late, 52.1    86.8 late, 52.7
+                                early              early
+Window, end                     132.4 late, 54.7   118.2 late, 64.3
+                                early              early
+``power_mw``, basis             178.17 mW          178.20 mW
+Static drop                     1.33%              1.34%
+Mutants, all and control        30/30, 20/20       30/30, 20/20
+Coverage, lines and branches    99.72, 99.65       99.72, 99.65
+Planted faults                  5 of 5 caught      5 of 5 caught
+=============================== ================== ==================
+
+The window contains B1's with 3 ps to spare on the clock tree
+(``check-window-d0-cts``), and no ``clk`` endpoint behind its late side has
+less than 66.1 ps at either corner (``window-paths-d0``). The pin list is
+B1's (``check-pin-list-d0``). The hand-off's timing model passes against the
+layout at every corner and mode but ``scan_en`` in shift, where it gives up
+to 38.1 ps less hold slack and is judged one-sided (``make handoff-D0``).
+``make workload-d0`` gives 1.000 blocks per cycle and a latency of 6 at
+``UQ_DEPTH`` 24 and 40 on the mended RTL. The occupancy proof reads none of
+the changed files and was not run again. On the basis ``make power-top-d0``
+gives 178.200 mW for the top and 50.227 mW for the hub's part (the top less
+six times table 0's 21.329 mW), against 178.171 and 50.197 mW for
+``top_D0_6``.
 
 Power
 -----

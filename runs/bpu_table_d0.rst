@@ -175,6 +175,17 @@ the run ``reset_axi``, since the sign-off takes twelve runs at most). The
 project's planted faults run at the top, on the same copy and bench
 (``runs/bpu_d0.rst``).
 
+The bench's core-reset checks of ``req_ready`` and ``upd_ready`` and the
+trials in ``reset_core`` (``b273285``) run on the partition's sign-off too.
+The spare ECO, run again with the hub's new cover (``e81369c``), keeps the
+partition's square and gives the same final DEF. ``make record
+RECORD_LEVELS='bpu_table_d0 bpu_d0'`` at ``b273285``::
+
+    SIGNOFF PASS bpu_table_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +50.5 ps, hold +16.2 ps, 21.329 mW and mutants 27 of 30 and 20 of
+20, as before.
+
 Trial
 -----
 

@@ -143,8 +143,11 @@ D0 changed after release 1.5, from ``6032a1a``: both AXI response valids fall at
 edge that samples ``axi_aresetn`` low, the shift constraints hold ``scan_en`` on the scan flops' ``SE``
 pins so that the registers behind the clock gates are timed in shift, and the sign-off plants the
 project's five faults. The top was laid out once more as ``top_D0_6`` and both levels were signed off by
-``make record`` at ``c37b5dc`` (``runs/bpu_d0.rst``, ``runs/bpu_table_d0.rst``). That D0 is in no
-release. ``tests/released.tcl`` names release 1.5's D0 items that it changed (``eco/d0``, both D0
-designs and sign-off configurations, the D0 rows of ``runs/signoff.csv`` and the top's synthesized
-netlist and final DEF); ``make check-released`` holds them in commit ``b214b97`` and the rest of the
+``make record`` at ``c37b5dc`` (``runs/bpu_d0.rst``, ``runs/bpu_table_d0.rst``). From ``164b5e2``
+``req_ready`` and ``upd_ready`` are low in every cycle of a core reset, and from ``e81369c`` the hub's
+spare plan reaches the logic by the diamond around each group. The top was laid out again as
+``top_D0_7`` and both levels were signed off by ``make record`` at ``b273285``. That D0 is in no
+release. ``tests/released.tcl`` names release 1.5's D0 items that it changed (``eco/d0``, the spare
+ECO ``eco/spares.tcl``, both D0 designs and sign-off configurations, the D0 rows of
+``runs/signoff.csv`` and the top's synthesized netlist and final DEF); ``make check-released`` holds them in commit ``b214b97`` and the rest of the
 release in the checkout, and the D0 of release 1.5 is built from that commit.

@@ -48,3 +48,5 @@ D0_2_release,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"release 1.5, commit b2
 top_D0_5_release,bpu_d0,final,0.0935,0,0.0098,0,0,2172,"release 1.5, commit b214b97; top_D0_5 built again from synthesis by make release, final DEF byte-identical; SIGNOFF PASS with --release (31 checks, frozen to B1's final DEF); 178.215 mW, insertion 289.1 ps, window 113.0/68.9 ps (84.7/55.1 on the clock tree), drop 1.34%"
 D0_2_shift,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"D0_2 signed off again at c37b5dc on D0's shift constraints (scan_en held at the scan flops' SE pins): layout unchanged, 0 register clock pins without an arrival in shift against 2,122 with the released constraints; shift hold +16.2 ps; SIGNOFF PASS with --record (28 checks)"
 top_D0_6,bpu_d0,final,0.1111,0,0.0111,0,0,2202,"RTL c89e753 (both AXI response valids cleared by the pin) on top_D0_5's flow, D0's shift constraints (0 clock pins without an arrival against 388), five planted faults caught; 30 spare groups within 3% of 14,132 cells; window 84.4/52.1 ps on the clock tree, 132.4/54.7 at the end; insertion 304.9 ps; SIGNOFF PASS with --record (31 checks), 178.17 mW, drop 1.33%"
+D0_2_readys,bpu_table_d0,final,0.0505,0,0.0162,0,0,2119,"D0_2 signed off again at b273285 with the bench's core-reset ready checks and trials: layout unchanged (spare ECO run again with the hub's new cover, final DEF of release 1.5), 21.329 mW, mutants 27/30 and 20/20; SIGNOFF PASS with --record (28 checks)"
+top_D0_7,bpu_d0,final,0.0626,0,0.0106,0,0,2149,"RTL 164b5e2 (req_ready and upd_ready gated by the synchronized core reset) on top_D0_6's flow; the square cover needed 33 spare groups against 29 within 3% of 13,710 cells, the hub's diamond cover (e81369c) 23 and 29 in all; window 86.8/52.7 ps on the clock tree, 118.2/64.3 at the end; insertion 302.5 ps; SIGNOFF PASS with --record (31 checks), 178.20 mW, drop 1.34%, faults 5 of 5"
