@@ -471,30 +471,30 @@ Target                        Result
 ``ci-early-d0-synth``         The D0 hub synthesized in a folder of CI's own, then ``--early`` on it
 ============================= ========================================================================
 
-On 4 cores (``taskset -c 0-3``), from a clean clone of commit ``d2cc8e1`` and an
-empty build folder (``CI=true``, empty ``HOME``), while power runs and flat timing
-used the machine's other cores, each step took:
+On 4 cores (``taskset -c 0-3``), from a clean clone of commit ``66fb468`` and an
+empty build folder (``CI=true``, empty ``HOME``), while power runs used the
+machine's other cores, each step took:
 
 =========================== ======= ========================== =======
 Lane 1                      Time    Lane 2                     Time
 =========================== ======= ========================== =======
-``mutants-top``             497 s   ``bench-b1``               197 s
-``bench-top``               122 s   ``bench-c1``               236 s
-``bench-table``             71 s    ``place-table``            95 s
-``bench-d0``                178 s   ``equiv-table``            12 s
-``place-table-d0``          104 s   ``early-table``            63 s
-``equiv-table-d0``          8 s     ``early-table-c0-synth``   38 s
-``early-d0-synth``          43 s    ``early-top-synth``        54 s
-..                                  ``early-b1-synth``         58 s
-..                                  ``early-c0-synth``         43 s
-..                                  ``early-c1-synth``         48 s
-..                                  ``bench-1080``             87 s
-..                                  ``early-table-1080-synth`` 40 s
-..                                  ``early-1080-synth``       50 s
-Lane total                  1,023 s Lane total                 1,021 s
+``mutants-top``             436 s   ``bench-b1``               167 s
+``bench-top``               124 s   ``bench-c1``               225 s
+``bench-table``             64 s    ``place-table``            101 s
+``bench-d0``                169 s   ``equiv-table``            8 s
+``place-table-d0``          98 s    ``early-table``            64 s
+``equiv-table-d0``          7 s     ``early-table-c0-synth``   34 s
+``early-d0-synth``          41 s    ``early-top-synth``        43 s
+..                                  ``early-b1-synth``         50 s
+..                                  ``early-c0-synth``         48 s
+..                                  ``early-c1-synth``         43 s
+..                                  ``bench-1080``             88 s
+..                                  ``early-table-1080-synth`` 41 s
+..                                  ``early-1080-synth``       47 s
+Lane total                  939 s   Lane total                 959 s
 =========================== ======= ========================== =======
 
-The whole run took 1,023 s (17.1 minutes), 20 passed, within the 20-minute aim. The queue
+The whole run took 959 s (16.0 minutes), 20 passed, within the 20-minute aim. The queue
 occupancy proof took 1,330 s of a 1,660-second run on 4 cores with it, so
 ``formal`` and ``formal-d0`` run with the own checks of ``make signoff`` and
 ``make release`` instead, and so do D0's mutants. If CI grows past 20 minutes

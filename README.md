@@ -119,8 +119,8 @@ steps of the sign-off on six levels, the top's mutants, the released and the
 D0 partitions through placement with their floorplan and scan checks and
 early sign-off runs on the placed DEF, the equivalence of both placed netlists
 with their RTL, and early sign-off runs on eight synthesized netlists. The last
-line counts passed and failed steps: 20 passed in 1,023 s on 4 cores, from a
-clean clone of `d2cc8e1`.
+line counts passed and failed steps: 20 passed in 959 s on 4 cores, from a
+clean clone of `66fb468`.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/` for
 each level, and a level is signed off only at SIGNOFF PASS. `make signoff`
