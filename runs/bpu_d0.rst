@@ -350,10 +350,13 @@ layout at every corner and mode but ``scan_en`` in shift, where it gives up
 to 38.1 ps less hold slack and is judged one-sided (``make handoff-D0``).
 ``make workload-d0`` gives 1.000 blocks per cycle and a latency of 6 at
 ``UQ_DEPTH`` 24 and 40 on the mended RTL. The occupancy proof reads none of
-the changed files and was not run again. On the basis ``make power-top-d0``
+the changed files and was not run again. On the basis ``make power-table``
+keeps the six tables' figures (21.329 to 19.288 mW) and ``make power-top-d0``
 gives 178.200 mW for the top and 50.227 mW for the hub's part (the top less
 six times table 0's 21.329 mW), against 178.171 and 50.197 mW for
-``top_D0_6``.
+``top_D0_6``. By ``make power-split-d0`` the hub's clock tree draws 1.688 mW
+(1.612), ``u_ckpt`` 0.421 mW (0.423) and ``u_axi`` 0.036 mW (0.038), and the
+spares 0.033 mW.
 
 Power
 -----
